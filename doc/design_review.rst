@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
+plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan
+against the requirements added cases S1 to S4. The table keeps each finding, the fix and the test or run that covers
+it. The test names are the testbench runs and the project's own checks given in the specification, section
+Verification.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A 4-symbol resource without hopping has its only DMRS on symbol 1, so hop 1 has no estimate and no covariance and would leave with zero weights or wait forever.
+     - high
+     - A hop without a DMRS symbol uses the estimate and weights of the other hop, which lies on the same PRBs.
+     - bench run ``test=short``: 4-symbol resources without hopping, formats 3 and 4 with both cover lengths
+   * - R2
+     - ``rst_core_n`` alone in mid-traffic leaves the switch's RE channel at an older job than its descriptor channel, so pairing by order mismatches every later resource.
+     - high
+     - Resources are paired with descriptors by the job tag in TUSER. Unmatched beats are dropped up to TLAST and counted, and a passed-over descriptor is reported with ``missing_data``.
+     - bench run ``test=resets``: core reset alone mid-resource with both sources running on
+   * - R3
+     - Channels of a fixed width leave rows under 14 um beside macros without taps, and do not fit the 63% outline.
+     - high
+     - The seven channels share the width left by the ring macros. The project's tap script places a tap in every channel row.
+     - ``signoff run --early`` tap rule and the floorplan check in CI
+   * - R4
+     - Choosing the lane count by cell count alone can pick 4 or 5 lanes, which need 348 or 336 cycles per 1-PRB hop serially. Additional DMRS needs 384 cycles serially.
+     - medium
+     - Two covariance banks, so the next hop accumulates while the current one is factored. The lane count is the one nearest 85,000 cells among those that hold 4 cycles per vector.
+     - workload run, runs ``test=prb4`` and ``test=prb16``, additional DMRS in ``test=random``, cell counts per lane count in the run records
+   * - R5
+     - A throughput figure from accepted RE beats reads 4.00 on any short run, because the ring buffers about 20 hops.
+     - medium
+     - ``cycles_per_vector`` is measured at the report stream in steady state over at least 32 resources.
+     - workload run, and a planted fault of one added Cholesky stage that must push the figure past 4.0
+   * - R6
+     - Stepping the Gold sequence one bit a cycle takes up to 3,840 cycles per descriptor against 672 for a whole 1-PRB resource.
+     - medium
+     - GF(2) jump-ahead matrices; each descriptor's sequences are ready within 192 cycles.
+     - workload run with a new hopping identity and slot on every descriptor, back-to-back 4-symbol resources in ``test=short``
+   * - R7
+     - A table write while jobs are queued changes jobs already accepted.
+     - medium
+     - A table write is answered with SLVERR and changes nothing while any job is accepted and not yet reported. STATUS shows idle.
+     - bench run ``test=axil``: table write during traffic, and when idle
+   * - R8
+     - Four IDFT SRAMs at one ring junction leave gaps of at most 2.6 um for 150 pins.
+     - low
+     - The IDFT store is two back-to-back pairs at two junctions.
+     - placement and global route without overflow at the SRAM pins
+   * - R9
+     - The size limit allowed up to 255,000 cells, and the periods were a few femtoseconds long.
+     - low
+     - The periods are exact. ``cells`` stays a ceiling at twice the estimate; counts are recorded at every synthesis.
+     - cell counts in the run records
+   * - S1
+     - REs offered while their descriptor is held off at the port are dropped, and that job is never reported.
+     - high
+     - Interface rule: a resource's first beat is offered only after its descriptor's handshake. An accepted descriptor is matchable before the lookup of that beat completes.
+     - bench run ``test=malformed`` (job table full, descriptor then REs)
+   * - S2
+     - ``aresetn`` alone could clear the sequence tables that a running job still reads.
+     - medium
+     - The tables are not reset by either reset. The busy check on table writes is valid in the first access after ``aresetn``.
+     - bench run ``test=resets``
+   * - S3
+     - A core reset in the middle of a report makes the receiver join two reports, since ``m_rpt_`` had no start marker.
+     - medium
+     - ``m_rpt_tuser`` marks the first beat of every report. A receiver discards an unfinished report when it sees that bit.
+     - bench run ``test=resets``
+   * - S4
+     - A synchronous reset does not reach registers behind a closed clock gate, so a stale valid bit survives reset.
+     - medium
+     - Every clock gate's enable is forced on while its domain's reset is active. The minimum reset length counts the cycles this needs.
+     - gate-level runs from random start states, bench run ``test=resets``
