@@ -1,0 +1,303 @@
+module dmrs_params
+  import pucch_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              job_valid,
+  output logic              job_ready,
+  input  logic [SLOT_W-1:0] job_slot,
+  input  desc_t             job_desc,
+
+  output logic              write_valid,
+  output logic [SLOT_W-1:0] write_slot,
+  output logic [4:0]        prb_count,
+  output logic [3:0]        start_symbol,
+  output logic [7:0]        index0,
+  output logic [7:0]        index1,
+  output logic [55:0]       cyclic_shift
+);
+
+  // largest prime below 12 P, per PRB count
+  function automatic logic [31:0][7:0] zc_lengths();
+    logic [31:0][7:0] lengths;
+    for (int count = 0; count < 32; count++) begin
+      lengths[count] = '0;
+      for (int candidate = 2; candidate < 12 * count && count <= 16; candidate++) begin
+        bit prime;
+        prime = 1'b1;
+        for (int divisor = 2; divisor * divisor <= candidate; divisor++)
+          if (candidate % divisor == 0) prime = 1'b0;
+        if (prime) lengths[count] = 8'(candidate);
+      end
+    end
+    return lengths;
+  endfunction
+
+  localparam logic [31:0][7:0] ZC_LENGTH = zc_lengths();
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SHIFT_START,
+    SHIFT_WAIT,
+    SHIFT_READ,
+    SHIFT_FLUSH,
+    HOP_START,
+    HOP_WAIT,
+    HOP_READ,
+    GROUP,
+    GROUP_SUM,
+    ROOT_PRODUCT,
+    ROOT_QUOTIENT,
+    ROOT_INDEX,
+    WRITE
+  } state_t;
+
+  state_t state;
+
+  // job fields
+  logic [SLOT_W-1:0] slot;
+  logic [4:0]        count;
+  logic [3:0]        first_symbol;
+  logic [9:0]        hopping_id;
+  logic [7:0]        slot_number;
+  logic [1:0]        hop_mode;
+  logic              hopping;
+  logic [3:0]        m0;
+  logic              long_sequence;
+  logic              sequence_hopping;
+
+  logic job_accept;
+
+  assign job_ready = (state == IDLE);
+  assign job_accept = job_valid && job_ready;
+
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      slot <= job_slot;
+      count <= {1'b0, job_desc.prb_count_m1} + 5'd1;
+      first_symbol <= job_desc.start_symbol;
+      hopping_id <= job_desc.hopping_id;
+      slot_number <= job_desc.slot;
+      hop_mode <= job_desc.hop_mode;
+      hopping <= job_desc.hopping;
+      if (!job_desc.format4) m0 <= 4'd0;
+      else if (job_desc.occ_len4) m0 <= {job_desc.occ_idx[0], job_desc.occ_idx[1]} * 4'd3;
+      else m0 <= job_desc.occ_idx[0] ? 4'd6 : 4'd0;
+    end
+  end
+
+  // 12 P >= 36 takes a Zadoff-Chu sequence, and sequence hopping acts only from 12 P >= 72
+  assign long_sequence = (count >= 5'd3);
+  assign sequence_hopping = (hop_mode == HOP_SEQUENCE) && (count >= 5'd6);
+
+  // hopping_id / 30 by restoring division
+  logic [9:0] remainder;
+  logic [5:0] quotient;
+  logic [2:0] division_step;
+
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      remainder <= job_desc.hopping_id;
+      quotient <= '0;
+      division_step <= 3'd5;
+    end else if (division_step != 3'd7) begin
+      if (remainder >= 10'(30 << division_step)) begin
+        remainder <= remainder - 10'(30 << division_step);
+        quotient[division_step] <= 1'b1;
+      end
+      division_step <= division_step - 3'd1;
+    end
+  end
+
+  // Gold sequence
+  logic        gold_start;
+  logic [30:0] gold_init;
+  logic [14:0] gold_offset;
+  logic        gold_advance;
+  logic        gold_ready;
+  logic [7:0]  gold_bits;
+
+  always_comb begin
+    gold_start = 1'b0;
+    gold_init = 31'(hopping_id);
+    gold_offset = 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0});
+    if (state == SHIFT_START) begin
+      gold_start = 1'b1;
+    end else if (state == HOP_START) begin
+      gold_start = (hop_mode == HOP_GROUP) || sequence_hopping;
+      if (hop_mode == HOP_GROUP) begin
+        gold_init = 31'(quotient);
+        gold_offset = 15'({slot_number, 4'd0});
+      end else begin
+        gold_init = 31'({quotient, remainder[4:0]});
+        gold_offset = 15'({slot_number, 1'b0});
+      end
+    end
+  end
+
+  assign gold_advance = (state == SHIFT_READ) || (state == HOP_READ);
+
+  dmrs_gold u_gold (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (gold_start),
+    .c_init  (gold_init),
+    .offset  (gold_offset),
+    .advance (gold_advance),
+    .ready   (gold_ready),
+    .bits    (gold_bits)
+  );
+
+  // cyclic shift (m0 + n_cs) mod 12, folded through 16 = 4 mod 12
+  logic [3:0] symbol;
+  logic       fold_valid;
+  logic [4:0] fold;
+  logic       shift_valid;
+  logic [6:0] fold_partial;
+  logic [4:0] reduced;
+  logic [4:0] shifted;
+
+  assign fold_partial = {1'b0, gold_bits[7:4], 2'b00} + {3'b000, gold_bits[3:0]};
+
+  always_ff @(posedge clk) begin
+    fold_valid <= (state == SHIFT_READ);
+    fold <= {fold_partial[6:4], 2'b00} + {1'b0, fold_partial[3:0]};
+  end
+
+  always_comb begin
+    if (fold >= 5'd24) reduced = fold - 5'd24;
+    else if (fold >= 5'd12) reduced = fold - 5'd12;
+    else reduced = fold;
+    shifted = reduced + {1'b0, m0};
+    if (shifted >= 5'd12) shifted = shifted - 5'd12;
+  end
+
+  always_ff @(posedge clk) begin
+    shift_valid <= fold_valid;
+    if (fold_valid) cyclic_shift <= {shifted[3:0], cyclic_shift[55:4]};
+  end
+
+  // hopping bits, c(N .. N + 15)
+  logic [7:0] hop_bits0;
+  logic [7:0] hop_bits1;
+  logic       hop_read_second;
+
+  always_ff @(posedge clk) begin
+    if (state == HOP_WAIT) hop_read_second <= 1'b0;
+    else if (state == HOP_READ) hop_read_second <= 1'b1;
+    if (state == HOP_READ && !hop_read_second) hop_bits0 <= gold_bits;
+    if (state == HOP_READ && hop_read_second) hop_bits1 <= gold_bits;
+  end
+
+  // group per hop, hop 1 uses n_hop = 1 only with intra-slot hopping
+  logic [7:0] group_bits0;
+  logic [7:0] group_bits1;
+  logic [5:0] fold0;
+  logic [5:0] fold1;
+  logic [4:0] group_hop0;
+  logic [4:0] group_hop1;
+  logic [5:0] group_sum0;
+  logic [5:0] group_sum1;
+  logic [4:0] group0;
+  logic [4:0] group1;
+  logic       base_hop0;
+  logic       base_hop1;
+
+  assign group_bits0 = (hop_mode == HOP_GROUP) ? hop_bits0 : 8'd0;
+  assign group_bits1 = (hop_mode != HOP_GROUP) ? 8'd0 : hopping ? hop_bits1 : hop_bits0;
+  assign fold0 = {2'b00, group_bits0[7:5], 1'b0} + {1'b0, group_bits0[4:0]};
+  assign fold1 = {2'b00, group_bits1[7:5], 1'b0} + {1'b0, group_bits1[4:0]};
+  assign group_sum0 = {1'b0, group_hop0} + {1'b0, remainder[4:0]};
+  assign group_sum1 = {1'b0, group_hop1} + {1'b0, remainder[4:0]};
+
+  always_ff @(posedge clk) begin
+    if (state == GROUP) begin
+      group_hop0 <= (fold0 >= 6'd30) ? 5'(fold0 - 6'd30) : fold0[4:0];
+      group_hop1 <= (fold1 >= 6'd30) ? 5'(fold1 - 6'd30) : fold1[4:0];
+      base_hop0 <= sequence_hopping && hop_bits0[0];
+      base_hop1 <= sequence_hopping && (hopping ? hop_bits0[1] : hop_bits0[0]);
+    end
+    if (state == GROUP_SUM) begin
+      group0 <= (group_sum0 >= 6'd30) ? 5'(group_sum0 - 6'd30) : group_sum0[4:0];
+      group1 <= (group_sum1 >= 6'd30) ? 5'(group_sum1 - 6'd30) : group_sum1[4:0];
+    end
+  end
+
+  // Zadoff-Chu root q = floor(t/2 + 1/2) + v (-1)^t with t = floor(2 N (u + 1) / 31); x/31 = (x * 33826) >> 20
+  // is exact for x < 2^14, and 2 N (u + 1) stays below 11,461
+  logic [12:0] root_product0;
+  logic [12:0] root_product1;
+  logic [8:0]  root_quotient0;
+  logic [8:0]  root_quotient1;
+  logic [34:0] scaled0;
+  logic [34:0] scaled1;
+
+  assign scaled0 = ({22'd0, root_product0} << 16) + ({22'd0, root_product0} << 11) + ({22'd0, root_product0} << 6)
+                 + ({22'd0, root_product0} << 2);
+  assign scaled1 = ({22'd0, root_product1} << 16) + ({22'd0, root_product1} << 11) + ({22'd0, root_product1} << 6)
+                 + ({22'd0, root_product1} << 2);
+
+  function automatic logic [7:0] root(input logic [8:0] quotient_value, input logic base);
+    logic [8:0] rounded;
+    rounded = (quotient_value + 9'd1) >> 1;
+    if (!base) return rounded[7:0];
+    if (quotient_value[0]) return rounded[7:0] - 8'd1;
+    return rounded[7:0] + 8'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT_PRODUCT) begin
+      root_product0 <= ZC_LENGTH[count] * ({8'd0, group0} + 13'd1);
+      root_product1 <= ZC_LENGTH[count] * ({8'd0, group1} + 13'd1);
+    end
+    if (state == ROOT_QUOTIENT) begin
+      root_quotient0 <= scaled0[28:20];
+      root_quotient1 <= scaled1[28:20];
+    end
+    if (state == ROOT_INDEX) begin
+      index0 <= long_sequence ? root(root_quotient0, base_hop0) : {3'd0, group0};
+      index1 <= long_sequence ? root(root_quotient1, base_hop1) : {3'd0, group1};
+    end
+  end
+
+  // sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      symbol <= '0;
+    end else begin
+      case (state)
+        IDLE: if (job_accept) state <= SHIFT_START;
+        SHIFT_START: state <= SHIFT_WAIT;
+        SHIFT_WAIT: begin
+          symbol <= '0;
+          if (gold_ready) state <= SHIFT_READ;
+        end
+        SHIFT_READ: begin
+          symbol <= symbol + 4'd1;
+          if (symbol == 4'd13) state <= SHIFT_FLUSH;
+        end
+        SHIFT_FLUSH: if (!fold_valid && !shift_valid) state <= HOP_START;
+        HOP_START: begin
+          if ((hop_mode == HOP_GROUP) || sequence_hopping) state <= HOP_WAIT;
+          else state <= GROUP;
+        end
+        HOP_WAIT: if (gold_ready) state <= HOP_READ;
+        HOP_READ: if (hop_read_second) state <= GROUP;
+        GROUP: state <= GROUP_SUM;
+        GROUP_SUM: state <= ROOT_PRODUCT;
+        ROOT_PRODUCT: state <= ROOT_QUOTIENT;
+        ROOT_QUOTIENT: state <= ROOT_INDEX;
+        ROOT_INDEX: state <= WRITE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign write_valid = (state == WRITE);
+  assign write_slot = slot;
+  assign prb_count = count;
+  assign start_symbol = first_symbol;
+
+endmodule

@@ -1,0 +1,344 @@
+module dmrs_stream
+  import pucch_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              seq_req_valid,
+  output logic              seq_req_ready,
+  input  logic [SLOT_W-1:0] seq_req_slot,
+  input  logic              seq_req_hop,
+  input  logic [13:0]       seq_req_mask,
+
+  output logic [SLOT_W-1:0] record_slot,
+  input  logic              record_ready,
+  input  logic [4:0]        record_prb_count,
+  input  logic [3:0]        record_start_symbol,
+  input  logic [7:0]        record_index0,
+  input  logic [7:0]        record_index1,
+  input  logic [55:0]       record_cyclic_shift,
+
+  output logic [6:0]        phase_rd_sel,
+  input  logic [23:0]       phase_rd_data,
+
+  output logic              seq_valid,
+  input  logic              seq_ready,
+  output logic [31:0]       seq_data
+);
+
+  localparam int FIFO_DEPTH = 8;
+
+  // Zadoff-Chu length N and reciprocal floor((2^32 + N) / 2N), per PRB count
+  function automatic logic [31:0][7:0] zc_lengths();
+    logic [31:0][7:0] lengths;
+    for (int count = 0; count < 32; count++) begin
+      lengths[count] = '0;
+      for (int candidate = 2; candidate < 12 * count && count <= 16; candidate++) begin
+        bit prime;
+        prime = 1'b1;
+        for (int divisor = 2; divisor * divisor <= candidate; divisor++)
+          if (candidate % divisor == 0) prime = 1'b0;
+        if (prime) lengths[count] = 8'(candidate);
+      end
+    end
+    return lengths;
+  endfunction
+
+  function automatic logic [31:0][26:0] zc_reciprocals(input logic [31:0][7:0] lengths);
+    logic [31:0][26:0] reciprocals;
+    for (int count = 0; count < 32; count++) begin
+      longint length;
+      length = longint'(lengths[count]);
+      reciprocals[count] = (lengths[count] != 8'd0) ? 27'(((64'sd1 <<< 32) + length) / (2 * length)) : 27'd0;
+    end
+    return reciprocals;
+  endfunction
+
+  localparam logic [31:0][7:0]  ZC_LENGTH = zc_lengths();
+  localparam logic [31:0][26:0] ZC_RECIPROCAL = zc_reciprocals(ZC_LENGTH);
+
+  // cyclic shift phase CS[j] = floor((j 65536 + 6) / 12)
+  function automatic logic [15:0] shift_phase(input logic [3:0] index);
+    return 16'((int'(index) * 65536 + 6) / 12);
+  endfunction
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    SYMBOLS,
+    TABLE0,
+    TABLE1,
+    START,
+    RUN
+  } state_t;
+
+  state_t state;
+
+  // request
+  logic        request_accept;
+  logic        hop;
+  logic [13:0] mask;
+
+  assign seq_req_ready = (state == IDLE);
+  assign request_accept = seq_req_valid && seq_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (request_accept) begin
+      record_slot <= seq_req_slot;
+      hop <= seq_req_hop;
+      mask <= seq_req_mask;
+    end
+  end
+
+  // first and last DMRS symbol of the mask
+  logic [3:0] first_dmrs;
+  logic [3:0] last_dmrs;
+
+  always_comb begin
+    first_dmrs = '0;
+    last_dmrs = '0;
+    for (int d = 13; d >= 0; d--)
+      if (mask[d]) first_dmrs = 4'(d);
+    for (int d = 0; d < 14; d++)
+      if (mask[d]) last_dmrs = 4'(d);
+  end
+
+  // request parameters
+  logic [4:0]  prb_count;
+  logic [7:0]  index;
+  logic        long_sequence;
+  logic [3:0]  symbol0;
+  logic [3:0]  symbol1;
+  logic        two_symbols;
+  logic [3:0]  shift0;
+  logic [3:0]  shift1;
+  logic [8:0]  modulus;
+  logic [26:0] reciprocal;
+  logic [8:0]  root_step;
+  logic [23:0] table_word0;
+  logic [23:0] table_word1;
+  logic [63:0] shift_table;
+
+  assign shift_table = {8'd0, record_cyclic_shift};
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT) begin
+      prb_count <= record_prb_count;
+      index <= hop ? record_index1 : record_index0;
+      symbol0 <= record_start_symbol + first_dmrs;
+      symbol1 <= record_start_symbol + last_dmrs;
+      two_symbols <= (first_dmrs != last_dmrs);
+    end
+    if (state == SYMBOLS) begin
+      shift0 <= shift_table[4 * symbol0 +: 4];
+      shift1 <= shift_table[4 * symbol1 +: 4];
+      long_sequence <= (prb_count >= 5'd3);
+      modulus <= {ZC_LENGTH[prb_count], 1'b0};
+      reciprocal <= ZC_RECIPROCAL[prb_count];
+      root_step <= {index, 1'b0};
+      phase_rd_sel <= (prb_count == 5'd1) ? index[6:0] : 7'd30 + {index[5:0], 1'b0};
+    end
+    if (state == TABLE0) begin
+      table_word0 <= phase_rd_data;
+      phase_rd_sel <= phase_rd_sel + 7'd1;
+    end
+    if (state == TABLE1) table_word1 <= phase_rd_data;
+  end
+
+  // issue
+  logic       issue;
+  logic [3:0] outstanding;
+  logic [4:0] prb;
+  logic       second_symbol;
+  logic [3:0] subcarrier;
+  logic [3:0] shift_index;
+  logic [8:0] root_phase;
+  logic [8:0] root_increment;
+  logic [8:0] prb_root_phase;
+  logic [8:0] prb_root_increment;
+  logic [9:0] root_phase_sum;
+  logic [9:0] root_increment_sum;
+  logic [8:0] root_phase_next;
+  logic [8:0] root_increment_next;
+  logic [4:0] shift_index_sum;
+  logic       symbol_end;
+  logic       request_end;
+
+  assign issue = (state == RUN) && (outstanding < 4'(FIFO_DEPTH));
+  assign symbol_end = (subcarrier == 4'd11);
+  assign request_end = symbol_end && (second_symbol || !two_symbols) && (prb == prb_count - 5'd1);
+
+  // k(m + 1) = k(m) + d(m) and d(m + 1) = d(m) + 2q, both mod 2N, which also wraps m at N
+  assign root_phase_sum = {1'b0, root_phase} + {1'b0, root_increment};
+  assign root_increment_sum = {1'b0, root_increment} + {1'b0, root_step};
+  assign root_phase_next = (root_phase_sum >= {1'b0, modulus}) ? 9'(root_phase_sum - {1'b0, modulus}) : root_phase_sum[8:0];
+  assign root_increment_next = (root_increment_sum >= {1'b0, modulus}) ? 9'(root_increment_sum - {1'b0, modulus})
+                                                                      : root_increment_sum[8:0];
+  assign shift_index_sum = {1'b0, shift_index} + {1'b0, second_symbol ? shift1 : shift0};
+
+  always_ff @(posedge clk) begin
+    if (state == START) begin
+      prb <= '0;
+      second_symbol <= 1'b0;
+      subcarrier <= '0;
+      shift_index <= '0;
+      root_phase <= '0;
+      root_increment <= root_step;
+      prb_root_phase <= '0;
+      prb_root_increment <= root_step;
+    end else if (issue) begin
+      if (!symbol_end) begin
+        subcarrier <= subcarrier + 4'd1;
+        shift_index <= (shift_index_sum >= 5'd12) ? 4'(shift_index_sum - 5'd12) : shift_index_sum[3:0];
+        root_phase <= root_phase_next;
+        root_increment <= root_increment_next;
+      end else begin
+        subcarrier <= '0;
+        shift_index <= '0;
+        if (two_symbols && !second_symbol) begin
+          second_symbol <= 1'b1;
+          root_phase <= prb_root_phase;
+          root_increment <= prb_root_increment;
+        end else begin
+          second_symbol <= 1'b0;
+          prb <= prb + 5'd1;
+          root_phase <= root_phase_next;
+          root_increment <= root_increment_next;
+          prb_root_phase <= root_phase_next;
+          prb_root_increment <= root_increment_next;
+        end
+      end
+    end
+  end
+
+  // sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: if (request_accept) state <= WAIT;
+        WAIT: if (record_ready) state <= SYMBOLS;
+        SYMBOLS: state <= TABLE0;
+        TABLE0: state <= TABLE1;
+        TABLE1: state <= START;
+        START: state <= RUN;
+        RUN: if (issue && request_end) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // issued sample
+  logic       sample_valid;
+  logic       sample_long;
+  logic [8:0] sample_root_phase;
+  logic [3:0] sample_shift_index;
+  logic [1:0] sample_code;
+  logic [31:0] table_word;
+
+  assign table_word = {8'd0, prb[0] ? table_word1 : table_word0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) sample_valid <= 1'b0;
+    else sample_valid <= issue;
+    sample_long <= long_sequence;
+    sample_root_phase <= root_phase;
+    sample_shift_index <= shift_index;
+    sample_code <= table_word[2 * subcarrier +: 2];
+  end
+
+  // k R_N in two halves of k
+  logic        product_valid;
+  logic        product_long;
+  logic [31:0] product_low;
+  logic [26:0] product_high;
+  logic [15:0] product_shift_phase;
+  logic [15:0] product_table_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) product_valid <= 1'b0;
+    else product_valid <= sample_valid;
+    product_long <= sample_long;
+    product_low <= {27'd0, sample_root_phase[4:0]} * {5'd0, reciprocal};
+    product_high <= {23'd0, sample_root_phase[8:5]} * reciprocal;
+    product_shift_phase <= shift_phase(sample_shift_index);
+    product_table_phase <= {~sample_code[1], sample_code[0], 14'h2000};
+  end
+
+  // rounded (k R_N + 2^15) >> 16
+  logic        rounded_valid;
+  logic        rounded_long;
+  logic [31:0] rounded_sum;
+  logic [15:0] rounded_phase;
+  logic [15:0] rounded_shift_phase;
+  logic [15:0] rounded_table_phase;
+
+  assign rounded_sum = product_low + {product_high, 5'd0} + 32'h0000_8000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) rounded_valid <= 1'b0;
+    else rounded_valid <= product_valid;
+    rounded_long <= product_long;
+    rounded_phase <= rounded_sum[31:16];
+    rounded_shift_phase <= product_shift_phase;
+    rounded_table_phase <= product_table_phase;
+  end
+
+  // phase of r(n), then cosine and sine
+  logic        phase_valid;
+  logic [15:0] phase;
+  logic [1:0]  sincos_valid;
+  logic signed [15:0] cos_value;
+  logic signed [15:0] sin_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) phase_valid <= 1'b0;
+    else phase_valid <= rounded_valid;
+    phase <= rounded_long ? rounded_shift_phase - rounded_phase : rounded_table_phase + rounded_shift_phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) sincos_valid <= '0;
+    else sincos_valid <= {sincos_valid[0], phase_valid};
+  end
+
+  sincos u_sincos (
+    .clk     (clk),
+    .phase   (phase),
+    .cos_out (cos_value),
+    .sin_out (sin_value)
+  );
+
+  // output queue, sized for every sample in flight
+  logic [31:0] fifo [FIFO_DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  fifo_count;
+  logic        fifo_push;
+  logic        fifo_pop;
+
+  assign fifo_push = sincos_valid[1];
+  assign fifo_pop = seq_valid && seq_ready;
+  assign seq_valid = (fifo_count != 4'd0);
+  assign seq_data = fifo[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) fifo[write_pointer] <= {sin_value, cos_value};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+      outstanding <= '0;
+    end else begin
+      if (fifo_push) write_pointer <= write_pointer + 3'd1;
+      if (fifo_pop) read_pointer <= read_pointer + 3'd1;
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      outstanding <= outstanding + 4'(issue) - 4'(fifo_pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,356 @@
+module idft_pass
+  import idft_plan_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [4:0]  prb_count,
+  output logic        busy,
+  output logic        odd_passes,
+
+  output logic        read_req,
+  output logic        read_home,
+  output logic [7:0]  read_addr,
+  input  logic [31:0] home_rdata,
+  input  logic [31:0] other_rdata,
+
+  output logic        write_req,
+  output logic        write_home,
+  output logic [7:0]  write_addr,
+  output logic [31:0] write_data
+);
+
+  // plan of the block
+  radix_list_t radices;
+  span_list_t  spans;
+  logic [1:0]  passes;
+  logic [28:0] twiddle_step;
+  logic [7:0]  block_length;
+
+  assign radices = plan_radices(prb_count);
+  assign spans = plan_spans(prb_count);
+  assign passes = plan_passes(prb_count);
+  assign twiddle_step = plan_twiddle_step(prb_count);
+  assign block_length = spans[0];
+  assign odd_passes = passes[0];
+
+  // parameters of the current pass
+  logic [1:0] pass;
+  logic [2:0] radix;
+  logic [2:0] previous_radix;
+  logic [7:0] span;
+  logic [7:0] sub_span;
+  logic [7:0] previous_stride;
+
+  always_comb begin
+    radix = radices[0];
+    previous_radix = 3'd4;
+    span = spans[1];
+    sub_span = spans[2];
+    previous_stride = 8'd1;
+    case (pass)
+      2'd1: begin
+        radix = radices[1];
+        previous_radix = radices[0];
+        span = spans[2];
+        sub_span = spans[3];
+        previous_stride = 8'd4;
+      end
+      2'd2: begin
+        radix = radices[2];
+        previous_radix = radices[1];
+        span = spans[3];
+        sub_span = spans[4];
+        previous_stride = {3'd0, radices[0], 2'd0};
+      end
+      default: ;
+    endcase
+  end
+
+  assign read_home = pass[0];
+  assign write_home = ~pass[0];
+
+  // pass sequencing
+  logic       reading;
+  logic       pass_start;
+  logic       last_read;
+  logic       last_write;
+  logic       pass_writes_done;
+
+  assign pass_start = start | (busy & pass_writes_done & pass != passes - 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      reading <= 1'b0;
+      pass <= '0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        pass <= '0;
+      end else if (pass_start) begin
+        pass <= pass + 2'd1;
+      end else if (busy && pass_writes_done) begin
+        busy <= 1'b0;
+      end
+      if (pass_start) begin
+        reading <= 1'b1;
+      end else if (last_read) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  // read order: blocks of span, then k0, then the butterfly inputs q
+  logic [7:0] block_base;
+  logic [2:0] block_index;
+  logic [7:0] block_step;
+  logic [5:0] k0;
+  logic [2:0] q;
+  logic [7:0] q_offset;
+  logic       group_end;
+  logic       block_end;
+
+  assign group_end = q == radix - 3'd1;
+  assign block_end = group_end && k0 == 6'(sub_span - 8'd1);
+  assign last_read = reading && block_end && block_base + span == block_length;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      block_base <= '0;
+      block_index <= '0;
+      block_step <= '0;
+      k0 <= '0;
+      q <= '0;
+      q_offset <= '0;
+    end else if (reading) begin
+      if (group_end) begin
+        q <= '0;
+        q_offset <= '0;
+        if (block_end) begin
+          k0 <= '0;
+          block_base <= block_base + span;
+          if (block_index == previous_radix - 3'd1) begin
+            block_index <= '0;
+            block_step <= '0;
+          end else begin
+            block_index <= block_index + 3'd1;
+            block_step <= block_step + previous_stride;
+          end
+        end else begin
+          k0 <= k0 + 6'd1;
+        end
+      end else begin
+        q <= q + 3'd1;
+        q_offset <= q_offset + sub_span;
+      end
+    end
+  end
+
+  // twiddle index of the pending twiddle of the previous stage
+  logic [9:0] read_valid;
+  logic [7:0] address_pipe [5];
+  logic [5:0] within_block;
+  logic [6:0] step_pipe;
+  logic [7:0] twiddle_index;
+  logic [4:0] zero_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[8:0], reading};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_pipe[0] <= block_base + q_offset + 8'(k0);
+    within_block <= 6'(q_offset + 8'(k0));
+    step_pipe <= 7'(block_step);
+    for (int i = 1; i < 5; i++) begin
+      address_pipe[i] <= address_pipe[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_index <= 8'(within_block * step_pipe);
+  end
+
+  always_ff @(posedge clk) begin
+    zero_pipe <= {zero_pipe[3:0], twiddle_index == 8'd0};
+  end
+
+  // phase = (index * R + 2^15) >> 16
+  logic signed [38:0] phase_product;
+  logic [15:0]        phase;
+  logic signed [15:0] twiddle_cos;
+  logic signed [15:0] twiddle_sin;
+
+  comb_multiplier #(.A_WIDTH(30), .B_WIDTH(9)) u_phase (
+    .clk     (clk),
+    .a       ({1'b0, twiddle_step}),
+    .b       ({1'b0, twiddle_index}),
+    .product (phase_product)
+  );
+
+  always_ff @(posedge clk) begin
+    phase <= 16'((phase_product[31:0] + 32'd32768) >> 16);
+  end
+
+  sincos u_sincos (
+    .clk     (clk),
+    .phase   (phase),
+    .cos_out (twiddle_cos),
+    .sin_out (twiddle_sin)
+  );
+
+  assign read_req = read_valid[4];
+  assign read_addr = address_pipe[4];
+
+  // twiddle multiply, an index of zero multiplies by exactly one
+  logic [31:0]        read_data;
+  logic signed [16:0] factor_cos;
+  logic signed [16:0] factor_sin;
+  logic signed [32:0] product_rc;
+  logic signed [32:0] product_is;
+  logic signed [32:0] product_rs;
+  logic signed [32:0] product_ic;
+  logic signed [33:0] twiddled_real_sum;
+  logic signed [33:0] twiddled_imag_sum;
+  logic signed [16:0] twiddled_real;
+  logic signed [16:0] twiddled_imag;
+
+  assign read_data = read_home ? home_rdata : other_rdata;
+  assign factor_cos = zero_pipe[4] ? 17'sd32768 : 17'(twiddle_cos);
+  assign factor_sin = zero_pipe[4] ? 17'sd0 : 17'(twiddle_sin);
+
+  comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rc (
+    .clk     (clk),
+    .a       (read_data[15:0]),
+    .b       (factor_cos),
+    .product (product_rc)
+  );
+
+  comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_is (
+    .clk     (clk),
+    .a       (read_data[31:16]),
+    .b       (factor_sin),
+    .product (product_is)
+  );
+
+  comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rs (
+    .clk     (clk),
+    .a       (read_data[15:0]),
+    .b       (factor_sin),
+    .product (product_rs)
+  );
+
+  comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_ic (
+    .clk     (clk),
+    .a       (read_data[31:16]),
+    .b       (factor_cos),
+    .product (product_ic)
+  );
+
+  assign twiddled_real_sum = 34'(product_rc) - 34'(product_is);
+  assign twiddled_imag_sum = 34'(product_rs) + 34'(product_ic);
+
+  always_ff @(posedge clk) begin
+    twiddled_real <= 17'((twiddled_real_sum + 34'sd16384 - (twiddled_real_sum < 0 ? 34'sd1 : 34'sd0)) >>> 15);
+    twiddled_imag <= 17'((twiddled_imag_sum + 34'sd16384 - (twiddled_imag_sum < 0 ? 34'sd1 : 34'sd0)) >>> 15);
+  end
+
+  // butterfly
+  logic               butterfly_valid;
+  logic signed [15:0] butterfly_real;
+  logic signed [15:0] butterfly_imag;
+
+  idft_butterfly u_butterfly (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .radix     (radix),
+    .clear     (pass_start),
+    .in_valid  (read_valid[9]),
+    .in_real   (twiddled_real),
+    .in_imag   (twiddled_imag),
+    .out_valid (butterfly_valid),
+    .out_real  (butterfly_real),
+    .out_imag  (butterfly_imag)
+  );
+
+  // write order follows the butterfly's emission order
+  logic [7:0] write_base;
+  logic [5:0] write_k0;
+  logic [2:0] emit;
+  logic [2:0] output_index;
+  logic [7:0] output_offset;
+  logic       write_group_end;
+  logic       write_block_end;
+
+  always_comb begin
+    output_index = emit;
+    if (radix == 3'd4) begin
+      case (emit)
+        3'd2: output_index = 3'd3;
+        3'd3: output_index = 3'd2;
+        default: ;
+      endcase
+    end
+    if (radix == 3'd5) begin
+      case (emit)
+        3'd2: output_index = 3'd4;
+        3'd3: output_index = 3'd2;
+        3'd4: output_index = 3'd3;
+        default: ;
+      endcase
+    end
+    case (output_index)
+      3'd1: output_offset = sub_span;
+      3'd2: output_offset = sub_span << 1;
+      3'd3: output_offset = (sub_span << 1) + sub_span;
+      3'd4: output_offset = sub_span << 2;
+      default: output_offset = '0;
+    endcase
+  end
+
+  assign write_group_end = emit == radix - 3'd1;
+  assign write_block_end = write_group_end && write_k0 == 6'(sub_span - 8'd1);
+  assign last_write = butterfly_valid && write_block_end && write_base + span == block_length;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      write_base <= '0;
+      write_k0 <= '0;
+      emit <= '0;
+    end else if (butterfly_valid) begin
+      if (write_group_end) begin
+        emit <= '0;
+        if (write_block_end) begin
+          write_k0 <= '0;
+          write_base <= write_base + span;
+        end else begin
+          write_k0 <= write_k0 + 6'd1;
+        end
+      end else begin
+        emit <= emit + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_req <= 1'b0;
+      pass_writes_done <= 1'b0;
+    end else begin
+      write_req <= butterfly_valid;
+      pass_writes_done <= last_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= write_base + output_offset + 8'(write_k0);
+    write_data <= {butterfly_imag, butterfly_real};
+  end
+
+endmodule

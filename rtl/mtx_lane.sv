@@ -1,0 +1,409 @@
+module mtx_lane #(
+  parameter int LANES = 6,
+  parameter int INDEX = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // residual vector
+  input  logic                vector_valid,
+  input  logic                vector_advance,
+  input  logic [191:0]        vector,
+  input  logic                vector_bank,
+  input  logic                vector_first,
+  output logic                vector_finished,
+  output logic                vector_done,
+
+  // factorization control
+  input  logic                factor_bank,
+  input  logic                norm_start,
+  input  logic                norm_pass,
+  input  logic [3:0]          cov_shift,
+  input  logic [23:0]         diag_load,
+  input  logic [4:0]          normalize,
+  output logic                norm_finished,
+  input  logic                update_start,
+  input  logic [2:0]          buffer_column [2],
+  input  logic [7:0]          buffer_valid [2],
+  input  logic signed [17:0]  buffer_re [2][8],
+  input  logic signed [17:0]  buffer_im [2][8],
+  output logic [3:0]          update_column,
+
+  // write strobes and entries of the factor bank
+  output logic                write_valid,
+  output logic [4:0]          write_slot,
+  output logic                write_count,
+  output logic [22:0]         diagonal_value,
+  output logic signed [39:0]  entry_re [(35-INDEX)/LANES+1],
+  output logic signed [39:0]  entry_im [(35-INDEX)/LANES+1]
+);
+
+  localparam int SLOTS = (35 - INDEX) / LANES + 1;
+  localparam int LAST = SLOTS - 1;
+
+  localparam logic [2:0] OP_ACCUMULATE = 3'd0;
+  localparam logic [2:0] OP_UPDATE = 3'd1;
+  localparam logic [2:0] OP_AVERAGE = 3'd2;
+  localparam logic [2:0] OP_NORMALIZE = 3'd3;
+
+  function automatic int row_of(input int entry);
+    int column;
+    int first;
+    column = 0;
+    first = 0;
+    while (entry >= first + 8 - column) begin
+      first += 8 - column;
+      column++;
+    end
+    return column + entry - first;
+  endfunction
+
+  function automatic int column_of(input int entry);
+    int column;
+    int first;
+    column = 0;
+    first = 0;
+    while (entry >= first + 8 - column) begin
+      first += 8 - column;
+      column++;
+    end
+    return column;
+  endfunction
+
+  function automatic logic [SLOTS*6-1:0] position_table();
+    logic [SLOTS*6-1:0] positions;
+    for (int s = 0; s < SLOTS; s++) begin
+      positions[s*6 +: 3] = 3'(row_of(s * LANES + INDEX));
+      positions[s*6+3 +: 3] = 3'(column_of(s * LANES + INDEX));
+    end
+    return positions;
+  endfunction
+
+  // first slot whose entry lies right of column c, for c = 0..7
+  function automatic logic [8*5-1:0] start_table();
+    logic [8*5-1:0] starts;
+    for (int c = 0; c < 8; c++) begin
+      starts[c*5 +: 5] = 5'(SLOTS);
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (column_of(s * LANES + INDEX) > c) starts[c*5 +: 5] = 5'(s);
+      end
+    end
+    return starts;
+  endfunction
+
+  localparam logic [SLOTS*6-1:0] POSITIONS = position_table();
+  localparam logic [8*5-1:0] STARTS = start_table();
+
+  // issue state
+  logic [4:0]  accumulate_slot;
+  logic [4:0]  norm_slot;
+  logic        norm_active;
+  logic        norm_second;
+  logic [4:0]  update_slot;
+  logic        update_active;
+  logic [2:0]  update_row;
+  logic [2:0]  update_col;
+  logic        update_ready;
+  logic        issue_norm;
+  logic        issue_update;
+  logic        issue_accumulate;
+  logic [2:0]  vector_row;
+  logic [2:0]  vector_col;
+
+  assign update_row = POSITIONS[update_slot*6 +: 3];
+  assign update_col = POSITIONS[update_slot*6+3 +: 3];
+  assign vector_row = POSITIONS[accumulate_slot*6 +: 3];
+  assign vector_col = POSITIONS[accumulate_slot*6+3 +: 3];
+
+  // an update needs its two factor entries of the current column in the broadcast buffer
+  assign update_ready = update_active
+                      & (buffer_column[update_column[0]] == update_column[2:0])
+                      & buffer_valid[update_column[0]][update_row];
+
+  assign issue_norm = norm_active;
+  assign issue_update = ~norm_active & update_ready;
+  assign issue_accumulate = ~norm_active & ~update_ready & vector_valid & ~vector_finished;
+  assign vector_done = vector_finished | (issue_accumulate & (accumulate_slot == 5'(LAST)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_slot <= '0;
+      vector_finished <= 1'b0;
+    end
+    else if (vector_advance) begin
+      accumulate_slot <= '0;
+      vector_finished <= 1'b0;
+    end
+    else if (issue_accumulate) begin
+      accumulate_slot <= (accumulate_slot == 5'(LAST)) ? 5'd0 : accumulate_slot + 5'd1;
+      vector_finished <= (accumulate_slot == 5'(LAST));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_active <= 1'b0;
+      norm_slot <= '0;
+      norm_second <= 1'b0;
+      norm_finished <= 1'b0;
+    end
+    else if (norm_start) begin
+      norm_active <= 1'b1;
+      norm_slot <= '0;
+      norm_second <= norm_pass;
+      norm_finished <= 1'b0;
+    end
+    else if (issue_norm) begin
+      norm_active <= (norm_slot != 5'(LAST));
+      norm_slot <= norm_slot + 5'd1;
+      norm_finished <= (norm_slot == 5'(LAST));
+    end
+  end
+
+  // update walk, one column after the other
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_active <= 1'b0;
+      update_column <= 4'd7;
+      update_slot <= '0;
+    end
+    else if (update_start) begin
+      update_column <= '0;
+      update_slot <= STARTS[4:0];
+      update_active <= (STARTS[4:0] <= 5'(LAST));
+    end
+    else if (update_column != 4'd7) begin
+      if (!update_active) begin
+        update_column <= update_column + 4'd1;
+        update_slot <= STARTS[(update_column + 4'd1)*5 +: 5];
+        update_active <= (update_column != 4'd6) & (STARTS[(update_column + 4'd1)*5 +: 5] <= 5'(LAST));
+      end
+      else if (issue_update) begin
+        if (update_slot == 5'(LAST)) begin
+          update_active <= 1'b0;
+        end
+        else begin
+          update_slot <= update_slot + 5'd1;
+        end
+      end
+    end
+  end
+
+  // operand stage
+  logic [2:0]          op_1;
+  logic                valid_1;
+  logic                bank_1;
+  logic [4:0]          slot_1;
+  logic                first_1;
+  logic                diagonal_1;
+  logic signed [17:0]  a_re;
+  logic signed [17:0]  a_im;
+  logic signed [17:0]  b_re;
+  logic signed [17:0]  b_im;
+  logic signed [39:0]  norm_re_1;
+  logic signed [39:0]  norm_im_1;
+  logic signed [39:0]  bank_re [2][SLOTS];
+  logic signed [39:0]  bank_im [2][SLOTS];
+  logic [4:0]          issue_slot;
+  logic [2:0]          issue_row;
+  logic [2:0]          issue_col;
+
+  function automatic logic signed [17:0] residual(input logic [191:0] word, input int index);
+    return 18'(signed'(word[index*12 +: 12]));
+  endfunction
+
+  assign issue_slot = issue_norm ? norm_slot : (issue_update ? update_slot : accumulate_slot);
+  assign issue_row = POSITIONS[issue_slot*6 +: 3];
+  assign issue_col = POSITIONS[issue_slot*6+3 +: 3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end
+    else begin
+      valid_1 <= issue_norm | issue_update | issue_accumulate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_1 <= issue_slot;
+    diagonal_1 <= (issue_row == issue_col);
+    first_1 <= vector_first;
+    if (issue_norm) begin
+      op_1 <= norm_second ? OP_NORMALIZE : OP_AVERAGE;
+      bank_1 <= factor_bank;
+    end
+    else if (issue_update) begin
+      op_1 <= OP_UPDATE;
+      bank_1 <= factor_bank;
+    end
+    else begin
+      op_1 <= OP_ACCUMULATE;
+      bank_1 <= vector_bank;
+    end
+    if (issue_update) begin
+      a_re <= buffer_re[update_column[0]][issue_row];
+      a_im <= buffer_im[update_column[0]][issue_row];
+      b_re <= buffer_re[update_column[0]][issue_col];
+      b_im <= buffer_im[update_column[0]][issue_col];
+    end
+    else begin
+      a_re <= residual(vector, 2 * issue_row);
+      a_im <= residual(vector, 2 * issue_row + 1);
+      b_re <= residual(vector, 2 * issue_col);
+      b_im <= residual(vector, 2 * issue_col + 1);
+    end
+    norm_re_1 <= bank_re[factor_bank][issue_slot];
+    norm_im_1 <= bank_im[factor_bank][issue_slot];
+  end
+
+  // product a * conj(b), two stages
+  logic signed [36:0]  product_re;
+  logic signed [36:0]  product_im;
+
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18)) u_cmul (
+    .clk        (clk),
+    .mode       (2'd2),
+    .a_re       (a_re),
+    .a_im       (a_im),
+    .b_re       (b_re),
+    .b_im       (b_im),
+    .product_re (product_re),
+    .product_im (product_im)
+  );
+
+  // averaging and normalization, two stages beside the multiplier
+  logic [2:0]          op_2;
+  logic                valid_2;
+  logic                bank_2;
+  logic [4:0]          slot_2;
+  logic                first_2;
+  logic                diagonal_2;
+  logic signed [46:0]  norm_re_2;
+  logic signed [46:0]  norm_im_2;
+  logic [2:0]          op_3;
+  logic                valid_3;
+  logic                bank_3;
+  logic [4:0]          slot_3;
+  logic                first_3;
+  logic                diagonal_3;
+  logic signed [23:0]  norm_re_3;
+  logic signed [23:0]  norm_im_3;
+  logic signed [39:0]  half;
+
+  function automatic logic signed [23:0] saturate24(input logic signed [46:0] value);
+    if (value > 47'sd8388607) return 24'sh7fffff;
+    if (value < -47'sd8388608) return 24'sh800000;
+    return value[23:0];
+  endfunction
+
+  assign half = (cov_shift == 4'd0) ? 40'sd0 : (40'sd1 <<< (cov_shift - 4'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end
+    else begin
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_2 <= op_1;
+    bank_2 <= bank_1;
+    slot_2 <= slot_1;
+    first_2 <= first_1;
+    diagonal_2 <= diagonal_1;
+    if (op_1 == OP_AVERAGE) begin
+      norm_re_2 <= 47'(norm_re_1 + half - 40'((cov_shift != 4'd0) & norm_re_1[39]));
+      norm_im_2 <= 47'(norm_im_1 + half - 40'((cov_shift != 4'd0) & norm_im_1[39]));
+    end
+    else begin
+      norm_re_2 <= 47'(norm_re_1) <<< normalize;
+      norm_im_2 <= 47'(norm_im_1) <<< normalize;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_3 <= op_2;
+    bank_3 <= bank_2;
+    slot_3 <= slot_2;
+    first_3 <= first_2;
+    diagonal_3 <= diagonal_2;
+    if (op_2 == OP_AVERAGE) begin
+      norm_re_3 <= saturate24(norm_re_2 >>> cov_shift);
+      norm_im_3 <= saturate24(norm_im_2 >>> cov_shift);
+    end
+    else begin
+      norm_re_3 <= saturate24(norm_re_2);
+      norm_im_3 <= saturate24(norm_im_2);
+    end
+  end
+
+  // accumulate loop, one cycle from the bank through the adder back into the bank
+  logic signed [39:0]  current_re;
+  logic signed [39:0]  current_im;
+  logic signed [39:0]  next_re;
+  logic signed [39:0]  next_im;
+  logic [24:0]         loaded;
+  logic [22:0]         diagonal;
+
+  assign current_re = bank_re[bank_3][slot_3];
+  assign current_im = bank_im[bank_3][slot_3];
+  assign loaded = {1'b0, norm_re_3} + {1'b0, diag_load};
+  assign diagonal = loaded[24:23] != 2'b00 ? 23'h7fffff : loaded[22:0];
+
+  always_comb begin
+    case (op_3)
+      OP_ACCUMULATE: begin
+        next_re = (first_3 ? 40'sd0 : current_re) + 40'(product_re);
+        next_im = (first_3 ? 40'sd0 : current_im) + 40'(product_im);
+      end
+      OP_UPDATE: begin
+        next_re = current_re - 40'(product_re);
+        next_im = current_im - 40'(product_im);
+      end
+      OP_AVERAGE: begin
+        next_re = diagonal_3 ? 40'(diagonal) : 40'(norm_re_3);
+        next_im = 40'(norm_im_3);
+      end
+      default: begin
+        next_re = 40'(norm_re_3) <<< 11;
+        next_im = 40'(norm_im_3) <<< 11;
+      end
+    endcase
+  end
+
+  // one clock gate per bank
+  logic [1:0] bank_clock;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((valid_3 & (bank_3 == 1'(b))) | ~rst_n),
+      .scan_enable (scan_en),
+      .gated_clk   (bank_clock[b])
+    );
+
+    always_ff @(posedge bank_clock[b]) begin
+      if (valid_3 && bank_3 == 1'(b)) begin
+        bank_re[b][slot_3] <= next_re;
+        bank_im[b][slot_3] <= next_im;
+      end
+    end
+  end
+
+  assign write_valid = valid_3;
+  assign write_slot = slot_3;
+  assign write_count = valid_3 & ((op_3 == OP_UPDATE) | (op_3 == OP_NORMALIZE));
+  assign diagonal_value = (valid_3 & (op_3 == OP_AVERAGE) & diagonal_3) ? diagonal : 23'd0;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_entry
+    assign entry_re[s] = bank_re[factor_bank][s];
+    assign entry_im[s] = bank_im[factor_bank][s];
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+module mtx_scale #(
+  parameter int TAG_WIDTH = 9
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  in_valid,
+  input  logic signed [47:0]    in_re,
+  input  logic signed [47:0]    in_im,
+  input  logic [5:0]            in_shift,
+  input  logic                  in_factor,
+  input  logic [TAG_WIDTH-1:0]  in_tag,
+  output logic [TAG_WIDTH-1:0]  mantissa_tag,
+  input  logic [16:0]           mantissa,
+  output logic                  out_valid,
+  output logic signed [23:0]    out_re,
+  output logic signed [23:0]    out_im,
+  output logic [TAG_WIDTH-1:0]  out_tag
+);
+
+  logic [4:0]                  valid;
+  logic [TAG_WIDTH-1:0]        tag [5];
+  logic [4:0]                  factor;
+  logic signed [47:0]          value_re;
+  logic signed [47:0]          value_im;
+  logic [5:0]                  shift;
+  logic [5:0]                  shift_rounded;
+  logic signed [47:0]          half;
+  logic signed [48:0]          rounded_re;
+  logic signed [48:0]          rounded_im;
+  logic signed [48:0]          shifted_re;
+  logic signed [48:0]          shifted_im;
+  logic signed [23:0]          narrow_re;
+  logic signed [23:0]          narrow_im;
+  logic signed [41:0]          product_re;
+  logic signed [41:0]          product_im;
+
+  function automatic logic signed [23:0] saturate24(input logic signed [48:0] value);
+    if (value > 49'sd8388607) return 24'sh7fffff;
+    if (value < -49'sd8388608) return 24'sh800000;
+    return value[23:0];
+  endfunction
+
+  function automatic logic signed [23:0] round_out(input logic signed [41:0] value, input logic factor_width);
+    logic signed [41:0] sum;
+    logic signed [41:0] result;
+    if (factor_width) begin
+      sum = value + 42'sh000_0040_0000 - 42'(value[41]);
+      result = sum >>> 23;
+      if (result > 42'sd131071) return 24'sd131071;
+      if (result < -42'sd131072) return -24'sd131072;
+      return result[23:0];
+    end
+    sum = value + 42'sh000_0001_0000 - 42'(value[41]);
+    result = sum >>> 17;
+    if (result > 42'sd8388607) return 24'sh7fffff;
+    if (result < -42'sd8388608) return 24'sh800000;
+    return result[23:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end
+    else begin
+      valid <= {valid[3:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[0] <= in_tag;
+    for (int s = 1; s < 5; s++) begin
+      tag[s] <= tag[s-1];
+    end
+    factor <= {factor[3:0], in_factor};
+  end
+
+  // input
+  always_ff @(posedge clk) begin
+    value_re <= in_re;
+    value_im <= in_im;
+    shift <= in_shift;
+  end
+
+  // rounding offset, half of the dropped weight less one for negative values
+  assign half = (shift == 6'd0) ? 48'sd0 : (48'sd1 <<< (shift - 6'd1));
+
+  always_ff @(posedge clk) begin
+    rounded_re <= 49'(value_re) + 49'(half) - 49'((shift != 6'd0) & value_re[47]);
+    rounded_im <= 49'(value_im) + 49'(half) - 49'((shift != 6'd0) & value_im[47]);
+    shift_rounded <= shift;
+  end
+
+  // narrowing to 24 bits
+  assign shifted_re = rounded_re >>> shift_rounded;
+  assign shifted_im = rounded_im >>> shift_rounded;
+
+  always_ff @(posedge clk) begin
+    narrow_re <= saturate24(shifted_re);
+    narrow_im <= saturate24(shifted_im);
+  end
+
+  assign mantissa_tag = tag[2];
+
+  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_re (
+    .clk     (clk),
+    .a       (narrow_re),
+    .b       ($signed({1'b0, mantissa})),
+    .product (product_re)
+  );
+
+  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_im (
+    .clk     (clk),
+    .a       (narrow_im),
+    .b       ($signed({1'b0, mantissa})),
+    .product (product_im)
+  );
+
+  // output rounding, 18-bit factor entries or 24-bit solve values; the consumer registers the result
+  assign out_valid = valid[4];
+  assign out_re = round_out(product_re, factor[4]);
+  assign out_im = round_out(product_im, factor[4]);
+  assign out_tag = tag[4];
+
+endmodule

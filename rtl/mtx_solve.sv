@@ -1,0 +1,712 @@
+module mtx_solve (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // hop
+  input  logic                start,
+  input  logic [4:0]          prb_count,
+  input  logic [1:0]          est_slot,
+  input  logic [4:0]          normalize,
+  output logic                busy,
+  output logic                done,
+  output logic [15:0]         sinr,
+
+  // factor
+  input  logic signed [17:0]  factor_re [36],
+  input  logic signed [17:0]  factor_im [36],
+  input  logic [16:0]         inverse [8],
+  input  logic [4:0]          exponent [8],
+
+  // channel estimates
+  output logic                h_rd_req,
+  output logic [5:0]          h_rd_addr,
+  input  logic                h_rd_grant,
+  input  logic                h_rd_valid,
+  input  logic [255:0]        h_rd_data,
+
+  // scaling unit
+  output logic                scale_valid,
+  output logic signed [47:0]  scale_re,
+  output logic signed [47:0]  scale_im,
+  output logic [5:0]          scale_shift,
+  output logic [8:0]          scale_tag,
+  input  logic [8:0]          mantissa_tag,
+  output logic [16:0]         mantissa,
+  input  logic                scale_out_valid,
+  input  logic signed [23:0]  scale_out_re,
+  input  logic signed [23:0]  scale_out_im,
+  input  logic [8:0]          scale_out_tag,
+
+  // reciprocal square root
+  output logic                rsqrt_valid,
+  output logic [50:0]         rsqrt_value,
+  input  logic                rsqrt_out_valid,
+  input  logic [4:0]          rsqrt_out_exponent,
+  input  logic [16:0]         rsqrt_out_root,
+
+  // weights
+  output logic                write_valid,
+  output logic [5:0]          write_addr,
+  output logic [255:0]        write_data,
+  output logic [5:0]          write_exponent
+);
+
+  localparam logic [2:0] KIND_Z = 3'd1;
+  localparam logic [2:0] KIND_Q = 3'd2;
+  localparam logic [2:0] KIND_U = 3'd3;
+  localparam logic [2:0] KIND_W = 3'd4;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    FETCH,
+    RECEIVE,
+    MAGNITUDE,
+    FORWARD,
+    RECIPROCAL,
+    ROOT,
+    QUOTIENT,
+    SCALE_U,
+    BACKWARD,
+    LENGTH,
+    CONVERT,
+    WRITE
+  } phase_t;
+
+  function automatic int entry_index(input int row, input int column);
+    return column * 8 - (column * (column - 1)) / 2 + (row - column);
+  endfunction
+
+  phase_t              phase;
+  logic [4:0]          prb;
+  logic [4:0]          prb_total;
+  logic [1:0]          slot;
+  logic [4:0]          normalize_q;
+  logic [2:0]          row;
+  logic [3:0]          position;
+  logic signed [15:0]  h_re [8];
+  logic signed [15:0]  h_im [8];
+  logic [15:0]         magnitude_or;
+  logic [3:0]          shift;
+  logic signed [23:0]  v_re [8];
+  logic signed [23:0]  v_im [8];
+  logic signed [23:0]  w_re [8];
+  logic signed [23:0]  w_im [8];
+  logic [7:0]          z_valid;
+  logic [7:0]          u_valid;
+  logic [7:0]          w_valid;
+  logic                q_valid;
+  logic [16:0]         root;
+  logic [4:0]          root_exponent;
+  logic [16:0]         quotient;
+  logic [50:0]         g;
+  logic [3:0]          g_count;
+  logic [23:0]         w_or;
+  logic [15:0]         sinr_min;
+
+  // program position
+  logic                op_init;
+  logic                op_mac;
+  logic                op_scale;
+  logic [2:0]          op_column;
+  logic                op_ready;
+  logic                issue;
+  logic                forward;
+
+  assign forward = (phase == FORWARD);
+
+  // accumulator stages for the ready check
+  logic                valid_a;
+  logic                valid_b;
+  logic                valid_c;
+  logic                select_a;
+  logic                select_b;
+  logic                select_c;
+  logic                init_a;
+  logic                init_b;
+  logic                init_c;
+  logic [2:0]          row_a;
+  logic [2:0]          row_b;
+  logic [2:0]          row_c;
+  logic                forward_a;
+  logic                forward_b;
+  logic                forward_c;
+  logic                pending;
+
+  assign pending = (valid_a & (select_a == row[0])) | (valid_b & (select_b == row[0])) | (valid_c & (select_c == row[0]));
+
+  always_comb begin
+    op_init = 1'b0;
+    op_mac = 1'b0;
+    op_scale = 1'b0;
+    op_column = '0;
+    op_ready = 1'b0;
+    if (phase == FORWARD) begin
+      if (position == 4'd0) begin
+        op_init = 1'b1;
+        op_ready = 1'b1;
+      end
+      else if (position <= {1'b0, row}) begin
+        op_mac = 1'b1;
+        op_column = 3'(position - 4'd1);
+        op_ready = z_valid[op_column];
+      end
+      else begin
+        op_scale = 1'b1;
+        op_ready = ~pending;
+      end
+    end
+    else if (phase == BACKWARD) begin
+      if (position == 4'd0) begin
+        op_init = 1'b1;
+        op_ready = u_valid[row];
+      end
+      else if (position < 4'd8 - {1'b0, row}) begin
+        op_mac = 1'b1;
+        op_column = 3'(4'd8 - position);
+        op_ready = w_valid[op_column];
+      end
+      else begin
+        op_scale = 1'b1;
+        op_ready = ~pending;
+      end
+    end
+  end
+
+  assign issue = op_ready;
+
+  // sequencer
+  logic [2:0]  convert_index;
+  logic        convert_active;
+  logic [4:0]  convert_shift;
+  logic [5:0]  block_exponent;
+  logic [2:0]  scale_u_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      done <= 1'b0;
+    end
+    else begin
+      done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= FETCH;
+          end
+        end
+        FETCH: begin
+          if (h_rd_grant) begin
+            phase <= RECEIVE;
+          end
+        end
+        RECEIVE: begin
+          if (h_rd_valid) begin
+            phase <= MAGNITUDE;
+          end
+        end
+        MAGNITUDE: begin
+          phase <= (magnitude_or == 16'd0) ? WRITE : FORWARD;
+        end
+        FORWARD: begin
+          if (issue && op_scale && row == 3'd7) begin
+            phase <= RECIPROCAL;
+          end
+        end
+        RECIPROCAL: begin
+          if (g_count == 4'd8) begin
+            phase <= ROOT;
+          end
+        end
+        ROOT: begin
+          if (rsqrt_out_valid) begin
+            phase <= QUOTIENT;
+          end
+        end
+        QUOTIENT: begin
+          if (q_valid) begin
+            phase <= SCALE_U;
+          end
+        end
+        SCALE_U: begin
+          if (scale_u_row == 3'd0) begin
+            phase <= BACKWARD;
+          end
+        end
+        BACKWARD: begin
+          if (issue && op_scale && row == 3'd0) begin
+            phase <= LENGTH;
+          end
+        end
+        LENGTH: begin
+          if (w_valid == 8'hff) begin
+            phase <= CONVERT;
+          end
+        end
+        CONVERT: begin
+          if (!convert_active && convert_index == 3'd0) begin
+            phase <= WRITE;
+          end
+        end
+        WRITE: begin
+          if (prb + 5'd1 == prb_total) begin
+            phase <= IDLE;
+            done <= 1'b1;
+          end
+          else begin
+            phase <= FETCH;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = (phase != IDLE);
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      prb <= '0;
+      prb_total <= prb_count;
+      slot <= est_slot;
+      normalize_q <= normalize;
+    end
+    else if (phase == WRITE) begin
+      prb <= prb + 5'd1;
+    end
+  end
+
+  // channel estimate and its normalization shift
+  assign h_rd_req = (phase == FETCH);
+  assign h_rd_addr = {slot, prb[3:0]};
+
+  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
+    return value[15] ? 16'(-value) : 16'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (phase == RECEIVE && h_rd_valid) begin
+      for (int b = 0; b < 8; b++) begin
+        h_re[b] <= h_rd_data[32*b +: 16];
+        h_im[b] <= h_rd_data[32*b+16 +: 16];
+      end
+    end
+  end
+
+  logic [15:0] magnitude_next;
+
+  always_comb begin
+    magnitude_next = '0;
+    for (int b = 0; b < 8; b++) begin
+      magnitude_next |= magnitude(h_rd_data[32*b +: 16]) | magnitude(h_rd_data[32*b+16 +: 16]);
+    end
+  end
+
+  logic [4:0] leading;
+
+  always_comb begin
+    leading = '0;
+    for (int b = 0; b < 16; b++) begin
+      if (magnitude_or[b]) leading = 5'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == RECEIVE && h_rd_valid) begin
+      magnitude_or <= magnitude_next;
+    end
+    if (phase == MAGNITUDE) begin
+      shift <= (leading >= 5'd14) ? 4'd0 : 4'(5'd14 - leading);
+    end
+  end
+
+  // program counters
+  always_ff @(posedge clk) begin
+    if (phase == MAGNITUDE) begin
+      row <= '0;
+      position <= '0;
+    end
+    else if (phase == SCALE_U && scale_u_row == 3'd0) begin
+      row <= 3'd7;
+      position <= '0;
+    end
+    else if (issue) begin
+      if (op_scale) begin
+        row <= forward ? row + 3'd1 : row - 3'd1;
+        position <= '0;
+      end
+      else begin
+        position <= position + 4'd1;
+      end
+    end
+  end
+
+  // multiply-accumulate unit, a * b forward and conj(a) * b backward
+  logic signed [17:0]  a_re;
+  logic signed [17:0]  a_im;
+  logic signed [23:0]  b_re;
+  logic signed [23:0]  b_im;
+  logic [1:0]          mode;
+  logic signed [42:0]  product_re;
+  logic signed [42:0]  product_im;
+  logic signed [47:0]  acc_re [2];
+  logic signed [47:0]  acc_im [2];
+  logic [5:0]          entry;
+
+  assign entry = forward ? 6'(entry_index(int'(row), int'(op_column))) : 6'(entry_index(int'(op_column), int'(row)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+      valid_c <= 1'b0;
+    end
+    else begin
+      valid_a <= issue & (op_init | op_mac);
+      valid_b <= valid_a;
+      valid_c <= valid_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_a <= row[0];
+    init_a <= op_init;
+    row_a <= row;
+    forward_a <= forward;
+    mode <= forward ? 2'd0 : 2'd1;
+    if (op_init) begin
+      a_re <= '0;
+      a_im <= '0;
+    end
+    else begin
+      a_re <= factor_re[entry];
+      a_im <= factor_im[entry];
+    end
+    b_re <= forward ? v_re[op_column] : w_re[op_column];
+    b_im <= forward ? v_im[op_column] : w_im[op_column];
+    select_b <= select_a;
+    init_b <= init_a;
+    row_b <= row_a;
+    forward_b <= forward_a;
+    select_c <= select_b;
+    init_c <= init_b;
+    row_c <= row_b;
+    forward_c <= forward_b;
+  end
+
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_cmul (
+    .clk        (clk),
+    .mode       (mode),
+    .a_re       (a_re),
+    .a_im       (a_im),
+    .b_re       (b_re),
+    .b_im       (b_im),
+    .product_re (product_re),
+    .product_im (product_im)
+  );
+
+  logic signed [47:0] init_re;
+  logic signed [47:0] init_im;
+
+  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33
+  assign init_re = forward_c ? (48'(h_re[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_re[row_c]) <<< 14);
+  assign init_im = forward_c ? (48'(h_im[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_im[row_c]) <<< 14);
+
+  always_ff @(posedge clk) begin
+    if (valid_c) begin
+      acc_re[select_c] <= (init_c ? init_re : acc_re[select_c]) - 48'(product_re);
+      acc_im[select_c] <= (init_c ? init_im : acc_im[select_c]) - 48'(product_im);
+    end
+  end
+
+  // requests to the scaling unit
+  always_comb begin
+    scale_valid = 1'b0;
+    scale_re = acc_re[row[0]];
+    scale_im = acc_im[row[0]];
+    scale_shift = 6'(5'd17 - exponent[row]);
+    scale_tag = {forward ? KIND_Z : KIND_W, row, 3'd0};
+    if ((phase == FORWARD || phase == BACKWARD) && issue && op_scale) begin
+      scale_valid = 1'b1;
+    end
+    else if (phase == ROOT && rsqrt_out_valid) begin
+      scale_valid = 1'b1;
+      scale_re = 48'(rsqrt_out_root);
+      scale_im = '0;
+      scale_shift = '0;
+      scale_tag = {KIND_Q, 6'd0};
+    end
+    else if (phase == SCALE_U) begin
+      scale_valid = 1'b1;
+      scale_re = 48'(v_re[scale_u_row]) <<< 24;
+      scale_im = 48'(v_im[scale_u_row]) <<< 24;
+      scale_shift = 6'({root_exponent, 1'b0} - 6'd11);
+      scale_tag = {KIND_U, scale_u_row, 3'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == QUOTIENT) begin
+      scale_u_row <= 3'd7;
+    end
+    else if (phase == SCALE_U) begin
+      scale_u_row <= scale_u_row - 3'd1;
+    end
+  end
+
+  always_comb begin
+    case (mantissa_tag[8:6])
+      KIND_Q: mantissa = root;
+      KIND_U: mantissa = quotient;
+      default: mantissa = inverse[mantissa_tag[5:3]];
+    endcase
+  end
+
+  // results of the scaling unit
+  logic [2:0] out_row;
+  logic [2:0] out_kind;
+
+  assign out_row = scale_out_tag[5:3];
+  assign out_kind = scale_out_tag[8:6];
+
+  function automatic logic [23:0] magnitude24(input logic signed [23:0] value);
+    return value[23] ? 24'(-value) : 24'(value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_valid <= '0;
+      u_valid <= '0;
+      w_valid <= '0;
+      q_valid <= 1'b0;
+    end
+    else if (phase == MAGNITUDE) begin
+      z_valid <= '0;
+      u_valid <= '0;
+      w_valid <= '0;
+      q_valid <= 1'b0;
+    end
+    else if (scale_out_valid) begin
+      case (out_kind)
+        KIND_Z: z_valid[out_row] <= 1'b1;
+        KIND_U: u_valid[out_row] <= 1'b1;
+        KIND_W: w_valid[out_row] <= 1'b1;
+        KIND_Q: q_valid <= 1'b1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_out_valid) begin
+      if (out_kind == KIND_Z || out_kind == KIND_U) begin
+        v_re[out_row] <= scale_out_re;
+        v_im[out_row] <= scale_out_im;
+      end
+      if (out_kind == KIND_W) begin
+        w_re[out_row] <= scale_out_re;
+        w_im[out_row] <= scale_out_im;
+      end
+      if (out_kind == KIND_Q) begin
+        quotient <= scale_out_re[16:0];
+      end
+    end
+    if (phase == ROOT && rsqrt_out_valid) begin
+      root <= rsqrt_out_root;
+      root_exponent <= rsqrt_out_exponent;
+    end
+  end
+
+  // squared norm of z
+  logic               square_valid;
+  logic               square_valid_b;
+  logic               square_valid_c;
+  logic signed [23:0] square_re;
+  logic signed [23:0] square_im;
+  logic signed [48:0] square_sum;
+  logic signed [48:0] square_unused;
+
+  always_ff @(posedge clk) begin
+    square_re <= scale_out_re;
+    square_im <= scale_out_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      square_valid_b <= 1'b0;
+      square_valid_c <= 1'b0;
+    end
+    else begin
+      square_valid <= scale_out_valid & (out_kind == KIND_Z);
+      square_valid_b <= square_valid;
+      square_valid_c <= square_valid_b;
+    end
+  end
+
+  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24)) u_square (
+    .clk        (clk),
+    .mode       (2'd2),
+    .a_re       (square_re),
+    .a_im       (square_im),
+    .b_re       (square_re),
+    .b_im       (square_im),
+    .product_re (square_sum),
+    .product_im (square_unused)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == MAGNITUDE) begin
+      g <= '0;
+      g_count <= '0;
+    end
+    else if (square_valid_c) begin
+      g <= g + 51'(square_sum);
+      g_count <= g_count + 4'd1;
+    end
+  end
+
+  // reciprocal of g from its square root, g below 2^26 taken as 2^26
+  assign rsqrt_valid = (phase == RECIPROCAL) && (g_count == 4'd8);
+  assign rsqrt_value = (g < 51'h400_0000) ? 51'h400_0000 : g;
+
+  // sinr of the prb, g at 2^(normalize - 2 shift - 25)
+  logic [5:0]  sinr_shift;
+  logic [53:0] sinr_rounded;
+  logic [53:0] sinr_value;
+  logic        sinr_step;
+  logic [15:0] prb_sinr;
+
+  assign sinr_shift = 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sinr_step <= 1'b0;
+    end
+    else begin
+      sinr_step <= rsqrt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsqrt_valid) begin
+      sinr_rounded <= 54'(g) + (54'd1 << (sinr_shift - 6'd1));
+    end
+  end
+
+  assign sinr_value = sinr_rounded >> sinr_shift;
+
+  assign prb_sinr = (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      sinr_min <= 16'hffff;
+    end
+    else if (sinr_step && prb_sinr < sinr_min) begin
+      sinr_min <= prb_sinr;
+    end
+    else if (phase == MAGNITUDE && magnitude_or == 16'd0) begin
+      sinr_min <= '0;
+    end
+  end
+
+  assign sinr = sinr_min;
+
+  // block floating point
+  logic [4:0] w_leading;
+  logic [4:0] natural_shift;
+  logic signed [5:0] natural;
+  logic signed [6:0] exponent_natural;
+
+  always_ff @(posedge clk) begin
+    if (phase == MAGNITUDE) begin
+      w_or <= '0;
+    end
+    else if (scale_out_valid && out_kind == KIND_W) begin
+      w_or <= w_or | magnitude24(scale_out_re) | magnitude24(scale_out_im);
+    end
+  end
+
+  always_comb begin
+    w_leading = '0;
+    for (int b = 0; b < 24; b++) begin
+      if (w_or[b]) w_leading = 5'(b);
+    end
+  end
+
+  // natural = length - 15, exponent = 16 - shift - natural, clipped at zero
+  assign natural = 6'(w_leading) + 6'sd1 - 6'sd15;
+  assign exponent_natural = 7'sd16 - 7'(shift) - 7'(natural);
+
+  logic signed [38:0] convert_sum_re;
+  logic signed [38:0] convert_sum_im;
+  logic               convert_valid;
+  logic [2:0]         convert_slot;
+  logic signed [38:0] convert_half;
+
+  assign convert_half = (convert_shift == 5'd0) ? 39'sd0 : (39'sd1 <<< (convert_shift - 5'd1));
+
+  function automatic logic [15:0] saturate16(input logic signed [38:0] value);
+    if (value > 39'sd32767) return 16'h7fff;
+    if (value < -39'sd32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      convert_active <= 1'b0;
+      convert_index <= '0;
+      convert_valid <= 1'b0;
+    end
+    else begin
+      convert_valid <= convert_active;
+      if (phase == LENGTH && w_valid == 8'hff) begin
+        convert_active <= 1'b1;
+        convert_index <= '0;
+      end
+      else if (convert_active) begin
+        convert_index <= convert_index + 3'd1;
+        convert_active <= (convert_index != 3'd7);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == LENGTH && w_valid == 8'hff) begin
+      if (w_or == 24'd0 || exponent_natural < 0) begin
+        block_exponent <= '0;
+        convert_shift <= 5'(5'd30 - 5'(shift));
+      end
+      else begin
+        block_exponent <= 6'(exponent_natural);
+        convert_shift <= 5'(natural + 6'sd14);
+      end
+    end
+    if (phase == MAGNITUDE) begin
+      block_exponent <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    convert_slot <= convert_index;
+    convert_sum_re <= (39'(w_re[convert_index]) <<< 14) + convert_half - 39'((convert_shift != 5'd0) & w_re[convert_index][23]);
+    convert_sum_im <= (39'(w_im[convert_index]) <<< 14) + convert_half - 39'((convert_shift != 5'd0) & w_im[convert_index][23]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == MAGNITUDE) begin
+      write_data <= '0;
+    end
+    else if (convert_valid) begin
+      write_data[32*convert_slot +: 16] <= saturate16(convert_sum_re >>> convert_shift);
+      write_data[32*convert_slot+16 +: 16] <= saturate16(convert_sum_im >>> convert_shift);
+    end
+  end
+
+  assign write_valid = (phase == WRITE);
+  assign write_addr = {slot, prb[3:0]};
+  assign write_exponent = block_exponent;
+
+endmodule
