@@ -1,0 +1,328 @@
+package pucch_bench_pkg;
+
+  import pucch_pkg::*;
+  import pucch_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_DIAG_LOAD = 12'h00C;
+  localparam logic [11:0] REG_DROP_COUNT = 12'h010;
+  localparam logic [11:0] REG_PARITY_COUNT = 12'h014;
+  localparam logic [11:0] REG_JOB_COUNT = 12'h018;
+  localparam logic [11:0] REG_PHASE12 = 12'h400;
+  localparam logic [11:0] REG_PHASE24 = 12'h500;
+  localparam logic [11:0] REG_DMRS = 12'h600;
+  localparam logic [31:0] ID_VALUE = 32'h5055_4343;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int PRB_COUNTS [12] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16};
+
+  // bench random numbers, independent of the simulator's own generator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void random_seed(input int unsigned seed);
+    random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0) random_state = 1;
+  endfunction
+
+  function automatic int unsigned random32();
+    int unsigned x;
+    x = random_state;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state = x;
+    return x;
+  endfunction
+
+  // value in low..high
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int sat16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return int'(value);
+  endfunction
+
+  // DMRS positions of TS 38.211 Table 6.4.1.3.3.2-1, entry (N - 4) * 4 + hopping * 2 + add_dmrs
+  function automatic logic [13:0] standard_dmrs_entry(input int index);
+    int length;
+    int hopping;
+    int additional;
+    length = index / 4 + 4;
+    hopping = (index / 2) % 2;
+    additional = index % 2;
+    case (length)
+      4: return hopping ? 14'b00_0000_0000_0101 : 14'b00_0000_0000_0010;
+      5: return 14'b00_0000_0000_1001;
+      6, 7: return 14'b00_0000_0001_0010;
+      8: return 14'b00_0000_0010_0010;
+      9: return 14'b00_0000_0100_0010;
+      10: return additional ? 14'b00_0001_0100_1010 : 14'b00_0000_1000_0100;
+      11: return additional ? 14'b00_0010_0100_1010 : 14'b00_0000_1000_0100;
+      12: return additional ? 14'b00_0100_1001_0010 : 14'b00_0001_0000_0100;
+      13: return additional ? 14'b00_1000_1001_0010 : 14'b00_0010_0000_0100;
+      default: return additional ? 14'b01_0001_0010_0010 : 14'b00_0100_0000_1000;
+    endcase
+  endfunction
+
+  // The length-12 and length-24 phase tables are not typed in from TS 38.211. The bench loads a
+  // fixed pseudo-random table instead, the same in every run, which the model reads as well.
+  function automatic void bench_phase_table(output logic [23:0] table_words [90]);
+    int unsigned state;
+    state = 32'hC0DE_5EED;
+    for (int i = 0; i < 90; i++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      table_words[i] = state[23:0];
+    end
+  endfunction
+
+  function automatic desc_t make_desc(input int tag, input bit format4, input int prb_count, input int prb_start0,
+      input int prb_start1, input int start_symbol, input int symbol_count, input bit hopping, input bit add_dmrs,
+      input int hopping_id, input int slot, input int hop_mode, input bit occ_len4, input int occ_idx);
+    desc_t desc;
+    desc.tag = 8'(tag);
+    desc.format4 = format4;
+    desc.prb_count_m1 = 4'(prb_count - 1);
+    desc.prb_start0 = 9'(prb_start0);
+    desc.prb_start1 = 9'(prb_start1);
+    desc.start_symbol = 4'(start_symbol);
+    desc.symbol_count = 4'(symbol_count);
+    desc.hopping = hopping;
+    desc.add_dmrs = add_dmrs;
+    desc.hopping_id = 10'(hopping_id);
+    desc.slot = 8'(slot);
+    desc.hop_mode = 2'(hop_mode);
+    desc.occ_len4 = occ_len4;
+    desc.occ_idx = 2'(occ_idx);
+    return desc;
+  endfunction
+
+  class bench_job;
+    int number;
+    desc_t desc;
+    logic [255:0] vectors [MAX_VECTORS];
+    int vector_count;
+
+    // stimulus
+    bit send_desc;
+    bit send_re;
+    int tlast_beat;
+    int extra_beats;
+    int tuser_bad_vector;
+    int tuser_bad_field;
+    bit parity_invert;
+    bit passed_over;
+    int gap_percent;
+
+    // expectation
+    bit lost;
+    logic [23:0] diag_load;
+    logic [31:0] points [MAX_POINTS];
+    int point_count;
+    bit has_symbols;
+    logic [31:0] report0;
+    logic [31:0] report1;
+
+    // progress
+    bit desc_done;
+    longint desc_cycle;
+    bit re_done;
+    longint re_done_cycle;
+    int points_seen;
+    int point_errors;
+    bit symbols_done;
+    longint report_cycle;
+
+    function new(input int number, input desc_t desc);
+      this.number = number;
+      this.desc = desc;
+      send_desc = 1;
+      send_re = 1;
+      tlast_beat = -1;
+      extra_beats = 0;
+      tuser_bad_vector = -1;
+      tuser_bad_field = 0;
+      parity_invert = 0;
+      passed_over = 0;
+      gap_percent = 0;
+      lost = 0;
+      point_count = 0;
+      has_symbols = 0;
+      desc_done = 0;
+      re_done = 0;
+      points_seen = 0;
+      point_errors = 0;
+      symbols_done = 0;
+      report_cycle = -1;
+      vector_count = 12 * prb_count_of(desc) * int'(desc.symbol_count);
+      if (vector_count > MAX_VECTORS) vector_count = MAX_VECTORS;
+      if (vector_count < 12) vector_count = 12;
+    endfunction
+
+    function int beat_count();
+      if (tlast_beat >= 0) return tlast_beat + 1;
+      return 4 * vector_count + extra_beats;
+    endfunction
+
+    // TUSER of beat k as the switch sends it
+    function logic [20:0] tuser_of(input int beat);
+      int vector;
+      int count;
+      int symbol;
+      int prb_index;
+      int prb;
+      logic [20:0] tuser;
+      vector = beat / 4;
+      count = prb_count_of(desc);
+      if (vector >= vector_count) vector = vector_count - 1;
+      symbol = vector / (12 * count);
+      prb_index = (vector % (12 * count)) / 12;
+      prb = ((desc.hopping && symbol >= int'(desc.symbol_count) / 2) ? int'(desc.prb_start1) : int'(desc.prb_start0))
+            + prb_index;
+      tuser = {desc.tag, 4'(symbol), 9'(prb)};
+      if (vector == tuser_bad_vector)
+        case (tuser_bad_field)
+          0: tuser[8:0] = tuser[8:0] + 9'd1;
+          1: tuser[12:9] = tuser[12:9] ^ 4'd1;
+          default: tuser[20:13] = tuser[20:13] ^ 8'h80;
+        endcase
+      return tuser;
+    endfunction
+
+    function logic [63:0] tdata_of(input int beat);
+      if (beat / 4 >= vector_count) return {32'(beat) * 32'h9E37_79B9, ~(32'(beat) * 32'h85EB_CA6B)};
+      return vectors[beat / 4][64 * (beat % 4) +: 64];
+    endfunction
+
+    // channel, interferer and noise per PRB and branch; dmrs symbols carry the model's own sequence
+    function void fill_vectors(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
+        input int level);
+      logic [13:0] mask [2];
+      logic error;
+      logic [31:0] seq [MAX_HOP_DMRS];
+      logic [31:0] dmrs_sample [MAX_VECTORS];
+      bit is_dmrs [MAX_VECTORS];
+      int count;
+      int index;
+      int length;
+      int channel_re [16][8];
+      int channel_im [16][8];
+      int interferer_re [16][8];
+      int interferer_im [16][8];
+      int symbol_re;
+      int symbol_im;
+      int jammer_re;
+      int jammer_im;
+      longint value_re;
+      longint value_im;
+      int p;
+
+      count = prb_count_of(desc);
+      for (int v = 0; v < MAX_VECTORS; v++) begin
+        vectors[v] = '0;
+        is_dmrs[v] = 0;
+        dmrs_sample[v] = '0;
+      end
+
+      hop_masks(desc, dmrs_table, mask[0], mask[1], error);
+      if (error) begin
+        for (int v = 0; v < vector_count; v++)
+          for (int c = 0; c < 8; c++) vectors[v][32 * c +: 32] = random32();
+        return;
+      end
+
+      // dmrs samples back at their positions
+      for (int hop = 0; hop < 2; hop++) begin
+        if (mask[hop] == '0) continue;
+        dmrs_model_pkg::dmrs_hop(64'(desc), hop, mask[hop], phase_table, seq, length);
+        index = 0;
+        for (int k = 0; k < count; k++)
+          for (int r = 0; r < 14; r++)
+            if (mask[hop][r])
+              for (int s = 0; s < 12; s++) begin
+                dmrs_sample[r * 12 * count + 12 * k + s] = seq[index];
+                is_dmrs[r * 12 * count + 12 * k + s] = 1;
+                index++;
+              end
+      end
+
+      for (int k = 0; k < count; k++)
+        for (int b = 0; b < 8; b++) begin
+          channel_re[k][b] = random_range(-level, level);
+          channel_im[k][b] = random_range(-level, level);
+          interferer_re[k][b] = random_range(-level / 2, level / 2);
+          interferer_im[k][b] = random_range(-level / 2, level / 2);
+        end
+
+      for (int v = 0; v < vector_count; v++) begin
+        p = (v % (12 * count)) / 12;
+        if (is_dmrs[v]) begin
+          symbol_re = int'(signed'(dmrs_sample[v][15:0]));
+          symbol_im = int'(signed'(dmrs_sample[v][31:16]));
+        end else begin
+          symbol_re = random32() % 2 ? 23170 : -23170;
+          symbol_im = random32() % 2 ? 23170 : -23170;
+        end
+        jammer_re = random32() % 2 ? 23170 : -23170;
+        jammer_im = random32() % 2 ? 23170 : -23170;
+        for (int b = 0; b < 8; b++) begin
+          value_re = (longint'(channel_re[p][b]) * symbol_re - longint'(channel_im[p][b]) * symbol_im
+                      + longint'(interferer_re[p][b]) * jammer_re - longint'(interferer_im[p][b]) * jammer_im)
+                     >>> 15;
+          value_im = (longint'(channel_re[p][b]) * symbol_im + longint'(channel_im[p][b]) * symbol_re
+                      + longint'(interferer_re[p][b]) * jammer_im + longint'(interferer_im[p][b]) * jammer_re)
+                     >>> 15;
+          value_re += random_range(-level / 32 - 1, level / 32 + 1);
+          value_im += random_range(-level / 32 - 1, level / 32 + 1);
+          vectors[v][32 * b +: 16] = 16'(sat16(value_re));
+          vectors[v][32 * b + 16 +: 16] = 16'(sat16(value_im));
+        end
+      end
+    endfunction
+
+    function bit expect_error_check(input logic [13:0] dmrs_table [44]);
+      return desc_error(desc, dmrs_table);
+    endfunction
+
+    // expected symbols and report, taken at the descriptor handshake
+    function void expect_results(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
+        input logic [23:0] load);
+      logic error;
+      logic [15:0] sinr0;
+      logic [15:0] sinr1;
+      logic clamped;
+      logic no_symbols;
+      diag_load = load;
+      error = desc_error(desc, dmrs_table);
+      no_symbols = error || passed_over || (tlast_beat >= 0);
+      sinr0 = '0;
+      sinr1 = '0;
+      clamped = 1'b0;
+      point_count = 0;
+      if (!no_symbols)
+        job_expect(64'(desc), dmrs_table, phase_table, load, vectors, points, point_count, error, sinr0, sinr1,
+                   clamped);
+      has_symbols = !no_symbols && point_count > 0;
+      report0 = '0;
+      report0[7:0] = desc.tag;
+      report0[8] = error;
+      report0[9] = passed_over;
+      report0[10] = (tlast_beat >= 0) && !error && !passed_over;
+      report0[11] = (extra_beats > 0) && !error && !passed_over;
+      report0[12] = (tuser_bad_vector >= 0) && !error && !passed_over;
+      report0[13] = clamped;
+      report0[14] = parity_invert && !no_symbols;
+      report1 = {sinr1, sinr0};
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,3 @@
+-F common.f
+../../rtl/axil_regs.sv
+tb_axil_regs.sv

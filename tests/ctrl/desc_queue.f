@@ -1,0 +1,3 @@
+../../rtl/pucch_pkg.sv
+../../rtl/desc_queue.sv
+tb_desc_queue.sv

@@ -1,0 +1,3 @@
+-F common.f
+../../rtl/re_ring.sv
+tb_re_ring.sv

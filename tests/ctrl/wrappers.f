@@ -1,0 +1,3 @@
+-F common.f
+tb_wrappers.sv
+sram_check.sv

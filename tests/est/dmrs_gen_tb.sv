@@ -1,0 +1,255 @@
+module dmrs_gen_tb;
+
+  import pucch_pkg::*;
+  import dmrs_model_pkg::*;
+
+  localparam int READY_LIMIT = 192;
+
+  logic              clk;
+  logic              rst_n;
+  logic              job_valid;
+  logic              job_ready;
+  logic [SLOT_W-1:0] job_slot;
+  desc_t             job_desc;
+  logic [6:0]        phase_rd_sel;
+  logic [23:0]       phase_rd_data;
+  logic              seq_req_valid;
+  logic              seq_req_ready;
+  logic [SLOT_W-1:0] seq_req_slot;
+  logic              seq_req_hop;
+  logic [13:0]       seq_req_mask;
+  logic              seq_valid;
+  logic              seq_ready;
+  logic [31:0]       seq_data;
+
+  dmrs_gen dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_slot      (job_slot),
+    .job_desc      (job_desc),
+    .phase_rd_sel  (phase_rd_sel),
+    .phase_rd_data (phase_rd_data),
+    .seq_req_valid (seq_req_valid),
+    .seq_req_ready (seq_req_ready),
+    .seq_req_slot  (seq_req_slot),
+    .seq_req_hop   (seq_req_hop),
+    .seq_req_mask  (seq_req_mask),
+    .seq_valid     (seq_valid),
+    .seq_ready     (seq_ready),
+    .seq_data      (seq_data)
+  );
+
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  // phase tables as software loads them
+  logic [23:0] phase_table [90];
+
+  assign phase_rd_data = (phase_rd_sel < 7'd90) ? phase_table[phase_rd_sel] : 24'd0;
+
+  int passed;
+  int failed;
+  int worst_ready;
+  int throttle;
+  int cycle;
+
+  // Inputs change and outputs are sampled at the falling edge, so a transfer is seen before the rising edge
+  // that takes it.
+  always @(negedge clk) cycle <= cycle + 1;
+
+  // jobs with their hop masks, one entry per slot
+  logic [63:0] slot_desc [JOB_SLOTS];
+  logic [13:0] slot_mask [JOB_SLOTS][2];
+  logic [JOB_SLOTS-1:0] slot_used;
+
+  localparam int PRB_COUNTS [12] = '{1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16};
+
+  // one or two DMRS symbols in each hop, relative to the first symbol
+  function automatic logic [13:0] random_mask(input int first, input int last);
+    logic [13:0] mask;
+    mask = '0;
+    mask[$urandom_range(first, last)] = 1'b1;
+    if ($urandom_range(0, 1) == 1) mask[$urandom_range(first, last)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] make_desc(input int prb_count, input int hop_mode, input bit format4,
+                                            input bit occ_len4, input int occ_idx, input int slot_number);
+    desc_t desc;
+    int symbols;
+    desc = '0;
+    symbols = $urandom_range(4, 14);
+    desc.tag = 8'($urandom);
+    desc.format4 = format4;
+    desc.prb_count_m1 = 4'(prb_count - 1);
+    desc.prb_start0 = 9'($urandom_range(0, 275 - prb_count));
+    desc.prb_start1 = 9'($urandom_range(0, 275 - prb_count));
+    desc.symbol_count = 4'(symbols);
+    desc.start_symbol = 4'($urandom_range(0, 14 - symbols));
+    desc.hopping = 1'($urandom);
+    desc.add_dmrs = 1'($urandom);
+    desc.hopping_id = 10'($urandom);
+    desc.slot = 8'(slot_number);
+    desc.hop_mode = 2'(hop_mode);
+    desc.occ_len4 = occ_len4;
+    desc.occ_idx = 2'(occ_idx);
+    return desc;
+  endfunction
+
+  // job handshake
+  int accepted [JOB_SLOTS];
+
+  task automatic send_job(input int slot, input logic [63:0] desc);
+    int symbols;
+    symbols = int'(desc[38:35]);
+    slot_desc[slot] = desc;
+    slot_used[slot] = 1'b1;
+    slot_mask[slot][0] = random_mask(0, symbols / 2 - 1);
+    slot_mask[slot][1] = random_mask(symbols / 2, symbols - 1);
+    @(negedge clk);
+    job_valid = 1'b1;
+    job_slot = 3'(slot);
+    job_desc = desc;
+    while (!job_ready) @(negedge clk);
+    accepted[slot] = cycle;
+    @(negedge clk);
+    job_valid = 1'b0;
+  endtask
+
+  // time from acceptance to the slot's ready flag
+  logic [JOB_SLOTS-1:0] ready_before;
+
+  always @(negedge clk) begin
+    for (int slot = 0; slot < JOB_SLOTS; slot++) begin
+      if (rst_n && dut.slot_ready[slot] && !ready_before[slot]) begin
+        if (cycle - accepted[slot] > worst_ready) worst_ready = cycle - accepted[slot];
+        if (cycle - accepted[slot] <= READY_LIMIT) begin
+          passed++;
+        end else begin
+          failed++;
+          $error("slot %0d ready %0d cycles after acceptance", slot, cycle - accepted[slot]);
+        end
+      end
+    end
+    ready_before <= dut.slot_ready;
+  end
+
+  // one request, its samples against the model
+  task automatic request_hop(input int slot, input int hop);
+    logic [31:0] expected [384];
+    int count;
+    int mismatches;
+    dmrs_hop(slot_desc[slot], hop, slot_mask[slot][hop], phase_table, expected, count);
+    @(negedge clk);
+    seq_req_valid = 1'b1;
+    seq_req_slot = 3'(slot);
+    seq_req_hop = 1'(hop);
+    seq_req_mask = slot_mask[slot][hop];
+    while (!seq_req_ready) @(negedge clk);
+    @(negedge clk);
+    seq_req_valid = 1'b0;
+    mismatches = 0;
+    for (int i = 0; i < count; i++) begin
+      forever begin
+        seq_ready = ($urandom_range(0, 99) >= throttle);
+        if (seq_valid && seq_ready) break;
+        @(negedge clk);
+      end
+      if (seq_data !== expected[i]) begin
+        mismatches++;
+        if (failed < 10 && mismatches == 1)
+          $error("desc %h hop %0d mask %b sample %0d: got %h, expected %h", slot_desc[slot], hop,
+                 slot_mask[slot][hop], i, seq_data, expected[i]);
+      end
+      @(negedge clk);
+    end
+    seq_ready = 1'b0;
+    if (mismatches == 0) passed++;
+    else failed++;
+  endtask
+
+  // a job in one slot while the previous slot streams both hops
+  int next_slot;
+
+  task automatic run_job(input logic [63:0] desc);
+    int slot;
+    int previous;
+    slot = next_slot;
+    previous = (slot + JOB_SLOTS - 1) % JOB_SLOTS;
+    next_slot = (next_slot + 1) % JOB_SLOTS;
+    fork
+      send_job(slot, desc);
+      begin
+        if (slot_used[previous]) begin
+          request_hop(previous, 0);
+          request_hop(previous, 1);
+        end
+      end
+    join
+  endtask
+
+  initial begin
+    int slot_number;
+    passed = 0;
+    failed = 0;
+    worst_ready = 0;
+    throttle = 0;
+    cycle = 0;
+    next_slot = 0;
+    slot_used = '0;
+    for (int i = 0; i < 90; i++) phase_table[i] = 24'($urandom);
+    rst_n = 1'b0;
+    job_valid = 1'b0;
+    job_slot = '0;
+    job_desc = '0;
+    seq_req_valid = 1'b0;
+    seq_req_slot = '0;
+    seq_req_hop = 1'b0;
+    seq_req_mask = '0;
+    seq_ready = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // every PRB count and hop mode, format 3
+    for (int c = 0; c < 12; c++) begin
+      for (int mode = 0; mode < 3; mode++) begin
+        slot_number = (c * 3 + mode == 0) ? 0 : (c * 3 + mode == 1) ? 159 : $urandom_range(0, 159);
+        run_job(make_desc(PRB_COUNTS[c], mode, 1'b0, 1'b0, 0, slot_number));
+      end
+    end
+
+    // format 4, every cover, every hop mode
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int code = 0; code < 6; code++)
+        run_job(make_desc(1, mode, 1'b1, code >= 2, code >= 2 ? code - 2 : code, $urandom_range(0, 159)));
+    end
+
+    // random jobs under consumer stalls
+    throttle = 30;
+    for (int n = 0; n < 60; n++) begin
+      int c;
+      int f4;
+      c = $urandom_range(0, 11);
+      f4 = (c == 0) ? $urandom_range(0, 1) : 0;
+      run_job(make_desc(PRB_COUNTS[c], $urandom_range(0, 2), 1'(f4), 1'($urandom), $urandom_range(0, 1),
+                        $urandom_range(0, 159)));
+    end
+    throttle = 0;
+
+    // last job's hops
+    request_hop((next_slot + JOB_SLOTS - 1) % JOB_SLOTS, 0);
+    request_hop((next_slot + JOB_SLOTS - 1) % JOB_SLOTS, 1);
+    repeat (20) @(negedge clk);
+    if (seq_valid) begin
+      failed++;
+      $error("samples left after the last request");
+    end
+
+    $display("dmrs_gen: worst readiness %0d cycles after acceptance", worst_ready);
+    $display("dmrs_gen: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
