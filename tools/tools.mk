@@ -1,0 +1,79 @@
+# synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+define run_synthesis
+SYNTH_THREADS=$(THREADS) \
+SYNTH_TOP=$(DESIGN) \
+SYNTH_PARAMETERS='MATRIX_LANES=$(MATRIX_LANES)' \
+SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+SYNTH_FILES='$(SYNTH_FILES)' \
+SYNTH_SDC=$(FUNC_SDC) \
+SYNTH_STAGES=$(SYNTH_DIR)/stages \
+SYNTH_OUT=$(NETLIST) \
+gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+endef
+
+# layout, through the stock flow with the router as its OpenROAD
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  NUM_CORES=$(NUM_CORES) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v \
+  -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# views, one session per corner
+define run_views
+VIEW_CORNER=$(1) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+VIEW_LIBS='$(2) $(MACRO_LIBS)' VIEW_SDC=$(FUNC_SDC) \
+VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1
+endef
+
+# simulation of a bench: SIM_LIST is its file list (paths from the list's folder), SIM_TOP its top
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define run_sim
+poppy sim -F $(SIM_LIST) -v $(SIM_CELLS) --timescale 1ps/1ps --top $(SIM_TOP) --seed $(SEED) $(SIM_ARGS)
+endef
+
+# equivalence of a netlist with the RTL, in a real folder with the inputs one level below it; $(1) names the
+# check, $(2) is the netlist, and $(3) says whether the netlist holds stitched scan chains
+define run_equiv
+rm -rf $(EQUIV_ROOT)/$(1)
+mkdir -p $(EQUIV_ROOT)/$(1)/in
+cp -r $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(1)/in/stages
+gatesyn ref --top $(DESIGN) -G MATRIX_LANES=$(MATRIX_LANES) $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(library)) \
+  $(if $(3),--remove-port scan_out) --findings $(EQUIV_ROOT)/$(1)/in/ref.found -o $(EQUIV_ROOT)/$(1)/in/ref.v $(SYNTH_FILES) \
+  > $(EQUIV_ROOT)/$(1)/ref.log 2>&1
+$(if $(3),python3 scripts/drop_port.py scan_out < $(2) > $(EQUIV_ROOT)/$(1)/in/net.v,cp $(2) $(EQUIV_ROOT)/$(1)/in/net.v)
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk_core', 'aclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_core_n: 0, aresetn: 0}"; \
+  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+  echo "ignored_cells: [$(subst $(space),$(comma) ,$(strip $(EQUIV_IGNORED)))]"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: $(EQUIV_SECONDS)"; \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: equiv.log"; } > $(EQUIV_ROOT)/$(1)/job.yaml
+cd $(EQUIV_ROOT)/$(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+tail -3 $(EQUIV_ROOT)/$(1)/run.log
+endef
