@@ -1,0 +1,200 @@
+DESIGN := pucch_rx
+MATRIX_LANES ?= 6
+THREADS ?= 2
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+WORK_HOME := $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+VIEWS_DIR := $(BUILD)/views
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# libraries: slow corner, LVT as base with SLVT and RVT beside it, macros last
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_SET := LVT SLVT RVT
+corner_libs = $(foreach vt,$(VT_SET), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+MACROS := fakeram7_2048x39 fakeram7_64x256 fakeram7_256x32
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# DFFHQx4 has no scan twin, and the platform's own list keeps out the small cells that crowd routing
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+LAYOUT_DONT_USE ?= $(SYNTH_DONT_USE) ICG*
+
+# RTL sources, from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/pucch_pkg.sv $(filter-out rtl/pucch_pkg.sv,$(wildcard rtl/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
+SYNTH_FILES := $(filter-out rtl/fakeram7_%,$(RTL_FILES))
+
+comma := ,
+space := $(subst ,, )
+EQUIV_ROOT := $(realpath $(BUILD))/equiv
+EQUIV_SECONDS ?= 1800
+EQUIV_RESET_CYCLES := 8
+EQUIV_IGNORED := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place cts route final views check signoff ci sim cell_counts equiv equiv_synth early clean_flow FORCE
+
+# content stamps: a stage runs again only when the stamp's text changes
+define update_stamp
+mkdir -p $(@D)
+{ echo '$(1)'; sha256sum $(2); } > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis, with the cell counts per unit and a line of history for each run
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(call update_stamp,$(DESIGN) MATRIX_LANES=$(MATRIX_LANES) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_VERSION),$(SYNTH_FILES) $(FUNC_SDC) tools/synth.tcl)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@echo "synthesis of $(DESIGN) with MATRIX_LANES=$(MATRIX_LANES)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@start=$$(date +%s); \
+	if ! $(run_synthesis); then tail -20 $(SYNTH_DIR)/synth.log; exit 1; fi; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log
+	@grep -E '^(cells|registers|area|worst slack|total negative slack|cpu|peak memory|wall) ' $(SYNTH_DIR)/synth.log
+	@$(MAKE) --no-print-directory cell_counts
+	@echo "$$(date -u +%FT%TZ) MATRIX_LANES=$(MATRIX_LANES) $$(grep -E '^(cells|area|worst slack|wall) ' $(SYNTH_DIR)/synth.log | tr '\n' ' ')" \
+	  >> $(SYNTH_DIR)/history.txt
+
+cell_counts:
+	@tclsh scripts/cell_counts.tcl $(NETLIST) $(SLOW_LIBS) $(MACRO_LIBS) > $(SYNTH_DIR)/cell_counts.txt
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# layout stages, in the stock flow; a change of netlist, constraints or flow settings starts it again from the netlist
+FLOW_STAMP := $(WORK_HOME)/$(FLOW_VARIANT).stamp
+
+$(FLOW_STAMP): $(NETLIST) FORCE
+	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
+	mkdir -p $(@D)
+	cp $(NETLIST) $@
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) floorplan
+
+place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+
+cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) cts
+
+route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) route
+
+final: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) finish
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) finish
+
+clean_flow:
+	rm -rf $(FLOW_RESULTS) $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/$(DESIGN)/$(FLOW_VARIANT) $(FLOW_STAMP)
+
+$(FLOW_RESULTS)/%.odb.def: $(FLOW_RESULTS)/%.odb
+	$(FLOW_MAKE) $*.odb.def
+
+$(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
+	$(FLOW_MAKE) $*.odb.v
+
+# hand-off views of the final layout
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
+  $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	$(call run_views,ss,$(SLOW_LIBS))
+
+$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run_views,tt,$(TYPICAL_LIBS))
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run_views,ff,$(FAST_LIBS))
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# equivalence of the synthesized and the routed netlist with the RTL
+equiv_synth: $(NETLIST)
+	$(call run_equiv,synth,$(NETLIST),)
+
+equiv: $(FLOW_RESULTS)/5_route.odb.v $(NETLIST)
+	$(call run_equiv,route,$(FLOW_RESULTS)/5_route.odb.v,scan)
+
+# constraints and taps of the placed layout
+early: $(FLOW_RESULTS)/3_place.odb.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_RESULTS)/3_place.odb.def
+
+# the project's own short checks
+FLOW_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
+FLOW_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
+
+check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/6_final.odb
+	signoff validate signoff/$(DESIGN).limits.toml
+	signoff validate signoff/$(DESIGN).toml
+	PLACED_DEF=$(FLOW_RESULTS)/3_place.odb.def START_DEF=$(FLOW_RESULTS)/2_floorplan.odb.def \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
+
+# the whole sign-off, from the RTL to the GDS
+signoff: final check
+	signoff run signoff/$(DESIGN).toml
+
+# one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
+SEED ?= 1
+
+sim:
+	$(run_sim)
+
+# what runs on every landing
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) synth THREADS=$(NUM_CORES)
+	$(MAKE) final
+	$(MAKE) early
+	$(MAKE) check
+	$(MAKE) equiv
