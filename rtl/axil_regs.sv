@@ -84,12 +84,24 @@ module axil_regs (
   logic [3:0]  write_strobe;
   logic        write_perform;
   logic        read_perform;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
+  logic        b_valid;
+  logic        r_valid;
+
+  // The reset comes straight from its pin register, and every handshake output drops in the first cycle of reset.
+  assign s_axil_awready = aw_ready & rst_n;
+  assign s_axil_wready = w_ready & rst_n;
+  assign s_axil_arready = ar_ready & rst_n;
+  assign s_axil_bvalid = b_valid & rst_n;
+  assign s_axil_rvalid = r_valid & rst_n;
 
   assign aw_take = pin_awvalid & awready_last;
   assign w_take = pin_wvalid & wready_last;
   assign ar_take = pin_arvalid & arready_last;
-  assign write_perform = aw_held & w_held & ~s_axil_bvalid;
-  assign read_perform = ar_held & ~s_axil_rvalid;
+  assign write_perform = aw_held & w_held & ~b_valid;
+  assign read_perform = ar_held & ~r_valid;
   assign aw_held_next = (aw_held & ~write_perform) | aw_take;
   assign w_held_next = (w_held & ~write_perform) | w_take;
   assign ar_held_next = (ar_held & ~read_perform) | ar_take;
@@ -100,9 +112,9 @@ module axil_regs (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
       awready_last <= 1'b0;
       wready_last <= 1'b0;
       arready_last <= 1'b0;
@@ -112,12 +124,12 @@ module axil_regs (
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
-      s_axil_awready <= ~aw_held_next & ~ready_phase;
-      s_axil_wready <= ~w_held_next & ~ready_phase;
-      s_axil_arready <= ~ar_held_next & ~ready_phase;
-      awready_last <= s_axil_awready;
-      wready_last <= s_axil_wready;
-      arready_last <= s_axil_arready;
+      aw_ready <= ~aw_held_next & ~ready_phase;
+      w_ready <= ~w_held_next & ~ready_phase;
+      ar_ready <= ~ar_held_next & ~ready_phase;
+      awready_last <= aw_ready;
+      wready_last <= w_ready;
+      arready_last <= ar_ready;
     end
   end
 
@@ -195,10 +207,10 @@ module axil_regs (
   // write response
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      s_axil_bvalid <= 1'b0;
+      b_valid <= 1'b0;
     end
     else begin
-      s_axil_bvalid <= (s_axil_bvalid & ~s_axil_bready) | write_perform;
+      b_valid <= (b_valid & ~s_axil_bready) | write_perform;
     end
   end
 
@@ -347,10 +359,10 @@ module axil_regs (
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      s_axil_rvalid <= 1'b0;
+      r_valid <= 1'b0;
     end
     else begin
-      s_axil_rvalid <= (s_axil_rvalid & ~s_axil_rready) | read_perform;
+      r_valid <= (r_valid & ~s_axil_rready) | read_perform;
     end
   end
 

@@ -161,8 +161,20 @@ module chan_est
   logic             read_pointer;
   logic [1:0]       loaded;
 
-  always_ff @(posedge clk) begin
-    if (ring_rd_valid) vector[write_pointer] <= ring_rd_data;
+  // The wide registers below sit behind clock gates instead of load multiplexers.
+  logic [1:0] vector_clock;
+
+  for (genvar k = 0; k < 2; k++) begin : vector_entries
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((ring_rd_valid && (write_pointer == 1'(k))) | ~rst_n),
+      .scan_enable (scan_en),
+      .gated_clk   (vector_clock[k])
+    );
+
+    always_ff @(posedge vector_clock[k]) begin
+      vector[k] <= ring_rd_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -335,31 +347,38 @@ module chan_est
   logic               sum_valid;
   logic [1:0]         sum_beat;
   logic [3:0]         sum_prb;
-  logic signed [20:0] sum [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++)
       beat_sum[c] = (tag_y.first_vector ? 21'sd0 : accumulator[0][c]) + 21'(signed'(beat_y[16 * c +: 16]));
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_y.valid && !second_pass) begin
-      accumulator[0] <= accumulator[1];
-      accumulator[1] <= accumulator[2];
-      accumulator[2] <= accumulator[3];
-      accumulator[3] <= beat_sum;
-    end
+  logic accumulator_clock;
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      ((tag_y.valid && !second_pass) | ~rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator[0] <= accumulator[1];
+    accumulator[1] <= accumulator[2];
+    accumulator[2] <= accumulator[3];
+    accumulator[3] <= beat_sum;
   end
 
+  // the PRB's sums are in accumulator[3] for one cycle after each beat of its last vector
   always_ff @(posedge clk) begin
     if (!rst_n) sum_valid <= 1'b0;
     else sum_valid <= tag_y.valid && !second_pass && tag_y.last_vector;
     sum_beat <= tag_y.beat;
     sum_prb <= tag_y.prb;
-    sum <= beat_sum;
   end
 
-  // h = S 5461 / 2^16 (one DMRS symbol) or / 2^17 (two), with 5461 = 21 * 260 + 1
+  // h = S 5461 / 2^16 (one DMRS symbol) or / 2^17 (two), with 5461 = 21 * 260 + 1. 5461 is positive, so the
+  // sign of S chooses the rounding before the product is known.
   logic               scale_valid;
   logic [1:0]         scale_beat;
   logic [3:0]         scale_prb;
@@ -368,24 +387,25 @@ module chan_est
   logic               product_valid;
   logic [1:0]         product_beat;
   logic [3:0]         product_prb;
-  logic signed [34:0] product [4];
+  logic signed [18:0] product [4];
   logic               estimate_valid;
   logic [1:0]         estimate_beat;
   logic [3:0]         estimate_prb;
   logic [63:0]        estimate;
 
-  function automatic logic signed [15:0] smooth(input logic signed [34:0] value, input logic two);
-    logic signed [34:0] rounded;
-    logic signed [34:0] shifted;
-    if (two) begin
-      rounded = value + (value[34] ? 35'sh0_ffff : 35'sh1_0000);
-      shifted = rounded >>> 17;
-    end else begin
-      rounded = value + (value[34] ? 35'sh0_7fff : 35'sh0_8000);
-      shifted = rounded >>> 16;
-    end
-    if (shifted > 35'sh0_7fff) return 16'sh7fff;
-    if (shifted < -35'sh0_8000) return 16'sh8000;
+  function automatic logic signed [18:0] smoothed(input logic signed [25:0] scaled, input logic signed [20:0] sum_value,
+                                                  input logic two);
+    logic signed [34:0] value;
+    value = (35'(scaled) <<< 8) + (35'(scaled) <<< 2) + 35'(sum_value) + (two ? 35'sh1_0000 : 35'sh0_8000)
+            - 35'(sum_value[20]);
+    return value[34:16];
+  endfunction
+
+  function automatic logic signed [15:0] saturated(input logic signed [18:0] value, input logic two);
+    logic signed [18:0] shifted;
+    shifted = two ? value >>> 1 : value;
+    if (shifted > 19'sh0_7fff) return 16'sh7fff;
+    if (shifted < -19'sh0_8000) return 16'sh8000;
     return shifted[15:0];
   endfunction
 
@@ -406,10 +426,10 @@ module chan_est
     estimate_beat <= product_beat;
     estimate_prb <= product_prb;
     for (int c = 0; c < 4; c++) begin
-      scaled21[c] <= (26'(sum[c]) <<< 4) + (26'(sum[c]) <<< 2) + 26'(sum[c]);
-      scale_sum[c] <= sum[c];
-      product[c] <= (35'(scaled21[c]) <<< 8) + (35'(scaled21[c]) <<< 2) + 35'(scale_sum[c]);
-      estimate[16 * c +: 16] <= smooth(product[c], two_symbols);
+      scaled21[c] <= (26'(accumulator[3][c]) <<< 4) + (26'(accumulator[3][c]) <<< 2) + 26'(accumulator[3][c]);
+      scale_sum[c] <= accumulator[3][c];
+      product[c] <= smoothed(scaled21[c], scale_sum[c], two_symbols);
+      estimate[16 * c +: 16] <= saturated(product[c], two_symbols);
     end
   end
 
@@ -478,10 +498,19 @@ module chan_est
     if (load_delay[1]) h_prb <= load_prb;
   end
 
-  always_ff @(posedge clk) begin
+  logic h_clock;
+
+  clock_gate u_h_gate (
+    .clk         (clk),
+    .enable      (load_delay[1] | estimate_valid | (tag_y.valid && second_pass) | ~rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (h_clock)
+  );
+
+  always_ff @(posedge h_clock) begin
     if (load_delay[1]) h_word <= memory_rdata;
     else if (estimate_valid) h_word <= {estimate, h_word[255:64]};
-    else if (tag_y.valid && second_pass) h_word <= {h_word[63:0], h_word[255:64]};
+    else h_word <= {h_word[63:0], h_word[255:64]};
   end
 
   // pass 2, residual e = (y - h) / 16
@@ -534,8 +563,26 @@ module chan_est
   assign vector_done = residual_valid && (residual_beat == 2'd3);
   assign res_take = res_valid && res_ready;
 
+  logic assembly_clock;
+  logic output_clock;
+  logic output_direct;
+  logic output_load;
+
+  assign output_direct = vector_done && (!res_valid || res_take);
+  assign output_load = output_direct || (assembly_full && res_take);
+
+  clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (residual_valid | ~rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (assembly_clock)
+  );
+
+  always_ff @(posedge assembly_clock) begin
+    assembly <= complete;
+  end
+
   always_ff @(posedge clk) begin
-    if (residual_valid) assembly <= complete;
     if (vector_done) assembly_last <= residual_last;
   end
 
@@ -546,7 +593,7 @@ module chan_est
       res_claimed <= '0;
     end else begin
       res_claimed <= res_claimed + 2'(start && second_pass) - 2'(res_take);
-      if (vector_done && (!res_valid || res_take)) begin
+      if (output_direct) begin
         res_valid <= 1'b1;
       end else if (assembly_full && res_take) begin
         res_valid <= 1'b1;
@@ -559,14 +606,16 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_done && (!res_valid || res_take)) begin
-      res_data <= complete;
-      res_last <= residual_last;
-    end else if (assembly_full && res_take) begin
-      res_data <= assembly;
-      res_last <= assembly_last;
-    end
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load | ~rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    res_data <= output_direct ? complete : assembly;
+    res_last <= output_direct ? residual_last : assembly_last;
   end
 
   // pass completion

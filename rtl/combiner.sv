@@ -30,7 +30,7 @@ module combiner
   output block_info_t            out_info
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 3;
 
   // hop registers
   logic                   busy;
@@ -82,80 +82,6 @@ module combiner
     end
   end
 
-  // weight fetch into two buffers
-  logic         fetch_active;
-  logic [4:0]   fetch_prb;
-  logic [2:0]   fetch_symbols_left;
-  logic         fetch_buffer;
-  logic [1:0]   buffer_claimed;
-  logic [1:0]   buffer_valid;
-  logic [1:0]   buffer_release;
-  logic [1:0]   fetch_pipe_buffer;
-  logic [255:0] weights [2];
-  logic [5:0]   exponents [2];
-
-  assign w_rd_req = fetch_active & ~buffer_claimed[fetch_buffer];
-  assign w_rd_addr = {use_slot, fetch_prb[3:0]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_active <= 1'b0;
-    end else if (cmd_valid && cmd_ready) begin
-      fetch_active <= data_symbols != 3'd0;
-    end else if (w_rd_req && w_rd_grant && fetch_prb == prb_count - 5'd1 && fetch_symbols_left == 3'd1) begin
-      fetch_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      fetch_prb <= '0;
-      fetch_symbols_left <= data_symbols;
-      fetch_buffer <= 1'b0;
-    end else if (w_rd_req && w_rd_grant) begin
-      fetch_buffer <= ~fetch_buffer;
-      if (fetch_prb == prb_count - 5'd1) begin
-        fetch_prb <= '0;
-        fetch_symbols_left <= fetch_symbols_left - 3'd1;
-      end else begin
-        fetch_prb <= fetch_prb + 5'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fetch_pipe_buffer <= {fetch_pipe_buffer[0], fetch_buffer};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_claimed <= '0;
-      buffer_valid <= '0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (w_rd_req && w_rd_grant && fetch_buffer == 1'(i)) begin
-          buffer_claimed[i] <= 1'b1;
-        end else if (buffer_release[i]) begin
-          buffer_claimed[i] <= 1'b0;
-        end
-        if (w_rd_valid && fetch_pipe_buffer[1] == 1'(i)) begin
-          buffer_valid[i] <= 1'b1;
-        end else if (buffer_release[i]) begin
-          buffer_valid[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (w_rd_valid && fetch_pipe_buffer[1] == 1'(i)) begin
-        weights[i] <= w_rd_data;
-        exponents[i] <= w_rd_exponent;
-      end
-    end
-  end
-
   // vector requests, at most one every 4 cycles and only with room at the output
   typedef enum logic [1:0] {
     ISSUE_IDLE,
@@ -170,15 +96,15 @@ module combiner
   logic [RING_ADDR_W-1:0] issue_address;
   logic [4:0]             issue_prb;
   logic [3:0]             issue_subcarrier;
-  logic                   issue_buffer;
   logic [1:0]             spacing;
   logic [2:0]             credits;
+  logic                   fetch_needed;
   logic                   issue_grant;
   logic                   unit_end;
   logic                   symbol_end;
   logic                   point_leaves;
 
-  assign ring_rd_req = issue_state == ISSUE_RUN && buffer_valid[issue_buffer] && spacing == 2'd0 && credits != 3'd0;
+  assign ring_rd_req = issue_state == ISSUE_RUN && !fetch_needed && spacing == 2'd0 && credits != 3'd0;
   assign ring_rd_addr = issue_address;
   assign issue_grant = ring_rd_req & ring_rd_grant;
   assign unit_end = issue_subcarrier == 4'd11;
@@ -215,7 +141,6 @@ module combiner
       issue_symbols_left <= data_symbols;
       issue_prb <= '0;
       issue_subcarrier <= '0;
-      issue_buffer <= 1'b0;
     end else if (issue_state == ISSUE_SEEK) begin
       issue_address <= symbol_address;
       if (dmrs_mask[relative_symbol]) begin
@@ -226,7 +151,6 @@ module combiner
       issue_address <= issue_address + RING_ADDR_W'(1);
       issue_subcarrier <= unit_end ? 4'd0 : issue_subcarrier + 4'd1;
       if (unit_end) begin
-        issue_buffer <= ~issue_buffer;
         issue_prb <= symbol_end ? 5'd0 : issue_prb + 5'd1;
       end
       if (symbol_end) begin
@@ -251,9 +175,66 @@ module combiner
     end
   end
 
+  // One weight buffer. The next PRB's weights are read once the last vector of the PRB is three cycles past
+  // its grant, and their last quarter waits in a staging register while that vector still needs the old one.
+  logic         old_in_flight;
+  logic         old_released;
+  logic         staged;
+  logic [255:0] weights;
+  logic [5:0]   exponent;
+  logic [63:0]  staged_weights;
+  logic [5:0]   staged_exponent;
+  logic         write_last_quarter;
+
+  assign w_rd_req = fetch_needed & ~spacing[1];
+  assign w_rd_addr = {use_slot, issue_prb[3:0]};
+  assign write_last_quarter = ~old_in_flight | old_released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_needed <= 1'b0;
+      old_in_flight <= 1'b0;
+      staged <= 1'b0;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        fetch_needed <= data_symbols != 3'd0;
+      end else if (w_rd_req && w_rd_grant) begin
+        fetch_needed <= 1'b0;
+      end else if (issue_grant && unit_end && !(symbol_end && issue_symbols_left == 3'd1)) begin
+        fetch_needed <= 1'b1;
+      end
+      if (issue_grant && unit_end) begin
+        old_in_flight <= 1'b1;
+      end else if (old_released) begin
+        old_in_flight <= 1'b0;
+      end
+      if (w_rd_valid && !write_last_quarter) begin
+        staged <= 1'b1;
+      end else if (old_released) begin
+        staged <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_rd_valid) begin
+      weights[191:0] <= w_rd_data[191:0];
+    end
+    if (w_rd_valid && write_last_quarter) begin
+      weights[255:192] <= w_rd_data[255:192];
+      exponent <= w_rd_exponent;
+    end else if (staged && old_released) begin
+      weights[255:192] <= staged_weights;
+      exponent <= staged_exponent;
+    end
+    if (w_rd_valid) begin
+      staged_weights <= w_rd_data[255:192];
+      staged_exponent <= w_rd_exponent;
+    end
+  end
+
   // side information of each request, aligned with the read data 3 cycles after the grant
   typedef struct packed {
-    logic buffer;
     logic unit_end;
     logic first;
     logic last;
@@ -264,7 +245,6 @@ module combiner
   vector_info_t info_pipe [3];
   logic [2:0]   valid_pipe;
 
-  assign request_info.buffer = issue_buffer;
   assign request_info.unit_end = unit_end;
   assign request_info.first = issue_prb == 5'd0 && issue_subcarrier == 4'd0;
   assign request_info.last = symbol_end;
@@ -284,22 +264,22 @@ module combiner
     end
   end
 
-  // four beats per vector, two branches per beat
+  // four beats per vector, two branches per beat: beat 0 straight from the ring, the rest from a shift register
   logic [191:0] vector_hold;
   vector_info_t beat_info;
   logic         beat_active;
   logic [1:0]   beat;
-  logic [63:0]  x_operand;
-  logic [63:0]  w_operand;
+  logic [1:0]   quarter;
+  logic [63:0]  vector_pair;
   logic [63:0]  weight_pair;
-  logic         operand_valid;
-  logic         operand_first;
-  logic         operand_last;
 
   always_ff @(posedge clk) begin
+    vector_hold[191:128] <= ring_rd_data[255:192];
     if (ring_rd_valid) begin
-      vector_hold <= ring_rd_data[255:64];
+      vector_hold[127:0] <= ring_rd_data[191:64];
       beat_info <= info_pipe[2];
+    end else begin
+      vector_hold[127:0] <= vector_hold[191:64];
     end
   end
 
@@ -318,115 +298,101 @@ module combiner
     end
   end
 
+  assign quarter = beat_active ? beat : 2'd0;
+  assign vector_pair = valid_pipe[2] ? ring_rd_data[63:0] : vector_hold[63:0];
+  assign weight_pair = weights[64*quarter +: 64];
+  assign old_released = beat_active && beat == 2'd3 && beat_info.unit_end;
+
+  // operands of conj(w) * x with three products per branch:
+  // k1 = xr (wr - wi), k2 = wr (xi - xr), k3 = wi (xr + xi), real = k1 + k3, imaginary = k1 + k2
+  logic signed [15:0] x_real [2];
+  logic signed [16:0] x_difference [2];
+  logic signed [16:0] x_sum [2];
+  logic signed [16:0] w_difference [2];
+  logic signed [15:0] w_real [2];
+  logic signed [15:0] w_imag [2];
+  logic [2:0]         operand_flags;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      x_real[lane] <= vector_pair[32*lane +: 16];
+      x_difference[lane] <= 17'($signed(vector_pair[32*lane+16 +: 16])) - 17'($signed(vector_pair[32*lane +: 16]));
+      x_sum[lane] <= 17'($signed(vector_pair[32*lane +: 16])) + 17'($signed(vector_pair[32*lane+16 +: 16]));
+      w_difference[lane] <= 17'($signed(weight_pair[32*lane +: 16])) - 17'($signed(weight_pair[32*lane+16 +: 16]));
+      w_real[lane] <= weight_pair[32*lane +: 16];
+      w_imag[lane] <= weight_pair[32*lane+16 +: 16];
+    end
+  end
+
+  // valid, first beat and last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_flags <= '0;
+    end else begin
+      operand_flags <= {beat_active && beat == 2'd3, ~beat_active, beat_active | (ring_rd_valid & valid_pipe[2])};
+    end
+  end
+
+  // partial products, the 16-bit factor split into a signed high and an unsigned low byte
+  logic signed [24:0] high_product [2][3];
+  logic signed [24:0] low_product [2][3];
+  logic signed [16:0] wide_factor [2][3];
+  logic signed [15:0] narrow_factor [2][3];
+  logic [2:0]         product_flags;
+
   always_comb begin
-    weight_pair = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (beat_active && beat == 2'(k)) begin
-        weight_pair = weights[beat_info.buffer][64*k +: 64];
-      end
+    for (int lane = 0; lane < 2; lane++) begin
+      wide_factor[lane][0] = w_difference[lane];
+      narrow_factor[lane][0] = x_real[lane];
+      wide_factor[lane][1] = x_difference[lane];
+      narrow_factor[lane][1] = w_real[lane];
+      wide_factor[lane][2] = x_sum[lane];
+      narrow_factor[lane][2] = w_imag[lane];
     end
-    if (!beat_active) begin
-      weight_pair = weights[info_pipe[2].buffer][63:0];
-    end
-  end
-
-  assign buffer_release[0] = beat_active && beat == 2'd3 && beat_info.unit_end && !beat_info.buffer;
-  assign buffer_release[1] = beat_active && beat == 2'd3 && beat_info.unit_end && beat_info.buffer;
-
-  always_ff @(posedge clk) begin
-    w_operand <= weight_pair;
-    if (beat_active) begin
-      x_operand <= vector_hold[64*int'(beat - 2'd1) +: 64];
-    end else begin
-      x_operand <= ring_rd_data[63:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      operand_valid <= 1'b0;
-    end else begin
-      operand_valid <= beat_active | (ring_rd_valid & valid_pipe[2]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    operand_first <= ~beat_active;
-    operand_last <= beat_active && beat == 2'd3;
-  end
-
-  // two complex lanes, conj(w) * x
-  logic signed [31:0] product_rr [2];
-  logic signed [31:0] product_ii [2];
-  logic signed [31:0] product_ri [2];
-  logic signed [31:0] product_ir [2];
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_rr (
-      .clk     (clk),
-      .a       (w_operand[32*lane +: 16]),
-      .b       (x_operand[32*lane +: 16]),
-      .product (product_rr[lane])
-    );
-    comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_ii (
-      .clk     (clk),
-      .a       (w_operand[32*lane+16 +: 16]),
-      .b       (x_operand[32*lane+16 +: 16]),
-      .product (product_ii[lane])
-    );
-    comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_ri (
-      .clk     (clk),
-      .a       (w_operand[32*lane +: 16]),
-      .b       (x_operand[32*lane+16 +: 16]),
-      .product (product_ri[lane])
-    );
-    comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_ir (
-      .clk     (clk),
-      .a       (w_operand[32*lane+16 +: 16]),
-      .b       (x_operand[32*lane +: 16]),
-      .product (product_ir[lane])
-    );
-  end
-
-  // lane sums and accumulation
-  logic [2:0]         product_valid;
-  logic [2:0]         product_first;
-  logic [2:0]         product_last;
-  logic signed [32:0] lane_real [2];
-  logic signed [32:0] lane_imag [2];
-  logic signed [35:0] accumulator_real;
-  logic signed [35:0] accumulator_imag;
-  logic               accumulator_done;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= '0;
-    end else begin
-      product_valid <= {product_valid[1:0], operand_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_first <= {product_first[1:0], operand_first};
-    product_last <= {product_last[1:0], operand_last};
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      lane_real[lane] <= 33'(product_rr[lane]) + 33'(product_ii[lane]);
-      lane_imag[lane] <= 33'(product_ri[lane]) - 33'(product_ir[lane]);
+      for (int k = 0; k < 3; k++) begin
+        high_product[lane][k] <= 25'(wide_factor[lane][k] * $signed(narrow_factor[lane][k][15:8]));
+        low_product[lane][k] <= 25'(wide_factor[lane][k] * $signed({1'b0, narrow_factor[lane][k][7:0]}));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid[2]) begin
-      if (product_first[2]) begin
-        accumulator_real <= 36'(lane_real[0]) + 36'(lane_real[1]);
-        accumulator_imag <= 36'(lane_imag[0]) + 36'(lane_imag[1]);
-      end else begin
-        accumulator_real <= accumulator_real + 36'(lane_real[0]) + 36'(lane_real[1]);
-        accumulator_imag <= accumulator_imag + 36'(lane_imag[0]) + 36'(lane_imag[1]);
+    if (!rst_n) begin
+      product_flags <= '0;
+    end else begin
+      product_flags <= operand_flags;
+    end
+  end
+
+  // accumulation over the four beats
+  logic signed [35:0] product [2][3];
+  logic signed [35:0] beat_real;
+  logic signed [35:0] beat_imag;
+  logic signed [35:0] accumulator_real;
+  logic signed [35:0] accumulator_imag;
+  logic               accumulator_done;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 3; k++) begin
+        product[lane][k] = (36'(high_product[lane][k]) <<< 8) + 36'(low_product[lane][k]);
       end
+    end
+    beat_real = product[0][0] + product[0][2] + product[1][0] + product[1][2];
+    beat_imag = product[0][0] + product[0][1] + product[1][0] + product[1][1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_flags[1]) begin
+      accumulator_real <= beat_real;
+      accumulator_imag <= beat_imag;
+    end else begin
+      accumulator_real <= accumulator_real + beat_real;
+      accumulator_imag <= accumulator_imag + beat_imag;
     end
   end
 
@@ -434,57 +400,34 @@ module combiner
     if (!rst_n) begin
       accumulator_done <= 1'b0;
     end else begin
-      accumulator_done <= product_valid[2] & product_last[2];
+      accumulator_done <= product_flags[0] & product_flags[2];
     end
   end
 
-  // point information follows the vector through the lanes
-  vector_info_t lane_info;
+  // point information and exponent, taken at the last beat
   vector_info_t round_info;
-  logic [5:0]   lane_exponent;
   logic [5:0]   round_exponent;
 
   always_ff @(posedge clk) begin
     if (beat_active && beat == 2'd3) begin
-      lane_info <= beat_info;
-      lane_exponent <= exponents[beat_info.buffer];
-    end
-    if (product_valid[2] && product_last[2]) begin
-      round_info <= lane_info;
-      round_exponent <= lane_exponent;
+      round_info <= beat_info;
+      round_exponent <= exponent > 6'd37 ? 6'd37 : exponent;
     end
   end
 
   // rounding by the weight exponent, ties away from zero
-  logic               round_valid;
-  logic signed [37:0] rounded_real;
-  logic signed [37:0] rounded_imag;
   logic [5:0]         shift;
   logic signed [37:0] half;
   logic signed [37:0] shifted_real;
   logic signed [37:0] shifted_imag;
   logic [31:0]        point;
+  logic               round_valid;
 
-  assign shift = round_exponent > 6'd37 ? 6'd37 : round_exponent;
+  assign round_valid = accumulator_done;
+  assign shift = round_exponent;
   assign half = shift == 6'd0 ? 38'sd0 : (38'sd1 <<< (shift - 6'd1));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      round_valid <= 1'b0;
-    end else begin
-      round_valid <= accumulator_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accumulator_done) begin
-      rounded_real <= 38'(accumulator_real) + half - (shift != 6'd0 && accumulator_real < 0 ? 38'sd1 : 38'sd0);
-      rounded_imag <= 38'(accumulator_imag) + half - (shift != 6'd0 && accumulator_imag < 0 ? 38'sd1 : 38'sd0);
-    end
-  end
-
-  assign shifted_real = rounded_real >>> shift;
-  assign shifted_imag = rounded_imag >>> shift;
+  assign shifted_real = (38'(accumulator_real) + half - (shift != 6'd0 && accumulator_real < 0 ? 38'sd1 : 38'sd0)) >>> shift;
+  assign shifted_imag = (38'(accumulator_imag) + half - (shift != 6'd0 && accumulator_imag < 0 ? 38'sd1 : 38'sd0)) >>> shift;
 
   always_comb begin
     point[15:0] = shifted_real[15:0];
@@ -525,10 +468,10 @@ module combiner
       fifo_count <= '0;
     end else begin
       if (round_valid) begin
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= fifo_write == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_write + 2'd1;
       end
       if (point_leaves) begin
-        fifo_read <= fifo_read + 2'd1;
+        fifo_read <= fifo_read == 2'(FIFO_DEPTH - 1) ? 2'd0 : fifo_read + 2'd1;
       end
       fifo_count <= fifo_count + 3'(round_valid) - 3'(point_leaves);
     end

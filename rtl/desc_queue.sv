@@ -143,15 +143,20 @@ module desc_queue
   assign queue_error = entry_error[read_pointer];
 
   // ready counts the descriptor in the pin register and one more in flight
-  assign committed = {1'b0, count_next} + {3'd0, pin_transfer} + {3'd0, s_desc_ready};
+  logic ready;
+
+  assign committed = {1'b0, count_next} + {3'd0, pin_transfer} + {3'd0, ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_desc_ready <= 1'b0;
+      ready <= 1'b0;
     end
     else begin
-      s_desc_ready <= committed < 4'(DEPTH);
+      ready <= committed < 4'(DEPTH);
     end
   end
+
+  // The reset comes straight from its pin register, and the port drops ready in the first cycle of reset.
+  assign s_desc_ready = ready & rst_n;
 
 endmodule

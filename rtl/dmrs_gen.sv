@@ -27,7 +27,6 @@ module dmrs_gen
   logic              write_valid;
   logic [SLOT_W-1:0] write_slot;
   logic [4:0]        write_prb_count;
-  logic [3:0]        write_start_symbol;
   logic [7:0]        write_index0;
   logic [7:0]        write_index1;
   logic [55:0]       write_cyclic_shift;
@@ -42,24 +41,21 @@ module dmrs_gen
     .write_valid  (write_valid),
     .write_slot   (write_slot),
     .prb_count    (write_prb_count),
-    .start_symbol (write_start_symbol),
     .index0       (write_index0),
     .index1       (write_index1),
     .cyclic_shift (write_cyclic_shift)
   );
 
-  // parameters per job slot
+  // parameters per job slot, the PRB count kept modulo 16
   logic [JOB_SLOTS-1:0] slot_ready;
-  logic [4:0]           slot_prb_count [JOB_SLOTS];
-  logic [3:0]           slot_start_symbol [JOB_SLOTS];
+  logic [3:0]           slot_prb_count [JOB_SLOTS];
   logic [7:0]           slot_index0 [JOB_SLOTS];
   logic [7:0]           slot_index1 [JOB_SLOTS];
   logic [55:0]          slot_cyclic_shift [JOB_SLOTS];
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      slot_prb_count[write_slot] <= write_prb_count;
-      slot_start_symbol[write_slot] <= write_start_symbol;
+      slot_prb_count[write_slot] <= write_prb_count[3:0];
       slot_index0[write_slot] <= write_index0;
       slot_index1[write_slot] <= write_index1;
       slot_cyclic_shift[write_slot] <= write_cyclic_shift;
@@ -90,7 +86,6 @@ module dmrs_gen
     .record_slot         (record_slot),
     .record_ready        (slot_ready[record_slot]),
     .record_prb_count    (slot_prb_count[record_slot]),
-    .record_start_symbol (slot_start_symbol[record_slot]),
     .record_index0       (slot_index0[record_slot]),
     .record_index1       (slot_index1[record_slot]),
     .record_cyclic_shift (slot_cyclic_shift[record_slot]),

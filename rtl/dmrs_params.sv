@@ -12,7 +12,6 @@ module dmrs_params
   output logic              write_valid,
   output logic [SLOT_W-1:0] write_slot,
   output logic [4:0]        prb_count,
-  output logic [3:0]        start_symbol,
   output logic [7:0]        index0,
   output logic [7:0]        index1,
   output logic [55:0]       cyclic_shift
@@ -110,7 +109,7 @@ module dmrs_params
     end
   end
 
-  // Gold sequence
+  // Gold sequence, the cyclic shifts taken from the resource's first symbol on
   logic        gold_start;
   logic [30:0] gold_init;
   logic [14:0] gold_offset;
@@ -121,7 +120,7 @@ module dmrs_params
   always_comb begin
     gold_start = 1'b0;
     gold_init = 31'(hopping_id);
-    gold_offset = 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0});
+    gold_offset = 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0}) + 15'({first_symbol, 3'd0});
     if (state == SHIFT_START) begin
       gold_start = 1'b1;
     end else if (state == HOP_START) begin
@@ -190,53 +189,37 @@ module dmrs_params
     if (state == HOP_READ && hop_read_second) hop_bits1 <= gold_bits;
   end
 
-  // group per hop, hop 1 uses n_hop = 1 only with intra-slot hopping
-  logic [7:0] group_bits0;
-  logic [7:0] group_bits1;
-  logic [5:0] fold0;
-  logic [5:0] fold1;
-  logic [4:0] group_hop0;
-  logic [4:0] group_hop1;
-  logic [5:0] group_sum0;
-  logic [5:0] group_sum1;
-  logic [4:0] group0;
-  logic [4:0] group1;
-  logic       base_hop0;
-  logic       base_hop1;
+  // group and root of hop 0, then of hop 1 through the same steps; hop 1 uses n_hop = 1 only with intra-slot
+  // hopping
+  logic       root_hop;
+  logic [7:0] group_bits;
+  logic [5:0] group_fold;
+  logic [4:0] group_hop;
+  logic [5:0] group_sum;
+  logic [4:0] group;
+  logic       base_hop;
 
-  assign group_bits0 = (hop_mode == HOP_GROUP) ? hop_bits0 : 8'd0;
-  assign group_bits1 = (hop_mode != HOP_GROUP) ? 8'd0 : hopping ? hop_bits1 : hop_bits0;
-  assign fold0 = {2'b00, group_bits0[7:5], 1'b0} + {1'b0, group_bits0[4:0]};
-  assign fold1 = {2'b00, group_bits1[7:5], 1'b0} + {1'b0, group_bits1[4:0]};
-  assign group_sum0 = {1'b0, group_hop0} + {1'b0, remainder[4:0]};
-  assign group_sum1 = {1'b0, group_hop1} + {1'b0, remainder[4:0]};
+  assign group_bits = (hop_mode != HOP_GROUP) ? 8'd0 : (root_hop && hopping) ? hop_bits1 : hop_bits0;
+  assign group_fold = {2'b00, group_bits[7:5], 1'b0} + {1'b0, group_bits[4:0]};
+  assign group_sum = {1'b0, group_hop} + {1'b0, remainder[4:0]};
 
   always_ff @(posedge clk) begin
     if (state == GROUP) begin
-      group_hop0 <= (fold0 >= 6'd30) ? 5'(fold0 - 6'd30) : fold0[4:0];
-      group_hop1 <= (fold1 >= 6'd30) ? 5'(fold1 - 6'd30) : fold1[4:0];
-      base_hop0 <= sequence_hopping && hop_bits0[0];
-      base_hop1 <= sequence_hopping && (hopping ? hop_bits0[1] : hop_bits0[0]);
+      group_hop <= (group_fold >= 6'd30) ? 5'(group_fold - 6'd30) : group_fold[4:0];
+      base_hop <= sequence_hopping && ((root_hop && hopping) ? hop_bits0[1] : hop_bits0[0]);
     end
-    if (state == GROUP_SUM) begin
-      group0 <= (group_sum0 >= 6'd30) ? 5'(group_sum0 - 6'd30) : group_sum0[4:0];
-      group1 <= (group_sum1 >= 6'd30) ? 5'(group_sum1 - 6'd30) : group_sum1[4:0];
-    end
+    if (state == GROUP_SUM) group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
   end
 
   // Zadoff-Chu root q = floor(t/2 + 1/2) + v (-1)^t with t = floor(2 N (u + 1) / 31); x/31 = (x * 33826) >> 20
   // is exact for x < 2^14, and 2 N (u + 1) stays below 11,461
-  logic [12:0] root_product0;
-  logic [12:0] root_product1;
-  logic [8:0]  root_quotient0;
-  logic [8:0]  root_quotient1;
-  logic [34:0] scaled0;
-  logic [34:0] scaled1;
+  logic [12:0] root_product;
+  logic [8:0]  root_quotient;
+  logic [34:0] scaled;
+  logic [7:0]  root_index;
 
-  assign scaled0 = ({22'd0, root_product0} << 16) + ({22'd0, root_product0} << 11) + ({22'd0, root_product0} << 6)
-                 + ({22'd0, root_product0} << 2);
-  assign scaled1 = ({22'd0, root_product1} << 16) + ({22'd0, root_product1} << 11) + ({22'd0, root_product1} << 6)
-                 + ({22'd0, root_product1} << 2);
+  assign scaled = ({22'd0, root_product} << 16) + ({22'd0, root_product} << 11) + ({22'd0, root_product} << 6)
+                + ({22'd0, root_product} << 2);
 
   function automatic logic [7:0] root(input logic [8:0] quotient_value, input logic base);
     logic [8:0] rounded;
@@ -246,19 +229,13 @@ module dmrs_params
     return rounded[7:0] + 8'd1;
   endfunction
 
+  assign root_index = long_sequence ? root(root_quotient, base_hop) : {3'd0, group};
+
   always_ff @(posedge clk) begin
-    if (state == ROOT_PRODUCT) begin
-      root_product0 <= ZC_LENGTH[count] * ({8'd0, group0} + 13'd1);
-      root_product1 <= ZC_LENGTH[count] * ({8'd0, group1} + 13'd1);
-    end
-    if (state == ROOT_QUOTIENT) begin
-      root_quotient0 <= scaled0[28:20];
-      root_quotient1 <= scaled1[28:20];
-    end
-    if (state == ROOT_INDEX) begin
-      index0 <= long_sequence ? root(root_quotient0, base_hop0) : {3'd0, group0};
-      index1 <= long_sequence ? root(root_quotient1, base_hop1) : {3'd0, group1};
-    end
+    if (state == ROOT_PRODUCT) root_product <= ZC_LENGTH[count] * ({8'd0, group} + 13'd1);
+    if (state == ROOT_QUOTIENT) root_quotient <= scaled[28:20];
+    if (state == ROOT_INDEX && !root_hop) index0 <= root_index;
+    if (state == ROOT_INDEX && root_hop) index1 <= root_index;
   end
 
   // sequencing
@@ -266,6 +243,7 @@ module dmrs_params
     if (!rst_n) begin
       state <= IDLE;
       symbol <= '0;
+      root_hop <= 1'b0;
     end else begin
       case (state)
         IDLE: if (job_accept) state <= SHIFT_START;
@@ -280,6 +258,7 @@ module dmrs_params
         end
         SHIFT_FLUSH: if (!fold_valid && !shift_valid) state <= HOP_START;
         HOP_START: begin
+          root_hop <= 1'b0;
           if ((hop_mode == HOP_GROUP) || sequence_hopping) state <= HOP_WAIT;
           else state <= GROUP;
         end
@@ -289,7 +268,10 @@ module dmrs_params
         GROUP_SUM: state <= ROOT_PRODUCT;
         ROOT_PRODUCT: state <= ROOT_QUOTIENT;
         ROOT_QUOTIENT: state <= ROOT_INDEX;
-        ROOT_INDEX: state <= WRITE;
+        ROOT_INDEX: begin
+          root_hop <= 1'b1;
+          state <= root_hop ? WRITE : GROUP;
+        end
         default: state <= IDLE;
       endcase
     end
@@ -298,6 +280,5 @@ module dmrs_params
   assign write_valid = (state == WRITE);
   assign write_slot = slot;
   assign prb_count = count;
-  assign start_symbol = first_symbol;
 
 endmodule

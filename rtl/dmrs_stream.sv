@@ -1,5 +1,6 @@
 module dmrs_stream
   import pucch_pkg::*;
+  import sine_table_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -12,8 +13,7 @@ module dmrs_stream
 
   output logic [SLOT_W-1:0] record_slot,
   input  logic              record_ready,
-  input  logic [4:0]        record_prb_count,
-  input  logic [3:0]        record_start_symbol,
+  input  logic [3:0]        record_prb_count,
   input  logic [7:0]        record_index0,
   input  logic [7:0]        record_index1,
   input  logic [55:0]       record_cyclic_shift,
@@ -26,7 +26,7 @@ module dmrs_stream
   output logic [31:0]       seq_data
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
 
   // Zadoff-Chu length N and reciprocal floor((2^32 + N) / 2N), per PRB count
   function automatic logic [31:0][7:0] zc_lengths();
@@ -123,10 +123,10 @@ module dmrs_stream
 
   always_ff @(posedge clk) begin
     if (state == WAIT) begin
-      prb_count <= record_prb_count;
+      prb_count <= {record_prb_count == 4'd0, record_prb_count};
       index <= hop ? record_index1 : record_index0;
-      symbol0 <= record_start_symbol + first_dmrs;
-      symbol1 <= record_start_symbol + last_dmrs;
+      symbol0 <= first_dmrs;
+      symbol1 <= last_dmrs;
       two_symbols <= (first_dmrs != last_dmrs);
     end
     if (state == SYMBOLS) begin
@@ -147,7 +147,7 @@ module dmrs_stream
 
   // issue
   logic       issue;
-  logic [3:0] outstanding;
+  logic [2:0] outstanding;
   logic [4:0] prb;
   logic       second_symbol;
   logic [3:0] subcarrier;
@@ -164,7 +164,7 @@ module dmrs_stream
   logic       symbol_end;
   logic       request_end;
 
-  assign issue = (state == RUN) && (outstanding < 4'(FIFO_DEPTH));
+  assign issue = (state == RUN) && (outstanding < 3'(QUEUE_DEPTH));
   assign symbol_end = (subcarrier == 4'd11);
   assign request_end = symbol_end && (second_symbol || !two_symbols) && (prb == prb_count - 5'd1);
 
@@ -253,8 +253,8 @@ module dmrs_stream
   logic        product_long;
   logic [31:0] product_low;
   logic [26:0] product_high;
-  logic [15:0] product_shift_phase;
-  logic [15:0] product_table_phase;
+  logic [3:0]  product_shift_index;
+  logic [1:0]  product_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) product_valid <= 1'b0;
@@ -262,8 +262,8 @@ module dmrs_stream
     product_long <= sample_long;
     product_low <= {27'd0, sample_root_phase[4:0]} * {5'd0, reciprocal};
     product_high <= {23'd0, sample_root_phase[8:5]} * reciprocal;
-    product_shift_phase <= shift_phase(sample_shift_index);
-    product_table_phase <= {~sample_code[1], sample_code[0], 14'h2000};
+    product_shift_index <= sample_shift_index;
+    product_code <= sample_code;
   end
 
   // rounded (k R_N + 2^15) >> 16
@@ -271,8 +271,8 @@ module dmrs_stream
   logic        rounded_long;
   logic [31:0] rounded_sum;
   logic [15:0] rounded_phase;
-  logic [15:0] rounded_shift_phase;
-  logic [15:0] rounded_table_phase;
+  logic [3:0]  rounded_shift_index;
+  logic [1:0]  rounded_code;
 
   assign rounded_sum = product_low + {product_high, 5'd0} + 32'h0000_8000;
 
@@ -281,64 +281,100 @@ module dmrs_stream
     else rounded_valid <= product_valid;
     rounded_long <= product_long;
     rounded_phase <= rounded_sum[31:16];
-    rounded_shift_phase <= product_shift_phase;
-    rounded_table_phase <= product_table_phase;
+    rounded_shift_index <= product_shift_index;
+    rounded_code <= product_code;
   end
 
-  // phase of r(n), then cosine and sine
+  // phase of r(n), queued ahead of the cosine and sine
   logic        phase_valid;
   logic [15:0] phase;
-  logic [1:0]  sincos_valid;
-  logic signed [15:0] cos_value;
-  logic signed [15:0] sin_value;
+  logic [15:0] shift_part;
+  logic [15:0] table_part;
+
+  assign shift_part = shift_phase(rounded_shift_index);
+  assign table_part = {~rounded_code[1], rounded_code[0], 14'h2000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) phase_valid <= 1'b0;
     else phase_valid <= rounded_valid;
-    phase <= rounded_long ? rounded_shift_phase - rounded_phase : rounded_table_phase + rounded_shift_phase;
+    phase <= rounded_long ? shift_part - rounded_phase : table_part + shift_part;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) sincos_valid <= '0;
-    else sincos_valid <= {sincos_valid[0], phase_valid};
-  end
+  // Phases wait in the queue, sized for every sample in flight. Samples are needed at most once per 4 cycles,
+  // so one table lookup gives the cosine and then the sine of the head phase, with the arithmetic of sincos.
+  logic [15:0] queue [QUEUE_DEPTH];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [1:0]  head_age;
+  logic signed [15:0] cos_value;
+  logic signed [15:0] sin_value;
 
-  sincos u_sincos (
-    .clk     (clk),
-    .phase   (phase),
-    .cos_out (cos_value),
-    .sin_out (sin_value)
-  );
-
-  // output queue, sized for every sample in flight
-  logic [31:0] fifo [FIFO_DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  fifo_count;
-  logic        fifo_push;
-  logic        fifo_pop;
-
-  assign fifo_push = sincos_valid[1];
-  assign fifo_pop = seq_valid && seq_ready;
-  assign seq_valid = (fifo_count != 4'd0);
-  assign seq_data = fifo[read_pointer];
+  assign queue_push = phase_valid;
+  assign queue_pop = seq_valid && seq_ready;
+  assign seq_valid = (queue_count != 3'd0) && (head_age == 2'd3);
+  assign seq_data = {sin_value, cos_value};
 
   always_ff @(posedge clk) begin
-    if (fifo_push) fifo[write_pointer] <= {sin_value, cos_value};
+    if (queue_push) queue[write_pointer] <= phase;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      fifo_count <= '0;
+      queue_count <= '0;
       outstanding <= '0;
+      head_age <= '0;
     end else begin
-      if (fifo_push) write_pointer <= write_pointer + 3'd1;
-      if (fifo_pop) read_pointer <= read_pointer + 3'd1;
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
-      outstanding <= outstanding + 4'(issue) - 4'(fifo_pop);
+      if (queue_push) write_pointer <= write_pointer + 2'd1;
+      if (queue_pop) read_pointer <= read_pointer + 2'd1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      outstanding <= outstanding + 3'(issue) - 3'(queue_pop);
+      if (queue_pop || (queue_push && (queue_count == 3'd0))) head_age <= '0;
+      else if (head_age != 2'd3) head_age <= head_age + 2'd1;
     end
+  end
+
+  // table lookup, cosine at age 0 and sine at age 1
+  logic [15:0] head;
+  logic        lookup_sine;
+  logic        mirrored;
+  logic        negate;
+  logic [7:0]  lookup_index;
+  logic [6:0]  lookup_fraction;
+  logic        looked_sine;
+  logic signed [15:0] looked_value;
+  logic signed [8:0]  looked_step;
+  logic [6:0]  looked_fraction;
+  logic [7:0]  looked_offset;
+
+  assign head = queue[read_pointer];
+  assign lookup_sine = (head_age == 2'd1);
+  assign mirrored = lookup_sine ? head[14] : ~head[14];
+  assign negate = lookup_sine ? head[15] : head[15] ^ head[14];
+  assign lookup_index = head[13:6] ^ {8{mirrored}};
+  assign lookup_fraction = mirrored ? 7'd64 - {1'b0, head[5:0]} : {1'b0, head[5:0]};
+
+  always_ff @(posedge clk) begin
+    looked_sine <= lookup_sine;
+    looked_value <= {1'b0, sine_value({1'b0, lookup_index})} ^ {16{negate}};
+    looked_step <= {1'b0, sine_step(lookup_index)} ^ {9{negate}};
+    looked_fraction <= lookup_fraction;
+    looked_offset <= negate ? 8'd95 + {1'b0, lookup_fraction} : 8'd32;
+  end
+
+  // interpolation
+  logic signed [21:0] interpolated;
+
+  assign interpolated = (22'(looked_value) <<< 6) + 22'(looked_step) * 22'(signed'({1'b0, looked_fraction}))
+                        + 22'(signed'({1'b0, looked_offset}));
+
+  always_ff @(posedge clk) begin
+    if (looked_sine) sin_value <= interpolated[21:6];
+    else cos_value <= interpolated[21:6];
   end
 
 endmodule

@@ -162,8 +162,8 @@ module idft
   logic [31:0] home_rdata_collect;
   logic [31:0] other_rdata_collect;
   logic [31:0] early [2];
-  logic signed [15:0] work_real [4];
-  logic signed [15:0] work_imag [4];
+  logic signed [16:0] work_real [4];
+  logic signed [16:0] work_imag [4];
   logic [7:0]  work_k0;
 
   always_ff @(posedge clk) begin
@@ -193,14 +193,14 @@ module idft
       early[1] <= home_rdata_collect;
     end
     if (arrival_pipe[4]) begin
-      work_real[0] <= early[0][15:0];
-      work_imag[0] <= early[0][31:16];
-      work_real[1] <= early[1][15:0];
-      work_imag[1] <= early[1][31:16];
-      work_real[2] <= home_rdata_collect[15:0];
-      work_imag[2] <= home_rdata_collect[31:16];
-      work_real[3] <= arrival_data_hold[15:0];
-      work_imag[3] <= arrival_data_hold[31:16];
+      work_real[0] <= 17'($signed(early[0][15:0])) + 17'($signed(home_rdata_collect[15:0]));
+      work_imag[0] <= 17'($signed(early[0][31:16])) + 17'($signed(home_rdata_collect[31:16]));
+      work_real[1] <= 17'($signed(early[0][15:0])) - 17'($signed(home_rdata_collect[15:0]));
+      work_imag[1] <= 17'($signed(early[0][31:16])) - 17'($signed(home_rdata_collect[31:16]));
+      work_real[2] <= 17'($signed(early[1][15:0])) + 17'($signed(arrival_data_hold[15:0]));
+      work_imag[2] <= 17'($signed(early[1][31:16])) + 17'($signed(arrival_data_hold[31:16]));
+      work_real[3] <= 17'($signed(early[1][15:0])) - 17'($signed(arrival_data_hold[15:0]));
+      work_imag[3] <= 17'($signed(early[1][31:16])) - 17'($signed(arrival_data_hold[31:16]));
       work_k0 <= arrival_k0_hold;
     end
   end
@@ -252,29 +252,26 @@ module idft
     end
   end
 
+  // with a = w0 + w2, b = w0 - w2, c = w1 + w3, d = w1 - w3: X0 = a + c, X1 = b + jd, X2 = a - c, X3 = b - jd
   always_comb begin
-    stage_sum_real = 18'(work_real[0]);
-    stage_sum_imag = 18'(work_imag[0]);
-    for (int q = 1; q < 4; q++) begin
-      case (2'(q * int'(stage_emit)))
-        2'd0: begin
-          stage_sum_real = stage_sum_real + 18'(work_real[q]);
-          stage_sum_imag = stage_sum_imag + 18'(work_imag[q]);
-        end
-        2'd1: begin
-          stage_sum_real = stage_sum_real - 18'(work_imag[q]);
-          stage_sum_imag = stage_sum_imag + 18'(work_real[q]);
-        end
-        2'd2: begin
-          stage_sum_real = stage_sum_real - 18'(work_real[q]);
-          stage_sum_imag = stage_sum_imag - 18'(work_imag[q]);
-        end
-        default: begin
-          stage_sum_real = stage_sum_real + 18'(work_imag[q]);
-          stage_sum_imag = stage_sum_imag - 18'(work_real[q]);
-        end
-      endcase
-    end
+    case (stage_emit)
+      2'd0: begin
+        stage_sum_real = 18'(work_real[0]) + 18'(work_real[2]);
+        stage_sum_imag = 18'(work_imag[0]) + 18'(work_imag[2]);
+      end
+      2'd1: begin
+        stage_sum_real = 18'(work_real[1]) - 18'(work_imag[3]);
+        stage_sum_imag = 18'(work_imag[1]) + 18'(work_real[3]);
+      end
+      2'd2: begin
+        stage_sum_real = 18'(work_real[0]) - 18'(work_real[2]);
+        stage_sum_imag = 18'(work_imag[0]) - 18'(work_imag[2]);
+      end
+      default: begin
+        stage_sum_real = 18'(work_real[1]) + 18'(work_imag[3]);
+        stage_sum_imag = 18'(work_imag[1]) - 18'(work_real[3]);
+      end
+    endcase
   end
 
   assign stage_half_real = (stage_sum_real + 18'sd1 - (stage_sum_real < 0 ? 18'sd1 : 18'sd0)) >>> 1;
@@ -407,8 +404,8 @@ module idft
     output_read_addr <= output_position;
   end
 
-  logic [4:0]         output_pipe;
-  logic [1:0]         output_flags [5];
+  logic [3:0]         output_pipe;
+  logic [1:0]         output_flags [4];
   logic signed [31:0] scaled_real;
   logic signed [31:0] scaled_imag;
   logic signed [31:0] rounded_real;
@@ -419,30 +416,40 @@ module idft
     if (!rst_n) begin
       output_pipe <= '0;
     end else begin
-      output_pipe <= {output_pipe[3:0], output_step};
+      output_pipe <= {output_pipe[2:0], output_step};
     end
   end
 
   always_ff @(posedge clk) begin
     output_flags[0] <= {output_count == output_length - 8'd1, output_count == 8'd0};
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 4; i++) begin
       output_flags[i] <= output_flags[i-1];
     end
   end
 
+  logic signed [23:0] gain_high_real;
+  logic signed [23:0] gain_high_imag;
+  logic signed [24:0] gain_low_real;
+  logic signed [24:0] gain_low_imag;
+
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_gain_real (
-    .clk     (clk),
-    .a       (other_rdata_collect[15:0]),
-    .b       (output_gain),
-    .product (scaled_real)
+    .clk          (clk),
+    .a            (other_rdata_collect[15:0]),
+    .b            (output_gain),
+    .high_product (gain_high_real),
+    .low_product  (gain_low_real)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_gain_imag (
-    .clk     (clk),
-    .a       (other_rdata_collect[31:16]),
-    .b       (output_gain),
-    .product (scaled_imag)
+    .clk          (clk),
+    .a            (other_rdata_collect[31:16]),
+    .b            (output_gain),
+    .high_product (gain_high_imag),
+    .low_product  (gain_low_imag)
   );
+
+  assign scaled_real = (32'(gain_high_real) <<< 8) + 32'(gain_low_real);
+  assign scaled_imag = (32'(gain_high_imag) <<< 8) + 32'(gain_low_imag);
 
   assign rounded_real = (scaled_real + 32'sd8192 - (scaled_real < 0 ? 32'sd1 : 32'sd0)) >>> 14;
   assign rounded_imag = (scaled_imag + 32'sd8192 - (scaled_imag < 0 ? 32'sd1 : 32'sd0)) >>> 14;
@@ -466,8 +473,8 @@ module idft
   assign out_info = output_info;
 
   always_ff @(posedge clk) begin
-    if (output_pipe[4]) begin
-      fifo[fifo_write] <= {output_flags[4], output_point};
+    if (output_pipe[3]) begin
+      fifo[fifo_write] <= {output_flags[3], output_point};
     end
   end
 
@@ -478,13 +485,13 @@ module idft
       fifo_count <= '0;
       credits <= 3'(FIFO_DEPTH);
     end else begin
-      if (output_pipe[4]) begin
+      if (output_pipe[3]) begin
         fifo_write <= fifo_write + 2'd1;
       end
       if (point_leaves) begin
         fifo_read <= fifo_read + 2'd1;
       end
-      fifo_count <= fifo_count + 3'(output_pipe[4]) - 3'(point_leaves);
+      fifo_count <= fifo_count + 3'(output_pipe[3]) - 3'(point_leaves);
       credits <= credits - 3'(output_step) + 3'(point_leaves);
     end
   end

@@ -189,41 +189,51 @@ module idft_butterfly (
     end
   end
 
-  logic signed [34:0] first_product_real;
-  logic signed [34:0] first_product_imag;
-  logic signed [34:0] second_product_real;
-  logic signed [34:0] second_product_imag;
+  logic signed [26:0] first_high_real;
+  logic signed [26:0] first_high_imag;
+  logic signed [26:0] second_high_real;
+  logic signed [26:0] second_high_imag;
+  logic signed [26:0] first_low_real;
+  logic signed [26:0] first_low_imag;
+  logic signed [26:0] second_low_real;
+  logic signed [26:0] second_low_imag;
 
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_real (
-    .clk     (clk),
-    .a       (first_real),
-    .b       (first_factor),
-    .product (first_product_real)
+    .clk          (clk),
+    .a            (first_real),
+    .b            (first_factor),
+    .high_product (first_high_real),
+    .low_product  (first_low_real)
   );
 
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_imag (
-    .clk     (clk),
-    .a       (first_imag),
-    .b       (first_factor),
-    .product (first_product_imag)
+    .clk          (clk),
+    .a            (first_imag),
+    .b            (first_factor),
+    .high_product (first_high_imag),
+    .low_product  (first_low_imag)
   );
 
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_real (
-    .clk     (clk),
-    .a       (second_real),
-    .b       (second_factor),
-    .product (second_product_real)
+    .clk          (clk),
+    .a            (second_real),
+    .b            (second_factor),
+    .high_product (second_high_real),
+    .low_product  (second_low_real)
   );
 
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_imag (
-    .clk     (clk),
-    .a       (second_imag),
-    .b       (second_factor),
-    .product (second_product_imag)
+    .clk          (clk),
+    .a            (second_imag),
+    .b            (second_factor),
+    .high_product (second_high_imag),
+    .low_product  (second_low_imag)
   );
 
   logic signed [16:0] base_real_delay [2];
   logic signed [16:0] base_imag_delay [2];
+  logic signed [35:0] pair_real;
+  logic signed [35:0] pair_imag;
 
   always_ff @(posedge clk) begin
     base_real_delay[0] <= base_real;
@@ -232,14 +242,21 @@ module idft_butterfly (
     base_imag_delay[1] <= base_imag_delay[0];
   end
 
-  // slot result, rounded to units of 2^-3
+  // both products of the slot, then the slot result rounded to units of 2^-3
+  always_ff @(posedge clk) begin
+    pair_real <= (36'(first_high_real) <<< 8) + 36'(first_low_real) + (36'(second_high_real) <<< 8) +
+                 36'(second_low_real);
+    pair_imag <= (36'(first_high_imag) <<< 8) + 36'(first_low_imag) + (36'(second_high_imag) <<< 8) +
+                 36'(second_low_imag);
+  end
+
   logic signed [35:0] sum_real;
   logic signed [35:0] sum_imag;
   logic signed [23:0] result_real;
   logic signed [23:0] result_imag;
 
-  assign sum_real = 36'(first_product_real) + 36'(second_product_real) + (36'(base_real_delay[1]) <<< 15);
-  assign sum_imag = 36'(first_product_imag) + 36'(second_product_imag) + (36'(base_imag_delay[1]) <<< 15);
+  assign sum_real = pair_real + (36'(base_real_delay[1]) <<< 15);
+  assign sum_imag = pair_imag + (36'(base_imag_delay[1]) <<< 15);
 
   always_ff @(posedge clk) begin
     result_real <= 24'((sum_real + 36'sd2048 - (sum_real < 0 ? 36'sd1 : 36'sd0)) >>> 12);
@@ -260,9 +277,9 @@ module idft_butterfly (
 
   always_ff @(posedge clk) begin
     result_slot[0] <= issue_slot;
-    result_slot[1] <= result_slot[0];
-    result_slot[2] <= result_slot[1];
-    result_slot[3] <= result_slot[2];
+    for (int i = 1; i < 4; i++) begin
+      result_slot[i] <= result_slot[i-1];
+    end
   end
 
   // captured results

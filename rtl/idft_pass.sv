@@ -21,17 +21,24 @@ module idft_pass
   output logic [31:0] write_data
 );
 
-  // plan of the block
+  // plan of the block, from the PRB count taken at the start
+  logic [4:0]  block_prb_count;
   radix_list_t radices;
   span_list_t  spans;
   logic [1:0]  passes;
   logic [28:0] twiddle_step;
   logic [7:0]  block_length;
 
-  assign radices = plan_radices(prb_count);
-  assign spans = plan_spans(prb_count);
-  assign passes = plan_passes(prb_count);
-  assign twiddle_step = plan_twiddle_step(prb_count);
+  always_ff @(posedge clk) begin
+    if (start) begin
+      block_prb_count <= prb_count;
+    end
+  end
+
+  assign radices = plan_radices(block_prb_count);
+  assign spans = plan_spans(block_prb_count);
+  assign passes = plan_passes(block_prb_count);
+  assign twiddle_step = plan_twiddle_step(block_prb_count);
   assign block_length = spans[0];
   assign odd_passes = passes[0];
 
@@ -149,18 +156,18 @@ module idft_pass
   end
 
   // twiddle index of the pending twiddle of the previous stage
-  logic [9:0] read_valid;
-  logic [7:0] address_pipe [5];
+  logic [7:0] read_valid;
+  logic [7:0] address_pipe [3];
   logic [5:0] within_block;
   logic [6:0] step_pipe;
   logic [7:0] twiddle_index;
-  logic [4:0] zero_pipe;
+  logic [3:0] zero_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[8:0], reading};
+      read_valid <= {read_valid[6:0], reading};
     end
   end
 
@@ -168,7 +175,7 @@ module idft_pass
     address_pipe[0] <= block_base + q_offset + 8'(k0);
     within_block <= 6'(q_offset + 8'(k0));
     step_pipe <= 7'(block_step);
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 3; i++) begin
       address_pipe[i] <= address_pipe[i-1];
     end
   end
@@ -178,24 +185,29 @@ module idft_pass
   end
 
   always_ff @(posedge clk) begin
-    zero_pipe <= {zero_pipe[3:0], twiddle_index == 8'd0};
+    zero_pipe <= {zero_pipe[2:0], twiddle_index == 8'd0};
   end
 
   // phase = (index * R + 2^15) >> 16
-  logic signed [38:0] phase_product;
+  logic signed [34:0] phase_high;
+  logic signed [34:0] phase_low;
+  logic [31:0]        phase_product;
   logic [15:0]        phase;
   logic signed [15:0] twiddle_cos;
   logic signed [15:0] twiddle_sin;
 
   comb_multiplier #(.A_WIDTH(30), .B_WIDTH(9)) u_phase (
-    .clk     (clk),
-    .a       ({1'b0, twiddle_step}),
-    .b       ({1'b0, twiddle_index}),
-    .product (phase_product)
+    .clk          (clk),
+    .a            ({1'b0, twiddle_step}),
+    .b            ({1'b0, twiddle_index}),
+    .high_product (phase_high),
+    .low_product  (phase_low)
   );
 
+  assign phase_product = 32'(phase_high <<< 4) + 32'(phase_low);
+
   always_ff @(posedge clk) begin
-    phase <= 16'((phase_product[31:0] + 32'd32768) >> 16);
+    phase <= 16'((phase_product + 32'd32768) >> 16);
   end
 
   sincos u_sincos (
@@ -205,56 +217,67 @@ module idft_pass
     .sin_out (twiddle_sin)
   );
 
-  assign read_req = read_valid[4];
-  assign read_addr = address_pipe[4];
+  assign read_req = read_valid[2];
+  assign read_addr = address_pipe[2];
 
   // twiddle multiply, an index of zero multiplies by exactly one
   logic [31:0]        read_data;
   logic signed [16:0] factor_cos;
   logic signed [16:0] factor_sin;
-  logic signed [32:0] product_rc;
-  logic signed [32:0] product_is;
-  logic signed [32:0] product_rs;
-  logic signed [32:0] product_ic;
+  logic signed [24:0] high_rc;
+  logic signed [24:0] high_is;
+  logic signed [24:0] high_rs;
+  logic signed [24:0] high_ic;
+  logic signed [24:0] low_rc;
+  logic signed [24:0] low_is;
+  logic signed [24:0] low_rs;
+  logic signed [24:0] low_ic;
   logic signed [33:0] twiddled_real_sum;
   logic signed [33:0] twiddled_imag_sum;
   logic signed [16:0] twiddled_real;
   logic signed [16:0] twiddled_imag;
 
-  assign read_data = read_home ? home_rdata : other_rdata;
-  assign factor_cos = zero_pipe[4] ? 17'sd32768 : 17'(twiddle_cos);
-  assign factor_sin = zero_pipe[4] ? 17'sd0 : 17'(twiddle_sin);
+  // the read data is registered once, away from the bank selection
+  always_ff @(posedge clk) begin
+    read_data <= read_home ? home_rdata : other_rdata;
+  end
+  assign factor_cos = zero_pipe[3] ? 17'sd32768 : 17'(twiddle_cos);
+  assign factor_sin = zero_pipe[3] ? 17'sd0 : 17'(twiddle_sin);
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rc (
-    .clk     (clk),
-    .a       (read_data[15:0]),
-    .b       (factor_cos),
-    .product (product_rc)
+    .clk          (clk),
+    .a            (read_data[15:0]),
+    .b            (factor_cos),
+    .high_product (high_rc),
+    .low_product  (low_rc)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_is (
-    .clk     (clk),
-    .a       (read_data[31:16]),
-    .b       (factor_sin),
-    .product (product_is)
+    .clk          (clk),
+    .a            (read_data[31:16]),
+    .b            (factor_sin),
+    .high_product (high_is),
+    .low_product  (low_is)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rs (
-    .clk     (clk),
-    .a       (read_data[15:0]),
-    .b       (factor_sin),
-    .product (product_rs)
+    .clk          (clk),
+    .a            (read_data[15:0]),
+    .b            (factor_sin),
+    .high_product (high_rs),
+    .low_product  (low_rs)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_ic (
-    .clk     (clk),
-    .a       (read_data[31:16]),
-    .b       (factor_cos),
-    .product (product_ic)
+    .clk          (clk),
+    .a            (read_data[31:16]),
+    .b            (factor_cos),
+    .high_product (high_ic),
+    .low_product  (low_ic)
   );
 
-  assign twiddled_real_sum = 34'(product_rc) - 34'(product_is);
-  assign twiddled_imag_sum = 34'(product_rs) + 34'(product_ic);
+  assign twiddled_real_sum = (34'(high_rc) <<< 8) + 34'(low_rc) - (34'(high_is) <<< 8) - 34'(low_is);
+  assign twiddled_imag_sum = (34'(high_rs) <<< 8) + 34'(low_rs) + (34'(high_ic) <<< 8) + 34'(low_ic);
 
   always_ff @(posedge clk) begin
     twiddled_real <= 17'((twiddled_real_sum + 34'sd16384 - (twiddled_real_sum < 0 ? 34'sd1 : 34'sd0)) >>> 15);
@@ -271,7 +294,7 @@ module idft_pass
     .rst_n     (rst_n),
     .radix     (radix),
     .clear     (pass_start),
-    .in_valid  (read_valid[9]),
+    .in_valid  (read_valid[7]),
     .in_real   (twiddled_real),
     .in_imag   (twiddled_imag),
     .out_valid (butterfly_valid),

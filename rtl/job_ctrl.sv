@@ -28,7 +28,7 @@ module job_ctrl
   input  logic                   ingest_tlast_early,
   input  logic                   ingest_tlast_late,
   input  logic                   ingest_tuser_mismatch,
-  input  logic                   ring_parity_error,
+  input  logic [1:0]             ring_parity_error,
 
   output logic                   dmrs_job_valid,
   input  logic                   dmrs_job_ready,
@@ -69,10 +69,10 @@ module job_ctrl
   localparam int RING_SIZE = 1 << RING_ADDR_W;
 
   // job table, a circular list in acceptance order
-  logic [SLOT_W:0] head;
-  logic [SLOT_W:0] tail;
-  logic [SLOT_W:0] occupancy;
-  logic            table_full;
+  logic [SLOT_W:0]  head;
+  logic [SLOT_W:0]  tail;
+  logic [SLOT_W:0]  occupancy;
+  logic             table_full;
   logic [SLOTS-1:0] entry_valid;
 
   assign occupancy = tail - head;
@@ -84,28 +84,27 @@ module job_ctrl
     end
   end
 
-  // fixed fields, written at acceptance
+  // fields written at acceptance, only what lookup, dispatch and reports read
   typedef struct packed {
-    logic [1:0] occ_idx;
-    logic       occ_len4;
-    logic       hopping;
-    logic [3:0] symbol_count;
-    logic [8:0] prb_start1;
-    logic [8:0] prb_start0;
-    logic [3:0] prb_count_m1;
-    logic       format4;
-    logic [7:0] tag;
+    logic [1:0]  occ_idx;
+    logic        occ_len4;
+    logic        hopping;
+    logic [3:0]  symbol_count;
+    logic [8:0]  prb_start1;
+    logic [8:0]  prb_start0;
+    logic [3:0]  prb_count_m1;
+    logic        format4;
+    logic [7:0]  tag;
   } job_desc_t;
 
   job_desc_t   entry_desc [SLOTS];
   logic        entry_error [SLOTS];
   logic [23:0] entry_diag [SLOTS];
-  logic [2:0]  entry_half [SLOTS];
   logic [6:0]  entry_mask [SLOTS][2];
   logic        entry_dmrs [SLOTS][2];
-  logic [3:0]  entry_shift [SLOTS][2];
-  logic [10:0] entry_hop_size [SLOTS][2];
   logic [11:0] entry_size [SLOTS];
+  logic [10:0] entry_hop0_size [SLOTS];
+  logic [RING_ADDR_W-1:0] ring_base [SLOTS];
 
   // progress of each job and hop
   logic [SLOTS-1:0] started;
@@ -125,42 +124,33 @@ module job_ctrl
   logic [1:0]       comb_retired [SLOTS];
   logic [1:0]       est_slot [SLOTS][2];
   logic [15:0]      sinr [SLOTS][2];
-  logic [RING_ADDR_W-1:0] ring_base [SLOTS][2];
 
   // descriptor acceptance
-  typedef enum logic [2:0] {
+  // The descriptor stays at the head of the queue until the sequence generator has taken it, so neither
+  // acceptance nor the generator's port needs a copy of it.
+  typedef enum logic [1:0] {
     ACCEPT_IDLE,
     ACCEPT_INDEX,
-    ACCEPT_MASK,
-    ACCEPT_SPLIT,
     ACCEPT_SIZE,
     ACCEPT_WRITE
   } accept_t;
 
-  accept_t     accept_state;
-  desc_t       accept_desc;
-  logic        accept_field_error;
-  logic [23:0] accept_diag;
-  logic [13:0] accept_positions;
-  logic [4:0]  accept_prbs;
-  logic [2:0]  accept_half;
-  logic [2:0]  accept_hop_symbols [2];
-  logic [13:0] accept_lower;
-  logic [13:0] accept_upper;
-  logic [7:0]  accept_prb_symbols [2];
-  logic [7:0]  accept_subcarriers;
-  logic [6:0]  accept_mask [2];
-  logic [1:0]  accept_count [2];
-  logic        accept_error;
-  logic [10:0] accept_hop_size [2];
-  logic [11:0] accept_size;
-  logic [3:0]  accept_shift [2];
-  logic        accept_start;
-  logic        accept_write;
-
+  accept_t      accept_state;
+  logic [13:0]  accept_positions;
+  logic [2:0]   accept_half;
+  logic [6:0]   accept_mask [2];
+  logic [1:0]   accept_count [2];
+  logic [7:0]   accept_prb_symbols;
+  logic [6:0]   accept_prb_half;
+  logic [11:0]  accept_size;
+  logic [10:0]  accept_hop0_size;
+  logic         accept_error;
+  logic         accept_start;
+  logic         accept_write;
+  logic [4:0]   accept_prbs;
   assign accept_start = accept_state == ACCEPT_IDLE && queue_valid && !table_full && !dmrs_job_valid;
   assign accept_write = accept_state == ACCEPT_WRITE;
-  assign queue_ready = accept_write;
+  assign queue_ready = (accept_write && accept_error) || (dmrs_job_valid && dmrs_job_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,77 +159,44 @@ module job_ctrl
     else begin
       case (accept_state)
         ACCEPT_IDLE:  accept_state <= accept_start ? ACCEPT_INDEX : ACCEPT_IDLE;
-        ACCEPT_INDEX: accept_state <= ACCEPT_MASK;
-        ACCEPT_MASK:  accept_state <= ACCEPT_SPLIT;
-        ACCEPT_SPLIT: accept_state <= ACCEPT_SIZE;
+        ACCEPT_INDEX: accept_state <= ACCEPT_SIZE;
         ACCEPT_SIZE:  accept_state <= ACCEPT_WRITE;
         default:      accept_state <= ACCEPT_IDLE;
       endcase
     end
   end
 
-  // ceil(log2(12 * P * Nd)) for the covariance scaling
-  function automatic logic [3:0] ceil_log2(input logic [8:0] value);
-    logic [8:0] below;
-    logic [3:0] result;
-    below = value - 9'd1;
-    result = '0;
-    for (int b = 0; b < 9; b++) begin
-      if (below[b]) begin
-        result = 4'(b + 1);
-      end
-    end
-    return result;
-  endfunction
-
-  logic [2:0] split_count [2];
-
+  // DMRS symbols per hop, relative to the hop
   always_comb begin
+    accept_mask[0] = accept_positions[6:0] & ((7'd1 << accept_half) - 7'd1);
+    accept_mask[1] = 7'(accept_positions >> accept_half);
     for (int h = 0; h < 2; h++) begin
-      split_count[h] = '0;
-    end
-    for (int s = 0; s < 7; s++) begin
-      split_count[0] = split_count[0] + {2'd0, accept_lower[s]};
-      split_count[1] = split_count[1] + {2'd0, accept_upper[s]};
+      accept_count[h] = '0;
+      for (int s = 0; s < 7; s++) begin
+        if (accept_mask[h][s] && accept_count[h] != 2'd3) begin
+          accept_count[h] = accept_count[h] + 2'd1;
+        end
+      end
     end
   end
 
+
   always_ff @(posedge clk) begin
     if (accept_start) begin
-      accept_desc <= queue_desc;
-      accept_field_error <= queue_error;
-      accept_diag <= diag_load;
-      accept_prbs <= {1'b0, queue_desc.prb_count_m1} + 5'd1;
-      accept_half <= queue_desc.symbol_count[3:1];
-      accept_hop_symbols[0] <= queue_desc.symbol_count[3:1];
-      accept_hop_symbols[1] <= 3'(queue_desc.symbol_count - {1'b0, queue_desc.symbol_count[3:1]});
       dmrs_rd_idx <= 6'({queue_desc.symbol_count - 4'd4, queue_desc.hopping, queue_desc.add_dmrs});
+      accept_half <= queue_desc.symbol_count[3:1];
+      accept_prbs <= {1'b0, queue_desc.prb_count_m1} + 5'd1;
     end
     if (accept_state == ACCEPT_INDEX) begin
-      accept_positions <= dmrs_rd_mask & ((14'd1 << accept_desc.symbol_count) - 14'd1);
-    end
-    if (accept_state == ACCEPT_MASK) begin
-      accept_lower <= accept_positions & ((14'd1 << accept_half) - 14'd1);
-      accept_upper <= accept_positions >> accept_half;
-      for (int h = 0; h < 2; h++) begin
-        accept_prb_symbols[h] <= 8'(accept_prbs * accept_hop_symbols[h]);
-      end
-      accept_subcarriers <= 8'(12 * accept_prbs);
-    end
-    if (accept_state == ACCEPT_SPLIT) begin
-      for (int h = 0; h < 2; h++) begin
-        accept_mask[h] <= h == 0 ? accept_lower[6:0] : accept_upper[6:0];
-        accept_count[h] <= split_count[h] > 3'd2 ? 2'd3 : split_count[h][1:0];
-        accept_hop_size[h] <= 11'(12 * accept_prb_symbols[h]);
-      end
-      accept_size <= 12'(12 * (accept_prb_symbols[0] + accept_prb_symbols[1]));
+      accept_positions <= dmrs_rd_mask & ((14'd1 << queue_desc.symbol_count) - 14'd1);
+      accept_prb_symbols <= 8'(accept_prbs * queue_desc.symbol_count);
+      accept_prb_half <= 7'(accept_prbs * accept_half);
     end
     if (accept_state == ACCEPT_SIZE) begin
-      accept_error <= accept_field_error || (accept_count[0] == 2'd0 && accept_count[1] == 2'd0) ||
+      accept_error <= queue_error || (accept_count[0] == 2'd0 && accept_count[1] == 2'd0) ||
                       accept_count[0] == 2'd3 || accept_count[1] == 2'd3;
-      for (int h = 0; h < 2; h++) begin
-        accept_shift[h] <= ceil_log2(accept_count[h] == 2'd2 ? {accept_subcarriers, 1'b0} : {1'b0, accept_subcarriers});
-      end
+      accept_size <= 12'(12 * accept_prb_symbols);
+      accept_hop0_size <= 11'(12 * accept_prb_half);
     end
   end
 
@@ -256,43 +213,36 @@ module job_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_write) begin
-      dmrs_job_slot <= tail[SLOT_W-1:0];
-      dmrs_job_desc <= accept_desc;
-    end
-  end
+  assign dmrs_job_slot = SLOT_W'(tail - 1'b1);
+  assign dmrs_job_desc = queue_desc;
 
   always_ff @(posedge clk) begin
-    if (accept_write) begin
-      entry_desc[tail[SLOT_W-1:0]] <= job_desc_t'({accept_desc.occ_idx, accept_desc.occ_len4, accept_desc.hopping,
-                                                   accept_desc.symbol_count, accept_desc.prb_start1,
-                                                   accept_desc.prb_start0, accept_desc.prb_count_m1,
-                                                   accept_desc.format4, accept_desc.tag});
-      entry_error[tail[SLOT_W-1:0]] <= accept_error;
-      entry_diag[tail[SLOT_W-1:0]] <= accept_diag;
-      entry_half[tail[SLOT_W-1:0]] <= accept_half;
-      entry_size[tail[SLOT_W-1:0]] <= accept_error ? 12'd0 : accept_size;
-      for (int h = 0; h < 2; h++) begin
-        entry_mask[tail[SLOT_W-1:0]][h] <= accept_mask[h];
-        entry_dmrs[tail[SLOT_W-1:0]][h] <= accept_count[h] != 2'd0;
-        entry_shift[tail[SLOT_W-1:0]][h] <= accept_shift[h];
-        entry_hop_size[tail[SLOT_W-1:0]][h] <= accept_hop_size[h];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (accept_write && tail[SLOT_W-1:0] == SLOT_W'(i)) begin
+        entry_desc[i] <= job_desc_t'({queue_desc.occ_idx, queue_desc.occ_len4, queue_desc.hopping,
+                                      queue_desc.symbol_count, queue_desc.prb_start1, queue_desc.prb_start0,
+                                      queue_desc.prb_count_m1, queue_desc.format4, queue_desc.tag});
+        entry_error[i] <= accept_error;
+        entry_diag[i] <= diag_load;
+        entry_size[i] <= accept_error ? 12'd0 : accept_size;
+        entry_hop0_size[i] <= accept_hop0_size;
+        for (int h = 0; h < 2; h++) begin
+          entry_mask[i][h] <= accept_mask[h];
+          entry_dmrs[i][h] <= accept_count[h] != 2'd0;
+        end
       end
     end
   end
 
   // tag lookup
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     LOOKUP_IDLE,
     LOOKUP_COMPARE,
     LOOKUP_SELECT,
-    LOOKUP_DECIDE,
-    LOOKUP_DONE
+    LOOKUP_DECIDE
   } lookup_t;
 
   lookup_t                lookup_state;
-  logic [TAG_W-1:0]       wanted_tag;
   logic [SLOTS-1:0]       tag_match;
   logic                   queue_pending;
   logic                   started_present;
@@ -335,22 +285,6 @@ module job_ctrl
     end
   end
 
-  desc_t lookup_fields;
-
-  always_comb begin
-    lookup_fields = '0;
-    lookup_fields.tag = entry_desc[match_slot].tag;
-    lookup_fields.format4 = entry_desc[match_slot].format4;
-    lookup_fields.prb_count_m1 = entry_desc[match_slot].prb_count_m1;
-    lookup_fields.prb_start0 = entry_desc[match_slot].prb_start0;
-    lookup_fields.prb_start1 = entry_desc[match_slot].prb_start1;
-    lookup_fields.symbol_count = entry_desc[match_slot].symbol_count;
-    lookup_fields.hopping = entry_desc[match_slot].hopping;
-    lookup_fields.occ_len4 = entry_desc[match_slot].occ_len4;
-    lookup_fields.occ_idx = entry_desc[match_slot].occ_idx;
-    lookup_fields.hop_mode = entry_error[match_slot] ? 2'd3 : 2'd0;
-  end
-
   assign space_free = {1'b0, ring_used} + {2'd0, match_size} <= (RING_ADDR_W + 2)'(RING_SIZE);
   assign lookup_hit_now = lookup_state == LOOKUP_DECIDE && match_found && space_free;
   assign lookup_miss_now = lookup_state == LOOKUP_DECIDE && !match_found &&
@@ -359,50 +293,59 @@ module job_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_state <= LOOKUP_IDLE;
-      lookup_done <= 1'b0;
     end
     else begin
-      lookup_done <= lookup_hit_now | lookup_miss_now;
       case (lookup_state)
         LOOKUP_IDLE: begin
           if (lookup_valid) begin
-            lookup_state <= LOOKUP_COMPARE;
+            lookup_state <= LOOKUP_SELECT;
           end
         end
         LOOKUP_COMPARE: lookup_state <= LOOKUP_SELECT;
         LOOKUP_SELECT:  lookup_state <= LOOKUP_DECIDE;
-        LOOKUP_DECIDE: begin
+        default: begin
           if (lookup_hit_now || lookup_miss_now) begin
-            lookup_state <= LOOKUP_DONE;
+            lookup_state <= LOOKUP_IDLE;
           end
           else if (!match_found) begin
             lookup_state <= LOOKUP_COMPARE;
           end
         end
-        default: lookup_state <= LOOKUP_IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_state == LOOKUP_IDLE) begin
-      wanted_tag <= lookup_tag;
-    end
-    if (lookup_state == LOOKUP_COMPARE) begin
+    // ingest holds the tag until the answer, and a compare is repeated while descriptors are still coming
+    if (lookup_state == LOOKUP_IDLE || lookup_state == LOOKUP_COMPARE) begin
       for (int i = 0; i < SLOTS; i++) begin
-        tag_match[i] <= entry_valid[i] && !started[i] && !missing[i] && entry_desc[i].tag == wanted_tag;
+        tag_match[i] <= entry_valid[i] && !started[i] && !missing[i] && entry_desc[i].tag == lookup_tag;
       end
-      queue_pending <= queue_valid || accept_state != ACCEPT_IDLE;
+      queue_pending <= (queue_valid && !dmrs_job_valid) || accept_state != ACCEPT_IDLE;
       started_present <= |(entry_valid & started);
     end
-    if (lookup_hit_now || lookup_miss_now) begin
-      lookup_hit <= lookup_hit_now;
-      lookup_slot <= match_slot;
-      // An erroneous job is answered as a hit with the reserved hopping mode, which makes ingest drop its beats.
-      lookup_desc <= lookup_fields;
-      lookup_base <= ring_next;
-    end
   end
+
+  // The answer leaves in the cycle of the decision, read from the matched entry, and ingest registers it.
+  // An erroneous job is answered as a hit with the reserved hopping mode, which makes ingest drop its beats.
+  always_comb begin
+    lookup_desc = '0;
+    lookup_desc.tag = entry_desc[match_slot].tag;
+    lookup_desc.format4 = entry_desc[match_slot].format4;
+    lookup_desc.prb_count_m1 = entry_desc[match_slot].prb_count_m1;
+    lookup_desc.prb_start0 = entry_desc[match_slot].prb_start0;
+    lookup_desc.prb_start1 = entry_desc[match_slot].prb_start1;
+    lookup_desc.symbol_count = entry_desc[match_slot].symbol_count;
+    lookup_desc.hopping = entry_desc[match_slot].hopping;
+    lookup_desc.occ_len4 = entry_desc[match_slot].occ_len4;
+    lookup_desc.occ_idx = entry_desc[match_slot].occ_idx;
+    lookup_desc.hop_mode = entry_error[match_slot] ? 2'd3 : 2'd0;
+  end
+
+  assign lookup_done = lookup_hit_now | lookup_miss_now;
+  assign lookup_hit = lookup_hit_now;
+  assign lookup_slot = match_slot;
+  assign lookup_base = ring_next;
 
   // hops given to each stage, in order
   logic [SLOT_W:0] est_queue [STAGE_DEPTH];
@@ -420,12 +363,12 @@ module job_ctrl
   assign comb_finished = comb_queue[0];
 
   // dispatch pointers
-  logic [SLOT_W:0] est_position;
-  logic [SLOT_W:0] mtx_position;
-  logic [SLOT_W:0] comb_position;
-  logic            est_hop;
-  logic            mtx_hop;
-  logic            comb_hop;
+  logic [SLOT_W:0]   est_position;
+  logic [SLOT_W:0]   mtx_position;
+  logic [SLOT_W:0]   comb_position;
+  logic              est_hop;
+  logic              mtx_hop;
+  logic              comb_hop;
   logic [SLOT_W-1:0] est_job;
   logic [SLOT_W-1:0] mtx_job;
   logic [SLOT_W-1:0] comb_job;
@@ -480,16 +423,46 @@ module job_ctrl
                       comb_queue_count != 3'(STAGE_DEPTH);
 
   // hop commands
-  function automatic hop_cmd_t hop_command(input logic [SLOT_W-1:0] job, input logic hop, input logic [1:0] weights);
+  // A command is read from the table while its valid is high, since every field it shows is settled before the
+  // dispatch and stays until the job is reported. Only the ring base and the shift, which need arithmetic, are
+  // registered at dispatch.
+  // ceil(log2(12 * P * Nd)), one more for two DMRS symbols than for one
+  function automatic logic [3:0] covariance_shift(input logic [3:0] prb_count_m1, input logic [6:0] mask);
+    logic [3:0] single;
+    logic       pair;
+    case (prb_count_m1)
+      4'd0:                         single = 4'd4;
+      4'd1:                         single = 4'd5;
+      4'd2, 4'd3, 4'd4:             single = 4'd6;
+      4'd5, 4'd6, 4'd7, 4'd8, 4'd9: single = 4'd7;
+      default:                      single = 4'd8;
+    endcase
+    pair = 1'b0;
+    for (int a = 0; a < 7; a++) begin
+      for (int b = a + 1; b < 7; b++) begin
+        pair = pair | (mask[a] & mask[b]);
+      end
+    end
+    return single + {3'd0, pair};
+  endfunction
+
+  function automatic logic [RING_ADDR_W-1:0] hop_base(input logic [SLOT_W-1:0] job, input logic hop);
+    return hop ? ring_base[job] + RING_ADDR_W'(entry_hop0_size[job]) : ring_base[job];
+  endfunction
+
+  function automatic hop_cmd_t hop_command(input logic [SLOT_W-1:0] job, input logic hop, input logic [1:0] weights,
+                                           input logic [RING_ADDR_W-1:0] base, input logic [3:0] shift);
     hop_cmd_t command;
+    logic [2:0] half;
+    half = entry_desc[job].symbol_count[3:1];
     command.slot = job;
     command.tag = entry_desc[job].tag;
     command.hop = hop;
     command.prb_count = {1'b0, entry_desc[job].prb_count_m1} + 5'd1;
-    command.sym_first = hop ? {1'b0, entry_half[job]} : 4'd0;
-    command.sym_count = hop ? 3'(entry_desc[job].symbol_count - {1'b0, entry_half[job]}) : entry_half[job];
+    command.sym_first = hop ? {1'b0, half} : 4'd0;
+    command.sym_count = hop ? 3'(entry_desc[job].symbol_count - {1'b0, half}) : half;
     command.dmrs_mask = entry_mask[job][hop];
-    command.ring_base = ring_base[job][hop];
+    command.ring_base = base;
     command.est_slot = weights;
     command.use_slot = weights;
     command.format4 = entry_desc[job].format4;
@@ -497,9 +470,23 @@ module job_ctrl
     command.occ_idx = entry_desc[job].occ_idx;
     command.last_hop = hop;
     command.diag_load = entry_diag[job];
-    command.cov_shift = entry_shift[job][hop];
+    command.cov_shift = shift;
     return command;
   endfunction
+
+  logic [SLOT_W-1:0]      est_cmd_job;
+  logic                   est_cmd_hop;
+  logic [RING_ADDR_W-1:0] est_cmd_base;
+  logic [RING_ADDR_W-1:0] mtx_cmd_base;
+  logic [RING_ADDR_W-1:0] comb_cmd_base;
+  logic [3:0]             est_cmd_shift;
+  logic [3:0]             mtx_cmd_shift;
+  logic [3:0]             comb_cmd_shift;
+  logic [SLOT_W-1:0]      mtx_cmd_job;
+  logic                   mtx_cmd_hop;
+  logic [SLOT_W-1:0]      comb_cmd_job;
+  logic                   comb_cmd_hop;
+  logic                   comb_cmd_provider;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -531,15 +518,32 @@ module job_ctrl
 
   always_ff @(posedge clk) begin
     if (est_send) begin
-      est_cmd <= hop_command(est_job, est_hop, est_next_slot);
+      est_cmd_job <= est_job;
+      est_cmd_hop <= est_hop;
+      est_cmd_base <= hop_base(est_job, est_hop);
+      est_cmd_shift <= covariance_shift(entry_desc[est_job].prb_count_m1, entry_mask[est_job][est_hop]);
     end
     if (mtx_send) begin
-      mtx_cmd <= hop_command(mtx_job, mtx_hop, est_slot[mtx_job][mtx_hop]);
+      mtx_cmd_job <= mtx_job;
+      mtx_cmd_hop <= mtx_hop;
+      mtx_cmd_base <= hop_base(mtx_job, mtx_hop);
+      mtx_cmd_shift <= covariance_shift(entry_desc[mtx_job].prb_count_m1, entry_mask[mtx_job][mtx_hop]);
     end
     if (comb_send) begin
-      comb_cmd <= hop_command(comb_job, comb_hop, est_slot[comb_job][comb_provider]);
+      comb_cmd_job <= comb_job;
+      comb_cmd_hop <= comb_hop;
+      comb_cmd_base <= hop_base(comb_job, comb_hop);
+      comb_cmd_shift <= covariance_shift(entry_desc[comb_job].prb_count_m1, entry_mask[comb_job][comb_hop]);
+      comb_cmd_provider <= comb_provider;
     end
   end
+
+  assign est_cmd = hop_command(est_cmd_job, est_cmd_hop, est_slot[est_cmd_job][est_cmd_hop], est_cmd_base,
+                               est_cmd_shift);
+  assign mtx_cmd = hop_command(mtx_cmd_job, mtx_cmd_hop, est_slot[mtx_cmd_job][mtx_cmd_hop], mtx_cmd_base,
+                               mtx_cmd_shift);
+  assign comb_cmd = hop_command(comb_cmd_job, comb_cmd_hop, est_slot[comb_cmd_job][comb_cmd_provider],
+                                comb_cmd_base, comb_cmd_shift);
 
   // pointers and stage queues
   logic comb_retire_skip;
@@ -648,18 +652,31 @@ module job_ctrl
   end
 
   // ring space, reserved at lookup and returned hop by hop in the same order
-  logic [10:0] ring_release;
+  logic              release_pending;
+  logic [SLOT_W-1:0] release_job;
+  logic              release_hop;
+  logic [11:0]       ring_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      release_pending <= 1'b0;
       ring_release <= '0;
-    end
-    else if ((comb_retire_skip || comb_retire_done) && started[retire_job] && !entry_error[retire_job]) begin
-      ring_release <= entry_hop_size[retire_job][retire_hop];
     end
     else begin
-      ring_release <= '0;
+      release_pending <= (comb_retire_skip || comb_retire_done) && started[retire_job] && !entry_error[retire_job];
+      if (release_pending) begin
+        ring_release <= release_hop ? entry_size[release_job] - {1'b0, entry_hop0_size[release_job]} :
+                                      {1'b0, entry_hop0_size[release_job]};
+      end
+      else begin
+        ring_release <= '0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_job <= retire_job;
+    release_hop <= retire_hop;
   end
 
   always_ff @(posedge clk) begin
@@ -671,52 +688,22 @@ module job_ctrl
       if (lookup_hit_now) begin
         ring_next <= ring_next + match_size;
       end
-      ring_used <= ring_used + (lookup_hit_now ? {1'b0, match_size} : 13'd0) - {2'd0, ring_release};
+      ring_used <= ring_used + (lookup_hit_now ? {1'b0, match_size} : 13'd0) - {1'b0, ring_release};
     end
   end
 
-  // A parity error goes to every job that is reading the ring and to the last one that finished within four cycles.
-  logic [SLOTS-1:0] ring_readers;
-  logic [SLOT_W-1:0] est_recent_job;
-  logic [SLOT_W-1:0] comb_recent_job;
-  logic [2:0]        est_recent;
-  logic [2:0]        comb_recent;
-
-  always_comb begin
-    ring_readers = '0;
-    for (int q = 0; q < STAGE_DEPTH; q++) begin
-      if (3'(q) < est_queue_count) begin
-        ring_readers[est_queue[q][SLOT_W:1]] = 1'b1;
-      end
-      if (3'(q) < comb_queue_count) begin
-        ring_readers[comb_queue[q][SLOT_W:1]] = 1'b1;
-      end
-    end
-    if (est_recent != 3'd0) begin
-      ring_readers[est_recent_job] = 1'b1;
-    end
-    if (comb_recent != 3'd0) begin
-      ring_readers[comb_recent_job] = 1'b1;
-    end
-  end
+  // ring readers
+  // Estimation and combining take a command only after the previous hop is done, and every read of a hop returns
+  // before its done, so a parity error belongs to the job of the command each stage took last.
+  logic [SLOT_W-1:0] est_reader;
+  logic [SLOT_W-1:0] comb_reader;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      est_recent <= '0;
-      comb_recent <= '0;
+    if (est_cmd_valid && est_cmd_ready) begin
+      est_reader <= est_cmd_job;
     end
-    else begin
-      est_recent <= est_done ? 3'd4 : (est_recent != 3'd0 ? est_recent - 3'd1 : 3'd0);
-      comb_recent <= comb_done ? 3'd4 : (comb_recent != 3'd0 ? comb_recent - 3'd1 : 3'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (est_done) begin
-      est_recent_job <= est_finished[SLOT_W:1];
-    end
-    if (comb_done) begin
-      comb_recent_job <= comb_finished[SLOT_W:1];
+    if (comb_cmd_valid && comb_cmd_ready) begin
+      comb_reader <= comb_cmd_job;
     end
   end
 
@@ -746,11 +733,12 @@ module job_ctrl
     sym_job_done |-> symbols_waiting && !symbols_done[symbols_job] && entry_desc[symbols_job].tag == sym_job_tag);
 
   // reports, in acceptance order
+  // The report is read from the head entry while it is offered, and the entry is freed when rpt_out takes it.
   logic [SLOT_W-1:0] head_job;
   logic              head_done;
   logic              head_done_seen;
-  logic              head_ready;
-  logic              report_load;
+  logic              head_moved;
+  logic              report_taken;
   logic              report_sent;
   logic              head_symbols;
 
@@ -759,23 +747,13 @@ module job_ctrl
   assign head_done = head != tail && comb_retired[head_job] == 2'b11 &&
                      (missing[head_job] || (started[head_job] && resolved[head_job] &&
                       (entry_error[head_job] || early[head_job] || symbols_done[head_job])));
+  assign report_taken = report_valid && report_ready;
 
-  // Readiness is registered, so its value in the cycle after a report is loaded is stale and ignored.
-  assign head_ready = head_done_seen && !report_load && (!report_valid || report_ready);
-
+  // Readiness is registered, so its value in the cycle after the head moves is stale and ignored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_done_seen <= 1'b0;
-      report_load <= 1'b0;
-    end
-    else begin
-      head_done_seen <= head_done;
-      report_load <= head_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      head_moved <= 1'b0;
       report_valid <= 1'b0;
       report_sent <= 1'b0;
       job_count <= '0;
@@ -783,17 +761,19 @@ module job_ctrl
       tail <= '0;
     end
     else begin
-      if (head_ready) begin
-        report_valid <= 1'b1;
+      head_done_seen <= head_done;
+      head_moved <= report_taken;
+      if (report_taken) begin
+        report_valid <= 1'b0;
         head <= head + 1'b1;
       end
-      else if (report_ready) begin
-        report_valid <= 1'b0;
+      else if (head_done_seen && !head_moved) begin
+        report_valid <= 1'b1;
       end
       if (accept_write) begin
         tail <= tail + 1'b1;
       end
-      report_sent <= report_valid & report_ready;
+      report_sent <= report_taken;
       if (job_count_clear) begin
         job_count <= '0;
       end
@@ -803,19 +783,17 @@ module job_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_ready) begin
-      report.tag <= entry_desc[head_job].tag;
-      report.desc_error <= entry_error[head_job];
-      report.missing_data <= missing[head_job];
-      report.tlast_early <= early[head_job];
-      report.tlast_late <= late[head_job];
-      report.tuser_mismatch <= mismatch[head_job];
-      report.pivot_clamped <= pivot[head_job];
-      report.parity_error <= parity[head_job];
-      report.sinr0 <= head_symbols ? sinr[head_job][entry_dmrs[head_job][0] ? 0 : 1] : 16'd0;
-      report.sinr1 <= head_symbols ? sinr[head_job][entry_dmrs[head_job][1] ? 1 : 0] : 16'd0;
-    end
+  always_comb begin
+    report.tag = entry_desc[head_job].tag;
+    report.desc_error = entry_error[head_job];
+    report.missing_data = missing[head_job];
+    report.tlast_early = early[head_job];
+    report.tlast_late = late[head_job];
+    report.tuser_mismatch = mismatch[head_job];
+    report.pivot_clamped = pivot[head_job];
+    report.parity_error = parity[head_job];
+    report.sinr0 = head_symbols ? sinr[head_job][entry_dmrs[head_job][0] ? 0 : 1] : 16'd0;
+    report.sinr1 = head_symbols ? sinr[head_job][entry_dmrs[head_job][1] ? 1 : 0] : 16'd0;
   end
 
   assign core_busy = head != tail || accept_state != ACCEPT_IDLE || report_valid;
@@ -843,8 +821,7 @@ module job_ctrl
       else begin
         if (lookup_hit_now && match_slot == SLOT_W'(i)) begin
           started[i] <= 1'b1;
-          ring_base[i][0] <= ring_next;
-          ring_base[i][1] <= ring_next + RING_ADDR_W'(entry_hop_size[i][0]);
+          ring_base[i] <= ring_next;
         end
         if (lookup_hit_now && passed_over[i]) begin
           missing[i] <= 1'b1;
@@ -858,7 +835,8 @@ module job_ctrl
           late[i] <= ingest_tlast_late;
           mismatch[i] <= ingest_tuser_mismatch;
         end
-        if (ring_parity_error && ring_readers[i]) begin
+        if ((ring_parity_error[0] && est_reader == SLOT_W'(i)) ||
+            (ring_parity_error[1] && comb_reader == SLOT_W'(i))) begin
           parity[i] <= 1'b1;
         end
         if (est_skip && est_job == SLOT_W'(i)) begin

@@ -347,7 +347,7 @@ module mtx_engine
   // updates applied to each entry, normalization included
   always_ff @(posedge clk) begin
     for (int n = 0; n < ENTRIES; n++) begin
-      if (update_start) begin
+      if (state == SHIFT) begin
         count[n] <= '0;
       end
       else if (write_count[n % LANES] && write_slot[n % LANES] == 5'(n / LANES)) begin

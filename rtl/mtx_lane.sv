@@ -318,8 +318,8 @@ module mtx_lane #(
     first_2 <= first_1;
     diagonal_2 <= diagonal_1;
     if (op_1 == OP_AVERAGE) begin
-      norm_re_2 <= 47'(norm_re_1 + half - 40'((cov_shift != 4'd0) & norm_re_1[39]));
-      norm_im_2 <= 47'(norm_im_1 + half - 40'((cov_shift != 4'd0) & norm_im_1[39]));
+      norm_re_2 <= 47'(norm_re_1) + 47'(half) - 47'((cov_shift != 4'd0) & norm_re_1[39]);
+      norm_im_2 <= 47'(norm_im_1) + 47'(half) - 47'((cov_shift != 4'd0) & norm_im_1[39]);
     end
     else begin
       norm_re_2 <= 47'(norm_re_1) <<< normalize;

@@ -383,8 +383,15 @@ module mtx_solve (
       a_re <= factor_re[entry];
       a_im <= factor_im[entry];
     end
-    b_re <= forward ? v_re[op_column] : w_re[op_column];
-    b_im <= forward ? v_im[op_column] : w_im[op_column];
+    // a right-hand side load multiplies zeros, so no stale operand reaches the accumulator
+    if (op_init) begin
+      b_re <= '0;
+      b_im <= '0;
+    end
+    else begin
+      b_re <= forward ? v_re[op_column] : w_re[op_column];
+      b_im <= forward ? v_im[op_column] : w_im[op_column];
+    end
     select_b <= select_a;
     init_b <= init_a;
     row_b <= row_a;

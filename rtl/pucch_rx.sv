@@ -228,7 +228,7 @@ module pucch_rx
   logic              report_valid;
   logic              report_ready;
   report_t           report;
-  logic              ring_parity_error;
+  logic [1:0]        ring_parity_error;
 
   job_ctrl u_job_ctrl (
     .clk                 (clk_core),

@@ -38,7 +38,8 @@ module re_ingest
   input  logic                   drop_clear
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 7;
+  localparam int POINTER_W = $clog2(DEPTH);
   localparam int BEAT_W = 64 + 21 + 1;
 
   // pin registers
@@ -70,8 +71,8 @@ module re_ingest
   // beat fifo
   logic [BEAT_W-1:0] fifo_beat [DEPTH];
   logic              fifo_first [DEPTH];
-  logic [2:0]        write_pointer;
-  logic [2:0]        read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
   logic [3:0]        count;
   logic [3:0]        count_next;
   logic [4:0]        committed;
@@ -108,11 +109,11 @@ module re_ingest
     end
     else begin
       if (pin_transfer) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         after_last <= pin_last;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
       first_count <= first_count + {3'd0, pin_transfer & after_last} - {3'd0, pop & head_first};
@@ -120,16 +121,21 @@ module re_ingest
   end
 
   // ready counts the beat in the pin register and one more that may be in flight
-  assign committed = {1'b0, count_next} + {4'd0, pin_transfer} + {4'd0, s_re_tready};
+  logic ready;
+
+  assign committed = {1'b0, count_next} + {4'd0, pin_transfer} + {4'd0, ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_re_tready <= 1'b0;
+      ready <= 1'b0;
     end
     else begin
-      s_re_tready <= committed < 5'(DEPTH);
+      ready <= committed < 5'(DEPTH);
     end
   end
+
+  // The reset comes straight from its pin register, and the port drops ready in the first cycle of reset.
+  assign s_re_tready = ready & rst_n;
 
   // job lookup
   // A lookup starts as soon as a resource's first beat enters the fifo, so its answer is normally back before that
@@ -273,9 +279,9 @@ module re_ingest
   logic discard;
   logic late;
 
+  // The ring word is read from the assembly registers, so no beat is stored while a write waits.
   assign write_free = ~ring_wr_valid | ring_wr_ready;
-  assign store = head_valid && ((first && result_valid && result_hit && !result_error) || mode == RUN) &&
-                 (context_beat != 2'd3 || write_free);
+  assign store = head_valid && ((first && result_valid && result_hit && !result_error) || mode == RUN) && write_free;
   assign drop = head_valid && ((first && result_valid && !result_hit) || mode == DROP);
   assign discard = head_valid && ((first && result_valid && result_hit && result_error) || mode == DISCARD);
   assign late = head_valid && mode == LATE;
@@ -358,6 +364,9 @@ module re_ingest
   logic [191:0] vector_low;
   logic [11:0]  parity_low;
   logic [3:0]   beat_parity;
+  logic [63:0]  vector_high;
+  logic [3:0]   parity_high;
+  logic         address_parity;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -394,12 +403,16 @@ module re_ingest
   always_ff @(posedge clk) begin
     if (store && vector_end) begin
       ring_wr_addr <= context_address;
-      ring_wr_data <= {^context_address ^ parity_invert, beat_parity, parity_low, head_data, vector_low};
+      vector_high <= head_data;
+      parity_high <= beat_parity;
+      address_parity <= ^context_address ^ parity_invert;
       write_hop_end <= hop_end;
       write_hop <= context_symbol > context_hop0_last;
       write_slot <= context_slot;
     end
   end
+
+  assign ring_wr_data = {address_parity, parity_high, parity_low, vector_high, vector_low};
 
   // progress pulses
   always_ff @(posedge clk) begin

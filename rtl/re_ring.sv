@@ -22,7 +22,7 @@ module re_ring
   output logic                   rd1_valid,
   output logic [VEC_W-1:0]       rd1_data,
 
-  output logic                   parity_error,
+  output logic [1:0]             parity_error,
   output logic [31:0]            parity_count,
   input  logic                   parity_clear
 );
@@ -163,8 +163,9 @@ module re_ring
   assign rd0_data = read0_bank_pipe[2] ? bank_word[1][VEC_W-1:0] : bank_word[0][VEC_W-1:0];
   assign rd1_data = read1_bank_pipe[2] ? bank_word[1][VEC_W-1:0] : bank_word[0][VEC_W-1:0];
 
-  // parity check per bank
+  // parity check per bank, reported per read port
   logic [1:0] bank_error;
+  logic [1:0] port_error;
   logic       failed;
 
   always_comb begin
@@ -177,24 +178,23 @@ module re_ring
     end
   end
 
-  logic [1:0] error_hold;
+  assign port_error[0] = read0_pipe[2] & bank_error[read0_bank_pipe[2]];
+  assign port_error[1] = read1_pipe[2] & bank_error[read1_bank_pipe[2]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_hold <= '0;
+      parity_error <= '0;
       parity_count <= '0;
     end
     else begin
-      error_hold <= bank_error;
+      parity_error <= port_error;
       if (parity_clear) begin
         parity_count <= '0;
       end
       else begin
-        parity_count <= parity_count + {30'd0, error_hold[0] & error_hold[1], error_hold[0] ^ error_hold[1]};
+        parity_count <= parity_count + {30'd0, parity_error[0] & parity_error[1], parity_error[0] ^ parity_error[1]};
       end
     end
   end
-
-  assign parity_error = |error_hold;
 
 endmodule

@@ -124,9 +124,12 @@ module rsqrt (
   // one newton step, y1 = 1.5 y0 - 0.5 m y0^3
   assign newton = ({2'b00, seed_sum, 26'd0} - {4'd0, seed_sum, 24'd0}) + 44'h000_0080_0000 - 44'(product);
 
+  // the result holds until the next one, as it feeds the column scaling
   always_ff @(posedge clk) begin
-    out_root <= (newton[43:24] > 20'h1ffff) ? 17'h1ffff : newton[40:24];
-    out_exponent <= half_sum;
+    if (valid[5]) begin
+      out_root <= (newton[43:24] > 20'h1ffff) ? 17'h1ffff : newton[40:24];
+      out_exponent <= half_sum;
+    end
   end
 
   assign out_valid = valid[6];

@@ -385,10 +385,17 @@ module tb_axil_regs;
         s_axil_awaddr = 12'h00c;
         repeat (3) @(posedge aclk);
         #1;
+        while (!s_axil_wready) begin
+          @(posedge aclk);
+          #1;
+        end
         rst_n = 1'b0;
         s_axil_awvalid = 1'b0;
         s_axil_arvalid = 1'b1;
         s_axil_araddr = 12'h000;
+        #1;
+        check("handshakes quiet in the first cycle of reset",
+              !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid);
         repeat (3) @(posedge aclk);
         #1;
         s_axil_arvalid = 1'b0;
@@ -400,6 +407,11 @@ module tb_axil_regs;
     check("responses dropped by reset", !s_axil_bvalid && !s_axil_rvalid);
     #1;
     rst_n = 1'b1;
+    #1;
+    check("no ready until an edge sees the reset released", !s_axil_awready && !s_axil_wready && !s_axil_arready);
+    @(posedge aclk);
+    #1;
+    check("ready after the first edge out of reset", s_axil_awready && s_axil_wready && s_axil_arready);
     expect_read(12'h004, 32'h0, OKAY);
     expect_read(12'h00c, 32'h0, OKAY);
     check("diag_load cleared by reset", diag_load == 24'd0);

@@ -219,7 +219,10 @@ module tb_desc_queue;
     for (int n = 0; n < 3; n++) begin
       send(baseline());
     end
+    check("ready before the mid-traffic reset", s_desc_ready == 1'b1);
     rst_n = 1'b0;
+    #1;
+    check("ready low in the first cycle of reset", s_desc_ready == 1'b0);
     tick();
     expected_desc.delete();
     expected_error.delete();

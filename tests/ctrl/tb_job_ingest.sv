@@ -55,7 +55,7 @@ module tb_job_ingest;
   logic                   rd1_grant;
   logic                   rd1_valid;
   logic [VEC_W-1:0]       rd1_data;
-  logic                   ring_parity_error;
+  logic [1:0]             ring_parity_error;
   logic [31:0]            parity_count;
   logic                   dmrs_job_valid;
   logic                   dmrs_job_ready = 1'b1;
@@ -134,7 +134,7 @@ module tb_job_ingest;
     .queue_ready           (queue_ready),
     .queue_desc            (queue_desc),
     .queue_error           (queue_error),
-    .diag_load             (24'h00abcd),
+    .diag_load             (diag_load),
     .dmrs_rd_idx           (dmrs_rd_idx),
     .dmrs_rd_mask          (dmrs_rd_mask),
     .lookup_valid          (lookup_valid),
@@ -207,6 +207,26 @@ module tb_job_ingest;
   int passed = 0;
   int failed = 0;
   int cycle = 0;
+
+  // diagonal load, changed now and then; every job must carry the value it was accepted with
+  logic [23:0] diag_load = 24'h00abcd;
+  logic [23:0] accepted_diag [256];
+  int          diag_changes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_job_ctrl.accept_write) begin
+      accepted_diag[queue_desc.tag] = diag_load;
+    end
+  end
+
+  initial begin
+    forever begin
+      repeat ($urandom_range(3000, 300)) @(posedge clk);
+      #1;
+      diag_load = 24'($urandom());
+      diag_changes++;
+    end
+  end
 
   always @(posedge clk) begin
     cycle++;
@@ -425,6 +445,18 @@ module tb_job_ingest;
     s_re_tvalid = 1'b0;
   endtask
 
+  // input stalls while the back-to-back resources stream in
+  bit stream_measured = 1'b0;
+  int stream_stalls = 0;
+  int stream_beats = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && stream_measured && s_re_tvalid) begin
+      stream_beats++;
+      stream_stalls += !s_re_tready;
+    end
+  end
+
   int first_beat_cycle = 0;
   int last_beat_cycle = 0;
   int vectors_sent = 0;
@@ -579,7 +611,9 @@ module tb_job_ingest;
           command.sym_first == (command.hop ? r.desc.symbol_count / 2 : 4'd0) &&
           command.sym_count == 3'(command.hop ? r.desc.symbol_count - r.desc.symbol_count / 2 : r.desc.symbol_count / 2) &&
           command.dmrs_mask == hop_mask(r.desc, command.hop) && command.last_hop == command.hop &&
-          command.diag_load == 24'h00abcd && command.format4 == r.desc.format4);
+          command.format4 == r.desc.format4);
+    check($sformatf("%s tag %h diagonal load %h, accepted with %h", stage, command.tag, command.diag_load,
+                    accepted_diag[command.tag]), command.diag_load == accepted_diag[command.tag]);
   endtask
 
   // estimation stand-in
@@ -799,6 +833,12 @@ module tb_job_ingest;
     wait (resources_started == resources.size() - 24);
     valid_percent = 100;
     descriptor_lead = 4;
+    wait (resources_started == resources.size() - 22);
+    stream_measured = 1'b1;
+    wait (resources_started == resources.size());
+    stream_measured = 1'b0;
+    $display("job_ingest: %0d stalls in %0d beats of back-to-back resources", stream_stalls, stream_beats);
+    check("no input stall between back-to-back resources", stream_stalls == 0 && stream_beats > 20 * 672);
     wait (expected_reports.size() == 0);
     repeat (50) @(posedge clk);
     #1;
@@ -819,7 +859,8 @@ module tb_job_ingest;
       check("4 cycles per vector", real'(span) / real'(19 * 168) <= 4.0);
     end
 
-    $display("job_ingest: %0d reports, %0d beats dropped", reports_seen, drop_count);
+    $display("job_ingest: %0d reports, %0d beats dropped, %0d diagonal load changes", reports_seen, drop_count,
+             diag_changes);
 
     // reset in mid-resource with both sources running on; every resource whose descriptor comes later must match
     begin
@@ -841,6 +882,8 @@ module tb_job_ingest;
       repeat (40) @(posedge clk);
       #1;
       rst_n = 1'b0;
+      #1;
+      check("ports quiet in the first cycle of reset", s_re_tready == 1'b0 && s_desc_ready == 1'b0);
       generation++;
       est_done = 1'b0;
       mtx_done = 1'b0;

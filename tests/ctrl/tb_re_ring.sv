@@ -20,7 +20,7 @@ module tb_re_ring;
   logic                   rd1_grant;
   logic                   rd1_valid;
   logic [VEC_W-1:0]       rd1_data;
-  logic                   parity_error;
+  logic [1:0]             parity_error;
   logic [31:0]            parity_count;
   logic                   parity_clear = 1'b0;
 
@@ -124,6 +124,7 @@ module tb_re_ring;
     end
   end
 
+  bit [1:0] bad_read = '0;
   bit rd0_grant_seen = 1'b0;
   bit rd1_grant_seen = 1'b0;
 
@@ -155,15 +156,20 @@ module tb_re_ring;
       end
       check("rd0 valid", rd0_valid == (pending0.size() > 0 && pending0[0].due == cycle));
       check("rd1 valid", rd1_valid == (pending1.size() > 0 && pending1[0].due == cycle));
+      // each port's error pulse follows its own bad read by one cycle
+      check($sformatf("port errors %b, expected %b", parity_error, bad_read), parity_error == bad_read);
+      bad_read = '0;
       if (rd0_valid && pending0.size() > 0) begin
         check($sformatf("rd0 data %h, expected %h", rd0_data, pending0[0].data), rd0_data == pending0[0].data);
         expected_errors += pending0[0].bad;
+        bad_read[0] = pending0[0].bad;
         reads++;
         void'(pending0.pop_front());
       end
       if (rd1_valid && pending1.size() > 0) begin
         check($sformatf("rd1 data %h, expected %h", rd1_data, pending1[0].data), rd1_data == pending1[0].data);
         expected_errors += pending1[0].bad;
+        bad_read[1] = pending1[0].bad;
         reads++;
         void'(pending1.pop_front());
       end
@@ -173,7 +179,7 @@ module tb_re_ring;
         memory[wr_addr] = wr_data[VEC_W-1:0];
         corrupt[wr_addr] = wr_data != ring_word(wr_data[VEC_W-1:0], wr_addr, 1'b0);
       end
-      error_pulses += parity_error;
+      error_pulses += parity_error[0] + parity_error[1];
     end
   end
 
@@ -218,7 +224,7 @@ module tb_re_ring;
     #3;
     check($sformatf("parity count %0d, expected %0d", parity_count, expected_errors), parity_count == expected_errors);
     check($sformatf("parity pulses %0d for %0d errors", error_pulses, expected_errors),
-          error_pulses > 0 && error_pulses <= expected_errors);
+          error_pulses > 0 && error_pulses == expected_errors);
 
     // clear
     parity_clear = 1'b1;
@@ -237,6 +243,7 @@ module tb_re_ring;
     rst_n = 1'b0;
     pending0.delete();
     pending1.delete();
+    bad_read = '0;
     running = 1'b0;
     @(posedge clk);
     #3;

@@ -44,14 +44,21 @@ module tb_wrappers;
     gated_edges++;
   end
 
-  // reset tree
+  // reset trees of both domains
   logic       rst_n_in = 1'b0;
   logic [7:0] rst_n;
+  logic [1:0] small_rst_n;
 
   reset_tree #(.OUTPUTS(8)) u_reset_tree (
     .clk      (clk),
     .rst_n_in (rst_n_in),
     .rst_n    (rst_n)
+  );
+
+  reset_tree #(.OUTPUTS(2)) u_small_tree (
+    .clk      (clk),
+    .rst_n_in (rst_n_in),
+    .rst_n    (small_rst_n)
   );
 
   task automatic check(input string what, input logic ok);
@@ -76,23 +83,24 @@ module tb_wrappers;
   endtask
 
   initial begin
-    // reset reaches all leaves exactly three cycles after the pin
+    // the port outputs follow the pin one cycle later and the leaves three cycles later, both ways
     repeat (4) @(posedge clk);
     #1;
-    check("reset tree asserted", rst_n == 8'h00);
+    check("reset tree asserted", rst_n == 8'h00 && small_rst_n == 2'b00);
     rst_n_in = 1'b1;
     for (int cycle = 1; cycle <= 4; cycle++) begin
       @(posedge clk);
       #1;
-      check($sformatf("reset tree cycle %0d: %b", cycle, rst_n), rst_n == (cycle < 3 ? 8'h00 : 8'hff));
+      check($sformatf("reset release cycle %0d: %b %b", cycle, rst_n, small_rst_n),
+            rst_n == (cycle < 3 ? 8'h03 : 8'hff) && small_rst_n == 2'b11);
     end
     rst_n_in = 1'b0;
-    repeat (2) @(posedge clk);
-    #1;
-    check("reset tree held during latency", rst_n == 8'hff);
-    @(posedge clk);
-    #1;
-    check("reset tree reasserted", rst_n == 8'h00);
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      @(posedge clk);
+      #1;
+      check($sformatf("reset entry cycle %0d: %b %b", cycle, rst_n, small_rst_n),
+            rst_n == (cycle < 3 ? 8'hfc : 8'h00) && small_rst_n == 2'b00);
+    end
 
     count_edges(1'b0, 1'b0, 0);
     count_edges(1'b1, 1'b0, 10);

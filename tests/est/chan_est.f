@@ -4,4 +4,5 @@
 ../../rtl/sram_64x256.sv
 ../../rtl/est_derotate.sv
 ../../rtl/chan_est.sv
+clock_gate.sv
 chan_est_tb.sv

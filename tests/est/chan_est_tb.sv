@@ -178,6 +178,8 @@ module chan_est_tb;
 
   // one hop: fill the ring, run the command, compare with the model
   int worst_small_hop;
+  int worst_small_two;
+  int worst_large_two;
 
   task automatic run_hop(input int prb_count, input logic [6:0] dmrs_mask, input int sym_first,
                          input int sym_count, input int ring_base, input int est_slot, input int extreme);
@@ -253,6 +255,12 @@ module chan_est_tb;
     while (!done) @(negedge clk);
     if (prb_count == 1 && n_dmrs == 1 && cycle - began > worst_small_hop) worst_small_hop = cycle - began;
 
+    // hop times at full speed, residuals taken every 6 cycles like the matrix engine
+    if (grant_percent == 100 && seq_percent == 100 && res_period == 6) begin
+      if (prb_count == 1 && n_dmrs == 2 && cycle - began > worst_small_two) worst_small_two = cycle - began;
+      if (prb_count == 16 && n_dmrs == 2 && cycle - began > worst_large_two) worst_large_two = cycle - began;
+    end
+
     // request masks seen by the DMRS source
     if (seq_req_mask !== 14'(dmrs_mask) << sym_first || seq_req_slot !== command.slot
         || seq_req_hop !== command.hop || requests != 2) begin
@@ -314,6 +322,8 @@ module chan_est_tb;
     reads_checked = 0;
     shadow_known = '0;
     worst_small_hop = 0;
+    worst_small_two = 0;
+    worst_large_two = 0;
     grant_percent = 100;
     seq_percent = 100;
     res_period = 6;
@@ -331,10 +341,11 @@ module chan_est_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // 1-PRB hops at full speed, one and two DMRS symbols
+    // 1-PRB and 16-PRB hops at full speed, one and two DMRS symbols
     run_hop(1, 7'b0001000, 0, 7, 0, 0, 0);
     run_hop(1, 7'b0000100, 7, 7, 4090, 1, 0);
     run_hop(1, 7'b0010010, 0, 7, 100, 2, 0);
+    run_hop(16, 7'b0100010, 0, 7, 3000, 3, 0);
 
     // every PRB count, one and two DMRS symbols, ring wrap
     for (int c = 0; c < 12; c++) begin
@@ -372,8 +383,17 @@ module chan_est_tb;
       failed++;
       $error("a 1-PRB hop with one DMRS symbol took %0d cycles", worst_small_hop);
     end
+    if (worst_small_two < HOP_LIMIT && worst_large_two < 16 * HOP_LIMIT) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("hops with two DMRS symbols took %0d cycles at 1 PRB and %0d at 16 PRBs", worst_small_two,
+             worst_large_two);
+    end
     $display("chan_est: 1-PRB hop with one DMRS symbol in %0d cycles, %0d estimate reads checked", worst_small_hop,
              reads_checked);
+    $display("chan_est: hops with two DMRS symbols in %0d cycles at 1 PRB and %0d at 16 PRBs", worst_small_two,
+             worst_large_two);
     $display("chan_est: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -2,7 +2,6 @@
 ../../rtl/sine_table_pkg.sv
 ../../model/sincos_model_pkg.sv
 ../../model/dmrs_model_pkg.sv
-../../rtl/sincos.sv
 ../../rtl/dmrs_gold.sv
 ../../rtl/dmrs_params.sv
 ../../rtl/dmrs_stream.sv

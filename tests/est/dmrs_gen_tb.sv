@@ -4,6 +4,7 @@ module dmrs_gen_tb;
   import dmrs_model_pkg::*;
 
   localparam int READY_LIMIT = 192;
+  localparam int SAMPLE_LIMIT = 4;
 
   logic              clk;
   logic              rst_n;
@@ -52,6 +53,7 @@ module dmrs_gen_tb;
   int passed;
   int failed;
   int worst_ready;
+  int worst_gap;
   int throttle;
   int cycle;
 
@@ -141,6 +143,7 @@ module dmrs_gen_tb;
     logic [31:0] expected [384];
     int count;
     int mismatches;
+    int last_taken;
     dmrs_hop(slot_desc[slot], hop, slot_mask[slot][hop], phase_table, expected, count);
     @(negedge clk);
     seq_req_valid = 1'b1;
@@ -157,6 +160,9 @@ module dmrs_gen_tb;
         if (seq_valid && seq_ready) break;
         @(negedge clk);
       end
+      // the estimator takes one sample per vector, at most one per 4 cycles
+      if (i > 0 && throttle == 0 && cycle - last_taken > worst_gap) worst_gap = cycle - last_taken;
+      last_taken = cycle;
       if (seq_data !== expected[i]) begin
         mismatches++;
         if (failed < 10 && mismatches == 1)
@@ -195,6 +201,7 @@ module dmrs_gen_tb;
     passed = 0;
     failed = 0;
     worst_ready = 0;
+    worst_gap = 0;
     throttle = 0;
     cycle = 0;
     next_slot = 0;
@@ -247,7 +254,14 @@ module dmrs_gen_tb;
       $error("samples left after the last request");
     end
 
-    $display("dmrs_gen: worst readiness %0d cycles after acceptance", worst_ready);
+    if (worst_gap <= SAMPLE_LIMIT) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("samples of one request %0d cycles apart", worst_gap);
+    end
+    $display("dmrs_gen: worst readiness %0d cycles after acceptance, samples at most %0d cycles apart", worst_ready,
+             worst_gap);
     $display("dmrs_gen: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -155,6 +155,8 @@ module mtx_engine_tb;
   hop_t   check_queue [$];
   hop_t   factor_queue [$];
   int     factor_errors;
+  int     next_slot;
+  int     clamped_hops;
   int     outstanding;
   longint done_cycles [$];
 
@@ -238,6 +240,7 @@ module mtx_engine_tb;
             good = 1'b0;
           end
         end
+        if (hop.clamped) clamped_hops++;
         if (good) passed++;
         else failed++;
         outstanding--;
@@ -287,7 +290,8 @@ module mtx_engine_tb;
     hop.n_res = kind.n_res;
     hop.cov_shift = ceil_log2(kind.n_res);
     hop.diag_load = kind.diag_load;
-    hop.est_slot = kind.est_slot;
+    hop.est_slot = next_slot;
+    next_slot = (next_slot + 1) % 4;
     make_residuals(kind.n_res, kind.sigma, kind.interferers, kind.level, kind.rank_one, hop.res);
     for (int p = 0; p < 16; p++) begin
       h[p] = (p < kind.prb_count) ? make_estimate(kind.h_level) : '0;
@@ -299,7 +303,7 @@ module mtx_engine_tb;
                hop.exponent, hop.normalize, clamped);
     while (outstanding >= 2) @(negedge clk);
     for (int p = 0; p < 16; p++) begin
-      h_memory[kind.est_slot * 16 + p] = h[p];
+      h_memory[hop.est_slot * 16 + p] = h[p];
     end
     outstanding++;
     check_queue.push_back(hop);
@@ -372,6 +376,8 @@ module mtx_engine_tb;
     column_worst = 0;
     column_count = 0;
     factor_errors = 0;
+    next_slot = 0;
+    clamped_hops = 0;
     pacing = 1'b0;
     gap_percent = 0;
     rst_n = 1'b0;
@@ -402,6 +408,8 @@ module mtx_engine_tb;
     kind = plain_kind(4, 48, 1);
     kind.rank_one = 1'b1;
     kind.diag_load = 24'd0;
+    add_hop(kind);
+    kind.interferers = 0;
     add_hop(kind);
     kind = plain_kind(1, 24, 2);
     kind.sigma = 1;
@@ -438,6 +446,7 @@ module mtx_engine_tb;
       $error("a column took %0d cycles from its diagonal's last update to its scaling", column_worst);
       failed++;
     end
+    $display("FIGURE lanes %0d hops_with_clamped_pivot %0d", LANES, clamped_hops);
     if (factor_errors > 0) failed++;
     $display("mtx_engine lanes %0d: %0d passed, %0d failed", LANES, passed, failed);
     $finish;

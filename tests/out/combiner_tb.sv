@@ -39,6 +39,7 @@ module combiner_tb;
   logic [1:0]   w_valid_pipe;
   logic [5:0]   w_addr_pipe [2];
   int           grant_percent = 100;
+  int           ready_percent = 70;
 
   logic ring_lucky = 1'b1;
   logic weight_lucky = 1'b1;
@@ -54,7 +55,7 @@ module combiner_tb;
     w_valid_pipe <= {w_valid_pipe[0], w_rd_req & w_rd_grant};
     w_addr_pipe[0] <= w_rd_addr;
     w_addr_pipe[1] <= w_addr_pipe[0];
-    out_ready <= $urandom_range(0, 99) < 70;
+    out_ready <= $urandom_range(0, 99) < ready_percent;
     ring_lucky <= $urandom_range(0, 99) < grant_percent;
     weight_lucky <= $urandom_range(0, 99) < grant_percent;
   end
@@ -64,6 +65,21 @@ module combiner_tb;
   assign w_rd_valid = w_valid_pipe[1];
   assign w_rd_data = w_valid_pipe[1] ? weights[w_addr_pipe[1]] : 'x;
   assign w_rd_exponent = w_valid_pipe[1] ? exponents[w_addr_pipe[1]] : 'x;
+
+  // grant spacing within a hop, for the rate check
+  int grant_count = 0;
+  int first_grant = 0;
+  int last_grant = 0;
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (ring_rd_req && ring_rd_grant) begin
+      if (grant_count == 0) first_grant = cycle;
+      last_grant = cycle;
+      grant_count++;
+    end
+  end
 
   // expected points
   logic [31:0] expected [$];
@@ -149,6 +165,48 @@ module combiner_tb;
     end
     while (expected.size() != 0) @(posedge clk);
     repeat (20) @(posedge clk);
+
+    // full rate: 16 PRBs, seven data symbols, free grants and a ready output
+    grant_percent = 100;
+    ready_percent = 100;
+    repeat (4) @(posedge clk);
+    begin
+      hop_cmd_t c;
+      c = '0;
+      c.tag = 8'd200;
+      c.prb_count = 5'd16;
+      c.sym_count = 3'd7;
+      c.ring_base = 12'd100;
+      c.use_slot = 2'd2;
+      c.last_hop = 1'b1;
+      for (int r = 0; r < 7; r++) begin
+        for (int p = 0; p < 16; p++) begin
+          for (int s = 0; s < 12; s++) begin
+            logic [31:0] point;
+            combine_point(ring[(100 + r * 192 + p * 12 + s) % 4096], weights[32 + p], exponents[32 + p], point);
+            expected.push_back(point);
+            expected_flags.push_back({r == 6, p == 15 && s == 11, p == 0 && s == 0});
+          end
+        end
+      end
+      grant_count = 0;
+      cmd <= c;
+      cmd_valid <= 1'b1;
+      @(negedge clk);
+      while (!cmd_ready) @(negedge clk);
+      @(posedge clk);
+      cmd_valid <= 1'b0;
+      hops++;
+      while (expected.size() != 0) @(posedge clk);
+      repeat (20) @(posedge clk);
+      $display("full rate: %0d vectors in %0d cycles from the first grant to the last, %.3f cycles per vector",
+               grant_count, last_grant - first_grant + 4, real'(last_grant - first_grant + 4) / real'(grant_count));
+      if (grant_count != 7 * 16 * 12 || last_grant - first_grant != 4 * (grant_count - 1)) begin
+        failed++;
+        $display("the combiner did not take one vector every 4 cycles");
+      end
+    end
+
     if (hops_done != hops) begin
       failed++;
       $display("%0d hops done of %0d", hops_done, hops);

@@ -1,0 +1,4 @@
+tests/mtx/clock_gate.sv
+rtl/mtx_cmul.sv
+rtl/mtx_lane.sv
+tests/mtx/mtx_lane_tb.sv
