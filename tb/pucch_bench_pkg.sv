@@ -85,6 +85,31 @@ package pucch_bench_pkg;
     end
   endfunction
 
+  // random descriptor fields, drawn one by one so that no simulator's order of argument evaluation matters
+  typedef struct {
+    int start0;
+    int start1;
+    int identity;
+    int slot;
+    int mode;
+    int flag0;
+    int flag1;
+    int symbol;
+  } draw_t;
+
+  function automatic draw_t draw(input int prb_count, input int symbol_limit);
+    draw_t fields;
+    fields.start0 = random_range(0, 275 - prb_count);
+    fields.start1 = random_range(0, 275 - prb_count);
+    fields.identity = random_range(0, 1023);
+    fields.slot = random_range(0, 159);
+    fields.mode = random_range(0, 2);
+    fields.flag0 = random_range(0, 1);
+    fields.flag1 = random_range(0, 1);
+    fields.symbol = random_range(0, symbol_limit);
+    return fields;
+  endfunction
+
   function automatic desc_t make_desc(input int tag, input bit format4, input int prb_count, input int prb_start0,
       input int prb_start1, input int start_symbol, input int symbol_count, input bit hopping, input bit add_dmrs,
       input int hopping_id, input int slot, input int hop_mode, input bit occ_len4, input int occ_idx);
@@ -137,6 +162,8 @@ package pucch_bench_pkg;
     longint desc_cycle;
     bit re_done;
     longint re_done_cycle;
+    int stall_cycles;
+    int first_stall_beat;
     int points_seen;
     int point_errors;
     bit symbols_done;
@@ -159,6 +186,8 @@ package pucch_bench_pkg;
       has_symbols = 0;
       desc_done = 0;
       re_done = 0;
+      stall_cycles = 0;
+      first_stall_beat = -1;
       points_seen = 0;
       point_errors = 0;
       symbols_done = 0;

@@ -1,0 +1,38 @@
+include = "signoff/pucch_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pucch_rx.v"
+def = "build/flow/results/asap7/pucch_rx/base/6_final.def"
+gds = "build/flow/results/asap7/pucch_rx/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "AXI4-Lite protection attributes are accepted and do not change any access"
