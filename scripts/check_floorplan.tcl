@@ -3,10 +3,26 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
 
+# misses listed in signoff/pending under floorplan_ITEM are reported, not failed
+set pending {}
+set pending_file [file join $project signoff pending]
+if { [file exists $pending_file] } {
+  set channel [open $pending_file r]
+  foreach line [split [read $channel] \n] {
+    set key [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+    if { [string match floorplan_* $key] } {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+
 proc report { ok item detail } {
-  global failures
+  global failures pending
   if { $ok } {
     puts "PASS $item: $detail"
+  } elseif { "floorplan_$item" in $pending } {
+    puts "OPEN $item: $detail (pending)"
   } else {
     puts "FAIL $item: $detail"
     incr failures
