@@ -256,3 +256,1820 @@ The block closes with LVT as the base Vt and SLVT where paths need it. The recov
 RVT, and SLVT to LVT, until SLVT is at most 28% and RVT at least 30% of the placed standard cells (taps, fill and decap
 left out), with no negative slack at SS and hold met at FF. The Cholesky recursion is designed with setup margin in
 LVT, because the recovery presses hardest there.
+
+DMRS generator
+--------------
+
+The DMRS generator (``dmrs_gen``) computes the reference sequence of every hop from the job descriptor, as
+TS 38.211 defines it in sections 5.2.2, 6.3.2.2 and 6.4.1.3.3. Everything is computed except the low-PAPR phase
+tables for sequence lengths 12 and 24, which software loads into the configuration registers. The unit has two
+parts. The parameter engine (``dmrs_params`` with the Gold sequence engine ``dmrs_gold``) runs once per job, at
+descriptor acceptance, and stores the job's parameters in one of eight slots. The sample stream (``dmrs_stream``)
+answers the channel estimator's requests from those slots at one sample per 4 cycles, the rate at which the
+estimator takes them.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``job_valid``, ``job_ready``, ``job_slot[2:0]``, ``job_desc``
+     - in, out, in, in
+     - Job from job control at acceptance. ``job_ready`` is high while the parameter engine is idle.
+   * - ``phase_rd_sel[6:0]``, ``phase_rd_data[23:0]``
+     - out, in
+     - Read port of the phase tables. Words 0 to 29 hold the length-12 table (group u in word u), words 30 to 89
+       the length-24 table (group u in words 30 + 2u and 31 + 2u). The code of element n is at bits [2n+1:2n].
+   * - ``seq_req_valid``, ``seq_req_ready``, ``seq_req_slot[2:0]``, ``seq_req_hop``, ``seq_req_mask[13:0]``
+     - in, out, in, in, in
+     - Request for one hop. The mask marks the hop's one or two DMRS symbols relative to the first symbol of the
+       resource. ``seq_req_ready`` is high while no request is being issued.
+   * - ``seq_valid``, ``seq_ready``, ``seq_data[31:0]``
+     - out, in, out
+     - DMRS samples, Q at [31:16] and I at [15:0], both Q1.15. A sample is offered at most once per 4 cycles.
+
+Parameters per job
+~~~~~~~~~~~~~~~~~~
+
+For every job the engine computes the sequence group u and the base sequence number v of both hops and the cyclic
+shifts of the 14 symbols that start at the resource's first symbol. Hop 0 uses n_hop = 0. Hop 1 uses n_hop = 1 only when the descriptor has
+intra-slot hopping set, otherwise n_hop = 0. With n_ID = ``hopping_id`` and n_s = ``slot``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hop_mode``
+     - f_gh
+     - v
+   * - 0, neither
+     - 0
+     - 0
+   * - 1, group hopping
+     - sum of 2^m c(8(2 n_s + n_hop) + m) over m = 0..7, mod 30, with c_init = floor(n_ID/30)
+     - 0
+   * - 2, sequence hopping
+     - 0
+     - c(2 n_s + n_hop) with c_init = 32 floor(n_ID/30) + (n_ID mod 30) when 12 P is 72 or more, else 0
+
+In every mode f_ss = n_ID mod 30 and u = (f_gh + f_ss) mod 30. The reserved mode 3 is computed like mode 0, since
+job control never dispatches the hops of such a job.
+
+The cyclic shift of symbol l of the slot is cs_l = (m0 + n_cs(l)) mod 12 with n_cs(l) = sum of
+2^m c(112 n_s + 8 l + m) over m = 0..7 and c_init = n_ID. m0 is 0 for format 3. For format 4 it is 6 occ_idx[0]
+with a spreading factor of 2 and 3 bitreverse(occ_idx) with a spreading factor of 4, which gives 0, 6, 3 and 9.
+
+For 12 P of 36 and more the engine also reduces u and v to the Zadoff-Chu root q. With N the largest prime below
+12 P and t = floor(2 N (u + 1) / 31), q = floor((t + 1) / 2) + v (-1)^t. This is the same q as
+floor(q_bar + 1/2) + v (-1)^floor(2 q_bar) with q_bar = N (u + 1) / 31. The slot then holds q for each hop, and u
+for the shorter sequences. Both hops go through the same group and root steps, hop 0 first.
+
+Gold sequence engine
+~~~~~~~~~~~~~~~~~~~~
+
+c(n) = x1(n + 1600) + x2(n + 1600) mod 2, where x1 follows x^31 + x^3 + 1 from the state 1 and x2 follows
+x^31 + x^3 + x^2 + x + 1 from c_init. Stepping the generators one bit per cycle would take up to 19,408 cycles for
+the cyclic shifts of slot 159, so the engine jumps ahead. For a position N, the state of each generator is
+r(T) s0, where T is one step of the generator, s0 its start state and r(x) = x^N mod p(x). The engine first forms
+r(x) by square and multiply over the 15 bits of N. Squaring modulo p(x) is a fixed GF(2) matrix whose column i is
+x^(2i) mod p(x), and multiplying by x is a shift with feedback. Both matrices are computed at elaboration by
+constant functions from the feedback polynomials. The engine then sums r_i T^i s0 over i = 0..30, one term per
+cycle, while one register steps from s0. A jump takes 15 + 31 cycles for both generators at once. After it the
+engine gives 8 bits of c(n) per cycle and steps 8 positions with the fixed eight-step matrix.
+
+A job runs at most two jumps: one to 112 n_s + 8 l0 for the 14 cyclic shifts from the first symbol l0 of the
+resource and, with group or sequence hopping, one to 16 n_s or 2 n_s for the hopping bits. n_ID / 30 is found in six cycles of restoring division while the first
+jump runs. The mod 12 and mod 30 reductions fold the upper bits through 16 = 4 (mod 12) and 32 = 2 (mod 30), and
+the division by 31 for q multiplies by 33,826 and shifts by 20, which is exact for every dividend below 2^14 (the
+largest is 11,460).
+
+.. list-table:: Parameter engine schedule
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - acceptance and start of the first jump
+     - 2
+   * - jump to 112 n_s + 8 l0
+     - 47
+   * - 14 cyclic shifts and their reduction
+     - 17
+   * - jump for the hopping bits (group or sequence hopping only)
+     - 50
+   * - group and root of both hops, and slot write
+     - 11
+
+The slot is ready 127 cycles after acceptance in the worst case, against the limit of 192 cycles, the length of
+the shortest resource. ``job_ready`` stays low while a job is computed, so a second job waits for the first.
+
+Slots
+~~~~~
+
+Each of the eight slots holds the PRB count modulo 16, the root or group of each hop and the 14 cyclic shifts in
+the order of the resource's symbols, 76 bits in all, and a ready flag. The flag is cleared when a job is accepted into the slot and set when its
+parameters are written. A request for a slot whose flag is clear waits until it is set. Job control reuses a slot
+only after its job has been reported, so a slot is never rewritten while a request reads it.
+
+Sample stream
+~~~~~~~~~~~~~
+
+A request names the slot, the hop and the DMRS mask. The stream reads the slot, finds the first and last DMRS
+symbol of the mask, which index the slot's cyclic shifts directly, and for the two shortest lengths reads the one or two table words of
+the hop's group. It then issues P Nd 12 samples in PRB-major order: for each PRB p, for each DMRS symbol d in
+ascending order, for each subcarrier s, r_d(12 p + s). The first sample leaves about 13 cycles after the request
+was accepted, and the following samples one per 4 cycles while ``seq_ready`` is high.
+
+Every sample is formed as a 16-bit phase in units of 1/65536 turn and turned into I and Q with the quarter wave
+table and the arithmetic of ``sincos``.
+
+.. list-table:: Phase of r(n)
+   :header-rows: 1
+
+   * - Part
+     - Phase
+   * - base, 12 P = 12 or 24
+     - phi(n) 8192 mod 2^16, with phi(n) = 2 c - 3 from table code c
+   * - base, 12 P of 36 and more
+     - -((k R_N + 2^15) >> 16) mod 2^16, with k = q m (m + 1) mod 2N, m = n mod N and
+       R_N = floor((2^32 + N) / 2N)
+   * - cyclic shift
+     - CS[(cs_l s) mod 12], with CS[j] = floor((j 65536 + 6) / 12)
+   * - sample
+     - base + cyclic shift mod 2^16, then I = cos and Q = sin
+
+k is kept incrementally: k(m + 1) = k(m) + d(m) and d(m + 1) = d(m) + 2q, both modulo 2N, starting from k = 0
+and d = 2q. Because N is odd, k(N) = 0 and d(N) = 2q, so the recursion wraps m at N by itself. The state at the
+start of each PRB is saved and restored for the second DMRS symbol, which has the same base sequence. k R_N is
+multiplied in two halves of k over two cycles.
+
+The samples pass a four-stage pipeline (sample, two product stages, phase) into a four-entry queue of phases. A
+sample is issued only while the queue has room for every sample in flight, so the queue never overflows and a
+stalled consumer stops the issue. The phase at the head of the queue drives one table lookup, which gives the
+cosine in one cycle and the sine in the next, each followed by the interpolation stage of ``sincos``. The sample
+is offered once the head has been in place for three cycles, so a new head is offered 4 cycles after the previous
+one was taken. The estimator takes one sample per vector, which is at most one per 4 cycles, so one lookup
+serves it where ``sincos`` needs two.
+
+Channel estimator
+-----------------
+
+The channel estimator (``chan_est``) takes one hop command at a time from job control. It reads the hop's DMRS
+vectors from the ring twice, in PRB-major order. The first pass de-rotates them by the DMRS sequence and averages
+each PRB into a channel estimate, which it writes into the estimates memory. The second pass de-rotates them again,
+subtracts the estimate and sends the residuals to the matrix engine. Each pass makes its own request to the DMRS
+generator.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd``
+     - in, out, in
+     - Hop command. ``cmd_ready`` is high while the unit is idle.
+   * - ``done``
+     - out
+     - One-cycle pulse after the hop's last residual has been taken.
+   * - ``ring_rd_req``, ``ring_rd_addr[11:0]``, ``ring_rd_grant``, ``ring_rd_valid``, ``ring_rd_data[255:0]``
+     - out, out, in, in, in
+     - Ring read port 0. Request and address are registers and are held until the grant. Data comes three cycles
+       after the grant.
+   * - ``seq_req_*``, ``seq_valid``, ``seq_ready``, ``seq_data``
+     - out, in
+     - Requests to the DMRS generator and its samples. ``seq_req_mask`` is the command's DMRS mask shifted by
+       ``sym_first``.
+   * - ``res_valid``, ``res_ready``, ``res_data[191:0]``, ``res_last``
+     - out, in, out, out
+     - Residual vectors. Branch b has I at [24b+11:24b] and Q at [24b+23:24b+12]. ``res_last`` marks the hop's
+       last vector.
+   * - ``h_rd_req``, ``h_rd_addr[5:0]``, ``h_rd_grant``, ``h_rd_valid``, ``h_rd_data[255:0]``
+     - in, in, out, out, out
+     - Estimates read port of the matrix engine. The grant is given in the cycle of the request unless the
+       estimator uses the memory in that cycle, and the data comes two cycles after the grant.
+   * - ``scan_en``
+     - in
+     - Passed to the estimates memory wrapper, which holds the chip enable off.
+
+Addresses and order
+~~~~~~~~~~~~~~~~~~~
+
+The command gives the PRB count P, the hop's first symbol ``sym_first`` relative to the resource, the DMRS mask
+relative to ``sym_first``, the ring address ``ring_base`` of the hop's first vector and the hop slot
+``est_slot``. With d the position of a DMRS symbol in the mask, the vector of PRB p and subcarrier s is read at
+``ring_base + (d 12 P + 12 p + s) mod 4096``. Both passes read for each PRB p, for each DMRS symbol in ascending
+order, for each subcarrier, which is the order of the DMRS samples. A hop has one or two DMRS symbols (Nd).
+
+Arithmetic
+~~~~~~~~~~
+
+Every narrowing rounds to nearest with ties away from zero and saturates. For branch b and DMRS sample r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Definition
+     - Width
+   * - de-rotated y_b
+     - sat16(round(x_b conj(r) / 2^15)), with re = x_i r_i + x_q r_q and im = x_q r_i - x_i r_q
+     - 16-bit I and Q
+   * - sum S_b
+     - exact sum of y_b over the 12 Nd vectors of the PRB
+     - 21 bits
+   * - estimate h_b
+     - sat16(round(S_b 5461 / 2^16)) for Nd = 1, sat16(round(S_b 5461 / 2^17)) for Nd = 2
+     - 16-bit I and Q
+   * - residual e_b
+     - sat12(round((y_b - h_b) / 16))
+     - 12-bit I and Q
+
+5461 is round(2^16 / 12). The product S 5461 is formed as (21 S) 260 + S over two stages. Since 5461 is positive,
+the sign of S chooses the rounding constant, which joins the second stage, and the third stage saturates. The estimate of PRB p is
+written as one word at address ``est_slot * 16 + p``, with branch b's I at [32b+15:32b] and Q at [32b+31:32b+16].
+
+Datapath
+~~~~~~~~
+
+The ring data go into a two-entry vector buffer. A read is raised only while fewer than two vectors are claimed by
+reads that are requested, in flight or waiting in the buffer, so data arriving from the ring always find a free
+entry. The claim of a vector ends in the cycle its last beat is selected, which lets the next read start one cycle
+early. A vector starts when it is in the buffer and its DMRS sample is offered, and its four beats of two branches
+each are selected in four consecutive cycles. Two de-rotators (``est_derotate``) take one beat per cycle. Each
+multiplies in two stages, with the DMRS component split into a signed high byte and an unsigned low byte, and
+rounds in a third.
+
+In the first pass four beat accumulators rotate with the beats, so each accumulator sums the same two branches.
+The first vector of a PRB starts its accumulators from zero. On the last vector each beat's sums are read from the
+newest accumulator in the cycle after the beat and go through the three stages of the smoothing product, rounding
+and saturation. The four estimate beats are collected into a word and written in
+the cycle of the last beat. In the second pass the estimate of a PRB is read from the memory before the PRB's
+first vector starts, once no beat of the previous PRB is left ahead of the subtraction. The residual beats are
+collected into a vector, which goes to the output register, or waits behind it in the collecting register. A
+vector starts in the second pass only while fewer than two residual vectors are started and not yet taken, so the
+collecting register is never overwritten.
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - Step
+     - Rate
+   * - first pass, ring granted
+     - one vector per 4 cycles
+   * - second pass, residuals taken at once
+     - about one vector per 5.5 cycles
+   * - 1-PRB hop with one DMRS symbol, residuals taken every 6 cycles
+     - at most 177 cycles from command to ``done``
+   * - 1-PRB hop with two DMRS symbols, residuals taken every 6 cycles
+     - at most 274 cycles, against the budget of 336
+   * - 16-PRB hop with two DMRS symbols, residuals taken every 6 cycles
+     - at most 3,929 cycles, against the budget of 5,376
+
+The rate of the second pass is set by the two residual vector registers and is above the matrix engine's rate of
+about one vector per 6 cycles. The estimator reads the ring once per 4 cycles on average, with at most two reads
+in a row, not once per cycle, so the de-rotation needs 8 multipliers rather than 32. That is the input rate of the
+whole receiver, and the budget of a 1-PRB hop (336 cycles) is met with both passes. One de-rotator of 4
+multipliers would take 8 cycles per vector in both passes, 6,144 cycles for a 16-PRB hop with two DMRS symbols
+against its budget of 5,376, so the estimator keeps two.
+
+The two vector entries, the accumulators, the estimate word, the residual collecting register and the residual
+output register are clocked through ``clock_gate`` instances, one per group, instead of holding their value through
+a multiplexer. Each gate's enable is the group's load condition, forced on while ``rst_n`` is low, and its scan
+enable is ``scan_en``.
+
+Estimates memory
+~~~~~~~~~~~~~~~~
+
+The estimates memory is one ``sram_64x256`` inside the estimator, four hop slots of 16 PRBs. The estimator's own
+write in the first pass and its own reads in the second pass take the memory ahead of the matrix engine's read
+port, which is granted in every other cycle. Job control assigns the hop slots, so the matrix engine reads a slot
+only after the estimator's ``done`` for it.
+
+Phase to cosine and sine
+------------------------
+
+``sincos`` turns a 16-bit phase, 2 pi phase / 65536, into a Q1.15 cosine and sine with a latency of exactly two
+cycles and a new phase every cycle. It has no reset. The DMRS generator and the IDFT's twiddles use it.
+
+The quarter wave is a table of 257 entries, T[i] = round(32767 sin(pi/2 i / 256)), which
+``scripts/gen_sine_table.py`` writes into ``rtl/sine_table_pkg.sv`` together with the steps T[i+1] - T[i]. For
+f = phase[13:0], s(f) = T[f[13:6]] + round((T[i+1] - T[i]) f[5:0] / 64) with ties away from zero, s(16384) =
+T[256] and c(f) = s(16384 - f). The quadrant phase[15:14] maps them to the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - ``cos_out``
+     - ``sin_out``
+   * - 0
+     - c
+     - s
+   * - 1
+     - -s
+     - c
+   * - 2
+     - -c
+     - -s
+   * - 3
+     - s
+     - -c
+
+The first stage looks up entry 255 - i interpolated by 64 - f[5:0] for c, which equals entry 256 - i at
+f[5:0] = 0 and gives T[256] at f = 0, so both outputs read the same 256-entry tables. A negated output is taken from
+the inverted table entries, so the second stage forms -(64 T + D f) + 31 as ~T 64 + ~D f + 95 + f. After the shift
+by 6 this rounds ties away from zero like the positive side, which adds 32. The outputs never saturate, because
+the interpolation stays between two table entries. Against the exact angle the error is at most 1 LSB.
+
+Verification
+------------
+
+The unit benches are in ``tests/est``. Each runs in the simulator and in Verilator with the same summary line. The estimator's bench takes a behavioural stand-in for
+``clock_gate`` from ``tests/est``, a latch open while the clock is low, like the kit's integrated gate. The two
+simulators draw different random streams, so the cycle figures below are the larger of the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+     - Result
+   * - ``sincos_tb``
+     - the 257 table entries against their definition, and all 65,536 phases against the model and within 2 LSB of
+       the exact angle
+     - 65,793 passed, 0 failed, worst error 1 LSB
+   * - ``dmrs_gold_tb``
+     - 44 jumps of the Gold engine, 14 bytes each, against the bit-stepping model
+     - 616 passed, 0 failed
+   * - ``dmrs_gen_tb``
+     - every PRB count and hop mode in format 3, every cover of format 4 in every hop mode, 60 random jobs under
+       consumer stalls, slots 0 and 159 and random slots, both hops with random masks of one or two DMRS symbols,
+       random phase tables, the readiness limit of every job, and the spacing of the samples of one request
+     - 343 passed, 0 failed, worst readiness 127 cycles, samples at most 4 cycles apart
+   * - ``chan_est_tb``
+     - every PRB count with one and two DMRS symbols, ring address wrap, saturation at both ends, small values
+       for rounding ties, random ring grants, DMRS and residual stalls, concurrent estimate reads checked against
+       the words written, the 1-PRB hop time, and the times of 1-PRB and 16-PRB hops with two DMRS symbols
+     - 146 passed, 0 failed, 1-PRB hop in at most 177 cycles, hops with two DMRS symbols in at most 274 and
+       3,929 cycles
+
+The model functions ``dmrs_model_pkg::dmrs_hop`` and ``est_model_pkg::estimate_hop`` compute the same values from
+the definitions above. The DMRS model steps the Gold generators one bit at a time, so the jump-ahead is checked
+against an independent computation. The Zadoff-Chu root in the model uses floor((2A + 31)/62) and floor(2A/31)
+directly.
+
+Matrix engine
+-------------
+
+The matrix engine turns the residual stream of one hop into one MMSE-IRC weight vector per PRB. It accumulates the
+8x8 residual covariance, averages and loads it, factors it as R = L L^H and solves two triangular systems per PRB.
+The weights go into the weights memory with a block exponent per PRB, where the combiner reads them. The engine is
+built from ``mtx_engine``, ``LANES`` instances of ``mtx_lane``, the reciprocal square root ``rsqrt``, the scaling unit
+``mtx_scale``, the solver ``mtx_solve`` and the two-stage multipliers ``mtx_mul`` and ``mtx_cmul``.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``res_valid``, ``res_ready``, ``res_data[191:0]``, ``res_last``
+     - in, out, in, in
+     - Residual vectors, branch b I at [24b+11:24b] and Q at [24b+23:24b+12], ``res_last`` on the hop's last vector
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd``
+     - in, out, in
+     - Hop command. Fields ``prb_count``, ``est_slot``, ``cov_shift`` and ``diag_load`` are used
+   * - ``done``, ``sinr[15:0]``, ``pivot_clamped``
+     - out
+     - One-cycle pulse after the hop's last weight is written, with the hop's SINR and clamp flag valid in that cycle
+   * - ``h_rd_req``, ``h_rd_addr[5:0]``, ``h_rd_grant``, ``h_rd_valid``, ``h_rd_data[255:0]``
+     - out, out, in, in, in
+     - Channel estimate of PRB p at ``est_slot * 16 + p``
+   * - ``w_rd_req``, ``w_rd_addr[5:0]``, ``w_rd_grant``, ``w_rd_valid``, ``w_rd_data[255:0]``, ``w_rd_exponent[5:0]``
+     - in, in, out, out, out, out
+     - Weights read port. Data and exponent come 2 cycles after the grant cycle. Writes of the engine win the cycle
+
+Operation
+~~~~~~~~~
+
+Residual vectors are accepted into a one-vector buffer and handed to all lanes together. Each lane owns the
+covariance entries n = s * LANES + l (slot s, lane l) of the 36 entries of the lower triangle, numbered column by
+column ((0,0), (1,0) ... (7,0), (1,1) ... (7,7)), so a vector takes ceil(36 / LANES) cycles. Two covariance banks
+exist in every lane. A hop fills the free bank while the other bank is factored. A new hop can only start filling
+when a bank is free, and ``res_ready`` is held low until then.
+
+The command of a hop is accepted once the hop's bank has been filled and the previous hop has been solved. The
+lanes then average and load every entry in one pass, the largest diagonal sets the normalization shift, and a
+second pass normalizes every entry. The factorization runs column by column. The pivot of column k is read when its
+last update has been written, its reciprocal square root is taken, and ``mtx_scale`` scales the column entries
+below the diagonal one per cycle. The scaled column is broadcast to all lanes, and each lane subtracts the products
+for the entries it owns, walking its slots in column order so that the next pivot is updated first. A counter per
+entry records the updates applied, and no entry is read before all of them are written. Two broadcast buffers let
+the lanes finish one column while the next is being scaled. Lane work for the factorization always goes ahead of
+the accumulation of the next hop. When the last pivot is done the bank is released and ``mtx_solve`` takes over.
+
+For every PRB the solver reads the estimate, solves forward, forms g and its reciprocal, scales z, solves backward,
+converts the result to block floating point and writes one word and one exponent. One complex multiplier with two
+accumulators serves both triangular solves, so one row accumulates while the previous row is scaled.
+
+Arithmetic
+~~~~~~~~~~
+
+Every narrowing rounds to nearest with ties away from zero and saturates to the target width, written rnd(x, s)
+for a right shift by s and satN for saturation to N bits. Integers are given with the power of two that scales them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Definition
+   * - R_acc
+     - 40-bit signed, exact
+     - sum over the hop of e_i conj(e_j), i >= j, e in 12-bit integers
+   * - R'
+     - 24-bit signed
+     - sat24(rnd(R_acc, cov_shift)). Diagonal: min(R'_ii + diag_load, 2^23 - 1)
+   * - n
+     - 0 to 22
+     - 22 - floor(log2 max R'_ii), or 0 when every diagonal is zero
+   * - A
+     - 40-bit signed, 2^-34
+     - sat24(R' * 2^n) * 2^11. The largest diagonal lies in [0.5, 1)
+   * - pivot d_k
+     - 40-bit signed, 2^-34
+     - A_kk after k updates. A value d_k <= 0 is replaced by 1 (2^-34) and ``pivot_clamped`` is set
+   * - reciprocal of L_kk
+     - Y_k (17 bits, 2^-17), e_k
+     - rsqrt(d_k) = Y_k * 2^-h with e_k = 17 - h, so 1 / L_kk = Y_k * 2^(e_k - 17) in real terms
+   * - L_ik, i > k
+     - 18-bit signed, 2^-17
+     - sat18(rnd(sat24(rnd(A_ik * 2^8, 19 - e_k)) * Y_k, 23))
+   * - update
+     - exact
+     - A_ij = A_ij - L_ik conj(L_jk) for k < j <= i
+   * - h'
+     - 16-bit, 2^-15
+     - h * 2^a, a = max(0, 14 - floor(log2 of the largest component magnitude)). A PRB whose h is zero gets zero
+       weights, exponent 0 and SINR 0
+   * - z_i
+     - 24-bit signed, 2^-16
+     - t_i = h'_i * 2^18 - sum over j < i of L_ij z_j (2^-33, exact), z_i = sat24(rnd(sat24(rnd(t_i, 17 - e_i)) * Y_i, 17))
+   * - g
+     - 51-bit unsigned, 2^-32
+     - sum of zr_i^2 + zi_i^2, exact
+   * - 1 / g
+     - Yq (17 bits), h_g
+     - rsqrt(max(g, 2^26)) = Yg * 2^-h_g, Yq = rnd(Yg * Yg, 17), so 1 / g = Yq * 2^(15 - 2 h_g) in real terms
+   * - u_i = z_i / g
+     - 24-bit signed, 2^-19
+     - sat24(rnd(sat24(rnd(z_i * 2^24, 2 h_g - 11)) * Yq, 17))
+   * - w_i
+     - 24-bit signed, 2^-16
+     - t_i = u_i * 2^14 - sum over j > i of conj(L_ji) w_j (exact), w_i = sat24(rnd(sat24(rnd(t_i, 17 - e_i)) * Y_i, 17))
+   * - block exponent E
+     - 6 bits
+     - b = floor(log2 of the largest magnitude of a w component) + 1, s = b - 15, E = 16 - a - s. When E < 0 (or all w are zero)
+       E = 0 and s = 16 - a
+   * - weight W_b
+     - 16-bit signed
+     - sat16(rnd(w_b * 2^14, s + 14)) per component
+   * - SINR of a PRB
+     - 16-bit unsigned, 2^-8
+     - sat16u(rnd(g, 25 + 2a - n))
+
+The solution of the two substitutions is w = A^-1 h' / (h'^H A^-1 h'). Dividing z by g before the backward
+substitution gives the same w as dividing afterwards and keeps w near the magnitude of 1 / abs(h'). With the exponent
+above, sum over b of conj(W_b) h_b = 2^(15 + E) up to rounding, which is unit gain on the estimate in the combiner's
+Q1.15 output. The hop's ``sinr`` is the smallest PRB SINR of the hop. It is h^H R'^-1 h with h expressed in
+residual units (h / 16, the residual scaling of the estimator) in unsigned 8.8 format, so it saturates at 255.996.
+Because R' divides by 2^cov_shift rather than by the number of residuals, the figure is up to twice the SINR of the
+averaged covariance.
+
+Reciprocal square root
+^^^^^^^^^^^^^^^^^^^^^^
+
+For a positive integer x, p = floor(log2 x) and h = floor(p / 2). The truncated mantissa m_t = floor(x * 2^(22 - 2h))
+lies in [2^22, 2^24) and selects the seed, index = 128 + m_t[22:16] when m_t[23] is set and m_t[21:15] otherwise.
+The rounded mantissa m = min(rnd(x * 2^(22 - 2h)), 2^24 - 1) enters the Newton step. Seed entry k holds
+Y0 = round(2^20 / sqrt(N)) with N = 257 + 2k for k < 128 and N = 514 + 4(k - 128) otherwise (N / 256 is the interval
+midpoint), and C = rnd(Y0^3, 30). The table is built at elaboration by a constant function with integer arithmetic,
+searching the largest Y0 with (2 Y0 - 1)^2 N <= 2^42. One Newton step, y1 = 1.5 y0 - 0.5 m y0^3, is evaluated as
+Y = min(rnd(3 Y0 * 2^24 - m C, 24), 2^17 - 1), so 1 / sqrt(x) = Y * 2^(-17 - h). The relative error is below
+2^-16.
+
+Timing
+~~~~~~
+
+Multipliers are split by hand into a partial-product stage and a sum stage. The lane pipeline has an operand stage,
+the two multiplier stages and the accumulate stage, in which the entry register feeds the adder and the adder feeds
+the same register, so the loop closes in one cycle. ``rsqrt`` has 7 register stages (input, leading one, normalize,
+seed, two multiplier stages, Newton step). ``mtx_scale`` has 5 (input, rounding offset, narrowing, two multiplier
+stages) and its rounded output is registered by the consumer.
+
+For every column the pivot is read in the cycle after its last update, the column's first scaled entry is written
+10 cycles after that update and the next pivot's update is written 4 cycles later, so a column takes 14 cycles.
+The last column ends when its reciprocal is written, 8 cycles after its update.
+
+Cycle table
+~~~~~~~~~~~
+
+The figures are cycles between completions of identical back-to-back hops, with residuals offered on every cycle and
+the command given after each ``res_last``, measured by the unit testbench. One DMRS symbol gives 12 residuals per PRB
+and two give 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+     - 8 lanes
+   * - 1 PRB, 12 residuals
+     - 349
+     - 334
+     - 331
+     - 330
+   * - 1 PRB, 24 residuals
+     - 512
+     - 335
+     - 331
+     - 330
+   * - 4 PRBs, 48 residuals
+     - 966
+     - 953
+     - 950
+     - 948
+   * - 16 PRBs, 192 residuals
+     - 3,535
+     - 3,431
+     - 3,426
+     - 3,422
+
+For a 1-PRB hop about 12 cycles go to averaging, 111 to normalization and factorization and 206 to the solve,
+against 336 available. The accumulation of the next hop overlaps all of them. At 2 lanes a 1-PRB hop exceeds 336
+cycles, and with 24 residuals the accumulation alone takes 432 cycles. Every added stage on the column recursion
+adds 8 cycles to each hop.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each lane gates the clock of each of its two banks with the bank's write strobe, and the factor registers are gated
+with their write strobes. Every enable is ORed with the inverted reset.
+
+Combiner
+--------
+
+The combiner applies the IRC weights of a hop to every data RE of that hop. It takes one hop command at a
+time from job control and reports the end of the hop with a one-cycle ``done`` pulse in the cycle after the
+hop's last point has left the combiner. A new command is accepted in the cycle after that point has left.
+
+For each data symbol of the hop (each relative symbol ``r`` below ``sym_count`` whose bit in ``dmrs_mask`` is
+clear, in ascending order), for each PRB ``p`` from 0 to P-1 and each subcarrier ``s`` from 0 to 11, the
+combiner reads the vector at ring address ``ring_base + r * 12P + 12p + s`` (modulo 4096) and forms one point.
+The weights of PRB ``p`` are read at address ``use_slot * 16 + p`` once per data symbol and PRB into a single
+weight buffer. The read for the next PRB is requested three cycles after the grant of the current PRB's last
+vector, and the first vector of the next PRB is requested once that weight read has been granted. The last
+quarter of the new weights and their exponent wait in a 64-bit staging register while the last vector of the
+old PRB still reads its fourth beat. With the weight port granted at once, a PRB boundary costs no cycles.
+
+Arithmetic
+~~~~~~~~~~
+
+With ``x_b`` the received value and ``w_b`` the weight of branch ``b``, both 16-bit I/Q, the point is
+
+.. math::
+
+   a = \sum_{b=0}^{7} \overline{w_b}\, x_b, \qquad
+   \mathrm{Re}\,a = \sum_b (w_{r,b} x_{r,b} + w_{i,b} x_{i,b}), \qquad
+   \mathrm{Im}\,a = \sum_b (w_{r,b} x_{i,b} - w_{i,b} x_{r,b})
+
+computed exactly in 36 bits, and each component of the output is ``sat16(round(a / 2^e))`` with ``e`` the
+weight exponent of the PRB (0 to 63) and rounding half away from zero. An exponent above 37 gives 0.
+
+Each branch takes three real products, ``k1 = x_r (w_r - w_i)``, ``k2 = w_r (x_i - x_r)`` and
+``k3 = w_i (x_r + x_i)``, with ``Re = k1 + k3`` and ``Im = k1 + k2``. The sums and differences are 17 bits
+wide and every product is exact, so the result equals the four-product form bit for bit.
+
+Timing
+~~~~~~
+
+Two complex MAC lanes take two branches per cycle, so a vector takes 4 cycles and the combiner issues at most
+one ring read every 4 cycles. Beat 0 of a vector is taken from the ring data in the cycle it arrives and
+beats 1 to 3 from a shift register. Each lane has three 17x16 multipliers in two stages, the first stage
+registering the products of the signed high byte and the unsigned low byte of the 16-bit factor, the second
+adding all partial products of the beat into the accumulators. A ring read is issued only when the weights of
+its PRB are granted and the 3-entry output queue has room for every point in flight, so back-pressure from the
+IDFT never drops data. The request and address are held until the grant. A point leaves 10 cycles after the
+grant of its vector when the output is ready, so three entries sustain one vector every 4 cycles.
+
+.. list-table:: Combiner ports besides clock and reset
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd``
+     - in, out, in
+     - hop command (``hop_cmd_t``), accepted when the combiner is idle
+   * - ``done``
+     - out
+     - one-cycle pulse after the hop's last point has left
+   * - ``ring_rd_req``, ``ring_rd_addr``, ``ring_rd_grant``
+     - out, out, in
+     - ring read port 1, data 3 cycles after the grant cycle
+   * - ``ring_rd_valid``, ``ring_rd_data``
+     - in
+     - vector, parity removed
+   * - ``w_rd_req``, ``w_rd_addr``, ``w_rd_grant``
+     - out, out, in
+     - weight read, data 2 cycles after the grant cycle
+   * - ``w_rd_valid``, ``w_rd_data``, ``w_rd_exponent``
+     - in
+     - weights of one PRB and their exponent
+   * - ``out_valid``, ``out_ready``, ``out_data``
+     - out, in, out
+     - points, ``{Q, I}``
+   * - ``out_first``, ``out_last``, ``out_info``
+     - out
+     - first and last point of a data symbol, block information; ``last_block`` is set on the last data
+       symbol of a hop with ``last_hop``
+
+IDFT
+----
+
+The IDFT removes transform precoding from each block of M = 12P points,
+
+.. math::
+
+   x(n) = \frac{1}{\sqrt{M}} \sum_{k=0}^{M-1} y(k)\, e^{+j 2\pi k n / M}, \qquad n = 0 \ldots M-1,
+
+for P in {1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16}. Points enter and leave in natural order, and the block
+information travels with the block. The transform is a mixed-radix decimation in frequency on a store of four
+256x32 SRAMs, each word one 16-bit I/Q value.
+
+Stage plan
+~~~~~~~~~~
+
+The first stage is always radix 4. The remaining stages factor 3P in the order below.
+
+.. list-table:: Radix order per block length
+   :header-rows: 1
+
+   * - M
+     - radices
+     - output gain G (units of 2^-14)
+   * - 12
+     - 4, 3
+     - 18919
+   * - 24
+     - 4, 3, 2
+     - 13377
+   * - 36
+     - 4, 3, 3
+     - 21845
+   * - 48
+     - 4, 4, 3
+     - 18919
+   * - 60
+     - 4, 5, 3
+     - 16921
+   * - 72
+     - 4, 3, 3, 2
+     - 15447
+   * - 96
+     - 4, 4, 3, 2
+     - 13377
+   * - 108
+     - 4, 3, 3, 3
+     - 25225
+   * - 120
+     - 4, 5, 3, 2
+     - 11965
+   * - 144
+     - 4, 4, 3, 3
+     - 21845
+   * - 180
+     - 4, 5, 3, 3
+     - 19539
+   * - 192
+     - 4, 4, 4, 3
+     - 18919
+
+Fixed-point algorithm
+~~~~~~~~~~~~~~~~~~~~~
+
+Let stage ``i`` (counting from 0) have radix ``r_i`` and read blocks of length ``L_i``, with ``L_0 = M`` and
+``L_{i+1} = L_i / r_i``. The data of stage 0 are the input points. For every block base ``b`` (a multiple of
+``L_i``), every ``k0`` below ``L_{i+1}`` and ``q`` from 0 to ``r_i - 1``, stage ``i`` reads position
+``p = b + q L_{i+1} + k0``. From stage 1 on, the value read is first multiplied by the twiddle left pending by
+the previous stage, of index
+
+.. math::
+
+   m = (p \bmod L_i) \cdot (\lfloor p / L_i \rfloor \bmod r_{i-1}) \cdot M / L_{i-1}
+
+which is below M. The twiddle is the ``sincos`` output ``(c, s)`` for phase ``(m R_M + 2^15) >> 16`` with
+``R_M = floor((2^32 + M/2) / M)``. For ``m = 0`` the twiddle is exactly ``(32768, 0)``. The twiddled value is
+``round((a_r c - a_i s) / 2^15)`` and ``round((a_r s + a_i c) / 2^15)``, 17 bits wide.
+
+The radix-r butterfly on inputs ``x_0 .. x_{r-1}`` forms
+
+* radix 2: ``t1 = x1``
+* radix 3: ``t1 = x1 + x2``, ``t3 = x1 - x2``
+* radix 4: ``t1 = x1 + x3``, ``t2 = x2``, ``t3 = x1 - x3``
+* radix 5: ``t1 = x1 + x4``, ``t2 = x2 + x3``, ``t3 = x1 - x4``, ``t4 = x2 - x3``
+
+with the other ``t`` zero, and five products per component, each rounded to units of 2^-3:
+
+.. math::
+
+   X_0 = [2^{15}(x_0 + t_1 + t_2)]_{12}, \quad
+   A_k = [2^{15} x_0 + f_k t_1 + g_k t_2]_{12}, \quad
+   B_k = [f'_k t_3 + g'_k t_4]_{12}
+
+where ``[v]_12`` is ``v`` divided by 2^12 with rounding half away from zero. The constants are in units of
+2^-15.
+
+.. list-table:: Butterfly constants
+   :header-rows: 1
+
+   * - radix
+     - (f_1, g_1)
+     - (f'_1, g'_1)
+     - (f_2, g_2)
+     - (f'_2, g'_2)
+   * - 2
+     - (-32768, 0)
+     - (0, 0)
+     - unused
+     - unused
+   * - 3
+     - (-16384, 0)
+     - (28378, 0)
+     - unused
+     - unused
+   * - 4
+     - (0, -32768)
+     - (32768, 0)
+     - (-32768, 32768)
+     - (0, 0)
+   * - 5
+     - (10126, -26510)
+     - (31164, 19261)
+     - (-26510, 10126)
+     - (19261, -31164)
+
+The outputs, in units of 2^-3, are ``X_0``, ``A_1 + jB_1``, ``A_1 - jB_1``, ``A_2 + jB_2`` and
+``A_2 - jB_2``. They are butterfly outputs 0, 1, 2 for radix 3, outputs 0, 1, 3, 2 for radix 4, and outputs
+0, 1, 4, 2, 3 for radix 5 (radix 2 uses the first two). Each output is divided by 2^3 for radix 2 and by 2^4
+for the other radices, rounded half away from zero, saturated to 16 bits and stored at position
+``b + q' L_{i+1} + k0`` for butterfly output ``q'``. Stage 0 therefore stores ``sat16(round(X / 2))`` of the
+plain radix-4 sums.
+
+After the last stage, ``x(n)`` is the value at position ``sum_i d_i L_{i+1}``, where ``d_i`` are the digits of
+``n`` in the mixed radix of the stage plan (``d_0`` the least significant), multiplied by the gain G of the
+table and divided by 2^14 with rounding half away from zero and saturation to 16 bits. G is
+``round(2^14 * 2^E / sqrt(M))``, where E counts the stages of radix 3, 4 and 5, so the output keeps unit
+scale.
+
+Error against the ideal transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit test compares every output with a double-precision evaluation of the target function for six blocks
+of each length, with I and Q uniform in -8192 to 8191.
+
+.. list-table:: Error of the fixed-point IDFT
+   :header-rows: 1
+
+   * - M
+     - max error (LSB)
+     - rms error (LSB)
+     - SNR (dB)
+   * - 12
+     - 2.12
+     - 0.64
+     - 77.3
+   * - 24
+     - 2.07
+     - 0.63
+     - 77.7
+   * - 36
+     - 2.57
+     - 0.80
+     - 75.4
+   * - 48
+     - 2.32
+     - 0.84
+     - 75.0
+   * - 60
+     - 2.36
+     - 0.68
+     - 76.9
+   * - 72
+     - 3.24
+     - 0.87
+     - 74.8
+   * - 96
+     - 2.78
+     - 0.77
+     - 75.8
+   * - 108
+     - 3.54
+     - 1.01
+     - 73.4
+   * - 120
+     - 2.52
+     - 0.73
+     - 76.2
+   * - 144
+     - 3.26
+     - 0.94
+     - 74.1
+   * - 180
+     - 3.02
+     - 0.84
+     - 74.9
+   * - 192
+     - 3.82
+     - 0.99
+     - 73.5
+
+Store and schedule
+~~~~~~~~~~~~~~~~~~
+
+The four SRAMs form two pairs. One pair collects the incoming block while the other runs the remaining stages
+of the previous block, and the pairs change roles when both are finished. In the collecting pair, the first
+three quarters of the block are written to the pair's home bank as they arrive. Each point of the last quarter
+starts a radix-4 butterfly at once, with its three partners read back from the home bank and the four results
+written to the other bank, so stage 0 costs no time of its own. At most one point is accepted every 4 cycles
+during the last quarter. The pair that runs the stages reads one bank and writes the other in each pass, one
+point per cycle, and the following pass starts when the last write of the previous one is done. When that pair
+collects again, it first reads out its transformed block in natural order, scaled by G, while the new block
+fills its home bank. The radix-4 stage of the new block waits until the read-out is finished.
+
+The schedule sustains one point per 4 cycles for every block length. The unit test measured 4.00 cycles per
+point on blocks 2 to 6 of back-to-back runs of every length (4.03 at M = 12 and 4.02 at M = 24, where rounding
+of the measurement window dominates), and 2.6 to 3.5 cycles per point with the input always valid. The
+transform uses one complex multiplier for the twiddles, four real multipliers for the radix-3 and radix-5
+constants, one for the twiddle phase and two for the output gain. Every multiplier registers the partial
+products of the high and low half of one factor, and the stage after it adds them together with whatever
+else that stage sums, such as the other product of a twiddle component. A pass reads its data through one
+register after the bank selection and takes its plan from the PRB count registered at its start.
+
+Despreading
+-----------
+
+Blocks of format 3 pass unchanged. A format 4 block (M = 12) carries the orthogonal cover
+``w_n(k) = exp(-j 2 pi n floor(k / L) / N_SF)`` with ``n = occ_idx``, ``N_SF = 4`` when ``occ_len4`` is set and
+2 otherwise, and ``L = 12 / N_SF``. The L output points are
+
+.. math::
+
+   d(i) = \mathrm{sat16}\Big(\mathrm{round}\Big(\frac{1}{N_{SF}} \sum_{j=0}^{N_{SF}-1}
+          \overline{w_n(i + jL)}\, y(i + jL)\Big)\Big), \qquad i = 0 \ldots L-1,
+
+per component with rounding half away from zero. The conjugated cover values are ``+1``, ``+j``, ``-1`` and
+``-j``, applied by exchanging and negating components. Partial sums of the first ``N_SF - 1`` segments are kept
+per index, and each point of the final segment produces one output point. ``out_last`` marks the last point of
+a block whose ``last_block`` is set, and ``out_tag`` is the block's tag.
+
+Output streams
+--------------
+
+Symbols
+~~~~~~~
+
+``m_sym_`` is an AXI4-Stream master driven from registers. TDATA is ``{Q, I}`` of one despread symbol, TUSER
+the job tag and TLAST marks the job's last symbol. A one-entry skid register behind the pin register takes the
+beat accepted while the pins stall, so the despreading stage sees a registered ready and no beat is lost or
+repeated under back-pressure. ``m_sym_tvalid`` is low during reset. ``job_done`` pulses with ``job_tag`` in the
+cycle after the TLAST beat has transferred, because TREADY comes from a pin and goes only into registers.
+
+Reports
+~~~~~~~
+
+``m_rpt_`` sends each report of job control as two beats from registers. ``report_ready`` is high while no
+report is held, so a report takes at least three cycles.
+
+.. list-table:: Report beats
+   :header-rows: 1
+
+   * - beat
+     - TUSER
+     - TLAST
+     - TDATA
+   * - 0
+     - 1
+     - 0
+     - [7:0] tag, [8] desc_error, [9] missing_data, [10] tlast_early, [11] tlast_late, [12] tuser_mismatch,
+       [13] pivot_clamped, [14] parity_error, [31:15] zero
+   * - 1
+     - 0
+     - 1
+     - [15:0] sinr0, [31:16] sinr1
+
+``m_rpt_tvalid`` is low during reset, and a beat stays on the pins until it transfers.
+
+Descriptor queue and job control
+--------------------------------
+
+Every PUCCH resource is announced by one 64-bit descriptor on ``s_desc_``. The descriptor queue registers the
+port, checks the fields and holds up to four descriptors. Job control takes them one at a time into a job table of
+eight entries, pairs each job with its resource elements by tag, tracks the two hops of every job through
+estimation, the matrix engine and the combiner, and sends one report per job in the order in which the jobs were
+accepted.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+``s_desc_valid`` and ``s_desc_data`` are registered at the pin without any logic in front of the register, and
+``s_desc_ready`` comes from a register, gated with the unit's reset. Because a transfer is seen one cycle after it happened, the ready
+output counts every descriptor that may still arrive and is high only while the queue has room for all of them.
+A descriptor takes three cycles from its handshake to the head of the queue: one in the pin register, one in the
+check stage and one to be written into the queue. ``s_desc_ready`` is low while the queue is in reset and in the
+first cycle after it (see Resets).
+
+The check stage applies every field rule of the descriptor format except the DMRS position rule, which needs the
+position table and is applied by job control. A descriptor that breaks a rule still enters the queue and becomes a
+job, with ``queue_error`` set, so that it is reported.
+
+.. list-table:: Field rules checked by the queue
+   :header-rows: 1
+
+   * - Rule
+     - Broken when
+   * - PRB count
+     - ``prb_count_m1 + 1`` is not one of 1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15 or 16
+   * - Symbol count
+     - ``symbol_count`` is below 4 or above 14
+   * - Symbols in the slot
+     - ``start_symbol + symbol_count`` is above 14
+   * - Hopping mode
+     - ``hop_mode`` is 3
+   * - Slot number
+     - ``slot`` is 160 or more
+   * - First hop in the carrier
+     - ``prb_start0`` plus the PRB count is above 275
+   * - Second hop in the carrier
+     - ``hopping`` is set and ``prb_start1`` plus the PRB count is above 275
+   * - Format 4
+     - ``format4`` is set and the PRB count is not 1, or ``occ_idx`` is not below the spreading factor (2, or 4
+       with ``occ_len4``)
+
+Acceptance
+~~~~~~~~~~
+
+Job control accepts the descriptor at the head of the queue when the job table has a free entry and the previous
+job has been handed to the DMRS generator. Acceptance takes four cycles. The DMRS position table entry with index
+``(symbol_count - 4) * 4 + hopping * 2 + add_dmrs`` is read through ``dmrs_rd_idx`` (the index is a register,
+the returned mask is registered), the mask is limited to the symbols of the resource and split into the two hops,
+the ring sizes of the job and of its first hop are computed, and the entry is written. ``diag_load`` is copied
+into the job in the cycle the entry is written, so a later register write changes only later jobs.
+
+The descriptor is not copied. It stays at the head of the queue during acceptance and, for a job without a field
+error, until the DMRS generator has taken it from ``dmrs_job_desc``, which is the queue head itself. A descriptor
+with an error leaves the queue when its entry is written. The table keeps only the fields that the lookup, the hop
+commands and the report read.
+
+A resource of N symbols has hop 0 on relative symbols 0 to floor(N/2) - 1 and hop 1 on the rest. Each hop's DMRS
+mask is given relative to the hop's first symbol. The DMRS position rule is broken, and the job gets
+``desc_error``, when the resource holds no DMRS symbol or when one hop holds more than two. A job that breaks any
+rule is not sent to the DMRS generator and none of its hops is dispatched.
+
+Pairing by tag
+~~~~~~~~~~~~~~
+
+At the first beat of every resource, ingest raises ``lookup_valid`` with the beat's tag and holds it until
+``lookup_done``. Job control compares the tag with every job that has been accepted and has not yet been paired or
+passed over, and the oldest match wins. Every job older than the winner that is still waiting is marked
+``missing_data``. On a hit, ring space of 12 * P * N vectors is reserved and its first address is returned as
+``lookup_base``. ``lookup_done`` is held back while the ring lacks that space. A job with ``desc_error`` is
+answered as a hit with no ring space, and its ``lookup_desc`` carries ``hop_mode`` 3, which tells ingest to drop
+its beats up to TLAST. ``lookup_desc`` carries the tag, the format and geometry fields that ingest checks
+against, and ``hop_mode``. Its other fields read as zero.
+
+A descriptor whose handshake came before the first RE beat of its resource has reached the queue by the time
+ingest asks for that tag. When no job matches and descriptors are still in the queue or being accepted, the
+answer therefore waits until they are in the table. It does not wait when the table is full of jobs that have not
+started, because none of them can leave the table before a later resource is paired. The tag then counts as
+unmatched. When the answer is immediate, ``lookup_done`` comes in the third cycle of ``lookup_valid``: the tags
+are compared in the first, the oldest match is chosen in the second, and the ring space is checked in the third.
+``lookup_hit``, ``lookup_slot``, ``lookup_desc`` and ``lookup_base`` are valid only in the cycle of
+``lookup_done``, and ingest registers them. Ingest starts the lookup as soon as the first beat of a resource enters
+its pin register, so at the full input rate the answer is back before that beat reaches the head of the input
+queue.
+
+Hop dispatch
+~~~~~~~~~~~~
+
+Three pointers walk the hops in acceptance order, one for each stage. A stage's pointer never passes the pointer
+of the stage before it, so the stages see the hops in the same order.
+
+.. list-table:: Dispatch rules per hop
+   :header-rows: 1
+
+   * - Stage
+     - The hop is dispatched when
+     - The hop is skipped when
+   * - Estimation
+     - the job is paired, the hop's vectors are all in the ring (``hop_done``), the hop holds DMRS and a hop slot
+       is free
+     - the job is missing, erroneous or known to have ended early, or the hop holds no DMRS
+   * - Matrix
+     - the hop's estimation is done
+     - the hop was not estimated
+   * - Combining
+     - the job's resource has ended without an early TLAST (``res_done``) and the matrix engine is done with the hop
+       whose weights it uses
+     - the job produces no symbols, after every earlier combining command is done
+
+A hop without DMRS uses the estimate and weights of the other hop of its job. Its combining command carries that
+hop's slot in both ``est_slot`` and ``use_slot`` and waits until that hop's matrix work is done, which also holds
+when hop 0 is the one without DMRS. Every hop that was estimated goes through the matrix engine, also when its job
+later turns out to have ended early, because the engine's covariance banks are paired with the residual streams.
+
+A command is not held in a register of its own. Each stage's valid comes with the job and hop it names, and the
+command fields are read from the job table while the valid is high, because every field is settled before the
+dispatch and stays until the job is reported. Only ``ring_base`` and ``cov_shift``, which need an adder, are
+registered at dispatch.
+
+The four hop slots of the estimate and weight memories are given out round robin at estimation dispatch and
+returned after the combiner's ``done`` of the last hop that uses the slot. Ring space is returned hop by hop in the
+same order, after the combiner's ``done`` or when the combining pointer skips the hop. With these rules the
+estimation of hop k + 2, the matrix work of hop k + 1 and the combining of hop k overlap, and back-to-back 1-PRB,
+14-symbol resources with hopping are processed at the input rate.
+
+.. list-table:: Hop command fields set by job control
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``slot``, ``tag``, ``hop``
+     - job table entry, the job's tag and the hop index
+   * - ``prb_count``
+     - P, from 1 to 16
+   * - ``sym_first``, ``sym_count``
+     - the hop's first symbol relative to the resource (0 or floor(N/2)) and its number of symbols
+   * - ``dmrs_mask``
+     - the hop's DMRS symbols relative to ``sym_first``
+   * - ``ring_base``
+     - ring address of the hop's first vector
+   * - ``est_slot``, ``use_slot``
+     - the hop slot of the estimate and weights (the other hop's slot for a hop without DMRS)
+   * - ``last_hop``
+     - set for hop 1, which is always the job's last hop
+   * - ``diag_load``
+     - the register value copied at acceptance
+   * - ``cov_shift``
+     - ceil(log2(12 * P * Nd)) with Nd the number of DMRS symbols in the hop
+
+Reports
+~~~~~~~
+
+The job at the head of the table is reported when all its hops have been retired by the combining pointer and one
+of these holds: it was marked ``missing_data``, its resource ended (``res_done``) and it has ``desc_error`` or
+``tlast_early``, or ``sym_job_done`` has been seen for it. ``sym_job_done`` pulses come in job order and are
+matched to the oldest job that produces symbols. A job's sinr0 and sinr1 are the values the matrix engine returned
+for the hop whose weights each hop used, and both are zero for a job without symbols. ``pivot_clamped`` is the OR
+over the job's hops. The report is read from the head entry while ``report_valid`` is high, and the entry is
+freed when the report output takes it. ``job_count`` counts reports taken by the report output. ``core_busy`` is
+high while any job is accepted and not reported, including a descriptor in acceptance and a report not yet taken.
+
+Ingest
+------
+
+Ingest registers the RE stream at the pins, assembles four beats into one vector, checks every beat against the
+position its job expects, adds parity and writes the vector into the ring. It runs at one beat per cycle, and
+resources follow each other without a gap.
+
+The pin register feeds an input queue of seven beats. ``s_re_tready`` comes from a register, gated with the
+unit's reset, and is high while the queue has room for every beat that may still arrive. It falls when the queue
+fills while ingest waits for a lookup answer or for the ring. Seven beats is the least depth at which
+back-to-back resources stream in without a stall, because the first beat of a resource waits at the head for the
+lookup answer for as long as the beats ahead of it take to drain.
+
+.. list-table:: Processing of a resource
+   :header-rows: 1
+
+   * - Lookup answer
+     - Beats up to TLAST
+     - Reported to job control
+   * - Hit
+     - stored by position, checked against TUSER
+     - ``hop_done`` per hop, ``res_done`` at TLAST with the flags below
+   * - Hit with ``hop_mode`` 3
+     - dropped without counting
+     - ``res_done`` at TLAST, no flags
+   * - Miss
+     - dropped and counted in ``drop_count``
+     - nothing
+
+The vector with relative symbol r, PRB index p and subcarrier s goes to ring address
+``lookup_base + r * 12P + 12p + s`` modulo 4096, which is the running count of vectors from the base, because the
+vectors arrive in that order. Its expected TUSER is the job's tag, the symbol r, and PRB ``prb_start0 + p`` in hop
+0 or, with hopping, ``prb_start1 + p`` in hop 1. A beat whose TUSER differs sets ``tuser_mismatch`` for the
+resource, and its data is stored by position all the same.
+
+The ring word holds the 256-bit vector, one even parity bit per 16-bit component and one parity bit over the 12
+address bits, each parity bit inverted while ``parity_invert`` is set. The parity of the first three beats is
+computed as they arrive. The first three beats are held in the assembly registers and the last beat, its parity
+and the address parity in a register of their own, and ``ring_wr_data`` is read from these, so no beat is stored
+while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the ring accepts the last vector of a
+hop.
+
+TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at once, and the incomplete vector is
+not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST, which
+sends ``res_done`` with ``tlast_late``. A resource whose beats are exactly as expected sends ``res_done`` with its
+last beat. ``drop_count`` counts the beats of unmatched resources a cycle after they are dropped, wraps at 2^32
+and is cleared by ``drop_clear``.
+
+RE ring
+-------
+
+The ring holds 4,096 vectors of 273 bits in two banks of 2,048, selected by address bit 0. Each bank is seven
+``sram_2048x39`` macros, one per 39-bit slice, and pair k holds slice k of both banks. The macro address is
+address bits 11 to 1.
+
+Every bank takes one access per cycle. The write has priority, then read port 0 (estimation), then read port 1
+(combiner). ``wr_ready`` is high whenever the ring is out of reset, because the write never waits. ``rdN_grant`` is
+a combinational function of the write and read requests in the same cycle, and the reader may change its address
+in the next cycle. The selected address, write enable and write word are registered in front of the macros, the
+wrapper registers the macro output, and the data leaves the ring with ``rdN_valid`` exactly three cycles after the
+grant cycle. A read is not granted in a cycle in which the write uses its bank, and a read granted in the cycle
+after a write to the same address returns the new word.
+
+.. list-table:: Ring access timing
+   :header-rows: 1
+
+   * - Cycle
+     - Read
+     - Write
+   * - G
+     - request and address held, grant
+     - ``wr_valid`` with address and word, accepted
+   * - G + 1
+     - address on the macro pins
+     - address and word on the macro pins, word stored at the end of the cycle
+   * - G + 2
+     - macro output
+     -
+   * - G + 3
+     - ``rdN_valid`` and ``rdN_data``, parity checked
+     -
+
+The parity of every read is checked in the cycle its data leaves. A word whose component parity or address
+parity is wrong raises ``parity_error[N]`` of the port that read it for one cycle, in the next cycle, and adds one
+to ``parity_count`` (two when both ports fail in the same cycle). ``parity_count`` wraps at 2^32 and is cleared by
+``parity_clear``. Job control gives an error of port 0 to the job of the last command that estimation took and an
+error of port 1 to the job of the last command that the combiner took. Both stages take a command only when the
+previous hop is done, and every read of a hop returns before that hop's done, so the error reaches the job whose
+read failed and no other.
+
+While ``scan_en`` is high the wrappers hold every chip enable low, so scan shifting neither reads nor writes the
+memories.
+
+Configuration registers
+-----------------------
+
+The configuration registers sit on ``aclk`` behind the AXI4-Lite slave. Addresses are byte addresses of 12 bits,
+and bits 1 and 0 are ignored. Every input of the slave is registered at the pin without logic in front of the
+register, and every output comes from a register. The ready and valid outputs pass one AND gate with the slave's
+reset, which comes straight from the pin register of ``aresetn``. ``bready`` and ``rready`` are the exception on
+the input side. They enter the
+next-state logic of ``bvalid`` and ``rvalid`` through one gate, because AXI does not allow a response to be
+withdrawn and a response held one cycle longer would be taken twice.
+
+Each ready output is high every other cycle at most, and the three share one phase, so a read and a write offered
+in the same cycle are taken in the same cycle. A write is performed when its address and data are both held and
+the previous write response has been taken, and the response follows one cycle later. A read is performed when its
+address is held and the previous read data has been taken, and its data follows one cycle later. Unmapped
+addresses answer SLVERR, a read of one returns zero and a write of one has no effect. Writes to read-only registers
+are ignored and answered OKAY.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50554343
+     - [31:0] identity
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0
+     - [0] parity_invert, inverts every parity bit that ingest writes into the ring
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x1 (core idle and out of reset)
+     - [0] idle, no job accepted and not yet reported; [1] core in reset
+   * - 0x00C
+     - DIAG_LOAD
+     - RW
+     - 0x0
+     - [23:0] diagonal load, copied into each job at acceptance
+   * - 0x010
+     - DROP_COUNT
+     - RO, write clears
+     - 0x0
+     - [31:0] RE beats dropped because their tag matched no waiting job
+   * - 0x014
+     - PARITY_COUNT
+     - RO, write clears
+     - 0x0
+     - [31:0] ring reads with a parity error
+   * - 0x018
+     - JOB_COUNT
+     - RO, write clears
+     - 0x0
+     - [31:0] reports sent
+   * - 0x400 + 4u, u = 0 to 29
+     - PHASE12[u]
+     - RW, table
+     - none
+     - [23:0] phase codes of the length-12 sequence of group u, code of n at [2n+1:2n]
+   * - 0x500 + 4i, i = 0 to 59
+     - PHASE24[i]
+     - RW, table
+     - none
+     - [23:0] phase codes of the length-24 sequences, group u in words 2u (n = 0 to 11) and 2u + 1 (n = 12 to 23)
+   * - 0x600 + 4i, i = 0 to 43
+     - DMRS_POS[i]
+     - RW, table
+     - none
+     - [13:0] DMRS symbols relative to the resource's first symbol, entry (N - 4) * 4 + hopping * 2 + add_dmrs
+
+Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes written in CTRL, DIAG_LOAD and the tables.
+A write of any value with any strobes to a counter clears it in the core, one ``aclk`` cycle later. The counters
+are kept in the core, are read directly from there, and are cleared by ``rst_core_n``, not by ``aresetn``. CTRL
+and DIAG_LOAD are cleared by ``aresetn``.
+
+A table write while ``core_busy`` is high is answered SLVERR and changes nothing. ``core_busy`` comes from the
+core without a register on ``aclk``, so the check is right from the first access after ``aresetn``. The tables have
+no reset and keep their contents through both resets, so software loads them after power-up. Each byte lane of
+each table word is a separate register group behind its own clock gate, which is enabled by that lane's write
+strobe and by ``scan_en``. The gates are not opened by reset, because that would load the write data register into
+every table word.
+
+The core reads the tables through two combinational ports, ``phase_rd_sel`` to ``phase_rd_data`` (words 0 to 29
+are PHASE12, 30 to 89 are PHASE24) and ``dmrs_rd_idx`` to ``dmrs_rd_mask``. An index beyond the table returns
+zero. The paths run from a core register through the table multiplexer to a core register and are timed as
+ordinary paths of ``clk_core``.
+
+When a read and a write of one register are taken in the same cycle, the read returns the old value. A table word
+changes one cycle after its write is performed, so a read of it returns the new value only when it was taken after
+the write. A descriptor accepted while a table write is in progress can see the old or the new table entry,
+because ``core_busy`` is still low when the write is checked. Software writes the tables only while STATUS shows
+the core idle and no descriptor is pending.
+
+Resets
+------
+
+Each clock domain has its own synchronous, active-low reset, registered at the pin and spread by a registered tree.
+Outputs 0 and 1 of a tree come straight from the pin register. In the core they reset the descriptor queue and
+ingest, which hold the ports, and drive the STATUS bit. In the configuration domain the tree has only these two
+outputs and resets the slave. Every other unit of the core sees the reset through a branch and a leaf copy, two
+cycles later. Nothing crosses between the domains asynchronously. The clock gates in the core are forced open
+while their unit is in reset, so a synchronous reset reaches gated registers.
+
+Edges are counted from the first edge that samples the pin low (edge 1), and after the reset from the first edge
+that samples it high (edge 1 again). The handshake outputs of the ports (``s_desc_ready``, ``s_re_tready``,
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``) are their registers ANDed with the pin-registered
+reset, so they are low from edge 1, which is the first cycle in which the pin-registered reset is active, and
+they stay low until edge 2 after the reset. No port takes a transfer while the logic behind it is in reset.
+
+.. list-table:: Port timing around a reset
+   :header-rows: 1
+
+   * - Port
+     - Quiet from
+     - Ready again after
+     - First transfer
+   * - ``s_desc_``, ``s_re_``
+     - edge 1 of ``rst_core_n`` low
+     - edge 2 of ``rst_core_n`` high
+     - at edge 3
+   * - AXI4-Lite slave
+     - edge 1 of ``aresetn`` low
+     - edge 2 of ``aresetn`` high
+     - at edge 3, ``aclk``
+
+The queue and ingest leave reset two cycles before job control, the ring and the datapath. A descriptor taken at
+edge 3 reaches the head of the queue after edge 5 and the first lookup of a resource starts after edge 4, while
+the leaf resets have been released from edge 3 on, so the core is running before anything reaches it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - the datapath units clear their pipelines over several cycles of reset, and the leaf units see the reset
+       two cycles after the ports, so 16 cycles at the pin give every unit 16 cycles of reset. 16 cycles are also
+       8 ``aclk`` cycles, so STATUS shows the core in reset to at least one register read
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - the slave needs one cycle of reset, and a master reset by the same pin must see the quiet ports for the
+       whole of its own reset. 8 cycles cover the reset sequence of the master side with margin
+
+A shorter reset clears the ports and the control units of this section, because they need one cycle of internal
+reset, but it does not guarantee that the datapath pipelines are empty.
+
+``rst_core_n`` alone
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the descriptor queue, the job table, ingest with its input queue and partial vector, the ring's
+read pipeline, every stage of the datapath and the three counters. The configuration registers and the tables are
+not touched. The AXI4-Lite port keeps working and STATUS shows the core in reset while the pin-registered reset is
+active. Jobs accepted before the reset are lost without a report. A descriptor or RE beat taken at edge 1 is lost
+as well.
+
+The RE and descriptor sources are not reset with the core, so after the reset they can be at different resources.
+The first beat that arrives after the reset is taken as the first beat of a resource. Beats of a resource that
+started before the reset find no job and are dropped to TLAST and counted. Descriptors sent after the reset pair
+with their resources by tag, and a descriptor whose resource had already started is passed over and reported with
+``missing_data`` when a later resource is paired. An output transfer that was under way can be cut. A job's symbols
+can end without TLAST, and a report can lose its second beat. The master outputs ``m_sym_tvalid`` and
+``m_rpt_tvalid`` are reset by a leaf copy and drop at edge 4.
+
+``aresetn`` alone
+~~~~~~~~~~~~~~~~~
+
+A configuration reset clears the AXI4-Lite handshake state and any access in progress without a response, and sets
+CTRL and DIAG_LOAD to zero. The tables keep their contents. The core goes on, and jobs already accepted keep the
+diagonal load they copied, so only later jobs see the reset value. CTRL returns to zero, so parity bits are
+written without inversion from then on. The counters belong to the core and keep counting.
+
+Both resets
+~~~~~~~~~~~
+
+Together the two resets clear everything except the tables. The core may leave reset before or after the
+configuration, and a descriptor accepted before DIAG_LOAD is written gets the value zero.
+
+Error handling
+--------------
+
+Errors are reported with the job they belong to and never stop the core. Every descriptor that reaches the queue
+produces exactly one report, unless a core reset removes it first.
+
+.. list-table:: Errors and their effect
+   :header-rows: 1
+
+   * - Error
+     - Detected by
+     - Effect
+   * - Descriptor field rule broken
+     - descriptor queue
+     - report with ``desc_error``, REs with its tag dropped to TLAST and not counted
+   * - No DMRS symbol in the resource, or more than two in a hop
+     - job control at acceptance
+     - as a field rule
+   * - RE tag without a waiting job
+     - job control at lookup
+     - beats dropped to TLAST and counted in DROP_COUNT, no report
+   * - Descriptor passed over by a later tag
+     - job control at lookup
+     - report with ``missing_data``, no symbols
+   * - TLAST before the last expected beat
+     - ingest
+     - report with ``tlast_early``, no symbols, the ring space is returned
+   * - Beats after the last expected one
+     - ingest
+     - beats dropped to TLAST, report with ``tlast_late``, symbols as usual
+   * - TUSER tag, symbol or PRB not as expected
+     - ingest
+     - report with ``tuser_mismatch``, data stored by position, symbols as usual
+   * - Ring parity
+     - ring, on every read
+     - PARITY_COUNT, ``parity_error`` on the job whose read failed, symbols as usual
+   * - Table write while a job is in the core
+     - configuration slave
+     - SLVERR, no change
+   * - Unmapped address
+     - configuration slave
+     - SLVERR, read data zero, no change
+
+A job can carry several flags. A passed-over job that also broke a rule reports both ``desc_error`` and
+``missing_data``. An erroneous job waits in the table until its resource has been dropped or passed over, so that
+its REs are recognised and not counted as unmatched. When the job table is full of jobs whose resources have not
+arrived and the next resource matches none of them, that resource counts as unmatched, and its descriptor, which is
+still in the queue, is reported later with ``missing_data``.
+
+Floorplan, power grid and clocking
+----------------------------------
+
+The block is a rectangle with its long side south. The RE ring runs along the north edge, the logic fills the band
+between the ring and the south edge, and every signal pin is on the south edge. The north, east and west edges abut
+SRAM-heavy neighbours without routing channels, so nothing depends on routing outside the die. The floorplan is
+computed by the layout scripts from the synthesized netlist at every run, so the figures below follow the netlist;
+they are given for the netlist of 203,967 cells (34,624 registers) at ``MATRIX_LANES`` = 6.
+
+Outline
+~~~~~~~
+
+The core is sized for a starting utilization of 63%, counted as OpenROAD reports it: standard cells, taps and macros
+over the core area. Registers are counted at the area of their scan twins, because they are swapped to scan flops
+after the outline is fixed. Taps are estimated at one per 25 um of free row plus two row ends per row. The core is
+then
+
+   A_core = (A_macros + A_cells + A_taps) / 0.63,  W = sqrt(1.6 A_core),  H = W / 1.6
+
+and W is rounded to a whole number of placement sites (0.054 um) that leaves the seven channels a whole number of
+nanometres each. H is a whole number of rows (0.27 um), chosen among the nearest counts so that the lower edge of
+the ring, which is flush with the north edge, falls within 2 nm of the M4 track grid (0.048 um). Die and core
+coincide.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - macros (14 x 2048x39, 2 x 64x256, 4 x 256x32)
+     - 51,934 um2
+   * - standard cells with scan flops
+     - 31,082 um2
+   * - taps
+     - about 14,100 cells
+   * - core, width x height
+     - 460.404 x 288.090 um (aspect 1.598)
+   * - utilization at the floorplan
+     - 62.8%
+   * - channel width
+     - 25.112 um
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The ring is 7 pairs of ``fakeram7_2048x39`` (20.33 x 166.6 um, every signal pin on the west edge on M4). Pair k
+holds slice k of both banks: bank 0 is mirrored (MY) on the west and bank 1 unmirrored (R0) on the east, so both pin
+edges face the pair's own channel, and neighbouring pairs meet back to back where there are no pins. Channel k
+therefore carries only slice k (39 bits) of every vector. The 14 macros take 284.62 um, and the seven channels share
+the rest of the width equally:
+
+   channel = (W - 14 x 20.33) / 7 = 25.112 um
+
+which must not fall under 12 um. The pairs abut from the west edge to the east edge. Junction j is the boundary
+between pair j - 1 and pair j (j = 1 to 6).
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - ring, bank 0 of pair k
+     - x = k (2 x 20.33 + channel), flush with the north edge
+     - MY
+   * - ring, bank 1 of pair k
+     - east of channel k, flush with the north edge
+     - R0
+   * - estimates (``u_chan_est``, 64x256)
+     - centred under junction 3, abutting the ring
+     - R0
+   * - weights (``u_mtx_engine``, 64x256)
+     - centred under junction 4, abutting the ring
+     - R0
+   * - IDFT store (``u_idft``, 4 x 256x32)
+     - two back-to-back pairs under junctions 5 and 6, two M4 tracks (0.096 um) under the ring
+     - R0 west, MY east
+
+A 64x256 macro (33.25 um wide) centred on a junction stays 3.7 um inside the two ring macros above it, and an IDFT
+pair (16.72 um) 11.9 um inside, so no channel mouth is blocked. Every small SRAM's pin edge faces open rows. The
+IDFT store keeps two M4 tracks from the ring because its top supply stripe faces the ring's lowest stripe of the
+other net, and wide M4 needs 0.072 um of spacing. The
+macros are placed with ``place_macro``, which puts their pins on the routing tracks, and are fixed before the macro
+placer runs.
+
+Rows stop 1.0 um from a macro's sides, which leaves the M4 pins their escapes, and 0.54 um (two rows) from its top
+and bottom. The grid's macro halo is the same, so the rails stop where the rows do. No other keep-out is set: the
+channel rows are open to placement and hold the SRAM interface registers, the clock buffers that carry ``clk_core``
+up to the SRAM clock pins and the hold buffers of the SRAM inputs.
+
+Taps
+~~~~
+
+Every row piece starts and ends with a tap cell, and taps stand 50 um apart in between, offset by 25 um from one
+row to the next, so every site lies within 25 um of a tap in its own row and within 12.5 um along each well, under
+the 30 um that the tap rule allows. The stock tap placement can leave row pieces under 14 um beside a macro without
+taps, so the tap script also restores any row piece that the cut left out between halos and adds a tap wherever a
+site lies more than 25 um from the nearest tap in its row. Every channel row (23.1 um long for the netlist above)
+then holds at least one tap.
+
+Pins
+~~~~
+
+Signal pins are on M5 on the south edge, each on a free M5 track between the supply straps. The groups run west to
+east in the order of the uplink switch, evenly spread within each half of the edge, with the clocks and resets at
+mid-edge 2 um apart.
+
+.. list-table:: Pin order, west to east
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+   * - descriptors
+     - ``s_desc_*``
+     - 66
+   * - resource elements
+     - ``s_re_*``
+     - 88
+   * - clocks and resets, at mid-edge
+     - ``clk_core``, ``aclk``, ``rst_core_n``, ``aresetn``
+     - 4
+   * - symbols
+     - ``m_sym_*``
+     - 43
+   * - reports
+     - ``m_rpt_*``
+     - 36
+   * - configuration
+     - ``s_axil_*``
+     - 112
+   * - scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+
+Signals route on M2 to M7 (M1 holds the cells' pins and the rails). M8 and M9 belong to the top's power grid.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Supply grid, VDD and VSS
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps, also over the SRAMs
+     - 0.12 um
+     - 2.7 um
+   * - M6
+     - horizontal straps, also over the SRAMs
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical straps, the block's supply pins
+     - 0.544 um
+     - 10.8 um
+
+The SRAMs' supply pins are M4 stripes across the whole macro, joined to the M5 straps above them. The V6 cuts
+between M6 and M7 stand at a pitch of 0.078 um, because the platform's own pitch leaves them 34 nm apart where the
+rule deck asks for 45 nm. The M7 straps are the only supply pins; the top's M8 and M9 grid lands on them.
+
+The static drop budget of 3% per rail is shared with the top: the block is held to 2% from its M7 straps, which
+leaves 1% for the top's grid. Most of the block's drop lies in the rails between M5 straps, so M5 runs at half the
+platform's pitch. The layout's estimate after the clock tree, fed at the M7 straps, at the slow corner (0.63 V) with
+a switching activity of 0.2 and the SRAMs' Liberty power, is 0.86% on VDD and 0.74% on VSS; on an earlier netlist
+of the same size it was 0.74% against 1.45% with M5 at the platform's 5.4 um. The drop is estimated before the tree is built only with care,
+because a clock gate then drives all its registers alone and shows a local drop that the tree removes. Sign-off
+measures the drop with the workload's activity.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` and ``aclk`` enter at mid-edge. The tree builder balances ``clk_core`` over the band and up every
+channel to the SRAM clock pins. The SRAMs are kept off the tree builder's macro tree: their clock pins are taken off
+the clock net before the tree is built and afterwards join the leaf net of the nearest register on the same clock,
+usually an interface register of the same wrapper in the channel, so an SRAM is clocked with the registers that feed
+and read it. Clock wires are estimated with M5's resistance and capacitance (19 ohm/um, against the platform's
+51 ohm/um default), since the tree runs on M4 to M7. After the tree the functional constraints are read again, so
+that the port delays count from the tree's mean arrival, and setup and hold are repaired with a hold margin of
+10 ps at the slow and fast corners. ``aclk`` serves the configuration logic at the east end.
+
+Scan
+~~~~
+
+After the floorplan every plain register (DFFHQN) becomes the scan flop of the same drive and Vt (SDFH). SDFH has
+only QN, like DFFHQN, so the data path keeps its polarity and each chain inverts at every stage. After global
+placement the flops are stitched into 16 chains by place: each clock domain is walked in strips 20 um wide from west
+to east, up one strip and down the next, ``clk_core`` first and ``aclk`` after it, and the walk is cut into 16 chains
+of equal length (2,164 flops). The scan ports keep their functional budgets, so each chain starts and ends
+with a flop of its own domain close to its ``scan_in`` and ``scan_out`` pins, and its one long wire lies between two
+flops with a whole cycle. The one chain where ``aclk`` begins changes domain once, through a lockup latch (DLLx1)
+open while the launching clock is low. ``scan_en`` reaches every scan enable through a buffer tree built by the
+layout's repair.
+
+Placement
+~~~~~~~~~
+
+Placement is timing and routability driven at a target density of 0.62. Setup is repaired on the placement with
+ideal clocks, so that the tree starts from a placement whose slack reads close to the final one. The placer is not
+fenced: the port registers of every interface land at their pins without guidance, and the units take the band in
+the order of their connections.
+
+Checks
+~~~~~~
+
+A script checks the placed layout and the flow's settings against this section: the starting utilization
+(63% within 1 point), the aspect ratio (1.6 within 0.05), every signal pin on M5 at the south edge, the pin groups
+in order with the clocks at mid-edge, supply pins on M7 only, the ring pairs flush with the north edge with their
+orientations, abutment and equal channels of at least 12 um, the small SRAMs at their junctions with clear channel
+mouths and pin edges facing rows, no cell inside a macro keep-out, routing layers up to M7 in the settings and the
+limits, a tap in every channel row and within 30 um of every site, 16 stitched chains within 10% of each other with
+at most one clock change each through a lockup latch, and ``scan_en`` reaching every scan enable through buffers.
+
+Verification
+------------
+
+The top level is verified by the self-checking testbench ``pucch_rx_tb``, written from this specification and the
+interface document, without reference to the RTL's internals. It drives ``pucch_rx`` at its ports only and compares
+every symbol and every report with the job-level reference model ``pucch_model_pkg``. The design stands once, as
+``dut``, with its default parameters. The bench uses no DPI, writes no files and reaches no signal inside the design.
+
+Testbench
+~~~~~~~~~
+
+Both clocks come from one process. ``clk_core`` has the period given by ``+period_ns`` (678.168 ps when it is
+absent) and ``aclk`` toggles on every rising edge of ``clk_core``, so it runs at twice the period, phase aligned.
+Inputs are driven and outputs sampled on the falling edge of ``clk_core``, and the AXI4-Lite port on the falling
+edge of ``clk_core`` just before each rising edge of ``aclk``. A transfer is therefore decided half a cycle before
+the edge that takes it, which keeps the bench free of races with the RTL and with a zero-delay netlist. This relies
+on the rule that every port is registered at the pin, so that no ready or valid output depends combinationally on
+an input.
+
+.. table:: Bench components
+
+   ====================  ==========================================================================================
+   Component             Function
+   ====================  ==========================================================================================
+   descriptor source     offers descriptors in job order, optionally limited to a number of unreported jobs
+   RE source             offers each resource only from the cycle after its descriptor's handshake, at one beat per
+                         cycle or with random gaps between beats, and keeps every beat stable until its transfer
+   symbol sink           checks each point against the model, TUSER against the tag and TLAST against the job's
+                         last point, with random back-pressure in some runs
+   report sink           checks both beats field by field, ``m_rpt_tuser`` and ``m_rpt_tlast``, and that a job
+                         with symbols reports only after its last symbol has transferred
+   AXI4-Lite master      single reads and writes with every byte strobe, and a write and a read in one cycle
+   protocol checks       valid and data of ``m_sym_`` and ``m_rpt_`` held until the transfer, no transfer on any
+                         port while its side is in reset, ``m_sym_tvalid`` and ``m_rpt_tvalid`` low in core reset
+   watchdog              fails the run after 60,000 ``clk_core`` cycles without a transfer on any stream
+   ====================  ==========================================================================================
+
+Expected results of a job are computed at its descriptor's handshake from the descriptor, the tables as loaded at
+that time, the value of ``DIAG_LOAD`` in force and the RE vectors that the bench will send. A job with symbols
+expects its points in acceptance order, and every job expects one report in acceptance order. Expected report flags
+follow the error cases of section Job pairing and errors. A job with ``desc_error``, ``missing_data`` or
+``tlast_early`` expects no symbols and zero SINR.
+
+A mismatch is printed with the run, the job number, its tag and descriptor fields, the field that differs and, for
+symbols, the first three differing points of the job with their block and index within the block. A job whose
+points differ is summarized with the count of differing points. A run prints its first 60 mismatches, or as many as
+``+messages`` gives, and counts the rest. It ends with ``BENCH PASS`` as its last line when nothing differed, and
+with ``BENCH FAIL`` otherwise. The throughput runs also print the stall cycles of the RE port, in all and for four
+resources in steady state.
+
+Stimulus
+~~~~~~~~
+
+Each resource gets a random channel, a random interferer and noise per PRB and branch. DMRS symbols carry the
+model's own DMRS sequence, so the estimates and residuals are those of a real link, and data symbols carry QPSK.
+Levels range from about 300 to 16,000 per component in the random mix and include saturated samples. The bench's
+own pseudo-random generator is seeded by ``+seed`` and does not depend on the simulator's generator.
+
+The DMRS position table is the one of TS 38.211, Table 6.4.1.3.3.2-1. The phase tables for sequence lengths 12 and
+24 are not the values of TS 38.211, Tables 5.2.2.2-2 and 5.2.2.2-4: the bench loads a fixed pseudo-random table of
+phase codes, the same in every run, and the model reads the same table. The datapath treats every code alike, so
+this checks the same function. Software loads both tables over AXI4-Lite after reset in every run.
+
+Job-level model
+~~~~~~~~~~~~~~~
+
+``pucch_model_pkg::job_expect`` composes the unit models into the job's symbol points and report. It applies the
+field rules and the DMRS rule, splits the resource into its two hops and takes each hop's DMRS mask from the DMRS
+position table. For each hop with DMRS symbols it gathers the DMRS vectors in PRB-major order (for each PRB, for
+each DMRS symbol in ascending order, for each subcarrier), generates the hop's sequence with
+``dmrs_model_pkg::dmrs_hop``, estimates with ``est_model_pkg::estimate_hop`` and solves with
+``mtx_model_pkg::solve_hop``, using ``cov_shift`` = ceil(log2(12 P Nd)) and the job's diagonal load. A hop without
+DMRS takes the weights, exponents and SINR of the other hop. Each data symbol of each hop, in ascending order, is
+combined point by point with the weights of its PRB (``out_model_pkg::combine_point``), transformed as one block of
+12P points (``idft_block``) and, for format 4, despread (``despread_block``). The blocks are concatenated in symbol
+order. The report carries the SINR of both hops and ``pivot_clamped`` as the OR over the hops with DMRS.
+
+Runs
+~~~~
+
+Each run is one entry of plusargs, and ``+period_ns`` is added last.
+
+.. table:: Testbench runs
+
+   =========================  ===================================================================================
+   Run                        What it checks
+   =========================  ===================================================================================
+   ``+test=workload``         40 back-to-back format 3 resources of 1 PRB and 14 symbols with intra-slot hopping,
+                              a new hopping identity, slot and hopping mode on every descriptor, REs at one beat
+                              per cycle and both outputs always ready. Every symbol and report against the
+                              model. Prints ``FIGURE cycles_per_vector``. This is also the power workload.
+   ``+test=prb4``             the same with 12 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4``
+   ``+test=prb16``            the same with 7 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16``
+   ``+test=random +seed=1``   24 random descriptors: every PRB count, symbol counts 4 to 14, start symbols,
+                              hopping on and off, additional DMRS, all three hopping modes, format 4 with both
+                              cover lengths and every index, signal levels from 300 to 16,000, gaps in the RE
+                              stream, 30% back-pressure on symbols and 60% on reports, and a ``DIAG_LOAD`` change
+                              halfway that only later jobs see
+   ``+test=random +seed=2``   the same mix with other draws
+   ``+test=short``            R1: 4-symbol resources without hopping, whose hop 1 borrows the weights of hop 0,
+                              in format 3 at 1 to 16 PRBs and in format 4 with both cover lengths and every index,
+                              4-symbol resources with hopping, and 12 back-to-back 4-symbol resources
+   ``+test=malformed``        each field rule broken once (PRB counts 7, 11, 13 and 14, symbol counts 0, 3 and 15,
+                              start symbol plus count above 14, hopping mode 3, slots 160 and 255, both PRB
+                              ranges, format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just
+                              met, the DMRS rule with no DMRS symbol in the resource and with three in one hop,
+                              REs with an unknown tag (dropped and counted in ``DROP_COUNT``), passed-over
+                              descriptors (``missing_data``), TLAST at the first beat, in the middle and one beat
+                              early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the
+                              tag of one vector, a full job table with REs held back (S1), a parity error through
+                              ``CTRL.parity_invert`` (counted and flagged), and the counters cleared by a write
+   ``+test=resets``           R2: ``rst_core_n`` alone in mid-resource with both sources running on, after which
+                              every later resource pairs by tag and matches the model, ``STATUS`` showing the core
+                              in reset, ``rst_core_n`` between the two beats of a report (S3), ``aresetn`` alone in
+                              mid-traffic (jobs unaffected, registers back to their reset values, tables
+                              unchanged, the first access after it a table write answered with SLVERR while
+                              jobs run, S2), both resets together, ``rst_core_n`` in each of 8 cycles of a
+                              counter clear and of a ``DIAG_LOAD`` write, ``aresetn`` in each of 8 cycles of a
+                              read of a core counter, each reset at its minimum length, an access in the first
+                              cycle after each reset, and no transfer on any port while its side is in reset
+   ``+test=axil``             R7: every register's reset value, every byte strobe on ``CTRL``, ``DIAG_LOAD`` and
+                              the tables, read-only registers unchanged by writes, unmapped addresses answered
+                              with SLVERR and read as 0, the counters cleared by a write, table writes during
+                              traffic answered with SLVERR and changing nothing, table writes when idle taking
+                              effect on the next jobs, and a write and a read of one register in one cycle
+   =========================  ===================================================================================
+
+At the end of every run the bench reads ``STATUS`` (idle, core not in reset) and, where no reset has made them
+unknown, ``JOB_COUNT``, ``DROP_COUNT`` and ``PARITY_COUNT`` against the reports sent, the beats dropped as
+unmatched and the ring reads of parity-inverted jobs.
+
+Workload
+~~~~~~~~
+
+The workload run measures the throughput at the outputs in steady state. ``cycles_per_vector`` is the number of
+``clk_core`` cycles from the first report beat of the fifth resource to the first report beat of the last
+resource, divided by the RE vectors of the resources after the fifth up to and including the last (35 resources of
+168 vectors, 5,880 vectors). The goal is at most 4.0. The same definition gives the figures of the 4-PRB and
+16-PRB runs.
+
+Rules the bench takes from the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Figures and outcomes the bench relies on
+
+   ===========================================  ===============================================================
+   Item                                         Value used
+   ===========================================  ===============================================================
+   reset tree depth, both domains               3 cycles of the domain's clock from the pin to the units
+   minimum reset length                         2 ``clk_core`` cycles for ``rst_core_n`` and 4 ``aclk`` cycles
+                                                for ``aresetn``, used for every reset of the bench including the
+                                                one at the start, except one longer core reset that lets
+                                                ``STATUS`` be read during it
+   ports in reset                               judged from depth + 1 cycles after the pin falls until depth
+                                                cycles after it rises, which lies inside the span the
+                                                specification gives
+   jobs and ``rst_core_n``                      every job whose descriptor was taken before the core reset acts
+                                                is lost without a report, output transfers until then are
+                                                still checked
+   ``CTRL``, ``DIAG_LOAD``, ``STATUS``          reset values 0, 0 and 1; ``aresetn`` resets ``CTRL`` and
+                                                ``DIAG_LOAD`` and keeps the tables and counters
+   counters                                     ``DROP_COUNT`` counts beats of resources whose tag matched no
+                                                waiting job (not those of a job with ``desc_error``),
+                                                ``PARITY_COUNT`` counts failing ring reads (both estimator passes
+                                                over the DMRS vectors and one combiner read of every data vector),
+                                                ``JOB_COUNT`` counts reports; a write with any data and strobes
+                                                clears them and ``rst_core_n`` clears them
+   read-only registers                          a write is answered OKAY and changes nothing
+   address bits 1 and 0                         ignored
+   read in the cycle of a write                 returns the old value
+   unmapped addresses                           0x01C, 0x020, 0x100, 0x3FC, 0x478, 0x4FC, 0x5F0, 0x6B0, 0x800 and
+                                                0xFFC are answered with SLVERR and read as 0
+   ===========================================  ===============================================================
+
+Because job control flags ``parity_error`` on every job that reads the ring while a parity error is seen, the bench
+runs the job with inverted parity alone, so that exactly that job carries the flag.
