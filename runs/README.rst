@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Synthesis runs give cells and the synthesis estimate of slack, layout runs
+the slow-corner setup WNS and TNS, the fast-corner hold WNS, global-route overflow edges, router violations and
+the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherwise.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area or utilization
+   * - synth-1, 08:55
+     - synthesis
+     - 205,110
+     - -556 (estimate)
+     -
+     -
+     -
+     -
+     - 79,997 um2 with macros
+   * - synth-lanes, 08:53 RTL
+     - synthesis at 2, 4, 6, 8 lanes
+     - 175,261 / 187,774 / 205,110 / 211,891
+     -
+     -
+     -
+     -
+     -
+     -
+   * - synth-3, 09:35
+     - synthesis
+     - 193,794
+     - -178 (estimate)
+     -
+     -
+     -
+     -
+     - 78,349 um2 with macros
+   * - place-base-1
+     - detailed placement, clock tree, routing
+     - 203,967
+     - -252.9 placed, -129 after the tree
+     - -706 placed
+     -
+     - 307 edges
+     - 8
+     - 62.8% at the floorplan, 64.5% placed
+   * - route-flowa-1
+     - GDS
+     - 193,794 (529,975 instances)
+     - -107.6
+     - -274.9
+     - -3.7
+     -
+     - 8
+     -
+
+Records: ``first_layout.rst``.
