@@ -1442,102 +1442,8 @@ memories.
 Configuration registers
 -----------------------
 
-The configuration registers sit on ``aclk`` behind the AXI4-Lite slave. Addresses are byte addresses of 12 bits,
-and bits 1 and 0 are ignored. Every input of the slave is registered at the pin without logic in front of the
-register, and every output comes from a register. The ready and valid outputs pass one AND gate with the slave's
-reset, which comes straight from the pin register of ``aresetn``. ``bready`` and ``rready`` are the exception on
-the input side. They enter the
-next-state logic of ``bvalid`` and ``rvalid`` through one gate, because AXI does not allow a response to be
-withdrawn and a response held one cycle longer would be taken twice.
-
-Each ready output is high every other cycle at most, and the three share one phase, so a read and a write offered
-in the same cycle are taken in the same cycle. A write is performed when its address and data are both held and
-the previous write response has been taken, and the response follows one cycle later. A read is performed when its
-address is held and the previous read data has been taken, and its data follows one cycle later. Unmapped
-addresses answer SLVERR, a read of one returns zero and a write of one has no effect. Writes to read-only registers
-are ignored and answered OKAY.
-
-.. list-table:: Register map
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x000
-     - ID
-     - RO
-     - 0x50554343
-     - [31:0] identity
-   * - 0x004
-     - CTRL
-     - RW
-     - 0x0
-     - [0] parity_invert, inverts every parity bit that ingest writes into the ring
-   * - 0x008
-     - STATUS
-     - RO
-     - 0x1 (core idle and out of reset)
-     - [0] idle, no job accepted and not yet reported; [1] core in reset
-   * - 0x00C
-     - DIAG_LOAD
-     - RW
-     - 0x0
-     - [23:0] diagonal load, copied into each job at acceptance
-   * - 0x010
-     - DROP_COUNT
-     - RO, write clears
-     - 0x0
-     - [31:0] RE beats dropped because their tag matched no waiting job
-   * - 0x014
-     - PARITY_COUNT
-     - RO, write clears
-     - 0x0
-     - [31:0] ring reads with a parity error
-   * - 0x018
-     - JOB_COUNT
-     - RO, write clears
-     - 0x0
-     - [31:0] reports sent
-   * - 0x400 + 4u, u = 0 to 29
-     - PHASE12[u]
-     - RW, table
-     - none
-     - [23:0] phase codes of the length-12 sequence of group u, code of n at [2n+1:2n]
-   * - 0x500 + 4i, i = 0 to 59
-     - PHASE24[i]
-     - RW, table
-     - none
-     - [23:0] phase codes of the length-24 sequences, group u in words 2u (n = 0 to 11) and 2u + 1 (n = 12 to 23)
-   * - 0x600 + 4i, i = 0 to 43
-     - DMRS_POS[i]
-     - RW, table
-     - none
-     - [13:0] DMRS symbols relative to the resource's first symbol, entry (N - 4) * 4 + hopping * 2 + add_dmrs
-
-Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes written in CTRL, DIAG_LOAD and the tables.
-A write of any value with any strobes to a counter clears it in the core, one ``aclk`` cycle later. The counters
-are kept in the core, are read directly from there, and are cleared by ``rst_core_n``, not by ``aresetn``. CTRL
-and DIAG_LOAD are cleared by ``aresetn``.
-
-A table write while ``core_busy`` is high is answered SLVERR and changes nothing. ``core_busy`` comes from the
-core without a register on ``aclk``, so the check is right from the first access after ``aresetn``. The tables have
-no reset and keep their contents through both resets, so software loads them after power-up. Each byte lane of
-each table word is a separate register group behind its own clock gate, which is enabled by that lane's write
-strobe and by ``scan_en``. The gates are not opened by reset, because that would load the write data register into
-every table word.
-
-The core reads the tables through two combinational ports, ``phase_rd_sel`` to ``phase_rd_data`` (words 0 to 29
-are PHASE12, 30 to 89 are PHASE24) and ``dmrs_rd_idx`` to ``dmrs_rd_mask``. An index beyond the table returns
-zero. The paths run from a core register through the table multiplexer to a core register and are timed as
-ordinary paths of ``clk_core``.
-
-When a read and a write of one register are taken in the same cycle, the read returns the old value. A table word
-changes one cycle after its write is performed, so a read of it returns the new value only when it was taken after
-the write. A descriptor accepted while a table write is in progress can see the old or the new table entry,
-because ``core_busy`` is still low when the write is checked. Software writes the tables only while STATUS shows
-the core idle and no descriptor is pending.
+The registers, their fields and the outcome of requests that meet on one register are given in the interface
+document, section Registers.
 
 Resets
 ------
