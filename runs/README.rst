@@ -62,5 +62,14 @@ the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherw
      -
      - 8
      -
+   * - ci-1, CI on a clean checkout
+     - GDS, early sign-off, checks, equivalence
+     - 194,288
+     - -134.1
+     -
+     - -1.4
+     -
+     - 8
+     - 63.15% at the floorplan, 455.9 x 283.8 um
 
 Records: ``first_layout.rst``.

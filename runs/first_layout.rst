@@ -56,5 +56,10 @@ clock tree WNS was -129 ps, with 282 to 301 ps of ``clk_core`` insertion and 18.
 (route-flowa-1) left 8 M4 spacing violations where the IDFT store meets the ring's supply stripes; the store was
 then moved two M4 tracks down, and a floorplan-only check gave no violation, but the layout was not routed again.
 
-Not run: equivalence of the routed netlist (the first attempt gave no answer in 19 minutes), the views, and a full
-sign-off, which at this size would not fit the machine.
+The first CI run on a clean checkout (ci-1) synthesized 194,288 cells, reached GDS with setup WNS -134.1 ps, hold
+WNS -1.4 ps and the same 8 router violations, passed the early sign-off (sdc 21 of 21, constrained 19 of 19,
+exceptions 3 of 3, taps) and every item of the floorplan check, including 16 chains of 2,011 flops. The
+equivalence check proved the routed netlist equal to the RTL in mode replace with ``scan_en`` held at 0 (the
+earlier attempt without the reset in the job gave no answer in 19 minutes). The whole CI took about 45 minutes.
+
+Not run: the views and a full sign-off, which at this size would not fit the machine.
