@@ -177,9 +177,9 @@ if { [llength $store] != 4 } {
 set store_master [[lindex $store 0] getMaster]
 set store_width [expr { [$store_master getWidth] / double($dbu) }]
 set store_height [expr { [$store_master getHeight] / double($dbu) }]
-# The store's top supply stripe on M4 ends 0.048 um under its edge and faces the ring's lowest stripe, which is
-# of the other net, so one M4 track is left between them for the 0.072 um spacing of wide M4.
-set store_gap 0.048
+# The store's top supply stripe on M4 faces the ring's lowest stripe, which is of the other net, so two M4
+# tracks are left between them for the 0.072 um spacing of wide M4.
+set store_gap 0.096
 for { set p 0 } { $p < 2 } { incr p } {
   set x [junction_x [expr { $central + 2 + $p }]]
   set y [expr { $ring_bottom - $store_height - $store_gap }]

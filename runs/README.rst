@@ -71,5 +71,14 @@ the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherw
      -
      - 8
      - 63.15% at the floorplan, 455.9 x 283.8 um
+   * - route-gap-1
+     - GDS
+     - 194,288
+     - -112.2
+     - -284.4
+     - 1.4
+     -
+     - 0
+     - 63.15% at the floorplan
 
-Records: ``first_layout.rst``.
+Records: ``first_layout.rst``, ``route_gap.rst``.
