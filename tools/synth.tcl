@@ -29,6 +29,9 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# enables of register banks of 16 bits and more become library clock gates, beside the RTL's own gates
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_check_types
@@ -37,3 +40,4 @@ report_checks -path_count 20 > $::env(SYNTH_OUT).paths.txt
 report_checks -path_count 2000 -format end > $::env(SYNTH_OUT).endpoints.txt
 write_register_record -flat $::env(SYNTH_OUT).registers.tsv
 write_netlist -flat -paths $::env(SYNTH_OUT)
+write_hints $::env(SYNTH_HINTS)

@@ -10,6 +10,7 @@ SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 SYNTH_FILES='$(SYNTH_FILES)' \
 SYNTH_SDC=$(FUNC_SDC) \
 SYNTH_STAGES=$(SYNTH_DIR)/stages \
+SYNTH_HINTS=$(SYNTH_DIR)/hints \
 SYNTH_OUT=$(NETLIST) \
 gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 endef
@@ -49,7 +50,7 @@ endef
 define run_equiv
 rm -rf $(EQUIV_ROOT)/$(1)
 mkdir -p $(EQUIV_ROOT)/$(1)/in
-cp -r $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(1)/in/stages
+cp -r $(SYNTH_DIR)/hints $(EQUIV_ROOT)/$(1)/in/hints
 gatesyn ref --top $(DESIGN) -G MATRIX_LANES=$(MATRIX_LANES) $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(library)) \
   $(if $(3),--remove-port scan_out) --findings $(EQUIV_ROOT)/$(1)/in/ref.found -o $(EQUIV_ROOT)/$(1)/in/ref.v $(SYNTH_FILES) \
   > $(EQUIV_ROOT)/$(1)/ref.log 2>&1
@@ -69,7 +70,8 @@ $(if $(3),python3 scripts/drop_port.py scan_out < $(2) > $(EQUIV_ROOT)/$(1)/in/n
   echo "reset: {rst_core_n: 0, aresetn: 0}"; \
   echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
   echo "ignored_cells: [$(subst $(space),$(comma) ,$(strip $(EQUIV_IGNORED)))]"; \
-  echo "hints: ['in/stages']"; \
+  echo "clock_gates: as_enables"; \
+  echo "hints: ['in/hints']"; \
   echo "budget_wall_s: $(EQUIV_SECONDS)"; \
   echo "threads: $(THREADS)"; \
   echo "report_json: report.json"; \
