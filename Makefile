@@ -76,7 +76,7 @@ $(SYNTH_DIR)/inputs.stamp: FORCE
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@echo "synthesis of $(DESIGN) with MATRIX_LANES=$(MATRIX_LANES)"
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@start=$$(date +%s); \
 	if ! $(run_synthesis); then tail -20 $(SYNTH_DIR)/synth.log; exit 1; fi; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log
