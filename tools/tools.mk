@@ -77,3 +77,14 @@ $(if $(3),python3 scripts/drop_port.py scan_out < $(2) > $(EQUIV_ROOT)/$(1)/in/n
 cd $(EQUIV_ROOT)/$(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 tail -3 $(EQUIV_ROOT)/$(1)/run.log
 endef
+
+# scan shift of the routed netlist and four-state run of the RTL, each logged in GATE_DIR
+define run_scan_shift
+poppy sim tests/gate/scan_shift_tb.sv $(SCAN_NETLIST) $(MACRO_MODELS) -v $(GATE_DIR)/cells.v +incdir+$(GATE_DIR) \
+  --top scan_shift_tb --timescale 1ps/1ps -nospecify --threads $(THREADS) 2>&1 | tee $(GATE_DIR)/scan_shift.log
+endef
+
+define run_four_state
+poppy sim tests/gate/four_state_tb.sv $(FOUR_STATE_RTL) $(MACRO_MODELS) -v $(SIM_CELLS) \
+  --top four_state_tb --timescale 1ps/1ps --threads $(THREADS) 2>&1 | tee $(GATE_DIR)/four_state.log
+endef
