@@ -198,3 +198,25 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
+
+# scan shift through every chain of the routed netlist, and the RTL from an unknown start in four states
+GATE_DIR ?= $(BUILD)/gate
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FOUR_STATE_RTL ?= $(RTL_FILES)
+MACRO_MODELS := tb/models/fakeram7_2048x39.sv rtl/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: scan_shift four_state
+
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
+
+scan_shift: $(SCAN_NETLIST)
+	mkdir -p $(GATE_DIR)
+	rm -f $(GATE_DIR)/chains.svh
+	python3 scripts/scan_trace.py $(SCAN_NETLIST) $(GATE_DIR)/chains.svh
+	python3 scripts/netlist_cells.py $(SCAN_NETLIST) $(CELL_MODELS) $(GATE_DIR)/cells.v
+	$(run_scan_shift)
+
+four_state:
+	mkdir -p $(GATE_DIR)
+	$(run_four_state)
