@@ -7,6 +7,8 @@ module scan_shift_tb;
   localparam time PERIOD = 5000ps;
   localparam int LEAD = 16;
   localparam int MARKER_FIELD = 32;
+  localparam int LONGEST_RUN = 8;
+  localparam int RUN_CYCLE = LONGEST_RUN * (LONGEST_RUN + 1) / 2;
   localparam int PATTERN = LONGEST_CHAIN + 64;
   localparam int CYCLES = LONGEST_CHAIN + PATTERN + 2;
 
@@ -15,8 +17,8 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
-  // Both clocks run at the shift rate and in phase.  The resets are held inactive: with scan_en high the flops take
-  // SI and every clock gate is open through SE, so nothing in the shift may rely on a reset.
+  // Both clocks run at the shift rate and in phase.  The resets are held inactive, because a reset forces the clock
+  // gates open and would hide a gate whose SE does not see scan_en.
   pucch_rx dut (
     .clk_core       (clk_core),
     .aclk           (aclk),
@@ -69,7 +71,7 @@ module scan_shift_tb;
     aclk = ~aclk;
   end
 
-  // shift stream: zeros, a marker whose place depends on the chain, then alternating runs of 1 to 8
+  // shift stream: zeros, a marker whose place depends on the chain, then alternating runs of 1 to 8 bits
   function automatic bit stream_bit(int chain, int cycle);
     int position;
     int run;
@@ -79,7 +81,7 @@ module scan_shift_tb;
     if (cycle >= PATTERN) begin
       return 1'b0;
     end
-    position = (cycle - LEAD - MARKER_FIELD) % 36;
+    position = (cycle - LEAD - MARKER_FIELD) % RUN_CYCLE;
     run = 1;
     while (position >= run) begin
       position -= run;
