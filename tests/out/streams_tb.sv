@@ -73,10 +73,11 @@ module streams_tb;
   rpt_out u_rpt_out (.*);
 
   int ready_percent = 50;
+  int report_ready_percent = 50;
 
   always @(posedge clk) begin
     m_sym_tready <= $urandom_range(0, 99) < ready_percent;
-    m_rpt_tready <= $urandom_range(0, 99) < ready_percent;
+    m_rpt_tready <= $urandom_range(0, 99) < report_ready_percent;
   end
 
   logic [40:0] expected_symbols [$];
@@ -85,6 +86,27 @@ module streams_tb;
   int passed = 0;
   int failed = 0;
   int reset_checked = 0;
+
+  // a beat that is not taken stays on the pins unchanged
+  logic        sym_stalled = 1'b0;
+  logic [40:0] sym_held;
+  logic        rpt_stalled = 1'b0;
+  logic [33:0] rpt_held;
+
+  always @(posedge clk) begin
+    if (rst_n && sym_stalled && (m_sym_tvalid !== 1'b1 || {m_sym_tlast, m_sym_tuser, m_sym_tdata} !== sym_held)) begin
+      failed++;
+      if (failed < 10) $display("m_sym_ changed while stalled");
+    end
+    if (rst_n && rpt_stalled && (m_rpt_tvalid !== 1'b1 || {m_rpt_tlast, m_rpt_tuser, m_rpt_tdata} !== rpt_held)) begin
+      failed++;
+      if (failed < 10) $display("m_rpt_ changed while stalled");
+    end
+    sym_stalled <= rst_n && m_sym_tvalid && !m_sym_tready;
+    sym_held <= {m_sym_tlast, m_sym_tuser, m_sym_tdata};
+    rpt_stalled <= rst_n && m_rpt_tvalid && !m_rpt_tready;
+    rpt_held <= {m_rpt_tlast, m_rpt_tuser, m_rpt_tdata};
+  end
 
   // output checks
   always @(posedge clk) begin
@@ -202,6 +224,7 @@ module streams_tb;
       end
     join
     ready_percent = 100;
+    report_ready_percent = 100;
     while (expected_symbols.size() != 0 || expected_beats.size() != 0) @(posedge clk);
     repeat (4) @(posedge clk);
     if (expected_jobs.size() != 0) begin
