@@ -866,12 +866,16 @@ Timing
 
 Two complex MAC lanes take two branches per cycle, so a vector takes 4 cycles and the combiner issues at most
 one ring read every 4 cycles. Beat 0 of a vector is taken from the ring data in the cycle it arrives and
-beats 1 to 3 from a shift register. Each lane has three 17x16 multipliers in two stages, the first stage
-registering the products of the signed high byte and the unsigned low byte of the 16-bit factor, the second
-adding all partial products of the beat into the accumulators. A ring read is issued only when the weights of
-its PRB are granted and the 3-entry output queue has room for every point in flight, so back-pressure from the
-IDFT never drops data. The request and address are held until the grant. A point leaves 10 cycles after the
-grant of its vector when the output is ready, so three entries sustain one vector every 4 cycles.
+beats 1 to 3 from a shift register. Each beat's two branches and their weights are registered before any
+arithmetic. The next stage forms the sums and differences of the three-product form, and each lane's three
+17x16 multipliers register the products of the signed high byte and the unsigned low byte of the 16-bit
+factor. The stage after them adds the partial products into one real and one imaginary value per branch,
+each lane accumulates its own branches over the four beats, and a further stage adds the two lanes. Rounding
+takes two stages. The first shifts twice the sum right by the exponent and notes whether a dropped bit was
+set, and the second adds the rounding bit and saturates. A ring read is issued only when the weights of its PRB are
+granted and the 4-entry output queue has room for every point in flight, so back-pressure from the IDFT never
+drops data. The request and address are held until the grant. A point leaves 14 cycles after the grant of its
+vector when the output is ready, so four entries sustain one vector every 4 cycles.
 
 .. list-table:: Combiner ports besides clock and reset
    :header-rows: 1

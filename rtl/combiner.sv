@@ -30,7 +30,7 @@ module combiner
   output block_info_t            out_info
 );
 
-  localparam int FIFO_DEPTH = 3;
+  localparam int FIFO_DEPTH = 4;
 
   // hop registers
   logic                   busy;
@@ -303,6 +303,33 @@ module combiner
   assign weight_pair = weights[64*quarter +: 64];
   assign old_released = beat_active && beat == 2'd3 && beat_info.unit_end;
 
+  // raw operands, the ring data and the weight quarter registered before any arithmetic
+  typedef struct packed {
+    vector_info_t info;
+    logic [5:0]   exponent;
+  } point_info_t;
+
+  logic [63:0] raw_vector;
+  logic [63:0] raw_weights;
+  logic [2:0]  raw_flags;
+  point_info_t raw_info;
+
+  always_ff @(posedge clk) begin
+    raw_vector <= vector_pair;
+    raw_weights <= weight_pair;
+    raw_info.info <= beat_info;
+    raw_info.exponent <= exponent > 6'd37 ? 6'd37 : exponent;
+  end
+
+  // valid, first beat and last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_flags <= '0;
+    end else begin
+      raw_flags <= {beat_active && beat == 2'd3, ~beat_active, beat_active | (ring_rd_valid & valid_pipe[2])};
+    end
+  end
+
   // operands of conj(w) * x with three products per branch:
   // k1 = xr (wr - wi), k2 = wr (xi - xr), k3 = wi (xr + xi), real = k1 + k3, imaginary = k1 + k2
   logic signed [15:0] x_real [2];
@@ -312,25 +339,18 @@ module combiner
   logic signed [15:0] w_real [2];
   logic signed [15:0] w_imag [2];
   logic [2:0]         operand_flags;
+  point_info_t        operand_info;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      x_real[lane] <= vector_pair[32*lane +: 16];
-      x_difference[lane] <= 17'($signed(vector_pair[32*lane+16 +: 16])) - 17'($signed(vector_pair[32*lane +: 16]));
-      x_sum[lane] <= 17'($signed(vector_pair[32*lane +: 16])) + 17'($signed(vector_pair[32*lane+16 +: 16]));
-      w_difference[lane] <= 17'($signed(weight_pair[32*lane +: 16])) - 17'($signed(weight_pair[32*lane+16 +: 16]));
-      w_real[lane] <= weight_pair[32*lane +: 16];
-      w_imag[lane] <= weight_pair[32*lane+16 +: 16];
+      x_real[lane] <= raw_vector[32*lane +: 16];
+      x_difference[lane] <= 17'($signed(raw_vector[32*lane+16 +: 16])) - 17'($signed(raw_vector[32*lane +: 16]));
+      x_sum[lane] <= 17'($signed(raw_vector[32*lane +: 16])) + 17'($signed(raw_vector[32*lane+16 +: 16]));
+      w_difference[lane] <= 17'($signed(raw_weights[32*lane +: 16])) - 17'($signed(raw_weights[32*lane+16 +: 16]));
+      w_real[lane] <= raw_weights[32*lane +: 16];
+      w_imag[lane] <= raw_weights[32*lane+16 +: 16];
     end
-  end
-
-  // valid, first beat and last beat
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      operand_flags <= '0;
-    end else begin
-      operand_flags <= {beat_active && beat == 2'd3, ~beat_active, beat_active | (ring_rd_valid & valid_pipe[2])};
-    end
+    operand_info <= raw_info;
   end
 
   // partial products, the 16-bit factor split into a signed high and an unsigned low byte
@@ -339,6 +359,7 @@ module combiner
   logic signed [16:0] wide_factor [2][3];
   logic signed [15:0] narrow_factor [2][3];
   logic [2:0]         product_flags;
+  point_info_t        product_info;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -358,84 +379,125 @@ module combiner
         low_product[lane][k] <= 25'(wide_factor[lane][k] * $signed({1'b0, narrow_factor[lane][k][7:0]}));
       end
     end
+    product_info <= operand_info;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_flags <= '0;
-    end else begin
-      product_flags <= operand_flags;
-    end
-  end
+  // one branch per lane and beat
+  logic signed [33:0] branch_real [2];
+  logic signed [33:0] branch_imag [2];
+  logic [2:0]         branch_flags;
+  point_info_t        branch_info;
 
-  // accumulation over the four beats
-  logic signed [35:0] product [2][3];
-  logic signed [35:0] beat_real;
-  logic signed [35:0] beat_imag;
-  logic signed [35:0] accumulator_real;
-  logic signed [35:0] accumulator_imag;
-  logic               accumulator_done;
+  logic signed [33:0] product [2][3];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int k = 0; k < 3; k++) begin
-        product[lane][k] = (36'(high_product[lane][k]) <<< 8) + 36'(low_product[lane][k]);
+        product[lane][k] = (34'(high_product[lane][k]) <<< 8) + 34'(low_product[lane][k]);
       end
     end
-    beat_real = product[0][0] + product[0][2] + product[1][0] + product[1][2];
-    beat_imag = product[0][0] + product[0][1] + product[1][0] + product[1][1];
   end
 
   always_ff @(posedge clk) begin
-    if (product_flags[1]) begin
-      accumulator_real <= beat_real;
-      accumulator_imag <= beat_imag;
-    end else begin
-      accumulator_real <= accumulator_real + beat_real;
-      accumulator_imag <= accumulator_imag + beat_imag;
+    for (int lane = 0; lane < 2; lane++) begin
+      branch_real[lane] <= product[lane][0] + product[lane][2];
+      branch_imag[lane] <= product[lane][0] + product[lane][1];
     end
+    branch_info <= product_info;
+  end
+
+  // accumulation over the four beats, one accumulator per lane
+  logic signed [35:0] lane_real [2];
+  logic signed [35:0] lane_imag [2];
+  logic               lane_done;
+  point_info_t        lane_info;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (branch_flags[1]) begin
+        lane_real[lane] <= 36'(branch_real[lane]);
+        lane_imag[lane] <= 36'(branch_imag[lane]);
+      end else begin
+        lane_real[lane] <= lane_real[lane] + 36'(branch_real[lane]);
+        lane_imag[lane] <= lane_imag[lane] + 36'(branch_imag[lane]);
+      end
+    end
+    lane_info <= branch_info;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accumulator_done <= 1'b0;
+      operand_flags <= '0;
+      product_flags <= '0;
+      branch_flags <= '0;
+      lane_done <= 1'b0;
     end else begin
-      accumulator_done <= product_flags[0] & product_flags[2];
+      operand_flags <= raw_flags;
+      product_flags <= operand_flags;
+      branch_flags <= product_flags;
+      lane_done <= branch_flags[0] & branch_flags[2];
     end
   end
 
-  // point information and exponent, taken at the last beat
-  vector_info_t round_info;
-  logic [5:0]   round_exponent;
+  // sum of the two lanes
+  logic signed [35:0] total_real;
+  logic signed [35:0] total_imag;
+  logic               total_valid;
+  point_info_t        total_info;
 
   always_ff @(posedge clk) begin
-    if (beat_active && beat == 2'd3) begin
-      round_info <= beat_info;
-      round_exponent <= exponent > 6'd37 ? 6'd37 : exponent;
+    total_real <= lane_real[0] + lane_real[1];
+    total_imag <= lane_imag[0] + lane_imag[1];
+    total_info <= lane_info;
+  end
+
+  // Rounding by the weight exponent e, ties away from zero, in two steps: q = floor(a / 2^(e-1)) with the
+  // bits below it ORed into a sticky bit, then (q + 1) / 2, where the 1 is left out for a negative a whose
+  // dropped bits are zero.
+  logic signed [36:0] twice_real;
+  logic signed [36:0] twice_imag;
+  logic signed [36:0] quotient_real;
+  logic signed [36:0] quotient_imag;
+  logic               increment_real;
+  logic               increment_imag;
+  logic               round_valid;
+  vector_info_t       round_info;
+
+  assign twice_real = {total_real, 1'b0};
+  assign twice_imag = {total_imag, 1'b0};
+
+  always_ff @(posedge clk) begin
+    quotient_real <= twice_real >>> total_info.exponent;
+    quotient_imag <= twice_imag >>> total_info.exponent;
+    increment_real <= ~total_real[35] | ((twice_real & ~({37{1'b1}} << total_info.exponent)) != '0);
+    increment_imag <= ~total_imag[35] | ((twice_imag & ~({37{1'b1}} << total_info.exponent)) != '0);
+    round_info <= total_info.info;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      round_valid <= 1'b0;
+    end else begin
+      total_valid <= lane_done;
+      round_valid <= total_valid;
     end
   end
 
-  // rounding by the weight exponent, ties away from zero
-  logic [5:0]         shift;
-  logic signed [37:0] half;
-  logic signed [37:0] shifted_real;
-  logic signed [37:0] shifted_imag;
+  logic signed [36:0] shifted_real;
+  logic signed [36:0] shifted_imag;
   logic [31:0]        point;
-  logic               round_valid;
 
-  assign round_valid = accumulator_done;
-  assign shift = round_exponent;
-  assign half = shift == 6'd0 ? 38'sd0 : (38'sd1 <<< (shift - 6'd1));
-  assign shifted_real = (38'(accumulator_real) + half - (shift != 6'd0 && accumulator_real < 0 ? 38'sd1 : 38'sd0)) >>> shift;
-  assign shifted_imag = (38'(accumulator_imag) + half - (shift != 6'd0 && accumulator_imag < 0 ? 38'sd1 : 38'sd0)) >>> shift;
+  assign shifted_real = (quotient_real + $signed({36'd0, increment_real})) >>> 1;
+  assign shifted_imag = (quotient_imag + $signed({36'd0, increment_imag})) >>> 1;
 
   always_comb begin
     point[15:0] = shifted_real[15:0];
-    if (shifted_real > 38'sd32767) point[15:0] = 16'h7fff;
-    if (shifted_real < -38'sd32768) point[15:0] = 16'h8000;
+    if (shifted_real > 37'sd32767) point[15:0] = 16'h7fff;
+    if (shifted_real < -37'sd32768) point[15:0] = 16'h8000;
     point[31:16] = shifted_imag[15:0];
-    if (shifted_imag > 38'sd32767) point[31:16] = 16'h7fff;
-    if (shifted_imag < -38'sd32768) point[31:16] = 16'h8000;
+    if (shifted_imag > 37'sd32767) point[31:16] = 16'h7fff;
+    if (shifted_imag < -37'sd32768) point[31:16] = 16'h8000;
   end
 
   // output queue

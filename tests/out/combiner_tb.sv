@@ -122,6 +122,10 @@ module combiner_tb;
     end
     exponents[5] = 6'd0;
     exponents[6] = 6'd40;
+    exponents[7] = 6'd1;
+    exponents[8] = 6'd2;
+    exponents[9] = 6'd37;
+    exponents[10] = 6'd33;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     hops = 0;
