@@ -1117,19 +1117,30 @@ of the previous block, and the pairs change roles when both are finished. In the
 three quarters of the block are written to the pair's home bank as they arrive. Each point of the last quarter
 starts a radix-4 butterfly at once, with its three partners read back from the home bank and the four results
 written to the other bank, so stage 0 costs no time of its own. At most one point is accepted every 4 cycles
-during the last quarter. The pair that runs the stages reads one bank and writes the other in each pass, one
-point per cycle, and the following pass starts when the last write of the previous one is done. When that pair
-collects again, it first reads out its transformed block in natural order, scaled by G, while the new block
-fills its home bank. The radix-4 stage of the new block waits until the read-out is finished.
+during the last quarter, and the first point of a new last quarter waits until the previous block's stage 0
+has written all its results. The pair that runs the stages reads one bank and writes the other in each pass,
+one point per cycle. When that pair collects again, it first reads out its transformed block in natural order,
+scaled by G, while the new block fills its home bank. The radix-4 stage of the new block waits until the
+read-out is finished.
+
+The passes overlap the drain of the work before them. The first pass starts as the last butterfly of stage 0
+takes its inputs, and the reads of every later pass start while the previous pass drains. A later pass starts its
+reads 15 cycles plus the radix after the previous pass has issued its last read address. In both cases the
+first read comes in the cycle after the last write that it depends on. The butterfly and the write addresses switch to the new pass's parameters one
+cycle after the previous pass's last write.
 
 The schedule sustains one point per 4 cycles for every block length. The unit test measured 4.00 cycles per
 point on blocks 2 to 6 of back-to-back runs of every length (4.03 at M = 12 and 4.02 at M = 24, where rounding
-of the measurement window dominates), and 2.6 to 3.5 cycles per point with the input always valid. The
+of the measurement window dominates), and 2.9 to 3.7 cycles per point with the input always valid. The
 transform uses one complex multiplier for the twiddles, four real multipliers for the radix-3 and radix-5
-constants, one for the twiddle phase and two for the output gain. Every multiplier registers the partial
-products of the high and low half of one factor, and the stage after it adds them together with whatever
-else that stage sums, such as the other product of a twiddle component. A pass reads its data through one
-register after the bank selection and takes its plan from the PRB count registered at its start.
+constants, one for the twiddle phase and two for the output gain. Every multiplier takes both factors straight
+from registers of its own and registers the partial products of the high and low half of one factor. For
+the twiddle, the stage after the multipliers adds the partial products of each component and the next one
+rounds. In the butterfly, one stage adds the partial products of the two constants, the next adds x_0 and the
+one after rounds. The emitted sum is registered before its scaling and saturation. The output gain product is
+added up in one stage and rounded in the next, from read data that is registered after the bank selection.
+Stage 0 also registers its read data after the bank selection and registers each sum before halving it. The
+plan of a block is looked up once, at the start of the passes and at the swap for the read-out.
 
 Despreading
 -----------
@@ -1145,8 +1156,10 @@ Blocks of format 3 pass unchanged. A format 4 block (M = 12) carries the orthogo
 
 per component with rounding half away from zero. The conjugated cover values are ``+1``, ``+j``, ``-1`` and
 ``-j``, applied by exchanging and negating components. Partial sums of the first ``N_SF - 1`` segments are kept
-per index, and each point of the final segment produces one output point. ``out_last`` marks the last point of
-a block whose ``last_block`` is set, and ``out_tag`` is the block's tag.
+per index, and each point of the final segment produces one output point. ``out_last`` marks the last point
+of a block whose ``last_block`` is set, and ``out_tag`` is the block's tag. The unit registers its input,
+forms the cover sum in the next stage and rounds into the output register, so a point is offered three cycles
+after it is accepted. The three stages advance together whenever the output register is free or taken.
 
 Output streams
 --------------
@@ -1157,14 +1170,17 @@ Symbols
 ``m_sym_`` is an AXI4-Stream master driven from registers. TDATA is ``{Q, I}`` of one despread symbol, TUSER
 the job tag and TLAST marks the job's last symbol. A one-entry skid register behind the pin register takes the
 beat accepted while the pins stall, so the despreading stage sees a registered ready and no beat is lost or
-repeated under back-pressure. ``m_sym_tvalid`` is low during reset. ``job_done`` pulses with ``job_tag`` in the
+repeated under back-pressure. TREADY only selects between two next values that are prepared from registers,
+and the valid flags of the pins and of the skid register have one copy per group of nine bits to keep its
+load small. ``m_sym_tvalid`` is low during reset. ``job_done`` pulses with ``job_tag`` in the
 cycle after the TLAST beat has transferred, because TREADY comes from a pin and goes only into registers.
 
 Reports
 ~~~~~~~
 
 ``m_rpt_`` sends each report of job control as two beats from registers. ``report_ready`` is high while no
-report is held, so a report takes at least three cycles.
+report is held, so a report takes at least three cycles. TREADY only selects between the beat on the pins and
+the held second beat, and the flag that a report is held has one copy per group of nine bits.
 
 .. list-table:: Report beats
    :header-rows: 1

@@ -61,6 +61,7 @@ module idft
   logic           stage_write_valid;
   logic           stage_pair;
   logic           stage_block_done;
+  logic           stage_last_started;
   logic [1:0]     stage_complete;
 
   always_comb begin
@@ -74,7 +75,9 @@ module idft
   end
 
   assign accept = in_valid & in_ready;
-  assign stage_ready = ~output_reading && stage_spacing == 2'd0 && in_count != block_length;
+  // a new block's first arrival waits until the writes of the previous block's stage are done
+  assign stage_ready = ~output_reading && stage_spacing == 2'd0 && in_count != block_length &&
+                       (stage_pair == collect_pair || stage_writes == 8'd0);
   assign stage_arrival = accept && collect_state == COLLECT_STAGE;
 
   always_ff @(posedge clk) begin
@@ -152,7 +155,7 @@ module idft
   end
 
   // radix-4 first stage on each point of the last quarter, with the three earlier points read back
-  logic [4:0]  arrival_pipe;
+  logic [5:0]  arrival_pipe;
   logic [31:0] arrival_data;
   logic [31:0] arrival_data_hold;
   logic [7:0]  arrival_k0;
@@ -161,6 +164,7 @@ module idft
   logic [7:0]  stage_read_addr;
   logic [31:0] home_rdata_collect;
   logic [31:0] other_rdata_collect;
+  logic [31:0] stage_read_data;
   logic [31:0] early [2];
   logic signed [16:0] work_real [4];
   logic signed [16:0] work_imag [4];
@@ -170,7 +174,7 @@ module idft
     if (!rst_n) begin
       arrival_pipe <= '0;
     end else begin
-      arrival_pipe <= {arrival_pipe[3:0], stage_arrival};
+      arrival_pipe <= {arrival_pipe[4:0], stage_arrival};
     end
   end
 
@@ -184,19 +188,19 @@ module idft
     end else if (arrival_pipe[0] || arrival_pipe[1]) begin
       stage_read_addr <= stage_read_addr + stage_quarter;
     end
-    if (arrival_pipe[2]) begin
-      early[0] <= home_rdata_collect;
+    if (arrival_pipe[3]) begin
+      early[0] <= stage_read_data;
       arrival_data_hold <= arrival_data;
       arrival_k0_hold <= arrival_k0;
     end
-    if (arrival_pipe[3]) begin
-      early[1] <= home_rdata_collect;
-    end
     if (arrival_pipe[4]) begin
-      work_real[0] <= 17'($signed(early[0][15:0])) + 17'($signed(home_rdata_collect[15:0]));
-      work_imag[0] <= 17'($signed(early[0][31:16])) + 17'($signed(home_rdata_collect[31:16]));
-      work_real[1] <= 17'($signed(early[0][15:0])) - 17'($signed(home_rdata_collect[15:0]));
-      work_imag[1] <= 17'($signed(early[0][31:16])) - 17'($signed(home_rdata_collect[31:16]));
+      early[1] <= stage_read_data;
+    end
+    if (arrival_pipe[5]) begin
+      work_real[0] <= 17'($signed(early[0][15:0])) + 17'($signed(stage_read_data[15:0]));
+      work_imag[0] <= 17'($signed(early[0][31:16])) + 17'($signed(stage_read_data[31:16]));
+      work_real[1] <= 17'($signed(early[0][15:0])) - 17'($signed(stage_read_data[15:0]));
+      work_imag[1] <= 17'($signed(early[0][31:16])) - 17'($signed(stage_read_data[31:16]));
       work_real[2] <= 17'($signed(early[1][15:0])) + 17'($signed(arrival_data_hold[15:0]));
       work_imag[2] <= 17'($signed(early[1][31:16])) + 17'($signed(arrival_data_hold[31:16]));
       work_real[3] <= 17'($signed(early[1][15:0])) - 17'($signed(arrival_data_hold[15:0]));
@@ -206,6 +210,11 @@ module idft
   end
 
   assign stage_read = arrival_pipe[0] | arrival_pipe[1] | arrival_pipe[2];
+
+  // the read data is registered once, away from the bank selection
+  always_ff @(posedge clk) begin
+    stage_read_data <= home_rdata_collect;
+  end
 
   // the stage may finish its writes after the swap, so it keeps its own pair
   always_ff @(posedge clk) begin
@@ -218,6 +227,10 @@ module idft
 
   assign stage_block_done = stage_write_valid && stage_writes == stage_length - 8'd1;
 
+  // The passes may start as the last butterfly of the stage takes its inputs. Their first read comes seven
+  // cycles after this flag, one cycle after the stage's last write.
+  assign stage_last_started = arrival_pipe[5] && arrival_k0_hold == stage_quarter - 8'd1;
+
   // four outputs per arrival, X_k = sum of w_q * j^(qk), halved
   logic               stage_emit_active;
   logic [1:0]         stage_emit;
@@ -225,6 +238,8 @@ module idft
   logic signed [17:0] stage_sum_imag;
   logic signed [17:0] stage_half_real;
   logic signed [17:0] stage_half_imag;
+  logic               stage_sum_valid;
+  logic [7:0]         stage_sum_addr;
   logic [7:0]         stage_write_addr;
   logic [31:0]        stage_write_data;
   logic [7:0]         stage_offset;
@@ -233,7 +248,7 @@ module idft
     if (!rst_n) begin
       stage_emit_active <= 1'b0;
       stage_emit <= '0;
-    end else if (arrival_pipe[4]) begin
+    end else if (arrival_pipe[5]) begin
       stage_emit_active <= 1'b1;
       stage_emit <= '0;
     end else if (stage_emit_active) begin
@@ -245,7 +260,7 @@ module idft
   end
 
   always_ff @(posedge clk) begin
-    if (arrival_pipe[4]) begin
+    if (arrival_pipe[5]) begin
       stage_offset <= '0;
     end else if (stage_emit_active) begin
       stage_offset <= stage_offset + stage_quarter;
@@ -253,25 +268,26 @@ module idft
   end
 
   // with a = w0 + w2, b = w0 - w2, c = w1 + w3, d = w1 - w3: X0 = a + c, X1 = b + jd, X2 = a - c, X3 = b - jd
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (stage_emit)
       2'd0: begin
-        stage_sum_real = 18'(work_real[0]) + 18'(work_real[2]);
-        stage_sum_imag = 18'(work_imag[0]) + 18'(work_imag[2]);
+        stage_sum_real <= 18'(work_real[0]) + 18'(work_real[2]);
+        stage_sum_imag <= 18'(work_imag[0]) + 18'(work_imag[2]);
       end
       2'd1: begin
-        stage_sum_real = 18'(work_real[1]) - 18'(work_imag[3]);
-        stage_sum_imag = 18'(work_imag[1]) + 18'(work_real[3]);
+        stage_sum_real <= 18'(work_real[1]) - 18'(work_imag[3]);
+        stage_sum_imag <= 18'(work_imag[1]) + 18'(work_real[3]);
       end
       2'd2: begin
-        stage_sum_real = 18'(work_real[0]) - 18'(work_real[2]);
-        stage_sum_imag = 18'(work_imag[0]) - 18'(work_imag[2]);
+        stage_sum_real <= 18'(work_real[0]) - 18'(work_real[2]);
+        stage_sum_imag <= 18'(work_imag[0]) - 18'(work_imag[2]);
       end
       default: begin
-        stage_sum_real = 18'(work_real[1]) + 18'(work_imag[3]);
-        stage_sum_imag = 18'(work_imag[1]) - 18'(work_real[3]);
+        stage_sum_real <= 18'(work_real[1]) + 18'(work_imag[3]);
+        stage_sum_imag <= 18'(work_imag[1]) - 18'(work_real[3]);
       end
     endcase
+    stage_sum_addr <= work_k0 + stage_offset;
   end
 
   assign stage_half_real = (stage_sum_real + 18'sd1 - (stage_sum_real < 0 ? 18'sd1 : 18'sd0)) >>> 1;
@@ -279,14 +295,16 @@ module idft
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage_sum_valid <= 1'b0;
       stage_write_valid <= 1'b0;
     end else begin
-      stage_write_valid <= stage_emit_active;
+      stage_sum_valid <= stage_emit_active;
+      stage_write_valid <= stage_sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_write_addr <= work_k0 + stage_offset;
+    stage_write_addr <= stage_sum_addr;
     stage_write_data[15:0] <= stage_half_real > 18'sd32767 ? 16'h7fff :
                               (stage_half_real < -18'sd32768 ? 16'h8000 : stage_half_real[15:0]);
     stage_write_data[31:16] <= stage_half_imag > 18'sd32767 ? 16'h7fff :
@@ -325,14 +343,16 @@ module idft
   // output of the transformed block in digit-reversed read order, scaled by the block's gain
   block_info_t output_info;
   logic        output_reading;
-  logic [7:0]  output_length;
   logic [7:0]  output_count;
   logic [7:0]  output_position;
   logic [1:0]  digit0;
   logic [2:0]  digit [3];
   radix_list_t output_radices;
   span_list_t  output_spans;
-  logic [15:0] output_gain;
+  radix_list_t output_last_digit;
+  logic [7:0]  output_offset [4];
+  logic [15:0] output_gain [2];
+  logic [7:0]  output_length_less_one;
   logic        output_read;
   logic [7:0]  output_read_addr;
   logic [2:0]  credits;
@@ -340,25 +360,36 @@ module idft
   logic [7:0]  next_position;
   logic [2:0]  carry_digit;
 
-  assign output_radices = plan_radices(output_info.prb_count);
-  assign output_spans = plan_spans(output_info.prb_count);
-  assign output_gain = plan_output_gain(output_info.prb_count);
-  assign output_length = output_spans[0];
+  // plan of the block that is read out, with the position step for each carry, taken at the swap
+  assign output_radices = plan_radices(pair_info[transform_pair].prb_count);
+  assign output_spans = plan_spans(pair_info[transform_pair].prb_count);
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      for (int i = 0; i < 3; i++) begin
+        output_last_digit[i] <= output_radices[i] - 3'd1;
+      end
+      output_offset[0] <= output_spans[1];
+      output_offset[1] <= output_spans[1] + output_spans[2] - output_spans[0];
+      output_offset[2] <= output_spans[2] + output_spans[3] - output_spans[0];
+      output_offset[3] <= output_spans[3] + output_spans[4] - output_spans[0];
+      output_length_less_one <= output_spans[0] - 8'd1;
+      for (int part = 0; part < 2; part++) begin
+        output_gain[part] <= plan_output_gain(pair_info[transform_pair].prb_count);
+      end
+    end
+  end
+
   assign output_step = output_reading && credits != 3'd0;
 
   // lowest digit that does not wrap takes the carry
   always_comb begin
     carry_digit = 3'd4;
-    if (digit[2] != output_radices[2] - 3'd1) carry_digit = 3'd3;
-    if (digit[1] != output_radices[1] - 3'd1) carry_digit = 3'd2;
-    if (digit[0] != output_radices[0] - 3'd1) carry_digit = 3'd1;
+    if (digit[2] != output_last_digit[2]) carry_digit = 3'd3;
+    if (digit[1] != output_last_digit[1]) carry_digit = 3'd2;
+    if (digit[0] != output_last_digit[0]) carry_digit = 3'd1;
     if (digit0 != 2'd3) carry_digit = 3'd0;
-    case (carry_digit)
-      3'd0: next_position = output_position + output_spans[1];
-      3'd1: next_position = output_position - output_length + output_spans[1] + output_spans[2];
-      3'd2: next_position = output_position - output_length + output_spans[2] + output_spans[3];
-      default: next_position = output_position - output_length + output_spans[3] + output_spans[4];
-    endcase
+    next_position = output_position + output_offset[carry_digit > 3'd3 ? 2'd3 : 2'(carry_digit)];
   end
 
   always_ff @(posedge clk) begin
@@ -366,7 +397,7 @@ module idft
       output_reading <= 1'b0;
     end else if (swap) begin
       output_reading <= transformed[transform_pair];
-    end else if (output_step && output_count == output_length - 8'd1) begin
+    end else if (output_step && output_count == output_length_less_one) begin
       output_reading <= 1'b0;
     end
   end
@@ -404,8 +435,9 @@ module idft
     output_read_addr <= output_position;
   end
 
-  logic [3:0]         output_pipe;
-  logic [1:0]         output_flags [4];
+  logic [5:0]         output_pipe;
+  logic [1:0]         output_flags [6];
+  logic [31:0]        output_data [2];
   logic signed [31:0] scaled_real;
   logic signed [31:0] scaled_imag;
   logic signed [31:0] rounded_real;
@@ -416,14 +448,21 @@ module idft
     if (!rst_n) begin
       output_pipe <= '0;
     end else begin
-      output_pipe <= {output_pipe[2:0], output_step};
+      output_pipe <= {output_pipe[4:0], output_step};
     end
   end
 
   always_ff @(posedge clk) begin
-    output_flags[0] <= {output_count == output_length - 8'd1, output_count == 8'd0};
-    for (int i = 1; i < 4; i++) begin
+    output_flags[0] <= {output_count == output_length_less_one, output_count == 8'd0};
+    for (int i = 1; i < 6; i++) begin
       output_flags[i] <= output_flags[i-1];
+    end
+  end
+
+  // the read data is registered once, away from the bank selection, with a copy for each multiplier
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      output_data[part] <= other_rdata_collect;
     end
   end
 
@@ -434,22 +473,24 @@ module idft
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_gain_real (
     .clk          (clk),
-    .a            (other_rdata_collect[15:0]),
-    .b            (output_gain),
+    .a            (output_data[0][15:0]),
+    .b            (output_gain[0]),
     .high_product (gain_high_real),
     .low_product  (gain_low_real)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_gain_imag (
     .clk          (clk),
-    .a            (other_rdata_collect[31:16]),
-    .b            (output_gain),
+    .a            (output_data[1][31:16]),
+    .b            (output_gain[1]),
     .high_product (gain_high_imag),
     .low_product  (gain_low_imag)
   );
 
-  assign scaled_real = (32'(gain_high_real) <<< 8) + 32'(gain_low_real);
-  assign scaled_imag = (32'(gain_high_imag) <<< 8) + 32'(gain_low_imag);
+  always_ff @(posedge clk) begin
+    scaled_real <= (32'(gain_high_real) <<< 8) + 32'(gain_low_real);
+    scaled_imag <= (32'(gain_high_imag) <<< 8) + 32'(gain_low_imag);
+  end
 
   assign rounded_real = (scaled_real + 32'sd8192 - (scaled_real < 0 ? 32'sd1 : 32'sd0)) >>> 14;
   assign rounded_imag = (scaled_imag + 32'sd8192 - (scaled_imag < 0 ? 32'sd1 : 32'sd0)) >>> 14;
@@ -473,8 +514,8 @@ module idft
   assign out_info = output_info;
 
   always_ff @(posedge clk) begin
-    if (output_pipe[3]) begin
-      fifo[fifo_write] <= {output_flags[3], output_point};
+    if (output_pipe[5]) begin
+      fifo[fifo_write] <= {output_flags[5], output_point};
     end
   end
 
@@ -485,13 +526,13 @@ module idft
       fifo_count <= '0;
       credits <= 3'(FIFO_DEPTH);
     end else begin
-      if (output_pipe[3]) begin
+      if (output_pipe[5]) begin
         fifo_write <= fifo_write + 2'd1;
       end
       if (point_leaves) begin
         fifo_read <= fifo_read + 2'd1;
       end
-      fifo_count <= fifo_count + 3'(output_pipe[3]) - 3'(point_leaves);
+      fifo_count <= fifo_count + 3'(output_pipe[5]) - 3'(point_leaves);
       credits <= credits - 3'(output_step) + 3'(point_leaves);
     end
   end
@@ -505,6 +546,13 @@ module idft
     end
     if (rst_n && accept && collect_state != COLLECT_IDLE && in_count == block_length - 8'd1) begin
       assert (in_last);
+    end
+  end
+
+  // the passes never read a pair whose radix-4 stage is still writing
+  always_ff @(posedge clk) begin
+    if (rst_n && pass_read && stage_write_valid) begin
+      assert (stage_pair != transform_pair);
     end
   end
 
@@ -533,7 +581,7 @@ module idft
       transform_busy_last <= transform_busy;
       transform_start <= collected[transform_pair] & stage_complete[transform_pair] & ~transform_busy &
                          ~transform_start;
-      if (stage_block_done) begin
+      if (stage_last_started) begin
         stage_complete[stage_pair] <= 1'b1;
       end
       if (transform_start) begin

@@ -156,13 +156,16 @@ module idft_butterfly (
     end
   end
 
-  // operands, slots 2 and 4 take the differences and no x0
+  // operands, slots 2 and 4 take the differences and no x0; each multiplier has its own copy of the constant
+  localparam int REAL = 0;
+  localparam int IMAG = 1;
+
   logic signed [17:0] first_real;
   logic signed [17:0] first_imag;
   logic signed [17:0] second_real;
   logic signed [17:0] second_imag;
-  logic signed [16:0] first_factor;
-  logic signed [16:0] second_factor;
+  logic signed [16:0] first_factor [2];
+  logic signed [16:0] second_factor [2];
   logic signed [16:0] base_real;
   logic signed [16:0] base_imag;
   logic               difference_slot;
@@ -170,8 +173,10 @@ module idft_butterfly (
   assign difference_slot = issue_slot == 3'd2 || issue_slot == 3'd4;
 
   always_ff @(posedge clk) begin
-    first_factor <= first_constant;
-    second_factor <= second_constant;
+    for (int part = 0; part < 2; part++) begin
+      first_factor[part] <= first_constant;
+      second_factor[part] <= second_constant;
+    end
     if (difference_slot) begin
       first_real <= t3_real;
       first_imag <= t3_imag;
@@ -201,7 +206,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_real (
     .clk          (clk),
     .a            (first_real),
-    .b            (first_factor),
+    .b            (first_factor[REAL]),
     .high_product (first_high_real),
     .low_product  (first_low_real)
   );
@@ -209,7 +214,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_imag (
     .clk          (clk),
     .a            (first_imag),
-    .b            (first_factor),
+    .b            (first_factor[IMAG]),
     .high_product (first_high_imag),
     .low_product  (first_low_imag)
   );
@@ -217,7 +222,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_real (
     .clk          (clk),
     .a            (second_real),
-    .b            (second_factor),
+    .b            (second_factor[REAL]),
     .high_product (second_high_real),
     .low_product  (second_low_real)
   );
@@ -225,7 +230,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_imag (
     .clk          (clk),
     .a            (second_imag),
-    .b            (second_factor),
+    .b            (second_factor[IMAG]),
     .high_product (second_high_imag),
     .low_product  (second_low_imag)
   );
@@ -255,29 +260,31 @@ module idft_butterfly (
   logic signed [23:0] result_real;
   logic signed [23:0] result_imag;
 
-  assign sum_real = pair_real + (36'(base_real_delay[1]) <<< 15);
-  assign sum_imag = pair_imag + (36'(base_imag_delay[1]) <<< 15);
+  always_ff @(posedge clk) begin
+    sum_real <= pair_real + (36'(base_real_delay[1]) <<< 15);
+    sum_imag <= pair_imag + (36'(base_imag_delay[1]) <<< 15);
+  end
 
   always_ff @(posedge clk) begin
     result_real <= 24'((sum_real + 36'sd2048 - (sum_real < 0 ? 36'sd1 : 36'sd0)) >>> 12);
     result_imag <= 24'((sum_imag + 36'sd2048 - (sum_imag < 0 ? 36'sd1 : 36'sd0)) >>> 12);
   end
 
-  // slot of the result, four cycles after the issue
-  logic [3:0] result_valid;
-  logic [2:0] result_slot [4];
+  // slot of the result, five cycles after the issue
+  logic [4:0] result_valid;
+  logic [2:0] result_slot [5];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       result_valid <= '0;
     end else begin
-      result_valid <= {result_valid[2:0], issue_active};
+      result_valid <= {result_valid[3:0], issue_active};
     end
   end
 
   always_ff @(posedge clk) begin
     result_slot[0] <= issue_slot;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 5; i++) begin
       result_slot[i] <= result_slot[i-1];
     end
   end
@@ -295,8 +302,8 @@ module idft_butterfly (
   logic signed [23:0] b2_imag;
 
   always_ff @(posedge clk) begin
-    if (result_valid[3]) begin
-      case (result_slot[3])
+    if (result_valid[4]) begin
+      case (result_slot[4])
         3'd0: begin
           x0_result_real <= result_real;
           x0_result_imag <= result_imag;
@@ -329,7 +336,7 @@ module idft_butterfly (
     if (!rst_n || clear) begin
       emit_active <= 1'b0;
       emit_index <= '0;
-    end else if (result_valid[3] && result_slot[3] == 3'd0) begin
+    end else if (result_valid[4] && result_slot[4] == 3'd0) begin
       emit_active <= 1'b1;
       emit_index <= '0;
     end else if (emit_active) begin
@@ -377,25 +384,36 @@ module idft_butterfly (
     endcase
   end
 
+  logic               emitted_valid;
+  logic signed [24:0] emitted_real;
+  logic signed [24:0] emitted_imag;
+
+  always_ff @(posedge clk) begin
+    emitted_real <= emit_real;
+    emitted_imag <= emit_imag;
+  end
+
   // stage scaling, 2^-3 for radix 2 and 2^-4 otherwise, then saturation
   logic signed [24:0] scaled_real;
   logic signed [24:0] scaled_imag;
 
   always_comb begin
     if (radix == 3'd2) begin
-      scaled_real = (emit_real + 25'sd4 - (emit_real < 0 ? 25'sd1 : 25'sd0)) >>> 3;
-      scaled_imag = (emit_imag + 25'sd4 - (emit_imag < 0 ? 25'sd1 : 25'sd0)) >>> 3;
+      scaled_real = (emitted_real + 25'sd4 - (emitted_real < 0 ? 25'sd1 : 25'sd0)) >>> 3;
+      scaled_imag = (emitted_imag + 25'sd4 - (emitted_imag < 0 ? 25'sd1 : 25'sd0)) >>> 3;
     end else begin
-      scaled_real = (emit_real + 25'sd8 - (emit_real < 0 ? 25'sd1 : 25'sd0)) >>> 4;
-      scaled_imag = (emit_imag + 25'sd8 - (emit_imag < 0 ? 25'sd1 : 25'sd0)) >>> 4;
+      scaled_real = (emitted_real + 25'sd8 - (emitted_real < 0 ? 25'sd1 : 25'sd0)) >>> 4;
+      scaled_imag = (emitted_imag + 25'sd8 - (emitted_imag < 0 ? 25'sd1 : 25'sd0)) >>> 4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      emitted_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= emit_active;
+      emitted_valid <= emit_active;
+      out_valid <= emitted_valid;
     end
   end
 

@@ -21,8 +21,7 @@ module idft_pass
   output logic [31:0] write_data
 );
 
-  // plan of the block, from the PRB count taken at the start
-  logic [4:0]  block_prb_count;
+  // plan of the block, looked up once from the PRB count at the start
   radix_list_t radices;
   span_list_t  spans;
   logic [1:0]  passes;
@@ -31,67 +30,101 @@ module idft_pass
 
   always_ff @(posedge clk) begin
     if (start) begin
-      block_prb_count <= prb_count;
+      radices <= plan_radices(prb_count);
+      spans <= plan_spans(prb_count);
+      passes <= plan_passes(prb_count);
+      twiddle_step <= plan_twiddle_step(prb_count);
     end
   end
 
-  assign radices = plan_radices(block_prb_count);
-  assign spans = plan_spans(block_prb_count);
-  assign passes = plan_passes(block_prb_count);
-  assign twiddle_step = plan_twiddle_step(block_prb_count);
   assign block_length = spans[0];
   assign odd_passes = passes[0];
 
-  // parameters of the current pass
+  // parameters of a pass, once for the reads and once for the butterfly and the writes
+  logic [1:0] read_pass;
+  logic [2:0] read_radix;
+  logic [2:0] previous_radix;
+  logic [7:0] read_span;
+  logic [7:0] read_sub_span;
+  logic [7:0] previous_stride;
   logic [1:0] pass;
   logic [2:0] radix;
-  logic [2:0] previous_radix;
   logic [7:0] span;
   logic [7:0] sub_span;
-  logic [7:0] previous_stride;
 
   always_comb begin
-    radix = radices[0];
+    read_radix = radices[0];
     previous_radix = 3'd4;
-    span = spans[1];
-    sub_span = spans[2];
+    read_span = spans[1];
+    read_sub_span = spans[2];
     previous_stride = 8'd1;
-    case (pass)
+    case (read_pass)
       2'd1: begin
-        radix = radices[1];
+        read_radix = radices[1];
         previous_radix = radices[0];
-        span = spans[2];
-        sub_span = spans[3];
+        read_span = spans[2];
+        read_sub_span = spans[3];
         previous_stride = 8'd4;
       end
       2'd2: begin
-        radix = radices[2];
+        read_radix = radices[2];
         previous_radix = radices[1];
-        span = spans[3];
-        sub_span = spans[4];
+        read_span = spans[3];
+        read_sub_span = spans[4];
         previous_stride = {3'd0, radices[0], 2'd0};
       end
       default: ;
     endcase
   end
 
-  assign read_home = pass[0];
+  // The butterfly and the writes take their parameters one cycle after the pass changes, when the previous
+  // pass has drained and the new one has not reached the butterfly yet.
+  always_ff @(posedge clk) begin
+    radix <= radices[0];
+    span <= spans[1];
+    sub_span <= spans[2];
+    case (pass)
+      2'd1: begin
+        radix <= radices[1];
+        span <= spans[2];
+        sub_span <= spans[3];
+      end
+      2'd2: begin
+        radix <= radices[2];
+        span <= spans[3];
+        sub_span <= spans[4];
+      end
+      default: ;
+    endcase
+  end
+
+  assign read_home = read_pass[0];
   assign write_home = ~pass[0];
 
   // pass sequencing
   logic       reading;
+  logic       read_start;
   logic       pass_start;
   logic       last_read;
   logic       last_write;
   logic       pass_writes_done;
+  logic [4:0] drain;
 
+  // The reads of the next pass start while the current one drains, DRAIN_CYCLES plus the radix after its last
+  // read address, so that the first read comes in the cycle after the last write. A change of the pipeline
+  // depth must change DRAIN_CYCLES, and the assertion below fails if it is too small.
+  localparam int DRAIN_CYCLES = 15;
+
+  assign read_start = start | (busy & drain == 5'd1 & read_pass != passes - 2'd1);
   assign pass_start = start | (busy & pass_writes_done & pass != passes - 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       reading <= 1'b0;
+      read_pass <= '0;
       pass <= '0;
+      drain <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
@@ -101,11 +134,30 @@ module idft_pass
       end else if (busy && pass_writes_done) begin
         busy <= 1'b0;
       end
-      if (pass_start) begin
+      if (start) begin
+        read_pass <= '0;
+      end else if (read_start) begin
+        read_pass <= read_pass + 2'd1;
+      end
+      if (read_start) begin
         reading <= 1'b1;
       end else if (last_read) begin
         reading <= 1'b0;
       end
+      if (start) begin
+        drain <= '0;
+      end else if (last_read) begin
+        drain <= 5'(DRAIN_CYCLES) + 5'(read_radix);
+      end else if (drain != 5'd0) begin
+        drain <= drain - 5'd1;
+      end
+    end
+  end
+
+  // a read of the next pass must not overtake a write of the current one
+  always_ff @(posedge clk) begin
+    if (rst_n && read_req) begin
+      assert (read_pass == pass);
     end
   end
 
@@ -119,12 +171,12 @@ module idft_pass
   logic       group_end;
   logic       block_end;
 
-  assign group_end = q == radix - 3'd1;
-  assign block_end = group_end && k0 == 6'(sub_span - 8'd1);
-  assign last_read = reading && block_end && block_base + span == block_length;
+  assign group_end = q == read_radix - 3'd1;
+  assign block_end = group_end && k0 == 6'(read_sub_span - 8'd1);
+  assign last_read = reading && block_end && block_base + read_span == block_length;
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (read_start) begin
       block_base <= '0;
       block_index <= '0;
       block_step <= '0;
@@ -137,7 +189,7 @@ module idft_pass
         q_offset <= '0;
         if (block_end) begin
           k0 <= '0;
-          block_base <= block_base + span;
+          block_base <= block_base + read_span;
           if (block_index == previous_radix - 3'd1) begin
             block_index <= '0;
             block_step <= '0;
@@ -150,14 +202,14 @@ module idft_pass
         end
       end else begin
         q <= q + 3'd1;
-        q_offset <= q_offset + sub_span;
+        q_offset <= q_offset + read_sub_span;
       end
     end
   end
 
   // twiddle index of the pending twiddle of the previous stage
-  logic [7:0] read_valid;
-  logic [7:0] address_pipe [3];
+  logic [9:0] read_valid;
+  logic [7:0] address_pipe [4];
   logic [5:0] within_block;
   logic [6:0] step_pipe;
   logic [7:0] twiddle_index;
@@ -167,7 +219,7 @@ module idft_pass
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[6:0], reading};
+      read_valid <= {read_valid[8:0], reading};
     end
   end
 
@@ -175,7 +227,7 @@ module idft_pass
     address_pipe[0] <= block_base + q_offset + 8'(k0);
     within_block <= 6'(q_offset + 8'(k0));
     step_pipe <= 7'(block_step);
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 1; i < 4; i++) begin
       address_pipe[i] <= address_pipe[i-1];
     end
   end
@@ -217,13 +269,14 @@ module idft_pass
     .sin_out (twiddle_sin)
   );
 
-  assign read_req = read_valid[2];
-  assign read_addr = address_pipe[2];
+  // the read comes one cycle after the twiddle index, in step with the registered twiddle factors
+  assign read_req = read_valid[3];
+  assign read_addr = address_pipe[3];
 
   // twiddle multiply, an index of zero multiplies by exactly one
-  logic [31:0]        read_data;
-  logic signed [16:0] factor_cos;
-  logic signed [16:0] factor_sin;
+  logic [31:0]        read_data [2];
+  logic signed [16:0] factor_cos [2];
+  logic signed [16:0] factor_sin [2];
   logic signed [24:0] high_rc;
   logic signed [24:0] high_is;
   logic signed [24:0] high_rs;
@@ -237,47 +290,55 @@ module idft_pass
   logic signed [16:0] twiddled_real;
   logic signed [16:0] twiddled_imag;
 
-  // the read data is registered once, away from the bank selection
+  // The read data is registered once, away from the bank selection. The data and each factor have one copy
+  // for the real and one for the imaginary products.
+  localparam int REAL = 0;
+  localparam int IMAG = 1;
+
   always_ff @(posedge clk) begin
-    read_data <= read_home ? home_rdata : other_rdata;
+    for (int part = 0; part < 2; part++) begin
+      read_data[part] <= read_home ? home_rdata : other_rdata;
+      factor_cos[part] <= zero_pipe[3] ? 17'sd32768 : 17'(twiddle_cos);
+      factor_sin[part] <= zero_pipe[3] ? 17'sd0 : 17'(twiddle_sin);
+    end
   end
-  assign factor_cos = zero_pipe[3] ? 17'sd32768 : 17'(twiddle_cos);
-  assign factor_sin = zero_pipe[3] ? 17'sd0 : 17'(twiddle_sin);
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rc (
     .clk          (clk),
-    .a            (read_data[15:0]),
-    .b            (factor_cos),
+    .a            (read_data[REAL][15:0]),
+    .b            (factor_cos[REAL]),
     .high_product (high_rc),
     .low_product  (low_rc)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_is (
     .clk          (clk),
-    .a            (read_data[31:16]),
-    .b            (factor_sin),
+    .a            (read_data[REAL][31:16]),
+    .b            (factor_sin[REAL]),
     .high_product (high_is),
     .low_product  (low_is)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_rs (
     .clk          (clk),
-    .a            (read_data[15:0]),
-    .b            (factor_sin),
+    .a            (read_data[IMAG][15:0]),
+    .b            (factor_sin[IMAG]),
     .high_product (high_rs),
     .low_product  (low_rs)
   );
 
   comb_multiplier #(.A_WIDTH(16), .B_WIDTH(17)) u_ic (
     .clk          (clk),
-    .a            (read_data[31:16]),
-    .b            (factor_cos),
+    .a            (read_data[IMAG][31:16]),
+    .b            (factor_cos[IMAG]),
     .high_product (high_ic),
     .low_product  (low_ic)
   );
 
-  assign twiddled_real_sum = (34'(high_rc) <<< 8) + 34'(low_rc) - (34'(high_is) <<< 8) - 34'(low_is);
-  assign twiddled_imag_sum = (34'(high_rs) <<< 8) + 34'(low_rs) + (34'(high_ic) <<< 8) + 34'(low_ic);
+  always_ff @(posedge clk) begin
+    twiddled_real_sum <= (34'(high_rc) <<< 8) + 34'(low_rc) - (34'(high_is) <<< 8) - 34'(low_is);
+    twiddled_imag_sum <= (34'(high_rs) <<< 8) + 34'(low_rs) + (34'(high_ic) <<< 8) + 34'(low_ic);
+  end
 
   always_ff @(posedge clk) begin
     twiddled_real <= 17'((twiddled_real_sum + 34'sd16384 - (twiddled_real_sum < 0 ? 34'sd1 : 34'sd0)) >>> 15);
@@ -294,7 +355,7 @@ module idft_pass
     .rst_n     (rst_n),
     .radix     (radix),
     .clear     (pass_start),
-    .in_valid  (read_valid[7]),
+    .in_valid  (read_valid[9]),
     .in_real   (twiddled_real),
     .in_imag   (twiddled_imag),
     .out_valid (butterfly_valid),
