@@ -331,57 +331,63 @@ module idft_butterfly (
   // emission, one output per cycle starting the cycle after the X0 result
   logic       emit_active;
   logic [2:0] emit_index;
+  logic [2:0] next_index;
+
+  always_comb begin
+    next_index = emit_index;
+    if (result_valid[4] && result_slot[4] == 3'd0) begin
+      next_index = '0;
+    end else if (emit_active) begin
+      next_index = emit_index + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       emit_active <= 1'b0;
       emit_index <= '0;
-    end else if (result_valid[4] && result_slot[4] == 3'd0) begin
-      emit_active <= 1'b1;
-      emit_index <= '0;
-    end else if (emit_active) begin
-      emit_index <= emit_index + 3'd1;
-      if (emit_index == radix - 3'd1) begin
+    end else begin
+      emit_index <= next_index;
+      if (result_valid[4] && result_slot[4] == 3'd0) begin
+        emit_active <= 1'b1;
+      end else if (emit_active && emit_index == radix - 3'd1) begin
         emit_active <= 1'b0;
       end
     end
   end
 
+  // operand choice of each emission, decoded a cycle ahead; radix 2 and 4 have no B term in emissions 1 and 3
+  logic [4:0] emit_choice;
+  logic       direct_used;
+
+  always_ff @(posedge clk) begin
+    emit_choice <= 5'd1 << (next_index > 3'd4 ? 3'd4 : next_index);
+    direct_used <= (next_index == 3'd1 && radix != 3'd2) || (next_index == 3'd3 && radix != 3'd4);
+  end
+
   // the B term of emissions 1 and 3 is the result of this very cycle
-  logic signed [23:0] direct_real;
-  logic signed [23:0] direct_imag;
+  logic signed [23:0] emit_base_real;
+  logic signed [23:0] emit_base_imag;
+  logic signed [23:0] emit_term_real;
+  logic signed [23:0] emit_term_imag;
+  logic               subtract_real;
+  logic               subtract_imag;
   logic signed [24:0] emit_real;
   logic signed [24:0] emit_imag;
 
   always_comb begin
-    direct_real = result_real;
-    direct_imag = result_imag;
-    if ((emit_index == 3'd1 && radix == 3'd2) || (emit_index == 3'd3 && radix == 3'd4)) begin
-      direct_real = '0;
-      direct_imag = '0;
-    end
-    case (emit_index)
-      3'd0: begin
-        emit_real = 25'(x0_result_real);
-        emit_imag = 25'(x0_result_imag);
-      end
-      3'd1: begin
-        emit_real = 25'(a1_real) - 25'(direct_imag);
-        emit_imag = 25'(a1_imag) + 25'(direct_real);
-      end
-      3'd2: begin
-        emit_real = 25'(a1_real) + 25'(b1_imag);
-        emit_imag = 25'(a1_imag) - 25'(b1_real);
-      end
-      3'd3: begin
-        emit_real = 25'(a2_real) - 25'(direct_imag);
-        emit_imag = 25'(a2_imag) + 25'(direct_real);
-      end
-      default: begin
-        emit_real = 25'(a2_real) + 25'(b2_imag);
-        emit_imag = 25'(a2_imag) - 25'(b2_real);
-      end
-    endcase
+    emit_base_real = ({24{emit_choice[0]}} & x0_result_real) | ({24{emit_choice[1] | emit_choice[2]}} & a1_real) |
+                ({24{emit_choice[3] | emit_choice[4]}} & a2_real);
+    emit_base_imag = ({24{emit_choice[0]}} & x0_result_imag) | ({24{emit_choice[1] | emit_choice[2]}} & a1_imag) |
+                ({24{emit_choice[3] | emit_choice[4]}} & a2_imag);
+    emit_term_real = ({24{direct_used}} & result_imag) | ({24{emit_choice[2]}} & b1_imag) |
+                ({24{emit_choice[4]}} & b2_imag);
+    emit_term_imag = ({24{direct_used}} & result_real) | ({24{emit_choice[2]}} & b1_real) |
+                ({24{emit_choice[4]}} & b2_real);
+    subtract_real = emit_choice[1] | emit_choice[3];
+    subtract_imag = emit_choice[2] | emit_choice[4];
+    emit_real = subtract_real ? 25'(emit_base_real) - 25'(emit_term_real) : 25'(emit_base_real) + 25'(emit_term_real);
+    emit_imag = subtract_imag ? 25'(emit_base_imag) - 25'(emit_term_imag) : 25'(emit_base_imag) + 25'(emit_term_imag);
   end
 
   logic               emitted_valid;
