@@ -1124,10 +1124,10 @@ scaled by G, while the new block fills its home bank. The radix-4 stage of the n
 read-out is finished.
 
 The passes overlap the drain of the work before them. The first pass starts as the last butterfly of stage 0
-takes its inputs, and the reads of every later pass start while the previous pass drains. A later pass starts its
-reads 15 cycles plus the radix after the previous pass has issued its last read address. In both cases the
-first read comes in the cycle after the last write that it depends on. The butterfly and the write addresses switch to the new pass's parameters one
-cycle after the previous pass's last write.
+takes its inputs, and a later pass starts its reads 15 cycles plus the radix after the previous pass has issued
+its last read address. In both cases the first read comes in the cycle after the last write that it depends
+on. The butterfly and the write addresses switch to the new pass's parameters one cycle after the previous
+pass's last write.
 
 The schedule sustains one point per 4 cycles for every block length. The unit test measured 4.00 cycles per
 point on blocks 2 to 6 of back-to-back runs of every length (4.03 at M = 12 and 4.02 at M = 24, where rounding
