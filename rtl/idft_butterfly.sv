@@ -235,34 +235,35 @@ module idft_butterfly (
     .low_product  (second_low_imag)
   );
 
-  logic signed [16:0] base_real_delay [2];
-  logic signed [16:0] base_imag_delay [2];
-  logic signed [35:0] pair_real;
-  logic signed [35:0] pair_imag;
+  logic signed [16:0] base_real_delay;
+  logic signed [16:0] base_imag_delay;
+  logic signed [35:0] first_product_real;
+  logic signed [35:0] first_product_imag;
+  logic signed [35:0] second_product_real;
+  logic signed [35:0] second_product_imag;
 
   always_ff @(posedge clk) begin
-    base_real_delay[0] <= base_real;
-    base_real_delay[1] <= base_real_delay[0];
-    base_imag_delay[0] <= base_imag;
-    base_imag_delay[1] <= base_imag_delay[0];
+    base_real_delay <= base_real;
+    base_imag_delay <= base_imag;
   end
 
-  // both products of the slot, then the slot result rounded to units of 2^-3
+  // each product of the slot whole, x0 going with the second one
   always_ff @(posedge clk) begin
-    pair_real <= (36'(first_high_real) <<< 8) + 36'(first_low_real) + (36'(second_high_real) <<< 8) +
-                 36'(second_low_real);
-    pair_imag <= (36'(first_high_imag) <<< 8) + 36'(first_low_imag) + (36'(second_high_imag) <<< 8) +
-                 36'(second_low_imag);
+    first_product_real <= (36'(first_high_real) <<< 8) + 36'(first_low_real);
+    first_product_imag <= (36'(first_high_imag) <<< 8) + 36'(first_low_imag);
+    second_product_real <= (36'(second_high_real) <<< 8) + 36'(second_low_real) + (36'(base_real_delay) <<< 15);
+    second_product_imag <= (36'(second_high_imag) <<< 8) + 36'(second_low_imag) + (36'(base_imag_delay) <<< 15);
   end
 
+  // the slot sum, then its result rounded to units of 2^-3
   logic signed [35:0] sum_real;
   logic signed [35:0] sum_imag;
   logic signed [23:0] result_real;
   logic signed [23:0] result_imag;
 
   always_ff @(posedge clk) begin
-    sum_real <= pair_real + (36'(base_real_delay[1]) <<< 15);
-    sum_imag <= pair_imag + (36'(base_imag_delay[1]) <<< 15);
+    sum_real <= first_product_real + second_product_real;
+    sum_imag <= first_product_imag + second_product_imag;
   end
 
   always_ff @(posedge clk) begin
