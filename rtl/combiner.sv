@@ -451,9 +451,9 @@ module combiner
     total_info <= lane_info;
   end
 
-  // Rounding by the weight exponent e, ties away from zero, in two steps: q = floor(a / 2^(e-1)) with the
-  // bits below it ORed into a sticky bit, then (q + 1) / 2, where the 1 is left out for a negative a whose
-  // dropped bits are zero.
+  // Rounding by the weight exponent e, ties away from zero, takes two stages. The first forms
+  // q = floor(a / 2^(e-1)) and ORs the dropped bits into a sticky bit, the second forms (q + 1) / 2 and leaves
+  // out the 1 for a negative a whose dropped bits are all zero.
   logic signed [36:0] twice_real;
   logic signed [36:0] twice_imag;
   logic signed [36:0] quotient_real;

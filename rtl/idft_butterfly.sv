@@ -156,7 +156,7 @@ module idft_butterfly (
     end
   end
 
-  // operands, slots 2 and 4 take the differences and no x0; each multiplier has its own copy of the constant
+  // operands, slots 2 and 4 take the differences and no x0, and each multiplier has its own constant
   localparam int REAL = 0;
   localparam int IMAG = 1;
 
@@ -357,7 +357,7 @@ module idft_butterfly (
     end
   end
 
-  // operand choice of each emission, decoded a cycle ahead; radix 2 and 4 have no B term in emissions 1 and 3
+  // Each emission's operand choice is decoded a cycle ahead. Radix 2 and 4 have no B term in emissions 1 and 3.
   logic [4:0] emit_choice;
   logic       direct_used;
 

@@ -19,7 +19,7 @@ module rpt_out
   localparam int GROUP_W = 9;
   localparam int GROUPS = (BEAT_W + GROUP_W - 1) / GROUP_W;
 
-  // holding equals m_rpt_tvalid; its copies, one per group of nine beat bits, keep TREADY's loads small
+  // holding equals m_rpt_tvalid, and its copies, one per group of nine beat bits, keep TREADY's loads small
   logic              holding;
   logic [GROUPS-1:0] holding_copy;
   logic [BEAT_W-1:0] first_beat;
