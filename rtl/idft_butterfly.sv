@@ -156,13 +156,16 @@ module idft_butterfly (
     end
   end
 
-  // operands, slots 2 and 4 take the differences and no x0
+  // operands, slots 2 and 4 take the differences and no x0, and each multiplier has its own constant
+  localparam int REAL = 0;
+  localparam int IMAG = 1;
+
   logic signed [17:0] first_real;
   logic signed [17:0] first_imag;
   logic signed [17:0] second_real;
   logic signed [17:0] second_imag;
-  logic signed [16:0] first_factor;
-  logic signed [16:0] second_factor;
+  logic signed [16:0] first_factor [2];
+  logic signed [16:0] second_factor [2];
   logic signed [16:0] base_real;
   logic signed [16:0] base_imag;
   logic               difference_slot;
@@ -170,8 +173,10 @@ module idft_butterfly (
   assign difference_slot = issue_slot == 3'd2 || issue_slot == 3'd4;
 
   always_ff @(posedge clk) begin
-    first_factor <= first_constant;
-    second_factor <= second_constant;
+    for (int part = 0; part < 2; part++) begin
+      first_factor[part] <= first_constant;
+      second_factor[part] <= second_constant;
+    end
     if (difference_slot) begin
       first_real <= t3_real;
       first_imag <= t3_imag;
@@ -201,7 +206,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_real (
     .clk          (clk),
     .a            (first_real),
-    .b            (first_factor),
+    .b            (first_factor[REAL]),
     .high_product (first_high_real),
     .low_product  (first_low_real)
   );
@@ -209,7 +214,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_first_imag (
     .clk          (clk),
     .a            (first_imag),
-    .b            (first_factor),
+    .b            (first_factor[IMAG]),
     .high_product (first_high_imag),
     .low_product  (first_low_imag)
   );
@@ -217,7 +222,7 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_real (
     .clk          (clk),
     .a            (second_real),
-    .b            (second_factor),
+    .b            (second_factor[REAL]),
     .high_product (second_high_real),
     .low_product  (second_low_real)
   );
@@ -225,59 +230,62 @@ module idft_butterfly (
   comb_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_second_imag (
     .clk          (clk),
     .a            (second_imag),
-    .b            (second_factor),
+    .b            (second_factor[IMAG]),
     .high_product (second_high_imag),
     .low_product  (second_low_imag)
   );
 
-  logic signed [16:0] base_real_delay [2];
-  logic signed [16:0] base_imag_delay [2];
-  logic signed [35:0] pair_real;
-  logic signed [35:0] pair_imag;
+  logic signed [16:0] base_real_delay;
+  logic signed [16:0] base_imag_delay;
+  logic signed [35:0] first_product_real;
+  logic signed [35:0] first_product_imag;
+  logic signed [35:0] second_product_real;
+  logic signed [35:0] second_product_imag;
 
   always_ff @(posedge clk) begin
-    base_real_delay[0] <= base_real;
-    base_real_delay[1] <= base_real_delay[0];
-    base_imag_delay[0] <= base_imag;
-    base_imag_delay[1] <= base_imag_delay[0];
+    base_real_delay <= base_real;
+    base_imag_delay <= base_imag;
   end
 
-  // both products of the slot, then the slot result rounded to units of 2^-3
+  // each product of the slot whole, x0 going with the second one
   always_ff @(posedge clk) begin
-    pair_real <= (36'(first_high_real) <<< 8) + 36'(first_low_real) + (36'(second_high_real) <<< 8) +
-                 36'(second_low_real);
-    pair_imag <= (36'(first_high_imag) <<< 8) + 36'(first_low_imag) + (36'(second_high_imag) <<< 8) +
-                 36'(second_low_imag);
+    first_product_real <= (36'(first_high_real) <<< 8) + 36'(first_low_real);
+    first_product_imag <= (36'(first_high_imag) <<< 8) + 36'(first_low_imag);
+    second_product_real <= (36'(second_high_real) <<< 8) + 36'(second_low_real) + (36'(base_real_delay) <<< 15);
+    second_product_imag <= (36'(second_high_imag) <<< 8) + 36'(second_low_imag) + (36'(base_imag_delay) <<< 15);
   end
 
+  // the slot sum, then its result rounded to units of 2^-3
   logic signed [35:0] sum_real;
   logic signed [35:0] sum_imag;
   logic signed [23:0] result_real;
   logic signed [23:0] result_imag;
 
-  assign sum_real = pair_real + (36'(base_real_delay[1]) <<< 15);
-  assign sum_imag = pair_imag + (36'(base_imag_delay[1]) <<< 15);
+  always_ff @(posedge clk) begin
+    sum_real <= first_product_real + second_product_real;
+    sum_imag <= first_product_imag + second_product_imag;
+  end
 
   always_ff @(posedge clk) begin
     result_real <= 24'((sum_real + 36'sd2048 - (sum_real < 0 ? 36'sd1 : 36'sd0)) >>> 12);
     result_imag <= 24'((sum_imag + 36'sd2048 - (sum_imag < 0 ? 36'sd1 : 36'sd0)) >>> 12);
   end
 
-  // slot of the result, four cycles after the issue
-  logic [3:0] result_valid;
-  logic [2:0] result_slot [4];
+  // slot of the result, five cycles after the issue
+  logic [4:0] result_valid;
+  logic [2:0] result_slot [5];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       result_valid <= '0;
     end else begin
-      result_valid <= {result_valid[2:0], issue_active};
+      result_valid <= {result_valid[3:0], issue_active};
     end
   end
 
   always_ff @(posedge clk) begin
     result_slot[0] <= issue_slot;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 5; i++) begin
       result_slot[i] <= result_slot[i-1];
     end
   end
@@ -295,8 +303,8 @@ module idft_butterfly (
   logic signed [23:0] b2_imag;
 
   always_ff @(posedge clk) begin
-    if (result_valid[3]) begin
-      case (result_slot[3])
+    if (result_valid[4]) begin
+      case (result_slot[4])
         3'd0: begin
           x0_result_real <= result_real;
           x0_result_imag <= result_imag;
@@ -324,57 +332,72 @@ module idft_butterfly (
   // emission, one output per cycle starting the cycle after the X0 result
   logic       emit_active;
   logic [2:0] emit_index;
+  logic [2:0] next_index;
+
+  always_comb begin
+    next_index = emit_index;
+    if (result_valid[4] && result_slot[4] == 3'd0) begin
+      next_index = '0;
+    end else if (emit_active) begin
+      next_index = emit_index + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       emit_active <= 1'b0;
       emit_index <= '0;
-    end else if (result_valid[3] && result_slot[3] == 3'd0) begin
-      emit_active <= 1'b1;
-      emit_index <= '0;
-    end else if (emit_active) begin
-      emit_index <= emit_index + 3'd1;
-      if (emit_index == radix - 3'd1) begin
+    end else begin
+      emit_index <= next_index;
+      if (result_valid[4] && result_slot[4] == 3'd0) begin
+        emit_active <= 1'b1;
+      end else if (emit_active && emit_index == radix - 3'd1) begin
         emit_active <= 1'b0;
       end
     end
   end
 
+  // Each emission's operand choice is decoded a cycle ahead. Radix 2 and 4 have no B term in emissions 1 and 3.
+  logic [4:0] emit_choice;
+  logic       direct_used;
+
+  always_ff @(posedge clk) begin
+    emit_choice <= 5'd1 << (next_index > 3'd4 ? 3'd4 : next_index);
+    direct_used <= (next_index == 3'd1 && radix != 3'd2) || (next_index == 3'd3 && radix != 3'd4);
+  end
+
   // the B term of emissions 1 and 3 is the result of this very cycle
-  logic signed [23:0] direct_real;
-  logic signed [23:0] direct_imag;
+  logic signed [23:0] emit_base_real;
+  logic signed [23:0] emit_base_imag;
+  logic signed [23:0] emit_term_real;
+  logic signed [23:0] emit_term_imag;
+  logic               subtract_real;
+  logic               subtract_imag;
   logic signed [24:0] emit_real;
   logic signed [24:0] emit_imag;
 
   always_comb begin
-    direct_real = result_real;
-    direct_imag = result_imag;
-    if ((emit_index == 3'd1 && radix == 3'd2) || (emit_index == 3'd3 && radix == 3'd4)) begin
-      direct_real = '0;
-      direct_imag = '0;
-    end
-    case (emit_index)
-      3'd0: begin
-        emit_real = 25'(x0_result_real);
-        emit_imag = 25'(x0_result_imag);
-      end
-      3'd1: begin
-        emit_real = 25'(a1_real) - 25'(direct_imag);
-        emit_imag = 25'(a1_imag) + 25'(direct_real);
-      end
-      3'd2: begin
-        emit_real = 25'(a1_real) + 25'(b1_imag);
-        emit_imag = 25'(a1_imag) - 25'(b1_real);
-      end
-      3'd3: begin
-        emit_real = 25'(a2_real) - 25'(direct_imag);
-        emit_imag = 25'(a2_imag) + 25'(direct_real);
-      end
-      default: begin
-        emit_real = 25'(a2_real) + 25'(b2_imag);
-        emit_imag = 25'(a2_imag) - 25'(b2_real);
-      end
-    endcase
+    emit_base_real = ({24{emit_choice[0]}} & x0_result_real) | ({24{emit_choice[1] | emit_choice[2]}} & a1_real) |
+                ({24{emit_choice[3] | emit_choice[4]}} & a2_real);
+    emit_base_imag = ({24{emit_choice[0]}} & x0_result_imag) | ({24{emit_choice[1] | emit_choice[2]}} & a1_imag) |
+                ({24{emit_choice[3] | emit_choice[4]}} & a2_imag);
+    emit_term_real = ({24{direct_used}} & result_imag) | ({24{emit_choice[2]}} & b1_imag) |
+                ({24{emit_choice[4]}} & b2_imag);
+    emit_term_imag = ({24{direct_used}} & result_real) | ({24{emit_choice[2]}} & b1_real) |
+                ({24{emit_choice[4]}} & b2_real);
+    subtract_real = emit_choice[1] | emit_choice[3];
+    subtract_imag = emit_choice[2] | emit_choice[4];
+    emit_real = subtract_real ? 25'(emit_base_real) - 25'(emit_term_real) : 25'(emit_base_real) + 25'(emit_term_real);
+    emit_imag = subtract_imag ? 25'(emit_base_imag) - 25'(emit_term_imag) : 25'(emit_base_imag) + 25'(emit_term_imag);
+  end
+
+  logic               emitted_valid;
+  logic signed [24:0] emitted_real;
+  logic signed [24:0] emitted_imag;
+
+  always_ff @(posedge clk) begin
+    emitted_real <= emit_real;
+    emitted_imag <= emit_imag;
   end
 
   // stage scaling, 2^-3 for radix 2 and 2^-4 otherwise, then saturation
@@ -383,19 +406,21 @@ module idft_butterfly (
 
   always_comb begin
     if (radix == 3'd2) begin
-      scaled_real = (emit_real + 25'sd4 - (emit_real < 0 ? 25'sd1 : 25'sd0)) >>> 3;
-      scaled_imag = (emit_imag + 25'sd4 - (emit_imag < 0 ? 25'sd1 : 25'sd0)) >>> 3;
+      scaled_real = (emitted_real + 25'sd4 - (emitted_real < 0 ? 25'sd1 : 25'sd0)) >>> 3;
+      scaled_imag = (emitted_imag + 25'sd4 - (emitted_imag < 0 ? 25'sd1 : 25'sd0)) >>> 3;
     end else begin
-      scaled_real = (emit_real + 25'sd8 - (emit_real < 0 ? 25'sd1 : 25'sd0)) >>> 4;
-      scaled_imag = (emit_imag + 25'sd8 - (emit_imag < 0 ? 25'sd1 : 25'sd0)) >>> 4;
+      scaled_real = (emitted_real + 25'sd8 - (emitted_real < 0 ? 25'sd1 : 25'sd0)) >>> 4;
+      scaled_imag = (emitted_imag + 25'sd8 - (emitted_imag < 0 ? 25'sd1 : 25'sd0)) >>> 4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      emitted_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= emit_active;
+      emitted_valid <= emit_active;
+      out_valid <= emitted_valid;
     end
   end
 
