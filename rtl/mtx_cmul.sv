@@ -1,6 +1,7 @@
 module mtx_cmul #(
   parameter int A_WIDTH = 18,
-  parameter int B_WIDTH = 18
+  parameter int B_WIDTH = 18,
+  parameter int MODE = -1
 ) (
   input  logic                              clk,
   input  logic [1:0]                        mode,
@@ -12,60 +13,92 @@ module mtx_cmul #(
   output logic signed [A_WIDTH+B_WIDTH:0]   product_im
 );
 
-  localparam int LOW = B_WIDTH / 2;
-  localparam int HIGH = B_WIDTH - LOW;
   localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
 
-  // mode 0: a * b, mode 1: conj(a) * b, mode 2: a * conj(b)
+  // mode 0: a * b, mode 1: conj(a) * b, mode 2: a * conj(b); MODE other than -1 fixes it and leaves the port unused
   localparam logic [1:0] PLAIN = 2'd0;
   localparam logic [1:0] CONJ_A = 2'd1;
+  localparam logic [1:0] CONJ_B = 2'd2;
 
-  logic signed [A_WIDTH+LOW:0]    low_rr;
-  logic signed [A_WIDTH+LOW:0]    low_ii;
-  logic signed [A_WIDTH+LOW:0]    low_ri;
-  logic signed [A_WIDTH+LOW:0]    low_ir;
-  logic signed [A_WIDTH+HIGH-1:0] high_rr;
-  logic signed [A_WIDTH+HIGH-1:0] high_ii;
-  logic signed [A_WIDTH+HIGH-1:0] high_ri;
-  logic signed [A_WIDTH+HIGH-1:0] high_ir;
-  logic [1:0]                     mode_q;
-  logic signed [WIDTH-1:0]        rr;
-  logic signed [WIDTH-1:0]        ii;
-  logic signed [WIDTH-1:0]        ri;
-  logic signed [WIDTH-1:0]        ir;
+  // four products, each left as two rows after the first stage
+  logic [WIDTH-1:0] sum [4];
+  logic [WIDTH-1:0] carry [4];
 
-  // partial products
-  always_ff @(posedge clk) begin
-    low_rr <= a_re * $signed({1'b0, b_re[LOW-1:0]});
-    low_ii <= a_im * $signed({1'b0, b_im[LOW-1:0]});
-    low_ri <= a_re * $signed({1'b0, b_im[LOW-1:0]});
-    low_ir <= a_im * $signed({1'b0, b_re[LOW-1:0]});
-    high_rr <= a_re * $signed(b_re[B_WIDTH-1:LOW]);
-    high_ii <= a_im * $signed(b_im[B_WIDTH-1:LOW]);
-    high_ri <= a_re * $signed(b_im[B_WIDTH-1:LOW]);
-    high_ir <= a_im * $signed(b_re[B_WIDTH-1:LOW]);
-    mode_q <= mode;
+  for (genvar t = 0; t < 4; t++) begin : g_term
+    logic signed [A_WIDTH+B_WIDTH-1:0] unused;
+
+    mtx_mul #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH), .RESOLVE(1'b0)) u_mul (
+      .clk     (clk),
+      .a       ((t == 0 || t == 2) ? a_re : a_im),
+      .b       ((t == 0 || t == 3) ? b_re : b_im),
+      .sum     (sum[t]),
+      .carry   (carry[t]),
+      .product (unused)
+    );
   end
 
-  assign rr = (WIDTH'(high_rr) <<< LOW) + WIDTH'(low_rr);
-  assign ii = (WIDTH'(high_ii) <<< LOW) + WIDTH'(low_ii);
-  assign ri = (WIDTH'(high_ri) <<< LOW) + WIDTH'(low_ri);
-  assign ir = (WIDTH'(high_ir) <<< LOW) + WIDTH'(low_ir);
+  // signs of the terms rr, ii, ri, ir, decoded beside the partial products
+  logic negate_ii;
+  logic negate_ri;
+  logic negate_ir;
 
-  // combine
+  if (MODE < 0) begin : g_mode
+    always_ff @(posedge clk) begin
+      negate_ii <= (mode == PLAIN);
+      negate_ri <= (mode == CONJ_B);
+      negate_ir <= (mode == CONJ_A);
+    end
+  end
+  else begin : g_fixed
+    assign negate_ii = (2'(MODE) == PLAIN);
+    assign negate_ri = (2'(MODE) == CONJ_B);
+    assign negate_ir = (2'(MODE) == CONJ_A);
+  end
+
+  // a negated term enters as the complement of both rows plus two
+  logic [WIDTH-1:0] mask_ii;
+  logic [WIDTH-1:0] mask_ri;
+  logic [WIDTH-1:0] mask_ir;
+
+  assign mask_ii = {WIDTH{negate_ii}};
+  assign mask_ri = {WIDTH{negate_ri}};
+  assign mask_ir = {WIDTH{negate_ir}};
+
+  // the sums are written out as carry-save adders and a parallel-prefix adder, which synthesis keeps
+  function automatic logic [WIDTH-1:0] prefix_sum(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y);
+    logic [WIDTH-1:0] generate_bits;
+    logic [WIDTH-1:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < WIDTH; distance *= 2) begin
+      for (int i = WIDTH - 1; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[WIDTH-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [WIDTH-1:0] sum_of_five(input logic [WIDTH-1:0] r0, r1, r2, r3, r4);
+    logic [WIDTH-1:0] s1;
+    logic [WIDTH-1:0] c1;
+    logic [WIDTH-1:0] s2;
+    logic [WIDTH-1:0] c2;
+    logic [WIDTH-1:0] s3;
+    logic [WIDTH-1:0] c3;
+    s1 = r0 ^ r1 ^ r2;
+    c1 = ((r0 & r1) | (r0 & r2) | (r1 & r2)) << 1;
+    s2 = s1 ^ c1 ^ r3;
+    c2 = ((s1 & c1) | (s1 & r3) | (c1 & r3)) << 1;
+    s3 = s2 ^ c2 ^ r4;
+    c3 = ((s2 & c2) | (s2 & r4) | (c2 & r4)) << 1;
+    return prefix_sum(s3, c3);
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (mode_q == PLAIN) begin
-      product_re <= rr - ii;
-      product_im <= ri + ir;
-    end
-    else if (mode_q == CONJ_A) begin
-      product_re <= rr + ii;
-      product_im <= ri - ir;
-    end
-    else begin
-      product_re <= rr + ii;
-      product_im <= ir - ri;
-    end
+    product_re <= sum_of_five(sum[0], carry[0], sum[1] ^ mask_ii, carry[1] ^ mask_ii, WIDTH'({negate_ii, 1'b0}));
+    product_im <= sum_of_five(sum[2] ^ mask_ri, carry[2] ^ mask_ri, sum[3] ^ mask_ir, carry[3] ^ mask_ir,
+                              WIDTH'({negate_ri | negate_ir, 1'b0}));
   end
 
 endmodule

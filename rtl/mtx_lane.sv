@@ -262,7 +262,7 @@ module mtx_lane #(
   logic signed [36:0]  product_re;
   logic signed [36:0]  product_im;
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18)) u_cmul (
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2)) u_cmul (
     .clk        (clk),
     .mode       (2'd2),
     .a_re       (a_re),

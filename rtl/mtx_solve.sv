@@ -553,7 +553,7 @@ module mtx_solve (
     end
   end
 
-  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24)) u_square (
+  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24), .MODE(2)) u_square (
     .clk        (clk),
     .mode       (2'd2),
     .a_re       (square_re),

@@ -1,4 +1,5 @@
 tests/mtx/clock_gate.sv
+rtl/mtx_mul.sv
 rtl/mtx_cmul.sv
 rtl/mtx_lane.sv
 tests/mtx/mtx_lane_tb.sv

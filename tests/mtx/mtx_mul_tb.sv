@@ -1,0 +1,152 @@
+module mtx_mul_tb;
+
+  timeunit 1ns;
+  timeprecision 100ps;
+
+  logic clk = 1'b0;
+
+  always #1 clk = ~clk;
+
+  // the shapes of the engine: column scaling, Newton step, lane, solver and squared norm
+  logic signed [23:0] scale_a;
+  logic signed [17:0] scale_b;
+  logic signed [41:0] scale_product;
+  logic signed [24:0] newton_a;
+  logic signed [18:0] newton_b;
+  logic signed [43:0] newton_product;
+  logic [1:0]         mode;
+  logic signed [17:0] lane_a_re;
+  logic signed [17:0] lane_a_im;
+  logic signed [17:0] lane_b_re;
+  logic signed [17:0] lane_b_im;
+  logic signed [36:0] lane_re;
+  logic signed [36:0] lane_im;
+  logic signed [17:0] solve_a_re;
+  logic signed [17:0] solve_a_im;
+  logic signed [23:0] solve_b_re;
+  logic signed [23:0] solve_b_im;
+  logic signed [42:0] solve_re;
+  logic signed [42:0] solve_im;
+
+  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_scale (
+    .clk     (clk),
+    .a       (scale_a),
+    .b       (scale_b),
+    .sum     (),
+    .carry   (),
+    .product (scale_product)
+  );
+
+  mtx_mul #(.A_WIDTH(25), .B_WIDTH(19)) u_newton (
+    .clk     (clk),
+    .a       (newton_a),
+    .b       (newton_b),
+    .sum     (),
+    .carry   (),
+    .product (newton_product)
+  );
+
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2)) u_lane (
+    .clk        (clk),
+    .mode       (2'd0),
+    .a_re       (lane_a_re),
+    .a_im       (lane_a_im),
+    .b_re       (lane_b_re),
+    .b_im       (lane_b_im),
+    .product_re (lane_re),
+    .product_im (lane_im)
+  );
+
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_solve (
+    .clk        (clk),
+    .mode       (mode),
+    .a_re       (solve_a_re),
+    .a_im       (solve_a_im),
+    .b_re       (solve_b_re),
+    .b_im       (solve_b_im),
+    .product_re (solve_re),
+    .product_im (solve_im)
+  );
+
+  function automatic longint pick(input int width);
+    longint value;
+    case ($urandom_range(0, 5))
+      0: value = -(64'sd1 <<< (width - 1));
+      1: value = (64'sd1 <<< (width - 1)) - 1;
+      2: value = 0;
+      3: value = -1;
+      default: value = (longint'($urandom) <<< 32) | longint'($urandom);
+    endcase
+    return value;
+  endfunction
+
+  // expected results, two cycles behind
+  longint expected [2][8];
+  bit     filled [2];
+  int     passed;
+  int     failed;
+  int     errors;
+
+  function automatic longint complex_re(input longint ar, ai, br, bi, input int m);
+    if (m == 0) return ar * br - ai * bi;
+    if (m == 1) return ar * br + ai * bi;
+    return ar * br + ai * bi;
+  endfunction
+
+  function automatic longint complex_im(input longint ar, ai, br, bi, input int m);
+    if (m == 0) return ar * bi + ai * br;
+    if (m == 1) return ar * bi - ai * br;
+    return ai * br - ar * bi;
+  endfunction
+
+  initial begin
+    passed = 0;
+    failed = 0;
+    errors = 0;
+    filled[0] = 1'b0;
+    filled[1] = 1'b0;
+    for (int k = 0; k < 20000; k++) begin
+      @(negedge clk);
+      if (filled[1]) begin
+        if (scale_product !== 42'(expected[1][0]) || newton_product !== 44'(expected[1][1])
+            || lane_re !== 37'(expected[1][2]) || lane_im !== 37'(expected[1][3])
+            || solve_re !== 43'(expected[1][4]) || solve_im !== 43'(expected[1][5])) begin
+          if (errors < 10) begin
+            $error("products %0d %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d %0d", scale_product,
+                   newton_product, lane_re, lane_im, solve_re, solve_im, expected[1][0], expected[1][1],
+                   expected[1][2], expected[1][3], expected[1][4], expected[1][5]);
+          end
+          errors++;
+        end
+      end
+      scale_a = 24'(pick(24));
+      scale_b = 18'(pick(18));
+      newton_a = 25'(pick(25));
+      newton_b = 19'(pick(19));
+      lane_a_re = 18'(pick(18));
+      lane_a_im = 18'(pick(18));
+      lane_b_re = 18'(pick(18));
+      lane_b_im = 18'(pick(18));
+      solve_a_re = 18'(pick(18));
+      solve_a_im = 18'(pick(18));
+      solve_b_re = 24'(pick(24));
+      solve_b_im = 24'(pick(24));
+      mode = 2'($urandom_range(0, 2));
+      expected[1] = expected[0];
+      filled[1] = filled[0];
+      expected[0][0] = longint'(scale_a) * longint'(scale_b);
+      expected[0][1] = longint'(newton_a) * longint'(newton_b);
+      expected[0][2] = complex_re(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2);
+      expected[0][3] = complex_im(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2);
+      expected[0][4] = complex_re(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
+      expected[0][5] = complex_im(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
+      filled[0] = 1'b1;
+    end
+    if (errors == 0) passed++;
+    else failed++;
+    $display("FIGURE multiplier_vectors 20000 errors %0d", errors);
+    $display("mtx_mul: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
