@@ -1,10 +1,12 @@
 module mtx_cmul #(
   parameter int A_WIDTH = 18,
   parameter int B_WIDTH = 18,
-  parameter int MODE = -1
+  parameter int MODE = -1,
+  parameter bit NEGATE = 1'b0
 ) (
   input  logic                              clk,
   input  logic [1:0]                        mode,
+  input  logic                              negate,
   input  logic signed [A_WIDTH-1:0]         a_re,
   input  logic signed [A_WIDTH-1:0]         a_im,
   input  logic signed [B_WIDTH-1:0]         b_re,
@@ -15,51 +17,81 @@ module mtx_cmul #(
 
   localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
 
-  // mode 0: a * b, mode 1: conj(a) * b, mode 2: a * conj(b); MODE other than -1 fixes it and leaves the port unused
+  // mode 0: a * b, mode 1: conj(a) * b, mode 2: a * conj(b); MODE other than -1 fixes it and leaves the port unused,
+  // and negate, used with NEGATE set, turns the sign of the whole product
   localparam logic [1:0] PLAIN = 2'd0;
   localparam logic [1:0] CONJ_A = 2'd1;
   localparam logic [1:0] CONJ_B = 2'd2;
 
-  // four products, each left as two rows after the first stage
+  // four products, each left as two rows after the first stage; the narrower operand sets the rows
+  localparam bit SWAP = (B_WIDTH > A_WIDTH);
+
   logic [WIDTH-1:0] sum [4];
   logic [WIDTH-1:0] carry [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_term
+    logic signed [A_WIDTH-1:0]         a;
+    logic signed [B_WIDTH-1:0]         b;
     logic signed [A_WIDTH+B_WIDTH-1:0] unused;
 
-    mtx_mul #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH), .RESOLVE(1'b0)) u_mul (
-      .clk     (clk),
-      .a       ((t == 0 || t == 2) ? a_re : a_im),
-      .b       ((t == 0 || t == 3) ? b_re : b_im),
-      .sum     (sum[t]),
-      .carry   (carry[t]),
-      .product (unused)
-    );
+    assign a = (t == 0 || t == 2) ? a_re : a_im;
+    assign b = (t == 0 || t == 3) ? b_re : b_im;
+
+    if (SWAP) begin : g_swap
+      mtx_mul #(.A_WIDTH(B_WIDTH), .B_WIDTH(A_WIDTH), .WIDTH(WIDTH), .RESOLVE(1'b0)) u_mul (
+        .clk     (clk),
+        .a       (b),
+        .b       (a),
+        .sum     (sum[t]),
+        .carry   (carry[t]),
+        .product (unused)
+      );
+    end
+    else begin : g_plain
+      mtx_mul #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH), .RESOLVE(1'b0)) u_mul (
+        .clk     (clk),
+        .a       (a),
+        .b       (b),
+        .sum     (sum[t]),
+        .carry   (carry[t]),
+        .product (unused)
+      );
+    end
   end
 
   // signs of the terms rr, ii, ri, ir, decoded beside the partial products
-  logic negate_ii;
-  logic negate_ri;
-  logic negate_ir;
+  logic       negate_rr;
+  logic       negate_ii;
+  logic       negate_ri;
+  logic       negate_ir;
+  logic [1:0] term_mode;
+  logic       term_negate;
 
-  if (MODE < 0) begin : g_mode
+  assign term_mode = (MODE < 0) ? mode : 2'(MODE);
+  assign term_negate = NEGATE & negate;
+
+  if (MODE < 0 || NEGATE) begin : g_sign
     always_ff @(posedge clk) begin
-      negate_ii <= (mode == PLAIN);
-      negate_ri <= (mode == CONJ_B);
-      negate_ir <= (mode == CONJ_A);
+      negate_rr <= term_negate;
+      negate_ii <= (term_mode == PLAIN) ^ term_negate;
+      negate_ri <= (term_mode == CONJ_B) ^ term_negate;
+      negate_ir <= (term_mode == CONJ_A) ^ term_negate;
     end
   end
   else begin : g_fixed
-    assign negate_ii = (2'(MODE) == PLAIN);
-    assign negate_ri = (2'(MODE) == CONJ_B);
-    assign negate_ir = (2'(MODE) == CONJ_A);
+    assign negate_rr = 1'b0;
+    assign negate_ii = (term_mode == PLAIN);
+    assign negate_ri = (term_mode == CONJ_B);
+    assign negate_ir = (term_mode == CONJ_A);
   end
 
   // a negated term enters as the complement of both rows plus two
+  logic [WIDTH-1:0] mask_rr;
   logic [WIDTH-1:0] mask_ii;
   logic [WIDTH-1:0] mask_ri;
   logic [WIDTH-1:0] mask_ir;
 
+  assign mask_rr = {WIDTH{negate_rr}};
   assign mask_ii = {WIDTH{negate_ii}};
   assign mask_ri = {WIDTH{negate_ri}};
   assign mask_ir = {WIDTH{negate_ir}};
@@ -96,9 +128,10 @@ module mtx_cmul #(
   endfunction
 
   always_ff @(posedge clk) begin
-    product_re <= sum_of_five(sum[0], carry[0], sum[1] ^ mask_ii, carry[1] ^ mask_ii, WIDTH'({negate_ii, 1'b0}));
+    product_re <= sum_of_five(sum[0] ^ mask_rr, carry[0] ^ mask_rr, sum[1] ^ mask_ii, carry[1] ^ mask_ii,
+                              WIDTH'({negate_rr & negate_ii, negate_rr ^ negate_ii, 1'b0}));
     product_im <= sum_of_five(sum[2] ^ mask_ri, carry[2] ^ mask_ri, sum[3] ^ mask_ir, carry[3] ^ mask_ir,
-                              WIDTH'({negate_ri | negate_ir, 1'b0}));
+                              WIDTH'({negate_ri & negate_ir, negate_ri ^ negate_ir, 1'b0}));
   end
 
 endmodule

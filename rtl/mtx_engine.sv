@@ -483,7 +483,14 @@ module mtx_engine
   assign scale_im = (state == SOLVE) ? solve_scale_im : (entry_im[scale_entry] <<< 8);
   assign scale_shift = (state == SOLVE) ? solve_scale_shift : 6'(5'd2 + (5'd17 - exponent[scale_column]));
   assign scale_tag = (state == SOLVE) ? solve_scale_tag : {KIND_L, scale_row, scale_column};
-  assign mantissa = (mantissa_tag[8:6] == KIND_L) ? rsqrt_out_root : solve_mantissa;
+  // a factor entry takes the root in the cycle it is written, so only its select is registered
+  logic mantissa_root;
+
+  always_ff @(posedge clk) begin
+    mantissa_root <= (mantissa_tag[8:6] == KIND_L);
+  end
+
+  assign mantissa = mantissa_root ? rsqrt_out_root : solve_mantissa;
 
   mtx_scale #(.TAG_WIDTH(9)) u_scale (
     .clk          (clk),

@@ -226,6 +226,7 @@ module mtx_lane #(
     end
   end
 
+  // operands are fetched for the waiting update and the waiting residual alike, and the issue picks one
   always_ff @(posedge clk) begin
     slot_1 <= issue_slot;
     diagonal_1 <= (issue_row == issue_col);
@@ -243,28 +244,29 @@ module mtx_lane #(
       bank_1 <= vector_bank;
     end
     if (issue_update) begin
-      a_re <= buffer_re[update_column[0]][issue_row];
-      a_im <= buffer_im[update_column[0]][issue_row];
-      b_re <= buffer_re[update_column[0]][issue_col];
-      b_im <= buffer_im[update_column[0]][issue_col];
+      a_re <= buffer_re[update_column[0]][update_row];
+      a_im <= buffer_im[update_column[0]][update_row];
+      b_re <= buffer_re[update_column[0]][update_col];
+      b_im <= buffer_im[update_column[0]][update_col];
     end
     else begin
-      a_re <= residual(vector, 2 * issue_row);
-      a_im <= residual(vector, 2 * issue_row + 1);
-      b_re <= residual(vector, 2 * issue_col);
-      b_im <= residual(vector, 2 * issue_col + 1);
+      a_re <= residual(vector, 2 * vector_row);
+      a_im <= residual(vector, 2 * vector_row + 1);
+      b_re <= residual(vector, 2 * vector_col);
+      b_im <= residual(vector, 2 * vector_col + 1);
     end
-    norm_re_1 <= bank_re[factor_bank][issue_slot];
-    norm_im_1 <= bank_im[factor_bank][issue_slot];
+    norm_re_1 <= bank_re[factor_bank][norm_slot];
+    norm_im_1 <= bank_im[factor_bank][norm_slot];
   end
 
-  // product a * conj(b), two stages
+  // product a * conj(b), negated for updates, two stages
   logic signed [36:0]  product_re;
   logic signed [36:0]  product_im;
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2)) u_cmul (
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2), .NEGATE(1'b1)) u_cmul (
     .clk        (clk),
     .mode       (2'd2),
+    .negate     (op_1 == OP_UPDATE),
     .a_re       (a_re),
     .a_im       (a_im),
     .b_re       (b_re),
@@ -272,6 +274,23 @@ module mtx_lane #(
     .product_re (product_re),
     .product_im (product_im)
   );
+
+  // hop settings of this lane, taken at the start of each pass
+  logic [3:0]          shift_average;
+  logic [4:0]          shift_normalize;
+  logic [23:0]         load;
+  logic [39:0]         round_positive;
+  logic [39:0]         round_negative;
+
+  always_ff @(posedge clk) begin
+    if (norm_start) begin
+      shift_average <= cov_shift;
+      shift_normalize <= normalize;
+      load <= diag_load;
+      round_positive <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1));
+      round_negative <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1)) - 40'd1;
+    end
+  end
 
   // averaging and normalization, two stages beside the multiplier
   logic [2:0]          op_2;
@@ -282,15 +301,18 @@ module mtx_lane #(
   logic                diagonal_2;
   logic signed [46:0]  norm_re_2;
   logic signed [46:0]  norm_im_2;
-  logic [2:0]          op_3;
   logic                valid_3;
   logic                bank_3;
   logic [4:0]          slot_3;
-  logic                first_3;
-  logic                diagonal_3;
-  logic signed [23:0]  norm_re_3;
-  logic signed [23:0]  norm_im_3;
-  logic signed [39:0]  half;
+  logic                keep_2;
+  logic                load_3;
+  logic                count_3;
+  logic [SLOTS-1:0]    write_3 [2];
+  logic [SLOTS-1:0]    read_re_3 [2];
+  logic [SLOTS-1:0]    read_im_3 [2];
+  logic signed [39:0]  load_re_3;
+  logic signed [39:0]  load_im_3;
+  logic [22:0]         diagonal_3;
 
   function automatic logic signed [23:0] saturate24(input logic signed [46:0] value);
     if (value > 47'sd8388607) return 24'sh7fffff;
@@ -298,7 +320,21 @@ module mtx_lane #(
     return value[23:0];
   endfunction
 
-  assign half = (cov_shift == 4'd0) ? 40'sd0 : (40'sd1 <<< (cov_shift - 4'd1));
+  // the wide sums are written as parallel-prefix adders, which synthesis keeps
+  function automatic logic [46:0] prefix_sum(input logic [46:0] x, input logic [46:0] y, input logic carry);
+    logic [46:0] generate_bits;
+    logic [46:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry);
+    for (int distance = 1; distance < 47; distance *= 2) begin
+      for (int i = 46; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[45:0], carry};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,6 +347,13 @@ module mtx_lane #(
     end
   end
 
+  // averaging rounds and narrows by the hop's shift, normalization widens by the common shift
+  logic signed [46:0]  rounded_re;
+  logic signed [46:0]  rounded_im;
+
+  assign rounded_re = prefix_sum(47'(norm_re_1), 47'(norm_re_1[39] ? round_negative : round_positive), 1'b0);
+  assign rounded_im = prefix_sum(47'(norm_im_1), 47'(norm_im_1[39] ? round_negative : round_positive), 1'b0);
+
   always_ff @(posedge clk) begin
     op_2 <= op_1;
     bank_2 <= bank_1;
@@ -318,64 +361,74 @@ module mtx_lane #(
     first_2 <= first_1;
     diagonal_2 <= diagonal_1;
     if (op_1 == OP_AVERAGE) begin
-      norm_re_2 <= 47'(norm_re_1) + 47'(half) - 47'((cov_shift != 4'd0) & norm_re_1[39]);
-      norm_im_2 <= 47'(norm_im_1) + 47'(half) - 47'((cov_shift != 4'd0) & norm_im_1[39]);
+      norm_re_2 <= rounded_re >>> shift_average;
+      norm_im_2 <= rounded_im >>> shift_average;
     end
     else begin
-      norm_re_2 <= 47'(norm_re_1) <<< normalize;
-      norm_im_2 <= 47'(norm_im_1) <<< normalize;
+      norm_re_2 <= 47'(norm_re_1) <<< shift_normalize;
+      norm_im_2 <= 47'(norm_im_1) <<< shift_normalize;
     end
   end
 
+  // saturation and the diagonal load, with the controls of the accumulate stage decoded
+  logic signed [23:0]  narrow_re;
+  logic signed [23:0]  narrow_im;
+  logic [46:0]         loaded;
+  logic [22:0]         diagonal;
+
+  assign narrow_re = saturate24(norm_re_2);
+  assign narrow_im = saturate24(norm_im_2);
+  assign loaded = prefix_sum(47'({1'b0, narrow_re}), 47'(load), 1'b0);
+  assign diagonal = loaded[24:23] != 2'b00 ? 23'h7fffff : loaded[22:0];
+
+  assign keep_2 = ((op_2 == OP_ACCUMULATE) & ~first_2) | (op_2 == OP_UPDATE);
+
   always_ff @(posedge clk) begin
-    op_3 <= op_2;
     bank_3 <= bank_2;
     slot_3 <= slot_2;
-    first_3 <= first_2;
-    diagonal_3 <= diagonal_2;
+    load_3 <= (op_2 == OP_AVERAGE) | (op_2 == OP_NORMALIZE);
+    count_3 <= valid_2 & ((op_2 == OP_UPDATE) | (op_2 == OP_NORMALIZE));
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        write_3[b][t] <= (bank_2 == 1'(b)) & (slot_2 == 5'(t));
+        read_re_3[b][t] <= keep_2 & (bank_2 == 1'(b)) & (slot_2 == 5'(t));
+        read_im_3[b][t] <= keep_2 & (bank_2 == 1'(b)) & (slot_2 == 5'(t));
+      end
+    end
     if (op_2 == OP_AVERAGE) begin
-      norm_re_3 <= saturate24(norm_re_2 >>> cov_shift);
-      norm_im_3 <= saturate24(norm_im_2 >>> cov_shift);
+      load_re_3 <= diagonal_2 ? 40'(diagonal) : 40'(narrow_re);
+      load_im_3 <= 40'(narrow_im);
     end
     else begin
-      norm_re_3 <= saturate24(norm_re_2);
-      norm_im_3 <= saturate24(norm_im_2);
+      load_re_3 <= 40'(narrow_re) <<< 11;
+      load_im_3 <= 40'(narrow_im) <<< 11;
     end
+    diagonal_3 <= (valid_2 & (op_2 == OP_AVERAGE) & diagonal_2) ? diagonal : 23'd0;
   end
 
   // accumulate loop, one cycle from the bank through the adder back into the bank
   logic signed [39:0]  current_re;
   logic signed [39:0]  current_im;
+  logic signed [39:0]  addend_re;
+  logic signed [39:0]  addend_im;
   logic signed [39:0]  next_re;
   logic signed [39:0]  next_im;
-  logic [24:0]         loaded;
-  logic [22:0]         diagonal;
-
-  assign current_re = bank_re[bank_3][slot_3];
-  assign current_im = bank_im[bank_3][slot_3];
-  assign loaded = {1'b0, norm_re_3} + {1'b0, diag_load};
-  assign diagonal = loaded[24:23] != 2'b00 ? 23'h7fffff : loaded[22:0];
 
   always_comb begin
-    case (op_3)
-      OP_ACCUMULATE: begin
-        next_re = (first_3 ? 40'sd0 : current_re) + 40'(product_re);
-        next_im = (first_3 ? 40'sd0 : current_im) + 40'(product_im);
+    current_re = '0;
+    current_im = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        current_re |= bank_re[b][t] & {40{read_re_3[b][t]}};
+        current_im |= bank_im[b][t] & {40{read_im_3[b][t]}};
       end
-      OP_UPDATE: begin
-        next_re = current_re - 40'(product_re);
-        next_im = current_im - 40'(product_im);
-      end
-      OP_AVERAGE: begin
-        next_re = diagonal_3 ? 40'(diagonal) : 40'(norm_re_3);
-        next_im = 40'(norm_im_3);
-      end
-      default: begin
-        next_re = 40'(norm_re_3) <<< 11;
-        next_im = 40'(norm_im_3) <<< 11;
-      end
-    endcase
+    end
   end
+
+  assign addend_re = load_3 ? load_re_3 : 40'(product_re);
+  assign addend_im = load_3 ? load_im_3 : 40'(product_im);
+  assign next_re = 40'(prefix_sum(47'(current_re), 47'(addend_re), 1'b0));
+  assign next_im = 40'(prefix_sum(47'(current_im), 47'(addend_im), 1'b0));
 
   // one clock gate per bank
   logic [1:0] bank_clock;
@@ -389,17 +442,19 @@ module mtx_lane #(
     );
 
     always_ff @(posedge bank_clock[b]) begin
-      if (valid_3 && bank_3 == 1'(b)) begin
-        bank_re[b][slot_3] <= next_re;
-        bank_im[b][slot_3] <= next_im;
+      for (int t = 0; t < SLOTS; t++) begin
+        if (valid_3 && write_3[b][t]) begin
+          bank_re[b][t] <= next_re;
+          bank_im[b][t] <= next_im;
+        end
       end
     end
   end
 
   assign write_valid = valid_3;
   assign write_slot = slot_3;
-  assign write_count = valid_3 & ((op_3 == OP_UPDATE) | (op_3 == OP_NORMALIZE));
-  assign diagonal_value = (valid_3 & (op_3 == OP_AVERAGE) & diagonal_3) ? diagonal : 23'd0;
+  assign write_count = count_3;
+  assign diagonal_value = diagonal_3;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_entry
     assign entry_re[s] = bank_re[factor_bank][s];

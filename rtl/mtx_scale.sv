@@ -99,7 +99,8 @@ module mtx_scale #(
     narrow_im <= saturate24(shifted_im);
   end
 
-  assign mantissa_tag = tag[2];
+  // the mantissa of a value is due one cycle after its tag shows here
+  assign mantissa_tag = tag[1];
 
   mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_re (
     .clk     (clk),

@@ -405,6 +405,7 @@ module mtx_solve (
   mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_cmul (
     .clk        (clk),
     .mode       (mode),
+    .negate     (1'b0),
     .a_re       (a_re),
     .a_im       (a_im),
     .b_re       (b_re),
@@ -462,11 +463,11 @@ module mtx_solve (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (mantissa_tag[8:6])
-      KIND_Q: mantissa = root;
-      KIND_U: mantissa = quotient;
-      default: mantissa = inverse[mantissa_tag[5:3]];
+      KIND_Q: mantissa <= root;
+      KIND_U: mantissa <= quotient;
+      default: mantissa <= inverse[mantissa_tag[5:3]];
     endcase
   end
 
@@ -556,6 +557,7 @@ module mtx_solve (
   mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24), .MODE(2)) u_square (
     .clk        (clk),
     .mode       (2'd2),
+    .negate     (1'b0),
     .a_re       (square_re),
     .a_im       (square_im),
     .b_re       (square_re),

@@ -7,7 +7,7 @@ module mtx_mul_tb;
 
   always #1 clk = ~clk;
 
-  // the shapes of the engine: column scaling, Newton step, lane, solver and squared norm
+  // the shapes of the engine: column scaling, Newton step, lane with its negation, solver
   logic signed [23:0] scale_a;
   logic signed [17:0] scale_b;
   logic signed [41:0] scale_product;
@@ -15,6 +15,7 @@ module mtx_mul_tb;
   logic signed [18:0] newton_b;
   logic signed [43:0] newton_product;
   logic [1:0]         mode;
+  logic               lane_negate;
   logic signed [17:0] lane_a_re;
   logic signed [17:0] lane_a_im;
   logic signed [17:0] lane_b_re;
@@ -46,9 +47,10 @@ module mtx_mul_tb;
     .product (newton_product)
   );
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2)) u_lane (
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2), .NEGATE(1'b1)) u_lane (
     .clk        (clk),
     .mode       (2'd0),
+    .negate     (lane_negate),
     .a_re       (lane_a_re),
     .a_im       (lane_a_im),
     .b_re       (lane_b_re),
@@ -60,6 +62,7 @@ module mtx_mul_tb;
   mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_solve (
     .clk        (clk),
     .mode       (mode),
+    .negate     (1'b0),
     .a_re       (solve_a_re),
     .a_im       (solve_a_im),
     .b_re       (solve_b_re),
@@ -132,12 +135,13 @@ module mtx_mul_tb;
       solve_b_re = 24'(pick(24));
       solve_b_im = 24'(pick(24));
       mode = 2'($urandom_range(0, 2));
+      lane_negate = 1'($urandom_range(0, 1));
       expected[1] = expected[0];
       filled[1] = filled[0];
       expected[0][0] = longint'(scale_a) * longint'(scale_b);
       expected[0][1] = longint'(newton_a) * longint'(newton_b);
-      expected[0][2] = complex_re(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2);
-      expected[0][3] = complex_im(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2);
+      expected[0][2] = complex_re(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2) * (lane_negate ? -1 : 1);
+      expected[0][3] = complex_im(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2) * (lane_negate ? -1 : 1);
       expected[0][4] = complex_re(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
       expected[0][5] = complex_im(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
       filled[0] = 1'b1;
