@@ -54,6 +54,7 @@ module mtx_engine
   } state_t;
 
   state_t state;
+  logic   solving;
 
   // residual intake, one vector waiting and one in the lanes
   logic               next_valid;
@@ -80,9 +81,60 @@ module mtx_engine
   logic               factor_bank;
   logic               release_bank;
 
-  assign res_ready = ~next_valid & (hop_open | ~bank_busy[fill_bank]);
   assign advance = current_valid & (&vector_done);
   assign move = next_valid & (~current_valid | advance);
+
+  // intake state, computed ahead so that res_ready comes from a register
+  logic       next_valid_next;
+  logic       current_valid_next;
+  logic       fill_bank_next;
+  logic       hop_open_next;
+  logic [1:0] bank_busy_next;
+  logic [1:0] bank_full_next;
+  logic       factor_pointer_next;
+  logic       intake;
+
+  assign intake = res_valid & res_ready;
+
+  always_comb begin
+    next_valid_next = next_valid;
+    current_valid_next = current_valid;
+    fill_bank_next = fill_bank;
+    hop_open_next = hop_open;
+    bank_busy_next = bank_busy;
+    bank_full_next = bank_full;
+    factor_pointer_next = factor_pointer ^ release_bank;
+    if (intake) begin
+      next_valid_next = 1'b1;
+      hop_open_next = ~res_last;
+      if (res_last) begin
+        fill_bank_next = ~fill_bank;
+      end
+    end
+    else if (move) begin
+      next_valid_next = 1'b0;
+    end
+    if (move) begin
+      current_valid_next = 1'b1;
+    end
+    else if (advance) begin
+      current_valid_next = 1'b0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (intake && !hop_open && fill_bank == 1'(b)) begin
+        bank_busy_next[b] = 1'b1;
+      end
+      else if (release_bank && factor_bank == 1'(b)) begin
+        bank_busy_next[b] = 1'b0;
+      end
+      if (drain_pulse[3] && drain_bank[3] == 1'(b)) begin
+        bank_full_next[b] = 1'b1;
+      end
+      else if (release_bank && factor_bank == 1'(b)) begin
+        bank_full_next[b] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,42 +146,18 @@ module mtx_engine
       bank_full <= '0;
       drain_pulse <= '0;
       factor_pointer <= 1'b0;
+      res_ready <= 1'b1;
     end
     else begin
-      if (res_valid && res_ready) begin
-        next_valid <= 1'b1;
-        hop_open <= ~res_last;
-        if (res_last) begin
-          fill_bank <= ~fill_bank;
-        end
-      end
-      else if (move) begin
-        next_valid <= 1'b0;
-      end
-      if (move) begin
-        current_valid <= 1'b1;
-      end
-      else if (advance) begin
-        current_valid <= 1'b0;
-      end
+      next_valid <= next_valid_next;
+      current_valid <= current_valid_next;
+      fill_bank <= fill_bank_next;
+      hop_open <= hop_open_next;
+      bank_busy <= bank_busy_next;
+      bank_full <= bank_full_next;
       drain_pulse <= {drain_pulse[2:0], advance & current_last};
-      if (release_bank) begin
-        factor_pointer <= ~factor_pointer;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (res_valid && res_ready && !hop_open && fill_bank == 1'(b)) begin
-          bank_busy[b] <= 1'b1;
-        end
-        else if (release_bank && factor_bank == 1'(b)) begin
-          bank_busy[b] <= 1'b0;
-        end
-        if (drain_pulse[3] && drain_bank[3] == 1'(b)) begin
-          bank_full[b] <= 1'b1;
-        end
-        else if (release_bank && factor_bank == 1'(b)) begin
-          bank_full[b] <= 1'b0;
-        end
-      end
+      factor_pointer <= factor_pointer_next;
+      res_ready <= ~next_valid_next & (hop_open_next | ~bank_busy_next[fill_bank_next]);
     end
   end
 
@@ -166,8 +194,28 @@ module mtx_engine
   logic         solve_done;
   logic [LANES-1:0] norm_finished;
 
-  assign cmd_ready = (state == IDLE) & bank_full[factor_pointer];
   assign cmd_accept = cmd_valid & cmd_ready;
+
+  // cmd_ready is registered from the next state and the next bank flags
+  logic idle_next;
+
+  always_comb begin
+    case (state)
+      IDLE: idle_next = ~cmd_accept;
+      AVERAGE, DRAIN, SHIFT, FACTOR: idle_next = 1'b0;
+      SOLVE: idle_next = solve_done;
+      default: idle_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+    end
+    else begin
+      cmd_ready <= idle_next & bank_full_next[factor_pointer_next];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (cmd_accept) begin
@@ -191,6 +239,7 @@ module mtx_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      solving <= 1'b0;
       norm_start <= 1'b0;
       update_start <= 1'b0;
     end
@@ -226,15 +275,18 @@ module mtx_engine
         FACTOR: begin
           if (factor_done) begin
             state <= SOLVE;
+            solving <= 1'b1;
           end
         end
         SOLVE: begin
           if (solve_done) begin
             state <= IDLE;
+            solving <= 1'b0;
           end
         end
         default: begin
           state <= IDLE;
+          solving <= 1'b0;
         end
       endcase
     end
@@ -395,7 +447,7 @@ module mtx_engine
   end
 
   assign rsqrt_valid = pivot_issue | solve_rsqrt_valid;
-  assign rsqrt_value = (state == SOLVE) ? solve_rsqrt_value
+  assign rsqrt_value = solving ? solve_rsqrt_value
                      : ((pivot_value[39] || pivot_value == 40'd0) ? 51'd1 : 51'(pivot_value));
 
   rsqrt u_rsqrt (
@@ -431,11 +483,25 @@ module mtx_engine
   logic signed [47:0] solve_scale_im;
   logic [5:0]         solve_scale_shift;
   logic [8:0]         solve_scale_tag;
-  logic [5:0]         scale_entry;
   logic               buffer_free;
   logic               lanes_past;
 
-  assign scale_entry = 6'(entry_index(int'(scale_row), int'(scale_column)));
+  // the entry under scaling as a one-hot register, which selects the entry and its count without decoding
+  logic [ENTRIES-1:0] scale_select;
+  logic               scale_counted;
+  logic signed [39:0] scale_entry_re;
+  logic signed [39:0] scale_entry_im;
+
+  always_comb begin
+    scale_counted = 1'b0;
+    scale_entry_re = '0;
+    scale_entry_im = '0;
+    for (int n = 0; n < ENTRIES; n++) begin
+      scale_counted |= scale_select[n] & (count[n] == {1'b0, scale_column} + 4'd1);
+      scale_entry_re |= entry_re[n] & {40{scale_select[n]}};
+      scale_entry_im |= entry_im[n] & {40{scale_select[n]}};
+    end
+  end
 
   // a buffer is reused for column c once every lane has left column c - 2
   always_comb begin
@@ -447,12 +513,13 @@ module mtx_engine
 
   assign buffer_free = (buffer_column[scale_column[0]] == scale_column);
   assign scale_issue = (state == FACTOR) & (scale_column != 3'd7) & exponent_ready[scale_column] & buffer_free
-                     & (count[scale_entry] == {1'b0, scale_column} + 4'd1);
+                     & scale_counted;
 
   always_ff @(posedge clk) begin
     if (state == SHIFT) begin
       scale_column <= '0;
       scale_row <= 3'd1;
+      scale_select <= ENTRIES'(2);
       buffer_column[0] <= 3'd7;
       buffer_column[1] <= 3'd7;
       buffer_valid[0] <= '0;
@@ -467,9 +534,11 @@ module mtx_engine
         if (scale_row == 3'd7) begin
           scale_column <= scale_column + 3'd1;
           scale_row <= scale_column + 3'd2;
+          scale_select <= scale_select << 2;
         end
         else begin
           scale_row <= scale_row + 3'd1;
+          scale_select <= scale_select << 1;
         end
       end
       if (scale_out_valid && scale_out_tag[8:6] == KIND_L) begin
@@ -479,10 +548,10 @@ module mtx_engine
   end
 
   assign scale_valid = scale_issue | solve_scale_valid;
-  assign scale_re = (state == SOLVE) ? solve_scale_re : (entry_re[scale_entry] <<< 8);
-  assign scale_im = (state == SOLVE) ? solve_scale_im : (entry_im[scale_entry] <<< 8);
-  assign scale_shift = (state == SOLVE) ? solve_scale_shift : 6'(5'd2 + (5'd17 - exponent[scale_column]));
-  assign scale_tag = (state == SOLVE) ? solve_scale_tag : {KIND_L, scale_row, scale_column};
+  assign scale_re = solving ? solve_scale_re : (scale_entry_re <<< 8);
+  assign scale_im = solving ? solve_scale_im : (scale_entry_im <<< 8);
+  assign scale_shift = solving ? solve_scale_shift : 6'(5'd2 + (5'd17 - exponent[scale_column]));
+  assign scale_tag = solving ? solve_scale_tag : {KIND_L, scale_row, scale_column};
   // a factor entry takes the root in the cycle it is written, so only its select is registered
   logic mantissa_root;
 
@@ -499,7 +568,7 @@ module mtx_engine
     .in_re        (scale_re),
     .in_im        (scale_im),
     .in_shift     (scale_shift),
-    .in_factor    (state != SOLVE),
+    .in_factor    (~solving),
     .in_tag       (scale_tag),
     .mantissa_tag (mantissa_tag),
     .mantissa     (mantissa),
@@ -579,13 +648,13 @@ module mtx_engine
     .scale_tag          (solve_scale_tag),
     .mantissa_tag       (mantissa_tag),
     .mantissa           (solve_mantissa),
-    .scale_out_valid    (scale_out_valid & (state == SOLVE)),
+    .scale_out_valid    (scale_out_valid & solving),
     .scale_out_re       (scale_out_re),
     .scale_out_im       (scale_out_im),
     .scale_out_tag      (scale_out_tag),
     .rsqrt_valid        (solve_rsqrt_valid),
     .rsqrt_value        (solve_rsqrt_value),
-    .rsqrt_out_valid    (rsqrt_out_valid & (state == SOLVE)),
+    .rsqrt_out_valid    (rsqrt_out_valid & solving),
     .rsqrt_out_exponent (rsqrt_out_exponent),
     .rsqrt_out_root     (rsqrt_out_root),
     .write_valid        (write_valid),

@@ -378,8 +378,10 @@ module mtx_lane #(
 
   assign narrow_re = saturate24(norm_re_2);
   assign narrow_im = saturate24(norm_im_2);
-  assign loaded = prefix_sum(47'({1'b0, narrow_re}), 47'(load), 1'b0);
-  assign diagonal = loaded[24:23] != 2'b00 ? 23'h7fffff : loaded[22:0];
+
+  // a diagonal outside [0, 2^23) saturates, and then the load clamps it, so the load is added beside the saturation
+  assign loaded = prefix_sum(47'(norm_re_2[22:0]), 47'(load), 1'b0);
+  assign diagonal = ((norm_re_2[46:23] != '0) || (loaded[24:23] != 2'b00)) ? 23'h7fffff : loaded[22:0];
 
   assign keep_2 = ((op_2 == OP_ACCUMULATE) & ~first_2) | (op_2 == OP_UPDATE);
 

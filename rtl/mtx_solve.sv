@@ -112,7 +112,6 @@ module mtx_solve (
   logic                issue;
   logic                forward;
 
-  assign forward = (phase == FORWARD);
 
   // accumulator stages for the ready check
   logic                valid_a;
@@ -181,89 +180,111 @@ module mtx_solve (
   logic [5:0]  block_exponent;
   logic [2:0]  scale_u_row;
 
+  phase_t phase_next;
+  logic   done_next;
+
+  always_comb begin
+    phase_next = phase;
+    done_next = 1'b0;
+    case (phase)
+      IDLE: begin
+        if (start) begin
+          phase_next = FETCH;
+        end
+      end
+      FETCH: begin
+        if (h_rd_grant) begin
+          phase_next = RECEIVE;
+        end
+      end
+      RECEIVE: begin
+        if (h_rd_valid) begin
+          phase_next = MAGNITUDE;
+        end
+      end
+      MAGNITUDE: begin
+        phase_next = (magnitude_or == 16'd0) ? WRITE : FORWARD;
+      end
+      FORWARD: begin
+        if (issue && op_scale && row == 3'd7) begin
+          phase_next = RECIPROCAL;
+        end
+      end
+      RECIPROCAL: begin
+        if (g_count == 4'd8) begin
+          phase_next = ROOT;
+        end
+      end
+      ROOT: begin
+        if (rsqrt_out_valid) begin
+          phase_next = QUOTIENT;
+        end
+      end
+      QUOTIENT: begin
+        if (q_valid) begin
+          phase_next = SCALE_U;
+        end
+      end
+      SCALE_U: begin
+        if (scale_u_row == 3'd0) begin
+          phase_next = BACKWARD;
+        end
+      end
+      BACKWARD: begin
+        if (issue && op_scale && row == 3'd0) begin
+          phase_next = LENGTH;
+        end
+      end
+      LENGTH: begin
+        if (w_valid == 8'hff) begin
+          phase_next = CONVERT;
+        end
+      end
+      CONVERT: begin
+        if (!convert_active && convert_index == 3'd0) begin
+          phase_next = WRITE;
+        end
+      end
+      WRITE: begin
+        if (prb + 5'd1 == prb_total) begin
+          phase_next = IDLE;
+          done_next = 1'b1;
+        end
+        else begin
+          phase_next = FETCH;
+        end
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  // the port strobes come straight from registers
+  logic fetching;
+  logic writing;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       done <= 1'b0;
+      forward <= 1'b0;
+      fetching <= 1'b0;
+      writing <= 1'b0;
     end
     else begin
-      done <= 1'b0;
-      case (phase)
-        IDLE: begin
-          if (start) begin
-            phase <= FETCH;
-          end
-        end
-        FETCH: begin
-          if (h_rd_grant) begin
-            phase <= RECEIVE;
-          end
-        end
-        RECEIVE: begin
-          if (h_rd_valid) begin
-            phase <= MAGNITUDE;
-          end
-        end
-        MAGNITUDE: begin
-          phase <= (magnitude_or == 16'd0) ? WRITE : FORWARD;
-        end
-        FORWARD: begin
-          if (issue && op_scale && row == 3'd7) begin
-            phase <= RECIPROCAL;
-          end
-        end
-        RECIPROCAL: begin
-          if (g_count == 4'd8) begin
-            phase <= ROOT;
-          end
-        end
-        ROOT: begin
-          if (rsqrt_out_valid) begin
-            phase <= QUOTIENT;
-          end
-        end
-        QUOTIENT: begin
-          if (q_valid) begin
-            phase <= SCALE_U;
-          end
-        end
-        SCALE_U: begin
-          if (scale_u_row == 3'd0) begin
-            phase <= BACKWARD;
-          end
-        end
-        BACKWARD: begin
-          if (issue && op_scale && row == 3'd0) begin
-            phase <= LENGTH;
-          end
-        end
-        LENGTH: begin
-          if (w_valid == 8'hff) begin
-            phase <= CONVERT;
-          end
-        end
-        CONVERT: begin
-          if (!convert_active && convert_index == 3'd0) begin
-            phase <= WRITE;
-          end
-        end
-        WRITE: begin
-          if (prb + 5'd1 == prb_total) begin
-            phase <= IDLE;
-            done <= 1'b1;
-          end
-          else begin
-            phase <= FETCH;
-          end
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      phase <= phase_next;
+      done <= done_next;
+      forward <= (phase_next == FORWARD);
+      fetching <= (phase_next == FETCH);
+      writing <= (phase_next == WRITE);
     end
   end
 
   assign busy = (phase != IDLE);
+
+  // the memory address is a register of its own beside the prb counter
+  logic [5:0] address;
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
@@ -271,18 +292,37 @@ module mtx_solve (
       prb_total <= prb_count;
       slot <= est_slot;
       normalize_q <= normalize;
+      address <= {est_slot, 4'd0};
     end
     else if (phase == WRITE) begin
       prb <= prb + 5'd1;
+      address <= {slot, prb[3:0] + 4'd1};
     end
   end
 
   // channel estimate and its normalization shift
-  assign h_rd_req = (phase == FETCH);
-  assign h_rd_addr = {slot, prb[3:0]};
+  assign h_rd_req = fetching;
+  assign h_rd_addr = address;
 
-  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
-    return value[15] ? 16'(-value) : 16'(value);
+  // bit i is set when the magnitude is at least 2^i; for a negative value the complement is one less than the
+  // magnitude, so a run of ones below bit i also counts, and no carry chain is needed
+  function automatic logic [15:0] magnitude_range(input logic signed [15:0] value);
+    logic [15:0] ones;
+    logic [15:0] range;
+    logic        above;
+    logic        below;
+    ones = value[15] ? ~value : value;
+    above = 1'b0;
+    for (int b = 15; b >= 0; b--) begin
+      above |= ones[b];
+      range[b] = above;
+    end
+    below = value[15];
+    for (int b = 0; b < 16; b++) begin
+      range[b] |= below;
+      below &= ones[b];
+    end
+    return range;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -299,7 +339,7 @@ module mtx_solve (
   always_comb begin
     magnitude_next = '0;
     for (int b = 0; b < 8; b++) begin
-      magnitude_next |= magnitude(h_rd_data[32*b +: 16]) | magnitude(h_rd_data[32*b+16 +: 16]);
+      magnitude_next |= magnitude_range(h_rd_data[32*b +: 16]) | magnitude_range(h_rd_data[32*b+16 +: 16]);
     end
   end
 
@@ -354,7 +394,21 @@ module mtx_solve (
   logic signed [47:0]  acc_im [2];
   logic [5:0]          entry;
 
-  assign entry = forward ? 6'(entry_index(int'(row), int'(op_column))) : 6'(entry_index(int'(op_column), int'(row)));
+  // the forward solve reads L(row, c) for c < row and the backward solve L(c, row) for c > row, so both read
+  // entry (max, min) of row and column, looked up in a table
+  function automatic logic [8*8*6-1:0] entry_table();
+    logic [8*8*6-1:0] entries;
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        entries[(r*8+c)*6 +: 6] = 6'((r > c) ? entry_index(r, c) : entry_index(c, r));
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam logic [8*8*6-1:0] ENTRIES = entry_table();
+
+  assign entry = ENTRIES[{row, op_column}*6 +: 6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,10 +456,11 @@ module mtx_solve (
     forward_c <= forward_b;
   end
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_cmul (
+  // the multiplier returns the negated product, which the accumulator adds
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24), .NEGATE(1'b1)) u_cmul (
     .clk        (clk),
     .mode       (mode),
-    .negate     (1'b0),
+    .negate     (1'b1),
     .a_re       (a_re),
     .a_im       (a_im),
     .b_re       (b_re),
@@ -414,17 +469,33 @@ module mtx_solve (
     .product_im (product_im)
   );
 
+  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33, taken a stage ahead of the accumulator
   logic signed [47:0] init_re;
   logic signed [47:0] init_im;
 
-  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33
-  assign init_re = forward_c ? (48'(h_re[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_re[row_c]) <<< 14);
-  assign init_im = forward_c ? (48'(h_im[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_im[row_c]) <<< 14);
+  always_ff @(posedge clk) begin
+    init_re <= forward_b ? (48'(h_re[row_b]) <<< (5'd18 + 5'(shift))) : (48'(v_re[row_b]) <<< 14);
+    init_im <= forward_b ? (48'(h_im[row_b]) <<< (5'd18 + 5'(shift))) : (48'(v_im[row_b]) <<< 14);
+  end
+
+  function automatic logic [47:0] prefix_sum(input logic [47:0] x, input logic [47:0] y);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < 48; distance *= 2) begin
+      for (int i = 47; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[46:0], 1'b0};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (valid_c) begin
-      acc_re[select_c] <= (init_c ? init_re : acc_re[select_c]) - 48'(product_re);
-      acc_im[select_c] <= (init_c ? init_im : acc_im[select_c]) - 48'(product_im);
+      acc_re[select_c] <= prefix_sum(init_c ? init_re : acc_re[select_c], 48'(product_re));
+      acc_im[select_c] <= prefix_sum(init_c ? init_im : acc_im[select_c], 48'(product_im));
     end
   end
 
@@ -581,39 +652,51 @@ module mtx_solve (
   assign rsqrt_valid = (phase == RECIPROCAL) && (g_count == 4'd8);
   assign rsqrt_value = (g < 51'h400_0000) ? 51'h400_0000 : g;
 
-  // sinr of the prb, g at 2^(normalize - 2 shift - 25)
+  // sinr of the prb, g at 2^(normalize - 2 shift - 25); the shift is settled long before g, and the rounding,
+  // narrowing and minimum take one cycle each
   logic [5:0]  sinr_shift;
+  logic [53:0] sinr_half;
   logic [53:0] sinr_rounded;
   logic [53:0] sinr_value;
   logic        sinr_step;
+  logic        sinr_compare;
   logic [15:0] prb_sinr;
 
-  assign sinr_shift = 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+  always_ff @(posedge clk) begin
+    sinr_shift <= 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+    sinr_half <= 54'd1 << (6'd24 + {1'b0, shift, 1'b0} - {1'b0, normalize_q});
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sinr_step <= 1'b0;
+      sinr_compare <= 1'b0;
     end
     else begin
       sinr_step <= rsqrt_valid;
+      sinr_compare <= sinr_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rsqrt_valid) begin
-      sinr_rounded <= 54'(g) + (54'd1 << (sinr_shift - 6'd1));
+      sinr_rounded <= 54'(g) + sinr_half;
     end
   end
 
   assign sinr_value = sinr_rounded >> sinr_shift;
 
-  assign prb_sinr = (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+  always_ff @(posedge clk) begin
+    if (sinr_step) begin
+      prb_sinr <= (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       sinr_min <= 16'hffff;
     end
-    else if (sinr_step && prb_sinr < sinr_min) begin
+    else if (sinr_compare && prb_sinr < sinr_min) begin
       sinr_min <= prb_sinr;
     end
     else if (phase == MAGNITUDE && magnitude_or == 16'd0) begin
@@ -714,8 +797,8 @@ module mtx_solve (
     end
   end
 
-  assign write_valid = (phase == WRITE);
-  assign write_addr = {slot, prb[3:0]};
+  assign write_valid = writing;
+  assign write_addr = address;
   assign write_exponent = block_exponent;
 
 endmodule
