@@ -59,11 +59,11 @@ module mtx_cmul #(
     end
   end
 
-  // signs of the terms rr, ii, ri, ir, decoded beside the partial products
-  logic       negate_rr;
-  logic       negate_ii;
-  logic       negate_ri;
-  logic       negate_ir;
+  // signs of the terms rr, ii, ri, ir, decoded beside the partial products, one copy for each row of a term
+  logic [1:0] negate_rr;
+  logic [1:0] negate_ii;
+  logic [1:0] negate_ri;
+  logic [1:0] negate_ir;
   logic [1:0] term_mode;
   logic       term_negate;
 
@@ -72,29 +72,18 @@ module mtx_cmul #(
 
   if (MODE < 0 || NEGATE) begin : g_sign
     always_ff @(posedge clk) begin
-      negate_rr <= term_negate;
-      negate_ii <= (term_mode == PLAIN) ^ term_negate;
-      negate_ri <= (term_mode == CONJ_B) ^ term_negate;
-      negate_ir <= (term_mode == CONJ_A) ^ term_negate;
+      negate_rr <= {2{term_negate}};
+      negate_ii <= {2{(term_mode == PLAIN) ^ term_negate}};
+      negate_ri <= {2{(term_mode == CONJ_B) ^ term_negate}};
+      negate_ir <= {2{(term_mode == CONJ_A) ^ term_negate}};
     end
   end
   else begin : g_fixed
-    assign negate_rr = 1'b0;
-    assign negate_ii = (term_mode == PLAIN);
-    assign negate_ri = (term_mode == CONJ_B);
-    assign negate_ir = (term_mode == CONJ_A);
+    assign negate_rr = '0;
+    assign negate_ii = {2{term_mode == PLAIN}};
+    assign negate_ri = {2{term_mode == CONJ_B}};
+    assign negate_ir = {2{term_mode == CONJ_A}};
   end
-
-  // a negated term enters as the complement of both rows plus two
-  logic [WIDTH-1:0] mask_rr;
-  logic [WIDTH-1:0] mask_ii;
-  logic [WIDTH-1:0] mask_ri;
-  logic [WIDTH-1:0] mask_ir;
-
-  assign mask_rr = {WIDTH{negate_rr}};
-  assign mask_ii = {WIDTH{negate_ii}};
-  assign mask_ri = {WIDTH{negate_ri}};
-  assign mask_ir = {WIDTH{negate_ir}};
 
   // the sums are written out as carry-save adders and a parallel-prefix adder, which synthesis keeps
   function automatic logic [WIDTH-1:0] prefix_sum(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y);
@@ -127,11 +116,14 @@ module mtx_cmul #(
     return prefix_sum(s3, c3);
   endfunction
 
+  // a negated term enters as the complement of both rows plus two
   always_ff @(posedge clk) begin
-    product_re <= sum_of_five(sum[0] ^ mask_rr, carry[0] ^ mask_rr, sum[1] ^ mask_ii, carry[1] ^ mask_ii,
-                              WIDTH'({negate_rr & negate_ii, negate_rr ^ negate_ii, 1'b0}));
-    product_im <= sum_of_five(sum[2] ^ mask_ri, carry[2] ^ mask_ri, sum[3] ^ mask_ir, carry[3] ^ mask_ir,
-                              WIDTH'({negate_ri & negate_ir, negate_ri ^ negate_ir, 1'b0}));
+    product_re <= sum_of_five(sum[0] ^ {WIDTH{negate_rr[0]}}, carry[0] ^ {WIDTH{negate_rr[1]}},
+                              sum[1] ^ {WIDTH{negate_ii[0]}}, carry[1] ^ {WIDTH{negate_ii[1]}},
+                              WIDTH'({negate_rr[0] & negate_ii[0], negate_rr[0] ^ negate_ii[0], 1'b0}));
+    product_im <= sum_of_five(sum[2] ^ {WIDTH{negate_ri[0]}}, carry[2] ^ {WIDTH{negate_ri[1]}},
+                              sum[3] ^ {WIDTH{negate_ir[0]}}, carry[3] ^ {WIDTH{negate_ir[1]}},
+                              WIDTH'({negate_ri[0] & negate_ir[0], negate_ri[0] ^ negate_ir[0], 1'b0}));
   end
 
 endmodule

@@ -618,6 +618,7 @@ module mtx_engine
 
   // triangular solves and weights
   logic         write_valid;
+  logic         write_hold;
   logic [5:0]   write_addr;
   logic [255:0] write_data;
   logic [5:0]   write_exponent;
@@ -658,6 +659,7 @@ module mtx_engine
     .rsqrt_out_exponent (rsqrt_out_exponent),
     .rsqrt_out_root     (rsqrt_out_root),
     .write_valid        (write_valid),
+    .write_hold         (write_hold),
     .write_addr         (write_addr),
     .write_data         (write_data),
     .write_exponent     (write_exponent)
@@ -670,7 +672,7 @@ module mtx_engine
   logic [5:0] read_exponent;
   logic [1:0] read_pending;
 
-  assign w_rd_grant = w_rd_req & ~write_valid;
+  assign w_rd_grant = w_rd_req & ~write_hold;
 
   sram_64x256 u_weights (
     .clk     (clk),

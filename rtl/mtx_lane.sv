@@ -190,6 +190,46 @@ module mtx_lane #(
     end
   end
 
+  // hop settings of this lane, taken at the start of each pass
+  logic [3:0]          shift_average;
+  logic [4:0]          shift_normalize;
+  logic [23:0]         load;
+  logic [39:0]         round_positive;
+  logic [39:0]         round_negative;
+
+  // the factor bank is copied a cycle late, which is before the first pass reads it
+  logic                bank_factor;
+
+  always_ff @(posedge clk) begin
+    bank_factor <= factor_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (norm_start) begin
+      shift_average <= cov_shift;
+      shift_normalize <= normalize;
+      load <= diag_load;
+      round_positive <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1));
+      round_negative <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1)) - 40'd1;
+    end
+  end
+
+  // the wide sums are written as parallel-prefix adders, which synthesis keeps
+  function automatic logic [46:0] prefix_sum(input logic [46:0] x, input logic [46:0] y, input logic carry);
+    logic [46:0] generate_bits;
+    logic [46:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry);
+    for (int distance = 1; distance < 47; distance *= 2) begin
+      for (int i = 46; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[45:0], carry};
+  endfunction
+
   // operand stage
   logic [2:0]          op_1;
   logic                valid_1;
@@ -201,8 +241,8 @@ module mtx_lane #(
   logic signed [17:0]  a_im;
   logic signed [17:0]  b_re;
   logic signed [17:0]  b_im;
-  logic signed [39:0]  norm_re_1;
-  logic signed [39:0]  norm_im_1;
+  logic signed [40:0]  norm_re_1;
+  logic signed [40:0]  norm_im_1;
   logic signed [39:0]  bank_re [2][SLOTS];
   logic signed [39:0]  bank_im [2][SLOTS];
   logic [4:0]          issue_slot;
@@ -212,6 +252,17 @@ module mtx_lane #(
   function automatic logic signed [17:0] residual(input logic [191:0] word, input int index);
     return 18'(signed'(word[index*12 +: 12]));
   endfunction
+
+  // averaging rounds as it reads, adding half of the dropped weight, less one for negative values
+  logic signed [39:0]  read_re;
+  logic signed [39:0]  read_im;
+  logic [39:0]         round_re;
+  logic [39:0]         round_im;
+
+  assign read_re = bank_re[bank_factor][norm_slot];
+  assign read_im = bank_im[bank_factor][norm_slot];
+  assign round_re = norm_second ? 40'd0 : (read_re[39] ? round_negative : round_positive);
+  assign round_im = norm_second ? 40'd0 : (read_im[39] ? round_negative : round_positive);
 
   assign issue_slot = issue_norm ? norm_slot : (issue_update ? update_slot : accumulate_slot);
   assign issue_row = POSITIONS[issue_slot*6 +: 3];
@@ -233,11 +284,11 @@ module mtx_lane #(
     first_1 <= vector_first;
     if (issue_norm) begin
       op_1 <= norm_second ? OP_NORMALIZE : OP_AVERAGE;
-      bank_1 <= factor_bank;
+      bank_1 <= bank_factor;
     end
     else if (issue_update) begin
       op_1 <= OP_UPDATE;
-      bank_1 <= factor_bank;
+      bank_1 <= bank_factor;
     end
     else begin
       op_1 <= OP_ACCUMULATE;
@@ -255,8 +306,8 @@ module mtx_lane #(
       b_re <= residual(vector, 2 * vector_col);
       b_im <= residual(vector, 2 * vector_col + 1);
     end
-    norm_re_1 <= bank_re[factor_bank][norm_slot];
-    norm_im_1 <= bank_im[factor_bank][norm_slot];
+    norm_re_1 <= 41'(prefix_sum(47'(read_re), 47'(round_re), 1'b0));
+    norm_im_1 <= 41'(prefix_sum(47'(read_im), 47'(round_im), 1'b0));
   end
 
   // product a * conj(b), negated for updates, two stages
@@ -274,23 +325,6 @@ module mtx_lane #(
     .product_re (product_re),
     .product_im (product_im)
   );
-
-  // hop settings of this lane, taken at the start of each pass
-  logic [3:0]          shift_average;
-  logic [4:0]          shift_normalize;
-  logic [23:0]         load;
-  logic [39:0]         round_positive;
-  logic [39:0]         round_negative;
-
-  always_ff @(posedge clk) begin
-    if (norm_start) begin
-      shift_average <= cov_shift;
-      shift_normalize <= normalize;
-      load <= diag_load;
-      round_positive <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1));
-      round_negative <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1)) - 40'd1;
-    end
-  end
 
   // averaging and normalization, two stages beside the multiplier
   logic [2:0]          op_2;
@@ -320,22 +354,6 @@ module mtx_lane #(
     return value[23:0];
   endfunction
 
-  // the wide sums are written as parallel-prefix adders, which synthesis keeps
-  function automatic logic [46:0] prefix_sum(input logic [46:0] x, input logic [46:0] y, input logic carry);
-    logic [46:0] generate_bits;
-    logic [46:0] propagate_bits;
-    generate_bits = x & y;
-    propagate_bits = x ^ y;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry);
-    for (int distance = 1; distance < 47; distance *= 2) begin
-      for (int i = 46; i >= distance; i--) begin
-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
-      end
-    end
-    return x ^ y ^ {generate_bits[45:0], carry};
-  endfunction
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
@@ -347,13 +365,7 @@ module mtx_lane #(
     end
   end
 
-  // averaging rounds and narrows by the hop's shift, normalization widens by the common shift
-  logic signed [46:0]  rounded_re;
-  logic signed [46:0]  rounded_im;
-
-  assign rounded_re = prefix_sum(47'(norm_re_1), 47'(norm_re_1[39] ? round_negative : round_positive), 1'b0);
-  assign rounded_im = prefix_sum(47'(norm_im_1), 47'(norm_im_1[39] ? round_negative : round_positive), 1'b0);
-
+  // averaging narrows by the hop's shift, normalization widens by the common shift
   always_ff @(posedge clk) begin
     op_2 <= op_1;
     bank_2 <= bank_1;
@@ -361,8 +373,8 @@ module mtx_lane #(
     first_2 <= first_1;
     diagonal_2 <= diagonal_1;
     if (op_1 == OP_AVERAGE) begin
-      norm_re_2 <= rounded_re >>> shift_average;
-      norm_im_2 <= rounded_im >>> shift_average;
+      norm_re_2 <= 47'(norm_re_1 >>> shift_average);
+      norm_im_2 <= 47'(norm_im_1 >>> shift_average);
     end
     else begin
       norm_re_2 <= 47'(norm_re_1) <<< shift_normalize;
@@ -459,8 +471,8 @@ module mtx_lane #(
   assign diagonal_value = diagonal_3;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_entry
-    assign entry_re[s] = bank_re[factor_bank][s];
-    assign entry_im[s] = bank_im[factor_bank][s];
+    assign entry_re[s] = bank_re[bank_factor][s];
+    assign entry_im[s] = bank_im[bank_factor][s];
   end
 
 endmodule

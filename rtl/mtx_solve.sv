@@ -46,6 +46,7 @@ module mtx_solve (
 
   // weights
   output logic                write_valid,
+  output logic                write_hold,
   output logic [5:0]          write_addr,
   output logic [255:0]        write_data,
   output logic [5:0]          write_exponent
@@ -260,9 +261,10 @@ module mtx_solve (
     endcase
   end
 
-  // the port strobes come straight from registers
+  // the port strobes come straight from registers, the write strobe twice because it also enables the exponents
   logic fetching;
   logic writing;
+  logic writing_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,6 +273,7 @@ module mtx_solve (
       forward <= 1'b0;
       fetching <= 1'b0;
       writing <= 1'b0;
+      writing_port <= 1'b0;
     end
     else begin
       phase <= phase_next;
@@ -278,13 +281,15 @@ module mtx_solve (
       forward <= (phase_next == FORWARD);
       fetching <= (phase_next == FETCH);
       writing <= (phase_next == WRITE);
+      writing_port <= (phase_next == WRITE);
     end
   end
 
   assign busy = (phase != IDLE);
 
-  // the memory address is a register of its own beside the prb counter
+  // the memory address has registers of its own beside the prb counter, one for each port
   logic [5:0] address;
+  logic [5:0] request_address;
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
@@ -293,16 +298,18 @@ module mtx_solve (
       slot <= est_slot;
       normalize_q <= normalize;
       address <= {est_slot, 4'd0};
+      request_address <= {est_slot, 4'd0};
     end
     else if (phase == WRITE) begin
       prb <= prb + 5'd1;
       address <= {slot, prb[3:0] + 4'd1};
+      request_address <= {slot, prb[3:0] + 4'd1};
     end
   end
 
   // channel estimate and its normalization shift
   assign h_rd_req = fetching;
-  assign h_rd_addr = address;
+  assign h_rd_addr = request_address;
 
   // bit i is set when the magnitude is at least 2^i; for a negative value the complement is one less than the
   // magnitude, so a run of ones below bit i also counts, and no carry chain is needed
@@ -334,12 +341,11 @@ module mtx_solve (
     end
   end
 
-  logic [15:0] magnitude_next;
-
+  // the estimate is registered as it arrives and measured in the next cycle
   always_comb begin
-    magnitude_next = '0;
+    magnitude_or = '0;
     for (int b = 0; b < 8; b++) begin
-      magnitude_next |= magnitude_range(h_rd_data[32*b +: 16]) | magnitude_range(h_rd_data[32*b+16 +: 16]);
+      magnitude_or |= magnitude_range(h_re[b]) | magnitude_range(h_im[b]);
     end
   end
 
@@ -353,9 +359,6 @@ module mtx_solve (
   end
 
   always_ff @(posedge clk) begin
-    if (phase == RECEIVE && h_rd_valid) begin
-      magnitude_or <= magnitude_next;
-    end
     if (phase == MAGNITUDE) begin
       shift <= (leading >= 5'd14) ? 4'd0 : 4'(5'd14 - leading);
     end
@@ -392,7 +395,6 @@ module mtx_solve (
   logic signed [42:0]  product_im;
   logic signed [47:0]  acc_re [2];
   logic signed [47:0]  acc_im [2];
-  logic [5:0]          entry;
 
   // the forward solve reads L(row, c) for c < row and the backward solve L(c, row) for c > row, so both read
   // entry (max, min) of row and column, looked up in a table
@@ -408,7 +410,17 @@ module mtx_solve (
 
   localparam logic [8*8*6-1:0] ENTRIES = entry_table();
 
-  assign entry = ENTRIES[{row, op_column}*6 +: 6];
+  // the entries of the current row are registered beside it; a row begins with its right-hand side load, which
+  // reads no entry, so the copy is current when the first product needs it
+  logic signed [17:0]  cross_re [8];
+  logic signed [17:0]  cross_im [8];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      cross_re[c] <= factor_re[ENTRIES[{row, 3'(c)}*6 +: 6]];
+      cross_im[c] <= factor_im[ENTRIES[{row, 3'(c)}*6 +: 6]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -434,8 +446,8 @@ module mtx_solve (
       a_im <= '0;
     end
     else begin
-      a_re <= factor_re[entry];
-      a_im <= factor_im[entry];
+      a_re <= cross_re[op_column];
+      a_im <= cross_im[op_column];
     end
     // a right-hand side load multiplies zeros, so no stale operand reaches the accumulator
     if (op_init) begin
@@ -798,6 +810,7 @@ module mtx_solve (
   end
 
   assign write_valid = writing;
+  assign write_hold = writing_port;
   assign write_addr = address;
   assign write_exponent = block_exponent;
 
