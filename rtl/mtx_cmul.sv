@@ -42,6 +42,7 @@ module mtx_cmul #(
         .clk     (clk),
         .a       (b),
         .b       (a),
+        .addend  ('0),
         .sum     (sum[t]),
         .carry   (carry[t]),
         .product (unused)
@@ -52,6 +53,7 @@ module mtx_cmul #(
         .clk     (clk),
         .a       (a),
         .b       (b),
+        .addend  ('0),
         .sum     (sum[t]),
         .carry   (carry[t]),
         .product (unused)

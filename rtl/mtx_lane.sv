@@ -190,11 +190,9 @@ module mtx_lane #(
     end
   end
 
-  // hop settings of this lane, taken at the start of each pass
+  // shifts of the hop, copied into each lane at the start of each pass
   logic [3:0]          shift_average;
   logic [4:0]          shift_normalize;
-  logic [23:0]         load;
-  logic [39:0]         round_positive;
   logic [39:0]         round_negative;
 
   // the factor bank is copied a cycle late, which is before the first pass reads it
@@ -208,11 +206,10 @@ module mtx_lane #(
     if (norm_start) begin
       shift_average <= cov_shift;
       shift_normalize <= normalize;
-      load <= diag_load;
-      round_positive <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1));
-      round_negative <= (cov_shift == 4'd0) ? 40'd0 : (40'd1 << (cov_shift - 4'd1)) - 40'd1;
     end
   end
+
+  assign round_negative = (shift_average == 4'd0) ? 40'd0 : (40'd1 << (shift_average - 4'd1)) - 40'd1;
 
   // the wide sums are written as parallel-prefix adders, which synthesis keeps
   function automatic logic [46:0] prefix_sum(input logic [46:0] x, input logic [46:0] y, input logic carry);
@@ -253,16 +250,43 @@ module mtx_lane #(
     return 18'(signed'(word[index*12 +: 12]));
   endfunction
 
-  // averaging rounds as it reads, adding half of the dropped weight, less one for negative values
+  // averaging rounds as it reads; half of the dropped weight less one for negative values is added as the weight
+  // less one and a carry into the lowest bit for values that are not negative
+  logic [SLOTS-1:0]    read_select [4][2];
   logic signed [39:0]  read_re;
   logic signed [39:0]  read_im;
-  logic [39:0]         round_re;
-  logic [39:0]         round_im;
+  logic [39:0]         round;
+  logic                rounding;
 
-  assign read_re = bank_re[bank_factor][norm_slot];
-  assign read_im = bank_im[bank_factor][norm_slot];
-  assign round_re = norm_second ? 40'd0 : (read_re[39] ? round_negative : round_positive);
-  assign round_im = norm_second ? 40'd0 : (read_im[39] ? round_negative : round_positive);
+  // four copies of the select, one for each half of each part, because each bit drives a whole word
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (norm_start) begin
+          read_select[q][b] <= SLOTS'(factor_bank == 1'(b));
+        end
+        else if (issue_norm) begin
+          read_select[q][b] <= read_select[q][b] << 1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    read_re = '0;
+    read_im = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        read_re[19:0] |= bank_re[b][t][19:0] & {20{read_select[0][b][t]}};
+        read_re[39:20] |= bank_re[b][t][39:20] & {20{read_select[1][b][t]}};
+        read_im[19:0] |= bank_im[b][t][19:0] & {20{read_select[2][b][t]}};
+        read_im[39:20] |= bank_im[b][t][39:20] & {20{read_select[3][b][t]}};
+      end
+    end
+  end
+
+  assign rounding = ~norm_second & (shift_average != 4'd0);
+  assign round = rounding ? round_negative : 40'd0;
 
   assign issue_slot = issue_norm ? norm_slot : (issue_update ? update_slot : accumulate_slot);
   assign issue_row = POSITIONS[issue_slot*6 +: 3];
@@ -306,8 +330,8 @@ module mtx_lane #(
       b_re <= residual(vector, 2 * vector_col);
       b_im <= residual(vector, 2 * vector_col + 1);
     end
-    norm_re_1 <= 41'(prefix_sum(47'(read_re), 47'(round_re), 1'b0));
-    norm_im_1 <= 41'(prefix_sum(47'(read_im), 47'(round_im), 1'b0));
+    norm_re_1 <= 41'(prefix_sum(47'(read_re), 47'(round), rounding & ~read_re[39]));
+    norm_im_1 <= 41'(prefix_sum(47'(read_im), 47'(round), rounding & ~read_im[39]));
   end
 
   // product a * conj(b), negated for updates, two stages
@@ -340,13 +364,14 @@ module mtx_lane #(
   logic [4:0]          slot_3;
   logic                keep_2;
   logic                load_3;
+  logic                widen_3;
+  logic                loaded_3;
   logic                count_3;
   logic [SLOTS-1:0]    write_3 [2];
   logic [SLOTS-1:0]    read_re_3 [2];
   logic [SLOTS-1:0]    read_im_3 [2];
-  logic signed [39:0]  load_re_3;
-  logic signed [39:0]  load_im_3;
-  logic [22:0]         diagonal_3;
+  logic signed [23:0]  load_re_3;
+  logic signed [23:0]  load_im_3;
 
   function automatic logic signed [23:0] saturate24(input logic signed [46:0] value);
     if (value > 47'sd8388607) return 24'sh7fffff;
@@ -392,7 +417,7 @@ module mtx_lane #(
   assign narrow_im = saturate24(norm_im_2);
 
   // a diagonal outside [0, 2^23) saturates, and then the load clamps it, so the load is added beside the saturation
-  assign loaded = prefix_sum(47'(norm_re_2[22:0]), 47'(load), 1'b0);
+  assign loaded = prefix_sum(47'(norm_re_2[22:0]), 47'(diag_load), 1'b0);
   assign diagonal = ((norm_re_2[46:23] != '0) || (loaded[24:23] != 2'b00)) ? 23'h7fffff : loaded[22:0];
 
   assign keep_2 = ((op_2 == OP_ACCUMULATE) & ~first_2) | (op_2 == OP_UPDATE);
@@ -401,6 +426,8 @@ module mtx_lane #(
     bank_3 <= bank_2;
     slot_3 <= slot_2;
     load_3 <= (op_2 == OP_AVERAGE) | (op_2 == OP_NORMALIZE);
+    widen_3 <= (op_2 == OP_NORMALIZE);
+    loaded_3 <= valid_2 & (op_2 == OP_AVERAGE) & diagonal_2;
     count_3 <= valid_2 & ((op_2 == OP_UPDATE) | (op_2 == OP_NORMALIZE));
     for (int b = 0; b < 2; b++) begin
       for (int t = 0; t < SLOTS; t++) begin
@@ -409,15 +436,8 @@ module mtx_lane #(
         read_im_3[b][t] <= keep_2 & (bank_2 == 1'(b)) & (slot_2 == 5'(t));
       end
     end
-    if (op_2 == OP_AVERAGE) begin
-      load_re_3 <= diagonal_2 ? 40'(diagonal) : 40'(narrow_re);
-      load_im_3 <= 40'(narrow_im);
-    end
-    else begin
-      load_re_3 <= 40'(narrow_re) <<< 11;
-      load_im_3 <= 40'(narrow_im) <<< 11;
-    end
-    diagonal_3 <= (valid_2 & (op_2 == OP_AVERAGE) & diagonal_2) ? diagonal : 23'd0;
+    load_re_3 <= (op_2 == OP_AVERAGE && diagonal_2) ? {1'b0, diagonal} : narrow_re;
+    load_im_3 <= narrow_im;
   end
 
   // accumulate loop, one cycle from the bank through the adder back into the bank
@@ -439,8 +459,21 @@ module mtx_lane #(
     end
   end
 
-  assign addend_re = load_3 ? load_re_3 : 40'(product_re);
-  assign addend_im = load_3 ? load_im_3 : 40'(product_im);
+  // a loaded entry is the narrowed value, placed at 2^-34 by the normalization pass
+  always_comb begin
+    if (!load_3) begin
+      addend_re = 40'(product_re);
+      addend_im = 40'(product_im);
+    end
+    else if (widen_3) begin
+      addend_re = 40'(load_re_3) <<< 11;
+      addend_im = 40'(load_im_3) <<< 11;
+    end
+    else begin
+      addend_re = 40'(load_re_3);
+      addend_im = 40'(load_im_3);
+    end
+  end
   assign next_re = 40'(prefix_sum(47'(current_re), 47'(addend_re), 1'b0));
   assign next_im = 40'(prefix_sum(47'(current_im), 47'(addend_im), 1'b0));
 
@@ -468,7 +501,7 @@ module mtx_lane #(
   assign write_valid = valid_3;
   assign write_slot = slot_3;
   assign write_count = count_3;
-  assign diagonal_value = diagonal_3;
+  assign diagonal_value = loaded_3 ? load_re_3[22:0] : 23'd0;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_entry
     assign entry_re[s] = bank_re[bank_factor][s];

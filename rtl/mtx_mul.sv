@@ -7,6 +7,7 @@ module mtx_mul #(
   input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
   input  logic signed [B_WIDTH-1:0]         b,
+  input  logic [WIDTH-1:0]                  addend,
   output logic [WIDTH-1:0]                  sum,
   output logic [WIDTH-1:0]                  carry,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -104,9 +105,21 @@ module mtx_mul #(
     return x ^ y ^ {generate_bits[WIDTH-2:0], 1'b0};
   endfunction
 
+  // with RESOLVE the product comes out with addend added, which takes a rounding offset without an adder of its own
   if (RESOLVE) begin : g_resolve
+    logic [WIDTH-1:0] addend_q;
+    logic [WIDTH-1:0] row_sum;
+    logic [WIDTH-1:0] row_carry;
+
     always_ff @(posedge clk) begin
-      product <= (A_WIDTH+B_WIDTH)'(prefix_sum(sum, carry));
+      addend_q <= addend;
+    end
+
+    assign row_sum = sum ^ carry ^ addend_q;
+    assign row_carry = ((sum & carry) | (sum & addend_q) | (carry & addend_q)) << 1;
+
+    always_ff @(posedge clk) begin
+      product <= (A_WIDTH+B_WIDTH)'(prefix_sum(row_sum, row_carry));
     end
   end
   else begin : g_rows

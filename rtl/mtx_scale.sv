@@ -40,18 +40,16 @@ module mtx_scale #(
     return value[23:0];
   endfunction
 
-  function automatic logic signed [23:0] round_out(input logic signed [41:0] value, input logic factor_width);
-    logic signed [41:0] sum;
+  // the multiplier adds the rounding offset, so the output only shifts and saturates
+  function automatic logic signed [23:0] narrow_out(input logic signed [41:0] value, input logic factor_width);
     logic signed [41:0] result;
     if (factor_width) begin
-      sum = value + 42'sh000_0040_0000 - 42'(value[41]);
-      result = sum >>> 23;
+      result = value >>> 23;
       if (result > 42'sd131071) return 24'sd131071;
       if (result < -42'sd131072) return -24'sd131072;
       return result[23:0];
     end
-    sum = value + 42'sh000_0001_0000 - 42'(value[41]);
-    result = sum >>> 17;
+    result = value >>> 17;
     if (result > 42'sd8388607) return 24'sh7fffff;
     if (result < -42'sd8388608) return 24'sh800000;
     return result[23:0];
@@ -102,10 +100,23 @@ module mtx_scale #(
   // the mantissa of a value is due one cycle after its tag shows here
   assign mantissa_tag = tag[1];
 
+  // rounding offset of the output, half of the dropped weight less one for a negative product, whose sign is
+  // that of the narrowed value unless the mantissa is zero
+  logic        mantissa_zero;
+  logic [41:0] offset_re;
+  logic [41:0] offset_im;
+
+  assign mantissa_zero = (mantissa == 17'd0);
+  assign offset_re = (factor[2] ? 42'h000_0040_0000 : 42'h000_0001_0000) - 42'(narrow_re[23] & ~mantissa_zero);
+  assign offset_im = (factor[2] ? 42'h000_0040_0000 : 42'h000_0001_0000) - 42'(narrow_im[23] & ~mantissa_zero);
+
   mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_re (
     .clk     (clk),
     .a       (narrow_re),
     .b       ($signed({1'b0, mantissa})),
+    .addend  (offset_re),
+    .sum     (),
+    .carry   (),
     .product (product_re)
   );
 
@@ -113,13 +124,16 @@ module mtx_scale #(
     .clk     (clk),
     .a       (narrow_im),
     .b       ($signed({1'b0, mantissa})),
+    .addend  (offset_im),
+    .sum     (),
+    .carry   (),
     .product (product_im)
   );
 
-  // output rounding, 18-bit factor entries or 24-bit solve values; the consumer registers the result
+  // output, 18-bit factor entries or 24-bit solve values; the consumer registers the result
   assign out_valid = valid[4];
-  assign out_re = round_out(product_re, factor[4]);
-  assign out_im = round_out(product_im, factor[4]);
+  assign out_re = narrow_out(product_re, factor[4]);
+  assign out_im = narrow_out(product_im, factor[4]);
   assign out_tag = tag[4];
 
 endmodule

@@ -87,6 +87,7 @@ module mtx_solve (
   logic signed [15:0]  h_re [8];
   logic signed [15:0]  h_im [8];
   logic [15:0]         magnitude_or;
+  logic                h_zero;
   logic [3:0]          shift;
   logic signed [23:0]  v_re [8];
   logic signed [23:0]  v_im [8];
@@ -204,7 +205,7 @@ module mtx_solve (
         end
       end
       MAGNITUDE: begin
-        phase_next = (magnitude_or == 16'd0) ? WRITE : FORWARD;
+        phase_next = (h_zero) ? WRITE : FORWARD;
       end
       FORWARD: begin
         if (issue && op_scale && row == 3'd7) begin
@@ -341,7 +342,14 @@ module mtx_solve (
     end
   end
 
-  // the estimate is registered as it arrives and measured in the next cycle
+  // the estimate is registered as it arrives and measured in the next cycle, where its zero test needs no range
+  always_comb begin
+    h_zero = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      h_zero &= (h_re[b] == 16'd0) & (h_im[b] == 16'd0);
+    end
+  end
+
   always_comb begin
     magnitude_or = '0;
     for (int b = 0; b < 8; b++) begin
@@ -351,11 +359,13 @@ module mtx_solve (
 
   logic [4:0] leading;
 
+  // the range code is a run of ones from bit 0, so its top one is found by halving
   always_comb begin
-    leading = '0;
-    for (int b = 0; b < 16; b++) begin
-      if (magnitude_or[b]) leading = 5'(b);
-    end
+    leading[4] = 1'b0;
+    leading[3] = magnitude_or[8];
+    leading[2] = magnitude_or[{leading[3], 3'b100}];
+    leading[1] = magnitude_or[{leading[3:2], 2'b10}];
+    leading[0] = magnitude_or[{leading[3:1], 1'b1}];
   end
 
   always_ff @(posedge clk) begin
@@ -561,8 +571,24 @@ module mtx_solve (
   assign out_row = scale_out_tag[5:3];
   assign out_kind = scale_out_tag[8:6];
 
-  function automatic logic [23:0] magnitude24(input logic signed [23:0] value);
-    return value[23] ? 24'(-value) : 24'(value);
+  // the same range code as for the estimate, for the 24-bit weights
+  function automatic logic [23:0] magnitude_range24(input logic signed [23:0] value);
+    logic [23:0] ones;
+    logic [23:0] range;
+    logic        above;
+    logic        below;
+    ones = value[23] ? ~value : value;
+    above = 1'b0;
+    for (int b = 23; b >= 0; b--) begin
+      above |= ones[b];
+      range[b] = above;
+    end
+    below = value[23];
+    for (int b = 0; b < 24; b++) begin
+      range[b] |= below;
+      below &= ones[b];
+    end
+    return range;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -649,13 +675,27 @@ module mtx_solve (
     .product_im (square_unused)
   );
 
+  function automatic logic [50:0] prefix_sum51(input logic [50:0] x, input logic [50:0] y);
+    logic [50:0] generate_bits;
+    logic [50:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < 51; distance *= 2) begin
+      for (int i = 50; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[49:0], 1'b0};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (phase == MAGNITUDE) begin
       g <= '0;
       g_count <= '0;
     end
     else if (square_valid_c) begin
-      g <= g + 51'(square_sum);
+      g <= prefix_sum51(g, 51'(square_sum));
       g_count <= g_count + 4'd1;
     end
   end
@@ -676,8 +716,9 @@ module mtx_solve (
 
   always_ff @(posedge clk) begin
     sinr_shift <= 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
-    sinr_half <= 54'd1 << (6'd24 + {1'b0, shift, 1'b0} - {1'b0, normalize_q});
   end
+
+  assign sinr_half = 54'd1 << (sinr_shift - 6'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -711,7 +752,7 @@ module mtx_solve (
     else if (sinr_compare && prb_sinr < sinr_min) begin
       sinr_min <= prb_sinr;
     end
-    else if (phase == MAGNITUDE && magnitude_or == 16'd0) begin
+    else if (phase == MAGNITUDE && h_zero) begin
       sinr_min <= '0;
     end
   end
@@ -729,7 +770,7 @@ module mtx_solve (
       w_or <= '0;
     end
     else if (scale_out_valid && out_kind == KIND_W) begin
-      w_or <= w_or | magnitude24(scale_out_re) | magnitude24(scale_out_im);
+      w_or <= w_or | magnitude_range24(scale_out_re) | magnitude_range24(scale_out_im);
     end
   end
 

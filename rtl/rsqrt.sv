@@ -111,6 +111,9 @@ module rsqrt (
     .clk     (clk),
     .a       ($signed({1'b0, mantissa_q})),
     .b       ($signed({1'b0, cube})),
+    .addend  ('0),
+    .sum     (),
+    .carry   (),
     .product (product)
   );
 

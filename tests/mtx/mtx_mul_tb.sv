@@ -7,15 +7,20 @@ module mtx_mul_tb;
 
   always #1 clk = ~clk;
 
-  // the shapes of the engine: column scaling, Newton step, lane with its negation, solver
+  // the shapes of the engine: column scaling with its rounding offset, Newton step, lane and solver with their negation, and a narrow one
   logic signed [23:0] scale_a;
   logic signed [17:0] scale_b;
   logic signed [41:0] scale_product;
+  logic [41:0]        scale_addend;
   logic signed [24:0] newton_a;
   logic signed [18:0] newton_b;
   logic signed [43:0] newton_product;
+  logic signed [7:0]  narrow_a;
+  logic signed [17:0] narrow_b;
+  logic signed [25:0] narrow_product;
   logic [1:0]         mode;
   logic               lane_negate;
+  logic               solve_negate;
   logic signed [17:0] lane_a_re;
   logic signed [17:0] lane_a_im;
   logic signed [17:0] lane_b_re;
@@ -33,6 +38,7 @@ module mtx_mul_tb;
     .clk     (clk),
     .a       (scale_a),
     .b       (scale_b),
+    .addend  (scale_addend),
     .sum     (),
     .carry   (),
     .product (scale_product)
@@ -42,9 +48,20 @@ module mtx_mul_tb;
     .clk     (clk),
     .a       (newton_a),
     .b       (newton_b),
+    .addend  ('0),
     .sum     (),
     .carry   (),
     .product (newton_product)
+  );
+
+  mtx_mul #(.A_WIDTH(8), .B_WIDTH(18)) u_narrow (
+    .clk     (clk),
+    .a       (narrow_a),
+    .b       (narrow_b),
+    .addend  ('0),
+    .sum     (),
+    .carry   (),
+    .product (narrow_product)
   );
 
   mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2), .NEGATE(1'b1)) u_lane (
@@ -59,10 +76,10 @@ module mtx_mul_tb;
     .product_im (lane_im)
   );
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_solve (
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24), .NEGATE(1'b1)) u_solve (
     .clk        (clk),
     .mode       (mode),
-    .negate     (1'b0),
+    .negate     (solve_negate),
     .a_re       (solve_a_re),
     .a_im       (solve_a_im),
     .b_re       (solve_b_re),
@@ -113,7 +130,8 @@ module mtx_mul_tb;
       if (filled[1]) begin
         if (scale_product !== 42'(expected[1][0]) || newton_product !== 44'(expected[1][1])
             || lane_re !== 37'(expected[1][2]) || lane_im !== 37'(expected[1][3])
-            || solve_re !== 43'(expected[1][4]) || solve_im !== 43'(expected[1][5])) begin
+            || solve_re !== 43'(expected[1][4]) || solve_im !== 43'(expected[1][5])
+            || narrow_product !== 26'(expected[1][6])) begin
           if (errors < 10) begin
             $error("products %0d %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d %0d", scale_product,
                    newton_product, lane_re, lane_im, solve_re, solve_im, expected[1][0], expected[1][1],
@@ -124,8 +142,11 @@ module mtx_mul_tb;
       end
       scale_a = 24'(pick(24));
       scale_b = 18'(pick(18));
+      scale_addend = 42'(pick(42));
       newton_a = 25'(pick(25));
       newton_b = 19'(pick(19));
+      narrow_a = 8'(pick(8));
+      narrow_b = 18'(pick(18));
       lane_a_re = 18'(pick(18));
       lane_a_im = 18'(pick(18));
       lane_b_re = 18'(pick(18));
@@ -136,14 +157,16 @@ module mtx_mul_tb;
       solve_b_im = 24'(pick(24));
       mode = 2'($urandom_range(0, 2));
       lane_negate = 1'($urandom_range(0, 1));
+      solve_negate = 1'($urandom_range(0, 1));
       expected[1] = expected[0];
       filled[1] = filled[0];
-      expected[0][0] = longint'(scale_a) * longint'(scale_b);
+      expected[0][0] = longint'(scale_a) * longint'(scale_b) + longint'(scale_addend);
       expected[0][1] = longint'(newton_a) * longint'(newton_b);
+      expected[0][6] = longint'(narrow_a) * longint'(narrow_b);
       expected[0][2] = complex_re(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2) * (lane_negate ? -1 : 1);
       expected[0][3] = complex_im(lane_a_re, lane_a_im, lane_b_re, lane_b_im, 2) * (lane_negate ? -1 : 1);
-      expected[0][4] = complex_re(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
-      expected[0][5] = complex_im(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode));
+      expected[0][4] = complex_re(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode)) * (solve_negate ? -1 : 1);
+      expected[0][5] = complex_im(solve_a_re, solve_a_im, solve_b_re, solve_b_im, int'(mode)) * (solve_negate ? -1 : 1);
       filled[0] = 1'b1;
     end
     if (errors == 0) passed++;
