@@ -770,11 +770,23 @@ Y = min(rnd(3 Y0 * 2^24 - m C, 24), 2^17 - 1), so 1 / sqrt(x) = Y * 2^(-17 - h).
 Timing
 ~~~~~~
 
-Multipliers are split by hand into a partial-product stage and a sum stage. The lane pipeline has an operand stage,
-the two multiplier stages and the accumulate stage, in which the entry register feeds the adder and the adder feeds
-the same register, so the loop closes in one cycle. ``rsqrt`` has 7 register stages (input, leading one, normalize,
-seed, two multiplier stages, Newton step). ``mtx_scale`` has 5 (input, rounding offset, narrowing, two multiplier
-stages) and its rounded output is registered by the consumer.
+Every multiplier has two stages. The first reduces the partial products of each real product to two carry-save
+rows, and the second adds the rows of all terms of a result in a carry-save tree and a parallel-prefix adder. The
+sign of each term of a complex product is decoded beside the first stage, and a negated term enters the second stage
+as the complement of its rows. The sums are written out as gates because synthesis otherwise builds ripple adders.
+
+The lane pipeline has an operand stage, the two multiplier stages and the accumulate stage. The operand stage fetches
+the operands of the waiting update and of the waiting residual in parallel, and the issue decision only selects
+between them. The multiplier returns the product negated for an update. In the accumulate stage the entry register
+feeds the adder and the adder feeds the same register, so the loop closes in one cycle. The slot and bank of
+the stage are decoded into one-hot selects a stage earlier. The averaging and normalization passes use the same three
+stages: rounding as the entry is read, the shift, and then saturation with the diagonal load added beside it.
+
+``rsqrt`` has 7 register stages (input, leading one, normalize, seed, two multiplier stages, Newton step).
+``mtx_scale`` has 5 (input, rounding offset, narrowing, two multiplier stages). The multiplier adds the output
+rounding offset in its second stage, so the output only shifts and saturates, and the consumer registers it. The
+mantissa select of a value is registered one cycle ahead of the multiplier, except for a factor entry, whose
+reciprocal is written in the cycle it is used.
 
 For every column the pivot is read in the cycle after its last update, the column's first scaled entry is written
 10 cycles after that update and the next pivot's update is written 4 cycles later, so a column takes 14 cycles.
@@ -785,7 +797,8 @@ Cycle table
 
 The figures are cycles between completions of identical back-to-back hops, with residuals offered on every cycle and
 the command given after each ``res_last``, measured by the unit testbench. One DMRS symbol gives 12 residuals per PRB
-and two give 24.
+and two give 24. The figures move by up to 5 cycles with the seed of the bench, because the bench grants the
+estimates port with random gaps.
 
 .. list-table::
    :header-rows: 1
