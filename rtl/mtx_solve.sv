@@ -46,6 +46,7 @@ module mtx_solve (
 
   // weights
   output logic                write_valid,
+  output logic                write_hold,
   output logic [5:0]          write_addr,
   output logic [255:0]        write_data,
   output logic [5:0]          write_exponent
@@ -86,6 +87,7 @@ module mtx_solve (
   logic signed [15:0]  h_re [8];
   logic signed [15:0]  h_im [8];
   logic [15:0]         magnitude_or;
+  logic                h_zero;
   logic [3:0]          shift;
   logic signed [23:0]  v_re [8];
   logic signed [23:0]  v_im [8];
@@ -112,7 +114,6 @@ module mtx_solve (
   logic                issue;
   logic                forward;
 
-  assign forward = (phase == FORWARD);
 
   // accumulator stages for the ready check
   logic                valid_a;
@@ -181,89 +182,115 @@ module mtx_solve (
   logic [5:0]  block_exponent;
   logic [2:0]  scale_u_row;
 
+  phase_t phase_next;
+  logic   done_next;
+
+  always_comb begin
+    phase_next = phase;
+    done_next = 1'b0;
+    case (phase)
+      IDLE: begin
+        if (start) begin
+          phase_next = FETCH;
+        end
+      end
+      FETCH: begin
+        if (h_rd_grant) begin
+          phase_next = RECEIVE;
+        end
+      end
+      RECEIVE: begin
+        if (h_rd_valid) begin
+          phase_next = MAGNITUDE;
+        end
+      end
+      MAGNITUDE: begin
+        phase_next = (h_zero) ? WRITE : FORWARD;
+      end
+      FORWARD: begin
+        if (issue && op_scale && row == 3'd7) begin
+          phase_next = RECIPROCAL;
+        end
+      end
+      RECIPROCAL: begin
+        if (g_count == 4'd8) begin
+          phase_next = ROOT;
+        end
+      end
+      ROOT: begin
+        if (rsqrt_out_valid) begin
+          phase_next = QUOTIENT;
+        end
+      end
+      QUOTIENT: begin
+        if (q_valid) begin
+          phase_next = SCALE_U;
+        end
+      end
+      SCALE_U: begin
+        if (scale_u_row == 3'd0) begin
+          phase_next = BACKWARD;
+        end
+      end
+      BACKWARD: begin
+        if (issue && op_scale && row == 3'd0) begin
+          phase_next = LENGTH;
+        end
+      end
+      LENGTH: begin
+        if (w_valid == 8'hff) begin
+          phase_next = CONVERT;
+        end
+      end
+      CONVERT: begin
+        if (!convert_active && convert_index == 3'd0) begin
+          phase_next = WRITE;
+        end
+      end
+      WRITE: begin
+        if (prb + 5'd1 == prb_total) begin
+          phase_next = IDLE;
+          done_next = 1'b1;
+        end
+        else begin
+          phase_next = FETCH;
+        end
+      end
+      default: begin
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  // the port strobes come straight from registers, the write strobe twice because it also enables the exponents
+  logic fetching;
+  logic writing;
+  logic writing_port;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       done <= 1'b0;
+      forward <= 1'b0;
+      fetching <= 1'b0;
+      writing <= 1'b0;
+      writing_port <= 1'b0;
     end
     else begin
-      done <= 1'b0;
-      case (phase)
-        IDLE: begin
-          if (start) begin
-            phase <= FETCH;
-          end
-        end
-        FETCH: begin
-          if (h_rd_grant) begin
-            phase <= RECEIVE;
-          end
-        end
-        RECEIVE: begin
-          if (h_rd_valid) begin
-            phase <= MAGNITUDE;
-          end
-        end
-        MAGNITUDE: begin
-          phase <= (magnitude_or == 16'd0) ? WRITE : FORWARD;
-        end
-        FORWARD: begin
-          if (issue && op_scale && row == 3'd7) begin
-            phase <= RECIPROCAL;
-          end
-        end
-        RECIPROCAL: begin
-          if (g_count == 4'd8) begin
-            phase <= ROOT;
-          end
-        end
-        ROOT: begin
-          if (rsqrt_out_valid) begin
-            phase <= QUOTIENT;
-          end
-        end
-        QUOTIENT: begin
-          if (q_valid) begin
-            phase <= SCALE_U;
-          end
-        end
-        SCALE_U: begin
-          if (scale_u_row == 3'd0) begin
-            phase <= BACKWARD;
-          end
-        end
-        BACKWARD: begin
-          if (issue && op_scale && row == 3'd0) begin
-            phase <= LENGTH;
-          end
-        end
-        LENGTH: begin
-          if (w_valid == 8'hff) begin
-            phase <= CONVERT;
-          end
-        end
-        CONVERT: begin
-          if (!convert_active && convert_index == 3'd0) begin
-            phase <= WRITE;
-          end
-        end
-        WRITE: begin
-          if (prb + 5'd1 == prb_total) begin
-            phase <= IDLE;
-            done <= 1'b1;
-          end
-          else begin
-            phase <= FETCH;
-          end
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      phase <= phase_next;
+      done <= done_next;
+      forward <= (phase_next == FORWARD);
+      fetching <= (phase_next == FETCH);
+      writing <= (phase_next == WRITE);
+      writing_port <= (phase_next == WRITE);
     end
   end
 
   assign busy = (phase != IDLE);
+
+  // the memory address has registers of its own beside the prb counter, one for each port
+  logic [5:0] address;
+  logic [5:0] request_address;
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
@@ -271,18 +298,39 @@ module mtx_solve (
       prb_total <= prb_count;
       slot <= est_slot;
       normalize_q <= normalize;
+      address <= {est_slot, 4'd0};
+      request_address <= {est_slot, 4'd0};
     end
     else if (phase == WRITE) begin
       prb <= prb + 5'd1;
+      address <= {slot, prb[3:0] + 4'd1};
+      request_address <= {slot, prb[3:0] + 4'd1};
     end
   end
 
   // channel estimate and its normalization shift
-  assign h_rd_req = (phase == FETCH);
-  assign h_rd_addr = {slot, prb[3:0]};
+  assign h_rd_req = fetching;
+  assign h_rd_addr = request_address;
 
-  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
-    return value[15] ? 16'(-value) : 16'(value);
+  // bit i is set when the magnitude is at least 2^i; for a negative value the complement is one less than the
+  // magnitude, so a run of ones below bit i also counts, and no carry chain is needed
+  function automatic logic [15:0] magnitude_range(input logic signed [15:0] value);
+    logic [15:0] ones;
+    logic [15:0] range;
+    logic        above;
+    logic        below;
+    ones = value[15] ? ~value : value;
+    above = 1'b0;
+    for (int b = 15; b >= 0; b--) begin
+      above |= ones[b];
+      range[b] = above;
+    end
+    below = value[15];
+    for (int b = 0; b < 16; b++) begin
+      range[b] |= below;
+      below &= ones[b];
+    end
+    return range;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -294,28 +342,33 @@ module mtx_solve (
     end
   end
 
-  logic [15:0] magnitude_next;
+  // the estimate is registered as it arrives and measured in the next cycle, where its zero test needs no range
+  always_comb begin
+    h_zero = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      h_zero &= (h_re[b] == 16'd0) & (h_im[b] == 16'd0);
+    end
+  end
 
   always_comb begin
-    magnitude_next = '0;
+    magnitude_or = '0;
     for (int b = 0; b < 8; b++) begin
-      magnitude_next |= magnitude(h_rd_data[32*b +: 16]) | magnitude(h_rd_data[32*b+16 +: 16]);
+      magnitude_or |= magnitude_range(h_re[b]) | magnitude_range(h_im[b]);
     end
   end
 
   logic [4:0] leading;
 
+  // the range code is a run of ones from bit 0, so its top one is found by halving
   always_comb begin
-    leading = '0;
-    for (int b = 0; b < 16; b++) begin
-      if (magnitude_or[b]) leading = 5'(b);
-    end
+    leading[4] = 1'b0;
+    leading[3] = magnitude_or[8];
+    leading[2] = magnitude_or[{leading[3], 3'b100}];
+    leading[1] = magnitude_or[{leading[3:2], 2'b10}];
+    leading[0] = magnitude_or[{leading[3:1], 1'b1}];
   end
 
   always_ff @(posedge clk) begin
-    if (phase == RECEIVE && h_rd_valid) begin
-      magnitude_or <= magnitude_next;
-    end
     if (phase == MAGNITUDE) begin
       shift <= (leading >= 5'd14) ? 4'd0 : 4'(5'd14 - leading);
     end
@@ -352,9 +405,32 @@ module mtx_solve (
   logic signed [42:0]  product_im;
   logic signed [47:0]  acc_re [2];
   logic signed [47:0]  acc_im [2];
-  logic [5:0]          entry;
 
-  assign entry = forward ? 6'(entry_index(int'(row), int'(op_column))) : 6'(entry_index(int'(op_column), int'(row)));
+  // the forward solve reads L(row, c) for c < row and the backward solve L(c, row) for c > row, so both read
+  // entry (max, min) of row and column, looked up in a table
+  function automatic logic [8*8*6-1:0] entry_table();
+    logic [8*8*6-1:0] entries;
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        entries[(r*8+c)*6 +: 6] = 6'((r > c) ? entry_index(r, c) : entry_index(c, r));
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam logic [8*8*6-1:0] ENTRIES = entry_table();
+
+  // the entries of the current row are registered beside it; a row begins with its right-hand side load, which
+  // reads no entry, so the copy is current when the first product needs it
+  logic signed [17:0]  cross_re [8];
+  logic signed [17:0]  cross_im [8];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      cross_re[c] <= factor_re[ENTRIES[{row, 3'(c)}*6 +: 6]];
+      cross_im[c] <= factor_im[ENTRIES[{row, 3'(c)}*6 +: 6]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,8 +456,8 @@ module mtx_solve (
       a_im <= '0;
     end
     else begin
-      a_re <= factor_re[entry];
-      a_im <= factor_im[entry];
+      a_re <= cross_re[op_column];
+      a_im <= cross_im[op_column];
     end
     // a right-hand side load multiplies zeros, so no stale operand reaches the accumulator
     if (op_init) begin
@@ -402,9 +478,11 @@ module mtx_solve (
     forward_c <= forward_b;
   end
 
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24)) u_cmul (
+  // the multiplier returns the negated product, which the accumulator adds
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24), .NEGATE(1'b1)) u_cmul (
     .clk        (clk),
     .mode       (mode),
+    .negate     (1'b1),
     .a_re       (a_re),
     .a_im       (a_im),
     .b_re       (b_re),
@@ -413,17 +491,33 @@ module mtx_solve (
     .product_im (product_im)
   );
 
+  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33, taken a stage ahead of the accumulator
   logic signed [47:0] init_re;
   logic signed [47:0] init_im;
 
-  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33
-  assign init_re = forward_c ? (48'(h_re[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_re[row_c]) <<< 14);
-  assign init_im = forward_c ? (48'(h_im[row_c]) <<< (5'd18 + 5'(shift))) : (48'(v_im[row_c]) <<< 14);
+  always_ff @(posedge clk) begin
+    init_re <= forward_b ? (48'(h_re[row_b]) <<< (5'd18 + 5'(shift))) : (48'(v_re[row_b]) <<< 14);
+    init_im <= forward_b ? (48'(h_im[row_b]) <<< (5'd18 + 5'(shift))) : (48'(v_im[row_b]) <<< 14);
+  end
+
+  function automatic logic [47:0] prefix_sum(input logic [47:0] x, input logic [47:0] y);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < 48; distance *= 2) begin
+      for (int i = 47; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[46:0], 1'b0};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (valid_c) begin
-      acc_re[select_c] <= (init_c ? init_re : acc_re[select_c]) - 48'(product_re);
-      acc_im[select_c] <= (init_c ? init_im : acc_im[select_c]) - 48'(product_im);
+      acc_re[select_c] <= prefix_sum(init_c ? init_re : acc_re[select_c], 48'(product_re));
+      acc_im[select_c] <= prefix_sum(init_c ? init_im : acc_im[select_c], 48'(product_im));
     end
   end
 
@@ -462,11 +556,11 @@ module mtx_solve (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (mantissa_tag[8:6])
-      KIND_Q: mantissa = root;
-      KIND_U: mantissa = quotient;
-      default: mantissa = inverse[mantissa_tag[5:3]];
+      KIND_Q: mantissa <= root;
+      KIND_U: mantissa <= quotient;
+      default: mantissa <= inverse[mantissa_tag[5:3]];
     endcase
   end
 
@@ -477,8 +571,24 @@ module mtx_solve (
   assign out_row = scale_out_tag[5:3];
   assign out_kind = scale_out_tag[8:6];
 
-  function automatic logic [23:0] magnitude24(input logic signed [23:0] value);
-    return value[23] ? 24'(-value) : 24'(value);
+  // the same range code as for the estimate, for the 24-bit weights
+  function automatic logic [23:0] magnitude_range24(input logic signed [23:0] value);
+    logic [23:0] ones;
+    logic [23:0] range;
+    logic        above;
+    logic        below;
+    ones = value[23] ? ~value : value;
+    above = 1'b0;
+    for (int b = 23; b >= 0; b--) begin
+      above |= ones[b];
+      range[b] = above;
+    end
+    below = value[23];
+    for (int b = 0; b < 24; b++) begin
+      range[b] |= below;
+      below &= ones[b];
+    end
+    return range;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -553,9 +663,10 @@ module mtx_solve (
     end
   end
 
-  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24)) u_square (
+  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24), .MODE(2)) u_square (
     .clk        (clk),
     .mode       (2'd2),
+    .negate     (1'b0),
     .a_re       (square_re),
     .a_im       (square_im),
     .b_re       (square_re),
@@ -564,13 +675,27 @@ module mtx_solve (
     .product_im (square_unused)
   );
 
+  function automatic logic [50:0] prefix_sum51(input logic [50:0] x, input logic [50:0] y);
+    logic [50:0] generate_bits;
+    logic [50:0] propagate_bits;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < 51; distance *= 2) begin
+      for (int i = 50; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return x ^ y ^ {generate_bits[49:0], 1'b0};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (phase == MAGNITUDE) begin
       g <= '0;
       g_count <= '0;
     end
     else if (square_valid_c) begin
-      g <= g + 51'(square_sum);
+      g <= prefix_sum51(g, 51'(square_sum));
       g_count <= g_count + 4'd1;
     end
   end
@@ -579,42 +704,55 @@ module mtx_solve (
   assign rsqrt_valid = (phase == RECIPROCAL) && (g_count == 4'd8);
   assign rsqrt_value = (g < 51'h400_0000) ? 51'h400_0000 : g;
 
-  // sinr of the prb, g at 2^(normalize - 2 shift - 25)
+  // sinr of the prb, g at 2^(normalize - 2 shift - 25); the shift is settled long before g, and the rounding,
+  // narrowing and minimum take one cycle each
   logic [5:0]  sinr_shift;
+  logic [53:0] sinr_half;
   logic [53:0] sinr_rounded;
   logic [53:0] sinr_value;
   logic        sinr_step;
+  logic        sinr_compare;
   logic [15:0] prb_sinr;
 
-  assign sinr_shift = 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+  always_ff @(posedge clk) begin
+    sinr_shift <= 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+  end
+
+  assign sinr_half = 54'd1 << (sinr_shift - 6'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sinr_step <= 1'b0;
+      sinr_compare <= 1'b0;
     end
     else begin
       sinr_step <= rsqrt_valid;
+      sinr_compare <= sinr_step;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rsqrt_valid) begin
-      sinr_rounded <= 54'(g) + (54'd1 << (sinr_shift - 6'd1));
+      sinr_rounded <= 54'(g) + sinr_half;
     end
   end
 
   assign sinr_value = sinr_rounded >> sinr_shift;
 
-  assign prb_sinr = (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+  always_ff @(posedge clk) begin
+    if (sinr_step) begin
+      prb_sinr <= (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       sinr_min <= 16'hffff;
     end
-    else if (sinr_step && prb_sinr < sinr_min) begin
+    else if (sinr_compare && prb_sinr < sinr_min) begin
       sinr_min <= prb_sinr;
     end
-    else if (phase == MAGNITUDE && magnitude_or == 16'd0) begin
+    else if (phase == MAGNITUDE && h_zero) begin
       sinr_min <= '0;
     end
   end
@@ -632,7 +770,7 @@ module mtx_solve (
       w_or <= '0;
     end
     else if (scale_out_valid && out_kind == KIND_W) begin
-      w_or <= w_or | magnitude24(scale_out_re) | magnitude24(scale_out_im);
+      w_or <= w_or | magnitude_range24(scale_out_re) | magnitude_range24(scale_out_im);
     end
   end
 
@@ -712,8 +850,9 @@ module mtx_solve (
     end
   end
 
-  assign write_valid = (phase == WRITE);
-  assign write_addr = {slot, prb[3:0]};
+  assign write_valid = writing;
+  assign write_hold = writing_port;
+  assign write_addr = address;
   assign write_exponent = block_exponent;
 
 endmodule
