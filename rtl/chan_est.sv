@@ -75,6 +75,8 @@ module chan_est
   logic [2:0]             symbol0;
   logic [2:0]             symbol1;
   logic [7:0]             row;
+  logic [10:0]            offset0;
+  logic [10:0]            offset1;
   logic [RING_ADDR_W-1:0] base0;
   logic [RING_ADDR_W-1:0] base1;
   logic [8:0]             pass_vectors;
@@ -93,9 +95,13 @@ module chan_est
       row <= {cmd.prb_count, 3'b000} + {1'b0, cmd.prb_count, 2'b00};
     end
     if (state == SETUP) begin
-      base0 <= ring_base + {9'd0, symbol0} * {4'd0, row};
-      base1 <= ring_base + {9'd0, symbol1} * {4'd0, row};
+      offset0 <= {8'd0, symbol0} * {3'd0, row};
+      offset1 <= {8'd0, symbol1} * {3'd0, row};
       pass_vectors <= two_symbols ? {row, 1'b0} : {1'b0, row};
+    end
+    if (state == REQUEST) begin
+      base0 <= ring_base + RING_ADDR_W'(offset0);
+      base1 <= ring_base + RING_ADDR_W'(offset1);
     end
   end
 
@@ -105,13 +111,13 @@ module chan_est
   assign seq_req_hop = hop;
   assign seq_req_mask = mask;
 
-  // ring reads, at most two vectors claimed between request and use
+  // ring reads, at most two vectors claimed between request and use, read_offset = 12 p + s
   logic                   pass_start;
   logic                   raise;
   logic                   freeing;
   logic [8:0]             reads_left;
   logic [1:0]             claimed;
-  logic [7:0]             read_prb_offset;
+  logic [7:0]             read_offset;
   logic                   read_second;
   logic [3:0]             read_subcarrier;
   logic [RING_ADDR_W-1:0] read_base;
@@ -135,21 +141,23 @@ module chan_est
   always_ff @(posedge clk) begin
     if (pass_start) begin
       reads_left <= pass_vectors;
-      read_prb_offset <= '0;
+      read_offset <= '0;
       read_second <= 1'b0;
       read_subcarrier <= '0;
     end else if (raise) begin
-      ring_rd_addr <= read_base + RING_ADDR_W'(read_prb_offset) + RING_ADDR_W'(read_subcarrier);
+      ring_rd_addr <= read_base + RING_ADDR_W'(read_offset);
       reads_left <= reads_left - 9'd1;
       if (read_subcarrier != 4'd11) begin
         read_subcarrier <= read_subcarrier + 4'd1;
+        read_offset <= read_offset + 8'd1;
       end else begin
         read_subcarrier <= '0;
         if (two_symbols && !read_second) begin
           read_second <= 1'b1;
+          read_offset <= read_offset - 8'd11;
         end else begin
           read_second <= 1'b0;
-          read_prb_offset <= read_prb_offset + 8'd12;
+          read_offset <= read_offset + 8'd1;
         end
       end
     end
@@ -263,6 +271,7 @@ module chan_est
   tag_t             tag_x;
   tag_t             tag_d1;
   tag_t             tag_d2;
+  tag_t             tag_d3;
   tag_t             tag_y;
   logic [63:0]      beat_x;
   logic [31:0]      reference;
@@ -330,27 +339,36 @@ module chan_est
     if (!rst_n) begin
       tag_d1.valid <= 1'b0;
       tag_d2.valid <= 1'b0;
+      tag_d3.valid <= 1'b0;
       tag_y.valid <= 1'b0;
     end else begin
       tag_d1.valid <= tag_x.valid;
       tag_d2.valid <= tag_d1.valid;
-      tag_y.valid <= tag_d2.valid;
+      tag_d3.valid <= tag_d2.valid;
+      tag_y.valid <= tag_d3.valid;
     end
     tag_d1[8:0] <= tag_x[8:0];
     tag_d2[8:0] <= tag_d1[8:0];
-    tag_y[8:0] <= tag_d2[8:0];
+    tag_d3[8:0] <= tag_d2[8:0];
+    tag_y[8:0] <= tag_d3[8:0];
   end
 
   // pass 1, sum per PRB in four rotating beat accumulators
   logic signed [20:0] accumulator [4][4];
   logic signed [20:0] beat_sum [4];
+  logic [3:0]         sum_clear;
   logic               sum_valid;
   logic [1:0]         sum_beat;
   logic [3:0]         sum_prb;
 
+  // one copy of the first-vector flag per component, to keep its fan-out off the adders
+  always_ff @(posedge clk) begin
+    sum_clear <= {4{tag_d3.first_vector}};
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++)
-      beat_sum[c] = (tag_y.first_vector ? 21'sd0 : accumulator[0][c]) + 21'(signed'(beat_y[16 * c +: 16]));
+      beat_sum[c] = (sum_clear[c] ? 21'sd0 : accumulator[0][c]) + 21'(signed'(beat_y[16 * c +: 16]));
   end
 
   logic accumulator_clock;
@@ -482,7 +500,7 @@ module chan_est
   logic [3:0] h_prb;
   logic       pipe_empty;
 
-  assign pipe_empty = !selecting && !tag_x.valid && !tag_d1.valid && !tag_d2.valid && !tag_y.valid;
+  assign pipe_empty = !selecting && !tag_x.valid && !tag_d1.valid && !tag_d2.valid && !tag_d3.valid && !tag_y.valid;
   assign h_ready = h_loaded && (h_prb == start_prb);
   assign own_read = (state == RUN) && second_pass && (starts_left != 9'd0) && !h_ready && (load_delay == 2'd0)
                     && pipe_empty;

@@ -8,34 +8,44 @@ module est_derotate (
   output logic signed [15:0] y_q
 );
 
-  // partial products, r split into a signed high byte and an unsigned low byte
-  logic signed [8:0]  r_i_low;
-  logic signed [8:0]  r_q_low;
-  logic signed [7:0]  r_i_high;
-  logic signed [7:0]  r_q_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] iq_high;
-
-  assign r_i_low = signed'({1'b0, r_i[7:0]});
-  assign r_q_low = signed'({1'b0, r_q[7:0]});
-  assign r_i_high = r_i[15:8];
-  assign r_q_high = r_q[15:8];
+  // Both de-rotators read the same reference register, so the operands are registered here first to keep that
+  // fan-out out of the multipliers.
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
 
   always_ff @(posedge clk) begin
-    ii_low <= x_i * r_i_low;
-    ii_high <= x_i * r_i_high;
-    qq_low <= x_q * r_q_low;
-    qq_high <= x_q * r_q_high;
-    qi_low <= x_q * r_i_low;
-    qi_high <= x_q * r_i_high;
-    iq_low <= x_i * r_q_low;
-    iq_high <= x_i * r_q_high;
+    a_i <= x_i;
+    a_q <= x_q;
+    b_i <= r_i;
+    b_q <= r_q;
+  end
+
+  // partial products by nibbles of r, the top nibble signed
+  logic signed [4:0]  r_i_nibble [4];
+  logic signed [4:0]  r_q_nibble [4];
+  logic signed [19:0] ii [4];
+  logic signed [19:0] qq [4];
+  logic signed [19:0] qi [4];
+  logic signed [19:0] iq [4];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      r_i_nibble[k] = signed'({1'b0, b_i[4 * k +: 4]});
+      r_q_nibble[k] = signed'({1'b0, b_q[4 * k +: 4]});
+    end
+    r_i_nibble[3] = signed'({b_i[15], b_i[15:12]});
+    r_q_nibble[3] = signed'({b_q[15], b_q[15:12]});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      ii[k] <= a_i * r_i_nibble[k];
+      qq[k] <= a_q * r_q_nibble[k];
+      qi[k] <= a_q * r_i_nibble[k];
+      iq[k] <= a_i * r_q_nibble[k];
+    end
   end
 
   // x conj(r)
@@ -43,8 +53,10 @@ module est_derotate (
   logic signed [32:0] imag_sum;
 
   always_ff @(posedge clk) begin
-    real_sum <= 33'(ii_low) + (33'(ii_high) <<< 8) + 33'(qq_low) + (33'(qq_high) <<< 8);
-    imag_sum <= 33'(qi_low) + (33'(qi_high) <<< 8) - 33'(iq_low) - (33'(iq_high) <<< 8);
+    real_sum <= 33'(ii[0]) + 33'(qq[0]) + (33'(ii[1]) <<< 4) + (33'(qq[1]) <<< 4) + (33'(ii[2]) <<< 8)
+                + (33'(qq[2]) <<< 8) + (33'(ii[3]) <<< 12) + (33'(qq[3]) <<< 12);
+    imag_sum <= 33'(qi[0]) - 33'(iq[0]) + (33'(qi[1]) <<< 4) - (33'(iq[1]) <<< 4) + (33'(qi[2]) <<< 8)
+                - (33'(iq[2]) <<< 8) + (33'(qi[3]) <<< 12) - (33'(iq[3]) <<< 12);
   end
 
   // divide by 2^15, ties away from zero, saturate
