@@ -47,6 +47,7 @@ module dmrs_params
     GROUP,
     GROUP_SUM,
     ROOT_PRODUCT,
+    ROOT_SCALE,
     ROOT_QUOTIENT,
     ROOT_INDEX,
     WRITE
@@ -213,13 +214,15 @@ module dmrs_params
 
   // Zadoff-Chu root q = floor(t/2 + 1/2) + v (-1)^t with t = floor(2 N (u + 1) / 31); x/31 = (x * 33826) >> 20
   // is exact for x < 2^14, and 2 N (u + 1) stays below 11,461
+  logic [7:0]  length;
   logic [12:0] root_product;
+  logic [28:0] scaled_high;
+  logic [18:0] scaled_low;
+  logic [28:0] scaled;
   logic [8:0]  root_quotient;
-  logic [34:0] scaled;
   logic [7:0]  root_index;
 
-  assign scaled = ({22'd0, root_product} << 16) + ({22'd0, root_product} << 11) + ({22'd0, root_product} << 6)
-                + ({22'd0, root_product} << 2);
+  assign scaled = scaled_high + {10'd0, scaled_low};
 
   function automatic logic [7:0] root(input logic [8:0] quotient_value, input logic base);
     logic [8:0] rounded;
@@ -232,7 +235,12 @@ module dmrs_params
   assign root_index = long_sequence ? root(root_quotient, base_hop) : {3'd0, group};
 
   always_ff @(posedge clk) begin
-    if (state == ROOT_PRODUCT) root_product <= ZC_LENGTH[count] * ({8'd0, group} + 13'd1);
+    if (state == SHIFT_START) length <= ZC_LENGTH[count];
+    if (state == ROOT_PRODUCT) root_product <= {5'd0, length} * ({8'd0, group} + 13'd1);
+    if (state == ROOT_SCALE) begin
+      scaled_high <= 29'({root_product, 16'd0}) + 29'({root_product, 11'd0});
+      scaled_low <= 19'({root_product, 6'd0}) + 19'({root_product, 2'd0});
+    end
     if (state == ROOT_QUOTIENT) root_quotient <= scaled[28:20];
     if (state == ROOT_INDEX && !root_hop) index0 <= root_index;
     if (state == ROOT_INDEX && root_hop) index1 <= root_index;
@@ -266,7 +274,8 @@ module dmrs_params
         HOP_READ: if (hop_read_second) state <= GROUP;
         GROUP: state <= GROUP_SUM;
         GROUP_SUM: state <= ROOT_PRODUCT;
-        ROOT_PRODUCT: state <= ROOT_QUOTIENT;
+        ROOT_PRODUCT: state <= ROOT_SCALE;
+        ROOT_SCALE: state <= ROOT_QUOTIENT;
         ROOT_QUOTIENT: state <= ROOT_INDEX;
         ROOT_INDEX: begin
           root_hop <= 1'b1;

@@ -54,8 +54,19 @@ module dmrs_stream
     return reciprocals;
   endfunction
 
+  // odd multiples 3, 5 and 7 of each reciprocal, for products by three bits of k at a time
+  function automatic logic [31:0][29:0] zc_multiples(input logic [31:0][26:0] reciprocals, input int factor);
+    logic [31:0][29:0] multiples;
+    for (int count = 0; count < 32; count++)
+      multiples[count] = 30'(factor * longint'(reciprocals[count]));
+    return multiples;
+  endfunction
+
   localparam logic [31:0][7:0]  ZC_LENGTH = zc_lengths();
   localparam logic [31:0][26:0] ZC_RECIPROCAL = zc_reciprocals(ZC_LENGTH);
+  localparam logic [31:0][29:0] ZC_RECIPROCAL3 = zc_multiples(ZC_RECIPROCAL, 3);
+  localparam logic [31:0][29:0] ZC_RECIPROCAL5 = zc_multiples(ZC_RECIPROCAL, 5);
+  localparam logic [31:0][29:0] ZC_RECIPROCAL7 = zc_multiples(ZC_RECIPROCAL, 7);
 
   // cyclic shift phase CS[j] = floor((j 65536 + 6) / 12)
   function automatic logic [15:0] shift_phase(input logic [3:0] index);
@@ -114,6 +125,9 @@ module dmrs_stream
   logic [3:0]  shift1;
   logic [8:0]  modulus;
   logic [26:0] reciprocal;
+  logic [29:0] reciprocal3;
+  logic [29:0] reciprocal5;
+  logic [29:0] reciprocal7;
   logic [8:0]  root_step;
   logic [23:0] table_word0;
   logic [23:0] table_word1;
@@ -135,6 +149,9 @@ module dmrs_stream
       long_sequence <= (prb_count >= 5'd3);
       modulus <= {ZC_LENGTH[prb_count], 1'b0};
       reciprocal <= ZC_RECIPROCAL[prb_count];
+      reciprocal3 <= ZC_RECIPROCAL3[prb_count];
+      reciprocal5 <= ZC_RECIPROCAL5[prb_count];
+      reciprocal7 <= ZC_RECIPROCAL7[prb_count];
       root_step <= {index, 1'b0};
       phase_rd_sel <= (prb_count == 5'd1) ? index[6:0] : 7'd30 + {index[5:0], 1'b0};
     end
@@ -248,25 +265,39 @@ module dmrs_stream
     sample_code <= table_word[2 * subcarrier +: 2];
   end
 
-  // k R_N in two halves of k
+  // k R_N as three multiples of R_N picked by three bits of k each
   logic        product_valid;
   logic        product_long;
-  logic [31:0] product_low;
-  logic [26:0] product_high;
+  logic [29:0] product_term [3];
   logic [3:0]  product_shift_index;
   logic [1:0]  product_code;
+
+  function automatic logic [29:0] multiple(input logic [2:0] digit, input logic [26:0] reciprocal_value,
+                                           input logic [29:0] reciprocal3_value, input logic [29:0] reciprocal5_value,
+                                           input logic [29:0] reciprocal7_value);
+    case (digit)
+      3'd0: return '0;
+      3'd1: return 30'(reciprocal_value);
+      3'd2: return {2'b00, reciprocal_value, 1'b0};
+      3'd3: return reciprocal3_value;
+      3'd4: return {1'b0, reciprocal_value, 2'b00};
+      3'd5: return reciprocal5_value;
+      3'd6: return {reciprocal3_value[28:0], 1'b0};
+      default: return reciprocal7_value;
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) product_valid <= 1'b0;
     else product_valid <= sample_valid;
     product_long <= sample_long;
-    product_low <= {27'd0, sample_root_phase[4:0]} * {5'd0, reciprocal};
-    product_high <= {23'd0, sample_root_phase[8:5]} * reciprocal;
+    for (int j = 0; j < 3; j++)
+      product_term[j] <= multiple(sample_root_phase[3 * j +: 3], reciprocal, reciprocal3, reciprocal5, reciprocal7);
     product_shift_index <= sample_shift_index;
     product_code <= sample_code;
   end
 
-  // rounded (k R_N + 2^15) >> 16
+  // rounded (k R_N + 2^15) >> 16, modulo 2^32
   logic        rounded_valid;
   logic        rounded_long;
   logic [31:0] rounded_sum;
@@ -274,7 +305,8 @@ module dmrs_stream
   logic [3:0]  rounded_shift_index;
   logic [1:0]  rounded_code;
 
-  assign rounded_sum = product_low + {product_high, 5'd0} + 32'h0000_8000;
+  assign rounded_sum = 32'(product_term[0]) + 32'({product_term[1], 3'd0}) + 32'({product_term[2], 6'd0})
+                       + 32'h0000_8000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) rounded_valid <= 1'b0;
@@ -305,10 +337,13 @@ module dmrs_stream
   logic [15:0] queue [QUEUE_DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
+  logic [1:0]  next_read_pointer;
+  logic [15:0] head;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic [1:0]  head_age;
+  logic        lookup_sine;
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
 
@@ -317,8 +352,12 @@ module dmrs_stream
   assign seq_valid = (queue_count != 3'd0) && (head_age == 2'd3);
   assign seq_data = {sin_value, cos_value};
 
+  assign next_read_pointer = read_pointer + 2'(queue_pop);
+
+  // The head is a copy of queue[read_pointer], loaded a cycle early, so the lookup does not wait for the read.
   always_ff @(posedge clk) begin
     if (queue_push) queue[write_pointer] <= phase;
+    head <= (queue_push && (write_pointer == next_read_pointer)) ? phase : queue[next_read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -328,19 +367,19 @@ module dmrs_stream
       queue_count <= '0;
       outstanding <= '0;
       head_age <= '0;
+      lookup_sine <= 1'b0;
     end else begin
       if (queue_push) write_pointer <= write_pointer + 2'd1;
-      if (queue_pop) read_pointer <= read_pointer + 2'd1;
+      read_pointer <= next_read_pointer;
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
       outstanding <= outstanding + 3'(issue) - 3'(queue_pop);
       if (queue_pop || (queue_push && (queue_count == 3'd0))) head_age <= '0;
       else if (head_age != 2'd3) head_age <= head_age + 2'd1;
+      lookup_sine <= !(queue_pop || (queue_push && (queue_count == 3'd0))) && (head_age == 2'd0);
     end
   end
 
-  // table lookup, cosine at age 0 and sine at age 1
-  logic [15:0] head;
-  logic        lookup_sine;
+  // table lookup, cosine at age 0 and sine at age 1 (lookup_sine)
   logic        mirrored;
   logic        negate;
   logic [7:0]  lookup_index;
@@ -351,8 +390,6 @@ module dmrs_stream
   logic [6:0]  looked_fraction;
   logic [7:0]  looked_offset;
 
-  assign head = queue[read_pointer];
-  assign lookup_sine = (head_age == 2'd1);
   assign mirrored = lookup_sine ? head[14] : ~head[14];
   assign negate = lookup_sine ? head[15] : head[15] ^ head[14];
   assign lookup_index = head[13:6] ^ {8{mirrored}};
