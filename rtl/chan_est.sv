@@ -396,12 +396,12 @@ module chan_est
   end
 
   // h = S 5461 / 2^16 (one DMRS symbol) or / 2^17 (two), with 5461 = 21 * 260 + 1. 5461 is positive, so the
-  // sign of S chooses the rounding before the product is known.
+  // sign of S chooses the rounding before the product is known, and it joins S in the first stage.
   logic               scale_valid;
   logic [1:0]         scale_beat;
   logic [3:0]         scale_prb;
   logic signed [25:0] scaled21 [4];
-  logic signed [20:0] scale_sum [4];
+  logic signed [21:0] rounded_sum [4];
   logic               product_valid;
   logic [1:0]         product_beat;
   logic [3:0]         product_prb;
@@ -411,11 +411,16 @@ module chan_est
   logic [3:0]         estimate_prb;
   logic [63:0]        estimate;
 
-  function automatic logic signed [18:0] smoothed(input logic signed [25:0] scaled, input logic signed [20:0] sum_value,
-                                                  input logic two);
+  function automatic logic signed [21:0] with_rounding(input logic signed [20:0] sum_value, input logic two);
+    logic signed [21:0] rounding;
+    if (two) rounding = sum_value[20] ? 22'sh0_ffff : 22'sh1_0000;
+    else rounding = sum_value[20] ? 22'sh0_7fff : 22'sh0_8000;
+    return 22'(sum_value) + rounding;
+  endfunction
+
+  function automatic logic signed [18:0] smoothed(input logic signed [25:0] scaled, input logic signed [21:0] rounded);
     logic signed [34:0] value;
-    value = (35'(scaled) <<< 8) + (35'(scaled) <<< 2) + 35'(sum_value) + (two ? 35'sh1_0000 : 35'sh0_8000)
-            - 35'(sum_value[20]);
+    value = (35'(scaled) <<< 8) + (35'(scaled) <<< 2) + 35'(rounded);
     return value[34:16];
   endfunction
 
@@ -445,8 +450,8 @@ module chan_est
     estimate_prb <= product_prb;
     for (int c = 0; c < 4; c++) begin
       scaled21[c] <= (26'(accumulator[3][c]) <<< 4) + (26'(accumulator[3][c]) <<< 2) + 26'(accumulator[3][c]);
-      scale_sum[c] <= accumulator[3][c];
-      product[c] <= smoothed(scaled21[c], scale_sum[c], two_symbols);
+      rounded_sum[c] <= with_rounding(accumulator[3][c], two_symbols);
+      product[c] <= smoothed(scaled21[c], rounded_sum[c]);
       estimate[16 * c +: 16] <= saturated(product[c], two_symbols);
     end
   end

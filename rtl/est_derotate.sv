@@ -8,43 +8,47 @@ module est_derotate (
   output logic signed [15:0] y_q
 );
 
-  // Both de-rotators read the same reference register, so the operands are registered here first to keep that
-  // fan-out out of the multipliers.
-  logic signed [15:0] a_i;
-  logic signed [15:0] a_q;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
+  // Both de-rotators read the same reference register, so the operands are registered here first, one copy for
+  // each pair of multipliers, to keep the fan-out of the nibble selects short.
+  logic signed [15:0] a_i [2];
+  logic signed [15:0] a_q [2];
+  logic signed [15:0] b_i [2];
+  logic signed [15:0] b_q [2];
 
   always_ff @(posedge clk) begin
-    a_i <= x_i;
-    a_q <= x_q;
-    b_i <= r_i;
-    b_q <= r_q;
+    for (int n = 0; n < 2; n++) begin
+      a_i[n] <= x_i;
+      a_q[n] <= x_q;
+      b_i[n] <= r_i;
+      b_q[n] <= r_q;
+    end
   end
 
   // partial products by nibbles of r, the top nibble signed
-  logic signed [4:0]  r_i_nibble [4];
-  logic signed [4:0]  r_q_nibble [4];
+  logic signed [4:0]  r_i_nibble [2][4];
+  logic signed [4:0]  r_q_nibble [2][4];
   logic signed [19:0] ii [4];
   logic signed [19:0] qq [4];
   logic signed [19:0] qi [4];
   logic signed [19:0] iq [4];
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      r_i_nibble[k] = signed'({1'b0, b_i[4 * k +: 4]});
-      r_q_nibble[k] = signed'({1'b0, b_q[4 * k +: 4]});
+    for (int n = 0; n < 2; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        r_i_nibble[n][k] = signed'({1'b0, b_i[n][4 * k +: 4]});
+        r_q_nibble[n][k] = signed'({1'b0, b_q[n][4 * k +: 4]});
+      end
+      r_i_nibble[n][3] = signed'({b_i[n][15], b_i[n][15:12]});
+      r_q_nibble[n][3] = signed'({b_q[n][15], b_q[n][15:12]});
     end
-    r_i_nibble[3] = signed'({b_i[15], b_i[15:12]});
-    r_q_nibble[3] = signed'({b_q[15], b_q[15:12]});
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      ii[k] <= a_i * r_i_nibble[k];
-      qq[k] <= a_q * r_q_nibble[k];
-      qi[k] <= a_q * r_i_nibble[k];
-      iq[k] <= a_i * r_q_nibble[k];
+      ii[k] <= a_i[0] * r_i_nibble[0][k];
+      qq[k] <= a_q[0] * r_q_nibble[0][k];
+      qi[k] <= a_q[1] * r_i_nibble[1][k];
+      iq[k] <= a_i[1] * r_q_nibble[1][k];
     end
   end
 
