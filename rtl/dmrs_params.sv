@@ -37,6 +37,7 @@ module dmrs_params
 
   typedef enum logic [3:0] {
     IDLE,
+    SHIFT_SETUP,
     SHIFT_START,
     SHIFT_WAIT,
     SHIFT_READ,
@@ -111,6 +112,16 @@ module dmrs_params
   end
 
   // Gold sequence, the cyclic shifts taken from the resource's first symbol on
+  logic [14:0] shift_position;
+  logic        hop_jump;
+
+  always_ff @(posedge clk) begin
+    if (state == SHIFT_SETUP) begin
+      shift_position <= 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0}) + 15'({first_symbol, 3'd0});
+      hop_jump <= (hop_mode == HOP_GROUP) || sequence_hopping;
+    end
+  end
+
   logic        gold_start;
   logic [30:0] gold_init;
   logic [14:0] gold_offset;
@@ -121,11 +132,11 @@ module dmrs_params
   always_comb begin
     gold_start = 1'b0;
     gold_init = 31'(hopping_id);
-    gold_offset = 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0}) + 15'({first_symbol, 3'd0});
+    gold_offset = shift_position;
     if (state == SHIFT_START) begin
       gold_start = 1'b1;
     end else if (state == HOP_START) begin
-      gold_start = (hop_mode == HOP_GROUP) || sequence_hopping;
+      gold_start = hop_jump;
       if (hop_mode == HOP_GROUP) begin
         gold_init = 31'(quotient);
         gold_offset = 15'({slot_number, 4'd0});
@@ -198,6 +209,7 @@ module dmrs_params
   logic [4:0] group_hop;
   logic [5:0] group_sum;
   logic [4:0] group;
+  logic [4:0] group_plus_one;
   logic       base_hop;
 
   assign group_bits = (hop_mode != HOP_GROUP) ? 8'd0 : (root_hop && hopping) ? hop_bits1 : hop_bits0;
@@ -209,7 +221,10 @@ module dmrs_params
       group_hop <= (group_fold >= 6'd30) ? 5'(group_fold - 6'd30) : group_fold[4:0];
       base_hop <= sequence_hopping && ((root_hop && hopping) ? hop_bits0[1] : hop_bits0[0]);
     end
-    if (state == GROUP_SUM) group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
+    if (state == GROUP_SUM) begin
+      group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
+      group_plus_one <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd29) : 5'(group_sum + 6'd1);
+    end
   end
 
   // Zadoff-Chu root q = floor(t/2 + 1/2) + v (-1)^t with t = floor(2 N (u + 1) / 31); x/31 = (x * 33826) >> 20
@@ -235,12 +250,10 @@ module dmrs_params
   assign root_index = long_sequence ? root(root_quotient, base_hop) : {3'd0, group};
 
   always_ff @(posedge clk) begin
-    if (state == SHIFT_START) length <= ZC_LENGTH[count];
-    if (state == ROOT_PRODUCT) root_product <= {5'd0, length} * ({8'd0, group} + 13'd1);
-    if (state == ROOT_SCALE) begin
-      scaled_high <= 29'({root_product, 16'd0}) + 29'({root_product, 11'd0});
-      scaled_low <= 19'({root_product, 6'd0}) + 19'({root_product, 2'd0});
-    end
+    if (state == SHIFT_SETUP) length <= ZC_LENGTH[count];
+    if (state == ROOT_PRODUCT) root_product <= {5'd0, length} * {8'd0, group_plus_one};
+    scaled_high <= 29'({root_product, 16'd0}) + 29'({root_product, 11'd0});
+    scaled_low <= 19'({root_product, 6'd0}) + 19'({root_product, 2'd0});
     if (state == ROOT_QUOTIENT) root_quotient <= scaled[28:20];
     if (state == ROOT_INDEX && !root_hop) index0 <= root_index;
     if (state == ROOT_INDEX && root_hop) index1 <= root_index;
@@ -254,7 +267,8 @@ module dmrs_params
       root_hop <= 1'b0;
     end else begin
       case (state)
-        IDLE: if (job_accept) state <= SHIFT_START;
+        IDLE: if (job_accept) state <= SHIFT_SETUP;
+        SHIFT_SETUP: state <= SHIFT_START;
         SHIFT_START: state <= SHIFT_WAIT;
         SHIFT_WAIT: begin
           symbol <= '0;
@@ -267,7 +281,7 @@ module dmrs_params
         SHIFT_FLUSH: if (!fold_valid && !shift_valid) state <= HOP_START;
         HOP_START: begin
           root_hop <= 1'b0;
-          if ((hop_mode == HOP_GROUP) || sequence_hopping) state <= HOP_WAIT;
+          if (hop_jump) state <= HOP_WAIT;
           else state <= GROUP;
         end
         HOP_WAIT: if (gold_ready) state <= HOP_READ;

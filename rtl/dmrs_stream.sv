@@ -129,6 +129,7 @@ module dmrs_stream
   logic [29:0] reciprocal5;
   logic [29:0] reciprocal7;
   logic [8:0]  root_step;
+  logic [10:0] step_wrap;
   logic [23:0] table_word0;
   logic [23:0] table_word1;
   logic [63:0] shift_table;
@@ -156,6 +157,7 @@ module dmrs_stream
       phase_rd_sel <= (prb_count == 5'd1) ? index[6:0] : 7'd30 + {index[5:0], 1'b0};
     end
     if (state == TABLE0) begin
+      step_wrap <= 11'(root_step) - 11'(modulus);
       table_word0 <= phase_rd_data;
       phase_rd_sel <= phase_rd_sel + 7'd1;
     end
@@ -163,34 +165,38 @@ module dmrs_stream
   end
 
   // issue
-  logic       issue;
-  logic [2:0] outstanding;
-  logic [4:0] prb;
-  logic       second_symbol;
-  logic [3:0] subcarrier;
-  logic [3:0] shift_index;
-  logic [8:0] root_phase;
-  logic [8:0] root_increment;
-  logic [8:0] prb_root_phase;
-  logic [8:0] prb_root_increment;
-  logic [9:0] root_phase_sum;
-  logic [9:0] root_increment_sum;
-  logic [8:0] root_phase_next;
-  logic [8:0] root_increment_next;
-  logic [4:0] shift_index_sum;
-  logic       symbol_end;
-  logic       request_end;
+  logic        issue;
+  logic [2:0]  outstanding;
+  logic [4:0]  prb;
+  logic        second_symbol;
+  logic [3:0]  subcarrier;
+  logic [3:0]  shift_index;
+  logic [8:0]  root_phase;
+  logic [8:0]  root_increment;
+  logic [8:0]  prb_root_phase;
+  logic [8:0]  prb_root_increment;
+  logic [9:0]  root_phase_sum;
+  logic [9:0]  root_increment_sum;
+  logic [10:0] root_phase_wrap;
+  logic [10:0] root_increment_wrap;
+  logic [8:0]  root_phase_next;
+  logic [8:0]  root_increment_next;
+  logic [4:0]  shift_index_sum;
+  logic        symbol_end;
+  logic        request_end;
 
   assign issue = (state == RUN) && (outstanding < 3'(QUEUE_DEPTH));
   assign symbol_end = (subcarrier == 4'd11);
   assign request_end = symbol_end && (second_symbol || !two_symbols) && (prb == prb_count - 5'd1);
 
-  // k(m + 1) = k(m) + d(m) and d(m + 1) = d(m) + 2q, both mod 2N, which also wraps m at N
+  // k(m + 1) = k(m) + d(m) and d(m + 1) = d(m) + 2q, both mod 2N, which also wraps m at N. Each sum is formed
+  // beside its reduction by 2N, and the sign of the reduction picks one.
   assign root_phase_sum = {1'b0, root_phase} + {1'b0, root_increment};
+  assign root_phase_wrap = 11'(root_phase) + 11'(root_increment) - 11'(modulus);
   assign root_increment_sum = {1'b0, root_increment} + {1'b0, root_step};
-  assign root_phase_next = (root_phase_sum >= {1'b0, modulus}) ? 9'(root_phase_sum - {1'b0, modulus}) : root_phase_sum[8:0];
-  assign root_increment_next = (root_increment_sum >= {1'b0, modulus}) ? 9'(root_increment_sum - {1'b0, modulus})
-                                                                      : root_increment_sum[8:0];
+  assign root_increment_wrap = 11'(root_increment) + step_wrap;
+  assign root_phase_next = root_phase_wrap[10] ? root_phase_sum[8:0] : root_phase_wrap[8:0];
+  assign root_increment_next = root_increment_wrap[10] ? root_increment_sum[8:0] : root_increment_wrap[8:0];
   assign shift_index_sum = {1'b0, shift_index} + {1'b0, second_symbol ? shift1 : shift0};
 
   always_ff @(posedge clk) begin
@@ -269,7 +275,7 @@ module dmrs_stream
   logic        product_valid;
   logic        product_long;
   logic [29:0] product_term [3];
-  logic [3:0]  product_shift_index;
+  logic [15:0] product_shift_part;
   logic [1:0]  product_code;
 
   function automatic logic [29:0] multiple(input logic [2:0] digit, input logic [26:0] reciprocal_value,
@@ -293,7 +299,7 @@ module dmrs_stream
     product_long <= sample_long;
     for (int j = 0; j < 3; j++)
       product_term[j] <= multiple(sample_root_phase[3 * j +: 3], reciprocal, reciprocal3, reciprocal5, reciprocal7);
-    product_shift_index <= sample_shift_index;
+    product_shift_part <= shift_phase(sample_shift_index);
     product_code <= sample_code;
   end
 
@@ -302,8 +308,8 @@ module dmrs_stream
   logic        rounded_long;
   logic [31:0] rounded_sum;
   logic [15:0] rounded_phase;
-  logic [3:0]  rounded_shift_index;
-  logic [1:0]  rounded_code;
+  logic [15:0] rounded_shift_part;
+  logic [15:0] rounded_short_phase;
 
   assign rounded_sum = 32'(product_term[0]) + 32'({product_term[1], 3'd0}) + 32'({product_term[2], 6'd0})
                        + 32'h0000_8000;
@@ -313,23 +319,18 @@ module dmrs_stream
     else rounded_valid <= product_valid;
     rounded_long <= product_long;
     rounded_phase <= rounded_sum[31:16];
-    rounded_shift_index <= product_shift_index;
-    rounded_code <= product_code;
+    rounded_shift_part <= product_shift_part;
+    rounded_short_phase <= {~product_code[1], product_code[0], 14'h2000} + product_shift_part;
   end
 
   // phase of r(n), queued ahead of the cosine and sine
   logic        phase_valid;
   logic [15:0] phase;
-  logic [15:0] shift_part;
-  logic [15:0] table_part;
-
-  assign shift_part = shift_phase(rounded_shift_index);
-  assign table_part = {~rounded_code[1], rounded_code[0], 14'h2000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) phase_valid <= 1'b0;
     else phase_valid <= rounded_valid;
-    phase <= rounded_long ? shift_part - rounded_phase : table_part + shift_part;
+    phase <= rounded_long ? rounded_shift_part - rounded_phase : rounded_short_phase;
   end
 
   // Phases wait in the queue, sized for every sample in flight. Samples are needed at most once per 4 cycles,
