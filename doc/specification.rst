@@ -351,8 +351,8 @@ largest is 11,460).
 
    * - Step
      - Cycles
-   * - acceptance and start of the first jump
-     - 2
+   * - acceptance, start position and start of the first jump
+     - 3
    * - jump to 112 n_s + 8 l0
      - 47
    * - 14 cyclic shifts and their reduction
@@ -360,9 +360,9 @@ largest is 11,460).
    * - jump for the hopping bits (group or sequence hopping only)
      - 50
    * - group and root of both hops, and slot write
-     - 11
+     - 13
 
-The slot is ready 127 cycles after acceptance in the worst case, against the limit of 192 cycles, the length of
+The slot is ready 130 cycles after acceptance in the worst case, against the limit of 192 cycles, the length of
 the shortest resource. ``job_ready`` stays low while a job is computed, so a second job waits for the first.
 
 Slots
@@ -403,15 +403,17 @@ table and the arithmetic of ``sincos``.
 k is kept incrementally: k(m + 1) = k(m) + d(m) and d(m + 1) = d(m) + 2q, both modulo 2N, starting from k = 0
 and d = 2q. Because N is odd, k(N) = 0 and d(N) = 2q, so the recursion wraps m at N by itself. The state at the
 start of each PRB is saved and restored for the second DMRS symbol, which has the same base sequence. k R_N is
-multiplied in two halves of k over two cycles.
+formed without a multiplier. Each three bits of k pick a multiple of R_N from 0 to 7 R_N, where 3 R_N, 5 R_N and
+7 R_N come from tables per PRB count built at elaboration, and the next stage adds the three shifted multiples and
+the rounding constant modulo 2^32.
 
-The samples pass a four-stage pipeline (sample, two product stages, phase) into a four-entry queue of phases. A
-sample is issued only while the queue has room for every sample in flight, so the queue never overflows and a
-stalled consumer stops the issue. The phase at the head of the queue drives one table lookup, which gives the
-cosine in one cycle and the sine in the next, each followed by the interpolation stage of ``sincos``. The sample
-is offered once the head has been in place for three cycles, so a new head is offered 4 cycles after the previous
-one was taken. The estimator takes one sample per vector, which is at most one per 4 cycles, so one lookup
-serves it where ``sincos`` needs two.
+The samples pass a four-stage pipeline (sample, multiples, rounded sum, phase) into a four-entry queue of phases.
+A sample is issued only while the queue has room for every sample in flight, so the queue never overflows and a
+stalled consumer stops the issue. The head of the queue is held in a register of its own, loaded in the cycle
+before the entry becomes the head. It drives one table lookup, which gives the cosine in one cycle and the sine in
+the next, each followed by the interpolation stage of ``sincos``. The sample is offered once the head has been in
+place for three cycles, so a new head is offered 4 cycles after the previous one was taken. The estimator takes
+one sample per vector, which is at most one per 4 cycles, so one lookup serves it where ``sincos`` needs two.
 
 Channel estimator
 -----------------
@@ -491,8 +493,9 @@ Every narrowing rounds to nearest with ties away from zero and saturates. For br
      - 12-bit I and Q
 
 5461 is round(2^16 / 12). The product S 5461 is formed as (21 S) 260 + S over two stages. Since 5461 is positive,
-the sign of S chooses the rounding constant, which joins the second stage, and the third stage saturates. The estimate of PRB p is
-written as one word at address ``est_slot * 16 + p``, with branch b's I at [32b+15:32b] and Q at [32b+31:32b+16].
+the sign of S chooses the rounding constant, which is added to S in the first stage beside 21 S, and the third
+stage saturates. The estimate of PRB p is written as one word at address ``est_slot * 16 + p``, with branch b's I
+at [32b+15:32b] and Q at [32b+31:32b+16].
 
 Datapath
 ~~~~~~~~
@@ -501,9 +504,10 @@ The ring data go into a two-entry vector buffer. A read is raised only while few
 reads that are requested, in flight or waiting in the buffer, so data arriving from the ring always find a free
 entry. The claim of a vector ends in the cycle its last beat is selected, which lets the next read start one cycle
 early. A vector starts when it is in the buffer and its DMRS sample is offered, and its four beats of two branches
-each are selected in four consecutive cycles. Two de-rotators (``est_derotate``) take one beat per cycle. Each
-multiplies in two stages, with the DMRS component split into a signed high byte and an unsigned low byte, and
-rounds in a third.
+each are selected in four consecutive cycles. Two de-rotators (``est_derotate``) take one beat per cycle, with a
+latency of 4 cycles. Each registers its operands, because both read the same DMRS sample register, then forms
+the products of each beat component with the four nibbles of each DMRS component (the top nibble signed), sums
+them in the third stage and rounds in the fourth.
 
 In the first pass four beat accumulators rotate with the beats, so each accumulator sums the same two branches.
 The first vector of a PRB starts its accumulators from zero. On the last vector each beat's sums are read from the
@@ -525,11 +529,11 @@ collecting register is never overwritten.
    * - second pass, residuals taken at once
      - about one vector per 5.5 cycles
    * - 1-PRB hop with one DMRS symbol, residuals taken every 6 cycles
-     - at most 177 cycles from command to ``done``
+     - at most 191 cycles from command to ``done``
    * - 1-PRB hop with two DMRS symbols, residuals taken every 6 cycles
-     - at most 274 cycles, against the budget of 336
+     - at most 271 cycles, against the budget of 336
    * - 16-PRB hop with two DMRS symbols, residuals taken every 6 cycles
-     - at most 3,929 cycles, against the budget of 5,376
+     - at most 3,961 cycles, against the budget of 5,376
 
 The rate of the second pass is set by the two residual vector registers and is above the matrix engine's rate of
 about one vector per 6 cycles. The estimator reads the ring once per 4 cycles on average, with at most two reads
@@ -611,13 +615,13 @@ simulators draw different random streams, so the cycle figures below are the lar
      - every PRB count and hop mode in format 3, every cover of format 4 in every hop mode, 60 random jobs under
        consumer stalls, slots 0 and 159 and random slots, both hops with random masks of one or two DMRS symbols,
        random phase tables, the readiness limit of every job, and the spacing of the samples of one request
-     - 343 passed, 0 failed, worst readiness 127 cycles, samples at most 4 cycles apart
+     - 343 passed, 0 failed, worst readiness 130 cycles, samples at most 4 cycles apart
    * - ``chan_est_tb``
      - every PRB count with one and two DMRS symbols, ring address wrap, saturation at both ends, small values
        for rounding ties, random ring grants, DMRS and residual stalls, concurrent estimate reads checked against
        the words written, the 1-PRB hop time, and the times of 1-PRB and 16-PRB hops with two DMRS symbols
-     - 146 passed, 0 failed, 1-PRB hop in at most 177 cycles, hops with two DMRS symbols in at most 274 and
-       3,929 cycles
+     - 146 passed, 0 failed, 1-PRB hop in at most 191 cycles, hops with two DMRS symbols in at most 271 and
+       3,961 cycles
 
 The model functions ``dmrs_model_pkg::dmrs_hop`` and ``est_model_pkg::estimate_hop`` compute the same values from
 the definitions above. The DMRS model steps the Gold generators one bit at a time, so the jump-ahead is checked
