@@ -128,15 +128,12 @@ module dmrs_params
   logic        gold_advance;
   logic        gold_ready;
   logic [7:0]  gold_bits;
+  logic        hop_start;
 
   always_comb begin
-    gold_start = 1'b0;
     gold_init = 31'(hopping_id);
     gold_offset = shift_position;
-    if (state == SHIFT_START) begin
-      gold_start = 1'b1;
-    end else if (state == HOP_START) begin
-      gold_start = hop_jump;
+    if (hop_start) begin
       if (hop_mode == HOP_GROUP) begin
         gold_init = 31'(quotient);
         gold_offset = 15'({slot_number, 4'd0});
@@ -146,8 +143,6 @@ module dmrs_params
       end
     end
   end
-
-  assign gold_advance = (state == SHIFT_READ) || (state == HOP_READ);
 
   dmrs_gold u_gold (
     .clk     (clk),
@@ -199,6 +194,25 @@ module dmrs_params
     else if (state == HOP_READ) hop_read_second <= 1'b1;
     if (state == HOP_READ && !hop_read_second) hop_bits0 <= gold_bits;
     if (state == HOP_READ && hop_read_second) hop_bits1 <= gold_bits;
+  end
+
+  // The engine's start and advance drive most of its registers, so they are registered here a cycle ahead,
+  // high exactly in SHIFT_START, in HOP_START with a hopping jump, and in SHIFT_READ and HOP_READ.
+  logic entering_hop_start;
+
+  assign entering_hop_start = (state == SHIFT_FLUSH) && !fold_valid && !shift_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gold_start <= 1'b0;
+      gold_advance <= 1'b0;
+      hop_start <= 1'b0;
+    end else begin
+      gold_start <= (state == SHIFT_SETUP) || (entering_hop_start && hop_jump);
+      gold_advance <= (((state == SHIFT_WAIT) || (state == HOP_WAIT)) && gold_ready)
+                      || ((state == SHIFT_READ) && (symbol != 4'd13)) || ((state == HOP_READ) && !hop_read_second);
+      hop_start <= entering_hop_start;
+    end
   end
 
   // group and root of hop 0, then of hop 1 through the same steps; hop 1 uses n_hop = 1 only with intra-slot
