@@ -500,15 +500,16 @@ module chan_est
   assign h_rd_valid = grant_delay[1];
   assign h_rd_data = memory_rdata;
 
-  // pass 2, the PRB's estimate is loaded once no beat of the previous PRB is left before the subtraction
+  // Pass 2 reads the PRB's estimate once every beat of the previous PRB will have been subtracted by the time the
+  // word arrives, two cycles after the read, so beats may still be in the last three pipeline stages.
   logic       h_loaded;
   logic [3:0] h_prb;
-  logic       pipe_empty;
+  logic       pipe_clear;
 
-  assign pipe_empty = !selecting && !tag_x.valid && !tag_d1.valid && !tag_d2.valid && !tag_d3.valid && !tag_y.valid;
+  assign pipe_clear = !selecting && !tag_x.valid && !tag_d1.valid;
   assign h_ready = h_loaded && (h_prb == start_prb);
   assign own_read = (state == RUN) && second_pass && (starts_left != 9'd0) && !h_ready && (load_delay == 2'd0)
-                    && pipe_empty;
+                    && pipe_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
