@@ -271,10 +271,10 @@ module chan_est
   tag_t             tag_x;
   tag_t             tag_d1;
   tag_t             tag_d2;
-  tag_t             tag_d3;
   tag_t             tag_y;
-  logic [63:0]      beat_x;
+  logic [63:0]      beat_next;
   logic [31:0]      reference;
+  logic [31:0]      reference_next;
   logic [VEC_W-1:0] head;
 
   assign head = vector[read_pointer];
@@ -301,36 +301,38 @@ module chan_est
       tag_x.last_vector <= start_last_vector;
       tag_x.last_pass <= (starts_left == 9'd1);
       tag_x.prb <= start_prb;
-      beat_x <= head[63:0];
     end else begin
       tag_x.beat <= select_beat;
       tag_x.first_vector <= vector_first;
       tag_x.last_vector <= vector_last;
       tag_x.last_pass <= vector_last_pass;
       tag_x.prb <= vector_prb;
-      beat_x <= head[64 * select_beat +: 64];
     end
   end
 
-  // de-rotation by the conjugate DMRS sample
+  // De-rotation by the conjugate DMRS sample. The beat and the sample go to the de-rotators unregistered, because
+  // their operand registers are the beat stage of tag_x.
   logic [63:0] beat_y;
+
+  assign beat_next = start ? head[63:0] : head[64 * select_beat +: 64];
+  assign reference_next = start ? seq_data : reference;
 
   est_derotate u_derotate0 (
     .clk (clk),
-    .x_i (beat_x[15:0]),
-    .x_q (beat_x[31:16]),
-    .r_i (reference[15:0]),
-    .r_q (reference[31:16]),
+    .x_i (beat_next[15:0]),
+    .x_q (beat_next[31:16]),
+    .r_i (reference_next[15:0]),
+    .r_q (reference_next[31:16]),
     .y_i (beat_y[15:0]),
     .y_q (beat_y[31:16])
   );
 
   est_derotate u_derotate1 (
     .clk (clk),
-    .x_i (beat_x[47:32]),
-    .x_q (beat_x[63:48]),
-    .r_i (reference[15:0]),
-    .r_q (reference[31:16]),
+    .x_i (beat_next[47:32]),
+    .x_q (beat_next[63:48]),
+    .r_i (reference_next[15:0]),
+    .r_q (reference_next[31:16]),
     .y_i (beat_y[47:32]),
     .y_q (beat_y[63:48])
   );
@@ -339,18 +341,15 @@ module chan_est
     if (!rst_n) begin
       tag_d1.valid <= 1'b0;
       tag_d2.valid <= 1'b0;
-      tag_d3.valid <= 1'b0;
       tag_y.valid <= 1'b0;
     end else begin
       tag_d1.valid <= tag_x.valid;
       tag_d2.valid <= tag_d1.valid;
-      tag_d3.valid <= tag_d2.valid;
-      tag_y.valid <= tag_d3.valid;
+      tag_y.valid <= tag_d2.valid;
     end
     tag_d1[8:0] <= tag_x[8:0];
     tag_d2[8:0] <= tag_d1[8:0];
-    tag_d3[8:0] <= tag_d2[8:0];
-    tag_y[8:0] <= tag_d3[8:0];
+    tag_y[8:0] <= tag_d2[8:0];
   end
 
   // pass 1, sum per PRB in four rotating beat accumulators
@@ -363,7 +362,7 @@ module chan_est
 
   // one copy of the first-vector flag per component, to keep its fan-out off the adders
   always_ff @(posedge clk) begin
-    sum_clear <= {4{tag_d3.first_vector}};
+    sum_clear <= {4{tag_d2.first_vector}};
   end
 
   always_comb begin
@@ -506,7 +505,7 @@ module chan_est
   logic [3:0] h_prb;
   logic       pipe_clear;
 
-  assign pipe_clear = !selecting && !tag_x.valid && !tag_d1.valid;
+  assign pipe_clear = !selecting && !tag_x.valid;
   assign h_ready = h_loaded && (h_prb == start_prb);
   assign own_read = (state == RUN) && second_pass && (starts_left != 9'd0) && !h_ready && (load_delay == 2'd0)
                     && pipe_clear;

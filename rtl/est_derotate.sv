@@ -8,8 +8,7 @@ module est_derotate (
   output logic signed [15:0] y_q
 );
 
-  // Both de-rotators read the same reference register, so the operands are registered here first, one copy for
-  // each pair of multipliers, to keep the fan-out of the nibble selects short.
+  // operand registers, one copy for each pair of multipliers to keep the nibble selects' fan-out short
   logic signed [15:0] a_i [2];
   logic signed [15:0] a_q [2];
   logic signed [15:0] b_i [2];
