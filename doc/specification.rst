@@ -505,20 +505,21 @@ reads that are requested, in flight or waiting in the buffer, so data arriving f
 entry. The claim of a vector ends in the cycle its last beat is selected, which lets the next read start one cycle
 early. A vector starts when it is in the buffer and its DMRS sample is offered, and its four beats of two branches
 each are selected in four consecutive cycles. Two de-rotators (``est_derotate``) take one beat per cycle, with a
-latency of 4 cycles. Each registers its operands, because both read the same DMRS sample register, then forms
-the products of each beat component with the four nibbles of each DMRS component (the top nibble signed), sums
-them in the third stage and rounds in the fourth.
+latency of 4 cycles. The selected beat and the DMRS sample reach them unregistered, and each de-rotator registers
+them in one copy per pair of multipliers, which serves as the beat stage. It then forms the products of each beat
+component with the four nibbles of each DMRS component (the top nibble signed), sums them in the third stage and
+rounds in the fourth.
 
 In the first pass four beat accumulators rotate with the beats, so each accumulator sums the same two branches. The
 first vector of a PRB starts its accumulators from zero. On the last vector each beat's sums are read from the
 newest accumulator in the cycle after the beat and go through the three stages of the smoothing product, rounding
 and saturation. The four estimate beats are collected into a word and written in the cycle of the last beat. In the
 second pass the estimate of a PRB is read from the memory before the PRB's first vector starts. The read is made
-once the beat selection and the first two beat stages are empty, because the word arrives two cycles after the
-read, when every beat of the previous PRB has passed the subtraction. The residual beats are collected into a
-vector, which goes to the output register, or waits behind it in the collecting register. A vector starts in the
-second pass only while fewer than two residual vectors are started and not yet taken, so the collecting register is
-never overwritten.
+once the beat selection and the beat stage are empty, because the word arrives two cycles after the read, when
+every beat of the previous PRB has passed the subtraction. The residual beats are collected into a vector, which
+goes to the output register, or waits behind it in the collecting register. A vector starts in the second pass only
+while fewer than two residual vectors are started and not yet taken, so the collecting register is never
+overwritten.
 
 .. list-table:: Rates
    :header-rows: 1
@@ -530,11 +531,11 @@ never overwritten.
    * - second pass, residuals taken at once
      - about one vector per 5.5 cycles
    * - 1-PRB hop with one DMRS symbol, residuals taken every 6 cycles
-     - at most 179 cycles from command to ``done``
+     - at most 177 cycles from command to ``done``
    * - 1-PRB hop with two DMRS symbols, residuals taken every 6 cycles
      - at most 270 cycles, against the budget of 336
    * - 16-PRB hop with two DMRS symbols, residuals taken every 6 cycles
-     - at most 3,920 cycles, against the budget of 5,376
+     - at most 3,886 cycles, against the budget of 5,376
 
 The rate of the second pass is set by the two residual vector registers and is above the matrix engine's rate of
 about one vector per 6 cycles. The estimator reads the ring once per 4 cycles on average, with at most two reads
@@ -621,8 +622,8 @@ simulators draw different random streams, so the cycle figures below are the lar
      - every PRB count with one and two DMRS symbols, ring address wrap, saturation at both ends, small values
        for rounding ties, random ring grants, DMRS and residual stalls, concurrent estimate reads checked against
        the words written, the 1-PRB hop time, and the times of 1-PRB and 16-PRB hops with two DMRS symbols
-     - 146 passed, 0 failed, 1-PRB hop in at most 179 cycles, hops with two DMRS symbols in at most 270 and
-       3,920 cycles
+     - 146 passed, 0 failed, 1-PRB hop in at most 177 cycles, hops with two DMRS symbols in at most 270 and
+       3,886 cycles
 
 The model functions ``dmrs_model_pkg::dmrs_hop`` and ``est_model_pkg::estimate_hop`` compute the same values from
 the definitions above. The DMRS model steps the Gold generators one bit at a time, so the jump-ahead is checked
