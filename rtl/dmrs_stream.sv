@@ -339,12 +339,13 @@ module dmrs_stream
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [1:0]  next_read_pointer;
-  logic [15:0] head;
+  logic [15:0] next_head;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic [1:0]  head_age;
   logic        lookup_sine;
+  logic        next_lookup_sine;
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
 
@@ -355,10 +356,11 @@ module dmrs_stream
 
   assign next_read_pointer = read_pointer + 2'(queue_pop);
 
-  // The head is a copy of queue[read_pointer], loaded a cycle early, so the lookup does not wait for the read.
+  assign next_head = (queue_push && (write_pointer == next_read_pointer)) ? phase : queue[next_read_pointer];
+  assign next_lookup_sine = !(queue_pop || (queue_push && (queue_count == 3'd0))) && (head_age == 2'd0);
+
   always_ff @(posedge clk) begin
     if (queue_push) queue[write_pointer] <= phase;
-    head <= (queue_push && (write_pointer == next_read_pointer)) ? phase : queue[next_read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -376,32 +378,43 @@ module dmrs_stream
       outstanding <= outstanding + 3'(issue) - 3'(queue_pop);
       if (queue_pop || (queue_push && (queue_count == 3'd0))) head_age <= '0;
       else if (head_age != 2'd3) head_age <= head_age + 2'd1;
-      lookup_sine <= !(queue_pop || (queue_push && (queue_count == 3'd0))) && (head_age == 2'd0);
+      lookup_sine <= next_lookup_sine;
     end
   end
 
-  // table lookup, cosine at age 0 and sine at age 1 (lookup_sine)
-  logic        mirrored;
+  // Table lookup, cosine at age 0 and sine at age 1 (lookup_sine). The table's index and the negation are
+  // registered a cycle early from the phase that will be at the head, so the lookup starts at a register.
   logic        negate;
   logic [7:0]  lookup_index;
   logic [6:0]  lookup_fraction;
+  logic [7:0]  lookup_offset;
   logic        looked_sine;
   logic signed [15:0] looked_value;
   logic signed [8:0]  looked_step;
   logic [6:0]  looked_fraction;
   logic [7:0]  looked_offset;
 
-  assign mirrored = lookup_sine ? head[14] : ~head[14];
-  assign negate = lookup_sine ? head[15] : head[15] ^ head[14];
-  assign lookup_index = head[13:6] ^ {8{mirrored}};
-  assign lookup_fraction = mirrored ? 7'd64 - {1'b0, head[5:0]} : {1'b0, head[5:0]};
+  logic       next_mirrored;
+  logic       next_negate;
+  logic [6:0] next_fraction;
+
+  assign next_mirrored = next_lookup_sine ? next_head[14] : ~next_head[14];
+  assign next_negate = next_lookup_sine ? next_head[15] : next_head[15] ^ next_head[14];
+  assign next_fraction = next_mirrored ? 7'd64 - {1'b0, next_head[5:0]} : {1'b0, next_head[5:0]};
+
+  always_ff @(posedge clk) begin
+    negate <= next_negate;
+    lookup_index <= next_head[13:6] ^ {8{next_mirrored}};
+    lookup_fraction <= next_fraction;
+    lookup_offset <= next_negate ? 8'd95 + {1'b0, next_fraction} : 8'd32;
+  end
 
   always_ff @(posedge clk) begin
     looked_sine <= lookup_sine;
     looked_value <= {1'b0, sine_value({1'b0, lookup_index})} ^ {16{negate}};
     looked_step <= {1'b0, sine_step(lookup_index)} ^ {9{negate}};
     looked_fraction <= lookup_fraction;
-    looked_offset <= negate ? 8'd95 + {1'b0, lookup_fraction} : 8'd32;
+    looked_offset <= lookup_offset;
   end
 
   // interpolation
