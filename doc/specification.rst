@@ -407,13 +407,14 @@ formed without a multiplier. Each three bits of k pick a multiple of R_N from 0 
 7 R_N come from tables per PRB count built at elaboration, and the next stage adds the three shifted multiples and
 the rounding constant modulo 2^32.
 
-The samples pass a four-stage pipeline (sample, multiples, rounded sum, phase) into a four-entry queue of phases.
-A sample is issued only while the queue has room for every sample in flight, so the queue never overflows and a
-stalled consumer stops the issue. The head of the queue is held in a register of its own, loaded in the cycle
-before the entry becomes the head. It drives one table lookup, which gives the cosine in one cycle and the sine in
-the next, each followed by the interpolation stage of ``sincos``. The sample is offered once the head has been in
-place for three cycles, so a new head is offered 4 cycles after the previous one was taken. The estimator takes
-one sample per vector, which is at most one per 4 cycles, so one lookup serves it where ``sincos`` needs two.
+The samples pass a four-stage pipeline (sample, multiples, rounded sum, phase) into a four-entry queue of phases. A
+sample is issued only while the queue has room for every sample in flight, so the queue never overflows and a
+stalled consumer stops the issue. The table index, fraction and negation of the next lookup are registered a cycle
+ahead from the phase that will be at the head, so one table lookup starts from registers. It gives the cosine in
+one cycle and the sine in the next, each followed by the interpolation stage of ``sincos``. The sample is offered
+once the head has been in place for three cycles, so a new head is offered 4 cycles after the previous one was
+taken. The estimator takes one sample per vector, which is at most one per 4 cycles, so one lookup serves it where
+``sincos`` needs two.
 
 Channel estimator
 -----------------
