@@ -75,6 +75,8 @@ module chan_est
   logic [2:0]             symbol0;
   logic [2:0]             symbol1;
   logic [7:0]             row;
+  logic [10:0]            offset0;
+  logic [10:0]            offset1;
   logic [RING_ADDR_W-1:0] base0;
   logic [RING_ADDR_W-1:0] base1;
   logic [8:0]             pass_vectors;
@@ -93,9 +95,13 @@ module chan_est
       row <= {cmd.prb_count, 3'b000} + {1'b0, cmd.prb_count, 2'b00};
     end
     if (state == SETUP) begin
-      base0 <= ring_base + {9'd0, symbol0} * {4'd0, row};
-      base1 <= ring_base + {9'd0, symbol1} * {4'd0, row};
+      offset0 <= {8'd0, symbol0} * {3'd0, row};
+      offset1 <= {8'd0, symbol1} * {3'd0, row};
       pass_vectors <= two_symbols ? {row, 1'b0} : {1'b0, row};
+    end
+    if (state == REQUEST) begin
+      base0 <= ring_base + RING_ADDR_W'(offset0);
+      base1 <= ring_base + RING_ADDR_W'(offset1);
     end
   end
 
@@ -105,13 +111,13 @@ module chan_est
   assign seq_req_hop = hop;
   assign seq_req_mask = mask;
 
-  // ring reads, at most two vectors claimed between request and use
+  // ring reads, at most two vectors claimed between request and use, read_offset = 12 p + s
   logic                   pass_start;
   logic                   raise;
   logic                   freeing;
   logic [8:0]             reads_left;
   logic [1:0]             claimed;
-  logic [7:0]             read_prb_offset;
+  logic [7:0]             read_offset;
   logic                   read_second;
   logic [3:0]             read_subcarrier;
   logic [RING_ADDR_W-1:0] read_base;
@@ -135,21 +141,23 @@ module chan_est
   always_ff @(posedge clk) begin
     if (pass_start) begin
       reads_left <= pass_vectors;
-      read_prb_offset <= '0;
+      read_offset <= '0;
       read_second <= 1'b0;
       read_subcarrier <= '0;
     end else if (raise) begin
-      ring_rd_addr <= read_base + RING_ADDR_W'(read_prb_offset) + RING_ADDR_W'(read_subcarrier);
+      ring_rd_addr <= read_base + RING_ADDR_W'(read_offset);
       reads_left <= reads_left - 9'd1;
       if (read_subcarrier != 4'd11) begin
         read_subcarrier <= read_subcarrier + 4'd1;
+        read_offset <= read_offset + 8'd1;
       end else begin
         read_subcarrier <= '0;
         if (two_symbols && !read_second) begin
           read_second <= 1'b1;
+          read_offset <= read_offset - 8'd11;
         end else begin
           read_second <= 1'b0;
-          read_prb_offset <= read_prb_offset + 8'd12;
+          read_offset <= read_offset + 8'd1;
         end
       end
     end
@@ -264,8 +272,9 @@ module chan_est
   tag_t             tag_d1;
   tag_t             tag_d2;
   tag_t             tag_y;
-  logic [63:0]      beat_x;
+  logic [63:0]      beat_next;
   logic [31:0]      reference;
+  logic [31:0]      reference_next;
   logic [VEC_W-1:0] head;
 
   assign head = vector[read_pointer];
@@ -292,36 +301,38 @@ module chan_est
       tag_x.last_vector <= start_last_vector;
       tag_x.last_pass <= (starts_left == 9'd1);
       tag_x.prb <= start_prb;
-      beat_x <= head[63:0];
     end else begin
       tag_x.beat <= select_beat;
       tag_x.first_vector <= vector_first;
       tag_x.last_vector <= vector_last;
       tag_x.last_pass <= vector_last_pass;
       tag_x.prb <= vector_prb;
-      beat_x <= head[64 * select_beat +: 64];
     end
   end
 
-  // de-rotation by the conjugate DMRS sample
+  // De-rotation by the conjugate DMRS sample. The beat and the sample go to the de-rotators unregistered, because
+  // their operand registers are the beat stage of tag_x.
   logic [63:0] beat_y;
+
+  assign beat_next = start ? head[63:0] : head[64 * select_beat +: 64];
+  assign reference_next = start ? seq_data : reference;
 
   est_derotate u_derotate0 (
     .clk (clk),
-    .x_i (beat_x[15:0]),
-    .x_q (beat_x[31:16]),
-    .r_i (reference[15:0]),
-    .r_q (reference[31:16]),
+    .x_i (beat_next[15:0]),
+    .x_q (beat_next[31:16]),
+    .r_i (reference_next[15:0]),
+    .r_q (reference_next[31:16]),
     .y_i (beat_y[15:0]),
     .y_q (beat_y[31:16])
   );
 
   est_derotate u_derotate1 (
     .clk (clk),
-    .x_i (beat_x[47:32]),
-    .x_q (beat_x[63:48]),
-    .r_i (reference[15:0]),
-    .r_q (reference[31:16]),
+    .x_i (beat_next[47:32]),
+    .x_q (beat_next[63:48]),
+    .r_i (reference_next[15:0]),
+    .r_q (reference_next[31:16]),
     .y_i (beat_y[47:32]),
     .y_q (beat_y[63:48])
   );
@@ -344,13 +355,19 @@ module chan_est
   // pass 1, sum per PRB in four rotating beat accumulators
   logic signed [20:0] accumulator [4][4];
   logic signed [20:0] beat_sum [4];
+  logic [3:0]         sum_clear;
   logic               sum_valid;
   logic [1:0]         sum_beat;
   logic [3:0]         sum_prb;
 
+  // one copy of the first-vector flag per component, to keep its fan-out off the adders
+  always_ff @(posedge clk) begin
+    sum_clear <= {4{tag_d2.first_vector}};
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++)
-      beat_sum[c] = (tag_y.first_vector ? 21'sd0 : accumulator[0][c]) + 21'(signed'(beat_y[16 * c +: 16]));
+      beat_sum[c] = (sum_clear[c] ? 21'sd0 : accumulator[0][c]) + 21'(signed'(beat_y[16 * c +: 16]));
   end
 
   logic accumulator_clock;
@@ -378,12 +395,12 @@ module chan_est
   end
 
   // h = S 5461 / 2^16 (one DMRS symbol) or / 2^17 (two), with 5461 = 21 * 260 + 1. 5461 is positive, so the
-  // sign of S chooses the rounding before the product is known.
+  // sign of S chooses the rounding before the product is known, and it joins S in the first stage.
   logic               scale_valid;
   logic [1:0]         scale_beat;
   logic [3:0]         scale_prb;
   logic signed [25:0] scaled21 [4];
-  logic signed [20:0] scale_sum [4];
+  logic signed [21:0] rounded_sum [4];
   logic               product_valid;
   logic [1:0]         product_beat;
   logic [3:0]         product_prb;
@@ -393,11 +410,16 @@ module chan_est
   logic [3:0]         estimate_prb;
   logic [63:0]        estimate;
 
-  function automatic logic signed [18:0] smoothed(input logic signed [25:0] scaled, input logic signed [20:0] sum_value,
-                                                  input logic two);
+  function automatic logic signed [21:0] with_rounding(input logic signed [20:0] sum_value, input logic two);
+    logic signed [21:0] rounding;
+    if (two) rounding = sum_value[20] ? 22'sh0_ffff : 22'sh1_0000;
+    else rounding = sum_value[20] ? 22'sh0_7fff : 22'sh0_8000;
+    return 22'(sum_value) + rounding;
+  endfunction
+
+  function automatic logic signed [18:0] smoothed(input logic signed [25:0] scaled, input logic signed [21:0] rounded);
     logic signed [34:0] value;
-    value = (35'(scaled) <<< 8) + (35'(scaled) <<< 2) + 35'(sum_value) + (two ? 35'sh1_0000 : 35'sh0_8000)
-            - 35'(sum_value[20]);
+    value = (35'(scaled) <<< 8) + (35'(scaled) <<< 2) + 35'(rounded);
     return value[34:16];
   endfunction
 
@@ -427,8 +449,8 @@ module chan_est
     estimate_prb <= product_prb;
     for (int c = 0; c < 4; c++) begin
       scaled21[c] <= (26'(accumulator[3][c]) <<< 4) + (26'(accumulator[3][c]) <<< 2) + 26'(accumulator[3][c]);
-      scale_sum[c] <= accumulator[3][c];
-      product[c] <= smoothed(scaled21[c], scale_sum[c], two_symbols);
+      rounded_sum[c] <= with_rounding(accumulator[3][c], two_symbols);
+      product[c] <= smoothed(scaled21[c], rounded_sum[c]);
       estimate[16 * c +: 16] <= saturated(product[c], two_symbols);
     end
   end
@@ -477,15 +499,16 @@ module chan_est
   assign h_rd_valid = grant_delay[1];
   assign h_rd_data = memory_rdata;
 
-  // pass 2, the PRB's estimate is loaded once no beat of the previous PRB is left before the subtraction
+  // Pass 2 reads the PRB's estimate once every beat of the previous PRB will have been subtracted by the time the
+  // word arrives, two cycles after the read, so beats may still be in the last three pipeline stages.
   logic       h_loaded;
   logic [3:0] h_prb;
-  logic       pipe_empty;
+  logic       pipe_clear;
 
-  assign pipe_empty = !selecting && !tag_x.valid && !tag_d1.valid && !tag_d2.valid && !tag_y.valid;
+  assign pipe_clear = !selecting && !tag_x.valid;
   assign h_ready = h_loaded && (h_prb == start_prb);
   assign own_read = (state == RUN) && second_pass && (starts_left != 9'd0) && !h_ready && (load_delay == 2'd0)
-                    && pipe_empty;
+                    && pipe_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

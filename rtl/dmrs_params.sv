@@ -37,6 +37,7 @@ module dmrs_params
 
   typedef enum logic [3:0] {
     IDLE,
+    SHIFT_SETUP,
     SHIFT_START,
     SHIFT_WAIT,
     SHIFT_READ,
@@ -47,6 +48,7 @@ module dmrs_params
     GROUP,
     GROUP_SUM,
     ROOT_PRODUCT,
+    ROOT_SCALE,
     ROOT_QUOTIENT,
     ROOT_INDEX,
     WRITE
@@ -110,21 +112,28 @@ module dmrs_params
   end
 
   // Gold sequence, the cyclic shifts taken from the resource's first symbol on
+  logic [14:0] shift_position;
+  logic        hop_jump;
+
+  always_ff @(posedge clk) begin
+    if (state == SHIFT_SETUP) begin
+      shift_position <= 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0}) + 15'({first_symbol, 3'd0});
+      hop_jump <= (hop_mode == HOP_GROUP) || sequence_hopping;
+    end
+  end
+
   logic        gold_start;
   logic [30:0] gold_init;
   logic [14:0] gold_offset;
   logic        gold_advance;
   logic        gold_ready;
   logic [7:0]  gold_bits;
+  logic        hop_start;
 
   always_comb begin
-    gold_start = 1'b0;
     gold_init = 31'(hopping_id);
-    gold_offset = 15'({slot_number, 7'd0}) - 15'({slot_number, 4'd0}) + 15'({first_symbol, 3'd0});
-    if (state == SHIFT_START) begin
-      gold_start = 1'b1;
-    end else if (state == HOP_START) begin
-      gold_start = (hop_mode == HOP_GROUP) || sequence_hopping;
+    gold_offset = shift_position;
+    if (hop_start) begin
       if (hop_mode == HOP_GROUP) begin
         gold_init = 31'(quotient);
         gold_offset = 15'({slot_number, 4'd0});
@@ -134,8 +143,6 @@ module dmrs_params
       end
     end
   end
-
-  assign gold_advance = (state == SHIFT_READ) || (state == HOP_READ);
 
   dmrs_gold u_gold (
     .clk     (clk),
@@ -189,6 +196,25 @@ module dmrs_params
     if (state == HOP_READ && hop_read_second) hop_bits1 <= gold_bits;
   end
 
+  // The engine's start and advance drive most of its registers, so they are registered here a cycle ahead,
+  // high exactly in SHIFT_START, in HOP_START with a hopping jump, and in SHIFT_READ and HOP_READ.
+  logic entering_hop_start;
+
+  assign entering_hop_start = (state == SHIFT_FLUSH) && !fold_valid && !shift_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gold_start <= 1'b0;
+      gold_advance <= 1'b0;
+      hop_start <= 1'b0;
+    end else begin
+      gold_start <= (state == SHIFT_SETUP) || (entering_hop_start && hop_jump);
+      gold_advance <= (((state == SHIFT_WAIT) || (state == HOP_WAIT)) && gold_ready)
+                      || ((state == SHIFT_READ) && (symbol != 4'd13)) || ((state == HOP_READ) && !hop_read_second);
+      hop_start <= entering_hop_start;
+    end
+  end
+
   // group and root of hop 0, then of hop 1 through the same steps; hop 1 uses n_hop = 1 only with intra-slot
   // hopping
   logic       root_hop;
@@ -197,6 +223,7 @@ module dmrs_params
   logic [4:0] group_hop;
   logic [5:0] group_sum;
   logic [4:0] group;
+  logic [4:0] group_plus_one;
   logic       base_hop;
 
   assign group_bits = (hop_mode != HOP_GROUP) ? 8'd0 : (root_hop && hopping) ? hop_bits1 : hop_bits0;
@@ -208,18 +235,23 @@ module dmrs_params
       group_hop <= (group_fold >= 6'd30) ? 5'(group_fold - 6'd30) : group_fold[4:0];
       base_hop <= sequence_hopping && ((root_hop && hopping) ? hop_bits0[1] : hop_bits0[0]);
     end
-    if (state == GROUP_SUM) group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
+    if (state == GROUP_SUM) begin
+      group <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd30) : group_sum[4:0];
+      group_plus_one <= (group_sum >= 6'd30) ? 5'(group_sum - 6'd29) : 5'(group_sum + 6'd1);
+    end
   end
 
   // Zadoff-Chu root q = floor(t/2 + 1/2) + v (-1)^t with t = floor(2 N (u + 1) / 31); x/31 = (x * 33826) >> 20
   // is exact for x < 2^14, and 2 N (u + 1) stays below 11,461
+  logic [7:0]  length;
   logic [12:0] root_product;
+  logic [28:0] scaled_high;
+  logic [18:0] scaled_low;
+  logic [28:0] scaled;
   logic [8:0]  root_quotient;
-  logic [34:0] scaled;
   logic [7:0]  root_index;
 
-  assign scaled = ({22'd0, root_product} << 16) + ({22'd0, root_product} << 11) + ({22'd0, root_product} << 6)
-                + ({22'd0, root_product} << 2);
+  assign scaled = scaled_high + {10'd0, scaled_low};
 
   function automatic logic [7:0] root(input logic [8:0] quotient_value, input logic base);
     logic [8:0] rounded;
@@ -232,7 +264,10 @@ module dmrs_params
   assign root_index = long_sequence ? root(root_quotient, base_hop) : {3'd0, group};
 
   always_ff @(posedge clk) begin
-    if (state == ROOT_PRODUCT) root_product <= ZC_LENGTH[count] * ({8'd0, group} + 13'd1);
+    if (state == SHIFT_SETUP) length <= ZC_LENGTH[count];
+    if (state == ROOT_PRODUCT) root_product <= {5'd0, length} * {8'd0, group_plus_one};
+    scaled_high <= 29'({root_product, 16'd0}) + 29'({root_product, 11'd0});
+    scaled_low <= 19'({root_product, 6'd0}) + 19'({root_product, 2'd0});
     if (state == ROOT_QUOTIENT) root_quotient <= scaled[28:20];
     if (state == ROOT_INDEX && !root_hop) index0 <= root_index;
     if (state == ROOT_INDEX && root_hop) index1 <= root_index;
@@ -246,7 +281,8 @@ module dmrs_params
       root_hop <= 1'b0;
     end else begin
       case (state)
-        IDLE: if (job_accept) state <= SHIFT_START;
+        IDLE: if (job_accept) state <= SHIFT_SETUP;
+        SHIFT_SETUP: state <= SHIFT_START;
         SHIFT_START: state <= SHIFT_WAIT;
         SHIFT_WAIT: begin
           symbol <= '0;
@@ -259,14 +295,15 @@ module dmrs_params
         SHIFT_FLUSH: if (!fold_valid && !shift_valid) state <= HOP_START;
         HOP_START: begin
           root_hop <= 1'b0;
-          if ((hop_mode == HOP_GROUP) || sequence_hopping) state <= HOP_WAIT;
+          if (hop_jump) state <= HOP_WAIT;
           else state <= GROUP;
         end
         HOP_WAIT: if (gold_ready) state <= HOP_READ;
         HOP_READ: if (hop_read_second) state <= GROUP;
         GROUP: state <= GROUP_SUM;
         GROUP_SUM: state <= ROOT_PRODUCT;
-        ROOT_PRODUCT: state <= ROOT_QUOTIENT;
+        ROOT_PRODUCT: state <= ROOT_SCALE;
+        ROOT_SCALE: state <= ROOT_QUOTIENT;
         ROOT_QUOTIENT: state <= ROOT_INDEX;
         ROOT_INDEX: begin
           root_hop <= 1'b1;

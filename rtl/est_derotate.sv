@@ -8,34 +8,47 @@ module est_derotate (
   output logic signed [15:0] y_q
 );
 
-  // partial products, r split into a signed high byte and an unsigned low byte
-  logic signed [8:0]  r_i_low;
-  logic signed [8:0]  r_q_low;
-  logic signed [7:0]  r_i_high;
-  logic signed [7:0]  r_q_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] iq_high;
-
-  assign r_i_low = signed'({1'b0, r_i[7:0]});
-  assign r_q_low = signed'({1'b0, r_q[7:0]});
-  assign r_i_high = r_i[15:8];
-  assign r_q_high = r_q[15:8];
+  // operand registers, one copy for each pair of multipliers to keep the nibble selects' fan-out short
+  logic signed [15:0] a_i [2];
+  logic signed [15:0] a_q [2];
+  logic signed [15:0] b_i [2];
+  logic signed [15:0] b_q [2];
 
   always_ff @(posedge clk) begin
-    ii_low <= x_i * r_i_low;
-    ii_high <= x_i * r_i_high;
-    qq_low <= x_q * r_q_low;
-    qq_high <= x_q * r_q_high;
-    qi_low <= x_q * r_i_low;
-    qi_high <= x_q * r_i_high;
-    iq_low <= x_i * r_q_low;
-    iq_high <= x_i * r_q_high;
+    for (int n = 0; n < 2; n++) begin
+      a_i[n] <= x_i;
+      a_q[n] <= x_q;
+      b_i[n] <= r_i;
+      b_q[n] <= r_q;
+    end
+  end
+
+  // partial products by nibbles of r, the top nibble signed
+  logic signed [4:0]  r_i_nibble [2][4];
+  logic signed [4:0]  r_q_nibble [2][4];
+  logic signed [19:0] ii [4];
+  logic signed [19:0] qq [4];
+  logic signed [19:0] qi [4];
+  logic signed [19:0] iq [4];
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        r_i_nibble[n][k] = signed'({1'b0, b_i[n][4 * k +: 4]});
+        r_q_nibble[n][k] = signed'({1'b0, b_q[n][4 * k +: 4]});
+      end
+      r_i_nibble[n][3] = signed'({b_i[n][15], b_i[n][15:12]});
+      r_q_nibble[n][3] = signed'({b_q[n][15], b_q[n][15:12]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      ii[k] <= a_i[0] * r_i_nibble[0][k];
+      qq[k] <= a_q[0] * r_q_nibble[0][k];
+      qi[k] <= a_q[1] * r_i_nibble[1][k];
+      iq[k] <= a_i[1] * r_q_nibble[1][k];
+    end
   end
 
   // x conj(r)
@@ -43,8 +56,10 @@ module est_derotate (
   logic signed [32:0] imag_sum;
 
   always_ff @(posedge clk) begin
-    real_sum <= 33'(ii_low) + (33'(ii_high) <<< 8) + 33'(qq_low) + (33'(qq_high) <<< 8);
-    imag_sum <= 33'(qi_low) + (33'(qi_high) <<< 8) - 33'(iq_low) - (33'(iq_high) <<< 8);
+    real_sum <= 33'(ii[0]) + 33'(qq[0]) + (33'(ii[1]) <<< 4) + (33'(qq[1]) <<< 4) + (33'(ii[2]) <<< 8)
+                + (33'(qq[2]) <<< 8) + (33'(ii[3]) <<< 12) + (33'(qq[3]) <<< 12);
+    imag_sum <= 33'(qi[0]) - 33'(iq[0]) + (33'(qi[1]) <<< 4) - (33'(iq[1]) <<< 4) + (33'(qi[2]) <<< 8)
+                - (33'(iq[2]) <<< 8) + (33'(qi[3]) <<< 12) - (33'(iq[3]) <<< 12);
   end
 
   // divide by 2^15, ties away from zero, saturate
