@@ -81,4 +81,4 @@ the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherw
      - 0
      - 63.15% at the floorplan
 
-Records: ``first_layout.rst``, ``route_gap.rst``.
+Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``.

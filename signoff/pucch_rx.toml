@@ -1,5 +1,7 @@
 include = "signoff/pucch_rx.limits.toml"
 design = "design.json"
+# aclk comes from the source of clk_core at half its rate and in phase, so their crossings are timed as ordinary paths
+related_clocks = [["clk_core", "aclk"]]
 
 [files]
 synth = "build/synth/pucch_rx.v"
@@ -36,3 +38,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and do not change any access"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other; transparent while the clock is low, they hold the last bit of the first domain for half a cycle"
