@@ -54,7 +54,9 @@ module rpt_out
   // TREADY comes from a pin, so it only selects between two values that are ready from registers
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
-      if (!holding_copy[bit_index / GROUP_W]) begin
+      if (!rst_n && bit_index >= BEAT_W - 2) begin
+        pins_beat[bit_index] <= 1'b0;
+      end else if (!holding_copy[bit_index / GROUP_W]) begin
         pins_beat[bit_index] <= first_beat[bit_index];
         second_beat[bit_index] <= second_value[bit_index];
       end else if (m_rpt_tready) begin

@@ -34,7 +34,8 @@ module sym_out (
   logic              next_valid;
 
   assign in_ready = ~skid_valid;
-  assign in_beat = {in_last, in_tag, in_data};
+  // last and tag are known outside a beat as well, since the source does not reset them
+  assign in_beat = {in_valid & in_last, in_valid ? in_tag : 8'd0, in_data};
   assign {m_sym_tlast, m_sym_tuser, m_sym_tdata} = pins_beat;
 
   // the skid entry is only ever full while the pins hold a beat
@@ -71,7 +72,9 @@ module sym_out (
 
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < BEAT_W; bit_index++) begin
-      if (m_sym_tready) begin
+      if (!rst_n && bit_index >= 32) begin
+        pins_beat[bit_index] <= 1'b0;
+      end else if (m_sym_tready) begin
         pins_beat[bit_index] <= next_beat[bit_index];
       end else if (!pins_full[bit_index / GROUP_W]) begin
         pins_beat[bit_index] <= next_beat[bit_index];
