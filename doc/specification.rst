@@ -1951,14 +1951,14 @@ Rules the bench takes from the specification
    ===========================================  ===============================================================
    Item                                         Value used
    ===========================================  ===============================================================
-   reset tree depth, both domains               3 cycles of the domain's clock from the pin to the units
-   minimum reset length                         2 ``clk_core`` cycles for ``rst_core_n`` and 4 ``aclk`` cycles
-                                                for ``aresetn``, used for every reset of the bench including the
-                                                one at the start, except one longer core reset that lets
-                                                ``STATUS`` be read during it
-   ports in reset                               judged from depth + 1 cycles after the pin falls until depth
-                                                cycles after it rises, which lies inside the span the
-                                                specification gives
+   port timing around a reset                   the edges of table Port timing around a reset (section Resets)
+   minimum reset length                         the lengths of table Minimum reset lengths, used for every reset
+                                                of the bench including the one at the start, except one longer
+                                                core reset that lets ``STATUS`` be read during it
+   ports in reset                               judged from edge 4 after the pin falls, when the master outputs
+                                                have dropped, until edge 2 after it rises, which lies inside the
+                                                span of that table, so a transfer at edge 3 after the rise is
+                                                allowed
    jobs and ``rst_core_n``                      every job whose descriptor was taken before the core reset acts
                                                 is lost without a report, output transfers until then are
                                                 still checked
