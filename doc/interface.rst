@@ -256,7 +256,7 @@ are ignored and answered OKAY.
      - [13:0] DMRS symbols relative to the resource's first symbol, entry (N - 4) * 4 + hopping * 2 + add_dmrs
 
 Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes written in CTRL, DIAG_LOAD and the tables.
-A write of any value with any strobes to a counter clears it in the core, one ``aclk`` cycle later. The counters
+A write of any value with any strobes to a counter clears it in the core within two ``aclk`` cycles. The counters
 are kept in the core, are read directly from there, and are cleared by ``rst_core_n``, not by ``aresetn``. CTRL
 and DIAG_LOAD are cleared by ``aresetn``.
 

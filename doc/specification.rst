@@ -1234,7 +1234,7 @@ Job control accepts the descriptor at the head of the queue when the job table h
 job has been handed to the DMRS generator. Acceptance takes four cycles. The DMRS position table entry with index
 ``(symbol_count - 4) * 4 + hopping * 2 + add_dmrs`` is read through ``dmrs_rd_idx`` (the index is a register,
 the returned mask is registered), the mask is limited to the symbols of the resource and split into the two hops,
-the ring sizes of the job and of its first hop are computed, and the entry is written. ``diag_load`` is copied
+the ring sizes of the two hops are computed, and the entry is written. ``diag_load`` is copied
 into the job in the cycle the entry is written, so a later register write changes only later jobs.
 
 The descriptor is not copied. It stays at the head of the queue during acceptance and, for a job without a field
@@ -1253,8 +1253,9 @@ Pairing by tag
 At the first beat of every resource, ingest raises ``lookup_valid`` with the beat's tag and holds it until
 ``lookup_done``. Job control compares the tag with every job that has been accepted and has not yet been paired or
 passed over, and the oldest match wins. Every job older than the winner that is still waiting is marked
-``missing_data``. On a hit, ring space of 12 * P * N vectors is reserved and its first address is returned as
-``lookup_base``. ``lookup_done`` is held back while the ring lacks that space. A job with ``desc_error`` is
+``missing_data``. On a hit, the ring space of hop 0 (12 * P * floor(N/2) vectors) is reserved and its first
+address is returned as ``lookup_base``. ``lookup_done`` is held back while the ring lacks that space and while the
+previously paired job still has to reserve hop 1 (see Ring space). A job with ``desc_error`` is
 answered as a hit with no ring space, and its ``lookup_desc`` carries ``hop_mode`` 3, which tells ingest to drop
 its beats up to TLAST. ``lookup_desc`` carries the tag, the format and geometry fields that ingest checks
 against, and ``hop_mode``. Its other fields read as zero.
@@ -1264,7 +1265,8 @@ ingest asks for that tag. When no job matches and descriptors are still in the q
 answer therefore waits until they are in the table. It does not wait when the table is full of jobs that have not
 started, because none of them can leave the table before a later resource is paired. The tag then counts as
 unmatched. When the answer is immediate, ``lookup_done`` comes in the third cycle of ``lookup_valid``: the tags
-are compared in the first, the oldest match is chosen in the second, and the ring space is checked in the third.
+and the ring space of every entry are compared in the first, the oldest match is chosen in the second, and the
+answer is given in the third. A lookup that cannot be answered starts again with the compare.
 ``lookup_hit``, ``lookup_slot``, ``lookup_desc`` and ``lookup_base`` are valid only in the cycle of
 ``lookup_done``, and ingest registers them. Ingest starts the lookup as soon as the first beat of a resource enters
 its pin register, so at the full input rate the answer is back before that beat reaches the head of the input
@@ -1301,14 +1303,36 @@ later turns out to have ended early, because the engine's covariance banks are p
 
 A command is not held in a register of its own. Each stage's valid comes with the job and hop it names, and the
 command fields are read from the job table while the valid is high, because every field is settled before the
-dispatch and stays until the job is reported. Only ``ring_base`` and ``cov_shift``, which need an adder, are
-registered at dispatch.
+dispatch and stays until the job is reported. The table holds the ring base of each hop. Only ``cov_shift``, which
+needs arithmetic, is registered at dispatch.
 
-The four hop slots of the estimate and weight memories are given out round robin at estimation dispatch and
-returned after the combiner's ``done`` of the last hop that uses the slot. Ring space is returned hop by hop in the
-same order, after the combiner's ``done`` or when the combining pointer skips the hop. With these rules the
-estimation of hop k + 2, the matrix work of hop k + 1 and the combining of hop k overlap, and back-to-back 1-PRB,
-14-symbol resources with hopping are processed at the input rate.
+A hop is retired by the combining pointer at the combiner's ``done`` or when the pointer skips it. The retirement
+is registered, and the job table, the hop slots and the ring space see it one cycle later. The four hop slots of
+the estimate and weight memories are given out round robin at estimation dispatch and returned at the retirement
+of the last hop that uses the slot. With these rules the estimation of hop k + 2, the matrix work of hop k + 1 and
+the combining of hop k overlap, and back-to-back 1-PRB, 14-symbol resources with hopping are processed at the input
+rate.
+
+Ring space
+~~~~~~~~~~
+
+Ring space is reserved hop by hop, when ingest reaches the hop, and returned hop by hop in the same order. Hop 0 is
+reserved at the lookup. Hop 1 (12 * P * (N - floor(N/2)) vectors) is reserved when ingest asks for it through
+``reserve_valid``, which it raises at the first beat of the last vector of hop 0 and holds until
+``reserve_done``. ``reserve_done`` comes in the cycle after the request when the space is free. A request is
+withdrawn when TLAST ends the resource before the grant, and that job's hop 1 then holds no space. A lookup is not
+answered while a request may still come from the previously paired job, that is until its hop 1 is granted or its
+resource has ended. The hops therefore take the ring in acceptance order, the two hops of a job are contiguous,
+and hop 1 starts at the base of hop 0 plus its size. The space of a hop is returned two cycles after its
+retirement, and only when it was reserved.
+
+The ring holds three hops of 16 PRBs and 7 symbols (4,032 of 4,096 vectors). In a stream of such resources,
+ingest of hop k + 3 waits only for the retirement of hop k, and hops k + 1 and k + 2 take 10,752 cycles to arrive
+after hop k. In simulation at 6 lanes, hop k is retired about 10,020 cycles after its last vector: estimation
+takes about 1,960 cycles, the matrix engine about 3,440 more and combining 4,624. The stream is therefore processed
+at 4 cycles per vector with about 730 cycles to spare per hop, and a slower matrix engine (fewer lanes) eats into
+that margin first. Were the whole resource reserved at the lookup, the next resource would wait for the combining
+of hop 0.
 
 .. list-table:: Hop command fields set by job control
    :header-rows: 1
@@ -1355,8 +1379,8 @@ resources follow each other without a gap.
 
 The pin register feeds an input queue of seven beats. ``s_re_tready`` comes from a register, gated with the
 unit's reset, and is high while the queue has room for every beat that may still arrive. It falls when the queue
-fills while ingest waits for a lookup answer or for the ring. Seven beats is the least depth at which
-back-to-back resources stream in without a stall, because the first beat of a resource waits at the head for the
+fills while ingest waits for a lookup answer, for the ring space of hop 1 or for the ring. Seven beats is the least
+depth at which back-to-back resources stream in without a stall, because the first beat of a resource waits at the head for the
 lookup answer for as long as the beats ahead of it take to drain.
 
 .. list-table:: Processing of a resource
@@ -1381,9 +1405,15 @@ vectors arrive in that order. Its expected TUSER is the job's tag, the symbol r,
 0 or, with hopping, ``prb_start1 + p`` in hop 1. A beat whose TUSER differs sets ``tuser_mismatch`` for the
 resource, and its data is stored by position all the same.
 
+Ingest asks job control for the ring space of hop 1 (``reserve_valid`` with the job's slot) when it stores the
+first beat of the last vector of hop 0, four beats before the space is needed, and stores no beat of hop 1 until
+``reserve_done``. The request is withdrawn when TLAST ends the resource before the grant. Since the two hops of a
+job are contiguous, the running count of addresses goes on into hop 1.
+
 The ring word holds the 256-bit vector, one even parity bit per 16-bit component and one parity bit over the 12
 address bits, each parity bit inverted while ``parity_invert`` is set. The parity of the first three beats is
-computed as they arrive. The first three beats are held in the assembly registers and the last beat, its parity
+computed as they arrive, and the address parity from the address register, which holds the vector's address from
+its first beat on. The first three beats are held in the assembly registers and the last beat, its parity
 and the address parity in a register of their own, and ``ring_wr_data`` is read from these, so no beat is stored
 while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the ring accepts the last vector of a
 hop.
@@ -1392,7 +1422,8 @@ TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at o
 not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST, which
 sends ``res_done`` with ``tlast_late``. A resource whose beats are exactly as expected sends ``res_done`` with its
 last beat. ``drop_count`` counts the beats of unmatched resources a cycle after they are dropped, wraps at 2^32
-and is cleared by ``drop_clear``.
+and is cleared a cycle after ``drop_clear``. Its upper half counts on a registered flag that marks the lower half
+full, so no carry runs through all 32 bits in one cycle.
 
 RE ring
 -------

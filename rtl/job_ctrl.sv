@@ -20,6 +20,10 @@ module job_ctrl
   output desc_t                  lookup_desc,
   output logic [RING_ADDR_W-1:0] lookup_base,
 
+  input  logic                   reserve_valid,
+  input  logic [SLOT_W-1:0]      reserve_slot,
+  output logic                   reserve_done,
+
   input  logic                   ingest_hop_done,
   input  logic [SLOT_W-1:0]      ingest_hop_slot,
   input  logic                   ingest_hop_index,
@@ -102,9 +106,8 @@ module job_ctrl
   logic [23:0] entry_diag [SLOTS];
   logic [6:0]  entry_mask [SLOTS][2];
   logic        entry_dmrs [SLOTS][2];
-  logic [11:0] entry_size [SLOTS];
-  logic [10:0] entry_hop0_size [SLOTS];
-  logic [RING_ADDR_W-1:0] ring_base [SLOTS];
+  logic [10:0] entry_hop_size [SLOTS][2];
+  logic [RING_ADDR_W-1:0] ring_base [SLOTS][2];
 
   // progress of each job and hop
   logic [SLOTS-1:0] started;
@@ -116,6 +119,7 @@ module job_ctrl
   logic [SLOTS-1:0] parity;
   logic [SLOTS-1:0] pivot;
   logic [SLOTS-1:0] symbols_done;
+  logic [1:0]       held [SLOTS];
   logic [1:0]       data_in [SLOTS];
   logic [1:0]       est_resolved [SLOTS];
   logic [1:0]       estimated [SLOTS];
@@ -137,13 +141,14 @@ module job_ctrl
 
   accept_t      accept_state;
   logic [13:0]  accept_positions;
+  logic [13:0]  accept_first_half;
   logic [2:0]   accept_half;
+  logic [3:0]   accept_rest;
   logic [6:0]   accept_mask [2];
   logic [1:0]   accept_count [2];
-  logic [7:0]   accept_prb_symbols;
-  logic [6:0]   accept_prb_half;
-  logic [11:0]  accept_size;
-  logic [10:0]  accept_hop0_size;
+  logic [6:0]   accept_prb_symbols [2];
+  logic [10:0]  accept_size [2];
+  logic         accept_dmrs [2];
   logic         accept_error;
   logic         accept_start;
   logic         accept_write;
@@ -166,37 +171,42 @@ module job_ctrl
     end
   end
 
-  // DMRS symbols per hop, relative to the hop
-  always_comb begin
-    accept_mask[0] = accept_positions[6:0] & ((7'd1 << accept_half) - 7'd1);
-    accept_mask[1] = 7'(accept_positions >> accept_half);
-    for (int h = 0; h < 2; h++) begin
-      accept_count[h] = '0;
-      for (int s = 0; s < 7; s++) begin
-        if (accept_mask[h][s] && accept_count[h] != 2'd3) begin
-          accept_count[h] = accept_count[h] + 2'd1;
-        end
+  // DMRS symbols per hop, counted up to three
+  function automatic logic [1:0] dmrs_count(input logic [13:0] positions);
+    logic [1:0] count;
+    count = '0;
+    for (int s = 0; s < 14; s++) begin
+      if (positions[s] && count != 2'd3) begin
+        count = count + 2'd1;
       end
     end
-  end
+    return count;
+  endfunction
 
+  assign accept_count[0] = dmrs_count(accept_positions & accept_first_half);
+  assign accept_count[1] = dmrs_count(accept_positions & ~accept_first_half);
 
   always_ff @(posedge clk) begin
     if (accept_start) begin
       dmrs_rd_idx <= 6'({queue_desc.symbol_count - 4'd4, queue_desc.hopping, queue_desc.add_dmrs});
       accept_half <= queue_desc.symbol_count[3:1];
+      accept_rest <= queue_desc.symbol_count - {1'b0, queue_desc.symbol_count[3:1]};
+      accept_first_half <= (14'd1 << queue_desc.symbol_count[3:1]) - 14'd1;
       accept_prbs <= {1'b0, queue_desc.prb_count_m1} + 5'd1;
     end
     if (accept_state == ACCEPT_INDEX) begin
       accept_positions <= dmrs_rd_mask & ((14'd1 << queue_desc.symbol_count) - 14'd1);
-      accept_prb_symbols <= 8'(accept_prbs * queue_desc.symbol_count);
-      accept_prb_half <= 7'(accept_prbs * accept_half);
+      accept_prb_symbols[0] <= 7'(accept_prbs * accept_half);
+      accept_prb_symbols[1] <= 7'(accept_prbs * accept_rest);
     end
     if (accept_state == ACCEPT_SIZE) begin
-      accept_error <= queue_error || (accept_count[0] == 2'd0 && accept_count[1] == 2'd0) ||
-                      accept_count[0] == 2'd3 || accept_count[1] == 2'd3;
-      accept_size <= 12'(12 * accept_prb_symbols);
-      accept_hop0_size <= 11'(12 * accept_prb_half);
+      accept_mask[0] <= accept_positions[6:0] & accept_first_half[6:0];
+      accept_mask[1] <= 7'(accept_positions >> accept_half);
+      accept_error <= queue_error || accept_positions == '0 || accept_count[0] == 2'd3 || accept_count[1] == 2'd3;
+      for (int h = 0; h < 2; h++) begin
+        accept_dmrs[h] <= accept_count[h] != 2'd0;
+        accept_size[h] <= 11'(12 * accept_prb_symbols[h]);
+      end
     end
   end
 
@@ -224,11 +234,10 @@ module job_ctrl
                                       queue_desc.prb_count_m1, queue_desc.format4, queue_desc.tag});
         entry_error[i] <= accept_error;
         entry_diag[i] <= diag_load;
-        entry_size[i] <= accept_error ? 12'd0 : accept_size;
-        entry_hop0_size[i] <= accept_hop0_size;
         for (int h = 0; h < 2; h++) begin
+          entry_hop_size[i][h] <= accept_size[h];
           entry_mask[i][h] <= accept_mask[h];
-          entry_dmrs[i][h] <= accept_count[h] != 2'd0;
+          entry_dmrs[i][h] <= accept_dmrs[h];
         end
       end
     end
@@ -248,14 +257,18 @@ module job_ctrl
   logic                   started_present;
   logic                   oldest_found;
   logic [SLOT_W-1:0]      oldest_slot;
+  logic [SLOTS-1:0]       tag_fits;
   logic                   match_found;
+  logic                   match_fits;
+  logic                   match_error;
   logic [SLOT_W-1:0]      match_slot;
   logic [SLOTS-1:0]       passed_over;
-  logic [11:0]            match_size;
-  logic [RING_ADDR_W:0]   ring_used;
+  logic [RING_ADDR_W:0]   ring_free;
   logic [RING_ADDR_W-1:0] ring_next;
-  logic                   space_free;
+  logic                   ring_open;
+  logic [SLOT_W-1:0]      open_slot;
   logic                   lookup_hit_now;
+  logic                   lookup_reserve;
   logic                   lookup_miss_now;
 
   // oldest matching job
@@ -273,8 +286,9 @@ module job_ctrl
   always_ff @(posedge clk) begin
     if (lookup_state == LOOKUP_SELECT) begin
       match_found <= oldest_found;
+      match_fits <= tag_fits[oldest_slot];
+      match_error <= entry_error[oldest_slot];
       match_slot <= oldest_slot;
-      match_size <= entry_size[oldest_slot];
     end
   end
 
@@ -285,8 +299,8 @@ module job_ctrl
     end
   end
 
-  assign space_free = {1'b0, ring_used} + {2'd0, match_size} <= (RING_ADDR_W + 2)'(RING_SIZE);
-  assign lookup_hit_now = lookup_state == LOOKUP_DECIDE && match_found && space_free;
+  assign lookup_hit_now = lookup_state == LOOKUP_DECIDE && match_found && match_fits;
+  assign lookup_reserve = lookup_hit_now && !match_error;
   assign lookup_miss_now = lookup_state == LOOKUP_DECIDE && !match_found &&
                            !(queue_pending && (!table_full || started_present));
 
@@ -307,7 +321,7 @@ module job_ctrl
           if (lookup_hit_now || lookup_miss_now) begin
             lookup_state <= LOOKUP_IDLE;
           end
-          else if (!match_found) begin
+          else begin
             lookup_state <= LOOKUP_COMPARE;
           end
         end
@@ -316,10 +330,13 @@ module job_ctrl
   end
 
   always_ff @(posedge clk) begin
-    // ingest holds the tag until the answer, and a compare is repeated while descriptors are still coming
+    // Ingest holds the tag until the answer, and a compare is repeated while descriptors are still coming or
+    // the ring lacks space. Space found while no hop 1 is still to be reserved stays free until the decision,
+    // because only the lookup itself can then take ring space.
     if (lookup_state == LOOKUP_IDLE || lookup_state == LOOKUP_COMPARE) begin
       for (int i = 0; i < SLOTS; i++) begin
         tag_match[i] <= entry_valid[i] && !started[i] && !missing[i] && entry_desc[i].tag == lookup_tag;
+        tag_fits[i] <= entry_error[i] || (!ring_open && {2'd0, entry_hop_size[i][0]} <= ring_free);
       end
       queue_pending <= (queue_valid && !dmrs_job_valid) || accept_state != ACCEPT_IDLE;
       started_present <= |(entry_valid & started);
@@ -424,8 +441,7 @@ module job_ctrl
 
   // hop commands
   // A command is read from the table while its valid is high, since every field it shows is settled before the
-  // dispatch and stays until the job is reported. Only the ring base and the shift, which need arithmetic, are
-  // registered at dispatch.
+  // dispatch and stays until the job is reported. Only the shift, which needs arithmetic, is registered at dispatch.
   // ceil(log2(12 * P * Nd)), one more for two DMRS symbols than for one
   function automatic logic [3:0] covariance_shift(input logic [3:0] prb_count_m1, input logic [6:0] mask);
     logic [3:0] single;
@@ -446,39 +462,34 @@ module job_ctrl
     return single + {3'd0, pair};
   endfunction
 
-  function automatic logic [RING_ADDR_W-1:0] hop_base(input logic [SLOT_W-1:0] job, input logic hop);
-    return hop ? ring_base[job] + RING_ADDR_W'(entry_hop0_size[job]) : ring_base[job];
-  endfunction
-
-  function automatic hop_cmd_t hop_command(input logic [SLOT_W-1:0] job, input logic hop, input logic [1:0] weights,
-                                           input logic [RING_ADDR_W-1:0] base, input logic [3:0] shift);
+  function automatic hop_cmd_t hop_command(input logic [SLOT_W-1:0] job, input logic hop, input job_desc_t desc,
+                                           input logic [6:0] mask, input logic [23:0] diag,
+                                           input logic [RING_ADDR_W-1:0] base, input logic [1:0] weights,
+                                           input logic [3:0] shift);
     hop_cmd_t command;
     logic [2:0] half;
-    half = entry_desc[job].symbol_count[3:1];
+    half = desc.symbol_count[3:1];
     command.slot = job;
-    command.tag = entry_desc[job].tag;
+    command.tag = desc.tag;
     command.hop = hop;
-    command.prb_count = {1'b0, entry_desc[job].prb_count_m1} + 5'd1;
+    command.prb_count = {1'b0, desc.prb_count_m1} + 5'd1;
     command.sym_first = hop ? {1'b0, half} : 4'd0;
-    command.sym_count = hop ? 3'(entry_desc[job].symbol_count - {1'b0, half}) : half;
-    command.dmrs_mask = entry_mask[job][hop];
+    command.sym_count = hop ? 3'(desc.symbol_count - {1'b0, half}) : half;
+    command.dmrs_mask = mask;
     command.ring_base = base;
     command.est_slot = weights;
     command.use_slot = weights;
-    command.format4 = entry_desc[job].format4;
-    command.occ_len4 = entry_desc[job].occ_len4;
-    command.occ_idx = entry_desc[job].occ_idx;
+    command.format4 = desc.format4;
+    command.occ_len4 = desc.occ_len4;
+    command.occ_idx = desc.occ_idx;
     command.last_hop = hop;
-    command.diag_load = entry_diag[job];
+    command.diag_load = diag;
     command.cov_shift = shift;
     return command;
   endfunction
 
   logic [SLOT_W-1:0]      est_cmd_job;
   logic                   est_cmd_hop;
-  logic [RING_ADDR_W-1:0] est_cmd_base;
-  logic [RING_ADDR_W-1:0] mtx_cmd_base;
-  logic [RING_ADDR_W-1:0] comb_cmd_base;
   logic [3:0]             est_cmd_shift;
   logic [3:0]             mtx_cmd_shift;
   logic [3:0]             comb_cmd_shift;
@@ -520,41 +531,52 @@ module job_ctrl
     if (est_send) begin
       est_cmd_job <= est_job;
       est_cmd_hop <= est_hop;
-      est_cmd_base <= hop_base(est_job, est_hop);
       est_cmd_shift <= covariance_shift(entry_desc[est_job].prb_count_m1, entry_mask[est_job][est_hop]);
     end
     if (mtx_send) begin
       mtx_cmd_job <= mtx_job;
       mtx_cmd_hop <= mtx_hop;
-      mtx_cmd_base <= hop_base(mtx_job, mtx_hop);
       mtx_cmd_shift <= covariance_shift(entry_desc[mtx_job].prb_count_m1, entry_mask[mtx_job][mtx_hop]);
     end
     if (comb_send) begin
       comb_cmd_job <= comb_job;
       comb_cmd_hop <= comb_hop;
-      comb_cmd_base <= hop_base(comb_job, comb_hop);
       comb_cmd_shift <= covariance_shift(entry_desc[comb_job].prb_count_m1, entry_mask[comb_job][comb_hop]);
       comb_cmd_provider <= comb_provider;
     end
   end
 
-  assign est_cmd = hop_command(est_cmd_job, est_cmd_hop, est_slot[est_cmd_job][est_cmd_hop], est_cmd_base,
-                               est_cmd_shift);
-  assign mtx_cmd = hop_command(mtx_cmd_job, mtx_cmd_hop, est_slot[mtx_cmd_job][mtx_cmd_hop], mtx_cmd_base,
-                               mtx_cmd_shift);
-  assign comb_cmd = hop_command(comb_cmd_job, comb_cmd_hop, est_slot[comb_cmd_job][comb_cmd_provider],
-                                comb_cmd_base, comb_cmd_shift);
+  assign est_cmd = hop_command(est_cmd_job, est_cmd_hop, entry_desc[est_cmd_job], entry_mask[est_cmd_job][est_cmd_hop],
+                               entry_diag[est_cmd_job], ring_base[est_cmd_job][est_cmd_hop],
+                               est_slot[est_cmd_job][est_cmd_hop], est_cmd_shift);
+  assign mtx_cmd = hop_command(mtx_cmd_job, mtx_cmd_hop, entry_desc[mtx_cmd_job], entry_mask[mtx_cmd_job][mtx_cmd_hop],
+                               entry_diag[mtx_cmd_job], ring_base[mtx_cmd_job][mtx_cmd_hop],
+                               est_slot[mtx_cmd_job][mtx_cmd_hop], mtx_cmd_shift);
+  assign comb_cmd = hop_command(comb_cmd_job, comb_cmd_hop, entry_desc[comb_cmd_job],
+                                entry_mask[comb_cmd_job][comb_cmd_hop], entry_diag[comb_cmd_job],
+                                ring_base[comb_cmd_job][comb_cmd_hop], est_slot[comb_cmd_job][comb_cmd_provider],
+                                comb_cmd_shift);
 
   // pointers and stage queues
-  logic comb_retire_skip;
-  logic comb_retire_done;
+  // A hop retired by the combining pointer is registered first, and the table, the hop slots and the ring space
+  // see it a cycle later. This keeps the pointer's wide select out of the release logic.
+  logic              retire_valid;
   logic [SLOT_W-1:0] retire_job;
   logic              retire_hop;
 
-  assign comb_retire_skip = comb_skip;
-  assign comb_retire_done = comb_done;
-  assign retire_job = comb_skip ? comb_job : comb_finished[SLOT_W:1];
-  assign retire_hop = comb_skip ? comb_hop : comb_finished[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+    end
+    else begin
+      retire_valid <= comb_skip || comb_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_job <= comb_skip ? comb_job : comb_finished[SLOT_W:1];
+    retire_hop <= comb_skip ? comb_hop : comb_finished[0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -626,7 +648,7 @@ module job_ctrl
 
   always_comb begin
     est_slot_release = 1'b0;
-    if (comb_retire_skip || comb_retire_done) begin
+    if (retire_valid) begin
       if (entry_dmrs[retire_job][0] && entry_dmrs[retire_job][1]) begin
         est_slot_release = estimated[retire_job][retire_hop];
       end
@@ -651,46 +673,55 @@ module job_ctrl
     end
   end
 
-  // ring space, reserved at lookup and returned hop by hop in the same order
-  logic              release_pending;
-  logic [SLOT_W-1:0] release_job;
-  logic              release_hop;
-  logic [11:0]       ring_release;
+  // ring space
+  // Hop 0 is reserved at the lookup and hop 1 when ingest asks for it near the end of hop 0. Lookups wait while a
+  // hop 1 is still to be reserved, so the hops take the ring in acceptance order and each job's two hops are
+  // contiguous. Space is returned in the same order, as the combining pointer retires the hops.
+  logic [10:0]       reserve_size;
+  logic              reserve_fits;
+  logic              reserved;
+  logic [10:0]       reserve_amount;
+  logic [10:0]       ring_release;
+
+  assign reserve_done = reserve_valid && reserve_fits && !reserved;
+  assign reserve_amount = lookup_reserve ? entry_hop_size[match_slot][0] : (reserve_done ? reserve_size : 11'd0);
+
+  always_ff @(posedge clk) begin
+    reserve_size <= entry_hop_size[reserve_slot][1];
+    reserve_fits <= {2'd0, reserve_size} <= ring_free;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_pending <= 1'b0;
+      reserved <= 1'b0;
       ring_release <= '0;
-    end
-    else begin
-      release_pending <= (comb_retire_skip || comb_retire_done) && started[retire_job] && !entry_error[retire_job];
-      if (release_pending) begin
-        ring_release <= release_hop ? entry_size[release_job] - {1'b0, entry_hop0_size[release_job]} :
-                                      {1'b0, entry_hop0_size[release_job]};
-      end
-      else begin
-        ring_release <= '0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    release_job <= retire_job;
-    release_hop <= retire_hop;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       ring_next <= '0;
-      ring_used <= '0;
+      ring_free <= (RING_ADDR_W + 1)'(RING_SIZE);
+      ring_open <= 1'b0;
     end
     else begin
-      if (lookup_hit_now) begin
-        ring_next <= ring_next + match_size;
+      reserved <= lookup_reserve || reserve_done;
+      ring_release <= retire_valid && held[retire_job][retire_hop] ? entry_hop_size[retire_job][retire_hop] : 11'd0;
+      ring_next <= ring_next + RING_ADDR_W'(reserve_amount);
+      ring_free <= ring_free + {2'd0, ring_release} - {2'd0, reserve_amount};
+      if (reserve_done || (ingest_res_done && ingest_res_slot == open_slot)) begin
+        ring_open <= 1'b0;
       end
-      ring_used <= ring_used + (lookup_hit_now ? {1'b0, match_size} : 13'd0) - {1'b0, ring_release};
+      if (lookup_reserve) begin
+        ring_open <= 1'b1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (lookup_reserve) begin
+      open_slot <= match_slot;
+    end
+  end
+
+  hop_order : assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_done |-> ring_open && open_slot == reserve_slot &&
+                     ring_next == ring_base[reserve_slot][0] + RING_ADDR_W'(entry_hop_size[reserve_slot][0]));
 
   // ring readers
   // Estimation and combining take a command only after the previous hop is done, and every read of a hop returns
@@ -811,6 +842,7 @@ module job_ctrl
         parity[i] <= 1'b0;
         pivot[i] <= 1'b0;
         symbols_done[i] <= 1'b0;
+        held[i] <= '0;
         data_in[i] <= '0;
         est_resolved[i] <= '0;
         estimated[i] <= '0;
@@ -821,7 +853,12 @@ module job_ctrl
       else begin
         if (lookup_hit_now && match_slot == SLOT_W'(i)) begin
           started[i] <= 1'b1;
-          ring_base[i] <= ring_next;
+          ring_base[i][0] <= ring_next;
+          held[i][0] <= !match_error;
+        end
+        if (reserve_done && reserve_slot == SLOT_W'(i)) begin
+          ring_base[i][1] <= ring_next;
+          held[i][1] <= 1'b1;
         end
         if (lookup_hit_now && passed_over[i]) begin
           missing[i] <= 1'b1;
@@ -860,7 +897,7 @@ module job_ctrl
             pivot[i] <= 1'b1;
           end
         end
-        if ((comb_retire_skip || comb_retire_done) && retire_job == SLOT_W'(i)) begin
+        if (retire_valid && retire_job == SLOT_W'(i)) begin
           comb_retired[i][retire_hop] <= 1'b1;
         end
         if (sym_job_done && symbols_waiting && symbols_job == SLOT_W'(i)) begin

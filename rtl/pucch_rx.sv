@@ -159,6 +159,9 @@ module pucch_rx
   logic [SLOT_W-1:0]      lookup_slot;
   desc_t                  lookup_desc;
   logic [RING_ADDR_W-1:0] lookup_base;
+  logic                   reserve_valid;
+  logic [SLOT_W-1:0]      reserve_slot;
+  logic                   reserve_done;
   logic                   ingest_hop_done;
   logic [SLOT_W-1:0]      ingest_hop_slot;
   logic                   ingest_hop_index;
@@ -188,6 +191,9 @@ module pucch_rx
     .lookup_slot       (lookup_slot),
     .lookup_desc       (lookup_desc),
     .lookup_base       (lookup_base),
+    .reserve_valid     (reserve_valid),
+    .reserve_slot      (reserve_slot),
+    .reserve_done      (reserve_done),
     .hop_done          (ingest_hop_done),
     .hop_slot          (ingest_hop_slot),
     .hop_index         (ingest_hop_index),
@@ -247,6 +253,9 @@ module pucch_rx
     .lookup_slot         (lookup_slot),
     .lookup_desc         (lookup_desc),
     .lookup_base         (lookup_base),
+    .reserve_valid       (reserve_valid),
+    .reserve_slot        (reserve_slot),
+    .reserve_done        (reserve_done),
     .ingest_hop_done     (ingest_hop_done),
     .ingest_hop_slot     (ingest_hop_slot),
     .ingest_hop_index    (ingest_hop_index),

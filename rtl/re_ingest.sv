@@ -20,6 +20,10 @@ module re_ingest
   input  desc_t                  lookup_desc,
   input  logic [RING_ADDR_W-1:0] lookup_base,
 
+  output logic                   reserve_valid,
+  output logic [SLOT_W-1:0]      reserve_slot,
+  input  logic                   reserve_done,
+
   output logic                   hop_done,
   output logic [SLOT_W-1:0]      hop_slot,
   output logic                   hop_index,
@@ -86,10 +90,22 @@ module re_ingest
   logic [8:0]        head_prb;
   logic              head_last;
   logic [3:0]        first_count;
+  logic [BEAT_W-1:0] head_beat;
+
+  // The pointers wrap at DEPTH - 1, and the read is written out so that no index can pass the last entry.
+  always_comb begin
+    head_beat = fifo_beat[0];
+    head_first = fifo_first[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_pointer == POINTER_W'(e)) begin
+        head_beat = fifo_beat[e];
+        head_first = fifo_first[e];
+      end
+    end
+  end
 
   assign head_valid = count != 4'd0;
-  assign {head_last, head_tag, head_symbol, head_prb, head_data} = fifo_beat[read_pointer];
-  assign head_first = fifo_first[read_pointer];
+  assign {head_last, head_tag, head_symbol, head_prb, head_data} = head_beat;
   assign count_next = count + {3'd0, pin_transfer} - {3'd0, pop};
 
   always_ff @(posedge clk) begin
@@ -228,8 +244,12 @@ module re_ingest
   logic [8:0]             prb;
   logic [RING_ADDR_W-1:0] address;
   logic                   mismatch;
+  logic                   in_hop1;
+  logic                   hop1_granted;
+  logic                   hop1_wait;
 
   assign waiting = mode == WAIT;
+  assign hop1_wait = in_hop1 & ~hop1_granted;
 
   // the first beat of a resource is taken straight from the lookup result
   logic                   first;
@@ -281,7 +301,8 @@ module re_ingest
 
   // The ring word is read from the assembly registers, so no beat is stored while a write waits.
   assign write_free = ~ring_wr_valid | ring_wr_ready;
-  assign store = head_valid && ((first && result_valid && result_hit && !result_error) || mode == RUN) && write_free;
+  assign store = head_valid && write_free &&
+                 ((first && result_valid && result_hit && !result_error) || (mode == RUN && !hop1_wait));
   assign drop = head_valid && ((first && result_valid && !result_hit) || mode == DROP);
   assign discard = head_valid && ((first && result_valid && result_hit && result_error) || mode == DISCARD);
   assign late = head_valid && mode == LATE;
@@ -316,6 +337,43 @@ module re_ingest
       end
       else if (late && head_last) begin
         mode <= WAIT;
+      end
+    end
+  end
+
+  // space for hop 1
+  // The request goes out at the first beat of the last vector of hop 0, four beats before the space is needed, and
+  // is withdrawn when TLAST ends the resource first. No beat of hop 1 is stored before the grant.
+  logic request_point;
+
+  assign request_point = mode == RUN && symbol == hop0_last && prb_index == prb_last && subcarrier == 4'd11 &&
+                         beat == 2'd0;
+  assign reserve_slot = job_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+      in_hop1 <= 1'b0;
+      hop1_granted <= 1'b0;
+    end
+    else begin
+      if (reserve_done || (store && head_last)) begin
+        reserve_valid <= 1'b0;
+      end
+      else if (store && request_point) begin
+        reserve_valid <= 1'b1;
+      end
+      if (result_take) begin
+        in_hop1 <= 1'b0;
+        hop1_granted <= 1'b0;
+      end
+      else begin
+        if (store && symbol_end && context_symbol == context_hop0_last) begin
+          in_hop1 <= 1'b1;
+        end
+        if (reserve_done) begin
+          hop1_granted <= 1'b1;
+        end
       end
     end
   end
@@ -367,11 +425,18 @@ module re_ingest
   logic [63:0]  vector_high;
   logic [3:0]   parity_high;
   logic         address_parity;
+  logic         address_parity_early;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       beat_parity[c] = ^head_data[16*c +: 16] ^ parity_invert;
     end
+  end
+
+  // The address of a vector is in its register from the store of its first beat on, so its parity is taken from
+  // there ahead of the last beat.
+  always_ff @(posedge clk) begin
+    address_parity_early <= ^address;
   end
 
   always_ff @(posedge clk) begin
@@ -405,7 +470,7 @@ module re_ingest
       ring_wr_addr <= context_address;
       vector_high <= head_data;
       parity_high <= beat_parity;
-      address_parity <= ^context_address ^ parity_invert;
+      address_parity <= address_parity_early ^ parity_invert;
       write_hop_end <= hop_end;
       write_hop <= context_symbol > context_hop0_last;
       write_slot <= context_slot;
@@ -438,20 +503,32 @@ module re_ingest
   end
 
   // dropped beats of resources without a waiting job, counted a cycle later
+  // The clear is registered, and the upper half counts on a flag that marks the lower half full, so no carry runs
+  // through all 32 bits in one cycle.
   logic dropped;
+  logic clear;
+  logic low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped <= 1'b0;
+      clear <= 1'b0;
+      low_full <= 1'b0;
       drop_count <= '0;
     end
     else begin
       dropped <= drop;
-      if (drop_clear) begin
+      clear <= drop_clear;
+      if (clear) begin
+        low_full <= 1'b0;
         drop_count <= '0;
       end
       else if (dropped) begin
-        drop_count <= drop_count + 32'd1;
+        low_full <= drop_count[15:0] == 16'hfffe;
+        drop_count[15:0] <= drop_count[15:0] + 16'd1;
+        if (low_full) begin
+          drop_count[31:16] <= drop_count[31:16] + 16'd1;
+        end
       end
     end
   end

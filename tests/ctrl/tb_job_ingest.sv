@@ -31,6 +31,9 @@ module tb_job_ingest;
   logic [SLOT_W-1:0]      lookup_slot;
   desc_t                  lookup_desc;
   logic [RING_ADDR_W-1:0] lookup_base;
+  logic                   reserve_valid;
+  logic [SLOT_W-1:0]      reserve_slot;
+  logic                   reserve_done;
   logic                   hop_done;
   logic [SLOT_W-1:0]      hop_slot;
   logic                   hop_index;
@@ -111,6 +114,9 @@ module tb_job_ingest;
     .lookup_slot        (lookup_slot),
     .lookup_desc        (lookup_desc),
     .lookup_base        (lookup_base),
+    .reserve_valid      (reserve_valid),
+    .reserve_slot       (reserve_slot),
+    .reserve_done       (reserve_done),
     .hop_done           (hop_done),
     .hop_slot           (hop_slot),
     .hop_index          (hop_index),
@@ -144,6 +150,9 @@ module tb_job_ingest;
     .lookup_slot           (lookup_slot),
     .lookup_desc           (lookup_desc),
     .lookup_base           (lookup_base),
+    .reserve_valid         (reserve_valid),
+    .reserve_slot          (reserve_slot),
+    .reserve_done          (reserve_done),
     .ingest_hop_done       (hop_done),
     .ingest_hop_slot       (hop_slot),
     .ingest_hop_index      (hop_index),
@@ -523,6 +532,8 @@ module tb_job_ingest;
   end
 
   // ring reader shared by the stage stand-ins: every vector of the hop is read and compared
+  int comb_read_gap = 0;
+
   task automatic read_hop(input int port, input hop_cmd_t command, input string stage);
     int vectors;
     int errors;
@@ -557,6 +568,11 @@ module tb_job_ingest;
           #1;
           if (generation != start_generation) begin
             break;
+          end
+          if (port == 1 && comb_read_gap > 0) begin
+            rd1_req = 1'b0;
+            repeat (comb_read_gap) @(posedge clk);
+            #1;
           end
         end
         if (port == 0) begin
@@ -721,6 +737,30 @@ module tb_job_ingest;
     end
   end
 
+  // Ring space never runs over what the ring holds, every write lands in reserved space (the span that ends at the
+  // next free address), and hop 1 waits for its grant.
+  int ring_space_errors = 0;
+  int hop1_waits = 0;
+  int hop1_withdrawn = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      int used;
+      int offset;
+      used = 4096 - int'(u_job_ctrl.ring_free);
+      offset = (int'(ring_wr_addr) - int'(u_job_ctrl.ring_next) + used + 8192) % 4096;
+      ring_space_errors += u_job_ctrl.ring_free > 13'd4096;
+      ring_space_errors += ring_wr_valid && ring_wr_ready && offset >= used;
+      hop1_waits += u_re_ingest.hop1_wait && u_re_ingest.head_valid;
+      hop1_withdrawn += reserve_valid && !reserve_done && u_re_ingest.store && u_re_ingest.head_last;
+    end
+  end
+
+  task automatic check_ring_returned(input string when);
+    check($sformatf("ring space overrun %0d times %s", ring_space_errors, when), ring_space_errors == 0);
+    check($sformatf("ring space %0d of 4096 free %s", u_job_ctrl.ring_free, when), u_job_ctrl.ring_free == 13'd4096);
+  endtask
+
   // reports
   int reports_seen = 0;
   int first_report_cycle [$];
@@ -747,7 +787,7 @@ module tb_job_ingest;
   end
 
   initial begin
-    #300ms;
+    #2ms;
     $fatal(1, "job_ingest: watchdog expired with %0d reports outstanding", expected_reports.size());
   end
 
@@ -861,15 +901,85 @@ module tb_job_ingest;
 
     $display("job_ingest: %0d reports, %0d beats dropped, %0d diagonal load changes", reports_seen, drop_count,
              diag_changes);
+    check_ring_returned("after the mixed and 1-PRB resources");
 
-    // reset in mid-resource with both sources running on; every resource whose descriptor comes later must match
+    // back-to-back 16-PRB resources stream in without a stall, because hop 1 takes its space only when ingest
+    // reaches it
     begin
+      int first;
+      first = resources.size();
+      for (int n = 0; n < 6; n++) begin
+        add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      end
+      wait (resources_started == first + 2);
+      stream_stalls = 0;
+      stream_beats = 0;
+      stream_measured = 1'b1;
+      wait (resources_started == resources.size());
+      wait (s_re_tvalid == 1'b0);
+      stream_measured = 1'b0;
+      $display("job_ingest: %0d stalls in %0d beats of back-to-back 16-PRB resources", stream_stalls, stream_beats);
+      check("no input stall between back-to-back 16-PRB resources", stream_stalls == 0 && stream_beats > 3 * 10752);
+      wait (expected_reports.size() == 0);
+      repeat (50) @(posedge clk);
+      #1;
+      check_ring_returned("after the 16-PRB stream");
+    end
+
+    // A slow combiner fills the ring, so lookups and hop 1 wait for space. TLAST comes at the edges of hop 0,
+    // around the request for hop 1, and errors, passed-over and unmatched resources come in between.
+    begin
+      int hop0_beats;
+      int waits_before;
+      hop0_beats = 16 * 12 * 7 * 4;
+      comb_read_gap = 5;
+      waits_before = hop1_waits;
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), EARLY, hop0_beats);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), EARLY, hop0_beats - 2);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), EARLY, hop0_beats + 1);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), EARLY, hop0_beats - 4);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), LATE, 3);
+      add_resource(make_desc(8'(tag++), 16, 4, 0, 0), NORMAL, 0);
+      d = make_desc(8'(tag++), 16, 14, 1, 0);
+      d.slot = 8'd200;
+      add_resource(d, FIELD_ERROR, 0);
+      add_resource(make_desc(8'(tag++), 16, 5, 1, 0), DMRS_ERROR, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), PASSED_OVER, 0);
+      add_resource(make_desc(8'(230), 16, 14, 1, 0), UNMATCHED, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), MISMATCH, 0);
+      add_resource(make_desc(8'(tag++), 15, 13, 1, 1), NORMAL, 0);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), EARLY, hop0_beats - 1);
+      add_resource(make_desc(8'(tag++), 16, 14, 1, 0), NORMAL, 0);
+      wait (expected_reports.size() == 0);
+      repeat (50) @(posedge clk);
+      #1;
+      comb_read_gap = 0;
+      $display("job_ingest: %0d cycles of hop 1 waiting for space, %0d requests withdrawn at TLAST",
+               hop1_waits - waits_before, hop1_withdrawn);
+      check("hop 1 waited for ring space", hop1_waits - waits_before > 1000);
+      check_ring_returned("after the slow combiner");
+      check($sformatf("dropped beats %0d, expected %0d", drop_count, expected_drops), drop_count == expected_drops);
+    end
+
+    // Reset in mid-resource with both sources running on, and then while hop 1 of a 16-PRB resource waits for
+    // space behind a slow combiner. Every resource whose descriptor comes later must match.
+    for (int round = 0; round < 2; round++) begin
       int first;
       int reports_before;
       int descriptors_at_release;
       first = resources.size();
       for (int n = 0; n < 16; n++) begin
-        d = make_desc(8'(tag++), shapes[n % 7], 4 + n % 11, 1'(n % 2), 1'(n % 3 == 0));
+        if (round == 0) begin
+          d = make_desc(8'(tag++), shapes[n % 7], 4 + n % 11, 1'(n % 2), 1'(n % 3 == 0));
+        end
+        else begin
+          d = make_desc(8'(tag++), n < 8 ? 16 : shapes[n % 7], n < 8 ? 14 : 4 + n % 11, 1'(n < 8 || n % 2 == 1),
+                        1'(n % 3 == 0));
+        end
         if (resource_mask(d) == 0 || $countones(hop_mask(d, 0)) > 2 || $countones(hop_mask(d, 1)) > 2) begin
           add_resource(d, DMRS_ERROR, 0);
         end
@@ -878,9 +988,19 @@ module tb_job_ingest;
         end
       end
       valid_percent = 90;
-      wait (resources_started == first + 5);
-      repeat (40) @(posedge clk);
+      if (round == 0) begin
+        wait (resources_started == first + 5);
+        repeat (40) @(posedge clk);
+      end
+      else begin
+        comb_read_gap = 5;
+        wait (resources_started == first + 3);
+        wait (u_re_ingest.hop1_wait && u_re_ingest.head_valid);
+        repeat (20) @(posedge clk);
+        check("hop 1 still waits for space at the reset", u_re_ingest.hop1_wait && reserve_valid);
+      end
       #1;
+      comb_read_gap = 0;
       rst_n = 1'b0;
       #1;
       check("ports quiet in the first cycle of reset", s_re_tready == 1'b0 && s_desc_ready == 1'b0);
@@ -908,6 +1028,7 @@ module tb_job_ingest;
       check($sformatf("%0d reports after the reset", reports_seen - reports_before), reports_seen - reports_before >= 5);
       check("beats of cut resources dropped", drop_count > 0);
       check("idle after the reset scenario", core_busy == 1'b0);
+      check_ring_returned("after the reset");
     end
     $display("job_ingest: %0d passed, %0d failed", passed, failed);
     $finish;
