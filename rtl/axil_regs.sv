@@ -324,7 +324,13 @@ module axil_regs (
   assign dmrs_rd_mask = dmrs_rd_idx < 6'(DMRS_WORDS) ? dmrs_table[dmrs_rd_idx] : '0;
 
   // read data
+  // The decode gives only words inside the tables, and the bound is repeated so that no read can pass their end.
   logic [31:0] read_value;
+  logic [23:0] phase_read;
+  logic [13:0] dmrs_read;
+
+  assign phase_read = read_decode.phase_word < 7'(PHASE_WORDS) ? phase_table[read_decode.phase_word] : '0;
+  assign dmrs_read = read_decode.dmrs_word < 6'(DMRS_WORDS) ? dmrs_table[read_decode.dmrs_word] : '0;
 
   always_comb begin
     read_value = '0;
@@ -350,10 +356,10 @@ module axil_regs (
       read_value = job_count;
     end
     if (read_decode.phase) begin
-      read_value = {8'd0, phase_table[read_decode.phase_word]};
+      read_value = {8'd0, phase_read};
     end
     if (read_decode.dmrs) begin
-      read_value = {18'd0, dmrs_table[read_decode.dmrs_word]};
+      read_value = {18'd0, dmrs_read};
     end
   end
 
