@@ -1422,8 +1422,7 @@ TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at o
 not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST, which
 sends ``res_done`` with ``tlast_late``. A resource whose beats are exactly as expected sends ``res_done`` with its
 last beat. ``drop_count`` counts the beats of unmatched resources a cycle after they are dropped, wraps at 2^32
-and is cleared a cycle after ``drop_clear``. Its upper half counts on a registered flag that marks the lower half
-full, so no carry runs through all 32 bits in one cycle.
+and is cleared a cycle after ``drop_clear``, which is registered in ingest first.
 
 RE ring
 -------

@@ -257,10 +257,14 @@ module job_ctrl
   logic                   started_present;
   logic                   oldest_found;
   logic [SLOT_W-1:0]      oldest_slot;
+  logic [SLOTS-1:0]       oldest_onehot;
+  logic [SLOTS-1:0]       from_head;
+  logic [SLOTS-1:0]       match_from_head;
   logic [SLOTS-1:0]       tag_fits;
   logic                   match_found;
   logic                   match_fits;
   logic                   match_error;
+  logic [10:0]            match_size;
   logic [SLOT_W-1:0]      match_slot;
   logic [SLOTS-1:0]       passed_over;
   logic [RING_ADDR_W:0]   ring_free;
@@ -272,23 +276,34 @@ module job_ctrl
   logic                   lookup_miss_now;
 
   // oldest matching job
+  // The lowest match at or above the head wins, else the lowest match below it. The winner is one-hot, and the
+  // fields it selects are read through AND-OR trees.
+  assign from_head = ~((SLOTS'(1) << head[SLOT_W-1:0]) - SLOTS'(1));
+  assign match_from_head = tag_match & from_head;
+  assign oldest_found = |tag_match;
+  assign oldest_onehot = |match_from_head ? match_from_head & (~match_from_head + SLOTS'(1)) :
+                                            tag_match & (~tag_match + SLOTS'(1));
+
   always_comb begin
-    oldest_found = 1'b0;
     oldest_slot = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (tag_match[SLOT_W'(head[SLOT_W-1:0] + SLOT_W'(k))]) begin
-        oldest_found = 1'b1;
-        oldest_slot = SLOT_W'(head[SLOT_W-1:0] + SLOT_W'(k));
-      end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_slot = oldest_slot | (oldest_onehot[i] ? SLOT_W'(i) : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup_state == LOOKUP_SELECT) begin
       match_found <= oldest_found;
-      match_fits <= tag_fits[oldest_slot];
-      match_error <= entry_error[oldest_slot];
+      match_fits <= |(oldest_onehot & tag_fits);
       match_slot <= oldest_slot;
+      match_error <= 1'b0;
+      match_size <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (oldest_onehot[i]) begin
+          match_error <= entry_error[i];
+          match_size <= entry_hop_size[i][0];
+        end
+      end
     end
   end
 
@@ -684,7 +699,7 @@ module job_ctrl
   logic [10:0]       ring_release;
 
   assign reserve_done = reserve_valid && reserve_fits && !reserved;
-  assign reserve_amount = lookup_reserve ? entry_hop_size[match_slot][0] : (reserve_done ? reserve_size : 11'd0);
+  assign reserve_amount = lookup_reserve ? match_size : (reserve_done ? reserve_size : 11'd0);
 
   always_ff @(posedge clk) begin
     reserve_size <= entry_hop_size[reserve_slot][1];

@@ -503,32 +503,24 @@ module re_ingest
   end
 
   // dropped beats of resources without a waiting job, counted a cycle later
-  // The clear is registered, and the upper half counts on a flag that marks the lower half full, so no carry runs
-  // through all 32 bits in one cycle.
+  // The clear comes from the configuration domain at the far end of the block and is registered here first.
   logic dropped;
   logic clear;
-  logic low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped <= 1'b0;
       clear <= 1'b0;
-      low_full <= 1'b0;
       drop_count <= '0;
     end
     else begin
       dropped <= drop;
       clear <= drop_clear;
       if (clear) begin
-        low_full <= 1'b0;
         drop_count <= '0;
       end
       else if (dropped) begin
-        low_full <= drop_count[15:0] == 16'hfffe;
-        drop_count[15:0] <= drop_count[15:0] + 16'd1;
-        if (low_full) begin
-          drop_count[31:16] <= drop_count[31:16] + 16'd1;
-        end
+        drop_count <= drop_count + 32'd1;
       end
     end
   end
