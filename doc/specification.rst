@@ -1313,27 +1313,6 @@ of the last hop that uses the slot. With these rules the estimation of hop k + 2
 the combining of hop k overlap, and back-to-back 1-PRB, 14-symbol resources with hopping are processed at the input
 rate.
 
-Ring space
-~~~~~~~~~~
-
-Ring space is reserved hop by hop, when ingest reaches the hop, and returned hop by hop in the same order. Hop 0 is
-reserved at the lookup. Hop 1 (12 * P * (N - floor(N/2)) vectors) is reserved when ingest asks for it through
-``reserve_valid``, which it raises at the first beat of the last vector of hop 0 and holds until
-``reserve_done``. ``reserve_done`` comes in the cycle after the request when the space is free. A request is
-withdrawn when TLAST ends the resource before the grant, and that job's hop 1 then holds no space. A lookup is not
-answered while a request may still come from the previously paired job, that is until its hop 1 is granted or its
-resource has ended. The hops therefore take the ring in acceptance order, the two hops of a job are contiguous,
-and hop 1 starts at the base of hop 0 plus its size. The space of a hop is returned two cycles after its
-retirement, and only when it was reserved.
-
-The ring holds three hops of 16 PRBs and 7 symbols (4,032 of 4,096 vectors). In a stream of such resources,
-ingest of hop k + 3 waits only for the retirement of hop k, and hops k + 1 and k + 2 take 10,752 cycles to arrive
-after hop k. In simulation at 6 lanes, hop k is retired about 10,020 cycles after its last vector: estimation
-takes about 1,960 cycles, the matrix engine about 3,440 more and combining 4,624. The stream is therefore processed
-at 4 cycles per vector with about 730 cycles to spare per hop, and a slower matrix engine (fewer lanes) eats into
-that margin first. Were the whole resource reserved at the lookup, the next resource would wait for the combining
-of hop 0.
-
 .. list-table:: Hop command fields set by job control
    :header-rows: 1
 
@@ -1357,6 +1336,27 @@ of hop 0.
      - the register value copied at acceptance
    * - ``cov_shift``
      - ceil(log2(12 * P * Nd)) with Nd the number of DMRS symbols in the hop
+
+Ring space
+~~~~~~~~~~
+
+Ring space is reserved hop by hop, when ingest reaches the hop, and returned hop by hop in the same order. Hop 0 is
+reserved at the lookup. Hop 1 (12 * P * (N - floor(N/2)) vectors) is reserved when ingest asks for it through
+``reserve_valid``, which it raises at the first beat of the last vector of hop 0 and holds until
+``reserve_done``. When the space is free, ``reserve_done`` comes in the first cycle of ``reserve_valid``. A
+request is withdrawn when TLAST ends the resource before the grant, and that job's hop 1 then holds no space. A
+lookup is not answered while a request may still come from the previously paired job, that is until its hop 1 is
+granted or its resource has ended. The hops therefore take the ring in acceptance order, the two hops of a job are contiguous,
+and hop 1 starts at the base of hop 0 plus its size. The space of a hop is counted free again three cycles
+after its retirement, and only when it was reserved.
+
+The ring holds three hops of 16 PRBs and 7 symbols (4,032 of 4,096 vectors). In a stream of such resources,
+ingest of hop k + 3 waits only for the retirement of hop k, and hops k + 1 and k + 2 take 10,752 cycles to arrive
+after hop k. In simulation at 6 lanes, hop k is retired about 10,020 cycles after its last vector: estimation
+takes about 1,960 cycles, the matrix engine about 3,440 more and combining 4,624. The stream is therefore processed
+at 4 cycles per vector with about 730 cycles to spare per hop, and a slower matrix engine (fewer lanes) eats into
+that margin first. Were the whole resource reserved at the lookup, the next resource would wait for the combining
+of hop 0.
 
 Reports
 ~~~~~~~
