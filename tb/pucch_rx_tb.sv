@@ -7,10 +7,13 @@ module pucch_rx_tb;
   import pucch_bench_pkg::*;
 
   // reset figures of the specification, section Resets
-  localparam int CORE_RESET_DEPTH = 3;
-  localparam int AXIL_RESET_DEPTH = 1;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXIL_RESET_CYCLES = 8;
+  localparam int PORT_READY_EDGE = 2;
+  localparam int MASTER_QUIET_EDGE = 4;
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_SHORT = 1;
+  localparam int PROBE_JOB = 2;
   localparam logic [23:0] DIAG_LOAD_DEFAULT = 24'd0;
 
   localparam int WATCHDOG_CYCLES = 60000;
@@ -155,6 +158,7 @@ module pucch_rx_tb;
   int next_tag;
 
   bit desc_pause;
+  bit desc_holding;
   int desc_max_outstanding;
   bit re_pause;
   bit re_active;
@@ -167,15 +171,70 @@ module pucch_rx_tb;
   bit rpt_hold_second;
   bit rpt_second_held;
 
-  bit core_reset_check;
-  bit axil_reset_check;
-  bit core_reset_pending;
+  int core_low_edges;
+  int core_high_edges;
+  int axil_low_edges;
+  int axil_high_edges;
+  bit core_first_desc;
+  bit core_first_re;
+  bit axil_first_write;
+  bit axil_first_read;
+  bit status_probe;
   int reports_since_clear;
   int drops_since_clear;
   int parity_reads_expected;
-  bit counters_known;
 
   int unsigned timing_state;
+
+  // Reset edges are counted as the specification's port table counts them: edge 1 is the first rising edge that
+  // samples the pin low, and after the reset the first that samples it high.
+  initial begin : core_reset_edges
+    core_low_edges = 0;
+    core_high_edges = 0;
+    forever begin
+      @(posedge clk_core);
+      if (rst_core_n !== 1'b1) begin
+        core_low_edges++;
+        core_high_edges = 0;
+      end else if (core_low_edges > 0 || core_high_edges > 0) begin
+        core_low_edges = 0;
+        if (core_high_edges < 1000) core_high_edges++;
+      end
+      if (core_low_edges == MASTER_QUIET_EDGE) begin
+        flush_expectations();
+        judge = 1;
+      end
+    end
+  end
+
+  initial begin : axil_reset_edges
+    axil_low_edges = 0;
+    axil_high_edges = 0;
+    forever begin
+      @(posedge aclk);
+      if (aresetn !== 1'b1) begin
+        axil_low_edges++;
+        axil_high_edges = 0;
+      end else if (axil_low_edges > 0 || axil_high_edges > 0) begin
+        axil_low_edges = 0;
+        if (axil_high_edges < 1000) axil_high_edges++;
+      end
+    end
+  end
+
+  // handshake outputs low from edge 1 of the reset until edge 2 after it
+  function automatic bit core_ports_quiet();
+    return core_low_edges > 0 || (core_high_edges > 0 && core_high_edges < PORT_READY_EDGE);
+  endfunction
+
+  function automatic bit axil_ports_quiet();
+    return axil_low_edges > 0 || (axil_high_edges > 0 && axil_high_edges < PORT_READY_EDGE);
+  endfunction
+
+  // master outputs low from edge 4 of the reset until the leaf resets have released the output units
+  function automatic bit core_outputs_quiet();
+    return core_low_edges >= MASTER_QUIET_EDGE || (core_high_edges > 0 && core_high_edges < MASTER_QUIET_EDGE);
+  endfunction
 
   function automatic int unsigned timing_random();
     timing_state ^= timing_state << 13;
@@ -206,11 +265,6 @@ module pucch_rx_tb;
     job.desc_done = 1;
     job.desc_cycle = cycle + 1;
     last_progress = cycle;
-    if (core_reset_check) begin
-      fail($sformatf("descriptor of %s accepted while the core is in reset", job_name(job)));
-      job.lost = 1;
-      return;
-    end
     job.expect_results(dmrs_table, phase_table, diag_load_now);
     rpt_expect.push_back(job);
     if (job.has_symbols) sym_expect.push_back(job);
@@ -218,22 +272,21 @@ module pucch_rx_tb;
 
   initial begin : desc_source
     bench_job job;
-    bit holding;
-    holding = 0;
+    desc_holding = 0;
     s_desc_valid = 1'b0;
     s_desc_data = '0;
     forever begin
       @(negedge clk_core);
-      if (!holding && desc_send.size() > 0 && !desc_pause && rpt_expect.size() < desc_max_outstanding) begin
+      if (!desc_holding && desc_send.size() > 0 && !desc_pause && rpt_expect.size() < desc_max_outstanding) begin
         job = desc_send.pop_front();
-        holding = 1;
+        desc_holding = 1;
       end
-      if (holding) begin
+      if (desc_holding) begin
         s_desc_valid = 1'b1;
         s_desc_data = 64'(job.desc);
         if (s_desc_ready === 1'b1) begin
           desc_handshake(job);
-          holding = 0;
+          desc_holding = 0;
         end
       end else begin
         s_desc_valid = 1'b0;
@@ -285,9 +338,8 @@ module pucch_rx_tb;
         end
         if (s_re_tready === 1'b1) begin
           re_beats++;
-          if (core_reset_check) fail("RE beat accepted while the core is in reset");
           last_progress = cycle;
-          if (!job.send_desc) drops_since_clear++;
+          if (!job.send_desc || job.lost) drops_since_clear++;
           beat++;
           re_beat = beat;
           offered = 0;
@@ -360,13 +412,12 @@ module pucch_rx_tb;
     forever begin
       @(negedge clk_core);
       m_sym_tready = (sym_stall_percent == 0) || (int'(timing_random() % 100) >= sym_stall_percent);
-      if (judge && !core_reset_pending) begin
-        if (core_reset_check && m_sym_tvalid !== 1'b0) fail("m_sym_tvalid not low while the core is in reset");
-        if (held && !core_reset_check && !(m_sym_tvalid === 1'b1 && {m_sym_tlast, m_sym_tuser, m_sym_tdata} === held_beat))
+      if (judge && !core_outputs_quiet()) begin
+        if (held && !(m_sym_tvalid === 1'b1 && {m_sym_tlast, m_sym_tuser, m_sym_tdata} === held_beat))
           fail("m_sym_ changed or dropped tvalid before its transfer");
         if (m_sym_tvalid === 1'b1 && m_sym_tready) begin
           last_progress = cycle;
-          if (!core_reset_check) check_symbol();
+          check_symbol();
           held = 0;
         end else begin
           held = (m_sym_tvalid === 1'b1);
@@ -439,17 +490,13 @@ module pucch_rx_tb;
       m_rpt_tready = (rpt_stall_percent == 0) || (int'(timing_random() % 100) >= rpt_stall_percent);
       if (rpt_hold_second && beat == 1) m_rpt_tready = 1'b0;
       rpt_second_held = rpt_hold_second && beat == 1 && m_rpt_tvalid === 1'b1;
-      if (judge && !core_reset_pending) begin
-        if (core_reset_check && m_rpt_tvalid !== 1'b0) fail("m_rpt_tvalid not low while the core is in reset");
-        if (core_reset_check) beat = 0;
-        if (held && !core_reset_check && !(m_rpt_tvalid === 1'b1 && {m_rpt_tlast, m_rpt_tuser, m_rpt_tdata} === held_beat))
+      if (judge && !core_outputs_quiet()) begin
+        if (held && !(m_rpt_tvalid === 1'b1 && {m_rpt_tlast, m_rpt_tuser, m_rpt_tdata} === held_beat))
           fail("m_rpt_ changed or dropped tvalid before its transfer");
         if (m_rpt_tvalid === 1'b1 && m_rpt_tready) begin
           last_progress = cycle;
-          if (!core_reset_check) begin
-            check_report_beat(beat);
-            beat = 1 - beat;
-          end
+          check_report_beat(beat);
+          beat = 1 - beat;
           held = 0;
         end else begin
           held = (m_rpt_tvalid === 1'b1);
@@ -508,7 +555,6 @@ module pucch_rx_tb;
     forever begin
       if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1;
       if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1;
-      if ((address_done || data_done) && axil_reset_check) fail("AXI4-Lite write accepted while in reset");
       axil_edge();
       if (address_done) s_axil_awvalid = 1'b0;
       if (data_done) s_axil_wvalid = 1'b0;
@@ -549,7 +595,6 @@ module pucch_rx_tb;
         return;
       end
     end
-    if (axil_reset_check) fail("AXI4-Lite read accepted while in reset");
     axil_edge();
     s_axil_arvalid = 1'b0;
     while (s_axil_rvalid !== 1'b1) begin
@@ -614,69 +659,133 @@ module pucch_rx_tb;
     sym_expect.delete();
     reports_since_clear = 0;
     drops_since_clear = 0;
-    counters_known = 0;
+    parity_reads_expected = 0;
   endtask
 
-  // The pin is sampled on the next rising edge and the tree adds its depth, so the ports are judged
-  // in reset from depth + 1 cycles after the pin falls until depth cycles after it rises.
-  task automatic core_reset(input int length);
-    longint start;
+  // port windows of the reset table, sampled a quarter cycle after the bench drives
+  initial begin : core_port_watch
+    forever begin
+      @(negedge clk_core);
+      #(period_ns / 4.0);
+      if (core_ports_quiet()) begin
+        if (s_desc_ready !== 1'b0) fail("s_desc_ready high while rst_core_n acts");
+        if (s_re_tready !== 1'b0) fail("s_re_tready high while rst_core_n acts");
+      end
+      if (core_high_edges == PORT_READY_EDGE) begin
+        if (s_desc_ready !== 1'b1) fail("s_desc_ready not high after edge 2 of the rst_core_n release");
+        if (s_re_tready !== 1'b1) fail("s_re_tready not high after edge 2 of the rst_core_n release");
+        core_first_desc = s_desc_valid === 1'b1 && s_desc_ready === 1'b1;
+        core_first_re = s_re_tvalid === 1'b1 && s_re_tready === 1'b1;
+      end
+      if (core_outputs_quiet()) begin
+        if (m_sym_tvalid !== 1'b0) fail("m_sym_tvalid high while rst_core_n acts");
+        if (m_rpt_tvalid !== 1'b0) fail("m_rpt_tvalid high while rst_core_n acts");
+      end
+    end
+  end
+
+  initial begin : axil_port_watch
+    forever begin
+      axil_edge();
+      #(period_ns / 4.0);
+      if (axil_ports_quiet()) begin
+        if (s_axil_awready !== 1'b0) fail("awready high while aresetn acts");
+        if (s_axil_wready !== 1'b0) fail("wready high while aresetn acts");
+        if (s_axil_arready !== 1'b0) fail("arready high while aresetn acts");
+        if (s_axil_bvalid !== 1'b0) fail("bvalid high while aresetn acts");
+        if (s_axil_rvalid !== 1'b0) fail("rvalid high while aresetn acts");
+      end
+      if (axil_high_edges == PORT_READY_EDGE) begin
+        if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111)
+          fail($sformatf("awready, wready, arready = %b%b%b after edge 2 of the aresetn release", s_axil_awready,
+                         s_axil_wready, s_axil_arready));
+        axil_first_write = s_axil_awvalid === 1'b1 && s_axil_wvalid === 1'b1;
+        axil_first_read = s_axil_arvalid === 1'b1;
+      end
+    end
+  end
+
+  // a descriptor that breaks a field rule, with a resource of one beat, is reported without datapath work
+  function automatic bench_job error_job();
+    bench_job job;
+    job = new_job(make_desc(take_tag(), 1'b0, 1, 0, 0, 0, 14, 1'b0, 1'b0, 0, 0, 3, 1'b0, 0), 6000);
+    job.tlast_beat = 0;
+    return job;
+  endfunction
+
+  // A descriptor and a resource waiting at the ports when a core reset ends, where the sources have none. A short
+  // probe is an erroneous job and resources of one beat.
+  task automatic offer_probes(input int probe);
+    bench_job job;
+    if (!desc_holding && desc_send.size() == 0) begin
+      if (probe == PROBE_SHORT) job = error_job();
+      else job = new_job(plain_desc(1, 4), 6000);
+      queue_job(job);
+    end
+    if (!re_active && (re_send.size() == 0 || (re_send[0].send_desc && !re_send[0].desc_done))) begin
+      job = new_job(plain_desc(1, 4), 6000);
+      job.send_desc = 0;
+      if (probe == PROBE_SHORT) job.tlast_beat = 0;
+      re_send.push_front(job);
+    end
+  endtask
+
+  task automatic check_first_core_access();
+    while (core_high_edges <= PORT_READY_EDGE) @(negedge clk_core);
+    if (!core_first_desc) fail("no descriptor taken at edge 3 after rst_core_n");
+    if (!core_first_re) fail("no RE beat taken at edge 3 after rst_core_n");
+  endtask
+
+  // STATUS read from the start of a core reset and again once it has ended
+  initial begin : status_watch
+    logic [31:0] value;
+    status_probe = 0;
+    forever begin
+      @(negedge clk_core);
+      if (status_probe) begin
+        read_register(REG_STATUS, value);
+        if (value[1] !== 1'b1) fail($sformatf("STATUS reads 0x%08h during rst_core_n, core in reset not shown", value));
+        while (rst_core_n !== 1'b1) @(negedge clk_core);
+        read_register(REG_STATUS, value);
+        if (value[1] !== 1'b0) fail($sformatf("STATUS reads 0x%08h after rst_core_n ended", value));
+        status_probe = 0;
+      end
+    end
+  end
+
+  // rst_core_n for length cycles, with a descriptor and a resource offered when it ends unless probe is clear,
+  // and with read_status set a STATUS read during it and right after it
+  task automatic core_reset(input int length, input bit read_status = 0, input int probe = PROBE_SHORT);
     @(negedge clk_core);
-    start = cycle;
     rst_core_n = 1'b0;
-    fork
-      begin
-        repeat (length) @(negedge clk_core);
-        rst_core_n = 1'b1;
-      end
-      begin
-        repeat (CORE_RESET_DEPTH) @(negedge clk_core);
-        core_reset_pending = 1;
-        @(negedge clk_core);
-        flush_expectations();
-        core_reset_check = 1;
-        core_reset_pending = 0;
-      end
-    join
-    while (cycle < start + length + CORE_RESET_DEPTH) @(negedge clk_core);
-    core_reset_check = 0;
+    status_probe = read_status;
+    core_first_desc = 0;
+    core_first_re = 0;
+    repeat (length - 1) @(negedge clk_core);
+    if (probe != PROBE_NONE) offer_probes(probe);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    if (probe != PROBE_NONE) check_first_core_access();
+    while (status_probe) @(negedge clk_core);
   endtask
 
-  // The first access after aresetn is offered in the first aclk cycle after the pin rises, while
-  // the slave is still in reset, so it also checks that nothing is taken before the slave is out.
+  // aresetn for length aclk cycles, then an access offered from the first cycle after it
   task automatic axil_reset(input int length, input bit table_write_first = 0);
     axil_edge();
     aresetn = 1'b0;
     diag_load_now = DIAG_LOAD_DEFAULT;
-    fork
-      begin
-        repeat (length) axil_edge();
-        aresetn = 1'b1;
-        if (table_write_first) write_expect(REG_DMRS + 12'(4 * 40), 32'h0000_0001, 4'hF, RESP_SLVERR);
-        else read_expect(REG_ID, ID_VALUE, RESP_OKAY);
-      end
-      begin
-        repeat (AXIL_RESET_DEPTH + 1) axil_edge();
-        axil_reset_check = 1;
-        repeat (length - 1) axil_edge();
-        axil_reset_check = 0;
-      end
-    join
-  endtask
-
-  // no handshake on the configuration port while it is in reset
-  initial begin : axil_reset_watch
-    forever begin
-      axil_edge();
-      if (axil_reset_check) begin
-        if (s_axil_awvalid && s_axil_awready === 1'b1) fail("awready high while aresetn acts");
-        if (s_axil_wvalid && s_axil_wready === 1'b1) fail("wready high while aresetn acts");
-        if (s_axil_arvalid && s_axil_arready === 1'b1) fail("arready high while aresetn acts");
-        if (s_axil_bvalid !== 1'b0) fail("bvalid not low while aresetn acts");
-        if (s_axil_rvalid !== 1'b0) fail("rvalid not low while aresetn acts");
-      end
+    axil_first_write = 0;
+    axil_first_read = 0;
+    repeat (length) axil_edge();
+    aresetn = 1'b1;
+    if (table_write_first) begin
+      write_expect(REG_DMRS + 12'(4 * 40), 32'h0000_0001, 4'hF, RESP_SLVERR);
+      if (!axil_first_write) fail("first write after aresetn not taken at edge 3");
+    end else begin
+      read_expect(REG_ID, ID_VALUE, RESP_OKAY);
+      if (!axil_first_read) fail("first read after aresetn not taken at edge 3");
     end
-  end
+  endtask
 
   // jobs
   function automatic bench_job new_job(input desc_t desc, input int level);
@@ -841,7 +950,6 @@ module pucch_rx_tb;
 
   task automatic check_counters();
     logic [31:0] value;
-    if (!counters_known) return;
     read_register(REG_JOB_COUNT, value);
     if (value !== 32'(reports_since_clear))
       fail($sformatf("JOB_COUNT reads %0d, %0d reports were sent", value, reports_since_clear));
@@ -1049,51 +1157,54 @@ module pucch_rx_tb;
 
   // resets alone and together, in mid-traffic and across a transfer between the clocks
   task automatic test_resets();
+    int first;
     int target;
     logic [31:0] value;
+    logic [31:0] count_before;
     logic [1:0] response;
     int survivors;
     logic [23:0] load;
 
     // rst_core_n alone in mid-resource, both sources running on
+    first = job_number;
     target = job_number + 3;
-    queue_plain(24, 1, 14);
+    queue_plain(18, 1, 14);
     wait_into_resource(target, 150);
-    core_reset(CORE_RESET_CYCLES);
+    core_reset(CORE_RESET_CYCLES, 1, PROBE_JOB);
     wait_idle();
     survivors = 0;
-    foreach (all_jobs[i]) if (!all_jobs[i].lost && all_jobs[i].report_cycle > 0) survivors++;
-    note($sformatf("%0d jobs lost to rst_core_n, %0d matched after it", all_jobs.size() - survivors, survivors));
+    foreach (all_jobs[i])
+      if (all_jobs[i].number >= first && !all_jobs[i].lost && all_jobs[i].report_cycle > 0) survivors++;
+    note($sformatf("%0d jobs lost to rst_core_n, %0d matched after it", job_number - first - survivors, survivors));
     if (survivors < 4) fail("too few resources paired after rst_core_n");
-    read_expect(REG_JOB_COUNT, 32'(reports_since_clear), RESP_OKAY);
+    check_counters();
 
-    // a longer rst_core_n shows in STATUS
-    fork
-      core_reset(40);
-      begin
-        repeat (12) @(negedge clk_core);
-        read_register(REG_STATUS, value);
-        if (value[1] !== 1'b1) fail($sformatf("STATUS reads 0x%08h during rst_core_n, core in reset not shown", value));
-      end
-    join
-    read_register(REG_STATUS, value);
-    if (value[1:0] !== 2'b01) fail($sformatf("STATUS reads 0x%08h after rst_core_n ended", value));
+    // a longer rst_core_n
+    core_reset(40, 1, PROBE_JOB);
+    wait_idle();
+    check_counters();
 
     // rst_core_n between the two beats of a report
     queue_plain(3, 1, 4);
     rpt_hold_second = 1;
     while (!rpt_second_held) @(negedge clk_core);
-    core_reset(CORE_RESET_CYCLES);
-    rpt_hold_second = 0;
+    fork
+      core_reset(CORE_RESET_CYCLES, 1, PROBE_JOB);
+      begin
+        while (core_low_edges < MASTER_QUIET_EDGE) @(negedge clk_core);
+        rpt_hold_second = 0;
+      end
+    join
     queue_plain(3, 1, 4);
     wait_idle();
+    check_counters();
 
     // aresetn alone in mid-traffic: jobs keep the diag_load of their acceptance
     set_diag_load(24'h00_0321);
     write_expect(REG_CTRL, 32'd0, 4'hF, RESP_OKAY);
     desc_max_outstanding = 4;
     target = job_number + 1;
-    queue_plain(10, 1, 14);
+    queue_plain(8, 1, 14);
     wait_into_resource(target, 100);
     desc_pause = 1;
     repeat (40) @(negedge clk_core);
@@ -1106,28 +1217,35 @@ module pucch_rx_tb;
     wait_idle();
     desc_max_outstanding = 1000;
     check_tables();
-    counters_known = 1;
-    drops_since_clear = 0;
-    write_expect(REG_DROP_COUNT, 32'd0, 4'hF, RESP_OKAY);
     check_counters();
 
-    // Both together in mid-traffic. The core can leave reset before the configuration slave has cleared
-    // DIAG_LOAD, so the load is set to its reset value first and every job sees one value.
+    // Both together in mid-traffic, falling together, with the core released first and with the configuration
+    // released first. The core can leave reset before the slave has cleared DIAG_LOAD, so the load is set to its
+    // reset value first and every job sees one value.
     set_diag_load(DIAG_LOAD_DEFAULT);
-    target = job_number + 2;
-    queue_plain(12, 2, 10);
-    wait_into_resource(target, 300);
-    fork
-      core_reset(CORE_RESET_CYCLES);
-      axil_reset(AXIL_RESET_CYCLES);
-    join
-    read_expect(REG_DIAG_LOAD, 32'(DIAG_LOAD_DEFAULT), RESP_OKAY);
-    wait_idle();
+    for (int order = 0; order < 3; order++) begin
+      target = job_number + 2;
+      queue_plain(5, 1, 14);
+      wait_into_resource(target, 300);
+      fork
+        begin
+          if (order == 2) repeat (CORE_RESET_CYCLES / 2) @(negedge clk_core);
+          core_reset(CORE_RESET_CYCLES);
+        end
+        begin
+          if (order == 1) repeat (AXIL_RESET_CYCLES / 2) axil_edge();
+          axil_reset(AXIL_RESET_CYCLES);
+        end
+      join
+      read_expect(REG_DIAG_LOAD, 32'(DIAG_LOAD_DEFAULT), RESP_OKAY);
+      wait_idle();
+      check_counters();
+    end
     check_tables();
     check_idle_status();
 
     // rst_core_n in each cycle of a counter clear crossing from aclk to clk_core
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       fork
         write_expect(REG_JOB_COUNT, 32'd0, 4'hF, RESP_OKAY);
         begin
@@ -1136,40 +1254,101 @@ module pucch_rx_tb;
         end
       join
       read_expect(REG_JOB_COUNT, 32'd0, RESP_OKAY);
+      wait_idle();
+      check_counters();
     end
 
     // rst_core_n in each cycle of a DIAG_LOAD write, which the next job must carry
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       load = 24'(random_range(1, 1 << 20));
       fork
         set_diag_load(load);
         begin
           repeat (offset) @(negedge clk_core);
-          core_reset(CORE_RESET_CYCLES);
+          core_reset(CORE_RESET_CYCLES, 0, offset < 8 ? PROBE_JOB : PROBE_SHORT);
         end
       join
       read_expect(REG_DIAG_LOAD, 32'(load), RESP_OKAY);
-      queue_plain(1, 1, 4);
       wait_idle();
     end
+
+    // rst_core_n in each cycle of a read of a core counter, which gives the count before or after the clear
+    for (int offset = 0; offset < 12; offset++) begin
+      count_before = 32'(reports_since_clear);
+      fork
+        axil_read(REG_JOB_COUNT, value, response);
+        begin
+          repeat (offset) @(negedge clk_core);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      if (response !== RESP_OKAY || (value !== count_before && value !== 32'd0))
+        fail($sformatf("JOB_COUNT read across rst_core_n gave 0x%08h (%b), expected %0d or 0", value, response, count_before));
+      wait_idle();
+      check_counters();
+    end
+
+    // rst_core_n in each cycle of a table write, which the core reset must not disturb
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        write_dmrs_entry(43, 14'(random_range(1, 16383)));
+        begin
+          repeat (offset) @(negedge clk_core);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      read_expect(REG_DMRS + 12'(4 * 43), 32'(dmrs_table[43]), RESP_OKAY);
+      wait_idle();
+    end
+    write_dmrs_entry(43, standard_dmrs_entry(43));
 
     // aresetn in each cycle of a read of a core counter
     for (int offset = 0; offset < 8; offset++) begin
       fork
         axil_read(REG_JOB_COUNT, value, response);
         begin
-          repeat (offset) @(negedge clk_core);
+          repeat (offset) axil_edge();
           axil_reset(AXIL_RESET_CYCLES);
         end
       join
-      read_expect(REG_ID, ID_VALUE, RESP_OKAY);
       read_expect(REG_JOB_COUNT, 32'(reports_since_clear), RESP_OKAY);
     end
 
+    // aresetn in each cycle of a counter clear, which is either done or dropped with its access
+    for (int offset = 0; offset < 8; offset++) begin
+      count_before = 32'(reports_since_clear);
+      fork
+        axil_write(REG_JOB_COUNT, 32'd0, 4'hF, response);
+        begin
+          repeat (offset) axil_edge();
+          axil_reset(AXIL_RESET_CYCLES);
+        end
+      join
+      read_register(REG_JOB_COUNT, value);
+      if (value !== count_before && value !== 32'd0)
+        fail($sformatf("JOB_COUNT reads %0d after aresetn during its clear, expected %0d or 0", value, count_before));
+      if (value === 32'd0) reports_since_clear = 0;
+      queue_job(error_job());
+      wait_idle();
+      check_counters();
+    end
+
+    // aresetn in each cycle of a DIAG_LOAD write, after which the register and the next job have the reset value
+    for (int offset = 0; offset < 8; offset++) begin
+      load = 24'(random_range(1, 1 << 20));
+      fork
+        axil_write(REG_DIAG_LOAD, 32'(load), 4'hF, response);
+        begin
+          repeat (offset) axil_edge();
+          axil_reset(AXIL_RESET_CYCLES);
+        end
+      join
+      read_expect(REG_DIAG_LOAD, 32'(DIAG_LOAD_DEFAULT), RESP_OKAY);
+    end
+    queue_plain(2, 1, 4);
+    wait_idle();
+
     // traffic after all of it
-    counters_known = 1;
-    drops_since_clear = 0;
-    write_expect(REG_DROP_COUNT, 32'd0, 4'hF, RESP_OKAY);
     set_diag_load(24'h00_0100);
     queue_plain(4, 1, 14);
     wait_idle();
@@ -1196,8 +1375,11 @@ module pucch_rx_tb;
     draw_t fields;
     int group;
 
-    // reset values
-    axil_reset(AXIL_RESET_CYCLES);
+    // reset values, after both resets with the core ports left idle
+    fork
+      core_reset(CORE_RESET_CYCLES, 0, PROBE_NONE);
+      axil_reset(AXIL_RESET_CYCLES);
+    join
     read_expect(REG_ID, ID_VALUE, RESP_OKAY);
     read_expect(REG_CTRL, 32'd0, RESP_OKAY);
     read_expect(REG_STATUS, 32'd1, RESP_OKAY);
@@ -1329,9 +1511,9 @@ module pucch_rx_tb;
   endtask
 
   // start of every run
-  task automatic start_up();
-    rst_core_n = 1'b0;
-    aresetn = 1'b0;
+  task automatic start_up(input int order);
+    rst_core_n = order == 2;
+    aresetn = order == 1;
     scan_en = 1'b0;
     scan_in = '0;
     s_axil_awvalid = 1'b0;
@@ -1346,26 +1528,39 @@ module pucch_rx_tb;
     s_axil_arprot = '0;
     s_axil_rready = 1'b1;
 
-    // both resets at their minimum length from the start state
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    // Both resets at their minimum length from the start state, then an access on every port in the first cycle
+    // that takes one. Order 0 releases both in one cycle, order 1 resets the core while the slave runs on from its
+    // start state and then the slave, and order 2 the other way round. The tables are not loaded yet, so the
+    // first descriptor breaks a field rule.
+    case (order)
+      1: begin
+        // the pin is already low for the edge before the task's first cycle
+        core_reset(CORE_RESET_CYCLES - 1);
+        axil_reset(AXIL_RESET_CYCLES);
+      end
+      2: begin
+        // the pin is already low for the edge before the task's first cycle
+        axil_reset(AXIL_RESET_CYCLES - 1);
+        core_reset(CORE_RESET_CYCLES);
+      end
+      default: begin
+        repeat (CORE_RESET_CYCLES - 1) @(negedge clk_core);
+        offer_probes(PROBE_SHORT);
+        @(negedge clk_core);
         rst_core_n = 1'b1;
-      end
-      begin
-        repeat (AXIL_RESET_CYCLES) axil_edge();
         aresetn = 1'b1;
+        read_expect(REG_ID, ID_VALUE, RESP_OKAY);
+        if (!axil_first_read) fail("first read after aresetn not taken at edge 3");
+        check_first_core_access();
       end
-    join
-    repeat (2 * AXIL_RESET_DEPTH + 2) @(negedge clk_core);
-    judge = 1;
-    last_progress = cycle;
-    read_expect(REG_ID, ID_VALUE, RESP_OKAY);
+    endcase
+    wait_idle();
     load_tables();
   endtask
 
   initial begin : main
     int seed;
+    int start_order;
     logic [31:0] value;
     errors = 0;
     messages = 0;
@@ -1379,15 +1574,15 @@ module pucch_rx_tb;
     re_beats = 0;
     sym_stall_percent = 0;
     rpt_stall_percent = 0;
-    core_reset_check = 0;
-    axil_reset_check = 0;
-    core_reset_pending = 0;
+    core_first_desc = 0;
+    core_first_re = 0;
+    axil_first_write = 0;
+    axil_first_read = 0;
     rpt_hold_second = 0;
     rpt_second_held = 0;
     reports_since_clear = 0;
     drops_since_clear = 0;
     parity_reads_expected = 0;
-    counters_known = 1;
     diag_load_now = DIAG_LOAD_DEFAULT;
     cycle_limit = 400000;
     rst_core_n = 1'b0;
@@ -1395,6 +1590,8 @@ module pucch_rx_tb;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    start_order = 0;
+    void'($value$plusargs("start=%d", start_order));
     message_limit = 60;
     void'($value$plusargs("messages=%d", message_limit));
     random_seed(32'(seed));
@@ -1402,7 +1599,7 @@ module pucch_rx_tb;
     bench_phase_table(phase_table);
     for (int i = 0; i < 44; i++) dmrs_table[i] = standard_dmrs_entry(i);
 
-    start_up();
+    start_up(start_order);
     set_diag_load(24'(random_range(64, 4096)));
 
     case (test_name)
