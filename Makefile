@@ -198,3 +198,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
+
+# the bench's reset tests from random start states, in Verilator
+.PHONY: reset_random
+
+reset_random:
+	RESET_RANDOM_DIR=$(CURDIR)/$(BUILD)/reset_random tb/reset_random.sh
