@@ -1915,14 +1915,18 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               tag of one vector, a full job table with REs held back (S1), a parity error through
                               ``CTRL.parity_invert`` (counted and flagged), and the counters cleared by a write
    ``+test=resets``           R2: ``rst_core_n`` alone in mid-resource with both sources running on, after which
-                              every later resource pairs by tag and matches the model, ``STATUS`` showing the core
-                              in reset, ``rst_core_n`` between the two beats of a report (S3), ``aresetn`` alone in
-                              mid-traffic (jobs unaffected, registers back to their reset values, tables
-                              unchanged, the first access after it a table write answered with SLVERR while
-                              jobs run, S2), both resets together, ``rst_core_n`` in each of 8 cycles of a
-                              counter clear and of a ``DIAG_LOAD`` write, ``aresetn`` in each of 8 cycles of a
-                              read of a core counter, each reset at its minimum length, an access in the first
-                              cycle after each reset, and no transfer on any port while its side is in reset
+                              every later resource pairs by tag and matches the model and the counters hold
+                              what was sent after the reset, ``STATUS`` showing the core in reset during a
+                              reset of the minimum length and of 40 cycles and not after them, ``rst_core_n``
+                              between the two beats of a report (S3), ``aresetn`` alone in mid-traffic (jobs
+                              unaffected, registers back to their reset values, tables unchanged, the first
+                              access after it a table write answered with SLVERR while jobs run, S2), both
+                              resets together in mid-traffic three times (released in one cycle, the core first,
+                              the configuration first), ``rst_core_n`` in each of 12 cycles of a counter clear,
+                              a ``DIAG_LOAD`` write, a counter read and a table write, ``aresetn`` in each of 8
+                              ``aclk`` cycles of a counter read, a counter clear and a ``DIAG_LOAD`` write,
+                              every reset at its minimum length, an access on every port in the first cycle
+                              after each reset, and the port windows of the reset table
    ``+test=axil``             R7: every register's reset value, every byte strobe on ``CTRL``, ``DIAG_LOAD`` and
                               the tables, read-only registers unchanged by writes, unmapped addresses answered
                               with SLVERR and read as 0, the counters cleared by a write, table writes during
@@ -1930,9 +1934,17 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               effect on the next jobs, and a write and a read of one register in one cycle
    =========================  ===================================================================================
 
-At the end of every run the bench reads ``STATUS`` (idle, core not in reset) and, where no reset has made them
-unknown, ``JOB_COUNT``, ``DROP_COUNT`` and ``PARITY_COUNT`` against the reports sent, the beats dropped as
-unmatched and the ring reads of parity-inverted jobs.
+At the end of every run the bench reads ``STATUS`` (idle, core not in reset), ``JOB_COUNT``, ``DROP_COUNT`` and
+``PARITY_COUNT`` against the reports sent, the beats dropped as unmatched and the ring reads of parity-inverted
+jobs, all counted from the last core reset.
+
+Every run starts with both resets at their minimum length from whatever state the simulator gives, and
+``+start`` sets their order: 0 (the default) releases both in one cycle, 1 resets the core while the slave runs on
+from its start state and then the slave, and 2 the other way round. ``make reset_random`` runs ``+test=resets``
+from four random start states (seeds 11 to 14, start orders 0, 1, 2 and 0) with every register, memory and
+bench variable drawn at random, and fails on any bench error and on any assertion of the RTL that fires after
+the fourth ``clk_core`` edge. Until then a unit's own reset input is as random as its state, and one assertion of
+the IDFT can fire at time 0.
 
 Workload
 ~~~~~~~~
@@ -1951,17 +1963,30 @@ Rules the bench takes from the specification
    ===========================================  ===============================================================
    Item                                         Value used
    ===========================================  ===============================================================
-   reset tree depth, both domains               3 cycles of the domain's clock from the pin to the units
-   minimum reset length                         2 ``clk_core`` cycles for ``rst_core_n`` and 4 ``aclk`` cycles
+   reset edges                                  edge 1 is the first rising edge of the domain's clock that
+                                                samples the pin low, and after the reset the first that samples
+                                                it high
+   minimum reset length                         16 ``clk_core`` cycles for ``rst_core_n`` and 8 ``aclk`` cycles
                                                 for ``aresetn``, used for every reset of the bench including the
-                                                one at the start, except one longer core reset that lets
-                                                ``STATUS`` be read during it
-   ports in reset                               judged from depth + 1 cycles after the pin falls until depth
-                                                cycles after it rises, which lies inside the span the
-                                                specification gives
-   jobs and ``rst_core_n``                      every job whose descriptor was taken before the core reset acts
-                                                is lost without a report, output transfers until then are
-                                                still checked
+                                                one at the start, except one core reset of 40 cycles
+   handshake outputs in reset                   ``s_desc_ready``, ``s_re_tready``, ``awready``, ``wready``,
+                                                ``arready``, ``bvalid`` and ``rvalid`` low from edge 1 of the
+                                                reset to edge 2 after it, and the three readies of each side
+                                                high after edge 2, so the first transfer is at edge 3
+   access after a reset                         a descriptor and an RE beat (where the sources have none, a
+                                                descriptor with a field error, or a plain job, and a resource of
+                                                an unknown tag) and an AXI4-Lite read or write are offered from
+                                                the first cycle after the reset and must be taken at edge 3
+   master outputs in reset                      ``m_sym_tvalid`` and ``m_rpt_tvalid`` low from edge 4 of the
+                                                core reset until edge 4 after it, and transfers up to edge 4 of
+                                                the reset checked against the model
+   jobs and ``rst_core_n``                      every job whose descriptor was taken at edge 1 or earlier is lost
+                                                without a report, and the beats of its resource taken after
+                                                the reset are dropped and counted in ``DROP_COUNT``
+   ``STATUS`` in core reset                     bit 1 set in a read started as the pin falls, clear in a read
+                                                started as it rises
+   ``aresetn`` across an access                 an access cut by ``aresetn`` gets no response, and a counter
+                                                clear cut by it may or may not have been done
    ``CTRL``, ``DIAG_LOAD``, ``STATUS``          reset values 0, 0 and 1; ``aresetn`` resets ``CTRL`` and
                                                 ``DIAG_LOAD`` and keeps the tables and counters
    counters                                     ``DROP_COUNT`` counts beats of resources whose tag matched no
