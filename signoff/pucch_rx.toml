@@ -36,3 +36,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and do not change any access"
+
+[[mutants.keep]]
+module = "mtx_solve"
+reason = "tool: the Yosys reading of write_data drops the dynamic part-select writes of the weight word (data[32*slot+16 +: 16] and its pair under a clear branch), so every weight and SINR differs with no mutant on; the RTL as written matches the model"
+
+[[mutants.keep]]
+module = "re_ingest"
+reason = "tool: the Yosys reading of the beat assembly drops the dynamic part-select writes vector_low[64*context_beat +: 64] and parity_low[4*context_beat +: 4], so the stored vectors differ with no mutant on; the RTL as written matches the model"
