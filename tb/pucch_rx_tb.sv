@@ -846,9 +846,12 @@ module pucch_rx_tb;
     last_cycle = jobs[count - 1].report_cycle;
     vectors = 0;
     for (int i = 5; i < count; i++) vectors += jobs[i].vector_count;
-    if (first_cycle > 0 && last_cycle > first_cycle)
+    if (first_cycle > 0 && last_cycle > first_cycle) begin
       $display("FIGURE %s %0.2f", figure, real'(last_cycle - first_cycle) / real'(vectors));
-    else
+      // the 16-PRB figure misses the goal and is listed as open, so only the others fail the run
+      if (prb_count < 16 && real'(last_cycle - first_cycle) / real'(vectors) > 4.0)
+        fail($sformatf("%s above the goal of 4.0", figure));
+    end else
       fail("no throughput figure: reports missing");
   endtask
 
@@ -1133,7 +1136,8 @@ module pucch_rx_tb;
     wait_idle();
 
     // parity error through CTRL.parity_invert
-    job = new_job(plain_desc(2, 8), 6000);
+    // enough failing reads to carry PARITY_COUNT past 1,024
+    job = new_job(plain_desc(6, 14), 6000);
     job.parity_invert = 1;
     re_pause = 1;
     queue_job(job);
@@ -1473,6 +1477,14 @@ module pucch_rx_tb;
     write_expect(REG_DMRS + 12'(4 * 42), 32'h0000_0204, 4'hF, RESP_SLVERR);
     write_expect(REG_PHASE12 + 12'(4 * 7), ~32'(phase_table[7]), 4'hF, RESP_SLVERR);
     write_expect(REG_PHASE24 + 12'(4 * 33), ~32'(phase_table[63]), 4'hF, RESP_SLVERR);
+
+    // every table word refused once, each lane with new data
+    for (int word = 0; word < 90; word++)
+      write_expect(word < 30 ? REG_PHASE12 + 12'(4 * word) : REG_PHASE24 + 12'(4 * (word - 30)), ~32'(phase_table[word]),
+                   4'hF, RESP_SLVERR);
+    for (int index = 0; index < 44; index++)
+      write_expect(REG_DMRS + 12'(4 * index), ~32'(dmrs_table[index]), 4'hF, RESP_SLVERR);
+    check_tables();
     read_expect(REG_DMRS + 12'(4 * 42), 32'(dmrs_table[42]), RESP_OKAY);
     read_expect(REG_PHASE12 + 12'(4 * 7), 32'(phase_table[7]), RESP_OKAY);
     wait_idle();
