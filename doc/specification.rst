@@ -1893,9 +1893,12 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
    ``+test=workload``         40 back-to-back format 3 resources of 1 PRB and 14 symbols with intra-slot hopping,
                               a new hopping identity, slot and hopping mode on every descriptor, REs at one beat
                               per cycle and both outputs always ready. Every symbol and report against the
-                              model. Prints ``FIGURE cycles_per_vector``. This is also the power workload.
-   ``+test=prb4``             the same with 12 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4``
-   ``+test=prb16``            the same with 7 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16``
+                              model. Prints ``FIGURE cycles_per_vector`` and fails above 4.0. This is also the
+                              power workload.
+   ``+test=prb4``             the same with 12 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4`` and
+                              fails above 4.0
+   ``+test=prb16``            the same with 7 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16``,
+                              whose miss of 4.0 is listed as open and does not fail the run
    ``+test=random +seed=1``   24 random descriptors: every PRB count, symbol counts 4 to 14, start symbols,
                               hopping on and off, additional DMRS, all three hopping modes, format 4 with both
                               cover lengths and every index, signal levels from 300 to 16,000, gaps in the RE
@@ -1913,7 +1916,8 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               descriptors (``missing_data``), TLAST at the first beat, in the middle and one beat
                               early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the
                               tag of one vector, a full job table with REs held back (S1), a parity error through
-                              ``CTRL.parity_invert`` (counted and flagged), and the counters cleared by a write
+                              ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024
+                              and flagged), and the counters cleared by a write
    ``+test=resets``           R2: ``rst_core_n`` alone in mid-resource with both sources running on, after which
                               every later resource pairs by tag and matches the model and the counters hold
                               what was sent after the reset, ``STATUS`` showing the core in reset during a
@@ -1929,8 +1933,8 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               after each reset, and the port windows of the reset table
    ``+test=axil``             R7: every register's reset value, every byte strobe on ``CTRL``, ``DIAG_LOAD`` and
                               the tables, read-only registers unchanged by writes, unmapped addresses answered
-                              with SLVERR and read as 0, the counters cleared by a write, table writes during
-                              traffic answered with SLVERR and changing nothing, table writes when idle taking
+                              with SLVERR and read as 0, the counters cleared by a write, a write to every table
+                              word during traffic answered with SLVERR and changing nothing, table writes when idle taking
                               effect on the next jobs, and a write and a read of one register in one cycle
    =========================  ===================================================================================
 
