@@ -220,3 +220,9 @@ scan_shift: $(SCAN_NETLIST)
 four_state:
 	mkdir -p $(GATE_DIR)
 	$(run_four_state)
+
+# the bench's reset tests from random start states, in Verilator
+.PHONY: reset_random
+
+reset_random:
+	RESET_RANDOM_DIR=$(CURDIR)/$(BUILD)/reset_random tb/reset_random.sh

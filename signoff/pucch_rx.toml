@@ -43,3 +43,11 @@ reason = "AXI4-Lite protection attributes are accepted and do not change any acc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other; transparent while the clock is low, they hold the last bit of the first domain for half a cycle"
+
+[[mutants.keep]]
+module = "mtx_solve"
+reason = "tool: the Yosys reading of write_data drops the dynamic part-select writes of the weight word (data[32*slot+16 +: 16] and its pair under a clear branch), so every weight and SINR differs with no mutant on; the RTL as written matches the model"
+
+[[mutants.keep]]
+module = "re_ingest"
+reason = "tool: the Yosys reading of the beat assembly drops the dynamic part-select writes vector_low[64*context_beat +: 64] and parity_low[4*context_beat +: 4], so the stored vectors differ with no mutant on; the RTL as written matches the model"
