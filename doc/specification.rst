@@ -1529,7 +1529,8 @@ Edges are counted from the first edge that samples the pin low (edge 1), and aft
 that samples it high (edge 1 again). The handshake outputs of the ports (``s_desc_ready``, ``s_re_tready``,
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``) are their registers ANDed with the pin-registered
 reset, so they are low from edge 1, which is the first cycle in which the pin-registered reset is active, and
-they stay low until edge 2 after the reset. No port takes a transfer while the logic behind it is in reset.
+they stay low until edge 2 after the reset. The response codes ``bresp`` and ``rresp`` are gated the same way and
+read as OKAY from edge 1, and the last and user bits of both output streams read as 0 after the core reset. No port takes a transfer while the logic behind it is in reset.
 
 .. list-table:: Port timing around a reset
    :header-rows: 1

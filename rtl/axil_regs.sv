@@ -88,6 +88,8 @@ module axil_regs (
   logic        w_ready;
   logic        ar_ready;
   logic        b_valid;
+  logic [1:0]  b_resp;
+  logic [1:0]  r_resp;
   logic        r_valid;
 
   // The reset comes straight from its pin register, and every handshake output drops in the first cycle of reset.
@@ -96,6 +98,8 @@ module axil_regs (
   assign s_axil_arready = ar_ready & rst_n;
   assign s_axil_bvalid = b_valid & rst_n;
   assign s_axil_rvalid = r_valid & rst_n;
+  assign s_axil_bresp = b_resp & {2{rst_n}};
+  assign s_axil_rresp = r_resp & {2{rst_n}};
 
   assign aw_take = pin_awvalid & awready_last;
   assign w_take = pin_wvalid & wready_last;
@@ -215,12 +219,15 @@ module axil_regs (
   end
 
   always_ff @(posedge aclk) begin
-    if (write_perform) begin
+    if (!rst_n) begin
+      b_resp <= OKAY;
+    end
+    else if (write_perform) begin
       if (!write_mapped || (table_write && core_busy)) begin
-        s_axil_bresp <= SLVERR;
+        b_resp <= SLVERR;
       end
       else begin
-        s_axil_bresp <= OKAY;
+        b_resp <= OKAY;
       end
     end
   end
@@ -375,7 +382,15 @@ module axil_regs (
   always_ff @(posedge aclk) begin
     if (read_perform) begin
       s_axil_rdata <= read_value;
-      s_axil_rresp <= read_mapped ? OKAY : SLVERR;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      r_resp <= OKAY;
+    end
+    else if (read_perform) begin
+      r_resp <= read_mapped ? OKAY : SLVERR;
     end
   end
 

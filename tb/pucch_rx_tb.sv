@@ -848,8 +848,7 @@ module pucch_rx_tb;
     for (int i = 5; i < count; i++) vectors += jobs[i].vector_count;
     if (first_cycle > 0 && last_cycle > first_cycle) begin
       $display("FIGURE %s %0.2f", figure, real'(last_cycle - first_cycle) / real'(vectors));
-      // the 16-PRB figure misses the goal and is listed as open, so only the others fail the run
-      if (prb_count < 16 && real'(last_cycle - first_cycle) / real'(vectors) > 4.0)
+      if (real'(last_cycle - first_cycle) / real'(vectors) > 4.0)
         fail($sformatf("%s above the goal of 4.0", figure));
     end else
       fail("no throughput figure: reports missing");
