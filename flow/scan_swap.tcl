@@ -43,3 +43,29 @@ utl::info FLW 131 "swapped $swapped flops to scan flops"
 dict for { name count } $kept {
   utl::warn FLW 132 "$count instances of sequential cell $name stay out of the scan chains"
 }
+
+# every clock gate's test enable on scan_en
+# Synthesis may tie a gate's SE to a constant where its netlist lost the wrapper's port; such a gate would stop
+# its registers' clock in shift.
+set rewired 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if { [$test_enable getNet] == $scan_enable } {
+    continue
+  }
+  set old [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if { $old != "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 } {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    if { [string match TIE* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+  incr rewired
+}
+utl::info FLW 133 "$rewired clock gate test enables moved onto scan_en"

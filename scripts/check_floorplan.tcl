@@ -525,7 +525,7 @@ proc scan_loads { net } {
       set pin [[$iterm getMTerm] getName]
       if { [string match SDFH* $master] && $pin == "SI" } {
         lappend found [list flop $inst]
-      } elseif { [string match DLL* $master] && $pin == "D" } {
+      } elseif { [regexp {^(DLL|DHL)} $master] && $pin == "D" } {
         lappend found [list latch $inst]
       } elseif { [regexp {^(BUF|INV|HB)} $master] } {
         foreach output [$inst getITerms] {
@@ -573,8 +573,11 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set chain_notes {}
+set latch_notes {}
 set chained 0
 set crossings 0
+set latched_crossings 0
+set chain_latches 0
 for { set k 0 } { $k < $chain_count } { incr k } {
   set bterm [$block findBTerm "scan_in\[$k\]"]
   if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
@@ -586,7 +589,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   set end ""
   set domain ""
   set changes 0
-  set latched 0
+  set latch ""
   while { 1 } {
     set loads [scan_loads $net]
     if { [llength $loads] != 1 } {
@@ -604,14 +607,34 @@ for { set k 0 } { $k < $chain_count } { incr k } {
       set root [clock_root [$object findITerm CLK]]
       if { $domain != "" && $root != $domain } {
         incr changes
-        if { !$latched } {
-          lappend chain_notes "chain $k changes clock without a lockup latch"
+        if { $latch == "" } {
+          lappend latch_notes "chain $k changes clock without a lockup latch"
+        } else {
+          incr latched_crossings
         }
+      } elseif { $latch != "" } {
+        lappend latch_notes "chain $k has [$latch getName] where the clock stays $root"
       }
       set domain $root
-      set latched 0
+      set latch ""
     } else {
-      set latched 1
+      # a lockup latch is open while its launching clock is low, so it holds the bit through the next rising edge
+      incr chain_latches
+      set master [[$object getMaster] getName]
+      set latch_root [clock_root [$object findITerm CLK]]
+      if { $latch != "" } {
+        lappend latch_notes "chain $k has two latches in a row"
+      }
+      if { ![string match DLL* $master] } {
+        lappend latch_notes "[$object getName] is $master, not a negative-level latch"
+      }
+      if { $latch_root != $domain } {
+        lappend latch_notes "[$object getName] is clocked from '$latch_root', not from the launching '$domain'"
+      }
+      if { [$object getPlacementStatus] ni {PLACED FIRM LOCKED FIXED} } {
+        lappend latch_notes "[$object getName] is not placed"
+      }
+      set latch $object
       set output [$object findITerm Q]
     }
     set net [$output getNet]
@@ -630,6 +653,19 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   lappend lengths $length
   incr chained $length
 }
+set latches 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(DLL|DHL)} [[$inst getMaster] getName]] } {
+    incr latches
+  }
+}
+if { $latches != $chain_latches } {
+  lappend latch_notes "[expr { $latches - $chain_latches }] latches stand outside the chains"
+}
+if { $chained > 0 || $latches > 0 } {
+  report [expr { [llength $latch_notes] == 0 && $latched_crossings == $crossings }] lockup_latches \
+    "$latches lockup latches for $crossings clock changes in the chains, each a negative-level latch on its launching clock[expr { [llength $latch_notes] ? ": [join [lrange $latch_notes 0 3] {, }]" : "" }]"
+}
 if { $chained == 0 } {
   report 1 scan_chains "not stitched yet ($scan_flops scan flops)"
 } else {
@@ -644,6 +680,7 @@ if { $chained == 0 } {
 set port_net [[$block findBTerm scan_en] getNet]
 set direct [llength [$port_net getITerms]]
 set reached 0
+set gates_reached 0
 set inverted 0
 set queue [list [list $port_net 0]]
 set seen {}
@@ -663,6 +700,9 @@ while { [llength $queue] } {
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SE" } {
       incr reached
       incr inverted $parity
+    } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] == "SE" } {
+      incr gates_reached
+      incr inverted $parity
     } elseif { [regexp {^(BUF|INV|HB)} $master] } {
       set flip [string match INV* $master]
       foreach output [$inst getITerms] {
@@ -673,7 +713,13 @@ while { [llength $queue] } {
     }
   }
 }
-report [expr { $reached == $scan_flops && $inverted == 0 && $direct <= 64 }] scan_enable \
-  "scan_en drives $direct pins directly and reaches $reached of $scan_flops scan enables through buffers, $inverted inverted"
+set gates 0
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    incr gates
+  }
+}
+report [expr { $reached == $scan_flops && $gates_reached == $gates && $inverted == 0 && $direct <= 64 }] scan_enable \
+  "scan_en drives $direct pins directly and reaches $reached of $scan_flops scan enables and $gates_reached of $gates clock gate test enables through buffers, $inverted inverted"
 
 finish
