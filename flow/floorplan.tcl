@@ -141,7 +141,10 @@ proc junction_x { j } {
   return [expr { $j * $pair_pitch }]
 }
 
-# estimates and weights under the two central junctions
+# weights and estimates under the two central junctions
+# The matrix engine's logic lies west of the centre and the estimator's east of it, and each 64x256 has its 521
+# signal pins on its west edge.  With the estimates under junction 3, its pins faced away from the estimator and
+# every one of its nets crossed the macro on M6, the only free layer across it, which overflowed.
 proc unit_macros { macros unit master } {
   set found {}
   foreach inst $macros {
@@ -153,8 +156,8 @@ proc unit_macros { macros unit master } {
 }
 set central [expr { $pairs / 2 }]
 set placements [list \
-  [list u_chan_est $central] \
-  [list u_mtx_engine [expr { $central + 1 }]]]
+  [list u_mtx_engine $central] \
+  [list u_chan_est [expr { $central + 1 }]]]
 foreach placement $placements {
   lassign $placement unit junction
   set insts [unit_macros $macros $unit fakeram7_64x256]
@@ -195,3 +198,4 @@ foreach inst $macros {
   }
   $inst setPlacementStatus FIRM
 }
+

@@ -346,8 +346,8 @@ proc faces_rows { block inst halo_x } {
 set small_ok 1
 set small_notes {}
 set expected {
-  {u_chan_est fakeram7_64x256 {3} {R0}}
-  {u_mtx_engine fakeram7_64x256 {4} {R0}}
+  {u_mtx_engine fakeram7_64x256 {3} {R0}}
+  {u_chan_est fakeram7_64x256 {4} {R0}}
   {u_idft fakeram7_256x32 {5 5 6 6} {R0 MY R0 MY}}
 }
 if { [llength $junctions] != 6 } {
@@ -393,7 +393,7 @@ foreach entry $expected {
     }
   }
 }
-report $small_ok small_srams "estimates and weights under junctions 3 and 4, IDFT store back to back under 5 and 6, pin edges to open rows, channel mouths clear[expr { [llength $small_notes] ? ": [join $small_notes {, }]" : "" }]"
+report $small_ok small_srams "weights and estimates under junctions 3 and 4, IDFT store back to back under 5 and 6, pin edges to open rows, channel mouths clear[expr { [llength $small_notes] ? ": [join $small_notes {, }]" : "" }]"
 
 # keep-outs around the macros
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
