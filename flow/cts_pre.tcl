@@ -1,5 +1,4 @@
-# The platform estimates clock wires at 51 ohm/um.  The tree runs on M4 to M7, and mostly on M5 with 19 ohm/um.
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that
 # feed and read them.  Their clock pins leave the tree here and join the register tree after it is built.
