@@ -39,6 +39,7 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_TCL_DIR)/grt_pre.tcl
 
 # placement
 export PLACE_DENSITY         = 0.62
@@ -54,3 +55,6 @@ export POST_CTS_TCL           = $(FLOW_TCL_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold margin in ps, for the few ps that hold reads worse in flat timing at the top than in the block alone
 export HOLD_SLACK_MARGIN      = 10
+
+# finish
+export POST_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl

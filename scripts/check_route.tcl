@@ -54,15 +54,32 @@ proc metric {data suffix} {
   exit 1
 }
 
+set global [metrics $log_dir/5_1_grt.json]
 set route [metrics $log_dir/5_2_route.json]
 set errors [metric $route __route__drc_errors]
 judge route_drc [expr {$errors == 0}] "$errors violations after detailed routing ($report_dir/5_route_drc.rpt)"
+
+# ASAP7's technology LEF states no antenna rule, so both counts are 0 by construction there
+set global_antennas [metric $global __antenna__violating__nets]
+set antennas [metric $route __antenna__violating__nets]
+set diodes [metric $route __antenna_diodes_count]
+judge route_antenna [expr {$antennas == 0}] \
+  "$antennas nets over the antenna rules after detailed routing, $global_antennas after global routing, $diodes diodes ($report_dir/drt_antennas.log)"
 
 set final [metrics $log_dir/6_report.json]
 set setup [metric $final finish__timing__setup__ws]
 set hold [metric $final finish__timing__hold__ws]
 judge route_setup_slack [expr {$setup >= 0}] "worst setup slack $setup ps"
 judge route_hold_slack [expr {$hold >= 0}] "worst hold slack $hold ps"
+set unrouted [metric $final __route__net__unrouted]
+judge route_unrouted [expr {$unrouted == 0}] "$unrouted signal nets of two or more pins without wires in the final database"
+
+# threshold voltage mix, reported and not judged: the recovery ECO sets the product mix
+set shares {}
+foreach vt {slvt lvt rvt} {
+  lappend shares [format "%s %.1f %%" [string toupper $vt] [metric $final __design__instance__vt_share__$vt]]
+}
+puts "INFO vt_mix: [join $shares {, }] of the standard cells, taps, fill and decap left out"
 
 if {$failures} {
   puts "route check: $failures items missed"
