@@ -59,7 +59,7 @@ EQUIV_IGNORED := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final views check signoff ci sim cell_counts equiv equiv_synth early clean_flow FORCE
+.PHONY: synth floorplan place cts grt route final views check signoff ci sim cell_counts equiv equiv_synth early clean_flow FORCE
 
 # content stamps: a stage runs again only when the stamp's text changes
 define update_stamp
@@ -109,12 +109,17 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 
 cts: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory -j2 clock_cts
+
+grt: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) grt
 
 route: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) route
 
 final: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory -j2 clock_final
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
@@ -169,19 +174,43 @@ equiv: $(FLOW_RESULTS)/5_route.odb.v $(NETLIST)
 early: $(FLOW_RESULTS)/3_place.odb.def
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_RESULTS)/3_place.odb.def
 
-# the project's own short checks
+# clock trees at both corners, one corner a session: built, with placement estimates, and routed, extracted
 FLOW_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 FLOW_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
+CLOCK_CORNERS := slow fast
+CLOCK_CTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_REPORTS)/clock_cts_$(corner).rpt)
+CLOCK_FINAL := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_REPORTS)/clock_final_$(corner).rpt)
+clock_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS))) $(MACRO_LIBS)
 
-check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/6_final.odb
+define clock_report
+CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS='$(call clock_libs,$(3))' \
+  openroad -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || status=$$?; \
+grep -E '^(FAIL|corner|clock report|Clock|[a-z_]+ (slow|fast):| +[-0-9.]+ )' $@.log > $@.new || true; \
+mv $@.new $@; cat $@; exit $${status:-0}
+endef
+
+.PHONY: clock_cts clock_final
+clock_cts: $(CLOCK_CTS)
+clock_final: $(CLOCK_FINAL)
+
+$(FLOW_REPORTS)/clock_cts_%.rpt: $(FLOW_RESULTS)/4_cts.odb.def
+	@$(call clock_report,$<,,$*)
+
+$(FLOW_REPORTS)/clock_final_%.rpt: $(FLOW_RESULTS)/6_final.odb
+	@$(call clock_report,$(FLOW_RESULTS)/6_final.def,$(FLOW_RESULTS)/6_final.spef,$*)
+
+# the project's own short checks
+check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/6_final.odb $(CLOCK_CTS) $(CLOCK_FINAL)
 	signoff validate signoff/$(DESIGN).limits.toml
 	signoff validate signoff/$(DESIGN).toml
 	PLACED_DEF=$(FLOW_RESULTS)/3_place.odb.def START_DEF=$(FLOW_RESULTS)/2_floorplan.odb.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
 
-# the whole sign-off, from the RTL to the GDS
-signoff: final check
+# the whole sign-off, from the RTL to the GDS, with the scan shift and four-state simulations once they have targets
+SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
+
+signoff: final check $(SIGNOFF_SIMULATIONS)
 	signoff run signoff/$(DESIGN).toml
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
