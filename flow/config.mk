@@ -40,6 +40,7 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_TCL_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL_DIR)/grt_post.tcl
 
 # placement
 export PLACE_DENSITY         = 0.62
