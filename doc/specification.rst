@@ -249,6 +249,16 @@ The SRAMs draw 2.5 mW per ``fakeram7_2048x39``, 3 mW per ``fakeram7_64x256`` and
 M7 straps, where the top's M8 and M9 grid lands, and the drops of the two levels add, so the budget is shared: the
 block is held to 2% from its M7 straps, which leaves 1% for the top's grid down to the M7 straps.
 
+The top's grid is assumed to cross the block with M8 straps running east to west in VDD and VSS pairs every
+21.6 um (twice the block's M7 pitch), VDD centred 5.4 um and VSS 16.2 um above the block's south edge, with a V7
+array wherever an M8 strap crosses an M7 strap of its own net. Sign-off feeds each rail at exactly these crossings,
+546 points per rail on the current outline (42 M7 straps of each net, at x = 3.024 + 10.8 k um for VDD and
+2.000 + 10.8 k um for VSS, times 13 M8 straps). The list in the sign-off configuration is written from the final
+DEF by ``scripts/ir_sources.py`` and must be written again when the outline changes. Sign-off takes the power from
+the workload run of the testbench, simulated on the final netlist, with the SRAM powers above added per macro.
+On the layout of run flow-1 that gave 216.8 mW at the typical corner and a static drop of 0.78% on VDD and 0.77%
+on VSS, within the block's 2%.
+
 Vt
 --
 
@@ -1651,10 +1661,10 @@ between pair j - 1 and pair j (j = 1 to 6).
    * - ring, bank 1 of pair k
      - east of channel k, flush with the north edge
      - R0
-   * - estimates (``u_chan_est``, 64x256)
+   * - weights (``u_mtx_engine``, 64x256)
      - centred under junction 3, abutting the ring
      - R0
-   * - weights (``u_mtx_engine``, 64x256)
+   * - estimates (``u_chan_est``, 64x256)
      - centred under junction 4, abutting the ring
      - R0
    * - IDFT store (``u_idft``, 4 x 256x32)
@@ -1662,7 +1672,10 @@ between pair j - 1 and pair j (j = 1 to 6).
      - R0 west, MY east
 
 A 64x256 macro (33.25 um wide) centred on a junction stays 3.7 um inside the two ring macros above it, and an IDFT
-pair (16.72 um) 11.9 um inside, so no channel mouth is blocked. Every small SRAM's pin edge faces open rows. The
+pair (16.72 um) 11.9 um inside, so no channel mouth is blocked. Each 64x256 has its 521 signal pins on its west
+edge. The matrix engine's logic is placed west of the centre and the estimator's east of it, so the weights take
+junction 3 and the estimates junction 4, and each pin edge faces its own unit. The other way round, every
+estimate net crossed the macro on M6, the only free horizontal layer over it, and global routing overflowed there. Every small SRAM's pin edge faces open rows. The
 IDFT store keeps two M4 tracks from the ring because its top supply stripe faces the ring's lowest stripe of the
 other net, and wide M4 needs 0.072 um of spacing. The
 macros are placed with ``place_macro``, which puts their pins on the routing tracks, and are fixed before the macro
@@ -1763,13 +1776,49 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk_core`` and ``aclk`` enter at mid-edge. The tree builder balances ``clk_core`` over the band and up every
-channel to the SRAM clock pins. The SRAMs are kept off the tree builder's macro tree: their clock pins are taken off
-the clock net before the tree is built and afterwards join the leaf net of the nearest register on the same clock,
-usually an interface register of the same wrapper in the channel, so an SRAM is clocked with the registers that feed
-and read it. Clock wires are estimated with M5's resistance and capacitance (19 ohm/um, against the platform's
-51 ohm/um default), since the tree runs on M4 to M7. After the tree the functional constraints are read again, so
-that the port delays count from the tree's mean arrival, and setup and hold are repaired with a hold margin of
-10 ps at the slow and fast corners. ``aclk`` serves the configuration logic at the east end.
+channel, and ``aclk`` over the configuration logic at the east end. The SRAMs are kept off the tree builder's macro
+tree, which would clock them well before the registers that feed and read them. Their clock pins are taken off the
+clock net before the tree is built. Afterwards each SRAM gets a leaf buffer of its own (BUFx12f, of the Vt of the
+level above) beside its clock pin, fed from the same net as the leaf buffer nearest to the pin, so it is clocked at
+the depth of the registers around it. An SRAM clock pin loads 25 fF against about 0.5 fF for a register, and on a
+register's leaf net, up to 77 um away across the ring, it arrived up to 100 ps after its registers.
+
+Clock wires are estimated at 27 ohm/um and 0.17 fF/um, the mix of layers that the routed tree used: the leaf nets
+run mostly on M2 to M4 and the trunks on M6 and M7 (the platform's default is 51 ohm/um). After the tree the
+functional constraints are read again, so that the port delays count from the tree's mean arrival, and setup and
+hold are repaired at the slow and fast corners with a hold margin given in the flow's settings.
+
+.. list-table:: Clock trees on the routed layout (run flow-3), latencies midway between early and late
+   :header-rows: 1
+
+   * - clock, corner
+     - register and SRAM pins
+     - insertion
+     - skew, registers and SRAMs
+   * - ``clk_core``, slow
+     - 29,167 and 20
+     - 269.9 to 320.2 ps, mean 292.4
+     - 50.2 ps
+   * - ``clk_core``, fast
+     - 29,167 and 20
+     - 173.8 to 208.5 ps, mean 187.0
+     - 34.7 ps
+   * - ``aclk``, slow
+     - 3,010
+     - 234.1 to 242.1 ps, mean 238.3
+     - 8.0 ps
+   * - ``aclk``, fast
+     - 3,010
+     - 143.6 to 151.6 ps, mean 146.8
+     - 8.1 ps
+
+``scripts/clock_report.tcl`` gives these figures, one corner a session, on the built tree with placement estimates
+and on the routed layout with its extracted parasitics. It fails where a corner has no libraries or a clock reaches
+no register or SRAM clock pin.
+
+Hold repair leaves scan hops, where a flop's QN drives the next SI directly, about 1 ps over zero whatever its
+margin, and extraction after detailed routing can take a few ps from them. After global routing every SI still
+under the hold margin therefore gets one buffer in front of it, which only the scan path passes.
 
 Scan
 ~~~~
@@ -1778,11 +1827,13 @@ After the floorplan every plain register (DFFHQN) becomes the scan flop of the s
 only QN, like DFFHQN, so the data path keeps its polarity and each chain inverts at every stage. After global
 placement the flops are stitched into 16 chains by place: each clock domain is walked in strips 20 um wide from west
 to east, up one strip and down the next, ``clk_core`` first and ``aclk`` after it, and the walk is cut into 16 chains
-of equal length (2,164 flops). The scan ports keep their functional budgets, so each chain starts and ends
+of equal length (2,011 flops for the netlist above). The scan ports keep their functional budgets, so each chain starts and ends
 with a flop of its own domain close to its ``scan_in`` and ``scan_out`` pins, and its one long wire lies between two
 flops with a whole cycle. The one chain where ``aclk`` begins changes domain once, through a lockup latch (DLLx1)
-open while the launching clock is low. ``scan_en`` reaches every scan enable through a buffer tree built by the
-layout's repair.
+on the launching clock and open while it is low, so the bit is held through the next rising edge of either clock.
+``scan_en`` reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
+layout's repair. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
+floorplan. The SRAM wrappers hold each chip enable low while ``scan_en`` is high.
 
 Placement
 ~~~~~~~~~
@@ -1791,6 +1842,15 @@ Placement is timing and routability driven at a target density of 0.62. Setup is
 ideal clocks, so that the tree starts from a placement whose slack reads close to the final one. The placer is not
 fenced: the port registers of every interface land at their pins without guidance, and the units take the band in
 the order of their connections.
+
+Routing
+~~~~~~~
+
+The platform holds back a quarter of every routing layer in global routing for pin access. From M4 up no layer
+reaches a cell pin, so M4 to M7 keep a tenth only. With a quarter on every layer global routing overflowed on about
+200 gcell edges, most of them on M6 and M7. Detailed routing repairs antennas as the kit's LEF asks (ASAP7 states
+no antenna rule), and fill and decap cells are placed after it. The final database and DEF are written before
+extraction, and the GDS is streamed from them.
 
 Checks
 ~~~~~~
@@ -1801,7 +1861,10 @@ in order with the clocks at mid-edge, supply pins on M7 only, the ring pairs flu
 orientations, abutment and equal channels of at least 12 um, the small SRAMs at their junctions with clear channel
 mouths and pin edges facing rows, no cell inside a macro keep-out, routing layers up to M7 in the settings and the
 limits, a tap in every channel row and within 30 um of every site, 16 stitched chains within 10% of each other with
-at most one clock change each through a lockup latch, and ``scan_en`` reaching every scan enable through buffers.
+at most one clock change each through a lockup latch, each lockup latch a negative-level latch on its launching
+clock, and ``scan_en`` reaching every scan enable and clock gate test enable through buffers. A second script checks
+the routed layout: no router violation, no antenna violation after global and detailed routing, no signal net
+without wires, setup and hold slack, and it prints the share of SLVT, LVT and RVT among the standard cells.
 
 Verification
 ------------

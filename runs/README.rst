@@ -81,4 +81,32 @@ the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherw
      - 0
      - 63.15% at the floorplan
 
-Records: ``first_layout.rst``, ``route_gap.rst``.
+   * - flow-1
+     - GDS
+     - 194,288
+     - -118.1
+     - -425.4
+     - -1.8
+     - 1 edge (7 after repair)
+     - 0
+     - 63.15% at the floorplan
+   * - flow-2, hold margin 20 ps
+     - GDS
+     - 194,288
+     - -123.1
+     - -385.3
+     - -0.14
+     - 2 edges
+     - 0
+     - 8,345 hold buffers at the tree
+   * - flow-3
+     - GDS, checks, clock report
+     - 194,288
+     - -119.1
+     - -429.2
+     - 3.3
+     - 1 edge (4 after repair, 1 at the end)
+     - 0
+     - 63.15% at the floorplan
+
+Records: ``first_layout.rst``, ``route_gap.rst``, ``clock_route.rst``.
