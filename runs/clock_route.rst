@@ -91,7 +91,13 @@ buffer in front of it (flow-3).
 The mean ``clk_core`` insertion at SS rose from 282.5 to 292.8 ps and that of ``aclk`` from 229.8 to 238.5 ps,
 with the new placement. Setup WNS is 6 ps worse on flow-1 and its TNS 141 ns worse. The failing paths are still
 the one-cycle multipliers, with 520 to 630 ps of logic, so the change follows the placement, which moved with
-the macro swap, and not the tree.
+the macro swap, and not the tree. The adverse skew on the failing registers' worst paths averaged 20.4 ps over
+358 registers on route-gap-1 and 17.4 ps over 377 on flow-3, but 21.2 ps over the worst 50 against 15.3, and the
+worst path of flow-3 (``u_mtx_engine.g_lane[5].u_lane.norm_re_2[27]``) has 43.8 ps of it.
+
+The report on the built tree reads more insertion than the routed tree has (``clk_core`` at SS 333.5 to 409.7 ps
+on flow-3, against 269.9 to 320.2 routed), because its placement estimate prices every clock wire at the mixed
+27 ohm/um, trunks too.
 
 Sign-off's power and IR check on the layout of flow-1, fed at the 546 points per rail of the specification's
 power section, passed::
