@@ -54,6 +54,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_TCL_DIR)/place_report.tcl
 export PRE_CTS_TCL            = $(FLOW_TCL_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_TCL_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Extraction read 29 pins of the repair's inverter trees up to 17 % over the 320 ps slew limit at the slow corner,
+# against the estimates that the repair saw, so it aims 20 % under the limit.
+export SLEW_MARGIN            = 20
 # hold margin in ps, for the few ps that hold reads worse in flat timing at the top than in the block alone
 export HOLD_SLACK_MARGIN      = 10
 
