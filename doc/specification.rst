@@ -1788,7 +1788,7 @@ run mostly on M2 to M4 and the trunks on M6 and M7 (the platform's default is 51
 functional constraints are read again, so that the port delays count from the tree's mean arrival, and setup and
 hold are repaired at the slow and fast corners with a hold margin given in the flow's settings.
 
-.. list-table:: Clock trees on the routed layout (run flow-3), latencies midway between early and late
+.. list-table:: Clock trees on the routed layout (run flow-4), latencies midway between early and late
    :header-rows: 1
 
    * - clock, corner
@@ -1797,20 +1797,20 @@ hold are repaired at the slow and fast corners with a hold margin given in the f
      - skew, registers and SRAMs
    * - ``clk_core``, slow
      - 29,167 and 20
-     - 269.9 to 320.2 ps, mean 292.4
-     - 50.2 ps
+     - 249.2 to 292.4 ps, mean 266.0
+     - 43.2 ps
    * - ``clk_core``, fast
      - 29,167 and 20
-     - 173.8 to 208.5 ps, mean 187.0
-     - 34.7 ps
+     - 153.6 to 192.2 ps, mean 166.2
+     - 38.6 ps
    * - ``aclk``, slow
      - 3,010
-     - 234.1 to 242.1 ps, mean 238.3
-     - 8.0 ps
+     - 220.9 to 228.1 ps, mean 224.9
+     - 7.2 ps
    * - ``aclk``, fast
      - 3,010
-     - 143.6 to 151.6 ps, mean 146.8
-     - 8.1 ps
+     - 137.3 to 143.8 ps, mean 140.8
+     - 6.5 ps
 
 ``scripts/clock_report.tcl`` gives these figures, one corner a session, on the built tree with placement estimates
 and on the routed layout with its extracted parasitics. It fails where a corner has no libraries or a clock reaches
@@ -1831,14 +1831,16 @@ of equal length (2,011 flops for the netlist above). The scan ports keep their f
 with a flop of its own domain close to its ``scan_in`` and ``scan_out`` pins, and its one long wire lies between two
 flops with a whole cycle. The one chain where ``aclk`` begins changes domain once, through a lockup latch (DLLx1)
 on the launching clock and open while it is low, so the bit is held through the next rising edge of either clock.
-``scan_en`` reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
+``scan_en`` meets a buffer of its own at the port, since the flow gives no port buffer to an input under case
+analysis, and reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
 layout's repair. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
 floorplan. The SRAM wrappers hold each chip enable low while ``scan_en`` is high.
 
 Placement
 ~~~~~~~~~
 
-Placement is timing and routability driven at a target density of 0.62. Setup is repaired on the placement with
+Placement is timing and routability driven at a target density of 0.62. Repair aims 20% under the libraries'
+slew limit, because extraction read some of its inverter trees up to 17% over the limit that the estimates met. Setup is repaired on the placement with
 ideal clocks, so that the tree starts from a placement whose slack reads close to the final one. The placer is not
 fenced: the port registers of every interface land at their pins without guidance, and the units take the band in
 the order of their connections.

@@ -109,4 +109,14 @@ the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherw
      - 0
      - 63.15% at the floorplan
 
+   * - flow-4
+     - GDS, checks, clock report
+     - 194,288
+     - -104.3
+     - -307.2
+     - 4.3
+     - 1 edge (3 after repair, 1 at the end)
+     - 0
+     - 63.15% at the floorplan
+
 Records: ``first_layout.rst``, ``route_gap.rst``, ``clock_route.rst``.

@@ -47,12 +47,15 @@ buffer in front of it (flow-3).
      - flow-1
      - flow-2
      - flow-3
+     - flow-4
    * - global-route overflow, first route (edges)
      - 182
      - 1
      - 2
      - 1
+     - 1
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -62,34 +65,40 @@ buffer in front of it (flow-3).
      - -118.1
      - -123.1
      - -119.1
+     - -104.3
    * - setup TNS at SS (ns)
      - -284.4
      - -425.4
      - -385.3
      - -429.2
+     - -307.2
    * - hold WNS at FF (ps)
      - 1.4
      - -1.8
      - -0.14
      - 3.3
+     - 4.3
    * - ``clk_core`` registers at SS (ps)
      - 264.5 to 336.7
      - 269.9 to 321.5
      -
      - 269.9 to 320.2
+     - 249.2 to 292.4
    * - ``clk_core`` SRAM pins at SS (ps)
      - 292.8 to 361.9
      - 283.4 to 314.4
      -
      - 283.0 to 312.2
+     - 257.8 to 292.1
    * - ``clk_core`` skew at SS, SRAMs counted (ps)
      - 97.4
      - 51.5
      -
      - 50.2
+     - 43.2
 
-The mean ``clk_core`` insertion at SS rose from 282.5 to 292.8 ps and that of ``aclk`` from 229.8 to 238.5 ps,
-with the new placement. Setup WNS is 6 ps worse on flow-1 and its TNS 141 ns worse. The failing paths are still
+The mean ``clk_core`` insertion at SS rose from 282.5 to 292.8 ps on flow-1 and fell to 266.0 ps on flow-4, and
+that of ``aclk`` went from 229.8 to 238.5 and 224.9 ps, with each new placement. Setup WNS is 6 ps worse on flow-1 and its TNS 141 ns worse. The failing paths are still
 the one-cycle multipliers, with 520 to 630 ps of logic, so the change follows the placement, which moved with
 the macro swap, and not the tree. The adverse skew on the failing registers' worst paths averaged 20.4 ps over
 358 registers on route-gap-1 and 17.4 ps over 377 on flow-3, but 21.2 ps over the worst 50 against 15.3, and the
@@ -107,7 +116,14 @@ power section, passed::
    figures: power_mw=216.83
    Percentage drop  : 0.78 %   (VDD)      Percentage drop  : 0.77 %   (VSS)
 
-It was not repeated on flow-3, which differs from flow-1 by the 93 scan hold buffers. The route check on flow-3
+Sign-off's timing group on flow-3 passed hold in every mode and corner and failed setup at SS (-122.6 ps, 8,253
+of 66,125 endpoints), the slew limit on 29 pins of the repair's inverter trees (up to 374 ps against 320) and the
+port buffer rule on ``scan_en``, which the flow gives no port buffer while it is under case analysis. Flow-4 adds
+a buffer at ``scan_en`` in the scan stage and has the repair aim 20 % under the slew limit. Its setup WNS is
+-104.3 ps, and the flow's own report still finds 2 pins of the ``scan_en`` tree over the limit (344 ps at
+``u_chan_est.u_output_gate.u_icg/SE``). Sign-off was not run on flow-4.
+
+The power and IR check was not repeated on flow-3 or flow-4, whose power will differ a little from flow-1's. The route check on flow-3
 passes every item but the listed setup miss, and prints SLVT 20.9 %, LVT 22.8 %, RVT 56.4 %. The floorplan check
 passed on flow-1, and failed as it should on a copy of its placed DEF with the lockup latch moved onto ``aclk``.
 The clock report failed as it should with no libraries for its corner and with an SDC that adds a clock on an
