@@ -1831,9 +1831,9 @@ of equal length (2,011 flops for the netlist above). The scan ports keep their f
 with a flop of its own domain close to its ``scan_in`` and ``scan_out`` pins, and its one long wire lies between two
 flops with a whole cycle. The one chain where ``aclk`` begins changes domain once, through a lockup latch (DLLx1)
 on the launching clock and open while it is low, so the bit is held through the next rising edge of either clock.
-``scan_en`` meets a buffer of its own at the port, since the flow gives no port buffer to an input under case
-analysis, and reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
-layout's repair. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
+``scan_en`` reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
+layout's repair. The flow gives no port buffer to an input under case analysis, and the buffer that the scan stage
+puts at ``scan_en`` is taken out again by the placement's repair, so the port still drives 8 scan enables directly. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
 floorplan. The SRAM wrappers hold each chip enable low while ``scan_en`` is high.
 
 Placement

@@ -119,7 +119,9 @@ power section, passed::
 Sign-off's timing group on flow-3 passed hold in every mode and corner and failed setup at SS (-122.6 ps, 8,253
 of 66,125 endpoints), the slew limit on 29 pins of the repair's inverter trees (up to 374 ps against 320) and the
 port buffer rule on ``scan_en``, which the flow gives no port buffer while it is under case analysis. Flow-4 adds
-a buffer at ``scan_en`` in the scan stage and has the repair aim 20 % under the slew limit. Its setup WNS is
+a buffer at ``scan_en`` in the scan stage and has the repair aim 20 % under the slew limit. The placement's repair
+removed that buffer again (none in the placed DEF, and ``scan_en`` drives 8 scan enables directly), so the port
+buffer rule is still open. Its setup WNS is
 -104.3 ps, and the flow's own report still finds 2 pins of the ``scan_en`` tree over the limit (344 ps at
 ``u_chan_est.u_output_gate.u_icg/SE``). Sign-off was not run on flow-4.
 
