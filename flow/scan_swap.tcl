@@ -44,50 +44,25 @@ dict for { name count } $kept {
   utl::warn FLW 132 "$count instances of sequential cell $name stay out of the scan chains"
 }
 
-# test enables of the clock gates that synthesis added
-# Synthesis ties their SE low through a tie cell and buffers. In shift every gated register must see the clock,
-# so each such SE moves to scan_en, and the tie cells and buffers left without loads are removed.
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc tied_low { net } {
-  set driver [driver_of $net]
-  if { $driver == "NULL" } {
-    return 0
-  }
-  set master [[$driver getInst] getMaster]
-  if { [string match TIELO* [$master getName]] } {
-    return 1
-  }
-  if { [string match BUFx* [$master getName]] } {
-    return [tied_low [[[$driver getInst] findITerm A] getNet]]
-  }
-  return 0
-}
-
-set gates_moved 0
+# every clock gate's test enable on scan_en
+# Synthesis ties the SE of the gates it adds low through a tie cell and buffers; such a gate would stop its
+# registers' clock in shift.
+set rewired 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set test_enable [$inst findITerm SE]
-  set net [$test_enable getNet]
-  if { $net == "NULL" || $net == $scan_enable } {
+  if { [$test_enable getNet] == $scan_enable } {
     continue
   }
-  if { [tied_low $net] } {
-    $test_enable disconnect
-    $test_enable connect $scan_enable
-    incr gates_moved
-  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr rewired
 }
+utl::info FLW 133 "$rewired clock gate test enables moved onto scan_en"
 
+# tie cells and buffers that only fed those test enables
 set removed 1
 set dead_cells 0
 while { $removed } {
@@ -107,4 +82,16 @@ while { $removed } {
     }
   }
 }
-utl::info FLW 133 "moved the test enables of $gates_moved clock gates from a tied-low net to scan_en, removed $dead_cells unloaded tie cells and buffers"
+utl::info FLW 134 "removed $dead_cells tie cells and buffers left without loads"
+
+# A port under case analysis gets no port buffer from the flow, and scan_en must meet a buffer before any logic.
+set port_master [$db findMaster [regsub {^TAPCELL} $::env(TAP_CELL_NAME) BUFx2]]
+set port_buffer [odb::dbInst_create $block $port_master scan_en_port_buffer]
+set buffered [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$scan_enable getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $scan_enable
+[$port_buffer findITerm Y] connect $buffered
+global_connect
