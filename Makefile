@@ -1,5 +1,5 @@
 DESIGN := pucch_rx
-MATRIX_LANES ?= 6
+MATRIX_LANES ?= 4
 THREADS ?= 2
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base

@@ -52,7 +52,10 @@ report per resource follows on ``m_rpt_``.
    configuration              ``axil_regs``                   AXI4-Lite slave, registers, loadable tables
    =========================  ==============================  ===============================================
 
-The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8.
+The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8. It is set to
+4, the count nearest the planned 85,000 cells among those that hold 4 cycles per vector: with clock gating the
+synthesized design has 168,045 cells at 4 lanes and 178,769 at 6, and at 4 lanes the bench gives 4.00 cycles per
+vector on the workload and at 4 PRBs and 3.99 at 16 PRBs. At 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
 
 Descriptor
 ----------

@@ -1,7 +1,7 @@
 module pucch_rx
   import pucch_pkg::*;
 #(
-  parameter int MATRIX_LANES = 6
+  parameter int MATRIX_LANES = 4
 ) (
   input  logic        clk_core,
   input  logic        aclk,

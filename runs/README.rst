@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Synthesis runs give cells and the synthesis estimate of slack, layout runs
 the slow-corner setup WNS and TNS, the fast-corner hold WNS, global-route overflow edges, router violations and
-the utilization. All runs are at ``MATRIX_LANES`` = 6 unless the row says otherwise.
+the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, unless the row says otherwise.
 
 .. list-table:: Runs
    :header-rows: 1
