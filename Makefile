@@ -221,11 +221,14 @@ sim:
 
 # what runs on every landing
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+	$(MAKE) four_state
+	$(MAKE) reset_random
 	$(MAKE) synth THREADS=$(NUM_CORES)
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) scan_shift
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
 
 # scan shift through every chain of the routed netlist, and the RTL from an unknown start in four states

@@ -118,5 +118,42 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - 1 edge (3 after repair, 1 at the end)
      - 0
      - 63.15% at the floorplan
+   * - signoff-1, whole sign-off on route-gap-1
+     - every check, 150 minutes
+     - 194,288
+     - -107.5
+     - -245.1
+     - -24.8 (shift)
+     -
+     - 0
+     - SIGNOFF FAIL, 18 checks passed
+   * - int-2, 6 lanes, matrix engine and output units pipelined, clock gating
+     - GDS
+     - 178,769
+     - -9.0
+     - -15.7
+     - 7.2
+     -
+     - 0
+     - 226,247 standard cells placed
+   * - lanes-4, bench at 4 lanes
+     - bench, 13 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4.00, 4.00 and 3.99 cycles per vector
+   * - int-3, 4 lanes, every unit pipelined
+     - GDS, checks, clock report, scan shift, equivalence
+     - 164,905
+     - +7.6
+     - 0
+     - 8.5
+     - 1 edge before repair
+     - 0
+     - 62.92% at the floorplan, SLVT 25.4%
 
-Records: ``first_layout.rst``, ``route_gap.rst``, ``clock_route.rst``.
+Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
+``integration.rst``.
