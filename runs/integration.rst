@@ -37,7 +37,7 @@ Synthesis now gates the clocks of register banks of 16 bits and more, and the la
      - 194,288
      - 178,769
      - 164,905
-   * - synthesis estimate of the miss (FLOW-040)
+   * - synthesis estimate of the miss with layout
      - 172 ps
      - 146 ps (before the estimator and control changes)
      - 81 ps
@@ -61,7 +61,7 @@ Synthesis now gates the clocks of register banks of 16 bits and more, and the la
 All figures are the flow's own final report at the slow corner with extracted parasitics. The sign-off's timing
 was not run on int-2 or int-3. On int-3 the floorplan, clock and route checks pass, the scan shift simulation
 passes on all 16 chains (2,177 to 2,178 flops), the four-state simulation passes, the reset test passes from four
-random start states, and eqcheck proves the routed netlist equal to the RTL. The picture ``doc/pucch_rx_route.png``
+random start states, and the equivalence check proves the routed netlist equal to the RTL. The picture ``doc/pucch_rx_route.png``
 is the final DEF of int-3 drawn by ``scripts/picture.tcl`` and scaled to 800 pixels.
 
 Weaknesses seen: the clock report gives clk_core a skew of 101 ps at SS (the SRAM pins arrive up to 433 ps);
