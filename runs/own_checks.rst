@@ -19,5 +19,25 @@ inputs are those of run route-gap-1.
      - the flow's route metrics with 3 router violations and a worst hold slack of -4.2 ps
      - exit 1, ``FAIL route_drc: 3 violations after detailed routing`` and
        ``FAIL route_hold_slack: worst hold slack -4.2 ps``; setup stayed OPEN as listed
+   * - floorplan check, lockup latch item
+     - the placed DEF with the lockup latch moved onto ``aclk``
+     - exit 1
+   * - clock report (``make clock_final``)
+     - no libraries given; an unknown corner; constraints that add a clock on an unconnected input
+     - exit 1 in each case
+   * - scan shift simulation (``make scan_shift``)
+     - routed netlist copies with one flop's SE tied low (chain 5), the lockup latch's clock tied high, one SI
+       tied low (chain 9), and two flops swapped between chains 3 and 7
+     - chain 5 failed (measured 1,976 flops, 256 wrong bits), chain 14 failed (2,075 unknown bits), the trace
+       failed (no driver after 1,311 flops, 700 flops on no chain), the trace failed (each chain starts at the
+       other's scan input); with the original trace the swap gave lengths 2,018 and 2,004 for 2,011
+   * - four-state simulation (``make four_state``)
+     - an RTL copy without the reset of ``m_rpt_tvalid``; and the RTL before the fixes of run int-3
+     - 7 of 16 outputs failed (``m_rpt_tvalid`` unknown for 16 cycles); 6 of 16 failed (stream last and user
+       bits, AXI4-Lite response codes)
+   * - reset test from random start states (``make reset_random``)
+     - an RTL copy without the reset of the parity counter
+     - both random-start runs failed on a ``PARITY_COUNT`` mismatch
 
-Not yet seen to fail on a bad input: the scan chain items of the floorplan check (a broken or unbalanced chain).
+The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
+Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
