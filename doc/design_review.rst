@@ -80,4 +80,6 @@ Verification.
      - A synchronous reset does not reach registers behind a closed clock gate, so a stale valid bit survives reset.
      - medium
      - Every clock gate's enable is forced on while its domain's reset is active. The minimum reset length counts the cycles this needs.
-     - gate-level runs from random start states, bench run ``test=resets``
+     - bench run ``test=resets``; ``make reset_random`` (the reset test from four random start states, passed in run
+       int-3); ``make four_state`` (no control output unknown after reset, passed in run int-3); the sign-off's
+       netlist runs from random starts, not yet run with the corrected reset test
