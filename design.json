@@ -88,7 +88,8 @@
       "+test=short",
       "+test=malformed",
       "+test=resets",
-      "+test=axil"
+      "+test=axil",
+      "+test=edge"
     ]
   },
   "spec": "doc/specification.rst",

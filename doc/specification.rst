@@ -2074,7 +2074,12 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               the tables, read-only registers unchanged by writes, unmapped addresses answered
                               with SLVERR and read as 0, the counters cleared by a write, a write to every table
                               word during traffic answered with SLVERR and changing nothing, table writes when idle taking
-                              effect on the next jobs, and a write and a read of one register in one cycle
+                              effect on the next jobs, a write and a read of one register in one cycle, and
+                              every table word inverted with a read of it taken in the cycle of the write but
+                              performed a cycle later, behind the held data of an earlier read (old word)
+   ``+test=edge``             full-scale resources (1 PRB with hopping, 2 PRBs with additional DMRS, format 4):
+                              data symbols at the rails and DMRS samples whose de-rotated values lie on the ends
+                              of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1
    =========================  ===================================================================================
 
 At the end of every run the bench reads ``STATUS`` (idle, core not in reset), ``JOB_COUNT``, ``DROP_COUNT`` and

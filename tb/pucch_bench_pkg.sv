@@ -131,6 +131,45 @@ package pucch_bench_pkg;
     return desc;
   endfunction
 
+  // de-rotated DMRS targets per branch, at and beyond the ends of the 16-bit range
+  localparam int EDGE_TARGETS [8] = '{32764, 32767, 32766, 32770, -32767, -32769, 32765, -32768};
+
+  // an RE sample x whose product x conj(r) / 2^15 rounds to target, in phase or in quadrature
+  function automatic logic [31:0] edge_sample(input logic [31:0] reference, input int target, input bit quadrature);
+    longint r_i;
+    longint r_q;
+    longint power;
+    longint start_i;
+    longint start_q;
+    longint x_i;
+    longint x_q;
+    longint y;
+    longint wanted;
+    logic [31:0] sample;
+    r_i = longint'(signed'(reference[15:0]));
+    r_q = longint'(signed'(reference[31:16]));
+    power = r_i * r_i + r_q * r_q;
+    wanted = saturate(longint'(target), 16);
+    if (quadrature) begin
+      start_i = -longint'(target) * r_q * 32768 / power;
+      start_q = longint'(target) * r_i * 32768 / power;
+    end else begin
+      start_i = longint'(target) * r_i * 32768 / power;
+      start_q = longint'(target) * r_q * 32768 / power;
+    end
+    sample = {16'(sat16(start_q)), 16'(sat16(start_i))};
+    for (int distance = 0; distance <= 4; distance++)
+      for (int di = -distance; di <= distance; di++)
+        for (int dq = -distance; dq <= distance; dq++) begin
+          x_i = sat16(start_i + di);
+          x_q = sat16(start_q + dq);
+          if (quadrature) y = saturate(round_shift(x_q * r_i - x_i * r_q, 15), 16);
+          else y = saturate(round_shift(x_i * r_i + x_q * r_q, 15), 16);
+          if (y == wanted) return {16'(x_q), 16'(x_i)};
+        end
+    return sample;
+  endfunction
+
   class bench_job;
     int number;
     desc_t desc;
@@ -147,6 +186,7 @@ package pucch_bench_pkg;
     bit parity_invert;
     bit passed_over;
     int gap_percent;
+    bit full_scale;
 
     // expectation
     bit lost;
@@ -181,6 +221,7 @@ package pucch_bench_pkg;
       parity_invert = 0;
       passed_over = 0;
       gap_percent = 0;
+      full_scale = 0;
       lost = 0;
       point_count = 0;
       has_symbols = 0;
@@ -316,6 +357,16 @@ package pucch_bench_pkg;
           vectors[v][32 * b + 16 +: 16] = 16'(sat16(value_im));
         end
       end
+
+      // full scale: data symbols at the rails, DMRS samples on the de-rotator's limits, hop 1 in quadrature
+      if (full_scale)
+        for (int v = 0; v < vector_count; v++)
+          for (int b = 0; b < 8; b++)
+            if (is_dmrs[v])
+              vectors[v][32 * b +: 32] = edge_sample(dmrs_sample[v], EDGE_TARGETS[b],
+                                                     v / (12 * count) >= int'(desc.symbol_count) / 2);
+            else
+              vectors[v][32 * b +: 32] = {random32() % 2 ? 16'sh7fff : 16'sh8000, random32() % 2 ? 16'sh7fff : 16'sh8000};
     endfunction
 
     function bit expect_error_check(input logic [13:0] dmrs_table [44]);

@@ -950,6 +950,31 @@ module pucch_rx_tb;
     wait_idle();
   endtask
 
+  // full-scale resources whose DMRS samples de-rotate to the ends of the 16-bit range and just past them
+  task automatic test_edge();
+    bench_job job;
+    draw_t fields;
+    desc_t descs [$];
+    fields = draw(1, 0);
+    descs.push_back(make_desc(take_tag(), 1'b0, 1, fields.start0, fields.start1, 0, 14, 1'b1, 1'b0, fields.identity,
+                              fields.slot, 0, 1'b0, 0));
+    fields = draw(2, 0);
+    descs.push_back(make_desc(take_tag(), 1'b0, 2, fields.start0, fields.start1, 0, 12, 1'b1, 1'b1, fields.identity,
+                              fields.slot, 1, 1'b0, 0));
+    fields = draw(1, 0);
+    descs.push_back(make_desc(take_tag(), 1'b1, 1, fields.start0, fields.start1, 0, 14, 1'b1, 1'b0, fields.identity,
+                              fields.slot, 1, 1'b1, 2));
+    foreach (descs[i]) begin
+      job = new(job_number, descs[i]);
+      job_number++;
+      job.full_scale = 1;
+      job.fill_vectors(dmrs_table, phase_table, 16000);
+      all_jobs.push_back(job);
+      queue_job(job);
+    end
+    wait_idle();
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     read_register(REG_JOB_COUNT, value);
@@ -1504,7 +1529,6 @@ module pucch_rx_tb;
     end
     wait_idle();
     write_dmrs_entry(42, standard_dmrs_entry(42));
-    check_tables();
 
     // a write and a read of one register in the same cycle: the read returns the old value
     old_value = 32'(diag_load_now);
@@ -1519,6 +1543,50 @@ module pucch_rx_tb;
     read_expect(REG_DIAG_LOAD, data, RESP_OKAY);
     queue_plain(2, 1, 14);
     wait_idle();
+
+    // every table word inverted, each with a read of it taken in the cycle of the write
+    for (int word = 0; word < 90; word++) begin
+      table_write_read(word < 30 ? REG_PHASE12 + 12'(4 * word) : REG_PHASE24 + 12'(4 * (word - 30)),
+                       32'(phase_table[word]), ~32'(phase_table[word]));
+      phase_table[word] = ~phase_table[word];
+    end
+    for (int index = 0; index < 44; index++) begin
+      table_write_read(REG_DMRS + 12'(4 * index), 32'(dmrs_table[index]), ~32'(dmrs_table[index]));
+      dmrs_table[index] = ~dmrs_table[index];
+    end
+    check_tables();
+  endtask
+
+  // A table write and a read of its word taken in one cycle, with the read performed a cycle after the write
+  // because the data of an earlier read is still held. The word changes a cycle after the write, so the read
+  // returns the old word.
+  task automatic table_write_read(input logic [11:0] address, input logic [31:0] old_word, input logic [31:0] data);
+    logic [31:0] value;
+    logic [1:0] response;
+    s_axil_rready = 1'b0;
+    axil_read(address, value, response);
+    if (value !== old_word) fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", address, value, old_word));
+    fork
+      write_expect(address, data, 4'hF, RESP_OKAY);
+      begin
+        axil_edge();
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = address;
+        while (s_axil_arready !== 1'b1) axil_edge();
+        axil_edge();
+        s_axil_arvalid = 1'b0;
+        axil_edge();
+        s_axil_rready = 1'b1;
+        axil_edge();
+        if (s_axil_rvalid !== 1'b0) fail($sformatf("rvalid still high after the read data of 0x%03h was taken", address));
+        while (s_axil_rvalid !== 1'b1) axil_edge();
+        value = s_axil_rdata;
+        axil_edge();
+      end
+    join
+    if (value !== old_word)
+      fail($sformatf("read of 0x%03h taken with its write gave 0x%08h, old word 0x%08h, written 0x%08h", address, value,
+                     old_word, data));
   endtask
 
   // start of every run
@@ -1622,6 +1690,7 @@ module pucch_rx_tb;
       "malformed": test_malformed();
       "resets": test_resets();
       "axil": test_axil();
+      "edge": test_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
