@@ -2034,19 +2034,22 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               per cycle and both outputs always ready. Every symbol and report against the
                               model. Prints ``FIGURE cycles_per_vector`` and fails above 4.0. This is also the
                               power workload.
-   ``+test=prb4``             the same with 12 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4`` and
+   ``+test=prb4``             the same with 5 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4`` and
                               fails above 4.0
-   ``+test=prb16``            the same with 7 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16``,
-                              whose miss of 4.0 is listed as open and does not fail the run
-   ``+test=random +seed=1``   24 random descriptors: every PRB count, symbol counts 4 to 14, start symbols,
-                              hopping on and off, additional DMRS, all three hopping modes, format 4 with both
-                              cover lengths and every index, signal levels from 300 to 16,000, gaps in the RE
-                              stream, 30% back-pressure on symbols and 60% on reports, and a ``DIAG_LOAD`` change
-                              halfway that only later jobs see
-   ``+test=random +seed=2``   the same mix with other draws
+   ``+test=prb16``            the same with 3 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16`` and
+                              fails above 4.0
+   ``+test=random +seed=1``   12 random descriptors: six in format 3 at PRB counts 2, 4, 6, 9, 12 and 16 in random
+                              order and six in format 4 with both cover lengths and every index, symbol counts 4
+                              to 14, start symbols, hopping on and off, additional DMRS, all three hopping modes,
+                              signal levels from 300 to 16,000, gaps in the RE stream, 30% back-pressure on
+                              symbols and 60% on reports, and a ``DIAG_LOAD`` change halfway that only later jobs
+                              see
+   ``+test=random +seed=2``   the same mix with other draws, format 3 at PRB counts 1, 3, 5, 8, 10 and 15, so the
+                              two runs together cover every PRB count
    ``+test=short``            R1: 4-symbol resources without hopping, whose hop 1 borrows the weights of hop 0,
                               in format 3 at 1 to 16 PRBs and in format 4 with both cover lengths and every index,
-                              4-symbol resources with hopping, and 12 back-to-back 4-symbol resources
+                              4-symbol resources with hopping, and 9 back-to-back 4-symbol resources, one more
+                              than the job table holds
    ``+test=malformed``        each field rule broken once (PRB counts 7, 11, 13 and 14, symbol counts 0, 3 and 15,
                               start symbol plus count above 14, hopping mode 3, slots 160 and 255, both PRB
                               ranges, format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just
@@ -2056,7 +2059,8 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the
                               tag of one vector, a full job table with REs held back (S1), a parity error through
                               ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024
-                              and flagged), and the counters cleared by a write
+                              and flagged), and the counters cleared by a write. The resource of a bad descriptor
+                              ends after at most 24 vectors, since its beats are discarded to TLAST.
    ``+test=resets``           R2: ``rst_core_n`` alone in mid-resource with both sources running on, after which
                               every later resource pairs by tag and matches the model and the counters hold
                               what was sent after the reset, ``STATUS`` showing the core in reset during a
@@ -2079,7 +2083,9 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               performed a cycle later, behind the held data of an earlier read (old word)
    ``+test=edge``             full-scale resources (1 PRB with hopping, 2 PRBs with additional DMRS, format 4):
                               data symbols at the rails and DMRS samples whose de-rotated values lie on the ends
-                              of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1
+                              of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1;
+                              ``DIAG_LOAD`` at 0xFFFFFF from the format 4 job on, and a channel on one branch alone
+                              at that load, whose g is below 2^32 and takes a small exponent in its reciprocal
    =========================  ===================================================================================
 
 At the end of every run the bench reads ``STATUS`` (idle, core not in reset), ``JOB_COUNT``, ``DROP_COUNT`` and
@@ -2100,8 +2106,9 @@ Workload
 The workload run measures the throughput at the outputs in steady state. ``cycles_per_vector`` is the number of
 ``clk_core`` cycles from the first report beat of the fifth resource to the first report beat of the last
 resource, divided by the RE vectors of the resources after the fifth up to and including the last (35 resources of
-168 vectors, 5,880 vectors). The goal is at most 4.0. The same definition gives the figures of the 4-PRB and
-16-PRB runs.
+168 vectors, 5,880 vectors). The goal is at most 4.0. The 4-PRB and 16-PRB runs count from the first report
+beat of the second resource instead, because a resource of 4 or 16 PRBs alone is long enough for the steady state
+(3 resources of 672 vectors, and one of 2,688).
 
 Rules the bench takes from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

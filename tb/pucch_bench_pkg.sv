@@ -187,6 +187,7 @@ package pucch_bench_pkg;
     bit passed_over;
     int gap_percent;
     bit full_scale;
+    int channel_branches;
 
     // expectation
     bit lost;
@@ -222,6 +223,7 @@ package pucch_bench_pkg;
       passed_over = 0;
       gap_percent = 0;
       full_scale = 0;
+      channel_branches = 8;
       lost = 0;
       point_count = 0;
       has_symbols = 0;
@@ -273,7 +275,8 @@ package pucch_bench_pkg;
       return vectors[beat / 4][64 * (beat % 4) +: 64];
     endfunction
 
-    // channel, interferer and noise per PRB and branch; dmrs symbols carry the model's own sequence
+    // channel, interferer and noise per PRB and branch, the channel on the first channel_branches branches only;
+    // dmrs symbols carry the model's own sequence
     function void fill_vectors(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
         input int level);
       logic [13:0] mask [2];
@@ -331,6 +334,10 @@ package pucch_bench_pkg;
           channel_im[k][b] = random_range(-level, level);
           interferer_re[k][b] = random_range(-level / 2, level / 2);
           interferer_im[k][b] = random_range(-level / 2, level / 2);
+          if (b >= channel_branches) begin
+            channel_re[k][b] = 0;
+            channel_im[k][b] = 0;
+          end
         end
 
       for (int v = 0; v < vector_count; v++) begin

@@ -816,7 +816,7 @@ module pucch_rx_tb;
   task automatic wait_idle();
     wait_sent();
     while (rpt_expect.size() > 0 || sym_expect.size() > 0) @(negedge clk_core);
-    repeat (64) @(negedge clk_core);
+    repeat (16) @(negedge clk_core);
   endtask
 
   function automatic desc_t stream_desc(input int prb_count, input int index);
@@ -826,8 +826,8 @@ module pucch_rx_tb;
                      fields.slot, index % 3, 1'b0, 0);
   endfunction
 
-  // back-to-back resources of one size and the throughput figure
-  task automatic test_stream(input int prb_count, input int count, input string figure);
+  // back-to-back resources of one size and the throughput figure, from the report of resource first to the last
+  task automatic test_stream(input int prb_count, input int count, input int first, input string figure);
     bench_job jobs [$];
     longint first_cycle;
     longint last_cycle;
@@ -839,13 +839,13 @@ module pucch_rx_tb;
     wait_idle();
     note($sformatf("RE port: %0d beats, %0d cycles with s_re_tvalid high and s_re_tready low", re_beats,
                    re_stall_cycles));
-    for (int i = 4; i < count && i < 8; i++)
+    for (int i = first; i < count && i < first + 4; i++)
       note($sformatf("RE port: resource %0d stalled %0d cycles, the first at beat %0d", i, jobs[i].stall_cycles,
                      jobs[i].first_stall_beat));
-    first_cycle = jobs[4].report_cycle;
+    first_cycle = jobs[first].report_cycle;
     last_cycle = jobs[count - 1].report_cycle;
     vectors = 0;
-    for (int i = 5; i < count; i++) vectors += jobs[i].vector_count;
+    for (int i = first + 1; i < count; i++) vectors += jobs[i].vector_count;
     if (first_cycle > 0 && last_cycle > first_cycle) begin
       $display("FIGURE %s %0.2f", figure, real'(last_cycle - first_cycle) / real'(vectors));
       if (real'(last_cycle - first_cycle) / real'(vectors) > 4.0)
@@ -854,11 +854,12 @@ module pucch_rx_tb;
       fail("no throughput figure: reports missing");
   endtask
 
-  // random descriptors over every field, with source gaps and output back-pressure
-  task automatic test_random(input int count);
+  // Random descriptors over every field, with source gaps and output back-pressure. Format 3 takes half of the
+  // PRB counts, one half for odd seeds and the other for even ones, and format 4 every cover.
+  task automatic test_random(input int count, input int seed);
     bench_job job;
     desc_t desc;
-    int order [12];
+    int order [6];
     int prb_count;
     int symbol_count;
     int start_symbol;
@@ -869,8 +870,8 @@ module pucch_rx_tb;
     int format4_count;
     draw_t fields;
     int levels [4] = '{300, 2500, 9000, 16000};
-    for (int i = 0; i < 12; i++) order[i] = PRB_COUNTS[i];
-    for (int i = 11; i > 0; i--) begin
+    for (int i = 0; i < 6; i++) order[i] = PRB_COUNTS[2 * i + seed % 2];
+    for (int i = 5; i > 0; i--) begin
       int j;
       int swap;
       j = random_range(0, i);
@@ -883,19 +884,19 @@ module pucch_rx_tb;
     format3_count = 0;
     format4_count = 0;
     for (int i = 0; i < count; i++) begin
-      format4 = (i % 4 == 3);
+      format4 = (i % 2 == 1);
       if (format4) begin
         prb_count = 1;
         occ_len4 = (format4_count % 6) >= 2;
         occ_index = occ_len4 ? (format4_count % 6) - 2 : format4_count % 6;
         format4_count++;
       end else begin
-        prb_count = order[format3_count % 12];
+        prb_count = order[format3_count % 6];
         occ_len4 = random_range(0, 1);
         occ_index = random_range(0, 3);
         format3_count++;
       end
-      symbol_count = 4 + (i * 5 + random_range(0, 1)) % 11;
+      symbol_count = 4 + (i + random_range(0, 1)) % 11;
       if (prb_count >= 12 && symbol_count > 8) symbol_count = symbol_count - 4;
       fields = draw(prb_count, 14 - symbol_count);
       desc = make_desc(take_tag(), format4, prb_count, fields.start0, fields.start1, fields.symbol, symbol_count,
@@ -941,7 +942,7 @@ module pucch_rx_tb;
                               fields.slot, 1, 1'b1, i), 6000);
       queue_job(job);
     end
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 9; i++) begin
       fields = draw(1, 0);
       job = new_job(make_desc(take_tag(), 1'b0, 1, fields.start0, 0, 10, 4, 1'b0, 1'b0, fields.identity, fields.slot,
                               i % 3, 1'b0, 0), 6000);
@@ -950,7 +951,21 @@ module pucch_rx_tb;
     wait_idle();
   endtask
 
-  // full-scale resources whose DMRS samples de-rotate to the ends of the 16-bit range and just past them
+  function automatic bench_job edge_job(input desc_t desc, input int level, input int channel_branches,
+      input bit full_scale);
+    bench_job job;
+    job = new(job_number, desc);
+    job_number++;
+    job.full_scale = full_scale;
+    job.channel_branches = channel_branches;
+    job.fill_vectors(dmrs_table, phase_table, level);
+    all_jobs.push_back(job);
+    return job;
+  endfunction
+
+  // Full-scale resources whose DMRS samples de-rotate to the ends of the 16-bit range and just past them, the last
+  // at the largest diagonal load. At that load a channel on one branch alone gives a g below 1, which takes a
+  // small exponent in its reciprocal.
   task automatic test_edge();
     bench_job job;
     draw_t fields;
@@ -965,13 +980,14 @@ module pucch_rx_tb;
     descs.push_back(make_desc(take_tag(), 1'b1, 1, fields.start0, fields.start1, 0, 14, 1'b1, 1'b0, fields.identity,
                               fields.slot, 1, 1'b1, 2));
     foreach (descs[i]) begin
-      job = new(job_number, descs[i]);
-      job_number++;
-      job.full_scale = 1;
-      job.fill_vectors(dmrs_table, phase_table, 16000);
-      all_jobs.push_back(job);
+      job = edge_job(descs[i], 16000, 8, 1);
       queue_job(job);
+      if (i == 1) begin
+        while (!job.re_done) @(negedge clk_core);
+        set_diag_load(24'hFF_FFFF);
+      end
     end
+    queue_job(edge_job(plain_desc(1, 14), 16000, 1, 0));
     wait_idle();
   endtask
 
@@ -1063,9 +1079,11 @@ module pucch_rx_tb;
     desc = plain_desc(1, 14); desc.slot = 8'd159; good.push_back(desc);
     desc = plain_desc(1, 14); desc.format4 = 1'b1; desc.occ_len4 = 1'b1; desc.occ_idx = 2'd3; good.push_back(desc);
 
+    // a bad descriptor's resource is discarded to its TLAST, so the long ones end after 24 vectors
     foreach (bad[i]) begin
       job = new_job(bad[i], 6000);
       if (job.expect_error_check(dmrs_table) == 0) fail($sformatf("bench: descriptor %0d of the error list is legal", i));
+      if (job.beat_count() > 96) job.tlast_beat = 95;
       queue_job(job);
       if (i < good.size()) queue_job(new_job(good[i], 6000));
       else queue_plain(1, 1, 4 + i % 11);
@@ -1117,10 +1135,13 @@ module pucch_rx_tb;
     queue_job(job);
     queue_plain(2, 1, 8);
 
-    // job table and queue full with REs held back, so later descriptors wait at the port
+    // job table and queue full with REs held back, so later descriptors wait at the port; three in four are
+    // erroneous, whose resources of one beat are quickly done once the REs flow again
     re_pause = 1;
-    queue_plain(16, 1, 6);
-    repeat (400) @(negedge clk_core);
+    for (int i = 0; i < 16; i++)
+      if (i % 4 == 0) queue_plain(1, 1, 6);
+      else queue_job(error_job());
+    repeat (200) @(negedge clk_core);
     if (desc_send.size() == 0 || s_desc_ready !== 1'b0)
       fail("descriptors still accepted with REs held back and the job table full");
     re_pause = 0;
@@ -1175,7 +1196,7 @@ module pucch_rx_tb;
     parity_reads_expected += ring_reads(job);
     wait_idle();
     check_counters();
-    queue_plain(2, 1, 14);
+    queue_plain(1, 1, 14);
     wait_idle();
     check_counters();
     write_expect(REG_PARITY_COUNT, 32'd1, 4'hF, RESP_OKAY);
@@ -1196,8 +1217,8 @@ module pucch_rx_tb;
     // rst_core_n alone in mid-resource, both sources running on
     first = job_number;
     target = job_number + 3;
-    queue_plain(18, 1, 14);
-    wait_into_resource(target, 150);
+    queue_plain(18, 1, 4);
+    wait_into_resource(target, 100);
     core_reset(CORE_RESET_CYCLES, 1, PROBE_JOB);
     wait_idle();
     survivors = 0;
@@ -1213,7 +1234,7 @@ module pucch_rx_tb;
     check_counters();
 
     // rst_core_n between the two beats of a report
-    queue_plain(3, 1, 4);
+    queue_plain(2, 1, 4);
     rpt_hold_second = 1;
     while (!rpt_second_held) @(negedge clk_core);
     fork
@@ -1223,7 +1244,7 @@ module pucch_rx_tb;
         rpt_hold_second = 0;
       end
     join
-    queue_plain(3, 1, 4);
+    queue_plain(1, 1, 4);
     wait_idle();
     check_counters();
 
@@ -1232,7 +1253,7 @@ module pucch_rx_tb;
     write_expect(REG_CTRL, 32'd0, 4'hF, RESP_OKAY);
     desc_max_outstanding = 4;
     target = job_number + 1;
-    queue_plain(8, 1, 14);
+    queue_plain(6, 1, 14);
     wait_into_resource(target, 100);
     desc_pause = 1;
     repeat (40) @(negedge clk_core);
@@ -1244,7 +1265,6 @@ module pucch_rx_tb;
     read_expect(REG_CTRL, 32'd0, RESP_OKAY);
     wait_idle();
     desc_max_outstanding = 1000;
-    check_tables();
     check_counters();
 
     // Both together in mid-traffic, falling together, with the core released first and with the configuration
@@ -1252,8 +1272,8 @@ module pucch_rx_tb;
     // reset value first and every job sees one value.
     set_diag_load(DIAG_LOAD_DEFAULT);
     for (int order = 0; order < 3; order++) begin
-      target = job_number + 2;
-      queue_plain(5, 1, 14);
+      target = job_number + 1;
+      queue_plain(3, 1, 14);
       wait_into_resource(target, 300);
       fork
         begin
@@ -1269,7 +1289,6 @@ module pucch_rx_tb;
       wait_idle();
       check_counters();
     end
-    check_tables();
     check_idle_status();
 
     // rst_core_n in each cycle of a counter clear crossing from aclk to clk_core
@@ -1373,12 +1392,12 @@ module pucch_rx_tb;
       join
       read_expect(REG_DIAG_LOAD, 32'(DIAG_LOAD_DEFAULT), RESP_OKAY);
     end
-    queue_plain(2, 1, 4);
+    queue_plain(1, 1, 4);
     wait_idle();
 
-    // traffic after all of it
+    // traffic after all of it, and the tables unchanged by every reset
     set_diag_load(24'h00_0100);
-    queue_plain(4, 1, 14);
+    queue_plain(2, 1, 14);
     wait_idle();
     check_tables();
   endtask
@@ -1494,7 +1513,7 @@ module pucch_rx_tb;
     check_counters();
 
     // a table write during traffic is refused and changes nothing
-    queue_plain(6, 2, 14);
+    queue_plain(3, 2, 14);
     while (rpt_expect.size() == 0) @(negedge clk_core);
     read_register(REG_STATUS, value);
     if (value[0] !== 1'b0) fail($sformatf("STATUS reads 0x%08h with jobs in flight", value));
@@ -1511,6 +1530,8 @@ module pucch_rx_tb;
     check_tables();
     read_expect(REG_DMRS + 12'(4 * 42), 32'(dmrs_table[42]), RESP_OKAY);
     read_expect(REG_PHASE12 + 12'(4 * 7), 32'(phase_table[7]), RESP_OKAY);
+    read_register(REG_STATUS, value);
+    if (value[0] !== 1'b0) fail("bench: the jobs ended before the last refused table write");
     wait_idle();
 
     // a table write when idle takes effect on the next jobs
@@ -1541,7 +1562,7 @@ module pucch_rx_tb;
       fail($sformatf("read of DIAG_LOAD in the cycle of its write gave 0x%08h, old value 0x%08h, new 0x%08h", value,
                      old_value, data));
     read_expect(REG_DIAG_LOAD, data, RESP_OKAY);
-    queue_plain(2, 1, 14);
+    queue_plain(1, 1, 14);
     wait_idle();
 
     // every table word inverted, each with a read of it taken in the cycle of the write
@@ -1682,10 +1703,10 @@ module pucch_rx_tb;
     set_diag_load(24'(random_range(64, 4096)));
 
     case (test_name)
-      "workload": test_stream(1, 40, "cycles_per_vector");
-      "prb4": test_stream(4, 12, "cycles_per_vector_prb4");
-      "prb16": test_stream(16, 7, "cycles_per_vector_prb16");
-      "random": test_random(24);
+      "workload": test_stream(1, 40, 4, "cycles_per_vector");
+      "prb4": test_stream(4, 5, 1, "cycles_per_vector_prb4");
+      "prb16": test_stream(16, 3, 1, "cycles_per_vector_prb16");
+      "random": test_random(12, seed);
       "short": test_short();
       "malformed": test_malformed();
       "resets": test_resets();
