@@ -90,3 +90,15 @@ define run_four_state
 poppy sim tests/gate/four_state_tb.sv $(FOUR_STATE_RTL) $(MACRO_MODELS) -v $(SIM_CELLS) \
   --top four_state_tb --timescale 1ps/1ps --threads $(THREADS) 2>&1 | tee $(GATE_DIR)/four_state.log
 endef
+
+# the reset test from a random start of the design: $(1) seed, $(2) start order, $(3) log
+# Assertions of the RTL fire at the first edge from a random state, so the exit code is not used. The log is judged
+# instead, with assertions counted from 2,000 ps on, between the third and the fourth clk_core edge.
+define run_reset_random
+poppy sim -f $(RESET_RANDOM_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(1) \
+  --two-state=random:$(1) --two-state-module $(DESIGN) --threads 1 +test=resets +start=$(2) > $(3) 2>&1 || true; \
+late=$$(awk '/^ERROR:/ { error = $$0; next } error != "" && /Time:/ { if ($$2 + 0 >= 2000) print error; error = "" }' $(3)); \
+if [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && [ -z "$$late" ]; then echo "seed $(1), start order $(2): pass"; \
+else echo "seed $(1), start order $(2): FAIL"; { echo "$$late"; grep -m 10 -E '^(ERROR|BENCH)' $(3); } | grep -v '^$$'; \
+exit 1; fi
+endef
