@@ -253,8 +253,22 @@ four_state:
 	mkdir -p $(GATE_DIR)
 	$(run_four_state)
 
-# the bench's reset tests from random start states, in Verilator
+# the bench's reset test from random start states, side by side; each run is a seed and a start order (both resets
+# together, the core first, the configuration first)
+RESET_RANDOM_DIR ?= $(BUILD)/reset_random
+RESET_RANDOM_RTL ?= $(RTL_FILES)
+RESET_RANDOM_RUNS ?= 11:0 12:1 13:2 14:0
+ifneq ($(wildcard design.json),)
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+endif
+
 .PHONY: reset_random
 
 reset_random:
-	RESET_RANDOM_DIR=$(CURDIR)/$(BUILD)/reset_random tb/reset_random.sh
+	mkdir -p $(RESET_RANDOM_DIR)
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(RESET_RANDOM_RTL) $(BENCH_FILES) > $(RESET_RANDOM_DIR)/files.f
+	@jobs=; for run in $(RESET_RANDOM_RUNS); do \
+	  ( $(call run_reset_random,$${run%:*},$${run#*:},$(RESET_RANDOM_DIR)/run_$${run/:/_}.log) ) & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status

@@ -2095,10 +2095,11 @@ jobs, all counted from the last core reset.
 Every run starts with both resets at their minimum length from whatever state the simulator gives, and
 ``+start`` sets their order: 0 (the default) releases both in one cycle, 1 resets the core while the slave runs on
 from its start state and then the slave, and 2 the other way round. ``make reset_random`` runs ``+test=resets``
-from four random start states (seeds 11 to 14, start orders 0, 1, 2 and 0) with every register, memory and
-bench variable drawn at random, and fails on any bench error and on any assertion of the RTL that fires after
-the fourth ``clk_core`` edge. Until then a unit's own reset input is as random as its state, and one assertion of
-the IDFT can fire at time 0.
+in the simulator from four random start states (seeds 11 to 14, start orders 0, 1, 2 and 0), with every register
+and memory of the design drawn at random and the bench in four states. A run fails unless its last line is
+``BENCH PASS``, and it fails on any assertion of the RTL that fires from the fourth ``clk_core`` edge on. Until
+then a unit's own reset input is as random as its state, and assertions of job control and the IDFT can fire at
+the first edge.
 
 Workload
 ~~~~~~~~

@@ -38,6 +38,16 @@ inputs are those of run route-gap-1.
    * - reset test from random start states (``make reset_random``)
      - an RTL copy without the reset of the parity counter
      - both random-start runs failed on a ``PARITY_COUNT`` mismatch
+   * - bench runs ``test=edge`` and ``test=axil`` (the de-rotator's edges, the reciprocal's exponent and a table
+       read taken with its write)
+     - the sign-off's RTL mutants 10 (a bit of the de-rotator's saturation constant), 21 (bit 4 of the reciprocal's
+       exponent stuck at 1) and 25 (the clock of one table lane's gate inverted)
+     - each caught: ``test=edge`` differed in symbols and SINR, ``test=axil`` read ``0x00547adf`` for the old word
+       ``0x00ab7adf`` of ``0x588``
+   * - reset test from random start states in the simulator (``make reset_random``)
+     - the same RTL copy, given as ``RESET_RANDOM_RTL``
+     - exit 2, all four runs failed on a ``PARITY_COUNT`` mismatch (reading 1, 1, 3,131,861,568 and
+       3,539,940,245 after the first reset, expected 0)
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
