@@ -229,6 +229,13 @@ names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and do not change any access"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "registers are word addressed, so address bits 1 and 0 are ignored; no writable register has bits above 23 and a counter clears on a write of any value, so write data bits 31 to 24 and their strobe select nothing"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other; transparent while the clock is low, they hold the last bit of the first domain for half a cycle"
