@@ -164,7 +164,7 @@ module chan_est
   end
 
   // vectors waiting for de-rotation
-  logic [VEC_W-1:0] vector [2];
+  logic [1:0][VEC_W-1:0] vector;
   logic             write_pointer;
   logic             read_pointer;
   logic [1:0]       loaded;
@@ -180,9 +180,14 @@ module chan_est
       .gated_clk   (vector_clock[k])
     );
 
+    // held in a register of its own, since an array written under two clocks reads back as a memory
+    logic [VEC_W-1:0] stored;
+
     always_ff @(posedge vector_clock[k]) begin
-      vector[k] <= ring_rd_data;
+      stored <= ring_rd_data;
     end
+
+    assign vector[k] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -240,8 +240,8 @@ module mtx_lane #(
   logic signed [17:0]  b_im;
   logic signed [40:0]  norm_re_1;
   logic signed [40:0]  norm_im_1;
-  logic signed [39:0]  bank_re [2][SLOTS];
-  logic signed [39:0]  bank_im [2][SLOTS];
+  logic [1:0][SLOTS-1:0][39:0] bank_re;
+  logic [1:0][SLOTS-1:0][39:0] bank_im;
   logic [4:0]          issue_slot;
   logic [2:0]          issue_row;
   logic [2:0]          issue_col;
@@ -488,14 +488,21 @@ module mtx_lane #(
       .gated_clk   (bank_clock[b])
     );
 
+    // held in registers of their own, since an array written under two clocks reads back as a memory
+    logic [SLOTS-1:0][39:0] stored_re;
+    logic [SLOTS-1:0][39:0] stored_im;
+
     always_ff @(posedge bank_clock[b]) begin
       for (int t = 0; t < SLOTS; t++) begin
         if (valid_3 && write_3[b][t]) begin
-          bank_re[b][t] <= next_re;
-          bank_im[b][t] <= next_im;
+          stored_re[t] <= next_re;
+          stored_im[t] <= next_im;
         end
       end
     end
+
+    assign bank_re[b] = stored_re;
+    assign bank_im[b] = stored_im;
   end
 
   assign write_valid = valid_3;
