@@ -16,6 +16,7 @@ WORK_HOME := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 VIEWS_DIR := $(BUILD)/views
 FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # libraries: slow corner, LVT as base with SLVT and RVT beside it, macros last
@@ -93,12 +94,12 @@ cell_counts:
 FLOW_STAMP := $(WORK_HOME)/$(FLOW_VARIANT).stamp
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
+	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	mkdir -p $(@D)
 	cp $(NETLIST) $@
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v

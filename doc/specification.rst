@@ -1901,13 +1901,15 @@ After the floorplan every plain register (DFFHQN) becomes the scan flop of the s
 only QN, like DFFHQN, so the data path keeps its polarity and each chain inverts at every stage. After global
 placement the flops are stitched into 16 chains by place: each clock domain is walked in strips 20 um wide from west
 to east, up one strip and down the next, ``clk_core`` first and ``aclk`` after it, and the walk is cut into 16 chains
-of equal length (2,011 flops for the netlist above). The scan ports keep their functional budgets, so each chain starts and ends
+of equal length (2,177 or 2,178 flops at four lanes). The scan ports keep their functional budgets, so each chain starts and ends
 with a flop of its own domain close to its ``scan_in`` and ``scan_out`` pins, and its one long wire lies between two
 flops with a whole cycle. The one chain where ``aclk`` begins changes domain once, through a lockup latch (DLLx1)
 on the launching clock and open while it is low, so the bit is held through the next rising edge of either clock.
-``scan_en`` reaches every scan enable and the test enable of every clock gate through a buffer tree built by the
-layout's repair. The flow gives no port buffer to an input under case analysis, and the buffer that the scan stage
-puts at ``scan_en`` is taken out again by the placement's repair, so the port still drives 8 scan enables directly. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
+The layout is built with the functional constraints and ``scan_en`` left free, so that the flow buffers the port,
+builds its tree for slew and repairs hold on every path from it, as the shift mode needs. Setup from ``scan_en`` is
+left out of the layout's constraints only. It cannot be met at the functional period across the die, and the
+sign-off times it in the shift mode at that mode's period, which is where the enable changes. Each ``scan_in`` and
+``scan_out`` pin gets a buffer of its own at the pin when the chains are stitched. A clock gate whose test enable synthesis left on a constant is moved onto ``scan_en`` after the
 floorplan. The SRAM wrappers hold each chip enable low while ``scan_en`` is high.
 
 Placement

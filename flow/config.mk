@@ -7,9 +7,10 @@ FLOW_TCL_DIR := $(PROJECT_DIR)/flow
 
 # inputs
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pucch_rx.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FUNC_SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
 # the flow clears SDC_FILE before the clock tree step, which sources it again
-export FUNC_SDC_FILE        = $(SDC_FILE)
+export FLOW_SDC_FILE        = $(SDC_FILE)
 
 # libraries: LVT first, so flops, clock buffers and taps are LVT
 export ASAP7_USE_VT = LVT SLVT RVT

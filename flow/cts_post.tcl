@@ -146,7 +146,7 @@ utl::info FLW 162 "$added SRAM clock pins on leaf buffers of their own"
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -161,6 +161,19 @@ proc connect_output { block name net } {
   $bterm connect $net
 }
 
+# each scan port meets a buffer of its own at the pin, as every other port does
+set port_master [$db findMaster [regsub {^TAPCELL} $::env(TAP_CELL_NAME) BUFx2]]
+proc port_buffer { block master port_name input name } {
+  lassign [pin_location $block $port_name] x y
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set latches 0
 set lengths {}
@@ -168,7 +181,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lassign [dict get $ends $chain] head tail
   set flops [concat [list $head] [lrange $body [expr { $chain * $total / $chain_count }] \
     [expr { ($chain + 1) * $total / $chain_count - 1 }]] [list $tail]]
-  set previous_net [port_net $block "scan_in\[$chain\]"]
+  set previous_net [port_buffer $block $port_master "scan_in\[$chain\]" [port_net $block "scan_in\[$chain\]"] \
+    "scan_in_buffer_$chain"]
   set previous_domain ""
   set previous_clock ""
   set i 0
@@ -194,7 +208,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set previous_clock [[$flop findITerm CLK] getNet]
     incr i
   }
-  connect_output $block "scan_out\[$chain\]" $previous_net
+  connect_output $block "scan_out\[$chain\]" \
+    [port_buffer $block $port_master "scan_out\[$chain\]" $previous_net "scan_out_buffer_$chain"]
   lappend lengths [llength $flops]
 }
 utl::info FLW 151 "stitched [llength $order] scan flops into $chain_count chains of [lsort -integer -unique $lengths] flops, $latches lockup latches"

@@ -84,14 +84,4 @@ while { $removed } {
 }
 utl::info FLW 134 "removed $dead_cells tie cells and buffers left without loads"
 
-# A port under case analysis gets no port buffer from the flow, and scan_en must meet a buffer before any logic.
-set port_master [$db findMaster [regsub {^TAPCELL} $::env(TAP_CELL_NAME) BUFx2]]
-set port_buffer [odb::dbInst_create $block $port_master scan_en_port_buffer]
-set buffered [odb::dbNet_create $block scan_en_buffered]
-foreach iterm [$scan_enable getITerms] {
-  $iterm disconnect
-  $iterm connect $buffered
-}
-[$port_buffer findITerm A] connect $scan_enable
-[$port_buffer findITerm Y] connect $buffered
 global_connect
