@@ -211,8 +211,11 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLO
 # the whole sign-off, from the RTL to the GDS, with the scan shift and four-state simulations once they have targets
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
+# three jobs keep the whole run within about 36 GB
+SIGNOFF_ARGS ?= -j 3
+
 signoff: final check $(SIGNOFF_SIMULATIONS)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
 SEED ?= 1
