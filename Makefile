@@ -60,7 +60,7 @@ EQUIV_IGNORED := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts grt route final views check signoff ci sim cell_counts equiv equiv_synth early clean_flow FORCE
+.PHONY: synth floorplan place cts grt route final views check signoff ci ci_bench ci_layout sim cell_counts equiv equiv_synth early clean_flow FORCE
 
 # content stamps: a stage runs again only when the stamp's text changes
 define update_stamp
@@ -224,11 +224,17 @@ sim:
 	$(run_sim)
 
 # what runs on every landing
+# the bench side and the layout side side by side, with the thread counts of the recorded runs
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+	$(MAKE) -j2 ci_bench ci_layout
+
+ci_bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
 	$(MAKE) reset_random
-	$(MAKE) synth THREADS=$(NUM_CORES)
+
+ci_layout:
+	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
