@@ -16,6 +16,7 @@ WORK_HOME := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 VIEWS_DIR := $(BUILD)/views
 FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # libraries: slow corner, LVT as base with SLVT and RVT beside it, macros last
@@ -59,7 +60,7 @@ EQUIV_IGNORED := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts grt route final views check signoff ci sim cell_counts equiv equiv_synth early clean_flow FORCE
+.PHONY: synth floorplan place cts grt route final views check signoff ci ci_bench ci_layout sim cell_counts equiv equiv_synth early clean_flow FORCE
 
 # content stamps: a stage runs again only when the stamp's text changes
 define update_stamp
@@ -93,12 +94,12 @@ cell_counts:
 FLOW_STAMP := $(WORK_HOME)/$(FLOW_VARIANT).stamp
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
+	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	mkdir -p $(@D)
 	cp $(NETLIST) $@
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
@@ -210,8 +211,11 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLO
 # the whole sign-off, from the RTL to the GDS, with the scan shift and four-state simulations once they have targets
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
+# three jobs keep the whole run within about 36 GB
+SIGNOFF_ARGS ?= -j 3
+
 signoff: final check $(SIGNOFF_SIMULATIONS)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
 SEED ?= 1
@@ -220,11 +224,17 @@ sim:
 	$(run_sim)
 
 # what runs on every landing
+# the bench side and the layout side side by side, with the thread counts of the recorded runs
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+	$(MAKE) -j2 ci_bench ci_layout
+
+ci_bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
 	$(MAKE) reset_random
-	$(MAKE) synth THREADS=$(NUM_CORES)
+
+ci_layout:
+	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
