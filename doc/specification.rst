@@ -54,8 +54,8 @@ report per resource follows on ``m_rpt_``.
 
 The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8. It is set to
 4, the count nearest the planned 85,000 cells among those that hold 4 cycles per vector: with clock gating the
-synthesized design has 168,045 cells at 4 lanes and 178,769 at 6, and at 4 lanes the bench gives 4.00 cycles per
-vector on the workload and at 4 PRBs and 3.99 at 16 PRBs. At 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
+synthesized design has 164,903 cells at 4 lanes and 178,769 at 6, and at 4 lanes the bench gives 4.00 cycles per
+vector on the workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs. At 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
 
 Descriptor
 ----------

@@ -154,6 +154,33 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - 1 edge before repair
      - 0
      - 62.92% at the floorplan, SLVT 25.4%
+   * - signoff-int3, sign-off structure, crossings, rtl, electrical and slack on int-3
+     - five checks, 3 jobs
+     - 164,905
+     - met in both modes
+     - 0
+     - met
+     -
+     - 0
+     - electrical 8 of 13 items (scan_en tree slew 465.5 ps, two port buffers), rtl could not read the RTL
+   * - v2, layout with scan_en timed at the functional period
+     - GDS
+     - 164,903
+     - -241.4 (from scan_en)
+     - -2,115.8
+     -
+     -
+     - 0
+     - abandoned
+   * - v3, layout with scan_en free but for setup, scan port buffers
+     - GDS, checks, clock report; sign-off rtl, structure, electrical and slack
+     - 164,903
+     - +4.9
+     - 0
+     - 2.3
+     - 2 edges over the adjusted capacity, with free tracks
+     - 0
+     - electrical 13 of 13, slack 36 of 36, rtl 156 registers differ (tool row)
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
-``integration.rst``.
+``integration.rst``, ``scan_enable.rst``.
