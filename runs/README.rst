@@ -181,6 +181,15 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - 2 edges over the adjusted capacity, with free tracks
      - 0
      - electrical 13 of 13, slack 36 of 36, rtl 156 registers differ (tool row)
+   * - signoff-2, whole sign-off on v3
+     - every check, 187 minutes
+     - 164,903
+     - +10.4
+     - 0
+     - 0.9
+     -
+     - 0
+     - SIGNOFF FAIL only on a stale open-list row, 27 checks passed, rtl open (tool row)
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
-``integration.rst``, ``scan_enable.rst``.
+``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``.
