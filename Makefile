@@ -224,9 +224,10 @@ sim:
 	$(run_sim)
 
 # what runs on every landing
-# the bench side and the layout side side by side, with the thread counts of the recorded runs
+# The bench side and the layout side run side by side, with the thread counts of the recorded runs.  Each side's
+# make runs serially, since the stock flow's stages race under a parallel make.
 ci:
-	$(MAKE) -j2 ci_bench ci_layout
+	$(MAKE) ci_bench & bench=$$!; status=0; $(MAKE) ci_layout || status=1; wait $$bench || status=1; exit $$status
 
 ci_bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
