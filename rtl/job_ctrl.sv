@@ -105,7 +105,7 @@ module job_ctrl
   logic        entry_error [SLOTS];
   logic [23:0] entry_diag [SLOTS];
   logic [6:0]  entry_mask [SLOTS][2];
-  logic        entry_dmrs [SLOTS][2];
+  logic [1:0]  entry_dmrs [SLOTS];
   logic [10:0] entry_hop_size [SLOTS][2];
   logic [RING_ADDR_W-1:0] ring_base [SLOTS][2];
 
