@@ -190,6 +190,15 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - SIGNOFF FAIL only on a stale open-list row, 27 checks passed, rtl open (tool row)
+   * - v4, job control's DMRS flags packed (RTL after the freeze, with its reason)
+     - GDS, checks, clock report, scan shift, four-state, equivalence
+     - 164,755
+     - +6.7
+     - 0
+     - 4.7
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0
+     - 62.91% at the floorplan, SLVT 26.4%
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
-``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``.
+``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``.
