@@ -1992,7 +1992,8 @@ symbols, the first three differing points of the job with their block and index 
 points differ is summarized with the count of differing points. A run prints its first 60 mismatches, or as many as
 ``+messages`` gives, and counts the rest. It ends with ``BENCH PASS`` as its last line when nothing differed, and
 with ``BENCH FAIL`` otherwise. The throughput runs also print the stall cycles of the RE port, in all and for four
-resources in steady state.
+resources in steady state. They fail when any resource after the first is held off for a cycle at the RE port,
+because back-to-back resources stream in without a stall once the first has been paired.
 
 Stimulus
 ~~~~~~~~

@@ -842,6 +842,12 @@ module pucch_rx_tb;
     for (int i = first; i < count && i < first + 4; i++)
       note($sformatf("RE port: resource %0d stalled %0d cycles, the first at beat %0d", i, jobs[i].stall_cycles,
                      jobs[i].first_stall_beat));
+
+    // once the first resource is paired, back-to-back resources stream in without a stall
+    for (int i = 1; i < count; i++)
+      if (jobs[i].stall_cycles > 0)
+        fail($sformatf("%s stalled the RE port for %0d cycles, the first at beat %0d", job_name(jobs[i]),
+                       jobs[i].stall_cycles, jobs[i].first_stall_beat));
     first_cycle = jobs[first].report_cycle;
     last_cycle = jobs[count - 1].report_cycle;
     vectors = 0;
