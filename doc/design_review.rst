@@ -80,6 +80,7 @@ Verification.
      - A synchronous reset does not reach registers behind a closed clock gate, so a stale valid bit survives reset.
      - medium
      - Every clock gate's enable is forced on while its domain's reset is active. The minimum reset length counts the cycles this needs.
-     - bench run ``test=resets``; ``make reset_random`` (the reset test from four random start states, passed in run
-       int-3); ``make four_state`` (no control output unknown after reset, passed in run int-3); the sign-off's
-       netlist runs from random starts, not yet run with the corrected reset test
+     - bench run ``test=resets``; ``make reset_random`` (the reset test from four random start states, in CI);
+       ``make four_state`` (no control output unknown after reset, passed in run signoff-3 and in CI); the
+       sign-off's netlist runs of the reset test from three random starts and from all ones, passed on the
+       synthesized and the routed netlist in run signoff-3

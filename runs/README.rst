@@ -199,6 +199,16 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - 1 edge over the adjusted capacity, with free tracks
      - 0
      - 62.91% at the floorplan, SLVT 26.4%
+   * - signoff-3, whole sign-off on v4
+     - every check, 192 minutes
+     - 164,755
+     - +9.2
+     - 0
+     - 2.2
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks passed, before leakage recovery
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
-``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``.
+``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``,
+``signoff_third.rst``.

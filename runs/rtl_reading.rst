@@ -103,3 +103,12 @@ reports after it). The figures moved within the noise of a new placement:
 The floorplan, route and scan checks passed, the scan shift simulation returned the pattern from all 16 chains,
 the four-state run passed, and the equivalence check proved the routed netlist equal to the RTL (scan_en held at
 0, 1 minute 51 seconds).
+
+In run signoff-3 on this layout the rtl check passed::
+
+    PASS  rtl          7 of 7 items passed, 6600 s
+          registers: 33511 of 35611 registers' next states proved equal to the RTL
+          random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The 2,100 compare points that the proof left open (AXI4-Lite read data, estimator products and others) rest on
+the 20,000-cycle random runs, as the check's note says, so the register comparison is not a full proof.

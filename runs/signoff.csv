@@ -1,16 +1,16 @@
 name,figure,value
 pucch_rx,bench_cycles_per_vector,4
-pucch_rx,bench_cycles_per_vector_prb16,3.99
-pucch_rx,bench_cycles_per_vector_prb4,4
-pucch_rx,cell_area_um2,29997.9
+pucch_rx,bench_cycles_per_vector_prb16,3.98
+pucch_rx,bench_cycles_per_vector_prb4,3.99
+pucch_rx,cell_area_um2,29896.9
 pucch_rx,core_area_um2,126780
 pucch_rx,die_area_um2,126780
 pucch_rx,excepted_endpoints,0
 pucch_rx,exceptions,1
-pucch_rx,hold_slack_ns,0.000927
+pucch_rx,hold_slack_ns,0.002182
 pucch_rx,period_ns,0.678168
-pucch_rx,power_mw,200.561
-pucch_rx,setup_slack_ns,0.010351
-pucch_rx,synth_cells,164883
+pucch_rx,power_mw,200.293
+pucch_rx,setup_slack_ns,0.009161
+pucch_rx,synth_cells,164735
 pucch_rx,timed_endpoints,181326
-pucch_rx,wire_length_um,1.4634e+06
+pucch_rx,wire_length_um,1.44248e+06
