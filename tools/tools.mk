@@ -38,6 +38,13 @@ VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/a
 laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1
 endef
 
+# the constraints of one mode, written out after reading: $(1) the project's file, $(2) the view
+define run_view_sdc
+VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' VIEW_SDC=$(1) \
+VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_OUT=$(2) \
+laypnr -exit scripts/view_sdc.tcl > $(2:.sdc=_sdc.log) 2>&1
+endef
+
 # simulation of a bench: SIM_LIST is its file list (paths from the list's folder), SIM_TOP its top
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
