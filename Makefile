@@ -160,9 +160,9 @@ $(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
 	$(call run_views,ff,$(FAST_LIBS))
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# the constraints as the layout reads them, with no file of this machine sourced
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run_view_sdc,$<,$@)
 
 # equivalence of the synthesized and the routed netlist with the RTL
 equiv_synth: $(NETLIST)
@@ -239,6 +239,7 @@ ci_layout:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) views
 	$(MAKE) scan_shift
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
 

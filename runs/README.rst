@@ -208,7 +208,25 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - SIGNOFF PASS, 29 checks passed, before leakage recovery
+   * - views-1, hand-off views of v4
+     - LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+     - 164,755
+     -
+     -
+     -
+     -
+     -
+     - three corner sessions, 111 s
+   * - mutants-retry, mutant check without its two exclusions
+     - mutants only, 6 jobs
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped with no mutant on, exclusions stay
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
 ``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``,
-``signoff_third.rst``.
+``signoff_third.rst``, ``handoff_views.rst``.

@@ -6,9 +6,22 @@ set design [[ord::get_db_block] getName]
 set corner $::env(VIEW_CORNER)
 set directory $::env(VIEW_DIR)
 
-# constraints as after the clock tree
+# constraints as after the clock tree, without the board's driving cell
+# write_timing_model can count the clock port's driver into every arc, which would hide hold misses at the top, so
+# the model is written from a copy of the constraints without set_driving_cell
+set sdc_file [open $::env(VIEW_SDC)]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set view_sdc $directory/view_$corner.sdc
+set view_file [open $view_sdc w]
+foreach line $sdc_lines {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    puts $view_file $line
+  }
+}
+close $view_file
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+read_sdc $view_sdc
 
 # parasitics of the routed layout, extracted once since the kit has one set of RC rules
 if {$corner eq "ss"} {

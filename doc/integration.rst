@@ -1,0 +1,181 @@
+Hubeite-PUCCH integration notes
+===============================
+
+``pucch_rx`` is hardened as one flat block in ASAP7 and placed four times in the SoC, once per eight-branch sector
+group. These notes give what the top level must provide and what it can expect from the block. The functions of the
+ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
+specification.
+
+The figures below come from the routed layout of run v4 and the whole sign-off of that layout, run signoff-3. That
+layout is the closed block before leakage recovery. The recovery swaps cells in place to other Vt flavours, so the
+outline, pins and grid stay as they are, while the timing, power and Vt figures change and are given again with the
+recovered layout.
+
+Outline and abutment
+--------------------
+
+.. list-table:: Block outline (run v4)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, width x height
+     - 450.198 x 281.610 um, long side south
+   * - placement grid
+     - origin at the lower left corner, width a whole number of 0.054 um sites, height a whole number of 0.27 um rows
+   * - routing layers used by the block
+     - M1 to M7
+   * - layers left to the top
+     - M8 and M9, over the whole block
+   * - signal pins
+     - 382, on M5, south edge only
+   * - supply pins
+     - VDD and VSS, the M7 straps
+
+The block is meant to abut SRAM-heavy neighbours on its north, east and west edges without channels. It depends on no
+routing outside its outline, and its RE ring runs flush with the north edge. Every signal pin is on the south edge,
+west to east in the order of the uplink switch: descriptors, REs, clocks and resets at mid-edge, symbols, reports,
+configuration, and scan at the east end. The specification's section Floorplan, power grid and clocking gives the
+pin groups and the layout of the macros.
+
+The LEF of the block comes from the routed layout with its occupied layers blocked up to M7, so the top sees M8 and
+M9 free over the whole block.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at the slow corner), with VSS. Its supply pins are the
+vertical M7 straps, 0.544 um wide, a VDD and VSS pair every 10.8 um (VDD at x = 3.024 + 10.8 k um, VSS at
+x = 2.000 + 10.8 k um, k = 0 to 41). The top's grid must land on every one of them.
+
+The static drop budget is 3% per rail from the top's bumps to the cells. The block is held to 2% from its M7 straps,
+so the top's grid down to the M7 straps may take 1%. The block's figure assumes that the top crosses it with M8
+straps running east to west in VDD and VSS pairs every 21.6 um, VDD centred 5.4 um and VSS 16.2 um above the block's
+south edge, with a V7 array wherever an M8 strap crosses an M7 strap of its own net. If the top's M8 pitch or
+position differs, the block's drop must be measured again with the top's real landing points.
+
+.. list-table:: Power and drop (run signoff-3, typical corner, workload activity)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - total power on the workload
+     - 200.3 mW, of which 45 mW are the SRAMs' stated powers
+   * - static drop on VDD from the M7 straps
+     - 1.04%
+   * - static drop on VSS from the M7 straps
+     - 0.66%
+
+The SRAM figures rest on the fakeram views, which carry typical data only, so the power and drop are estimates.
+
+Clocks
+------
+
+``clk_core`` (678.168 ps) and ``aclk`` (1356.336 ps) must come from one source, with ``aclk`` at half the rate and
+phase aligned, so that every ``aclk`` edge coincides with a rising edge of ``clk_core``. The block times the
+crossings between them as ordinary synchronous paths and has no synchronizers. The block's sign-off takes both
+clocks at its pins at the same time, so any skew between the two pins that the top's tree leaves comes off the slack
+of the crossing paths.
+
+The block's own trees start at its pins. The top balances them by the insertion delays below, which were measured
+on the routed, extracted layout, midway between early and late arrival, over every register and SRAM clock pin.
+
+.. list-table:: Insertion delay of the block's trees (run v4)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``
+     - 282.0 to 331.9 ps
+     - 172.9 to 221.9 ps
+   * - ``aclk``
+     - 210.6 to 221.3 ps
+     - 130.0 to 140.3 ps
+
+Port budgets
+------------
+
+Every port is registered at the pin, with nothing but a buffer between a pin and its register. The input and output
+delays below are the top's share of the period, counted from the mean arrival of the block's clock at its registers,
+and the block meets its timing in the rest.
+
+.. list-table:: Port budgets of the block, mode func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_desc_*``, ``s_re_*``, ``m_sym_*``, ``m_rpt_*``, ``rst_core_n``
+     - ``clk_core``
+     - 300 ps
+     - 270 ps
+   * - ``s_axil_*``, ``aresetn``
+     - ``aclk``
+     - 740 ps
+     - 740 ps
+
+The budgets assume a driver as strong as ``BUFx2_ASAP7_75t_R`` on every input and 4 fF on every pin, with 20 ps of
+setup and 8 ps of hold uncertainty and 5% of on-chip variation. In mode ``shift`` both clocks run at 200 MHz and every
+port has 1 ns each way.
+
+Uplink switch
+-------------
+
+The uplink switch drives the descriptor and RE ports and must keep one rule that the block relies on: the first beat
+of a resource is offered only after its descriptor's handshake on ``s_desc_`` has completed. The block pairs each
+resource with its descriptor by the job tag in TUSER, so a reset of the block's core alone, with the switch running
+on, does not misalign later resources. The interface document gives the transfers, the report format and the
+outcome of every error.
+
+Resets
+------
+
+``rst_core_n`` and ``aresetn`` are synchronous and active low, each on its own clock. ``rst_core_n`` must be held for
+at least 16 ``clk_core`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. Either can be asserted alone. No port
+takes a transfer while the logic behind it is in reset, and the first transfer after a reset is taken on the third
+edge after the pin is sampled high. The specification's section Resets gives what each reset clears.
+
+Scan and test
+-------------
+
+The block has 16 scan chains of 2,177 or 2,178 flops between ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
+location. Each chain inverts the data at every stage, because the kit's scan flop has only an inverted output, so a
+chain of an odd number of flops returns the shifted pattern inverted. One chain passes from ``clk_core`` to ``aclk``
+through a lockup latch. ``scan_en`` selects the shift path of every flop, opens every clock gate through its test
+enable and holds every SRAM chip enable off. In shift both clocks come from their ports at 200 MHz. The block has no
+test controller, no compression and no memory test, so the SRAMs must be tested through their functional ports.
+
+Hand-off views
+--------------
+
+``make final`` builds the layout and its GDS, and ``make views`` writes from the final database:
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - LEF
+     - abstract of the block, pins on M5, supply pins on M7, M1 to M7 blocked
+   * - Liberty, SS, TT and FF
+     - timing model of the routed block with its extracted parasitics, mode ``func``
+   * - Verilog
+     - the routed netlist with scan
+   * - SPEF
+     - parasitics of the routed layout
+   * - SDC
+     - the block's constraints for the modes ``func`` and ``shift`` as the routed layout reads them, every port
+       budget tied to the clock pin of a register at the tree's mean arrival
+
+The GDS is the flow's final layout with the kit's cell and macro layouts merged in, and ``make check`` prints the
+share of SLVT, LVT and RVT among the placed standard cells (taps, fill and decap left out).
+
+Each Liberty view is written in a session of its own, with only that corner's libraries loaded, so the fast view
+keeps the fast corner's clock-to-output delays. The views are written from the constraints without the board's
+driving cell, which would otherwise enter every arc of the model. The SRAMs' timing in every corner rests on their
+typical data with a 10% derate, so every view's arcs through the macros are estimates.
+
+The views of the current database are those of the block before leakage recovery. The recovery changes the delays,
+so the top must take its final timing from the views of the recovered layout.
