@@ -208,13 +208,13 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLO
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
 
-# the whole sign-off, from the RTL to the GDS, with the scan shift and four-state simulations once they have targets
+# the whole sign-off, from the RTL to the GDS and the hand-off views, with the scan shift and four-state simulations
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
 # three jobs keep the whole run within about 36 GB
 SIGNOFF_ARGS ?= -j 3
 
-signoff: final check $(SIGNOFF_SIMULATIONS)
+signoff: final check views $(SIGNOFF_SIMULATIONS)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
@@ -239,7 +239,6 @@ ci_layout:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
-	$(MAKE) views
 	$(MAKE) scan_shift
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
 
