@@ -188,6 +188,8 @@ package pucch_bench_pkg;
     int gap_percent;
     bit full_scale;
     int channel_branches;
+    int targets [8];
+    int swing [8];
 
     // expectation
     bit lost;
@@ -224,6 +226,8 @@ package pucch_bench_pkg;
       gap_percent = 0;
       full_scale = 0;
       channel_branches = 8;
+      targets = EDGE_TARGETS;
+      swing = '{default: 0};
       lost = 0;
       point_count = 0;
       has_symbols = 0;
@@ -365,12 +369,13 @@ package pucch_bench_pkg;
         end
       end
 
-      // full scale: data symbols at the rails, DMRS samples on the de-rotator's limits, hop 1 in quadrature
+      // Full scale: data symbols at the rails, DMRS samples on their targets, hop 1 in quadrature. The swing is
+      // added on even subcarriers and taken off on odd ones, so it leaves the estimate and enters the residuals.
       if (full_scale)
         for (int v = 0; v < vector_count; v++)
           for (int b = 0; b < 8; b++)
             if (is_dmrs[v])
-              vectors[v][32 * b +: 32] = edge_sample(dmrs_sample[v], EDGE_TARGETS[b],
+              vectors[v][32 * b +: 32] = edge_sample(dmrs_sample[v], targets[b] + (v % 2 ? -swing[b] : swing[b]),
                                                      v / (12 * count) >= int'(desc.symbol_count) / 2);
             else
               vectors[v][32 * b +: 32] = {random32() % 2 ? 16'sh7fff : 16'sh8000, random32() % 2 ? 16'sh7fff : 16'sh8000};

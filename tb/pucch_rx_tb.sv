@@ -969,9 +969,24 @@ module pucch_rx_tb;
     return job;
   endfunction
 
+  function automatic bench_job shaped_job(input desc_t desc, input int targets [8], input int swing [8]);
+    bench_job job;
+    job = new(job_number, desc);
+    job_number++;
+    job.full_scale = 1;
+    job.targets = targets;
+    job.swing = swing;
+    job.fill_vectors(dmrs_table, phase_table, 0);
+    all_jobs.push_back(job);
+    return job;
+  endfunction
+
   // Full-scale resources whose DMRS samples de-rotate to the ends of the 16-bit range and just past them, the last
   // at the largest diagonal load. At that load a channel on one branch alone gives a g below 1, which takes a
   // small exponent in its reciprocal.
+  // Then, at a light load, two estimates near zero. An estimate of 2 on branch 0, beside an interferer on branches
+  // 0 and 1, gives weights of about 2 and -12 at a normalization shift of 13, so the block exponent falls below
+  // zero and is clamped. An estimate of zero gives zero weights and a SINR of 0.
   task automatic test_edge();
     bench_job job;
     draw_t fields;
@@ -994,6 +1009,18 @@ module pucch_rx_tb;
       end
     end
     queue_job(edge_job(plain_desc(1, 14), 16000, 1, 0));
+    wait_idle();
+
+    set_diag_load(24'd16);
+    queue_job(shaped_job(plain_desc(1, 14), '{2, 0, 0, 0, 0, 0, 0, 0}, '{1024, 128, 0, 0, 0, 0, 0, 0}));
+    queue_job(shaped_job(plain_desc(2, 10), '{default: 0}, '{default: 0}));
+    wait_idle();
+  endtask
+
+  // An estimate whose largest component is 1, which takes the largest normalization shift, 14.
+  task automatic test_weak();
+    queue_job(shaped_job(plain_desc(1, 14), '{1, 0, 0, 0, 0, 0, 0, 0}, '{default: 0}));
+    queue_job(shaped_job(plain_desc(2, 10), '{0, 0, -1, 0, 0, 0, 1, 0}, '{default: 0}));
     wait_idle();
   endtask
 
@@ -1718,6 +1745,7 @@ module pucch_rx_tb;
       "resets": test_resets();
       "axil": test_axil();
       "edge": test_edge();
+      "weak": test_weak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
