@@ -109,3 +109,8 @@ if [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && [ -z "$$late" ]; then echo "seed $
 else echo "seed $(1), start order $(2): FAIL"; { echo "$$late"; grep -m 10 -E '^(ERROR|BENCH)' $(3); } | grep -v '^$$'; \
 exit 1; fi
 endef
+
+# one run of the bench on a planted fault's copy of the RTL: $(1) file list, $(2) plusargs, $(3) log
+define run_planted
+poppy sim -f $(1) -v $(SIM_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $(2) > $(3) 2>&1
+endef
