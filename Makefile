@@ -233,6 +233,7 @@ ci_bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
 	$(MAKE) reset_random
+	$(MAKE) planted_faults
 
 ci_layout:
 	$(MAKE) synth
@@ -283,3 +284,16 @@ reset_random:
 	  ( $(call run_reset_random,$${run%:*},$${run#*:},$(RESET_RANDOM_DIR)/run_$${run/:/_}.log) ) & jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+
+# Faults planted by hand in the units that the sign-off's mutant check leaves out, each a patch on a copy of the RTL
+# that one bench run must fail. The runs of the table must pass on the unpatched RTL first.
+PLANTED_FAULTS ?= tests/faults/planted
+PLANTED_DIR ?= $(BUILD)/planted
+PLANTED_JOBS ?= 4
+
+.PHONY: planted_faults
+
+planted_faults:
+	python3 scripts/planted_faults.py --faults $(PLANTED_FAULTS) --out $(PLANTED_DIR) --jobs $(PLANTED_JOBS) \
+	  --simulate '$(call run_planted,{files},{args},{log})' --models tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
+	  --rtl $(RTL_FILES) --bench $(BENCH_FILES)
