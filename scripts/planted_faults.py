@@ -64,7 +64,8 @@ def simulate(listing, plusargs, log):
     if status not in (0, 1):
         return "error", f"exit code {status}", seconds
     if not verdicts:
-        return "error", "no bench verdict, see " + str(log), seconds
+        last = next((line.strip() for line in reversed(lines) if line.strip()), "an empty log")
+        return "error", f"no bench verdict, the log ends with: {last}", seconds
     if "BENCH FAIL" in verdicts:
         return "fail", f"{errors} ERROR lines", seconds
     if status != 0:
