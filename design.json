@@ -72,11 +72,17 @@
       "model/mtx_model_pkg.sv",
       "model/out_model_pkg.sv",
       "model/pucch_model_pkg.sv",
+      "tb/case_file_pkg.sv",
       "tb/pucch_bench_pkg.sv",
       "tb/pucch_rx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/low_papr_12.txt",
+      "tests/cases/low_papr_24.txt",
+      "tests/cases/papr_job_12.txt",
+      "tests/cases/papr_job_24.txt"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -89,7 +95,8 @@
       "+test=malformed",
       "+test=resets",
       "+test=axil",
-      "+test=edge"
+      "+test=edge",
+      "+test=papr"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,7 @@ module pucch_rx_tb;
   import pucch_pkg::*;
   import pucch_model_pkg::*;
   import pucch_bench_pkg::*;
+  import case_file_pkg::*;
 
   // reset figures of the specification, section Resets
   localparam int CORE_RESET_CYCLES = 16;
@@ -997,6 +998,96 @@ module pucch_rx_tb;
     wait_idle();
   endtask
 
+  // typed rows of the low-PAPR tables, written over AXI4-Lite as software packs them
+  task automatic load_papr_rows(input string path, input int length);
+    int groups [$];
+    logic [47:0] rows [$];
+    words_t problems;
+    if (!read_phase_rows(path, length, groups, rows, problems)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    foreach (problems[i]) fail($sformatf("%s: not a row of %0d phases: %s", path, length, problems[i]));
+    if (rows.size() == 0) fail($sformatf("%s holds no row", path));
+    foreach (rows[i]) begin
+      if (length == 12) begin
+        write_expect(REG_PHASE12 + 12'(4 * groups[i]), 32'(rows[i][23:0]), 4'hF, RESP_OKAY);
+        phase_table[groups[i]] = rows[i][23:0];
+      end else begin
+        write_expect(REG_PHASE24 + 12'(8 * groups[i]), 32'(rows[i][23:0]), 4'hF, RESP_OKAY);
+        write_expect(REG_PHASE24 + 12'(8 * groups[i] + 4), 32'(rows[i][47:24]), 4'hF, RESP_OKAY);
+        phase_table[30 + 2 * groups[i]] = rows[i][23:0];
+        phase_table[31 + 2 * groups[i]] = rows[i][47:24];
+      end
+    end
+    note($sformatf("%0d rows of length %0d from %s", rows.size(), length, path));
+  endtask
+
+  // Each known-answer job of a case file: the model's DMRS against the expected samples, then the job itself
+  // against the model, which covers the design's DMRS.
+  task automatic run_papr_jobs(input string path, input int length);
+    known_answer jobs [$];
+    words_t problems;
+    desc_t desc;
+    draw_t fields;
+    logic [13:0] mask [2];
+    logic error;
+    logic [31:0] seq [MAX_HOP_DMRS];
+    logic [31:0] expected [$];
+    int count;
+    int distance;
+    int worst;
+    if (!read_known_answers(path, length, jobs, problems)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    foreach (problems[i]) fail($sformatf("%s: line not understood: %s", path, problems[i]));
+    if (jobs.size() == 0) fail($sformatf("%s holds no job of length %0d", path, length));
+    foreach (jobs[j]) begin
+      fields = draw(jobs[j].fields[1], 0);
+      desc = make_desc(take_tag(), 1'(jobs[j].fields[0]), jobs[j].fields[1], fields.start0, fields.start1,
+                       jobs[j].fields[3], jobs[j].fields[2], 1'(jobs[j].fields[4]), 1'(jobs[j].fields[5]),
+                       jobs[j].fields[6], jobs[j].fields[7], jobs[j].fields[8], 1'(jobs[j].fields[9]),
+                       jobs[j].fields[10]);
+      hop_masks(desc, dmrs_table, mask[0], mask[1], error);
+      if (error || mask[0] != jobs[j].mask[0] || mask[1] != jobs[j].mask[1])
+        fail($sformatf("%s: job %0d has DMRS masks %b and %b, the DMRS position table gives %b and %b", path, j,
+                       jobs[j].mask[0], jobs[j].mask[1], mask[0], mask[1]));
+      worst = 0;
+      for (int hop = 0; hop < 2; hop++) begin
+        if (mask[hop] == '0) continue;
+        dmrs_model_pkg::dmrs_hop(64'(desc), hop, mask[hop], phase_table, seq, count);
+        jobs[j].expected(hop, expected);
+        if (expected.size() != count)
+          fail($sformatf("%s: job %0d hop %0d has %0d expected samples, the model %0d", path, j, hop, expected.size(),
+                         count));
+        for (int i = 0; i < count && i < expected.size(); i++) begin
+          distance = sample_distance(seq[i], expected[i]);
+          if (distance > worst) worst = distance;
+          if (distance > DMRS_TOLERANCE)
+            fail($sformatf("%s: job %0d hop %0d sample %0d: model I=%0d Q=%0d, expected I=%0d Q=%0d", path, j, hop,
+                           i, $signed(seq[i][15:0]), $signed(seq[i][31:16]), $signed(expected[i][15:0]),
+                           $signed(expected[i][31:16])));
+        end
+      end
+      note($sformatf("%s: job %0d (n_ID=%0d, P=%0d), model DMRS within %0d LSB of the expected samples", path, j,
+                     desc.hopping_id, prb_count_of(desc), worst));
+      queue_job(new_job(desc, 6000));
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_papr();
+    string folder;
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    load_papr_rows({folder, "/low_papr_12.txt"}, 12);
+    load_papr_rows({folder, "/low_papr_24.txt"}, 24);
+    check_tables();
+    run_papr_jobs({folder, "/papr_job_12.txt"}, 12);
+    run_papr_jobs({folder, "/papr_job_24.txt"}, 24);
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     read_register(REG_JOB_COUNT, value);
@@ -1718,6 +1809,7 @@ module pucch_rx_tb;
       "resets": test_resets();
       "axil": test_axil();
       "edge": test_edge();
+      "papr": test_papr();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
