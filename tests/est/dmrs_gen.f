@@ -6,4 +6,5 @@
 ../../rtl/dmrs_params.sv
 ../../rtl/dmrs_stream.sv
 ../../rtl/dmrs_gen.sv
+../../tb/case_file_pkg.sv
 dmrs_gen_tb.sv

@@ -2,6 +2,7 @@ module dmrs_gen_tb;
 
   import pucch_pkg::*;
   import dmrs_model_pkg::*;
+  import case_file_pkg::*;
 
   localparam int READY_LIMIT = 192;
   localparam int SAMPLE_LIMIT = 4;
@@ -138,13 +139,22 @@ module dmrs_gen_tb;
     ready_before <= dut.slot_ready;
   end
 
+  // expected samples of a known-answer job, checked beside the model
+  logic [31:0] known [$];
+  int known_worst;
+
   // one request, its samples against the model
   task automatic request_hop(input int slot, input int hop);
     logic [31:0] expected [384];
     int count;
     int mismatches;
     int last_taken;
+    int distance;
     dmrs_hop(slot_desc[slot], hop, slot_mask[slot][hop], phase_table, expected, count);
+    if (known.size() > 0 && known.size() != count) begin
+      failed++;
+      $error("desc %h hop %0d: %0d known samples, the model has %0d", slot_desc[slot], hop, known.size(), count);
+    end
     @(negedge clk);
     seq_req_valid = 1'b1;
     seq_req_slot = 3'(slot);
@@ -168,6 +178,16 @@ module dmrs_gen_tb;
         if (failed < 10 && mismatches == 1)
           $error("desc %h hop %0d mask %b sample %0d: got %h, expected %h", slot_desc[slot], hop,
                  slot_mask[slot][hop], i, seq_data, expected[i]);
+      end
+      if (i < known.size()) begin
+        distance = sample_distance(seq_data, known[i]);
+        if (distance > known_worst) known_worst = distance;
+        if (distance > DMRS_TOLERANCE) begin
+          mismatches++;
+          $error("desc %h hop %0d sample %0d: got I=%0d Q=%0d, known answer I=%0d Q=%0d", slot_desc[slot], hop, i,
+                 $signed(seq_data[15:0]), $signed(seq_data[31:16]), $signed(known[i][15:0]),
+                 $signed(known[i][31:16]));
+        end
       end
       @(negedge clk);
     end
@@ -194,6 +214,72 @@ module dmrs_gen_tb;
         end
       end
     join
+  endtask
+
+  task automatic load_rows(input string path, input int length);
+    int groups [$];
+    logic [47:0] rows [$];
+    words_t problems;
+    if (!read_phase_rows(path, length, groups, rows, problems) || rows.size() == 0 || problems.size() > 0) begin
+      failed++;
+      $error("%s: %0d rows of length %0d read, %0d lines not understood", path, rows.size(), length,
+             problems.size());
+    end
+    foreach (rows[i])
+      if (length == 12) begin
+        phase_table[groups[i]] = rows[i][23:0];
+      end else begin
+        phase_table[30 + 2 * groups[i]] = rows[i][23:0];
+        phase_table[31 + 2 * groups[i]] = rows[i][47:24];
+      end
+  endtask
+
+  // each job of a case file alone, both hops with the masks of its samples
+  task automatic known_answers();
+    string folder;
+    known_answer jobs [$];
+    words_t problems;
+    desc_t desc;
+    int slot;
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    load_rows({folder, "/low_papr_12.txt"}, 12);
+    load_rows({folder, "/low_papr_24.txt"}, 24);
+    for (int length = 12; length <= 24; length += 12) begin
+      string path;
+      path = $sformatf("%s/papr_job_%0d.txt", folder, length);
+      if (!read_known_answers(path, length, jobs, problems) || jobs.size() == 0 || problems.size() > 0) begin
+        failed++;
+        $error("%s: no job read, or %0d lines not understood", path, problems.size());
+      end
+      foreach (jobs[j]) begin
+        desc = '0;
+        desc.format4 = jobs[j].fields[0];
+        desc.prb_count_m1 = 4'(jobs[j].fields[1] - 1);
+        desc.symbol_count = 4'(jobs[j].fields[2]);
+        desc.start_symbol = 4'(jobs[j].fields[3]);
+        desc.hopping = jobs[j].fields[4];
+        desc.add_dmrs = jobs[j].fields[5];
+        desc.hopping_id = 10'(jobs[j].fields[6]);
+        desc.slot = 8'(jobs[j].fields[7]);
+        desc.hop_mode = 2'(jobs[j].fields[8]);
+        desc.occ_len4 = jobs[j].fields[9];
+        desc.occ_idx = 2'(jobs[j].fields[10]);
+        slot = next_slot;
+        next_slot = (next_slot + 1) % JOB_SLOTS;
+        send_job(slot, desc);
+        known_worst = 0;
+        for (int hop = 0; hop < 2; hop++) begin
+          slot_mask[slot][hop] = jobs[j].mask[hop];
+          if (jobs[j].mask[hop] == '0) continue;
+          jobs[j].expected(hop, known);
+          request_hop(slot, hop);
+          known.delete();
+        end
+        $display("dmrs_gen: %s job %0d (n_ID=%0d) within %0d LSB of the known answer", path, j, desc.hopping_id,
+                 known_worst);
+      end
+    end
   endtask
 
   initial begin
@@ -248,6 +334,11 @@ module dmrs_gen_tb;
     // last job's hops
     request_hop((next_slot + JOB_SLOTS - 1) % JOB_SLOTS, 0);
     request_hop((next_slot + JOB_SLOTS - 1) % JOB_SLOTS, 1);
+    slot_used = '0;
+
+    // the typed low-PAPR rows and their known-answer jobs
+    known_answers();
+
     repeat (20) @(negedge clk);
     if (seq_valid) begin
       failed++;
