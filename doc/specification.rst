@@ -630,14 +630,37 @@ simulators draw different random streams, so the cycle figures below are the lar
    * - ``dmrs_gen_tb``
      - every PRB count and hop mode in format 3, every cover of format 4 in every hop mode, 60 random jobs under
        consumer stalls, slots 0 and 159 and random slots, both hops with random masks of one or two DMRS symbols,
-       random phase tables, the readiness limit of every job, and the spacing of the samples of one request
-     - 343 passed, 0 failed, worst readiness 130 cycles, samples at most 4 cycles apart
+       random phase tables, the readiness limit of every job, the spacing of the samples of one request, and the
+       six known-answer jobs on the typed low-PAPR rows
+     - 361 passed, 0 failed, worst readiness 130 cycles, samples at most 4 cycles apart, known answers within
+       1 LSB
    * - ``chan_est_tb``
      - every PRB count with one and two DMRS symbols, ring address wrap, saturation at both ends, small values
        for rounding ties, random ring grants, DMRS and residual stalls, concurrent estimate reads checked against
        the words written, the 1-PRB hop time, and the times of 1-PRB and 16-PRB hops with two DMRS symbols
      - 146 passed, 0 failed, 1-PRB hop in at most 177 cycles, hops with two DMRS symbols in at most 270 and
        3,886 cycles
+
+Known-answer DMRS
+~~~~~~~~~~~~~~~~~
+
+``tests/cases`` holds rows u = 0 to 2 of the low-PAPR tables of lengths 12 and 24, typed from TS 38.211, Physical
+channels and modulation, section 5.2.2.2, and one job for each row with the DMRS samples that the standard gives
+for it. ``tests/cases/papr_dmrs.py`` derives the samples from the typed rows and the standard's formulas alone, with
+its own Gold sequence, and writes the derivation of u and of every cyclic shift into the case file as comments.
+Every job has 4 symbols with intra-slot hopping and group and sequence hopping off, so u = n_ID mod 30. The jobs
+differ in n_ID, slot and first symbol, and one of them is format 4 with a cover that gives m0 = 3.
+
+A sample of the design may differ from the exact value rounded to Q1.15 by at most 3 LSB in I and in Q: 1 LSB of
+``sincos`` against the exact angle, 1 LSB because its full scale is 32767 rather than 2^15, and 1.05 LSB for the
+cyclic shift phase CS[j], which is within 1/3 of 2^-16 turn of the exact value. A wrong phase code turns a sample by
+at least a quarter turn, which moves I or Q by more than 30,000 LSB.
+
+``dmrs_gen_tb`` feeds the typed rows to the generator's table port and checks its samples directly. The top-level
+bench writes the same rows over AXI4-Lite in its run ``+test=papr``, checks the model's samples against the case
+files and every job's outputs against the model. That bench also runs on the netlists and may not look inside the
+design, so there the design's DMRS is checked through the outputs, which no longer match the model once a single
+phase code differs.
 
 The model functions ``dmrs_model_pkg::dmrs_hop`` and ``est_model_pkg::estimate_hop`` compute the same values from
 the definitions above. The DMRS model steps the Gold generators one bit at a time, so the jump-ahead is checked
@@ -2003,10 +2026,11 @@ model's own DMRS sequence, so the estimates and residuals are those of a real li
 Levels range from about 300 to 16,000 per component in the random mix and include saturated samples. The bench's
 own pseudo-random generator is seeded by ``+seed`` and does not depend on the simulator's generator.
 
-The DMRS position table is the one of TS 38.211, Table 6.4.1.3.3.2-1. The phase tables for sequence lengths 12 and
-24 are not the values of TS 38.211, Tables 5.2.2.2-2 and 5.2.2.2-4: the bench loads a fixed pseudo-random table of
-phase codes, the same in every run, and the model reads the same table. The datapath treats every code alike, so
-this checks the same function. Software loads both tables over AXI4-Lite after reset in every run.
+The DMRS position table is the one of TS 38.211, Table 6.4.1.3.3.2-1. For the phase tables of sequence lengths 12
+and 24 the bench loads a fixed pseudo-random table of phase codes, the same in every run, and the model reads the
+same table. The datapath treats every code alike, so this checks the same function. Software loads both tables
+over AXI4-Lite after reset in every run. The run ``+test=papr`` then writes the rows typed from the standard
+(section Known-answer DMRS) over the words of groups 0 to 2.
 
 Job-level model
 ~~~~~~~~~~~~~~~
@@ -2089,6 +2113,10 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1;
                               ``DIAG_LOAD`` at 0xFFFFFF from the format 4 job on, and a channel on one branch alone
                               at that load, whose g is below 2^32 and takes a small exponent in its reciprocal
+   ``+test=papr``             the low-PAPR rows u = 0 to 2 of both lengths read from ``tests/cases`` and written
+                              over AXI4-Lite as software packs them, every table word read back, and the six
+                              known-answer jobs, each with the model's DMRS within 3 LSB of the case file and
+                              every symbol and report against the model
    =========================  ===================================================================================
 
 At the end of every run the bench reads ``STATUS`` (idle, core not in reset), ``JOB_COUNT``, ``DROP_COUNT`` and
