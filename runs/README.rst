@@ -226,7 +226,16 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - stopped with no mutant on, exclusions stay
+   * - papr-1, known-answer test of the low-PAPR tables
+     - design and bench checks, 2 jobs
+     -
+     -
+     -
+     -
+     -
+     -
+     - design 14 of 14 and bench 15 of 15 items, known-answer DMRS within 1 LSB
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
 ``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``,
-``signoff_third.rst``, ``handoff_views.rst``.
+``signoff_third.rst``, ``handoff_views.rst``, ``papr_tables.rst``.
