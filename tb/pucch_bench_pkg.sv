@@ -72,8 +72,8 @@ package pucch_bench_pkg;
     endcase
   endfunction
 
-  // The length-12 and length-24 phase tables are not typed in from TS 38.211. The bench loads a
-  // fixed pseudo-random table instead, the same in every run, which the model reads as well.
+  // Every run starts from this fixed pseudo-random phase table, which the model reads as well. Only the papr run
+  // writes rows typed from TS 38.211 over it.
   function automatic void bench_phase_table(output logic [23:0] table_words [90]);
     int unsigned state;
     state = 32'hC0DE_5EED;
