@@ -32,7 +32,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # views, one session per corner
 define run_views
-VIEW_CORNER=$(1) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+VIEW_CORNER=$(1) VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
 VIEW_LIBS='$(2) $(MACRO_LIBS)' VIEW_SDC=$(FUNC_SDC) \
 VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1
@@ -40,7 +40,7 @@ endef
 
 # the constraints of one mode, written out after reading: $(1) the project's file, $(2) the view
 define run_view_sdc
-VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' VIEW_SDC=$(1) \
+VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' VIEW_SDC=$(1) \
 VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_OUT=$(2) \
 laypnr -exit scripts/view_sdc.tcl > $(2:.sdc=_sdc.log) 2>&1
 endef
@@ -113,4 +113,33 @@ endef
 # one run of the bench on a planted fault's copy of the RTL: $(1) file list, $(2) plusargs, $(3) log
 define run_planted
 poppy sim -f $(1) -v $(SIM_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $(2) > $(3) 2>&1
+endef
+
+# a stage of the layout's fix and recovery: $(1) the script in flow/eco, $(2) and $(3) the layout and its
+# parasitics it starts from, $(4) the layout it writes
+define run_eco
+ECO_START_ODB=$(2) ECO_SPEF=$(3) ECO_ODB=$(4) ECO_SPEF_OUT=$(basename $(4)).spef ECO_OUT=$(ECO_LOGS)/$(1) \
+ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_TYPICAL_LIBS='$(TYPICAL_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' ECO_MACRO_LIBS='$(MACRO_LIBS)' \
+ECO_FUNC_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+laypnr -threads $(ECO_THREADS) -exit flow/eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }
+grep -E '^\[(INFO|WARNING|ERROR) ECO-' $(ECO_LOGS)/$(1).log
+endef
+
+# the final report and GDS merge of the recovered layout, in the stock flow
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  NUM_CORES=$(NUM_CORES)
+
+# figures of a final layout for the recovery's record: $(1) layout, $(2) its parasitics, $(3) report
+define run_eco_report
+REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_OUT=$(3) \
+REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_TYPICAL_LIBS='$(TYPICAL_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
+REPORT_FUNC_SDC=$(FUNC_SDC) REPORT_SHIFT_SDC=$(SHIFT_SDC) \
+laypnr -threads $(ECO_THREADS) -exit scripts/eco_report.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 endef
