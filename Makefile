@@ -14,6 +14,10 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 WORK_HOME := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+# the layout that is handed off, and that the views, clock reports and checks read: the recovered one
+ECO_VARIANT := recovered
+HANDOFF_VARIANT ?= $(ECO_VARIANT)
+HANDOFF_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 VIEWS_DIR := $(BUILD)/views
 FUNC_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
@@ -150,7 +154,7 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESI
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(FLOW_RESULTS)/6_final.odb
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS_DIR)
 	$(call run_views,ss,$(SLOW_LIBS))
 
@@ -178,9 +182,11 @@ early: $(FLOW_RESULTS)/3_place.odb.def
 # clock trees at both corners, one corner a session: built, with placement estimates, and routed, extracted
 FLOW_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 FLOW_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
+HANDOFF_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
+HANDOFF_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 CLOCK_CORNERS := slow fast
 CLOCK_CTS := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_REPORTS)/clock_cts_$(corner).rpt)
-CLOCK_FINAL := $(foreach corner,$(CLOCK_CORNERS),$(FLOW_REPORTS)/clock_final_$(corner).rpt)
+CLOCK_FINAL := $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_REPORTS)/clock_final_$(corner).rpt)
 clock_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS))) $(MACRO_LIBS)
 
 define clock_report
@@ -197,16 +203,21 @@ clock_final: $(CLOCK_FINAL)
 $(FLOW_REPORTS)/clock_cts_%.rpt: $(FLOW_RESULTS)/4_cts.odb.def
 	@$(call clock_report,$<,,$*)
 
-$(FLOW_REPORTS)/clock_final_%.rpt: $(FLOW_RESULTS)/6_final.odb
-	@$(call clock_report,$(FLOW_RESULTS)/6_final.def,$(FLOW_RESULTS)/6_final.spef,$*)
+$(HANDOFF_REPORTS)/clock_final_%.rpt: $(HANDOFF_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	@$(call clock_report,$(HANDOFF_RESULTS)/6_final.def,$(HANDOFF_RESULTS)/6_final.spef,$*)
 
-# the project's own short checks
-check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/6_final.odb $(CLOCK_CTS) $(CLOCK_FINAL)
+# the project's own short checks; the Vt mix is held to the specification's product mix
+VT_MIX_LIMITS := --max-slvt 28 --min-rvt 30
+
+check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HANDOFF_RESULTS)/6_final.odb $(CLOCK_CTS) $(CLOCK_FINAL)
 	signoff validate signoff/$(DESIGN).limits.toml
 	signoff validate signoff/$(DESIGN).toml
+	signoff validate signoff/$(DESIGN)-$(ECO_VARIANT).toml
 	PLACED_DEF=$(FLOW_RESULTS)/3_place.odb.def START_DEF=$(FLOW_RESULTS)/2_floorplan.odb.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
-	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(FLOW_REPORTS) signoff/pending
+	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(HANDOFF_LOGS) $(FLOW_REPORTS) signoff/pending
+	python3 scripts/vt_mix.py $(HANDOFF_RESULTS)/6_final.def --units $(HANDOFF_REPORTS)/vt_mix_units.tsv $(VT_MIX_LIMITS)
 
 # the whole sign-off, from the RTL to the GDS and the hand-off views, with the scan shift and four-state simulations
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
@@ -214,7 +225,14 @@ SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(
 # three jobs keep the whole run within about 36 GB
 SIGNOFF_ARGS ?= -j 3
 
-signoff: final check views $(SIGNOFF_SIMULATIONS)
+signoff: eco check views $(SIGNOFF_SIMULATIONS)
+	signoff run signoff/$(DESIGN)-$(ECO_VARIANT).toml $(SIGNOFF_ARGS)
+
+# the closed layout's own sign-off, before the fix and the recovery
+.PHONY: signoff_closed
+signoff_closed: final
+	$(MAKE) check scan_shift HANDOFF_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) four_state FOUR_STATE_RTL="$(RTL_FILES)"
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
@@ -229,24 +247,26 @@ sim:
 ci:
 	$(MAKE) ci_bench & bench=$$!; status=0; $(MAKE) ci_layout || status=1; wait $$bench || status=1; exit $$status
 
+# The bench side runs on the RTL of the hand-off layout, the closed RTL with the fixes of eco/.  The layout side
+# builds the closed layout, whose checks then stand for the hand-off one, since the recovery runs outside CI.
 ci_bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) eco_rtl
+	signoff run signoff/$(DESIGN)-$(ECO_VARIANT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
-	$(MAKE) reset_random
+	$(MAKE) reset_random RESET_RANDOM_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) planted_faults
 
 ci_layout:
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) scan_shift
+	$(MAKE) check scan_shift HANDOFF_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) equiv EQUIV_SECONDS=900 || grep -q '^equiv_route ' signoff/pending
 
 # scan shift through every chain of the routed netlist, and the RTL from an unknown start in four states
 GATE_DIR ?= $(BUILD)/gate
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-FOUR_STATE_RTL ?= $(RTL_FILES)
+SCAN_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
+FOUR_STATE_RTL ?= $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),$(ECO_RTL_FILES),$(RTL_FILES))
 MACRO_MODELS := tb/models/fakeram7_2048x39.sv rtl/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -297,3 +317,84 @@ planted_faults:
 	python3 scripts/planted_faults.py --faults $(PLANTED_FAULTS) --out $(PLANTED_DIR) --jobs $(PLANTED_JOBS) \
 	  --simulate '$(call run_planted,{files},{args},{log})' --models tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 	  --rtl $(RTL_FILES) --bench $(BENCH_FILES)
+
+# functional fix and leakage recovery on the closed, routed layout
+# The closed layout stays as make builds it.  The patches of eco/ are applied to a copy of the RTL, which the
+# recovered layout's sign-off reads and synthesis takes for its equivalence; the layout is changed by the scripts
+# of flow/eco, first the fix, then the threshold voltage swaps and the delay cells for hold.
+include flow/eco/eco.mk
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_STAMP := $(WORK_HOME)/$(ECO_VARIANT).stamp
+ECO_THREADS := 4
+
+.PHONY: eco_rtl eco_synth eco
+
+$(ECO_DIR)/rtl.stamp: FORCE
+	@$(call update_stamp,eco rtl,$(RTL_FILES) $(ECO_PATCHES) eco/bench_runs.txt design.json scripts/eco_design.py)
+
+$(ECO_DESIGN): $(ECO_DIR)/rtl.stamp
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp rtl/*.sv $(ECO_DIR)/rtl/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_DIR) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_DIR)/rtl eco/bench_runs.txt $@
+
+eco_rtl: $(ECO_DESIGN)
+
+# the inner make synthesizes the copy, and sees this rule as its own netlist's, so it is left out there
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_NETLIST): $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+eco_synth: $(ECO_NETLIST)
+
+$(ECO_STAMP): $(FLOW_STAMP) FORCE
+	@$(call update_stamp,$(ECO_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(wildcard flow/eco/*) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(ECO_RESULTS)/5_4_fix.odb: $(ECO_STAMP) $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(call run_eco,fix,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$@)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_4_fix.odb
+	$(call run_eco,recover,$<,$(ECO_RESULTS)/5_4_fix.spef,$@)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_MAKE) do-6_report do-gds
+
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
+
+# figures of the closed and the recovered layout for the recovery's record
+ECO_REPORTS := $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT),$(WORK_HOME)/reports/asap7/$(DESIGN)/$(variant)/eco_report.txt)
+.PHONY: eco_report
+
+eco_report: $(ECO_REPORTS)
+	for variant in $(FLOW_VARIANT) $(ECO_VARIANT); do \
+	  python3 scripts/vt_mix.py $(WORK_HOME)/results/asap7/$(DESIGN)/$$variant/6_final.def \
+	    --units $(WORK_HOME)/reports/asap7/$(DESIGN)/$$variant/vt_mix_units.tsv; done
+
+# the closed layout's report also lists the slack per endpoint, which eco_band holds against the closed layout's
+# sign-off run (make signoff_closed) to derive the bands of flow/eco/eco.mk
+$(WORK_HOME)/reports/asap7/$(DESIGN)/%/eco_report.txt: $(WORK_HOME)/results/asap7/$(DESIGN)/%/6_final.odb
+	mkdir -p $(@D)
+	$(if $(filter $(FLOW_VARIANT),$*),REPORT_ENDPOINTS=$(@D)/endpoints) $(call run_eco_report,$<,$(<:.odb=.spef),$@)
+
+.PHONY: eco_band
+eco_band: $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)/eco_report.txt
+	python3 scripts/eco_band.py $(BUILD)/signoff/$(DESIGN) $(<D)/endpoints
+
+# equivalence of the recovered netlist with the patched RTL
+.PHONY: equiv_eco equiv_recovered
+
+equiv_eco: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv_recovered SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+equiv_recovered:
+	$(call run_equiv,recovered,$(ECO_RESULTS)/6_final.v,scan)

@@ -1,10 +1,10 @@
 package require json
 
-if {[llength $argv] != 3} {
-  puts stderr "usage: tclsh check_route.tcl LOG_DIR REPORT_DIR PENDING_FILE"
+if {[llength $argv] != 4} {
+  puts stderr "usage: tclsh check_route.tcl ROUTE_LOG_DIR FINAL_LOG_DIR REPORT_DIR PENDING_FILE"
   exit 2
 }
-lassign $argv log_dir report_dir pending_file
+lassign $argv log_dir final_log_dir report_dir pending_file
 
 # rows of the pending list that name one of these checks by a key without a colon
 set pending {}
@@ -66,20 +66,13 @@ set diodes [metric $route __antenna_diodes_count]
 judge route_antenna [expr {$antennas == 0}] \
   "$antennas nets over the antenna rules after detailed routing, $global_antennas after global routing, $diodes diodes ($report_dir/drt_antennas.log)"
 
-set final [metrics $log_dir/6_report.json]
+set final [metrics $final_log_dir/6_report.json]
 set setup [metric $final finish__timing__setup__ws]
 set hold [metric $final finish__timing__hold__ws]
 judge route_setup_slack [expr {$setup >= 0}] "worst setup slack $setup ps"
 judge route_hold_slack [expr {$hold >= 0}] "worst hold slack $hold ps"
 set unrouted [metric $final __route__net__unrouted]
 judge route_unrouted [expr {$unrouted == 0}] "$unrouted signal nets of two or more pins without wires in the final database"
-
-# threshold voltage mix, reported and not judged: the recovery ECO sets the product mix
-set shares {}
-foreach vt {slvt lvt rvt} {
-  lappend shares [format "%s %.1f %%" [string toupper $vt] [metric $final __design__instance__vt_share__$vt]]
-}
-puts "INFO vt_mix: [join $shares {, }] of the standard cells, taps, fill and decap left out"
 
 if {$failures} {
   puts "route check: $failures items missed"

@@ -1,0 +1,2 @@
+# bench runs that the fixes in this folder make pass, run on the recovered design only
++test=weak
