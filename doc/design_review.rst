@@ -84,3 +84,52 @@ Verification.
        ``make four_state`` (no control output unknown after reset, passed in run signoff-3 and in CI); the
        sign-off's netlist runs of the reset test from three random starts and from all ones, passed on the
        synthesized and the routed netlist in run signoff-3
+
+The plan of the leakage recovery and the hand-off was reviewed in the same way. Its findings are V1 to V5.
+
+.. list-table:: Findings on the recovery and hand-off plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A swap lengthens a transition by 13 to 22% at SS, and the ``scan_en`` tree has no setup path in ``func`` or in
+       the flow's constraints, so a rule on slack alone would swap all of it and break the 320 ps slew limit in
+       ``shift``.
+     - high
+     - The recovery takes back every swap that raises a pin over the repair's slew target (256 ps) or a capacitance
+       limit, timed in both modes at SS and FF on the layout's parasitics.
+     - the recovery's own check after every pass (``make eco``); the recovered sign-off's electrical check in both
+       modes
+   * - V2
+     - The closed block keeps 2.2 ps of hold at FF, less than the 4 to 6 ps that flat timing at the top takes from
+       hold inside a block, and nothing held a margin.
+     - high
+     - A goal of 6 ps on the sign-off's hold figure in the recovered configuration. The recovery aims at 12 ps at
+       registers and 14.5 ps at SRAM pins as it reads them, from its difference to the sign-off (``make eco_band``),
+       with delay cells where swaps of the launching register do not give it.
+     - the recovered sign-off's goals and timing
+   * - V3
+     - The views, view constraints, clock reports, Vt count and the configuration's files all named the closed
+       database, so after the ECO ``make views`` would rebuild nothing and ship the closed block's views.
+     - high
+     - One make variable (``HANDOFF_VARIANT``, the recovered layout by default) names the hand-off layout, and the
+       views, clock reports, Vt count and ``make check`` read it. The closed layout appears only as the start of the
+       recovery and of the ``[frozen]`` comparison.
+     - ``make check`` and ``make views`` on the recovered layout
+   * - V4
+     - The integration notes gave ``clk_core`` insertion with the driving cell of ``func.sdc`` and the views were
+       written without it, so a top balanced to the notes would lose 8 to 15 ps of hold.
+     - medium
+     - One insertion table per corner, measured in the views' session with their constraints and parasitics.
+     - open: the hand-off views of the recovered layout and their port-arc comparison are not built yet
+   * - V5
+     - The ``func`` views carry no arc on ``scan_en`` (case analysis), so the top cannot time the scan enable of its
+       four instances in shift.
+     - medium
+     - ``shift`` views at SS and FF from ``shift.sdc``.
+     - open: the ``shift`` views are not built yet

@@ -53,9 +53,42 @@ report per resource follows on ``m_rpt_``.
    =========================  ==============================  ===============================================
 
 The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8. It is set to
-4, the count nearest the planned 85,000 cells among those that hold 4 cycles per vector: with clock gating the
-synthesized design has 164,903 cells at 4 lanes and 178,769 at 6, and at 4 lanes the bench gives 4.00 cycles per
-vector on the workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs. At 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
+4, the smallest count that holds 4 cycles per vector: at 4 lanes the bench gives 4.00 cycles per vector on the
+workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs, and at 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
+
+Size
+~~~~
+
+The requirements estimate the block at about 85,000 cells. The planned size is the synthesized count of the frozen
+RTL at 4 lanes, 164,755 cells with 34,847 registers (the netlist of run v4), against 178,769 at 6 lanes. The
+registers alone, with the inverters and multiplexers that their enables and scan bring, account for about 90,000
+cells. The largest share, 16,224 registers, holds the covariance banks and the factor of the matrix engine, whose size
+the 8x8 matrix and the 336-cycle hop fix whatever the lane count. The estimate of 85,000 is therefore not met and is not
+planned. The sign-off's size limit (1.5 times 170,000 cells) is met. Per unit the netlist has:
+
+   ================  =======  =========  ==========
+   Unit              Cells    Registers  Area (um2)
+   ================  =======  =========  ==========
+   ``mtx_engine``     88,306     16,224    14,724.1
+   ``idft``           20,384      3,445     4,280.2
+   ``chan_est``       15,149      3,586     3,845.8
+   ``combiner``       10,465      1,900     1,511.8
+   ``axil_regs``       8,503      3,009     1,373.5
+   ``dmrs_gen``        8,296      1,761     1,226.0
+   ``job_ctrl``        5,349      1,829       905.5
+   ``re_ingest``       2,493      1,201       501.5
+   ``re_ring``         2,156        918    47,345.0
+   ``despread``        1,285        395       212.9
+   top level           1,018          0        60.7
+   ``desc_queue``        626        400       135.8
+   ``rpt_out``           440         74        64.1
+   ``sym_out``           273         95        43.2
+   resets                 12         10         3.1
+   total             164,755     34,847    76,233.2
+   ================  =======  =========  ==========
+
+The ring's area is that of its 14 SRAM macros. ``make synth`` writes the same table to
+``build/synth/cell_counts.txt``.
 
 Descriptor
 ----------
@@ -262,13 +295,48 @@ the workload run of the testbench, simulated on the final netlist, with the SRAM
 On the layout of run flow-1 that gave 216.8 mW at the typical corner and a static drop of 0.78% on VDD and 0.77%
 on VSS, within the block's 2%.
 
-Vt
---
+Vt and the ECO
+--------------
 
-The block closes with LVT as the base Vt and SLVT where paths need it. The recovery ECO then swaps cells in place to
-RVT, and SLVT to LVT, until SLVT is at most 28% and RVT at least 30% of the placed standard cells (taps, fill and decap
-left out), with no negative slack at SS and hold met at FF. The Cholesky recursion is designed with setup margin in
-LVT, because the recovery presses hardest there.
+The block closes with LVT as the base Vt and SLVT where paths need it. Leakage is then recovered by an ECO on the
+closed, routed database, which make rebuilds from the frozen RTL and scripts. The ECO has two stages, each a script
+of ``flow/eco`` that writes a database of its own in the layout variant ``recovered``.
+
+The first stage carries the solver's fix (section Functional fix below). The second swaps cells in place, one flavour
+at a time (SLVT to LVT, LVT to RVT), in passes from wide to narrow setup slack. A swap is made only between masters
+with the same outline, pin shapes and obstructions on metal and cuts, which the script checks for every pair it uses,
+so no wire changes. It may change every standard cell of the data paths, registers included. It never changes the
+cells of the clock networks from ``clk_core`` and ``aclk`` to their sinks (buffers, inverters and clock gates), any
+other clock gate, or the scan lockup latch, so the insertion delay and skew stay as signed off. After each pass both
+modes are timed at SS and FF on the layout's extracted parasitics, and a swap is taken back where a path through it
+falls under the setup band at SS, a hold check at FF fails, or a pin rises over the repair's slew target of 256 ps
+(20% under the 320 ps limit) or a capacitance limit in either mode. The ``scan_en`` tree has no setup path in ``func``,
+so only the slew check in ``shift`` holds it.
+
+The bands are derived from the closed layout, timed both by the ECO and by the sign-off. The ECO read setup at SS up
+to 8 ps better than the sign-off at internal endpoints and up to 25 ps better at the registers behind input ports, so
+the setup bands are 10 ps and 27 ps. It read hold at FF up to 5.7 ps better at registers and 8.2 ps better at SRAM
+pins. The block keeps 6 ps of hold at FF at sign-off, the margin that flat timing at the top takes from hold inside a
+block, so the hold targets of the ECO are 12 ps at registers and 14.5 ps at SRAM pins. An endpoint under its target
+first gets its launching register swapped towards RVT where setup allows, and then delay cells
+(``HB1xp67_ASAP7_75t_R``) in front of its pin. The new cells are placed in the nearest free sites with every other
+cell locked, the fill around them is cleared and laid again, and the touched nets are routed anew.
+
+The targets after recovery are SLVT at most 28% and RVT at least 30% of the placed standard cells (taps, fill and
+decap left out, counted from the final DEF by ``scripts/vt_mix.py``, which fails on a master of no known flavour), no
+negative setup slack at SS and at least 6 ps of hold at FF in both modes, and leakage below the closed layout's.
+
+Functional fix
+~~~~~~~~~~~~~~
+
+The closed RTL of the solver loads the forward right-hand side as ``h <<< (5'd18 + 5'(shift))``. At the largest
+normalization shift, 14, which an estimate whose largest component is 1 in magnitude gives, the five-bit sum wraps
+to 0, so h is loaded 32 places too low, and every weight and symbol of the PRB comes out 0. The bench run
+``test=weak`` shows it. The fix widens the sum to six bits. It is kept as a patch in ``eco/``, which make applies to a
+copy of the RTL (``build/eco/rtl``), and the recovered layout's sign-off reads that copy and its synthesized netlist.
+In the layout the same change is made at the registers: with ``forward_b`` set and ``shift`` at 14, bits 47 to 32 of
+the next ``init_re`` and ``init_im`` take the next value of bits 15 to 0, and bits 31 to 0 are cleared. That takes 96
+gates in front of the registers, the decode of the condition and its buffers, 107 cells named ``eco_fix_*``.
 
 DMRS generator
 --------------
