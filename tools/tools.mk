@@ -136,10 +136,10 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   NUM_CORES=$(NUM_CORES)
 
-# figures of a final layout for the recovery's record: $(1) layout, $(2) its parasitics, $(3) report
+# figures of a final layout for the recovery's record: $(1) layout, $(2) report
 define run_eco_report
-REPORT_ODB=$(1) REPORT_SPEF=$(2) REPORT_OUT=$(3) \
+REPORT_ODB=$(1) REPORT_OUT=$(2) REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_TYPICAL_LIBS='$(TYPICAL_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
 REPORT_FUNC_SDC=$(FUNC_SDC) REPORT_SHIFT_SDC=$(SHIFT_SDC) \
-laypnr -threads $(ECO_THREADS) -exit scripts/eco_report.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+laypnr -threads $(ECO_THREADS) -exit scripts/eco_report.tcl > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
 endef
