@@ -109,3 +109,38 @@ if [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && [ -z "$$late" ]; then echo "seed $
 else echo "seed $(1), start order $(2): FAIL"; { echo "$$late"; grep -m 10 -E '^(ERROR|BENCH)' $(3); } | grep -v '^$$'; \
 exit 1; fi
 endef
+
+# a mutant against the original design, both as generic gates, compared at the ports of $(2) from reset
+# $(1) names the run, $(3) is the patch, $(4) the parameters, $(5) further sources, $(6) the held inputs as a map,
+# $(7) the reset cycles; the run leaves its exit code, wall seconds and verdict in the run's verdict file
+define run_mutant_proof
+rm -rf $(MUTANT_ROOT)/$(1)
+mkdir -p $(MUTANT_ROOT)/$(1)/in $(MUTANT_ROOT)/$(1)/src
+patch -s -p1 -i $(3) -o $(MUTANT_ROOT)/$(1)/src/$(notdir $(call patched_file,$(3)))
+for side in golden mutant; do \
+  files='$(SYNTH_FILES) $(5)'; \
+  if [ $$side = mutant ]; then files='$(patsubst $(call patched_file,$(3)),$(MUTANT_ROOT)/$(1)/src/$(notdir $(call patched_file,$(3))),$(SYNTH_FILES)) $(5)'; fi; \
+  DUMP_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' DUMP_TOP=$(2) DUMP_PARAMETERS='$(4)' DUMP_FILES="$$files" \
+  DUMP_OUT=$(MUTANT_ROOT)/$(1)/in/$$side.gates.v gatesyn tools/gate_dump.tcl > $(MUTANT_ROOT)/$(1)/$$side.log 2>&1 \
+    || { tail -20 $(MUTANT_ROOT)/$(1)/$$side.log; exit 1; }; \
+done
+{ echo "input_paths: ['in/golden.gates.v', 'in/mutant.gates.v']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]"; \
+  echo "mode: reset"; \
+  echo "fine_cells: both"; \
+  echo "golden_x: free"; \
+  echo "clock: ['clk']"; \
+  $(if $(6),echo "constants: $(6)";) \
+  echo "reset: {rst_n: 0}"; \
+  echo "reset_cycles: $(7)"; \
+  echo "unset_registers: coupled"; \
+  echo "budget_wall_s: $(MUTANT_SECONDS)"; \
+  echo "threads: 1"; \
+  echo "report_json: report.json"; \
+  echo "log_file: equiv.log"; \
+  echo "trace_vcd: difference.vcd"; } > $(MUTANT_ROOT)/$(1)/job.yaml
+cd $(MUTANT_ROOT)/$(1) && start=$$(date +%s) && status=0 && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; } && \
+  echo "exit $$status, $$(( $$(date +%s) - start )) s, $$(sed -n 's/.*Verdict: //p' run.log | tail -1)" > verdict
+endef
