@@ -283,3 +283,68 @@ reset_random:
 	  ( $(call run_reset_random,$${run%:*},$${run#*:},$(RESET_RANDOM_DIR)/run_$${run/:/_}.log) ) & jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+
+# control mutants that survive the bench, each proved against the design as written at its module's ports, from
+# reset; a run's settings are its top, patch, parameters, further sources, held inputs and reset cycles
+MUTANT_ROOT := $(realpath $(BUILD))/mutants
+MUTANT_SECONDS ?= 1800
+MUTANT_PROOFS := m97 m99 m104
+MUTANT_CONTEXT_PROOFS := m97_dispatched m104_ingest
+MUTANT_CHECKS := m97_inverted m99_inverted m104_inverted
+patched_file = $(shell sed -n 's|^--- a/||p' $(1))
+
+m97.top := chan_est
+m97.patch := tests/mutants/m97.patch
+m97.held := {scan_en: 0}
+m99.top := mtx_lane
+m99.patch := tests/mutants/m99.patch
+m99.parameters := LANES=$(MATRIX_LANES) INDEX=1
+m99.held := {scan_en: 0}
+m104.top := job_ctrl
+m104.patch := tests/mutants/m104.patch
+
+# the same mutants inside what drives their module in the chip
+m97_dispatched.top := chan_est_dispatched
+m97_dispatched.patch := $(m97.patch)
+m97_dispatched.sources := tests/mutants/chan_est_dispatched.sv
+m97_dispatched.held := {scan_en: 0}
+m104_ingest.top := job_ingest
+m104_ingest.patch := $(m104.patch)
+m104_ingest.sources := tests/mutants/job_ingest.sv
+m104_ingest.reset_cycles := 8
+
+# observable mutations of the same modules, which every proof run must find
+m97_inverted.top := chan_est
+m97_inverted.patch := tests/mutants/m97_inverted.patch
+m97_inverted.held := {scan_en: 0}
+m99_inverted.top := mtx_lane
+m99_inverted.patch := tests/mutants/m99_inverted.patch
+m99_inverted.parameters := $(m99.parameters)
+m99_inverted.held := {scan_en: 0}
+m104_inverted.top := job_ctrl
+m104_inverted.patch := tests/mutants/m104_inverted.patch
+
+.PHONY: mutant_proofs mutant_context_proofs mutant_proof_check
+
+$(MUTANT_ROOT)/%/verdict: FORCE
+	@echo "proof $* at the ports of $($*.top)"
+	@$(call run_mutant_proof,$*,$($*.top),$($*.patch),$($*.parameters),$($*.sources),$($*.held),$(or $($*.reset_cycles),4))
+
+# three runs side by side, one thread each; only exit 0 proves a mutant
+define report_mutant_runs
+$(MAKE) --no-print-directory -j3 $(foreach run,$(1),$(MUTANT_ROOT)/$(run)/verdict)
+@status=0; for run in $(1); do \
+  echo "$$run: $$(cat $(MUTANT_ROOT)/$$run/verdict)"; \
+  grep -q '^exit $(2),' $(MUTANT_ROOT)/$$run/verdict || status=1; \
+done; exit $$status
+endef
+
+mutant_proofs:
+	$(call report_mutant_runs,$(MUTANT_PROOFS),0)
+
+mutant_context_proofs:
+	$(call report_mutant_runs,$(MUTANT_CONTEXT_PROOFS),0)
+
+# passes when every inverted mutation is found different
+mutant_proof_check:
+	$(call report_mutant_runs,$(MUTANT_CHECKS),1)
