@@ -380,24 +380,28 @@ eco_report: $(ECO_REPORTS)
 	  python3 scripts/vt_mix.py $(WORK_HOME)/results/asap7/$(DESIGN)/$$variant/6_final.def \
 	    --units $(WORK_HOME)/reports/asap7/$(DESIGN)/$$variant/vt_mix_units.tsv; done
 
-# the closed layout's report also lists the slack per endpoint, which eco_band holds against the closed layout's
-# sign-off run (make signoff_closed) to derive the bands of flow/eco/eco.mk
+# Each report also lists the slack per endpoint, which eco_band holds against a sign-off run of that layout to
+# derive the bands of flow/eco/eco.mk: by default the closed layout's (make signoff_closed), and with
+# BAND_VARIANT=recovered BAND_SIGNOFF=build/signoff/pucch_rx-recovered the recovered one's.
 $(WORK_HOME)/reports/asap7/$(DESIGN)/%/eco_report.txt: $(WORK_HOME)/results/asap7/$(DESIGN)/%/6_final.odb
 	mkdir -p $(@D)
-	$(if $(filter $(FLOW_VARIANT),$*),REPORT_ENDPOINTS=$(@D)/endpoints) $(call run_eco_report,$<,$(<:.odb=.spef),$@)
+	REPORT_ENDPOINTS=$(@D)/endpoints $(call run_eco_report,$<,$@)
 
+BAND_VARIANT ?= $(FLOW_VARIANT)
+BAND_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 .PHONY: eco_band
-eco_band: $(WORK_HOME)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)/eco_report.txt
-	python3 scripts/eco_band.py $(BUILD)/signoff/$(DESIGN) $(<D)/endpoints
+eco_band: $(WORK_HOME)/reports/asap7/$(DESIGN)/$(BAND_VARIANT)/eco_report.txt
+	python3 scripts/eco_band.py $(BAND_SIGNOFF) $(<D)/endpoints
 
 # equivalence of the recovered netlist with the patched RTL
 .PHONY: equiv_eco equiv_recovered
+EQUIV_ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 equiv_eco: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv_recovered SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
 
 equiv_recovered:
-	$(call run_equiv,recovered,$(ECO_RESULTS)/6_final.v,scan)
+	$(call run_equiv,recovered,$(EQUIV_ECO_NETLIST),scan)
 
 # control mutants that survive the bench, each proved against the design as written at its module's ports, from
 # reset; a run's settings are its top, patch, parameters, further sources, held inputs and reset cycles
@@ -463,3 +467,9 @@ mutant_context_proofs:
 # passes when every inverted mutation is found different
 mutant_proof_check:
 	$(call report_mutant_runs,$(MUTANT_CHECKS),1)
+
+# the layout picture of the README, from the hand-off layout
+.PHONY: picture
+picture: $(HANDOFF_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/pucch_rx_route.png IMAGE_WIDTH=800 \
+	  openroad -no_init -exit scripts/picture.tcl > $(HANDOFF_REPORTS)/picture.log 2>&1

@@ -13,7 +13,12 @@ set_mode func
 read_sdc $::env(REPORT_FUNC_SDC)
 set_mode shift
 read_sdc $::env(REPORT_SHIFT_SDC)
-read_spef -name final $::env(REPORT_SPEF)
+# parasitics extracted here, as the recovery extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(REPORT_RCX)
+set spef [file rootname $::env(REPORT_OUT)].spef
+write_spef $spef
+read_spef -name final $spef
 foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty $slow_libs -spef final
   define_scene ${mode}_tt -mode $mode -liberty $typical_libs -spef final

@@ -1,11 +1,13 @@
 # leakage recovery on the closed, routed layout
 
-# Bands in ps.  On the closed layout, the recovery's timer read setup at the slow corner up to 8 ps better than the
-# sign-off at internal endpoints and up to 25 ps better at registers behind input ports, and hold at the fast corner
-# up to 5.7 ps better at registers and 8.2 ps better at SRAM pins.  Each band is that difference rounded up, and a
-# hold target adds the 6 ps that flat timing at the top takes from hold inside the block.
-export ECO_SETUP_BAND            = 10
-export ECO_SETUP_BAND_INPUTS     = 27
+# Bands in ps, from the endpoint slack of the recovery's timer against the sign-off's (make eco_band).  On the
+# closed layout the recovery read setup at SS up to 8 ps better than the sign-off at internal endpoints and 25 ps
+# better at registers behind input ports.  On the first recovered layout the gap grew on the slowed paths, to 17 ps at
+# clock gate enables, 22 ps at a scan input and 32 ps behind input ports, so the setup bands are 24 and 34 ps.  Hold at
+# FF read up to 5.7 ps better at registers and 8.2 ps better at SRAM pins on both layouts, and a hold target adds the
+# 6 ps that flat timing at the top takes from hold inside the block.
+export ECO_SETUP_BAND            = 24
+export ECO_SETUP_BAND_INPUTS     = 34
 export ECO_HOLD_TARGET_REGISTERS = 12
 export ECO_HOLD_TARGET_MACROS    = 14.5
 

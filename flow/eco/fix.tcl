@@ -2,8 +2,8 @@
 #
 # The closed RTL sums 18 and the shift in five bits, so at shift 14 the amount wraps to 0 and h is loaded unshifted
 # where it belongs 32 places up.  The patch in eco/ widens the sum.  Here the same change is made at the registers:
-# with forward_b set and shift at 14 the next value of init_re and init_im is the wrapped one moved 32 places up,
-# so bits 47 to 32 take the next value of bits 15 to 0 and bits 31 to 0 are cleared.
+# with forward_b set and shift at 14 or more the next value of init_re and init_im is the wrapped one moved 32 places
+# up, so bits 47 to 32 take the next value of bits 15 to 0 and bits 31 to 0 are cleared.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] place_route.tcl]
@@ -65,21 +65,24 @@ proc place_at {cell insts} {
 
 global_route -start_incremental
 
-# the condition, from the registers' inverted outputs: forward_b and shift == 4'b1110
+# the condition, from the registers' inverted outputs: forward_b and a shift of 14 or more, where 18 + shift no longer
+# fits five bits; 15 does not occur, but the fix covers it as the widened sum does, and the equivalence holds then
+# from any start state
 set condition_insts [list [find_inst $prefix.forward_b\$_DFF_P_]]
-foreach bit {0 1 2 3} {
+foreach bit {1 2 3} {
   lappend condition_insts [find_inst "$prefix.shift\[$bit\]\$_DFFE_PP_"]
 }
 set forward_n [pin_net "$prefix.forward_b\$_DFF_P_" QN]
-foreach bit {0 1 2 3} {
+foreach bit {1 2 3} {
   set shift_n($bit) [pin_net "$prefix.shift\[$bit\]\$_DFFE_PP_" QN]
 }
-set high [new_net eco_fix_high]
+# The NOR4 only drives two inverters beside it: driving the select buffers over the solver it took 178 ps at SS.
+set match [new_net eco_fix_match]
 set active [new_net eco_fix_active]
 set active_n [new_net eco_fix_active_n]
-place_at [add_cell NOR4xp75_ASAP7_75t_R eco_fix_match A $forward_n B $shift_n(3) C $shift_n(2) D $shift_n(1) Y $high] $condition_insts
-place_at [add_cell AND2x2_ASAP7_75t_R eco_fix_and A $high B $shift_n(0) Y $active] $condition_insts
-place_at [add_cell NAND2x2_ASAP7_75t_R eco_fix_nand A $high B $shift_n(0) Y $active_n] $condition_insts
+place_at [add_cell NOR4xp75_ASAP7_75t_SL eco_fix_match A $forward_n B $shift_n(3) C $shift_n(2) D $shift_n(1) Y $match] $condition_insts
+place_at [add_cell INVx4_ASAP7_75t_SL eco_fix_invert A $match Y $active_n] $condition_insts
+place_at [add_cell INVx4_ASAP7_75t_SL eco_fix_restore A $active_n Y $active] $condition_insts
 
 # per register: bits 31 to 0 cleared, bits 47 to 32 from bits 15 to 0
 # The data come late on the barrel shifter's paths (30 ps of setup slack at the slow corner on the top bits), so
@@ -118,7 +121,7 @@ proc buffer_loads {net loads name} {
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
     set output [new_net ${name}_$index]
-    set buffer [add_cell BUFx4f_ASAP7_75t_R ${name}_buffer_$index A $net Y $output]
+    set buffer [add_cell BUFx6f_ASAP7_75t_SL ${name}_buffer_$index A $net Y $output]
     set insts {}
     foreach load $group {
       lassign $load cell pin flop
