@@ -11,8 +11,8 @@ gds = "build/flow/results/asap7/pucch_rx/recovered/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/pucch_rx/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["eco_fix_*", "FILLER_*"]
-reason = "eco_fix_* are the solver's fix: the gates in front of init_re and init_im and their select buffers, a change of function that the equivalence with the patched RTL covers; FILLER_* is fill and decap, cleared around every new cell and laid again"
+except = ["u_mtx_engine.u_solve.init_re*", "u_mtx_engine.u_solve.init_im*"]
+reason = "the solver's fix changes the next value of init_re and init_im (bits 47 to 32 from bits 15 to 0, bits 31 to 0 cleared, at forward_b with shift 14 or more) through the gates eco_fix_*; the equivalence with the patched RTL covers it. The threshold voltage swaps and the delay cells for hold pass the logic comparison as they are"
 
 # the hold that flat timing at the top takes from the block, kept in hand at the fast corner in both modes
 [[goal]]
