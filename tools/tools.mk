@@ -142,6 +142,8 @@ REPORT_ODB=$(1) REPORT_OUT=$(2) REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_TYPICAL_LIBS='$(TYPICAL_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_MACRO_LIBS='$(MACRO_LIBS)' \
 REPORT_FUNC_SDC=$(FUNC_SDC) REPORT_SHIFT_SDC=$(SHIFT_SDC) \
 laypnr -threads $(ECO_THREADS) -exit scripts/eco_report.tcl > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
+endef
+
 # a mutant against the original design, both as generic gates, compared at the ports of $(2) from reset
 # $(1) names the run, $(3) is the patch, $(4) the parameters, $(5) further sources, $(6) the held inputs as a map,
 # $(7) the reset cycles; the run leaves its exit code, wall seconds and verdict in the run's verdict file
