@@ -122,9 +122,10 @@ grt: $(FLOW_RESULTS)/1_2_yosys.v
 route: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) route
 
+# the closed layout, with its own clock reports; those of the hand-off layout come with make check
 final: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) finish
-	$(MAKE) --no-print-directory -j2 clock_final
+	$(MAKE) --no-print-directory -j2 clock_final HANDOFF_VARIANT=$(FLOW_VARIANT)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
