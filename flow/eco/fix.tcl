@@ -77,7 +77,7 @@ foreach bit {1 2 3} {
   set shift_n($bit) [pin_net "$prefix.shift\[$bit\]\$_DFFE_PP_" QN]
 }
 # The NOR4 only drives two inverters beside it: driving the select buffers over the solver it took 178 ps at SS.
-set match [new_net eco_fix_match]
+set match [new_net eco_fix_decoded]
 set active [new_net eco_fix_active]
 set active_n [new_net eco_fix_active_n]
 place_at [add_cell NOR4xp75_ASAP7_75t_SL eco_fix_match A $forward_n B $shift_n(3) C $shift_n(2) D $shift_n(1) Y $match] $condition_insts
