@@ -120,7 +120,8 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
      - One make variable (``HANDOFF_VARIANT``, the recovered layout by default) names the hand-off layout, and the
        views, clock reports, Vt count and ``make check`` read it. The closed layout appears only as the start of the
        recovery and of the ``[frozen]`` comparison.
-     - ``make check`` and ``make views`` on the recovered layout
+     - ``make check`` and ``make views`` on the recovered layout of run eco-2 (route, clock and Vt checks passed, views
+       rebuilt with the recovered clock-to-output, ``runs/recovery.rst``)
    * - V4
      - The integration notes gave ``clk_core`` insertion with the driving cell of ``func.sdc`` and the views were
        written without it, so a top balanced to the notes would lose 8 to 15 ps of hold.

@@ -6,10 +6,21 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The figures below come from the routed layout of run v4 and the whole sign-off of that layout, run signoff-3. That
-layout is the closed block before leakage recovery. The recovery swaps cells in place to other Vt flavours, so the
-outline, pins and grid stay as they are, while the timing, power and Vt figures change and are given again with the
-recovered layout.
+The figures below come from the routed layout of run v4 and the whole sign-off of that layout, run signoff-3,
+except where a section names the recovered layout. The block handed off is the recovered layout of run eco-2: the
+closed layout with the solver's fix, threshold voltage swaps in place and delay cells for hold. Outline, pins, grid
+and clock tree are those of the closed layout. Timing, power and the Vt mix of the recovered layout are given in the
+section Recovered layout; the clock insertion and the views are to be measured again on it.
+
+Recovered layout
+----------------
+
+The recovered layout has SLVT on 16.8%, LVT on 15.6% and RVT on 67.7% of its 192,617 standard cells, against 26.4%,
+21.0% and 52.6% closed. The swaps never touch the clock networks, the clock gates or the lockup latch. The block keeps
+at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top reads hold inside a
+block 4 to 6 ps worse than the block alone. Where swapping the launching register did not give that margin, delay
+cells (``HB1xp67_ASAP7_75t_R``, 57 of them: 43 in front of scan inputs and 14 in front of SRAM pins of the RE ring)
+stand in front of the pin. The sign-off figures of the recovered layout (run signoff-4) are in the README's table of targets.
 
 Outline and abutment
 --------------------

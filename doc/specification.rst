@@ -334,9 +334,11 @@ normalization shift, 14, which an estimate whose largest component is 1 in magni
 to 0, so h is loaded 32 places too low, and every weight and symbol of the PRB comes out 0. The bench run
 ``test=weak`` shows it. The fix widens the sum to six bits. It is kept as a patch in ``eco/``, which make applies to a
 copy of the RTL (``build/eco/rtl``), and the recovered layout's sign-off reads that copy and its synthesized netlist.
-In the layout the same change is made at the registers: with ``forward_b`` set and ``shift`` at 14, bits 47 to 32 of
-the next ``init_re`` and ``init_im`` take the next value of bits 15 to 0, and bits 31 to 0 are cleared. That takes 96
-gates in front of the registers, the decode of the condition and its buffers, 107 cells named ``eco_fix_*``.
+In the layout the same change is made at the registers: with ``forward_b`` set and ``shift`` at 14 or more, bits 47
+to 32 of the next ``init_re`` and ``init_im`` take the next value of bits 15 to 0, and bits 31 to 0 are cleared.
+``shift`` never reaches 15, but at 15 the widened sum gives the same change, so the layout equals the patched RTL
+from any start state. That takes 96 gates in front of the registers, the decode of the condition, two inverters and
+eight buffers, 107 cells named ``eco_fix_*``.
 
 DMRS generator
 --------------
