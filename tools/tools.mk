@@ -30,12 +30,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v \
   -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# views, one session per corner
+# views, one session per corner and mode: $(1) corner, $(2) its libraries, $(3) mode, $(4) its constraints
 define run_views
-VIEW_CORNER=$(1) VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
-VIEW_LIBS='$(2) $(MACRO_LIBS)' VIEW_SDC=$(FUNC_SDC) \
+VIEW_CORNER=$(1) VIEW_MODE=$(3) VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+VIEW_LIBS='$(2) $(MACRO_LIBS)' VIEW_SDC=$(4) \
 VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1
+laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(3)_$(1).log 2>&1
 endef
 
 # the constraints of one mode, written out after reading: $(1) the project's file, $(2) the view
