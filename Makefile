@@ -149,21 +149,29 @@ $(FLOW_RESULTS)/%.odb.def: $(FLOW_RESULTS)/%.odb
 $(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
 	$(FLOW_MAKE) $*.odb.v
 
-# hand-off views of the final layout
+# hand-off views of the hand-off layout; the shift views carry the arcs of scan_en, which case analysis removes from
+# the func views
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
-  $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+  $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
 views: $(VIEWS)
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS_DIR)
-	$(call run_views,ss,$(SLOW_LIBS))
+	$(call run_views,ss,$(SLOW_LIBS),func,$(FUNC_SDC))
 
 $(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef
-	$(call run_views,tt,$(TYPICAL_LIBS))
+	$(call run_views,tt,$(TYPICAL_LIBS),func,$(FUNC_SDC))
 
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
-	$(call run_views,ff,$(FAST_LIBS))
+	$(call run_views,ff,$(FAST_LIBS),func,$(FUNC_SDC))
+
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run_views,ss,$(SLOW_LIBS),shift,$(SHIFT_SDC))
+
+$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run_views,ff,$(FAST_LIBS),shift,$(SHIFT_SDC))
 
 # the constraints as the layout reads them, with no file of this machine sourced
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN).spef
