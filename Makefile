@@ -157,14 +157,14 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESI
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(call run_views,ss,$(SLOW_LIBS),func,$(FUNC_SDC))
 
-$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef
+$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,tt,$(TYPICAL_LIBS),func,$(FUNC_SDC))
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,ff,$(FAST_LIBS),func,$(FUNC_SDC))
 
 $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: $(VIEWS_DIR)/$(DESIGN).spef

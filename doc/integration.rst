@@ -88,21 +88,36 @@ crossings between them as ordinary synchronous paths and has no synchronizers. T
 clocks at its pins at the same time, so any skew between the two pins that the top's tree leaves comes off the slack
 of the crossing paths.
 
-The block's own trees start at its pins. The top balances them by the insertion delays below, which were measured
-on the routed, extracted layout, midway between early and late arrival, over every register and SRAM clock pin.
+The block's own trees start at its pins. The top balances them by the insertion delays below. They are measured on
+the recovered layout in the session that writes each corner's timing view (``scripts/views.tcl``, ``make views``),
+with the same constraints, without a driving cell on the clock ports, and with the same extracted parasitics, so
+the views and this table agree. Each range runs from the earliest arrival (with the early derate of 0.95) to the
+latest (with the late derate of 1.05) over the sinks of the group, and the file
+``build/views/clock_insertion_CORNER.txt`` holds it.
 
-.. list-table:: Insertion delay of the block's trees (run v4)
+.. list-table:: Insertion delay of the block's trees, recovered layout (run eco-2, views of run views-2)
    :header-rows: 1
 
-   * - Clock
-     - Slow corner
-     - Fast corner
-   * - ``clk_core``
-     - 282.0 to 331.9 ps
-     - 172.9 to 221.9 ps
-   * - ``aclk``
-     - 210.6 to 221.3 ps
-     - 130.0 to 140.3 ps
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, 31,838 registers
+     - 235.2 to 326.9 ps
+     - 180.6 to 258.2 ps
+     - 150.1 to 222.4 ps
+   * - ``clk_core``, 20 SRAM clock pins
+     - 247.2 to 326.1 ps
+     - 194.1 to 259.1 ps
+     - 165.9 to 224.6 ps
+   * - ``aclk``, 3,010 registers
+     - 168.2 to 209.5 ps
+     - 130.2 to 162.2 ps
+     - 109.3 to 137.5 ps
+
+An earlier edition gave the closed layout's insertion with the driving cell of ``func.sdc`` on the clock ports
+(``clk_core`` 282.0 to 331.9 ps at SS), which the views leave out. A top balanced to those figures would have lost 8
+to 15 ps of hold against the views.
 
 Port budgets
 ------------

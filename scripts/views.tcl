@@ -35,6 +35,34 @@ read_spef $directory/$design.spef
 
 write_timing_model -library_name ${design}_$view $directory/${design}_$view.lib
 
+# clock insertion at the sinks, in this session's constraints and parasitics, which the views assume; late arrivals
+# give the largest insertion and early ones the smallest
+if {$mode eq "func"} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} {
+      continue
+    }
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    set group [get_full_name $clock][expr {[string match fakeram7_* $master] ? " SRAM clock pins" : " registers"}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 $early $late]
+    }
+    lassign [dict get $groups $group] count lowest highest
+    dict set groups $group [list [incr count] [expr {min($lowest, $early)}] [expr {max($highest, $late)}]]
+  }
+  set channel [open $directory/clock_insertion_$corner.txt w]
+  puts $channel "corner\tsinks\tcount\tearliest_ps\tlatest_ps"
+  dict for {group figures} $groups {
+    lassign $figures count lowest highest
+    puts $channel [format "%s\t%s\t%d\t%.1f\t%.1f" $corner $group $count $lowest $highest]
+  }
+  close $channel
+}
+
 # the abstract, netlist and constraints do not depend on the corner or the mode
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $directory/$design.lef
