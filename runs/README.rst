@@ -235,7 +235,91 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - design 14 of 14 and bench 15 of 15 items, known-answer DMRS within 1 LSB
+   * - planted-1, faults planted in the solver and ingest
+     - bench runs on 16 patched copies of the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 caught in 22 s; the run ``test=weak`` found the solver's wrap at shift 14 (``planted_faults.rst``)
+   * - proofs-1, equivalence of control mutants 97, 99 and 104 at their module's ports
+     - proofs of the mutated module against the original
+     -
+     -
+     -
+     -
+     -
+     -
+     - 97 and 104 differ on inputs that the chip is read not to give, 99 undecided in 30 minutes
+       (``mutant_proofs.rst``)
+   * - eco-band, the recovery's timer against signoff-3 on the closed layout
+     - timing of both layouts' endpoints
+     -
+     - +4.38 (here), +9.16 (sign-off)
+     -
+     - +4.68 (here), +2.18 (sign-off)
+     -
+     -
+     - setup read up to 8 ps better at internal endpoints, 25 ps behind input ports; hold up to 8.2 ps better
+   * - eco-0, first recovery, bands 10 and 27 ps
+     - recovered layout, setup at SS
+     - 46,033 swaps
+     - -122.5 (ECO)
+     -
+     -
+     -
+     -
+     - no swap in a generate block taken back (escaped names); layout discarded
+   * - eco-1, recovery with the names mended
+     - recovered layout, partial sign-off (frozen, slack)
+     - 46,033 swaps, 50 delay cells, 107 fix cells
+     - -4.23 (sign-off, clock gate enables in the ingest)
+     -
+     - +7.41 (sign-off)
+     -
+     - 0
+     - SLVT 14.7%, LVT 14.7%, RVT 70.6%; the gap to the sign-off grew to 17 ps at clock gate enables
+   * - equiv-fix, the fix against the patched RTL
+     - equivalence of the routed netlist of the fix stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - EQUIVALENT in about 2 minutes, after the first decode (shift 14 alone) ran 24 minutes without a verdict
+
+   * - eco-2, recovery with bands of 24 and 34 ps, the hand-off layout
+     - GDS of the recovered layout
+     - 38,914 swaps, 57 delay cells, 107 fix cells (192,617 standard cells)
+     - +3.05 (ECO)
+     -
+     - +12.01 (ECO)
+     -
+     - 0
+     - SLVT 16.8%, LVT 15.6%, RVT 67.7%; outline and pins unchanged
+   * - views-2, hand-off views of eco-2
+     - LEF, Liberty (func at SS, TT, FF, shift at SS, FF), netlist, SPEF, constraints
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion per corner from the views' sessions; ``scan_en`` arcs in the shift views
+   * - signoff-4, whole sign-off of eco-2 (``pucch_rx-recovered``)
+     - not finished at landing, 25 checks passed
+     -
+     - +8.6 ps (sign-off)
+     -
+     - +7.4 ps (sign-off)
+     -
+     - not finished
+     - leakage 3.014 mW at TT, IR drop 1.03% VDD, 0.66% VSS
 
 Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
 ``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``,
-``signoff_third.rst``, ``handoff_views.rst``, ``papr_tables.rst``.
+``signoff_third.rst``, ``handoff_views.rst``, ``papr_tables.rst``, ``planted_faults.rst``, ``mutant_proofs.rst``,
+``recovery.rst``.
