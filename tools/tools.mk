@@ -38,6 +38,21 @@ VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_RCX=$(FLOW_HOME)/platforms/a
 laypnr -exit scripts/views.tcl > $(VIEWS_DIR)/views_$(3)_$(1).log 2>&1
 endef
 
+# the block's own timing at its ports, for the port-arc comparison: $(1) one corner's libraries, $(2) the
+# constraints that the view was written from, $(3) the figures
+define run_port_arcs
+PORT_ARC_ODB=$(HANDOFF_RESULTS)/6_final.odb PORT_ARC_LIBS='$(1) $(MACRO_LIBS)' PORT_ARC_SDC=$(2) \
+PORT_ARC_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PORT_ARC_OUT=$(3) \
+laypnr -threads 4 -exit scripts/port_arcs.tcl > $(3:.tsv=.log) 2>&1
+endef
+
+# the fast view written in a session with both corners loaded, a probe of the comparison: $(1) the view
+define run_two_corner_view
+BAD_ODB=$(HANDOFF_RESULTS)/6_final.odb BAD_SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+BAD_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' BAD_SDC=$(VIEWS_DIR)/view_ff.sdc BAD_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+BAD_OUT=$(1) laypnr -threads 4 -exit tests/port_arcs/two_corner_view.tcl > $(1:.lib=.log) 2>&1
+endef
+
 # the constraints of one mode, written out after reading: $(1) the project's file, $(2) the view
 define run_view_sdc
 VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' VIEW_SDC=$(1) \
