@@ -155,7 +155,44 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESI
   $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
-views: $(VIEWS)
+# each Liberty view's port arcs against the block's own timing of the routed netlist and the hand-off parasitics
+# at that view's corner and mode, in a session of one corner (scripts/port_arcs.tcl, scripts/port_arcs.py)
+PORT_ARC_VIEWS := ss tt ff shift_ss shift_ff
+PORT_ARC_TOLERANCE := 1.0
+PORT_ARC_REPORTS := $(foreach view,$(PORT_ARC_VIEWS),$(VIEWS_DIR)/port_arcs_$(view).txt)
+port_arc_libs = $(if $(filter %ss,$(1)),$(SLOW_LIBS),$(if $(filter %tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
+
+views: $(VIEWS) $(PORT_ARC_REPORTS)
+
+.PHONY: port_arcs port_arcs_bad port_arcs_two_corners
+port_arcs: $(PORT_ARC_REPORTS)
+	@grep -h -E '^(PASS|FAIL) ' $^
+
+$(VIEWS_DIR)/port_arcs_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/port_arcs.tcl scripts/port_arcs.py
+	$(call run_port_arcs,$(call port_arc_libs,$*),$(VIEWS_DIR)/view_$*.sdc,$(VIEWS_DIR)/port_arcs_$*.tsv)
+	python3 scripts/port_arcs.py $< $(VIEWS_DIR)/port_arcs_$*.tsv $(VIEWS_DIR)/port_arcs_$*_compared.tsv \
+	  --tolerance $(PORT_ARC_TOLERANCE) > $@.new || { cat $@.new; mv $@.new $@.fail; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# the comparison on a bad input: the slow view of the closed layout, which the recovery changed, against the
+# hand-off layout's own timing; the target fails unless the comparison does
+PORT_ARC_BAD := $(BUILD)/port_arcs_bad
+port_arcs_bad: $(VIEWS_DIR)/port_arcs_ss.txt
+	$(MAKE) --no-print-directory $(PORT_ARC_BAD)/$(DESIGN)_ss.lib HANDOFF_VARIANT=$(FLOW_VARIANT) VIEWS_DIR=$(PORT_ARC_BAD)
+	if python3 scripts/port_arcs.py $(PORT_ARC_BAD)/$(DESIGN)_ss.lib $(VIEWS_DIR)/port_arcs_ss.tsv \
+	  $(PORT_ARC_BAD)/compared.tsv > $(PORT_ARC_BAD)/outcome.txt; then \
+	  cat $(PORT_ARC_BAD)/outcome.txt; echo "FAIL port_arcs_bad: the closed layout's view passed"; exit 1; fi
+	cat $(PORT_ARC_BAD)/outcome.txt
+	grep -q '^FAIL port_arcs: ' $(PORT_ARC_BAD)/outcome.txt
+	@echo "port_arcs_bad: the comparison fails on the closed layout's view, as it must"
+
+# a probe: the fast view written with both corners loaded and the corner named, against the fast timing
+port_arcs_two_corners: $(VIEWS_DIR)/port_arcs_ff.txt
+	mkdir -p $(PORT_ARC_BAD)
+	$(call run_two_corner_view,$(PORT_ARC_BAD)/two_corners_ff.lib)
+	python3 scripts/port_arcs.py $(PORT_ARC_BAD)/two_corners_ff.lib $(VIEWS_DIR)/port_arcs_ff.tsv \
+	  $(PORT_ARC_BAD)/two_corners_compared.tsv
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
 	mkdir -p $(VIEWS_DIR)
