@@ -151,7 +151,8 @@ $(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
 
 # hand-off views of the hand-off layout; the shift views carry the arcs of scan_en, which case analysis removes from
 # the func views
-VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
+VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v \
+  $(VIEWS_DIR)/$(DESIGN).spef \
   $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
@@ -162,7 +163,14 @@ PORT_ARC_TOLERANCE := 1.0
 PORT_ARC_REPORTS := $(foreach view,$(PORT_ARC_VIEWS),$(VIEWS_DIR)/port_arcs_$(view).txt)
 port_arc_libs = $(if $(filter %ss,$(1)),$(SLOW_LIBS),$(if $(filter %tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
-views: $(VIEWS) $(PORT_ARC_REPORTS)
+views: $(VIEWS) $(PORT_ARC_REPORTS) $(VIEWS_DIR)/manifest.tsv
+
+# each view's file beside it names the commit that built it, with '-dirty' for local changes
+view_commit = for view in $(1); do git describe --always --dirty --abbrev=7 > $$view.commit; done
+
+# size, checksum, session and commit of every view
+$(VIEWS_DIR)/manifest.tsv: $(VIEWS) scripts/views_manifest.py
+	python3 scripts/views_manifest.py $(VIEWS_DIR) $(HANDOFF_RESULTS)/6_final.odb $@
 
 .PHONY: port_arcs port_arcs_bad port_arcs_two_corners
 port_arcs: $(PORT_ARC_REPORTS)
@@ -194,25 +202,38 @@ port_arcs_two_corners: $(VIEWS_DIR)/port_arcs_ff.txt
 	python3 scripts/port_arcs.py $(PORT_ARC_BAD)/two_corners_ff.lib $(VIEWS_DIR)/port_arcs_ff.tsv \
 	  $(PORT_ARC_BAD)/two_corners_compared.tsv
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_ss.lib &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
+SLOW_SESSION_VIEWS := $(foreach view,.lef .v _pg.v .spef _ss.lib,$(VIEWS_DIR)/$(DESIGN)$(view))
+$(SLOW_SESSION_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(call run_views,ss,$(SLOW_LIBS),func,$(FUNC_SDC))
+	$(call view_commit,$(SLOW_SESSION_VIEWS))
 
 $(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,tt,$(TYPICAL_LIBS),func,$(FUNC_SDC))
+	$(call view_commit,$@)
 
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,ff,$(FAST_LIBS),func,$(FUNC_SDC))
+	$(call view_commit,$@)
 
-$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: $(VIEWS_DIR)/$(DESIGN).spef
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,ss,$(SLOW_LIBS),shift,$(SHIFT_SDC))
+	$(call view_commit,$@)
 
-$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef
+$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN).spef scripts/views.tcl
 	$(call run_views,ff,$(FAST_LIBS),shift,$(SHIFT_SDC))
+	$(call view_commit,$@)
+
+# the layout with the kit's cells and macros merged in, as the flow streamed it
+$(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+	$(call view_commit,$@)
 
 # the constraints as the layout reads them, with no file of this machine sourced
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN).spef
 	$(call run_view_sdc,$<,$@)
+	$(call view_commit,$@)
 
 # equivalence of the synthesized and the routed netlist with the RTL
 equiv_synth: $(NETLIST)
@@ -318,7 +339,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: scan_shift four_state
 
-$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
+$(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb ;
 
 scan_shift: $(SCAN_NETLIST)
 	mkdir -p $(GATE_DIR)
@@ -412,7 +433,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_4_fix.odb
 	$(call run_eco,recover,$<,$(ECO_RESULTS)/5_4_fix.spef,$@)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+  $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW_MAKE) do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)

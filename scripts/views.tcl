@@ -63,8 +63,10 @@ if {$mode eq "func"} {
   close $channel
 }
 
-# the abstract, netlist and constraints do not depend on the corner or the mode
+# the abstract and the netlists do not depend on the corner or the mode: the netlist for timing, and the one with
+# supply pins for the top's LVS
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $directory/$design.lef
   write_verilog $directory/$design.v
+  write_verilog -include_pwr_gnd $directory/${design}_pg.v
 }
