@@ -127,12 +127,14 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
        written without it, so a top balanced to the notes would lose 8 to 15 ps of hold.
      - medium
      - One insertion table per corner, measured in the views' session with their constraints and parasitics.
-     - the insertion table of the integration notes, written by the views' own sessions on the recovered layout (run
-       views-2); open: the port-arc comparison of the views with the layout is not written yet
+     - the insertion table of the integration notes, written by the views' own sessions on the recovered layout (runs
+       views-2 and views-3); the port-arc comparison in ``make views`` (run port-arcs-1): every arc of the five views
+       within 1 ps of the block's own timing, and the comparison fails on the closed layout's view
    * - V5
      - The ``func`` views carry no arc on ``scan_en`` (case analysis), so the top cannot time the scan enable of its
        four instances in shift.
      - medium
      - ``shift`` views at SS and FF from ``shift.sdc``.
      - ``make views`` writes ``pucch_rx_shift_ss.lib`` and ``pucch_rx_shift_ff.lib``; on the recovered layout of run
-       eco-2 their ``scan_en`` has setup and hold arcs, which the ``func`` views lack
+       eco-2 their ``scan_en`` has setup and hold arcs, which the ``func`` views lack, and the port-arc comparison
+       finds those arcs within 0.01 ps of the block's shift timing (run port-arcs-1)

@@ -176,32 +176,60 @@ test controller, no compression and no memory test, so the SRAMs must be tested 
 Hand-off views
 --------------
 
-``make final`` builds the layout and its GDS, and ``make views`` writes from the final database:
+``make eco`` builds the recovered layout from the closed one, and ``make views`` writes every view from it: the
+views read the hand-off database through the one make variable ``HANDOFF_VARIANT``, whose default is the recovered
+layout. The views are not kept in the repository; the run record Hand-off views and mutant exclusions, section
+Views of the recovered layout, lists each file with its size, SHA-256, the commit that built it and its session.
 
-.. list-table:: Views
+.. list-table:: Views (``build/views``)
    :header-rows: 1
 
    * - View
      - Content
-   * - LEF
-     - abstract of the block, pins on M5, supply pins on M7, M1 to M7 blocked
-   * - Liberty, SS, TT and FF
-     - timing model of the routed block with its extracted parasitics, mode ``func``
-   * - Verilog
-     - the routed netlist with scan
-   * - SPEF
-     - parasitics of the routed layout
-   * - SDC
-     - the block's constraints for the modes ``func`` and ``shift`` as the routed layout reads them, every port
-       budget tied to the clock pin of a register at the tree's mean arrival
+     - Written by
+   * - ``pucch_rx.gds``
+     - the layout with the kit's cell and macro layouts merged in
+     - the flow's stream of the recovered layout, copied
+   * - ``pucch_rx.lef``
+     - abstract of the block, pins on M5, VDD and VSS as the M7 straps, M1 to M7 blocked
+     - the SS session
+   * - ``pucch_rx.v``
+     - the routed netlist with scan, for timing
+     - the SS session
+   * - ``pucch_rx_pg.v``
+     - the same netlist with VDD and VSS on every cell, for LVS at the top
+     - the SS session
+   * - ``pucch_rx.spef``
+     - parasitics of the routed layout; the kit has one set of RC rules, so this one file serves every corner, as
+       it does in sign-off
+     - the SS session, by extraction
+   * - ``pucch_rx_ss.lib``, ``pucch_rx_tt.lib``, ``pucch_rx_ff.lib``
+     - timing models, mode ``func``
+     - one session a corner
+   * - ``pucch_rx_shift_ss.lib``, ``pucch_rx_shift_ff.lib``
+     - timing models, mode ``shift``, with the setup and hold arcs of ``scan_en``
+     - one session a corner
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints for each mode as the routed layout reads them, every port budget tied to the clock
+       pin of a register at the tree's mean arrival
+     - one session a mode, at SS
 
-The GDS is the flow's final layout with the kit's cell and macro layouts merged in, and ``make check`` prints the
-share of SLVT, LVT and RVT among the placed standard cells (taps, fill and decap left out).
-
-Each Liberty view is written in a session of its own, with only that corner's libraries loaded, so the fast view
-keeps the fast corner's clock-to-output delays. The views are written from the constraints without the board's
-driving cell, which would otherwise enter every arc of the model. The SRAMs' timing in every corner rests on their
+Each Liberty view is written in a session of its own, with only that corner's libraries loaded, so each view keeps
+its own corner's delays, and from the constraints without the board's driving cell, which would otherwise enter
+every arc of the model. The ``func`` views carry no arc on ``scan_en``, which case analysis holds low; the top times
+the scan enable of its instances in shift with the ``shift`` views. The SRAMs' timing in every corner rests on their
 typical data with a 10% derate, so every view's arcs through the macros are estimates.
 
-The views of the current database are those of the block before leakage recovery. The recovery changes the delays,
-so the top must take its final timing from the views of the recovered layout.
+The model gives an output's latest delay as its ``rising_edge`` arc and its earliest as a second ``rising_edge`` arc
+with an ``sdf_cond``; both are cell delays without the block's derates, which the top applies. Its setup and hold
+constraints at the inputs already hold the block's derates.
+
+``make views`` then compares each Liberty view's port arcs with the block's own timing of the same netlist and
+parasitics at that corner and mode (setup and hold at every input, latest and earliest delay at every output, per
+clock). Every arc of all five views lies within 1 ps of the block's timing (largest 0.75 ps, a latest delay at SS),
+and the comparison fails on a view of the closed layout. The run record Hand-off views and mutant exclusions,
+section Port arcs against the block's own timing, gives the figures per view.
+
+Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the
+recovery and then the views; ``make check`` prints the share of SLVT, LVT and RVT among the placed standard cells
+(taps, fill and decap left out).

@@ -52,3 +52,112 @@ mutants-retry, 6 jobs, 230 s). It stopped before drawing any mutant::
             point=0 of 144 (block 0, index 0) got I=11201 Q=12009 expected I=19216 Q=26783
 
 The reading still differs from the RTL, so both exclusions stay with their reasons, which start with 'tool:'.
+
+Views of the recovered layout (run views-3)
+-------------------------------------------
+
+``make views`` at commit 894b3fc, from an empty ``build/views``, wrote every view from the recovered layout of run
+eco-2, read through ``HANDOFF_VARIANT``, in 5 min 26 s: five timing sessions of one corner each (``func`` at SS, TT
+and FF, ``shift`` at SS and FF), two constraint sessions and a copy of the merged GDS. The views are not committed;
+``runs/views_manifest.tsv`` (written by ``scripts/views_manifest.py``, ``make views``) lists each file with its size,
+SHA-256, the commit that built it and its session. In short:
+
+.. code-block:: text
+
+   pucch_rx.gds            305,568,208 bytes  layout, cells and macros merged
+   pucch_rx.lef                 64,235        abstract, pins on M5, VDD and VSS on the M7 straps, M1 to M7 blocked
+   pucch_rx.v               59,237,274        netlist for timing
+   pucch_rx_pg.v            71,797,026        netlist with supply pins, for LVS at the top
+   pucch_rx.spef           250,313,008        parasitics; one file serves every corner, since the kit has one set
+                                              of RC rules, as in sign-off
+   pucch_rx_{ss,tt,ff}.lib  987,007 to 996,201  func timing models
+   pucch_rx_shift_{ss,ff}.lib  992,317 and 995,986  shift timing models, with the arcs of scan_en
+   func.sdc, shift.sdc     188,368 and 188,707  constraints as the layout reads them
+
+The Liberty files have the sizes of those of run views-2, written from the same database before the netlist with
+supply pins and the manifest were added; their contents were not compared, and the clock insertion tables are equal.
+
+Port arcs against the block's own timing (run port-arcs-1)
+----------------------------------------------------------
+
+Sign-off does not judge a block's Liberty against its layout, so ``make views`` compares them itself
+(``scripts/port_arcs.tcl`` and ``scripts/port_arcs.py``). For each view a session with only that corner's libraries
+reads the hand-off database, the hand-off SPEF and the constraints that the view was written from, less their port
+budgets and clock uncertainty. For each clock in turn every port gets a zero input or output delay against that
+clock alone, and the session takes per data edge: at an input, the setup constraint (period less the worst setup
+slack to that clock's registers) and the hold constraint (less the worst hold slack); at an output, the latest and
+the earliest delay from the clock. The inputs are timed with the constraints' derates, as the model's constraints
+are; the outputs without them, as the model's delays are cell delays that the top derates. The script reads the
+matching table point of each arc (zero transition, and the first load point, which is the port net's own
+capacitance) and fails on any difference over 1 ps, on a port or clock that only one side has, and on an unparsed
+file. The model writes an output's earliest delay as a second ``rising_edge`` arc with ``sdf_cond``, and the check
+reads it as such; that reading was seen to hold at every output (largest difference 0.03 ps).
+
+.. list-table:: Largest difference, view less block, per view (run port-arcs-1, in ``make views`` of run views-3)
+   :header-rows: 1
+
+   * - View
+     - Arcs
+     - Setup
+     - Hold
+     - Latest delay
+     - Earliest delay
+   * - func SS
+     - 1,440
+     - +0.01 ps
+     - +0.00 ps
+     - +0.75 ps
+     - -0.02 ps
+   * - func TT
+     - 1,440
+     - +0.01 ps
+     - -0.01 ps
+     - +0.47 ps
+     - -0.01 ps
+   * - func FF
+     - 1,440
+     - +0.01 ps
+     - -0.01 ps
+     - +0.33 ps
+     - +0.01 ps
+   * - shift SS
+     - 1,448
+     - +0.01 ps
+     - -0.00 ps
+     - +0.75 ps
+     - -0.03 ps
+   * - shift FF
+     - 1,448
+     - +0.01 ps
+     - -0.01 ps
+     - +0.33 ps
+     - +0.01 ps
+
+The shift views have eight arcs more: the setup and hold of ``scan_en``, rising and falling, against each clock. ``scan_in[15]`` has its arcs
+against ``aclk`` in every view, as the last chain's flops are on ``aclk``, although the constraints give that port
+its budget against ``clk_core``.
+
+Three other inputs were tried:
+
+- The SS view of the closed layout (``make port_arcs_bad``, which writes it with the same session script) against
+  the recovered layout's timing: the comparison fails, as it must, with 914 of 1,440 arcs off by more than 1 ps
+  (setup down to -78.7 ps at ``s_re_tdata[42]``, latest delay -74.1 ps at ``s_re_tready``), and the target fails
+  unless the comparison does.
+- The FF view written in a session with the SS and FF corners loaded (``make port_arcs_two_corners``,
+  ``tests/port_arcs/two_corner_view.tcl``): the layout tool refuses to write a model in such a session unless the
+  corner is named (``STA-0103 there are several scenes``); with the corner named, the view equals the one-corner
+  view within the same 0.33 ps and passes. The trap of a fast view with slow delays is therefore not reproduced
+  with this version of the tool; the comparison would catch it, as it catches the closed layout's delays.
+- The same session in the open timer (OpenROAD with the DEF and LEF in place of the database, 21 min 34 s at SS):
+  1,434 of 1,440 arcs agree within 1 ps; the setup and hold of ``m_rpt_tready`` and ``m_sym_tready`` differ by 5.3
+  to 7.8 ps (view larger, for example setup of ``m_rpt_tready`` falling 24.62 ps against 16.83 ps). Both ports
+  drive clock gate enables. This was not followed further; it is a difference between the two timers on
+  those paths, not between the view and its own timer, and is listed as open in the README.
+
+Mutant exclusions tried again (run mutants-retry-2)
+---------------------------------------------------
+
+With the sign-off command still at version 1.6d, the two exclusions were again taken out of a scratch copy of the
+recovered configuration and the mutant check run alone (12 jobs, 267 s). It stopped as before, with no mutant on,
+at the same point of ``test=workload`` (job 2, point 0 of 144: got I=11201 Q=12009, expected I=19216 Q=26783). Both
+rows stay, with their reasons.
