@@ -48,6 +48,14 @@ inputs are those of run route-gap-1.
      - the same RTL copy, given as ``RESET_RANDOM_RTL``
      - exit 2, all four runs failed on a ``PARITY_COUNT`` mismatch (reading 1, 1, 3,131,861,568 and
        3,539,940,245 after the first reset, expected 0)
+   * - port-arc comparison of the views (``make port_arcs_bad``)
+     - the SS view of the closed layout, written by the same session script, against the recovered layout's SS
+       timing
+     - exit 1, ``FAIL port_arcs: 914 of 1440 port arcs differ or are missing (tolerance 1.0 ps)``, largest
+       setup difference -78.69 ps at ``s_re_tdata[42]``
+   * - views manifest (``make views``)
+     - views built before each view recorded its commit
+     - exit 1, ``FAIL views_manifest: missing or empty: pucch_rx.gds.commit, ...``
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
