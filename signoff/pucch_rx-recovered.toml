@@ -24,3 +24,10 @@ min = 0.006
 [[goal]]
 figure = "leakage_power_mw"
 max = 3.1
+
+# the bench of the hand-off RTL catches an added Cholesky stage; the patch changes rtl/, so the copy with the fixes
+# of eco/ that this configuration reads is made again
+[[fault]]
+patch = "tests/faults/cholesky_stage.patch"
+build = "make eco_rtl"
+fails = "bench:run/test=workload"

@@ -233,10 +233,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other; transparent while the clock is low, they hold the last bit of the first domain for half a cycle"
 
-[[fault]]
-patch = "tests/faults/cholesky_stage.patch"
-fails = "bench:run/test=workload"
-
 [[mutants.keep]]
 module = "mtx_solve"
 reason = "tool: the Yosys reading of write_data drops the dynamic part-select writes of the weight word (data[32*slot+16 +: 16] and its pair under a clear branch), so every weight and SINR differs with no mutant on; the RTL as written matches the model"
