@@ -6,21 +6,66 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The figures below come from the routed layout of run v4 and the whole sign-off of that layout, run signoff-3,
-except where a section names the recovered layout. The block handed off is the recovered layout of run eco-2: the
-closed layout with the solver's fix, threshold voltage swaps in place and delay cells for hold. Outline, pins, grid
-and clock tree are those of the closed layout. Timing, power and the Vt mix of the recovered layout are given in the
-section Recovered layout; the clock insertion and the views are to be measured again on it.
+The block handed off is the recovered layout of run eco-2: the closed layout of run v4 with the solver's fix,
+threshold voltage swaps in place and delay cells for hold. Outline, pins, grid and clock tree are those of the
+closed layout, as the sign-off's ``[frozen]`` comparison shows. The figures below are those of the recovered layout
+and its whole sign-off, run signoff-6, and of its views (runs views-3 and port-arcs-1), except where a table names
+the closed layout (run v4 and its sign-off, run signoff-3).
 
 Recovered layout
 ----------------
 
 The recovered layout has SLVT on 16.8%, LVT on 15.6% and RVT on 67.7% of its 192,617 standard cells, against 26.4%,
-21.0% and 52.6% closed. The swaps never touch the clock networks, the clock gates or the lockup latch. The block keeps
-at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top reads hold inside a
-block 4 to 6 ps worse than the block alone. Where swapping the launching register did not give that margin, delay
-cells (``HB1xp67_ASAP7_75t_R``, 57 of them: 43 in front of scan inputs and 14 in front of SRAM pins of the RE ring)
-stand in front of the pin. The sign-off figures of the recovered layout (run signoff-4) are in the README's table of targets.
+21.0% and 52.6% closed. The swaps never touch the clock networks, the clock gates or the lockup latch, so the
+insertion delay and skew are those of the closed layout (the sign-off reads 52.5 ps of clock skew and 35.6 ps of
+port skew on both). Leakage at TT is 3.014 mW for one instance and 12.06 mW for the four instances of the SoC, against
+3.196 mW and 12.78 mW closed; the Hubeite-PUCCH Vt report gives the split per unit and the estimate at SS. Where
+swapping the launching register did not give the hold margin below, delay cells (``HB1xp67_ASAP7_75t_R``, 57 of
+them: 43 in front of scan inputs and 14 in front of SRAM pins of the RE ring) stand in front of the pin, placed in
+the rows by a scripted round that moved no other cell.
+
+Timing margins
+--------------
+
+The block keeps at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top reads
+hold inside a block 4 to 6 ps worse than the block alone; the recovered configuration holds this as a goal. The
+worst margins of the sign-off (run signoff-6), split by where the path starts and ends:
+
+.. list-table:: Worst setup and hold slack in ps, ``func`` (``shift`` has the same hold and over 2 ns of setup)
+   :header-rows: 1
+
+   * - Corner
+     - setup inside
+     - setup from inputs
+     - setup to outputs
+     - hold inside
+     - hold from inputs
+     - hold to outputs
+   * - SS
+     - +9.3
+     - +8.6
+     - +78.4
+     - +18.5
+     - +47.2
+     - +107.4
+   * - TT
+     - +141.0
+     - +119.5
+     - +169.1
+     - +17.2
+     - +22.2
+     - +75.7
+   * - FF
+     - +198.6
+     - +181.4
+     - +215.3
+     - +7.4
+     - +10.2
+     - +52.7
+
+Inputs and outputs are timed against the port budgets of the next section. The worst setup path of the block at SS
+starts at ``s_re_tdata[46]`` (+8.6 ps with its 300 ps input delay), and the worst hold path at FF ends at a data pin
+of an RE ring SRAM (+7.4 ps). ``scripts/port_margins.py`` reads these from a sign-off run's timing tables.
 
 Outline and abutment
 --------------------
@@ -65,15 +110,15 @@ straps running east to west in VDD and VSS pairs every 21.6 um, VDD centred 5.4 
 south edge, with a V7 array wherever an M8 strap crosses an M7 strap of its own net. If the top's M8 pitch or
 position differs, the block's drop must be measured again with the top's real landing points.
 
-.. list-table:: Power and drop (run signoff-3, typical corner, workload activity)
+.. list-table:: Power and drop (run signoff-6, typical corner, workload activity)
    :header-rows: 1
 
    * - Item
      - Value
    * - total power on the workload
-     - 200.3 mW, of which 45 mW are the SRAMs' stated powers
+     - 199.3 mW, of which 127.8 mW in the 20 SRAMs as the power check counts them, and 3.014 mW leakage
    * - static drop on VDD from the M7 straps
-     - 1.04%
+     - 1.03% (7.2 mV)
    * - static drop on VSS from the M7 straps
      - 0.66%
 
@@ -95,7 +140,7 @@ the views and this table agree. Each range runs from the earliest arrival (with 
 latest (with the late derate of 1.05) over the sinks of the group, and the file
 ``build/views/clock_insertion_CORNER.txt`` holds it.
 
-.. list-table:: Insertion delay of the block's trees, recovered layout (run eco-2, views of run views-2)
+.. list-table:: Insertion delay of the block's trees, recovered layout (run eco-2, views of runs views-2 and views-3)
    :header-rows: 1
 
    * - Sinks

@@ -5,8 +5,8 @@ The block closes with LVT as its base Vt and SLVT where paths need it, and is th
 threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's
 leakage budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the
 placed standard cells, taps, fill and decap left out. The closed layout is that of run v4, the recovered one that of
-run eco-2, and the sign-off figures come from runs signoff-3 and signoff-4. The counts are those of
-``scripts/vt_mix.py`` on each final DEF.
+run eco-2, and the sign-off figures come from runs signoff-3 (closed) and signoff-6 (recovered). The counts are those
+of ``scripts/vt_mix.py`` on each final DEF.
 
 Mix
 ---
@@ -46,8 +46,9 @@ The cell counts are those of the recovered layout. The resets' 12 cells are left
 Leakage
 -------
 
-At TT the sign-off's power check gives 3.196 mW for one instance of the closed layout and 3.014 mW for the
-recovered one. The figures below are the recovery's own report (``make eco_report``: ``report_power`` in ``func`` on
+At TT the sign-off's power check gives 3.196 mW for one instance of the closed layout (12.78 mW for the SoC's four)
+and 3.014 mW for the recovered one (12.06 mW for four), 5.7% less; the recovered configuration holds it under 3.1 mW
+as a goal, which passed. The figures below are the recovery's own report (``make eco_report``: ``report_power`` in ``func`` on
 parasitics extracted from each final layout), split into the standard cells and the 20 SRAMs. The fakeram Liberty
 has one leakage figure for every corner, so the SRAMs' share is the same at TT and SS and the SS figures are
 estimates.
@@ -67,7 +68,7 @@ Setup slack at SS
 -----------------
 
 Endpoints per unit in ``func`` at SS by setup slack in ps, as the recovery's timer reads them, which is a few ps
-pessimistic against the sign-off on most endpoints (``runs/recovery.rst``, section Bands):
+pessimistic against the sign-off on most endpoints (run record Leakage recovery and the solver's fix, section Bands):
 
 .. list-table:: Endpoints under 10, 10 to 20, 20 to 50, 50 to 100 and 100 to 200 ps
    :header-rows: 1
