@@ -133,9 +133,9 @@ reads it as such; that reading was seen to hold at every output (largest differe
      - +0.33 ps
      - +0.01 ps
 
-The shift views have eight arcs more: the setup and hold of ``scan_en``, rising and falling, against each clock. ``scan_in[15]`` has its arcs
-against ``aclk`` in every view, as the last chain's flops are on ``aclk``, although the constraints give that port
-its budget against ``clk_core``.
+The shift views have eight arcs more: the setup and hold of ``scan_en``, rising and falling, against each clock.
+``scan_in[15]`` has its arcs against ``aclk`` in every view, as the last chain's flops are on ``aclk``, although the
+constraints give that port its budget against ``clk_core``.
 
 Three other inputs were tried:
 

@@ -43,6 +43,7 @@ def main():
         print(__doc__)
         sys.exit(2)
     directory, database, out = sys.argv[1:]
+    database = os.path.relpath(database)
     rows = []
     missing = []
     commits = set()
