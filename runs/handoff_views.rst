@@ -148,11 +148,15 @@ Three other inputs were tried:
   corner is named (``STA-0103 there are several scenes``); with the corner named, the view equals the one-corner
   view within the same 0.33 ps and passes. The trap of a fast view with slow delays is therefore not reproduced
   with this version of the tool; the comparison would catch it, as it catches the closed layout's delays.
-- The same session in the open timer (OpenROAD with the DEF and LEF in place of the database, 21 min 34 s at SS):
-  1,434 of 1,440 arcs agree within 1 ps; the setup and hold of ``m_rpt_tready`` and ``m_sym_tready`` differ by 5.3
-  to 7.8 ps (view larger, for example setup of ``m_rpt_tready`` falling 24.62 ps against 16.83 ps). Both ports
-  drive clock gate enables. This was not followed further; it is a difference between the two timers on
-  those paths, not between the view and its own timer, and is listed as open in the README.
+- The same session in the open timer (OpenROAD, the timer that the sign-off's timing checks also run, with the DEF
+  and LEF in place of the database, 21 min 34 s at SS): 1,434 of 1,440 arcs agree within 1 ps; the setup and hold
+  of ``m_rpt_tready`` and ``m_sym_tready`` differ by 5.3 to 7.8 ps, the view's constraint larger in each (for example
+  setup of ``m_rpt_tready`` falling 24.62 ps against 16.83 ps, hold 169.45 ps against 163.78 ps). The two timers'
+  reports of the worst path from ``m_rpt_tready`` differ in one cell only: the same ``OA332x1_ASAP7_75t_R`` arc, at
+  the same input slew and load, takes 77.27 ps in the layout tool's timer and 71.13 ps in the open timer; the paths
+  from ``m_sym_tready`` pass ``OA331x1_ASAP7_75t_R`` cells. The views are therefore the more pessimistic of the two
+  at these ports, for setup and for hold. The difference between the timers' readings of these cells was not
+  followed further, and is listed as open in the README.
 
 Mutant exclusions tried again (run mutants-retry-2)
 ---------------------------------------------------
