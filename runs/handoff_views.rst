@@ -77,6 +77,10 @@ SHA-256, the commit that built it and its session. In short:
 The Liberty files have the sizes of those of run views-2, written from the same database before the netlist with
 supply pins and the manifest were added; their contents were not compared, and the clock insertion tables are equal.
 
+The same views were built again in run signoff-6, by ``make signoff`` in a clean clone of commit 2b8d40b with an
+empty build folder. Every view is byte for byte the same as here but the GDS, whose only differing records are the
+dates in its library header and in 302 structure headers; the clone's port-arc comparison gave the same figures.
+
 Port arcs against the block's own timing (run port-arcs-1)
 ----------------------------------------------------------
 
