@@ -14,3 +14,18 @@ pucch_rx,setup_slack_ns,0.009161
 pucch_rx,synth_cells,164735
 pucch_rx,timed_endpoints,181326
 pucch_rx,wire_length_um,1.44248e+06
+pucch_rx-recovered,bench_cycles_per_vector,4
+pucch_rx-recovered,bench_cycles_per_vector_prb16,3.98
+pucch_rx-recovered,bench_cycles_per_vector_prb4,3.99
+pucch_rx-recovered,cell_area_um2,29912
+pucch_rx-recovered,core_area_um2,126780
+pucch_rx-recovered,die_area_um2,126780
+pucch_rx-recovered,excepted_endpoints,0
+pucch_rx-recovered,exceptions,1
+pucch_rx-recovered,hold_slack_ns,0.007409
+pucch_rx-recovered,period_ns,0.678168
+pucch_rx-recovered,power_mw,199.265
+pucch_rx-recovered,setup_slack_ns,0.008582
+pucch_rx-recovered,synth_cells,164248
+pucch_rx-recovered,timed_endpoints,181326
+pucch_rx-recovered,wire_length_um,1.44328e+06
