@@ -104,7 +104,7 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
      - The recovery takes back every swap that raises a pin over the repair's slew target (256 ps) or a capacitance
        limit, timed in both modes at SS and FF on the layout's parasitics.
      - the recovery's own check after every pass (``make eco``); the recovered sign-off's electrical check in both
-       modes
+       modes (run signoff-6, 13 of 13 items passed)
    * - V2
      - The closed block keeps 2.2 ps of hold at FF, less than the 4 to 6 ps that flat timing at the top takes from
        hold inside a block, and nothing held a margin.
@@ -112,7 +112,7 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
      - A goal of 6 ps on the sign-off's hold figure in the recovered configuration. The recovery aims at 12 ps at
        registers and 14.5 ps at SRAM pins as it reads them, from its difference to the sign-off (``make eco_band``),
        with delay cells where swaps of the launching register do not give it.
-     - the recovered sign-off's goals and timing
+     - the recovered sign-off's goals and timing (run signoff-6: hold +7.4 ps at FF in both modes, goal passed)
    * - V3
      - The views, view constraints, clock reports, Vt count and the configuration's files all named the closed
        database, so after the ECO ``make views`` would rebuild nothing and ship the closed block's views.
@@ -121,7 +121,9 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
        views, clock reports, Vt count and ``make check`` read it. The closed layout appears only as the start of the
        recovery and of the ``[frozen]`` comparison.
      - ``make check`` and ``make views`` on the recovered layout of run eco-2 (route, clock and Vt checks passed, views
-       rebuilt with the recovered clock-to-output, ``runs/recovery.rst``)
+       rebuilt with the recovered clock-to-output; run record Leakage recovery and the solver's fix), run views-3 with
+       its manifest, and ``make signoff`` from a clean clone (run signoff-6), which built the views of the recovered
+       layout before its sign-off
    * - V4
      - The integration notes gave ``clk_core`` insertion with the driving cell of ``func.sdc`` and the views were
        written without it, so a top balanced to the notes would lose 8 to 15 ps of hold.

@@ -290,7 +290,6 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - EQUIVALENT in about 2 minutes, after the first decode (shift 14 alone) ran 24 minutes without a verdict
-
    * - eco-2, recovery with bands of 24 and 34 ps, the hand-off layout
      - GDS of the recovered layout
      - 38,914 swaps, 57 delay cells, 107 fix cells (192,617 standard cells)
@@ -310,7 +309,7 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - clock insertion per corner from the views' sessions; ``scan_en`` arcs in the shift views
    * - signoff-4, whole sign-off of eco-2 (``pucch_rx-recovered``)
-     - not finished at landing, 25 checks passed
+     - ended by the stop after 26 checks had passed, no verdict
      -
      - +8.6 ps (sign-off)
      -
@@ -318,8 +317,64 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - not finished
      - leakage 3.014 mW at TT, IR drop 1.03% VDD, 0.66% VSS
+   * - mutants-retry-2, the two mutant exclusions taken out (sign-off 1.6d)
+     - mutant check alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - stops with no mutant on, as before; both exclusions stay
+   * - signoff-5, whole sign-off of eco-2 at 01487b7
+     - SIGNOFF FAIL: 29 checks passed, faults failed
+     - 164,248 synthesized
+     - +8.6 ps (sign-off)
+     -
+     - +7.4 ps (sign-off)
+     -
+     - 0
+     - the planted fault patched ``rtl/`` while the configuration reads the patched copy; leakage 3.014 mW
+   * - faults-probe, the fault with ``make eco_rtl`` as its build
+     - fault check alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - caught, 306 s
+   * - views-3, views of eco-2 at 894b3fc
+     - GDS, LEF, both netlists, SPEF, Liberty (func SS, TT, FF, shift SS, FF), constraints
+     -
+     -
+     -
+     -
+     -
+     -
+     - manifest with size, SHA-256 and commit of each view
+   * - port-arcs-1, the views' port arcs against the block's timing
+     - five views
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1,440 or 1,448 arcs a view, largest difference 0.75 ps; the closed layout's view fails (914 arcs off)
+   * - signoff-6, ``make signoff`` in a clean clone of 2b8d40b, empty build folder
+     - SIGNOFF PASS, recorded
+     - 164,248 synthesized, 192,617 placed
+     - +8.6 ps (sign-off)
+     -
+     - +7.4 ps (sign-off)
+     -
+     - 0
+     - SLVT 16.8%, RVT 67.7%; leakage 3.014 mW at TT; the layouts equal those of the working build
 
-Records: ``first_layout.rst``, ``route_gap.rst``, ``own_checks.rst``, ``clock_route.rst``, ``signoff_first.rst``,
-``integration.rst``, ``scan_enable.rst``, ``signoff_second.rst``, ``rtl_reading.rst``,
-``signoff_third.rst``, ``handoff_views.rst``, ``papr_tables.rst``, ``planted_faults.rst``, ``mutant_proofs.rst``,
-``recovery.rst``.
+The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
+clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
+buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
+Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
+Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
+fix.

@@ -1,33 +1,32 @@
 Leakage recovery and the solver's fix
 =====================================
 
-Runs eco-band, eco-1, eco-2 and signoff-4 (commits listed below). The closed layout of run v4 is the start. It is rebuilt by
-make from the frozen RTL and scripts, and the recovered layout is built on it by ``make eco`` in two stages of its
-own, each with a database in ``build/flow/results/asap7/pucch_rx/recovered``: ``5_4_fix.odb`` (the solver's fix)
-and ``6_1_fill.odb`` (swaps and delay cells), from which the stock flow's final report and GDS merge write
-``6_final.*``.
+Runs eco-band, eco-1, eco-2 and signoff-4 to signoff-6 (commits listed below). The closed layout of run v4 is the
+start. It is rebuilt by make from the frozen RTL and scripts, and the recovered layout is built on it by ``make eco``
+in two stages of its own, each with a database in ``build/flow/results/asap7/pucch_rx/recovered``: ``5_4_fix.odb``
+(the solver's fix) and ``6_1_fill.odb`` (swaps and delay cells), from which the stock flow's final report and GDS
+merge write ``6_final.*``.
 
 A fault found before the recovery
 ---------------------------------
 
-A planted-fault run of the bench (``runs/planted_faults.rst``) left the solver with a resource whose estimate has
-its largest component at 1 in magnitude. The normalization shift is then 14, the largest the specification allows,
-and the closed RTL sums ``5'd18 + 5'(shift)`` in five bits, which wraps to 0. The forward right-hand side is loaded
-32 places too low, so every weight and symbol of the PRB comes out 0 where the model gives full scale. The new bench
-run ``test=weak`` shows it (142 of 144 points differ in one job, 192 of 192 in the other). The closed RTL stays as
-frozen, so the fix is a patch in ``eco/`` that widens the sum to six bits, applied by make to a copy of the RTL that
-the recovered configuration reads, and made in the layout by ``flow/eco/fix.tcl``: 96 gates in front of
-``init_re`` and ``init_im`` (bits 47 to 32 take bits 15 to 0 of the next value, bits 31 to 0 are cleared, while
-``forward_b`` is set and ``shift`` is 14 or more), the decode of that condition, its inverse and eight select
+A planted-fault run of the bench (the run record Planted faults in the solver and ingest) left the solver with a
+resource whose estimate has its largest component at 1 in magnitude. The normalization shift is then 14, the largest
+the specification allows, and the closed RTL sums ``5'd18 + 5'(shift)`` in five bits, which wraps to 0. The forward
+right-hand side is loaded 32 places too low, so every weight and symbol of the PRB comes out 0 where the model gives
+full scale. The new bench run ``test=weak`` shows it (142 of 144 points differ in one job, 192 of 192 in the other).
+The closed RTL stays as frozen, so the fix is a patch in ``eco/`` that widens the sum to six bits, applied by make to
+a copy of the RTL that the recovered configuration reads, and made in the layout by ``flow/eco/fix.tcl``: 96 gates in
+front of ``init_re`` and ``init_im`` (bits 47 to 32 take bits 15 to 0 of the next value, bits 31 to 0 are cleared,
+while ``forward_b`` is set and ``shift`` is 14 or more), the decode of that condition, its inverse and eight select
 buffers, 106 cells in all. A first version decoded ``shift`` at 14 alone. ``shift`` never reaches 15, but from a free
-start state it can hold 15, where the widened sum differs from the wrapped one, and the equivalence search ran
-for 24 minutes without a verdict before it was stopped. Decoding 14 and 15 alike matches the widened sum at every
-value.
-With AND2x2 and AO22x1 in RVT the top bits of ``init_re`` missed setup by 15 ps at SS, so the gates are SLVT. A
-weak decode (an RVT NOR4 and one RVT inverter driving the select buffers across the solver) took the select path to
--17.7 ps in a first run of the recovery, so the decode drives only two SLVT inverters beside it, and the select
-buffers are SLVT too. The worst setup slack as the ECO reads it went from 4.38 ps to 3.99 ps with the fix. ``test=weak`` passes on the patched copy, on the
-simulator and in the sign-off's bench.
+start state it can hold 15, where the widened sum differs from the wrapped one, and the equivalence search ran for 24
+minutes without a verdict before it was stopped. Decoding 14 and 15 alike matches the widened sum at every value.
+With AND2x2 and AO22x1 in RVT the top bits of ``init_re`` missed setup by 15 ps at SS, so the gates are SLVT. A weak
+decode (an RVT NOR4 and one RVT inverter driving the select buffers across the solver) took the select path to -17.7
+ps in a first run of the recovery, so the decode drives only two SLVT inverters beside it, and the select buffers are
+SLVT too. The worst setup slack as the ECO reads it went from 4.38 ps to 3.99 ps with the fix. ``test=weak`` passes
+on the patched copy, on the simulator and in the sign-off's bench.
 
 Bands (run eco-band)
 --------------------
@@ -152,7 +151,7 @@ Before and after
 
    * - figure
      - closed (v4, signoff-3)
-     - recovered (eco-2, signoff-4)
+     - recovered (eco-2, signoff-6)
    * - SLVT, LVT, RVT of the standard cells (``scripts/vt_mix.py``)
      - 26.4%, 21.0%, 52.6% of 192,453
      - 16.8%, 15.6%, 67.7% of 192,617
@@ -176,7 +175,9 @@ Before and after
      - 107 for the fix, 57 delay cells (43 at scan inputs, 14 at SRAM pins)
    * - cells swapped
      -
-     - 38,914 (9,900 SLVT to LVT, 8,714 SLVT to RVT, 20,300 LVT to RVT)
+     - 38,914 swaps by the ECO's count (9,900 SLVT to LVT, 8,714 SLVT to RVT, 20,300 LVT to RVT); the sign-off's
+       ``[frozen]`` comparison counts 38,843 cells resized; the difference of 71 was not traced (a cell swapped
+       in two passes would count twice in the first figure and once in the second)
 
 The leakage at SS is the ECO's own report (``scripts/eco_report.tcl``: ``report_power`` at the slow corner in
 ``func`` on the final layout's extracted parasitics, leakage summed over the sequential, combinational, clock and
@@ -194,58 +195,108 @@ layout: the largest clock-to-output of ``s_re_tready`` went from 481.6 to 549.7 
 master of no known flavour, as the DEF ``tests/cases/vt_mix_unknown_master.def`` shows (``FAIL vt_mix: 1 cells of
 masters with no flavour, first u_b.z (INVx1_ASAP7_75t_Q)``, exit 1).
 
-Sign-off (run signoff-4)
-------------------------
+Sign-off (runs signoff-4 to signoff-6)
+--------------------------------------
 
-``signoff run signoff/pucch_rx-recovered.toml --record -j 3`` on the layout of run eco-2 (commit 2993ce7 for the
-layout scripts), started at 17:50 beside the prerequisites of ``make signoff`` (check, views, scan shift and
-four-state, all passed). The run was still going when this work landed, and a stop ends it, so it has no verdict
-and wrote no record. By then 26 checks had passed and none had failed:
+Run signoff-4 (``signoff run signoff/pucch_rx-recovered.toml --record -j 3``, on the layout of run eco-2, started
+at 17:50 beside the ECO, CI and views runs) had passed 26 checks and failed none when the work of that day landed;
+the stop ended it before DRC, routing, mutants, goals, faults and the record, so it has no verdict and wrote no
+record.
 
-.. code-block:: text
-
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  size         2 of 2 items passed, 59 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 119 s
-   PASS  structure    7 of 7 items passed, 160 s
-   PASS  design       14 of 14 items passed, 247 s
-   PASS  grid         7 of 7 items passed, 249 s
-   PASS  frozen       8 of 8 items passed, 750 s
-   PASS  equiv        6 of 6 items passed, 1630 s
-   PASS  crossings    4 of 4 items passed, 1866 s
-   PASS  electrical   13 of 13 items passed, 2127 s
-   PASS  parasitics   3 of 3 items passed, 2130 s
-   PASS  slack        36 of 36 items passed, 2143 s
-   PASS  corners      11 of 11 items passed, 2144 s
-   PASS  lvs          7 of 7 items passed, 2218 s
-   PASS  coverage     3 of 3 items passed, 2852 s
-   PASS  power        4 of 4 items passed, 3355 s
-   PASS  bench        16 of 16 items passed, 4228 s
-   PASS  macros       15 of 15 items passed, 4717 s
-   PASS  ir           2 of 2 items passed, 4780 s
-   PASS  rtl          7 of 7 items passed, 6681 s
-   PASS  gatesim      24 of 24 items passed, 7194 s
-   PASS  exceptions   3 of 3 items passed, 8672 s
-   PASS  constrained  19 of 19 items passed, 8673 s
-   PASS  clocks       16 of 16 items passed, 8674 s
-   PASS  sdc          21 of 21 items passed, 8675 s
-   PASS  routing      6 of 6 items passed, 9554 s
-
-Still running: ``drc`` (131 of 267 windows done at 20:28, slowed by the ECO, CI and views runs beside it), ``routing``,
-``mutants``, ``goals``, ``faults`` and ``record``. The hold goal of 6 ps is met by the timing figures (+7.4 ps at FF
-in both modes), and the leakage goal of 3.1 mW by the power check's instance table (3.014 mW at TT), but the goals
-check itself had not run. The recovered configuration is therefore not signed off yet.
-
-Timing of the run (``timing/MODE/CORNER/sta.tsv``):
+Run signoff-5 (``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit 01487b7, in the working build, 21:33 to
+23:15) ran every check. It ended in SIGNOFF FAIL with 29 checks passed and one failed:
 
 .. code-block:: text
 
-   func  SS  setup +8.6 ps    hold +18.5 ps
-   func  TT  setup +119.5 ps  hold +17.2 ps
-   func  FF  setup +181.4 ps  hold +7.4 ps
-   shift SS  setup +2030.7 ps hold +18.5 ps
-   shift FF  setup +2365.7 ps hold +7.4 ps
+   FAIL  faults       0 of 1 items passed, 320 s
+           fail cholesky_stage: no item of bench:run/test=workload went from pass to fail
 
-Against eco-1, whose partial sign-off read -4.23 ps, the clock gate enables of the ingest now meet setup.
+The configuration's one planted fault patches ``rtl/rsqrt.sv``, but the recovered configuration reads the copy of
+the RTL with the fixes of ``eco/`` that make writes to ``build/eco/rtl``, so the patch never reached the bench. The
+fault of the recovered configuration now names ``make eco_rtl`` as its build, which makes that copy again from the
+patched RTL (the closed configuration keeps the fault as it was). The fault check alone then passed (run
+faults-probe, ``--only faults``, 306 s). Every other check of signoff-5 passed, with the figures of the table below.
+
+Run signoff-6 is the sign-off of the recovered layout: ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean
+clone of commit 2b8d40b with an empty build folder, one invocation that built synthesis, the closed layout, the
+fix, the recovery, the views with their port-arc comparison, the checks, the scan shift and four-state simulations,
+and then ran the whole sign-off with ``--record``.
+
+It ended in SIGNOFF PASS (167 min in all, the sign-off itself from 00:08):
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_rx-recovered: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its figures equal those of signoff-5 as far as both runs print them, and ``runs/signoff.csv`` holds them under
+``pucch_rx-recovered``. The built views equal those of run views-3 (the run record Hand-off views and mutant
+exclusions).
+
+.. list-table:: Timing of the recovered layout by mode and corner, against the closed layout (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, closed (signoff-3)
+     - setup, recovered
+     - hold, closed (signoff-3)
+     - hold, recovered
+   * - func, SS
+     - +9.2
+     - +8.6
+     - +17.5
+     - +18.5
+   * - func, TT
+     - +123.3
+     - +119.5
+     - +15.2
+     - +17.2
+   * - func, FF
+     - +182.6
+     - +181.4
+     - +2.2
+     - +7.4
+   * - shift, SS
+     - +2044.0
+     - +2030.7
+     - +17.5
+     - +18.5
+   * - shift, TT
+     - +2334.5
+     - +2334.5
+     - +15.2
+     - +17.2
+   * - shift, FF
+     - +2365.7
+     - +2365.7
+     - +2.2
+     - +7.4
+
+The worst setup path at SS runs from the input ``s_re_tdata[46]`` to its pin register in ingest (+8.6 ps against
+its 300 ps budget); inside the block the worst is +9.3 ps. The worst hold path at FF ends at ``wd_in[38]`` of an
+RE ring SRAM (+7.4 ps). ``scripts/port_margins.py`` splits the margins by class:
+
+.. code-block:: text
+
+   mode   corner  setup: inside  from inputs  to outputs   hold: inside  from inputs  to outputs (ps)
+   func   SS              +9.3         +8.6       +78.4           +18.5        +47.2      +107.4
+   func   TT            +141.0       +119.5      +169.1           +17.2        +22.2       +75.7
+   func   FF            +198.6       +181.4      +215.3            +7.4        +10.2       +52.7
+   shift  SS           +2278.3      +2030.7     +3670.3           +18.5        +47.2      +107.4
+   shift  TT           +2334.5      +2639.3     +3760.9           +17.2        +22.2       +75.7
+   shift  FF           +2365.7      +2988.3     +3807.2            +7.4        +10.2       +52.7
+
+The goals check passed all four goals: hold at FF at least 6 ps (+7.4 ps) and leakage at TT at most 3.1 mW (3.014 mW)
+of the recovered configuration, and the locked goals on the die area (126,780 um2, at most 126,781) and on throughput
+(4 cycles per vector, at most 4). The ``[frozen]`` comparison with the closed layout passed with no change to ports,
+pins, pin order, outline, placement, clock tree or logic, beyond the 96 changes of logic that its listed exception
+allows (the solver's ``init_re`` and ``init_im``); it counted 164 cells added (107 for the fix and 57 delay cells),
+38,843 resized and 355 nets routed anew. The mutant check kept 85% of the control mutants caught (17 of 20; survivors
+97, 99 and 104, as listed), and the rtl check notes that 2,095 of 107,175 compare points rest on 20,000 random cycles
+rather than a proof, as on the closed layout.
+
+Other figures of the run: total power 199.3 mW on the workload at TT (closed 200.3 mW), of which 127.8 mW are in the
+20 SRAMs as the power check counts them (the same on the closed layout); leakage 3.014 mW; IR drop 1.03% on VDD (7.2
+mV) and 0.66% on VSS; clock skew 52.5 ps and port skew 35.6 ps as the sign-off reads them, equal to the closed
+layout's; 164,248 synthesized cells of the patched RTL (164,735 for the closed RTL); DRC clean on the 267 of the
+die's 1,334 windows that the sign-off draws (192,909 markers in 13 rules that stock blocks break too, which the
+sign-off does not judge).
