@@ -222,15 +222,15 @@ clone of commit 2b8d40b with an empty build folder, one invocation that built sy
 fix, the recovery, the views with their port-arc comparison, the checks, the scan shift and four-state simulations,
 and then ran the whole sign-off with ``--record``.
 
-It ended in SIGNOFF PASS (167 min in all, the sign-off itself from 00:08):
+It ended in SIGNOFF PASS after 167 min, about 45 of them building and 122 in the sign-off, beside a CI run:
 
 .. code-block:: text
 
    SIGNOFF PASS pucch_rx-recovered: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Its figures equal those of signoff-5 as far as both runs print them, and ``runs/signoff.csv`` holds them under
-``pucch_rx-recovered``. The built views equal those of run views-3 (the run record Hand-off views and mutant
-exclusions).
+``pucch_rx-recovered``. The built layouts equal those of the working build, and the views those of run views-3 but for the
+dates in the GDS headers (the run record Hand-off views and mutant exclusions).
 
 .. list-table:: Timing of the recovered layout by mode and corner, against the closed layout (ps)
    :header-rows: 1
