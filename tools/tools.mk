@@ -46,6 +46,13 @@ PORT_ARC_SPEF=$(VIEWS_DIR)/$(DESIGN).spef PORT_ARC_OUT=$(3) \
 laypnr -threads 4 -exit scripts/port_arcs.tcl > $(3:.tsv=.log) 2>&1
 endef
 
+# one cell's delay calculation in the layout tool's timer: $(1) the session's settings, $(2) its log; the
+# summary keeps the cell's line of the path and the term that the timer adds where inputs of one cell share a net
+define run_port_timers
+$(1) TIMER_ODB=$(HANDOFF_RESULTS)/6_final.odb laypnr -threads 4 -exit scripts/port_timers.tcl > $(2) 2>&1
+grep -E '^port_timers: |$(PORT_TIMERS_CELL)/|Inputs that switch together|^[AB]?[0-9A-Z]* [v^] -> ' $(2) > $(2:.log=.txt)
+endef
+
 # the fast view written in a session with both corners loaded, a probe of the comparison: $(1) the view
 define run_two_corner_view
 BAD_ODB=$(HANDOFF_RESULTS)/6_final.odb BAD_SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
