@@ -275,6 +275,13 @@ clock). Every arc of all five views lies within 1 ps of the block's timing (larg
 and the comparison fails on a view of the closed layout. The run record Hand-off views and mutant exclusions,
 section Port arcs against the block's own timing, gives the figures per view.
 
+The views are written by the layout tool's timer, which adds a delay where two inputs of one cell lie on one net
+and so switch together; the open timer that the sign-off's timing runs has no such term. At ``m_rpt_tready`` and
+``m_sym_tready`` this makes the views' setup and hold constraints 5.3 to 7.8 ps larger than the open timer reads
+them (run port-timers-1 traced 5.85 ps of it to one ``OA332x1``), so the views are the more pessimistic there. A
+top that times these instances flat in the open timer will read those two ports' paths that much more optimistic
+than the views do.
+
 Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the
 recovery and then the views; ``make check`` prints the share of SLVT, LVT and RVT among the placed standard cells
 (taps, fill and decap left out).

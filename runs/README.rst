@@ -371,6 +371,25 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - SLVT 16.8%, RVT 67.7%; leakage 3.014 mW at TT; the layouts equal those of the working build
+   * - mutants-retry-3, the two mutant exclusions taken out again (sign-off 1.6d)
+     - mutant check alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - stops with no mutant on, as before; both exclusions stay
+   * - port-timers-1, one cell of the path from ``m_rpt_tready`` in both timers at SS
+     - probe (``make port_timers``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - same table value, 66.84 ps; the layout tool's timer adds 5.85 ps for two inputs on one net, the open timer
+       nothing
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port

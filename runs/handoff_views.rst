@@ -159,8 +159,39 @@ Three other inputs were tried:
   reports of the worst path from ``m_rpt_tready`` differ in one cell only: the same ``OA332x1_ASAP7_75t_R`` arc, at
   the same input slew and load, takes 77.27 ps in the layout tool's timer and 71.13 ps in the open timer; the paths
   from ``m_sym_tready`` pass ``OA331x1_ASAP7_75t_R`` cells. The views are therefore the more pessimistic of the two
-  at these ports, for setup and for hold. The difference between the timers' readings of these cells was not
-  followed further, and is listed as open in the README.
+  at these ports, for setup and for hold. The cause is traced in run port-timers-1 below.
+
+The two timers at the ready ports (run port-timers-1)
+-----------------------------------------------------
+
+``make port_timers`` (``scripts/port_timers.tcl``, at commit 224e192 on the working build of the recovered
+layout, about 4 min for both sessions) reads the worst setup path from ``m_rpt_tready`` at SS in the layout tool's
+timer, from the database, and in the open timer, from the DEF, with the SS view's constraints and the hand-off
+SPEF, and prints the delay calculation of the arcs from ``A1`` and ``B1`` of ``u_rpt_out._0710_``
+(``OA332x1_ASAP7_75t_R``). Both timers take the same input slew (45.81 ps), the same effective load (0.595 fF)
+and the same table value for the falling arc from ``A1``, 66.84 ps. The layout tool's timer then adds 5.85 ps
+because ``A1`` and ``B1`` of this cell lie on one net (``u_rpt_out._0052_``, driven by ``u_rpt_out._0418_``) and
+so switch together; with the 5% late derate, 72.69 ps becomes the 76.33 ps of its path, against 70.19 ps in the
+open timer, which has no such term. On this cell's arcs from ``A1`` and ``B1`` the term is 5.8 to 8.6 ps at SS.
+That is the whole 6.14 ps by which the two timers' paths differ at this cell, and 6.14 of the 6.50 ps by which
+the port's setup for a rising edge differs (run port-arcs-1's open-timer session). For a falling edge at the port
+the cell's output rises; the term on the rising arc from ``A1`` is 7.37 ps (7.73 ps derated), against a difference
+of 7.79 ps in the port's setup, though that path itself was not reported. The excerpt of both reports is kept
+with the tool notes (readme Tools, section Timers at the ports).
+
+Only the late delay was traced this way; the hold difference at the same ports (the view's hold constraint 5.7 ps
+larger) has the same sign and was not traced. The paths from ``m_sym_tready`` through ``OA331x1_ASAP7_75t_R``
+cells were not run through the probe.
+
+What follows from it:
+
+- The views carry the term and are the more pessimistic at the two ready ports, so a top timed on them keeps the
+  margin; the port-arc comparison, which runs in the same timer as the views, agrees within 1 ps.
+- The sign-off's timing, in the open timer, does not model inputs that switch together. Wherever one net drives
+  two inputs of one cell, it reads the path up to several ps more optimistic than the layout tool's timer. The
+  recovery's own timing, in the layout tool's timer and so with the term, read the hand-off layout's setup at
+  +3.05 ps at SS in ``func`` (run eco-2), so setup is met in both readings. How many paths carry the term was not
+  counted. This is listed in the README as a weakness of the sign-off's timing model, not as a miss.
 
 Mutant exclusions tried again (run mutants-retry-2)
 ---------------------------------------------------
@@ -169,3 +200,12 @@ With the sign-off command still at version 1.6d, the two exclusions were again t
 recovered configuration and the mutant check run alone (12 jobs, 267 s). It stopped as before, with no mutant on,
 at the same point of ``test=workload`` (job 2, point 0 of 144: got I=11201 Q=12009, expected I=19216 Q=26783). Both
 rows stay, with their reasons.
+
+Mutant exclusions tried a third time (run mutants-retry-3)
+----------------------------------------------------------
+
+The sign-off command's notes now ask for every 'tool:' row to be tried again. With the command unchanged (1.6d,
+installed files dated as before), the two exclusions were taken out of a scratch copy of the recovered
+configuration and the mutant check run alone on the working build at 1d4fa02 (12 jobs, 267 s). It stopped with no
+mutant on at the same point as in the runs before (``test=workload``, job 2, point 0 of 144: got I=11201
+Q=12009, expected I=19216 Q=26783). Both rows stay, with their reasons.
