@@ -204,7 +204,8 @@ port_arcs_two_corners: $(VIEWS_DIR)/port_arcs_ff.txt
 
 # a probe: the layout tool's timer, which writes the views, and the open timer, which the sign-off's timing runs,
 # on one cell of the worst path from m_rpt_tready at SS, where the open timer reads the port's setup and hold
-# 5.3 to 7.8 ps smaller than the views; each log's summary keeps the cell's lines (scripts/port_timers.tcl)
+# 5.3 to 7.8 ps smaller than the views; each log's summary keeps the cell's lines (scripts/port_timers.tcl), and
+# scripts/shared_inputs.py counts the cells that have two inputs on one net, where the two timers differ
 PORT_TIMERS_CELL := u_rpt_out._0710_
 PORT_TIMERS_PINS := A1 B1
 PORT_TIMERS_ENV := TIMER_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMER_SDC=$(VIEWS_DIR)/view_ss.sdc \
@@ -219,6 +220,8 @@ port_timers: $(VIEWS_DIR)/port_arcs_ss.txt scripts/port_timers.tcl
 	  > $(VIEWS_DIR)/port_timers_open.txt
 	@for timer in layout open; do echo "== $$timer"; grep -E '^port_timers: [^a]|$(PORT_TIMERS_CELL)/Y' \
 	  $(VIEWS_DIR)/port_timers_$$timer.txt; done
+	python3 scripts/shared_inputs.py $(HANDOFF_RESULTS)/6_final.v $(LAYOUT_LEFS) > $(VIEWS_DIR)/shared_inputs.txt
+	head -6 $(VIEWS_DIR)/shared_inputs.txt
 
 SLOW_SESSION_VIEWS := $(foreach view,.lef .v _pg.v .spef _ss.lib,$(VIEWS_DIR)/$(DESIGN)$(view))
 $(SLOW_SESSION_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
