@@ -164,7 +164,7 @@ Three other inputs were tried:
 The two timers at the ready ports (run port-timers-1)
 -----------------------------------------------------
 
-``make port_timers`` (``scripts/port_timers.tcl``, at commit 224e192 on the working build of the recovered
+``make port_timers`` (``scripts/port_timers.tcl``, first at commit 224e192 on the working build of the recovered
 layout, about 4 min for both sessions) reads the worst setup path from ``m_rpt_tready`` at SS in the layout tool's
 timer, from the database, and in the open timer, from the DEF, with the SS view's constraints and the hand-off
 SPEF, and prints the delay calculation of the arcs from ``A1`` and ``B1`` of ``u_rpt_out._0710_``
@@ -190,8 +190,10 @@ What follows from it:
 - The sign-off's timing, in the open timer, does not model inputs that switch together. Wherever one net drives
   two inputs of one cell, it reads the path up to several ps more optimistic than the layout tool's timer. The
   recovery's own timing, in the layout tool's timer and so with the term, read the hand-off layout's setup at
-  +3.05 ps at SS in ``func`` (run eco-2), so setup is met in both readings. How many paths carry the term was not
-  counted. This is listed in the README as a weakness of the sign-off's timing model, not as a miss.
+  +3.05 ps at SS in ``func`` (run eco-2), so setup is met in both readings. ``scripts/shared_inputs.py``, part of
+  the probe, counts 24,369 of the hand-off netlist's 192,637 instances (12.7%) with two or more inputs on one net,
+  9,985 of them ``OA332x1`` and 8,510 ``AO32x1``; how many of the worst paths pass such a cell was not counted.
+  This is listed in the README as a weakness of the sign-off's timing model, not as a miss.
 
 Mutant exclusions tried again (run mutants-retry-2)
 ---------------------------------------------------

@@ -56,6 +56,9 @@ inputs are those of run route-gap-1.
    * - views manifest (``make views``)
      - views built before each view recorded its commit
      - exit 1, ``FAIL views_manifest: missing or empty: pucch_rx.gds.commit, ...``
+   * - count of cells with two inputs on one net (``scripts/shared_inputs.py``, part of ``make port_timers``)
+     - the hand-off netlist with only the RVT cells' LEF given
+     - exit 1, ``shared_inputs: no LEF defines INVx1_ASAP7_75t_L (instance _7590_)``
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
