@@ -390,10 +390,19 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - same table value, 66.84 ps; the layout tool's timer adds 5.85 ps for two inputs on one net, the open timer
        nothing
+   * - release-1, ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of 1d4fa02, empty build folder
+     - SIGNOFF PASS with the release bars, 31 checks
+     - 164,248 synthesized, 192,617 placed
+     - +8.6 ps (sign-off)
+     -
+     - +7.4 ps (sign-off)
+     -
+     - 0
+     - every figure equal to signoff-6's in the record check; release 1.0
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
 buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
 Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
 Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
-fix.
+fix; Release 1.0 (with the release build's view manifest beside it).
