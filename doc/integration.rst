@@ -10,7 +10,8 @@ The block handed off is the recovered layout of run eco-2: the closed layout of 
 threshold voltage swaps in place and delay cells for hold. Outline, pins, grid and clock tree are those of the
 closed layout, as the sign-off's ``[frozen]`` comparison shows. The figures below are those of the recovered layout
 and its whole sign-off, run signoff-6, and of its views (runs views-3 and port-arcs-1), except where a table names
-the closed layout (run v4 and its sign-off, run signoff-3).
+the closed layout (run v4 and its sign-off, run signoff-3). The release run of release 1.0 (run release-1, commit
+1d4fa02, from a clean checkout) gave the same figures, the same layouts and views, and passed the release bars.
 
 Recovered layout
 ----------------
