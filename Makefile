@@ -205,23 +205,27 @@ port_arcs_two_corners: $(VIEWS_DIR)/port_arcs_ff.txt
 # a probe: the layout tool's timer, which writes the views, and the open timer, which the sign-off's timing runs,
 # on one cell of the worst path from m_rpt_tready at SS, where the open timer reads the port's setup and hold
 # 5.3 to 7.8 ps smaller than the views; each log's summary keeps the cell's lines (scripts/port_timers.tcl), and
-# scripts/shared_inputs.py counts the cells that have two inputs on one net, where the two timers differ
+# scripts/shared_inputs.py counts the cells that have two inputs on one net, where the two timers differ, and the
+# open timer's worst setup paths (of PORT_TIMERS_PATHS endpoints a clock) that enter such a cell by a shared pin
 PORT_TIMERS_CELL := u_rpt_out._0710_
 PORT_TIMERS_PINS := A1 B1
+PORT_TIMERS_PATHS := 200
 PORT_TIMERS_ENV := TIMER_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMER_SDC=$(VIEWS_DIR)/view_ss.sdc \
   TIMER_SPEF=$(VIEWS_DIR)/$(DESIGN).spef TIMER_PORT=m_rpt_tready TIMER_CELL=$(PORT_TIMERS_CELL) \
   TIMER_PINS='$(PORT_TIMERS_PINS)'
 .PHONY: port_timers
 port_timers: $(VIEWS_DIR)/port_arcs_ss.txt scripts/port_timers.tcl
 	$(call run_port_timers,$(PORT_TIMERS_ENV),$(VIEWS_DIR)/port_timers_layout.log)
-	$(PORT_TIMERS_ENV) TIMER_DEF=$(HANDOFF_RESULTS)/6_final.def \
-	  openroad -no_init -exit scripts/port_timers.tcl > $(VIEWS_DIR)/port_timers_open.log 2>&1
+	$(PORT_TIMERS_ENV) TIMER_DEF=$(HANDOFF_RESULTS)/6_final.def TIMER_PATHS=$(VIEWS_DIR)/port_timers_paths_open.rpt \
+	  TIMER_PATH_COUNT=$(PORT_TIMERS_PATHS) openroad -no_init -exit scripts/port_timers.tcl \
+	  > $(VIEWS_DIR)/port_timers_open.log 2>&1
 	grep -E '^port_timers: |$(PORT_TIMERS_CELL)/|^[AB]?[0-9A-Z]* [v^] -> ' $(VIEWS_DIR)/port_timers_open.log \
 	  > $(VIEWS_DIR)/port_timers_open.txt
 	@for timer in layout open; do echo "== $$timer"; grep -E '^port_timers: [^a]|$(PORT_TIMERS_CELL)/Y' \
 	  $(VIEWS_DIR)/port_timers_$$timer.txt; done
-	python3 scripts/shared_inputs.py $(HANDOFF_RESULTS)/6_final.v $(LAYOUT_LEFS) > $(VIEWS_DIR)/shared_inputs.txt
-	head -6 $(VIEWS_DIR)/shared_inputs.txt
+	python3 scripts/shared_inputs.py --paths $(VIEWS_DIR)/port_timers_paths_open.rpt $(HANDOFF_RESULTS)/6_final.v \
+	  $(LAYOUT_LEFS) > $(VIEWS_DIR)/shared_inputs.txt
+	head -7 $(VIEWS_DIR)/shared_inputs.txt
 
 SLOW_SESSION_VIEWS := $(foreach view,.lef .v _pg.v .spef _ss.lib,$(VIEWS_DIR)/$(DESIGN)$(view))
 $(SLOW_SESSION_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl

@@ -9,7 +9,8 @@
 # Environment: TIMER_ODB (the hand-off database), or TIMER_DEF (the open timer, which reads no database of the
 # layout tool, with the platform's LEFs); TIMER_LIBS (one corner), TIMER_SDC (the view's constraints), TIMER_SPEF,
 # TIMER_PORT (an input port), TIMER_CELL (an instance on that port's worst path), TIMER_PINS (its input pins to
-# report).
+# report); TIMER_PATHS (optional: a file for the worst setup path of each of the TIMER_PATH_COUNT worst endpoints,
+# with their input pins).
 
 foreach name {TIMER_LIBS TIMER_SDC TIMER_SPEF TIMER_PORT TIMER_CELL TIMER_PINS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -65,4 +66,14 @@ foreach name $::env(TIMER_PINS) {
   set net [get_nets -of_objects $pin]
   set pins [lmap load [get_pins -of_objects $net] {get_full_name $load}]
   puts "port_timers: net [get_full_name $net] joins [join [lsort $pins] { }]"
+}
+
+if {[info exists ::env(TIMER_PATHS)] && $::env(TIMER_PATHS) ne ""} {
+  set count 200
+  if {[info exists ::env(TIMER_PATH_COUNT)]} {
+    set count $::env(TIMER_PATH_COUNT)
+  }
+  report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -fields {input_pin} -digits 3 \
+    > $::env(TIMER_PATHS)
+  puts "port_timers: the worst setup paths of $count endpoints a group in $::env(TIMER_PATHS)"
 }
