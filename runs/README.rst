@@ -390,6 +390,15 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - same table value, 66.84 ps; the layout tool's timer adds 5.85 ps for two inputs on one net, the open timer
        nothing
+   * - port-timers-2, the probe with the open timer's 400 worst setup paths at SS
+     - probe (``make port_timers``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20 of 400 paths enter a cell with two inputs on one net by a shared pin; worst of those +9.68 ps there
    * - release-1, ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of 1d4fa02, empty build folder
      - SIGNOFF PASS with the release bars, 31 checks
      - 164,248 synthesized, 192,617 placed

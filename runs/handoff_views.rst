@@ -187,13 +187,18 @@ What follows from it:
 
 - The views carry the term and are the more pessimistic at the two ready ports, so a top timed on them keeps the
   margin; the port-arc comparison, which runs in the same timer as the views, agrees within 1 ps.
-- The sign-off's timing, in the open timer, does not model inputs that switch together. Wherever one net drives
-  two inputs of one cell, it reads the path up to several ps more optimistic than the layout tool's timer. The
-  recovery's own timing, in the layout tool's timer and so with the term, read the hand-off layout's setup at
-  +3.05 ps at SS in ``func`` (run eco-2), so setup is met in both readings. ``scripts/shared_inputs.py``, part of
-  the probe, counts 24,369 of the hand-off netlist's 192,637 instances (12.7%) with two or more inputs on one net,
-  9,985 of them ``OA332x1`` and 8,510 ``AO32x1``; how many of the worst paths pass such a cell was not counted.
-  This is listed in the README as a weakness of the sign-off's timing model, not as a miss.
+- The sign-off's timing, in the open timer, does not model inputs that switch together. Wherever one net drives two
+  inputs of one cell, it reads the path up to several ps more optimistic than the layout tool's timer. The recovery's
+  own timing, in the layout tool's timer and so with the term, read the hand-off layout's setup at +3.05 ps at SS in
+  ``func`` (run eco-2), so setup is met in both readings. ``scripts/shared_inputs.py``, part of the probe, counts
+  24,369 of the hand-off netlist's 192,637 instances (12.7%) with two or more inputs on one net, 9,985 of them
+  ``OA332x1`` and 8,510 ``AO32x1``. In the probe's second run (port-timers-2, ``make port_timers`` at commit 8d36e73),
+  the open timer's session also reported the worst setup path of each of the 200 worst endpoints per clock at SS (400
+  paths), and the script counted 20 of them that enter such a cell by one of its shared pins; the worst of those has
+  +9.68 ps there. That session's worst slack of all is +5.68 ps (``u_solve.row_b[1]`` to ``init_re[47]``), not the
+  sign-off's +8.58 ps: it reads the flow's SPEF and the view's constraints, where the sign-off extracts and constrains
+  the layout itself, and the difference was not followed. This is listed in the README as a weakness of the sign-off's
+  timing model, not as a miss.
 
 Mutant exclusions tried again (run mutants-retry-2)
 ---------------------------------------------------

@@ -59,6 +59,9 @@ inputs are those of run route-gap-1.
    * - count of cells with two inputs on one net (``scripts/shared_inputs.py``, part of ``make port_timers``)
      - the hand-off netlist with only the RVT cells' LEF given
      - exit 1, ``shared_inputs: no LEF defines INVx1_ASAP7_75t_L (instance _7590_)``
+   * - count of paths that enter such a cell by a shared pin (``scripts/shared_inputs.py --paths``)
+     - the sign-off's own setup report at SS of run release-1, which gives no input pins
+     - exit 1, ``shared_inputs: ... gives no input pin before clkbuf_0_clk_core/Y``
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
