@@ -117,13 +117,89 @@ position differs, the block's drop must be measured again with the top's real la
    * - Item
      - Value
    * - total power on the workload
-     - 199.3 mW, of which 127.8 mW in the 20 SRAMs as the power check counts them, and 3.014 mW leakage
+     - 199.3 mW as the power check counts it, 117.1 mW with each SRAM at its figure in the specification (below)
+   * - leakage
+     - 3.014 mW, of which 2.578 mW is the SRAMs' Liberty leakage and 0.436 mW that of the standard cells
    * - static drop on VDD from the M7 straps
      - 1.03% (7.2 mV)
    * - static drop on VSS from the M7 straps
      - 0.66%
 
 The SRAM figures rest on the fakeram views, which carry typical data only, so the power and drop are estimates.
+
+SRAM power
+~~~~~~~~~~
+
+The power check adds two figures for every SRAM: the figure of its kind in the specification (section Power and IR
+drop), which the sign-off's configuration gives it per macro, and the power that the fakeram Liberty gives at the
+workload's activity. The three fakeram views differ only in widths and area. Each charges 1.345 pJ on every edge of
+the clock pin, whether or not the macro is enabled, 0.013 pJ per edge of another input pin and 128.9 uW of leakage.
+The clock of every SRAM toggles at 2.95 x 10^9 edges per second on the workload (``clk_core`` at 678 ps), which
+gives 3.968 mW at the clock pin of each. The switching of the read data nets is counted against the macro that
+drives them. Of the 127.8 mW that the check counts in the 20 SRAMs, 45.0 mW are the specification's figures and
+82.8 mW come from the Liberty, 79.4 mW of those at the clock pins.
+
+.. list-table:: SRAM power on the workload at TT in mW, as the power check of run release-1 counts it (each
+   instance, then the group; signoff-6 gave the same total)
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Specification
+     - Power check
+     - Clock pin
+     - Other pins
+     - Read data nets
+     - Leakage
+   * - ``fakeram7_2048x39``
+     - 14, ``u_re_ring.g_pair[0..6].g_bank[0..1].u_sram``
+     - 2.5, 35.0
+     - 6.613 to 6.698, 93.12
+     - 3.968, 55.55
+     - 0.013, 0.18
+     - 0.004 to 0.089, 0.59
+     - 0.129, 1.80
+   * - ``fakeram7_64x256``
+     - ``u_chan_est.u_estimates``
+     - 3.0
+     - 7.099
+     - 3.968
+     - 0.000
+     - 0.002
+     - 0.129
+   * - ``fakeram7_64x256``
+     - ``u_mtx_engine.u_weights``
+     - 3.0
+     - 7.105
+     - 3.968
+     - 0.001
+     - 0.008
+     - 0.129
+   * - ``fakeram7_256x32``
+     - 4, ``u_idft.g_bank[0..3].u_store``
+     - 1.0, 4.0
+     - 5.104 to 5.112, 20.43
+     - 3.968, 15.87
+     - 0.004, 0.02
+     - 0.003 to 0.011, 0.03
+     - 0.129, 0.52
+   * - all
+     - 20
+     - 45.0
+     - 127.76
+     - 79.35
+     - 0.20
+     - 0.63
+     - 2.58
+
+The check's figure and its parts come from the per-instance power table of run release-1, the clock pin's share from
+the Liberty energy and the clock's activity in that run, and the other pins' share is the rest of the internal
+power. The top should budget each SRAM at the specification's figure (2.5, 3.0 or 1.0 mW, 45 mW for the 20) and the
+block at 117.1 mW on the workload at TT, or 468.6 mW for four instances. The Liberty part is a placeholder of the
+fakeram generator. It is the same for a macro of 64 words as for one of 2,048, and it charges the clock pin of a
+macro that is not enabled, so adding it to the specification's figure counts every SRAM twice. The check's 199.3 mW
+remains the figure that the sign-off records, with the SRAMs counted twice. When the SRAMs' own views replace the
+fakeram ones, their power replaces both figures.
 
 Clocks
 ------
