@@ -359,6 +359,95 @@ them (run port-timers-1 traced 5.85 ps of it to one ``OA332x1``), so the views a
 top that times these instances flat in the open timer will read those two ports' paths that much more optimistic
 than the views do.
 
+Run port-timers-2 read the block's worst setup at SS in ``func`` as +5.68 ps in the open timer, at
+``u_mtx_engine.u_solve.init_re[47]``, while the sign-off reads +8.58 ps, at ``s_re_tdata[46]``, on the same layout.
+Run timer-gap-1 traced the difference with ``scripts/timer_gap.tcl``, which times the hand-off DEF in the open timer
+with one set of constraints and one SPEF and reports the worst endpoints and the whole path to each endpoint named.
+Its six sessions exchange one input at a time. Session E, with the sign-off's constraints, parasitics and order of
+reading, gives the sign-off's slack at every endpoint traced, and session A gives the probe's.
+
+.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-1)
+   :header-rows: 1
+
+   * - Session
+     - Constraints
+     - Parasitics
+     - Reference register of the port budgets, its late clock arrival
+     - ``s_re_tdata[46]``
+     - ``init_re[47]``
+     - Worst
+   * - A, as port-timers-2
+     - those of the Liberty views' sessions, without the board's driver
+     - the views'
+     - ``u_mtx_engine.next_data[62]``, 299.0 ps
+     - +145.76
+     - +5.68
+     - +5.68
+   * - B
+     - those of the Liberty views' sessions, without the board's driver
+     - the sign-off's
+     - ``u_mtx_engine.next_data[62]``, 299.9 ps
+     - +126.76
+     - +15.11
+     - +9.31
+   * - C
+     - ``func.sdc``
+     - the views'
+     - ``u_mtx_engine.u_rsqrt.value_in[0]``, 320.9 ps
+     - +29.39
+     - +5.68
+     - +5.68
+   * - D
+     - ``func.sdc``
+     - the sign-off's
+     - ``u_mtx_engine.u_rsqrt.value_in[0]``, 324.6 ps
+     - +4.86
+     - +15.11
+     - +4.86
+   * - E, as release-1
+     - ``func.sdc``, read after the parasitics
+     - the sign-off's
+     - ``u_mtx_engine.g_lane[3].u_lane.u_cmul.g_term[1].g_plain.u_mul.sum[2]``, 320.9 ps
+     - +8.58
+     - +15.11
+     - +8.58
+   * - F
+     - ``func.sdc``, read after the parasitics
+     - the views'
+     - ``u_idft.u_pass.twiddle_step[25]``, 320.6 ps
+     - +29.68
+     - +5.68
+     - +5.68
+
+Three inputs make the difference. Everything else is the same in the views' constraints and in the sign-off's effective
+constraints: 20 ps of setup uncertainty, 5% of derate on cells and nets and 10% on the SRAMs, 4 fF on every port,
+propagated clocks and no clock latency. The probe also takes the load off the outputs, which touches only paths to
+outputs (+78.4 ps and more).
+
+* Parasitics. The views' SPEF is the layout tool's extraction, and the sign-off extracts its own in the open tool
+  from the same rules and via resistances. The sign-off's has 8.2% less net capacitance (231.3 against 252.0 pF),
+  1.8% more resistance and 2.2 times as many coupling capacitors. Inside the block it reads paths faster, by 0.6 to
+  9.4 ps at the five inner endpoints traced (9.4 ps at ``init_re[47]``). On the long wires of the RE port path it
+  reads them slower. With the same reference register, ``s_re_tdata[46]`` has +4.86 ps against +29.39 ps: 17.8 ps
+  more in the path's stages and wires, 3.7 ps later at the reference register and 3.6 ps more setup time at the
+  slower slew.
+* The board's driver. The Liberty views are written from constraints without ``set_driving_cell``, and the probe reads
+  the same, so it drives every input ideally, ``clk_core`` included. That puts ``s_re_tdata[46]`` at +145.76 ps instead
+  of +29.39 ps, out of the worst few.
+* The reference register. ``at_mean_arrival`` ties the port budgets to the register nearest the mean clock arrival when
+  the constraints are read. The sign-off reads its SPEF first, while the views' sessions and the probe read the
+  constraints first and so choose from arrivals without wire delay. The board's driver on ``clk_core`` moves the choice
+  too. The views' ``func.sdc`` names ``u_mtx_engine.u_rsqrt.value_in[0]``, whose late clock arrival is 3.7 ps later than
+  that of the sign-off's reference register with the sign-off's parasitics, so ``s_re_tdata[46]`` has +4.86 ps against
+  +8.58 ps.
+
+The top should take +4.9 ps as the block's worst setup at SS in the open timer (session D of run timer-gap-1), and
+not the sign-off's +8.6 ps. It is the path from ``s_re_tdata[46]`` with the port budgets of the views' ``func.sdc``,
+which the top receives, and the sign-off's extraction. The two extractions follow the same rules, disagree by up to
+24.5 ps on one path and by 9.4 ps in the other direction on another, and neither is known to be the closer one, so
+the top plans with the smaller reading. With the views' parasitics, which the top also receives, the worst path is
+inside the block at +5.7 ps.
+
 Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the
 recovery and then the views; ``make check`` prints the share of SLVT, LVT and RVT among the placed standard cells
 (taps, fill and decap left out).

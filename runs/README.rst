@@ -408,6 +408,17 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - every figure equal to signoff-6's in the record check; release 1.0
+   * - timer-gap-1, the open timer on the hand-off DEF at SS in six sessions that exchange constraints, parasitics
+       and their order (``scripts/timer_gap.tcl``)
+     - probe
+     -
+     - +4.86 to +9.31; +5.68 as the probe, +8.58 as the sign-off
+     -
+     -
+     -
+     -
+     - the parasitics differ by 9.4 ps inside and 24.5 ps on the RE port path, the Liberty views' constraints lack
+       the board's driver, the port budgets' reference register moves 3.7 ps with the order of reading
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port

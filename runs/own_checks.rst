@@ -62,6 +62,9 @@ inputs are those of run route-gap-1.
    * - count of paths that enter such a cell by a shared pin (``scripts/shared_inputs.py --paths``)
      - the sign-off's own setup report at SS of run release-1, which gives no input pins
      - exit 1, ``shared_inputs: ... gives no input pin before clkbuf_0_clk_core/Y``
+   * - timer sessions of run timer-gap-1 (``scripts/timer_gap.tcl``)
+     - a SPEF path that does not exist
+     - exit 1, ``timer_gap: cannot read build/views/missing.spef (TIMER_GAP_SPEF)``, before any file is read
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
