@@ -244,9 +244,12 @@ to 15 ps of hold against the views.
 Port budgets
 ------------
 
-Every port is registered at the pin, with nothing but a buffer between a pin and its register. The input and output
-delays below are the top's share of the period, counted from the mean arrival of the block's clock at its registers,
-and the block meets its timing in the rest.
+Every data, valid, last and user port of the streams has a register of its own, with only buffers and inverters between
+the pin and the register. The ready outputs (``s_desc_ready``, ``s_re_tready``) are each the AND of a register of their
+unit and the register that samples ``rst_core_n`` (``u_core_reset.pin_stage``), and the ready inputs (``m_sym_tready``,
+``m_rpt_tready``) select between registered values in front of the output registers. The input and output delays below
+are the top's share of the period, counted from the mean arrival of the block's clock at its registers, and the block
+meets its timing in the rest.
 
 .. list-table:: Port budgets of the block, mode func
    :header-rows: 1
@@ -267,6 +270,87 @@ and the block meets its timing in the rest.
 The budgets assume a driver as strong as ``BUFx2_ASAP7_75t_R`` on every input and 4 fF on every pin, with 20 ps of
 setup and 8 ps of hold uncertainty and 5% of on-chip variation. In mode ``shift`` both clocks run at 200 MHz and every
 port has 1 ns each way.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port registers are placed with their units and not at their pins. ``scripts/port_registers.py`` traces every
+port of the four streams in the final DEF through buffers and inverters to its register, or takes the register of
+the worst path from the timing table where logic stands between them, and reads the register's clock latency and
+the path's setup slack from a sign-off run's timing table at SS. A latency is taken midway between the early and
+the late arrival, as the port budgets take it, and compared with the mean over the 31,838 ``clk_core`` registers,
+300.0 ps. The distance runs from the pin to the register's placement origin. ``runs/port_registers.tsv`` holds the
+row of every port.
+
+.. list-table:: Port registers of the streams at SS (run port-registers-1 on the hand-off layout and the timing of
+   run release-1)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pin to register, min / median / max
+     - Clock against the mean
+     - Worst setup slack
+   * - descriptors, in
+     - 65: ``s_desc_data``, ``s_desc_valid``
+     - 138.2 / 180.3 / 229.7 um
+     - -11.4 to -5.2 ps
+     - +20.5 ps (``s_desc_data[11]``)
+   * - descriptors, out
+     - ``s_desc_ready``, from ``u_core_reset.pin_stage``
+     - 185.2 um
+     - -7.8 ps
+     - +78.4 ps
+   * - REs, in
+     - 87: ``s_re_tdata``, ``s_re_tuser``, ``s_re_tlast``, ``s_re_tvalid``
+     - 14.5 / 212.0 / 286.4 um
+     - -11.4 to +25.2 ps
+     - +8.6 ps (``s_re_tdata[46]``)
+   * - REs, out
+     - ``s_re_tready``, from ``u_core_reset.pin_stage``
+     - 90.6 um
+     - -7.8 ps
+     - +93.4 ps
+   * - symbols, out
+     - 42: ``m_sym_tdata``, ``m_sym_tuser``, ``m_sym_tlast``, ``m_sym_tvalid``
+     - 42.8 / 70.5 / 96.5 um
+     - -7.3 to -1.7 ps
+     - +104.0 ps
+   * - symbols, in
+     - ``m_sym_tready``, worst to ``u_sym_out.pins_beat[27]``
+     - 50.1 um
+     - -3.3 ps
+     - +34.5 ps
+   * - reports, out
+     - 35: ``m_rpt_tdata``, ``m_rpt_tuser``, ``m_rpt_tlast``, ``m_rpt_tvalid``
+     - 3.2 / 9.2 / 24.1 um
+     - -7.9 to -1.1 ps
+     - +184.4 ps
+   * - reports, in
+     - ``m_rpt_tready``, worst to ``u_rpt_out.pins_beat[9]``
+     - 17.1 um
+     - -1.4 ps
+     - +20.2 ps
+
+The worst setup path of the block is an input path. ``s_re_tdata[46]`` reaches ``u_re_ingest.pin_data[46]`` through two
+``INVx4_ASAP7_75t_R``, and the register is placed 273.1 um from its pin, 218 um of it north towards the RE ring. From
+the end of the input delay to the D pin the path takes 243.1 ps: 75.7 ps for the board's driver into the 19.7 fF of the
+port's net, 65.5 and 67.0 ps for the inverters into 17.0 and 19.3 fF, and 35.0 ps of wire to the second inverter and to
+the register. The register's setup time is 54.7 ps at the 118 ps slew that arrives. The setup check takes the register's
+early clock arrival, 269.1 ps, against the late arrival of the reference register from which the input delay counts,
+320.9 ps. Midway between early and late the register's clock is at 290.7 ps, 9.4 ps before the mean, and the other 42 ps
+of the difference is the 5% derate on the two clock paths, which no placement changes. The check gives no reconvergence
+credit between those two clock paths, although both pass through ``clkbuf_2_2_0_clk_core`` (about 14 ps at SS).
+
+A register placed at its pin would leave the port's driver about 6 fF (the board's 4 fF, the D pin and a short wire),
+which ``BUFx2_ASAP7_75t_R`` drives in about 41 ps at SS with the derate, and the two inverters and their wires
+(167.5 ps) would go. That estimate from the path report gives back about 200 ps of the 243 ps on ``s_re_tdata[46]``,
+before the smaller setup time at a sharper slew. In the present tree the output registers of the report stream, 3 to 24
+um from their pins, see their clock 1.1 to 7.9 ps before the mean, against 9.4 ps at ``u_re_ingest.pin_data[46]``, so a
+clock near the south edge costs the path nothing. Moving the port registers needs a new closed layout, with the
+registers held at their pins before the clock tree, then routing and the recovery again, and release 1.0 makes none.
+Such a layout must be checked again for hold at the inputs, whose margin (+10.2 ps at FF, run signoff-6) rests partly on
+the same delay.
 
 Uplink switch
 -------------

@@ -419,6 +419,16 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - the parasitics differ by 9.4 ps inside and 24.5 ps on the RE port path, the Liberty views' constraints lack
        the board's driver, the port budgets' reference register moves 3.7 ps with the order of reading
+   * - port-registers-1, ``scripts/port_registers.py`` on the hand-off DEF and the timing of release-1 at SS
+     - 233 ports of the four streams
+     -
+     - +8.58 (sign-off)
+     -
+     -
+     -
+     -
+     - RE input registers 14.5 to 286.4 um from their pins, descriptor inputs 138.2 to 229.7 um; table in
+       ``port_registers.tsv``
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port

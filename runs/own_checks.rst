@@ -62,6 +62,12 @@ inputs are those of run route-gap-1.
    * - count of paths that enter such a cell by a shared pin (``scripts/shared_inputs.py --paths``)
      - the sign-off's own setup report at SS of run release-1, which gives no input pins
      - exit 1, ``shared_inputs: ... gives no input pin before clkbuf_0_clk_core/Y``
+   * - port registers of the streams (``scripts/port_registers.py``)
+     - the timing table of run release-1 at SS with the first ``sink`` row cut after the pin name; the same table
+       without the rows of ``u_re_ingest.pin_data[46]$_DFF_P_/D``; a timing table that does not exist
+     - exit 1 in each case, ``FAIL port_registers: ...:150511: unparsed sink row``, ``FAIL port_registers:
+       s_re_tdata[46]: no setup slack for u_re_ingest.pin_data[46]$_DFF_P_/D`` and ``... cannot read ...: No such
+       file or directory``
    * - timer sessions of run timer-gap-1 (``scripts/timer_gap.tcl``)
      - a SPEF path that does not exist
      - exit 1, ``timer_gap: cannot read build/views/missing.spef (TIMER_GAP_SPEF)``, before any file is read
