@@ -140,3 +140,51 @@ The plan of the leakage recovery and the hand-off was reviewed in the same way. 
      - ``make views`` writes ``pucch_rx_shift_ss.lib`` and ``pucch_rx_shift_ff.lib``; on the recovered layout of run
        eco-2 their ``scan_en`` has setup and hold arcs, which the ``func`` views lack, and the port-arc comparison
        finds those arcs within 0.01 ps of the block's shift timing (run port-arcs-1)
+
+Release 1.0 was reviewed after its release run. Its findings are H1 to H5.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The hand-off has no RTL view of the block as laid out. ``rtl/`` is the frozen RTL, and the solver's fix
+       exists only in the ECO's patched copy, so a top that simulates ``rtl/`` meets the closed RTL's error on the
+       weakest estimates.
+     - high
+     - An RTL view with the fix in the hand-off of release 1.1.
+     - the hand-off RTL view of release 1.1 and the integration notes' section on it
+   * - H2
+     - The integration notes gave 127.8 mW for the 20 SRAMs, which is the specification's 45 mW plus the fakeram
+       Liberty's own power, so a top that budgets from the notes counts every SRAM twice.
+     - medium
+     - The notes split the figure per macro kind and instance and name the specification's figure as the one to
+       budget, 117.1 mW for the block on the workload at TT.
+     - the table SRAM power in the integration notes, from the per-instance power of run release-1
+   * - H3
+     - The open list's reason for the surviving control mutants said that they have no effect at the ports, while
+       the proofs found 97 and 104 different at their modules' ports and left all three unproved.
+     - low
+     - The reason of row ``mutant_survivors`` restates the record of the proofs.
+     - ``signoff/pending`` and the run record Proofs of the surviving control mutants
+   * - H4
+     - The probe's open timer read +5.68 ps of setup at SS where the sign-off reads +8.58 ps on the same layout, and
+       the top had no word on which figure to take.
+     - medium
+     - Traced to the extraction, the board's driver missing from the views' constraints and the reference register of
+       the port budgets. The notes give the top +4.9 ps.
+     - run timer-gap-1 (``scripts/timer_gap.tcl``) and the integration notes' section Hand-off views
+   * - H5
+     - The worst setup path runs from ``s_re_tdata[46]`` through two inverters to a register placed 273 um from its
+       pin. The descriptor input registers sit 138 to 230 um from their pins and the RE input registers up to
+       286 um (median 212 um).
+     - medium
+     - None in release 1.0, because moving the port registers needs a new closed layout. The notes give every port
+       register's distance, clock and slack and estimate about 200 ps back on the worst path.
+     - ``scripts/port_registers.py``, run port-registers-1 with ``runs/port_registers.tsv``, and the integration
+       notes' section Port registers
