@@ -138,21 +138,31 @@ poppy sim -f $(1) -v $(SIM_CELLS) --top $(BENCH_TOP) --timescale 1ns/1ps --seed 
 endef
 
 # a stage of the layout's fix and recovery: $(1) the script in flow/eco, $(2) and $(3) the layout and its
-# parasitics it starts from, $(4) the layout it writes
+# parasitics it starts from, $(4) the layout it writes, $(5) the folder of its log, by default the recovered layout's
 define run_eco
-ECO_START_ODB=$(2) ECO_SPEF=$(3) ECO_ODB=$(4) ECO_SPEF_OUT=$(basename $(4)).spef ECO_OUT=$(ECO_LOGS)/$(1) \
+ECO_START_ODB=$(2) ECO_SPEF=$(3) ECO_ODB=$(4) ECO_SPEF_OUT=$(basename $(4)).spef ECO_OUT=$(or $(5),$(ECO_LOGS))/$(1) \
 ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_TYPICAL_LIBS='$(TYPICAL_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' ECO_MACRO_LIBS='$(MACRO_LIBS)' \
 ECO_FUNC_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
-laypnr -threads $(ECO_THREADS) -exit flow/eco/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }
-grep -E '^\[(INFO|WARNING|ERROR) ECO-' $(ECO_LOGS)/$(1).log
+laypnr -threads $(ECO_THREADS) -exit flow/eco/$(1).tcl > $(or $(5),$(ECO_LOGS))/$(1).log 2>&1 \
+  || { tail -20 $(or $(5),$(ECO_LOGS))/$(1).log; exit 1; }
+grep -E '^\[(INFO|WARNING|ERROR) ECO-' $(or $(5),$(ECO_LOGS))/$(1).log
 endef
 
-# the final report and GDS merge of the recovered layout, in the stock flow
+# routing of an edit's nets with every other net held: $(1) the edited layout's DEF, $(2) the nets, $(3) the DEF
+# written, $(4) the folder of the log
+define run_route_held
+ECO_LEFS='$(LAYOUT_LEFS)' ECO_DEF_IN=$(1) ECO_NETS=$(2) ECO_DEF_OUT=$(3) ECO_OUT=$(4)/route_held \
+laypnr -threads $(ECO_THREADS) -exit flow/eco/route_held.tcl > $(4)/route_held.log 2>&1 \
+  || { tail -20 $(4)/route_held.log; exit 1; }
+grep -E '^\[(INFO|WARNING|ERROR) ECO-' $(4)/route_held.log
+endef
+
+# the final report and GDS merge of the recovered layout, in the stock flow, or of another variant's
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=$(ECO_VARIANT) \
+  FLOW_VARIANT=$(or $(REPORT_VARIANT),$(ECO_VARIANT)) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
