@@ -424,6 +424,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_STAMP := $(WORK_HOME)/$(ECO_VARIANT).stamp
 ECO_THREADS := 4
+ECO_SCRIPTS := $(addprefix flow/eco/,eco.mk load.tcl place_route.tcl fix.tcl recover.tcl)
 
 .PHONY: eco_rtl eco_synth eco
 
@@ -448,7 +449,7 @@ endif
 eco_synth: $(ECO_NETLIST)
 
 $(ECO_STAMP): $(FLOW_STAMP) FORCE
-	@$(call update_stamp,$(ECO_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(wildcard flow/eco/*) $(FUNC_SDC) $(SHIFT_SDC))
+	@$(call update_stamp,$(ECO_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(ECO_RESULTS)/5_4_fix.odb: $(ECO_STAMP) $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
@@ -463,6 +464,59 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $
 	$(ECO_FLOW_MAKE) do-6_report do-gds
 
 eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
+
+# release 1.1: spare cells on the closed layout, the recovery on them, then the solver's fix in spares and metal
+include flow/eco/spare.mk
+SPARE_VARIANT := spare
+SPARE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_STAMP := $(WORK_HOME)/$(SPARE_VARIANT).stamp
+
+.PHONY: spares
+
+$(SPARE_STAMP): $(FLOW_STAMP) FORCE
+	@$(call update_stamp,$(SPARE_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(ECO_SCRIPTS) \
+	  flow/eco/spare.mk flow/eco/spares.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+# the recovery of release 1.0 on the spare layout, without the fix
+$(SPARE_RESULTS)/6_1_recovered.odb: $(SPARE_RESULTS)/5_5_spares.odb
+	ECO_SKIP_CELLS='spare_*' ECO_KEEP_CONE='$(SPARE_KEEP_CONE)' ECO_KEEP_CELLS='$(SPARE_KEEP_CELLS)' \
+	  ECO_DEF=$(basename $@).def $(call run_eco,recover,$<,$(SPARE_RESULTS)/5_5_spares.spef,$@,$(SPARE_LOGS))
+
+# An edit of the routed layout whose changed nets are routed in a session of their own with every other net held,
+# and spliced back: $(1) the edit's script, $(2) the layout it starts from, $(3) the prefix of what it writes, $(4) the
+# folder of its logs, $(5) the layout written.  The spares go in so, and the solver's fix in the region's spares, first
+# as a trial on the spare layout, timed before the recovery, then on the recovered one.
+define held_stage
+	mkdir -p $(4)
+	$(call run_eco,$(1),$(2),$(basename $(2)).spef,$(3)_edit.odb,$(4))
+	$(call run_route_held,$(3)_edit.def,$(4)/$(1)/fix_nets.txt,$(3)_route.def,$(4)/$(1))
+	python3 scripts/def_splice.py --base $(3)_edit.def --routed $(3)_route.def --nets $(4)/$(1)/fix_nets.txt \
+	  --out $(3)_spliced.def
+	ECO_START_DEF=$(3)_spliced.def ECO_LEFS='$(LAYOUT_LEFS)' ECO_NETS=$(4)/$(1)/fix_nets.txt \
+	  ECO_CELLS=$(4)/$(1)/fix_cells.txt $(call run_eco,splice,-,$(basename $(2)).spef,$(5),$(4)/$(1))
+endef
+HELD_SCRIPTS := $(addprefix flow/eco/,route_held.tcl splice.tcl) scripts/def_splice.py
+
+$(SPARE_RESULTS)/5_5_spares.odb: $(SPARE_STAMP) $(FLOW_RESULTS)/6_final.odb $(HELD_SCRIPTS)
+	$(call held_stage,spares,$(FLOW_RESULTS)/6_final.odb,$(SPARE_RESULTS)/5_5_spares,$(SPARE_LOGS),$@)
+
+$(SPARE_RESULTS)/5_6_trial.odb: $(SPARE_RESULTS)/5_5_spares.odb flow/eco/metal_fix.tcl $(HELD_SCRIPTS)
+	$(call held_stage,metal_fix,$<,$(SPARE_RESULTS)/5_6_trial,$(SPARE_LOGS)/trial,$@)
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb flow/eco/metal_fix.tcl $(HELD_SCRIPTS)
+	$(call held_stage,metal_fix,$<,$(SPARE_RESULTS)/6_2_metal,$(SPARE_LOGS),$@)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+
+$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.spef \
+  $(SPARE_RESULTS)/6_final.gds &: $(SPARE_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_MAKE) REPORT_VARIANT=$(SPARE_VARIANT) do-6_report do-gds
+
+.PHONY: spare_trial metal
+spare_trial: $(SPARE_RESULTS)/5_6_trial.odb
+metal: $(SPARE_RESULTS)/6_final.odb
+
+spares: $(SPARE_RESULTS)/5_5_spares.odb
 
 # figures of the closed and the recovered layout for the recovery's record
 ECO_REPORTS := $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT),$(WORK_HOME)/reports/asap7/$(DESIGN)/$(variant)/eco_report.txt)

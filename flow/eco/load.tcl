@@ -5,7 +5,14 @@ set fast_libs [concat $::env(ECO_FAST_LIBS) $::env(ECO_MACRO_LIBS)]
 foreach library [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS) $::env(ECO_TYPICAL_LIBS) $::env(ECO_MACRO_LIBS)] {
   read_liberty $library
 }
-read_db $::env(ECO_START_ODB)
+if {[info exists ::env(ECO_START_DEF)]} {
+  foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(ECO_START_DEF)
+} else {
+  read_db $::env(ECO_START_ODB)
+}
 set block [ord::get_db_block]
 set out $::env(ECO_OUT)
 file mkdir $out

@@ -101,6 +101,52 @@ foreach inst [$block getInsts] {
 }
 utl::info ECO 2 "$clock_cells clock network cells and [expr {[dict size $kept] - $clock_cells}] latches and gates keep their masters"
 
+# on a layout with spares: the spares and every tie cell keep their masters, and so does the fan-in cone of the
+# registers that a later fix in spares will change, with the registers that the fix reads
+if {[info exists ::env(ECO_SKIP_CELLS)]} {
+  set before [dict size $kept]
+  foreach inst [$block getInsts] {
+    if {[string match $::env(ECO_SKIP_CELLS) [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+      dict set kept [$inst getName] spare_or_tie
+    }
+  }
+  utl::info ECO 16 "[expr {[dict size $kept] - $before}] spare and tie cells keep their masters"
+}
+if {[info exists ::env(ECO_KEEP_CONE)]} {
+  set before [dict size $kept]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $::env(ECO_KEEP_CONE) $name]} {
+      dict set kept [$inst getName] cone
+      lappend frontier [[$inst findITerm D] getNet]
+    } elseif {[regexp $::env(ECO_KEEP_CELLS) $name]} {
+      dict set kept [$inst getName] cone
+    }
+  }
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $kept [$inst getName]]} {
+        continue
+      }
+      dict set kept [$inst getName] cone
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG)} [$master getName]]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+  }
+  utl::info ECO 17 "[expr {[dict size $kept] - $before}] cells of the fix's cone keep their masters"
+}
+
 # standard cells that may change flavour, with their output pins
 set candidates {}
 foreach inst [$block getInsts] {
@@ -446,4 +492,6 @@ dict for {inst_name master} $swaps {
 }
 close $channel
 write_db $::env(ECO_ODB)
-
+if {[info exists ::env(ECO_DEF)]} {
+  write_def $::env(ECO_DEF)
+}
