@@ -429,10 +429,55 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - RE input registers 14.5 to 286.4 um from their pins, descriptor inputs 138.2 to 229.7 um; table in
        ``port_registers.tsv``
+   * - release-1b, the release command of release-1 on a second machine of the same kind, clean clone of 1d4fa02
+     - SIGNOFF FAIL: the timing audit at SS in ``func`` past its 60-minute time-out
+     - 164,248 synthesized
+     - +8.6 ps (sign-off)
+     -
+     - +7.4 ps (sign-off)
+     -
+     -
+     - 26 checks passed, every measured figure equal to release-1's; a listed miss of release 1.0
+   * - audit-alone-1, ``--only sdc -j 2`` on the recovered layout beside this session's layout stages
+     - the two timing audits
+     -
+     -
+     -
+     -
+     -
+     -
+     - audit at SS in ``func`` 52.5 min; stopped before the audit in ``shift`` (run record Sign-off session times)
+   * - spares-1, ``make spares``: spare cells and their tie nets on the closed layout
+     - spare layout
+     - 8,400 spare and tie cells added
+     - +2.75 (layout tool's timer)
+     -
+     - +4.91 (layout tool's timer)
+     -
+     - 0
+     - no net but the 700 tie nets rewired (``scripts/wire_changes.py``)
+   * - trial-1, ``make spare_trial``: the solver's fix in the region's spares on the spare layout
+     - trial layout
+     - 107 spares used
+     - -1.96 (layout tool's timer)
+     -
+     - +4.91 (layout tool's timer)
+     -
+     - 0
+     - 206 nets routed with every other net held
+   * - trial-timing-2, ``signoff run signoff/pucch_rx-trial.toml --only slack -j 6`` on the trial layout
+     - slack check alone
+     -
+     - +9.1; +11.4 at the fix's registers (sign-off, SS, ``func``)
+     -
+     - +2.2 (sign-off, before the recovery's hold repair)
+     -
+     -
+     - ``shift``: +4,333 ps at the fix's registers
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
 buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
 Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
 Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
-fix; Release 1.0 (with the release build's view manifest beside it).
+fix; Release 1.0 (with the release build's view manifest beside it); Sign-off session times.

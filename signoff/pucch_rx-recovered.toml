@@ -2,6 +2,10 @@ include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx.common.toml"]
 name = "pucch_rx-recovered"
 design = "build/eco/design.json"
 
+# every tool's time-out four times its default: the longest session, the timing audit at SS, took 44.6 to 53.3 min
+# in whole runs on this machine and over 60 min on another of its kind (run record of the sign-off's session times)
+patience = 4
+
 # the hand-off layout: the closed one with the solver's fix, threshold voltage swaps and delay cells for hold
 [files]
 synth = "build/eco/synth/pucch_rx.v"
