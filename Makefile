@@ -14,9 +14,11 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 WORK_HOME := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
-# the layout that is handed off, and that the views, clock reports and checks read: the recovered one
+# the layout that is handed off, and that the views, clock reports and checks read: release 1.1's, with spare cells
+# and the solver's fix in metal (release 1.0's recovered layout has targets of its own)
 ECO_VARIANT := recovered
-HANDOFF_VARIANT ?= $(ECO_VARIANT)
+SPARE_VARIANT := spare
+HANDOFF_VARIANT ?= $(SPARE_VARIANT)
 HANDOFF_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(HANDOFF_VARIANT)
 VIEWS_DIR := $(BUILD)/views
 FUNC_SDC := constraints/func.sdc
@@ -154,7 +156,8 @@ $(FLOW_RESULTS)/%.odb.v: $(FLOW_RESULTS)/%.odb
 VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v \
   $(VIEWS_DIR)/$(DESIGN).spef \
   $(foreach corner,ss tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+  $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc \
+  $(VIEWS_DIR)/$(DESIGN)_rtl.sv $(VIEWS_DIR)/spare_map.tsv
 
 # each Liberty view's port arcs against the block's own timing of the routed netlist and the hand-off parasitics
 # at that view's corner and mode, in a session of one corner (scripts/port_arcs.tcl, scripts/port_arcs.py)
@@ -306,6 +309,7 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HAN
 	signoff validate signoff/$(DESIGN).limits.toml
 	signoff validate signoff/$(DESIGN).toml
 	signoff validate signoff/$(DESIGN)-$(ECO_VARIANT).toml
+	for variant in $(SPARE_VARIANT) $(SPARE_VARIANT)_chain trial; do signoff validate signoff/$(DESIGN)-$$variant.toml; done
 	PLACED_DEF=$(FLOW_RESULTS)/3_place.odb.def START_DEF=$(FLOW_RESULTS)/2_floorplan.odb.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(HANDOFF_LOGS) $(FLOW_REPORTS) signoff/pending
@@ -314,18 +318,19 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HAN
 # the whole sign-off, from the RTL to the GDS and the hand-off views, with the scan shift and four-state simulations
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
-# three jobs keep the whole run within about 36 GB
-SIGNOFF_ARGS ?= -j 3
+# Six jobs leave the timing audit, the longest session, at most five sessions beside it; it slows by about a minute
+# for each (run record Sign-off session times).
+SIGNOFF_ARGS ?= -j 6
 
-signoff: eco check views $(SIGNOFF_SIMULATIONS)
+signoff: metal check views $(SIGNOFF_SIMULATIONS)
+	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml $(SIGNOFF_ARGS)
+
+# release 1.0's hand-off layout and its sign-off
+.PHONY: signoff_recovered
+signoff_recovered: eco
+	$(MAKE) check scan_shift HANDOFF_VARIANT=$(ECO_VARIANT)
+	$(MAKE) four_state HANDOFF_VARIANT=$(ECO_VARIANT)
 	signoff run signoff/$(DESIGN)-$(ECO_VARIANT).toml $(SIGNOFF_ARGS)
-
-# the closed layout's own sign-off, before the fix and the recovery
-.PHONY: signoff_closed
-signoff_closed: final
-	$(MAKE) check scan_shift HANDOFF_VARIANT=$(FLOW_VARIANT)
-	$(MAKE) four_state FOUR_STATE_RTL="$(RTL_FILES)"
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
 SEED ?= 1
@@ -343,7 +348,7 @@ ci:
 # builds the closed layout, whose checks then stand for the hand-off one, since the recovery runs outside CI.
 ci_bench:
 	$(MAKE) eco_rtl
-	signoff run signoff/$(DESIGN)-$(ECO_VARIANT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
 	$(MAKE) reset_random RESET_RANDOM_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) planted_faults
@@ -358,7 +363,7 @@ ci_layout:
 # scan shift through every chain of the routed netlist, and the RTL from an unknown start in four states
 GATE_DIR ?= $(BUILD)/gate
 SCAN_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
-FOUR_STATE_RTL ?= $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),$(ECO_RTL_FILES),$(RTL_FILES))
+FOUR_STATE_RTL ?= $(if $(filter $(ECO_VARIANT) $(SPARE_VARIANT),$(HANDOFF_VARIANT)),$(ECO_RTL_FILES),$(RTL_FILES))
 MACRO_MODELS := tb/models/fakeram7_2048x39.sv rtl/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -467,7 +472,6 @@ eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 
 # release 1.1: spare cells on the closed layout, the recovery on them, then the solver's fix in spares and metal
 include flow/eco/spare.mk
-SPARE_VARIANT := spare
 SPARE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(SPARE_VARIANT)
 SPARE_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(SPARE_VARIANT)
 SPARE_STAMP := $(WORK_HOME)/$(SPARE_VARIANT).stamp
@@ -508,15 +512,47 @@ $(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb flow/eco/metal
 	$(call held_stage,metal_fix,$<,$(SPARE_RESULTS)/6_2_metal,$(SPARE_LOGS),$@)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_1_fill.sdc
 
-$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.spef \
-  $(SPARE_RESULTS)/6_final.gds &: $(SPARE_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW_MAKE) REPORT_VARIANT=$(SPARE_VARIANT) do-6_report do-gds
+SPARE_FINAL := $(foreach kind,odb def v spef gds,$(SPARE_RESULTS)/6_final.$(kind))
+$(SPARE_FINAL): REPORT_VARIANT = $(SPARE_VARIANT)
+$(SPARE_FINAL) &: $(SPARE_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_MAKE) do-6_report do-gds
 
 .PHONY: spare_trial metal
 spare_trial: $(SPARE_RESULTS)/5_6_trial.odb
 metal: $(SPARE_RESULTS)/6_final.odb
 
 spares: $(SPARE_RESULTS)/5_5_spares.odb
+
+# the chain from the closed layout to the recovered spare layout: its frozen comparison and equivalence alone
+.PHONY: spare_chain spare_trial_timing
+spare_chain: $(SPARE_RESULTS)/6_1_recovered.odb
+	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT)_chain.toml --only frozen,equiv $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/$(DESIGN)-$(SPARE_VARIANT)_chain
+
+# the trial mapping of the fix on the spare layout, before the recovery, at the sign-off's timing
+spare_trial_timing: $(SPARE_RESULTS)/5_6_trial.odb $(ECO_NETLIST)
+	signoff run signoff/$(DESIGN)-trial.toml --only slack $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)-trial
+
+# the closed layout's own sign-off, before the fix and the recovery
+.PHONY: signoff_closed
+signoff_closed: final
+	$(MAKE) check scan_shift HANDOFF_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) four_state FOUR_STATE_RTL="$(RTL_FILES)"
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+
+# the RTL that the SoC simulates: the closed layout's RTL with the patches of eco/, in compile order
+$(VIEWS_DIR)/$(DESIGN)_rtl.sv: $(ECO_DESIGN)
+	mkdir -p $(VIEWS_DIR)
+	{ echo '// hand-off RTL of $(DESIGN): rtl/ with the patches of eco/, in compile order (make views)'; \
+	  for file in $(ECO_RTL_FILES); do echo "// $${file#$(ECO_DIR)/}"; cat $$file; done; } > $@
+	$(call view_commit,$@)
+
+# the spare cells of the hand-off layout, free or used by the fix
+$(VIEWS_DIR)/spare_map.tsv: $(HANDOFF_RESULTS)/6_final.def scripts/spare_map.py scripts/def_nets.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/spare_map.py $< --used $(SPARE_LOGS)/metal_fix/fix_cells.txt --out $@
+	$(call view_commit,$@)
+
 
 # figures of the closed and the recovered layout for the recovery's record
 ECO_REPORTS := $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT),$(WORK_HOME)/reports/asap7/$(DESIGN)/$(variant)/eco_report.txt)
