@@ -230,6 +230,36 @@ port_timers: $(VIEWS_DIR)/port_arcs_ss.txt scripts/port_timers.tcl
 	  $(LAYOUT_LEFS) > $(VIEWS_DIR)/shared_inputs.txt
 	head -7 $(VIEWS_DIR)/shared_inputs.txt
 
+# a probe: the open timer on the hand-off DEF in sessions that exchange the constraints (the Liberty views' or the
+# block's), the parasitics (the views' or the sign-off's) and the order of reading them, at SS in func
+TIMER_GAP_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)-$(HANDOFF_VARIANT)
+TIMER_GAP_DIR := $(BUILD)/timer_gap
+TIMER_GAP_ENDS := u_re_ingest.pin_data[46]$$_DFF_P_/D u_mtx_engine.u_solve.init_re[47]$$_DFF_P_/D \
+  u_mtx_engine.g_lane[2].u_lane.u_cmul.product_re[27]$$_DFF_P_/D u_idft.work_imag[2][15]$$_DFFE_PP_/D \
+  u_idft.scaled_imag[30]$$_DFF_P_/D u_mtx_engine.u_rsqrt.u_newton_mul.sum[26]$$_DFF_P_/D
+TIMER_GAP_ENV := FLOW_HOME=$(FLOW_HOME) TIMER_GAP_DEF=$(HANDOFF_RESULTS)/6_final.def \
+  TIMER_GAP_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' TIMER_GAP_ENDS='$(TIMER_GAP_ENDS)'
+timer_gap_session = $(TIMER_GAP_ENV) TIMER_GAP_SDC=$(2) TIMER_GAP_SPEF=$(3) TIMER_GAP_SPEF_FIRST=$(4) \
+  TIMER_GAP_OUT=$(TIMER_GAP_DIR)/$(1).end openroad -no_init -threads 2 -exit scripts/timer_gap.tcl \
+  > $(TIMER_GAP_DIR)/$(1).log 2>&1
+
+.PHONY: timer_gap port_registers
+timer_gap: $(VIEWS_DIR)/$(DESIGN).spef scripts/timer_gap.tcl
+	mkdir -p $(TIMER_GAP_DIR)
+	$(call timer_gap_session,A,$(VIEWS_DIR)/view_ss.sdc,$(VIEWS_DIR)/$(DESIGN).spef,0)
+	$(call timer_gap_session,B,$(VIEWS_DIR)/view_ss.sdc,$(TIMER_GAP_SIGNOFF)/parasitics/SS.spef,0)
+	$(call timer_gap_session,C,$(FUNC_SDC),$(VIEWS_DIR)/$(DESIGN).spef,0)
+	$(call timer_gap_session,D,$(FUNC_SDC),$(TIMER_GAP_SIGNOFF)/parasitics/SS.spef,0)
+	$(call timer_gap_session,E,$(FUNC_SDC),$(TIMER_GAP_SIGNOFF)/parasitics/SS.spef,1)
+	$(call timer_gap_session,F,$(FUNC_SDC),$(VIEWS_DIR)/$(DESIGN).spef,1)
+	grep -H '^worst slack' $(TIMER_GAP_DIR)/*.log
+
+# how far each port register of the streams sits from its pin, with its clock arrival and slack at SS from the
+# hand-off sign-off's timing
+port_registers: scripts/port_registers.py
+	python3 scripts/port_registers.py $(HANDOFF_RESULTS)/6_final.def \
+	  $(BUILD)/signoff/$(DESIGN)-$(HANDOFF_VARIANT)/timing/func/SS/sta.tsv > $(BUILD)/port_registers.tsv
+
 SLOW_SESSION_VIEWS := $(foreach view,.lef .v _pg.v .spef _ss.lib,$(VIEWS_DIR)/$(DESIGN)$(view))
 $(SLOW_SESSION_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -651,8 +681,10 @@ mutant_context_proofs:
 mutant_proof_check:
 	$(call report_mutant_runs,$(MUTANT_CHECKS),1)
 
-# the layout picture of the README, from the hand-off layout
+# the layout picture of the README, from the hand-off layout, and a second one with the spare cells picked out
 .PHONY: picture
-picture: $(HANDOFF_RESULTS)/6_final.def
+picture: $(HANDOFF_RESULTS)/6_final.def $(VIEWS_DIR)/spare_map.tsv
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/pucch_rx_route.png IMAGE_WIDTH=800 \
 	  openroad -no_init -exit scripts/picture.tcl > $(HANDOFF_REPORTS)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(VIEWS_DIR)/spare_map.tsv --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) \
+	  --out doc/pucch_rx_spares.png
