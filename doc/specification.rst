@@ -340,6 +340,45 @@ to 32 of the next ``init_re`` and ``init_im`` take the next value of bits 15 to 
 from any start state. That takes 96 gates in front of the registers, the decode of the condition, two inverters and
 eight buffers, 107 cells named ``eco_fix_*``.
 
+Spare cells and the fix in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the block carries spare cells, so that a fix found after the base layers are made costs only metal,
+and the solver's fix is the last stage, made in spares and metal alone. The closed layout stays as make builds it,
+and three stages of ``flow/eco`` follow it in the layout variant ``spare``.
+
+The first stage places about 4% of the standard cells as spares (7,700) into free sites of the closed, routed layout
+with every other cell locked. Generic clusters of eleven spares (``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx6f``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2`` and a ``DFFHQNx1`` flop) each sit beside a
+``TIELOx1`` of their own, which drives every input of the cluster, clock and data of the flop included. The
+clusters lie on a regular grid in each 20 um bin of the core, in number proportional to the bin's cells, in LVT,
+and in SLVT where the matrix engine has most of the bin's cells. A spare goes only where every signal pin reaches a
+free M2 track across its M1 shape and its own M2 shapes clear every wire, since no wire may move to make room for
+it, and a site under busy M2 counts as further away (4 um for each track that its pins lack). Every output stays
+open. The spare flops are outside the clock tree and the scan chains. The spares are named ``spare_*``, are
+``dont_touch`` once their supplies are connected, and obey the flow's don't-use list. Their tie nets are routed in
+a session of their own in which every other net is held as special wiring (``flow/eco/route_held.tcl``), and spliced
+back into the layout, so no other wire moves.
+
+The solver's ``init_re`` and ``init_im`` registers form an ECO region. The fix moves data from bits 15 to 0 into
+bits 47 to 32, and those paths had about 30 ps of setup at SS before it. Gates taken from generic clusters 10 to
+30 um away would add 12 ps or more on paths that the in-place fix of release 1.0 left with a few ps. The region
+therefore holds, in SLVT, one ``AND2x2`` beside each of bits 31 to 0 and one ``AO22x2`` beside each of bits 47 to 32
+of both registers (groups of twelve with a tie cell each), the decode (two ``OR4x2``, two ``INVx4``, two
+``BUFx6f``) beside the ``forward_b`` and ``shift`` registers, and eight ``BUFx6f`` select buffers amid the init
+registers. Generic clusters keep 1 um away from the region's spares.
+
+The second stage is the recovery above on the spare layout, without the fix. It leaves the spares and every tie cell
+at their masters, and also the fan-in cone of the init registers' data pins and the registers that the fix reads,
+so the fix's paths keep the timing that its trial was judged on. The third stage makes the fix by connections alone:
+the decode (``OR4x2`` and an ``INVx4`` and ``BUFx6f`` for both polarities), the select buffers in bit order, and
+the region's gate in front of each register, with the late data on the gates' faster inputs (``A`` of the
+``AND2x2``, ``A1`` and ``B1`` of the ``AO22x2``). Only the spares that it uses lose ``dont_touch``, and only the nets
+that it changes are routed, with every other net held as in the first stage. A hold miss after it would be mended
+with spare buffers as delay cells. The release 1.1 configuration compares the final layout with the recovered spare
+layout keeping base layers, ports, pins, pin order, outline and clock tree, and a second one compares the recovered
+spare layout with the closed layout.
+
 DMRS generator
 --------------
 

@@ -36,6 +36,8 @@ def main():
 
     pins = collections.defaultdict(dict)
     for net, connections in nets.items():
+        if net.startswith("special "):
+            continue
         for instance, pin in connections:
             if instance.startswith("spare_"):
                 pins[instance][pin] = net
