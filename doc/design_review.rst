@@ -188,3 +188,63 @@ Release 1.0 was reviewed after its release run. Its findings are H1 to H5.
        register's distance, clock and slack and estimate about 200 ps back on the worst path.
      - ``scripts/port_registers.py``, run port-registers-1 with ``runs/port_registers.tsv``, and the integration
        notes' section Port registers
+
+The plan of release 1.1, spare cells and the solver's fix in metal, was reviewed in the same way before its
+layout work. Its findings are W1 to W5.
+
+.. list-table:: Findings on the release 1.1 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The top bits of ``init_re`` and ``init_im`` had about 30 ps of setup at SS before the fix. Gates taken from
+       generic clusters 10 to 30 um away add 12 ps or more, so bits 47 to 32 would miss by 5 to 20 ps, and a decode
+       of two-input gates would load ``shift`` further.
+     - high
+     - The init registers form an ECO region with an SLVT group sized for the fix beside them (an ``OR4x2`` decode
+       included), a trial mapping is timed at sign-off before the recovery, and the recovery keeps the fix's cone at
+       its closed masters.
+     - run trial-timing-2 (worst fix register +11.4 ps at SS in ``func`` at the sign-off's timing); the recovery's
+       kept cone of 1,478 cells (run recovery-s1); the sign-off of release 1.1 (run signoff-7, setup at SS in both
+       modes)
+   * - W2
+     - The recovery would pick every spare, whose open outputs read as unconstrained, and stop on the first master
+       change of a ``dont_touch`` cell; the global connection skips ``dont_touch`` cells, so spares flagged before it
+       would have no supply.
+     - high
+     - The recovery skips ``spare_*`` and every tie cell. Supplies are connected before ``dont_touch`` is set, and
+       the metal stage lifts it only on the spares it uses.
+     - the spare stage's check that every supply pin of a spare is on a net, made again after the splice (runs
+       spares-1 and metal-1); the recovery's log (8,745 spare and tie cells kept, run recovery-s1); the spare maps
+       before the recovery, after it and at the end, which give every one of the 8,400 cells the same master and
+       place; the sign-off's grid check (run signoff-7)
+   * - W3
+     - A 30 um disc holds about 28 clusters at 4%, while a 110-gate AO and OA fix would need 55 to 110 there, so a
+       blanket capacity claim does not follow from the density.
+     - medium
+     - No blanket capacity is claimed. The integration notes give the free spares per kind within 30 um of each
+       unit's registers.
+     - the capacity table of the integration notes, from the spare map by ``scripts/eco_capacity.py``
+   * - W4
+     - The recovery brings most endpoints close to its bands, so a later fix in the matrix engine has little slack
+       left whatever spares lie near.
+     - medium
+     - The capacity is stated with the setup slack of each unit's registers by class, and the claim is limited to
+       fixes within it.
+     - the same table, with the slack of run signoff-7 at SS
+   * - W5
+     - A comparison that kept only placement, clock tree and logic would never compare ports, pins, pin order and
+       outline with the closed layout; the router moves neighbours and clock trunks, the spare stage routes 700 tie
+       nets, and with hold near its goal no delay cell can be placed after the metal stage.
+     - medium
+     - The second configuration keeps ports, pins, pin order and outline too. The spare and metal stages route their
+       nets with every other net held as special wiring, and a hold miss after the metal stage is mended with spare
+       buffers.
+     - run spare-chain-1 (``[frozen]`` 8 of 8 items and equivalence passed against the closed layout); the release
+       1.1 configuration's ``[frozen]`` check (run signoff-7); ``scripts/wire_changes.py``: no net outside the tie
+       nets changed in spares-1 and none outside the fix's 215 in metal-1; hold at FF in run signoff-7

@@ -474,10 +474,38 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - ``shift``: +4,333 ps at the fix's registers
+   * - recovery-s1, the recovery of release 1.0 on the spare layout (``make metal``, first stage)
+     - recovered spare layout
+     - 37,233 changed flavour, 95 delay cells
+     - +1.31 (layout tool's timer)
+     -
+     - +4.91 (layout tool's timer, before the delay cells)
+     -
+     - 0
+     - spares, tie cells and the fix's cone of 1,478 cells kept at their masters
+   * - metal-1, the solver's fix in the region's spares (``make metal``, last stage)
+     - hand-off layout of release 1.1
+     - 107 spares connected, 200,948 standard cells
+     - -0.85 (layout tool's timer)
+     -
+     - +12.0 (layout tool's timer)
+     -
+     - 0
+     - 206 nets routed with every other net held, none outside the fix's 215 changed; SLVT 18.7%, RVT 64.2%
+   * - spare-chain-1, ``make spare_chain`` (``--only frozen,equiv -j 2``)
+     - recovered spare layout against the closed layout
+     - 8,495 added, 37,237 resized, 0 moved
+     -
+     -
+     -
+     -
+     -
+     - ``[frozen]`` 8 of 8 items and equivalence 6 of 6 passed; 886 nets rerouted
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
 buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
 Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
 Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
-fix; Release 1.0 (with the release build's view manifest beside it); Sign-off session times.
+fix; Release 1.0 (with the release build's view manifest beside it); Sign-off session times; Spare cells and the
+solver's fix in metal.

@@ -71,6 +71,26 @@ inputs are those of run route-gap-1.
    * - timer sessions of run timer-gap-1 (``scripts/timer_gap.tcl``)
      - a SPEF path that does not exist
      - exit 1, ``timer_gap: cannot read build/views/missing.spef (TIMER_GAP_SPEF)``, before any file is read
+   * - spare map (``scripts/spare_map.py``, part of ``make views``)
+     - the trial layout of the solver's fix (run trial-1) without the list of the fix's spares
+     - exit 1, ``spare_map: 107 spares could not be classed``, the first ``spare_region_decode_bufx6f_1
+       (BUFx6f_ASAP7_75t_SL) is neither free nor used``
+   * - sign-off session times (``scripts/session_times.py``)
+     - a folder without session logs
+     - exit 1, ``session_times: ... holds no session log``
+   * - splice of routed nets (``scripts/def_splice.py``, part of ``make spares`` and ``make metal``)
+     - the metal stage's net list with one net added that the routed DEF lacks
+     - exit 1, ``def_splice: 1 nets are not in .../6_2_metal_route.def, the first no_such_net``
+   * - routing with every other net held (``flow/eco/route_held.tcl``, part of ``make spares``)
+     - spares placed by the free-track rule alone, which put flops whose own M2 shapes cross held wires (an
+       attempt of run spares-1)
+     - exit 1, ``routing violations are left``, 367 of them (278 shorts on M2 between spare flops and held nets)
+   * - count of rewired nets (``scripts/wire_changes.py``)
+     - the final DEF of the spare layout cut inside its NETS section
+     - exit 1, ``wire_changes: .../cut.def: the file ends inside NETS``
+   * - ECO capacity (``scripts/eco_capacity.py``)
+     - a spare map of the hand-off layout with every free spare left out
+     - exit 1, ``eco_capacity: ... lists no free spare``
 
 The scan shift and four-state runs were on the 6-lane netlist of run route-gap-1 (chains of 2,011 flops).
 Not seen to fail: two flops swapped within one chain, which nothing independent of the netlist records.
