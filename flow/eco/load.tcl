@@ -10,6 +10,10 @@ if {[info exists ::env(ECO_START_DEF)]} {
     read_lef $lef
   }
   read_def $::env(ECO_START_DEF)
+  # a DEF carries no global connection rules: those of the power grid again, for cells that later stages add
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
 } else {
   read_db $::env(ECO_START_ODB)
 }

@@ -1,5 +1,5 @@
-# an edited layout with its routed nets spliced in, read from DEF: every spare on its supplies, dont_touch on the
-# unused ones, the parasitics and the timing
+# an edited layout with its routed nets spliced in, read from DEF: every cell on its supplies, dont_touch on the
+# unused spares, the parasitics and the timing
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] place_route.tcl]
@@ -25,13 +25,13 @@ set used [split [string trim [read $channel]] "\n"]
 close $channel
 set kept 0
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       utl::error ECO 47 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
     }
+  }
+  if {![string match spare_* [$inst getName]]} {
+    continue
   }
   if {[$inst getName] ni $used} {
     $inst setDoNotTouch 1
