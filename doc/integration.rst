@@ -6,31 +6,37 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The block handed off is the recovered layout of run eco-2: the closed layout of run v4 with the solver's fix,
-threshold voltage swaps in place and delay cells for hold. Outline, pins, grid and clock tree are those of the
-closed layout, as the sign-off's ``[frozen]`` comparison shows. The figures below are those of the recovered layout
-and its whole sign-off, run signoff-6, and of its views (runs views-3 and port-arcs-1), except where a table names
-the closed layout (run v4 and its sign-off, run signoff-3). The release run of release 1.0 (run release-1, commit
-1d4fa02, from a clean checkout) gave the same figures, the same layouts and views, and passed the release bars.
+The block handed off is the layout of release 1.1 (run metal-1): the closed layout of run v4 with 7,700 spare
+cells, the threshold voltage swaps and delay cells of the leakage recovery, and the solver's fix made in spares and
+metal. Outline, pins, grid and clock tree are those of the closed layout, as the sign-off's ``[frozen]`` comparisons
+show (runs spare-chain-2 and signoff-8). The sections Hand-off layout, Timing margins, Power and Spare cells and ECO
+capacity give release 1.1's figures, from its sign-off, run signoff-8. The other sections still give release 1.0's
+figures, from the recovered layout of run eco-2, its sign-off signoff-6 and its views (runs views-3 and
+port-arcs-1), and were not measured again on release 1.1's layout, except where they name the closed layout (run v4
+and its sign-off, run signoff-3). The release run of release 1.0 (run release-1, commit 1d4fa02) gave signoff-6's
+figures.
 
-Recovered layout
-----------------
+Hand-off layout
+---------------
 
-The recovered layout has SLVT on 16.8%, LVT on 15.6% and RVT on 67.7% of its 192,617 standard cells, against 26.4%,
-21.0% and 52.6% closed. The swaps never touch the clock networks, the clock gates or the lockup latch, so the
-insertion delay and skew are those of the closed layout (the sign-off reads 52.5 ps of clock skew and 35.6 ps of
-port skew on both). Leakage at TT is 3.014 mW for one instance and 12.06 mW for the four instances of the SoC, against
-3.196 mW and 12.78 mW closed; the Hubeite-PUCCH Vt report gives the split per unit and the estimate at SS. Where
-swapping the launching register did not give the hold margin below, delay cells (``HB1xp67_ASAP7_75t_R``, 57 of
-them: 43 in front of scan inputs and 14 in front of SRAM pins of the RE ring) stand in front of the pin, placed in
-the rows by a scripted round that moved no other cell.
+Release 1.1's layout has SLVT on 18.7%, LVT on 17.1% and RVT on 64.2% of its 200,948 standard cells, the spares and
+their tie cells counted, against 16.8%, 15.6% and 67.7% of 192,617 in release 1.0 and 26.4%, 21.0% and 52.6% closed.
+The recovery never touches the clock networks, the clock gates, the lockup latch, the spares or the tie cells, so the
+clock tree is that of the closed layout, as the ``[frozen]`` comparisons show. Leakage at TT is 3.091 mW for one
+instance and 12.36 mW for the four instances of the SoC (run signoff-8), against 3.014 mW in release 1.0 and
+3.196 mW closed. The spares leak 70 uW of it, the SRAMs' Liberty 2.578 mW, and the configuration's goal of at most
+3.1 mW holds with 9 uW to spare. Where swapping the launching register did not give the hold margin below, delay cells
+(``HB1xp67_ASAP7_75t_R``, 95 of them: 77 in front of scan inputs, 16 in front of SRAM pins of the RE ring and 2 in
+front of register data pins) stand in front of the pin, placed in the rows by a scripted round that moved no other
+cell.
 
 Timing margins
 --------------
 
 The block keeps at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top reads
-hold inside a block 4 to 6 ps worse than the block alone; the recovered configuration holds this as a goal. The
-worst margins of the sign-off (run signoff-6), split by where the path starts and ends:
+hold inside a block 4 to 6 ps worse than the block alone; the hand-off configuration holds this as a goal. The
+worst margins of the sign-off of release 1.1 (run signoff-8), split by where the path starts and ends, with release
+1.0's (run signoff-6) in brackets where they differ:
 
 .. list-table:: Worst setup and hold slack in ps, ``func`` (``shift`` has the same hold and over 2 ns of setup)
    :header-rows: 1
@@ -43,30 +49,32 @@ worst margins of the sign-off (run signoff-6), split by where the path starts an
      - hold from inputs
      - hold to outputs
    * - SS
-     - +9.3
-     - +8.6
-     - +78.4
+     - +9.4 (+9.3)
+     - +15.8 (+8.6)
+     - +78.8 (+78.4)
      - +18.5
-     - +47.2
-     - +107.4
+     - +50.9 (+47.2)
+     - +107.8 (+107.4)
    * - TT
      - +141.0
-     - +119.5
-     - +169.1
+     - +120.2 (+119.5)
+     - +168.5 (+169.1)
      - +17.2
-     - +22.2
-     - +75.7
+     - +23.4 (+22.2)
+     - +75.1 (+75.7)
    * - FF
      - +198.6
-     - +181.4
-     - +215.3
+     - +181.6 (+181.4)
+     - +215.2 (+215.3)
      - +7.4
-     - +10.2
-     - +52.7
+     - +10.9 (+10.2)
+     - +52.5 (+52.7)
 
 Inputs and outputs are timed against the port budgets of the next section. The worst setup path of the block at SS
-starts at ``s_re_tdata[46]`` (+8.6 ps with its 300 ps input delay), and the worst hold path at FF ends at a data pin
-of an RE ring SRAM (+7.4 ps). ``scripts/port_margins.py`` reads these from a sign-off run's timing tables.
+ends at ``u_mtx_engine.g_lane[2].u_lane.u_cmul.product_re[27]`` (+9.4 ps); the worst from an input starts at an RE
+port (+15.8 ps), and the worst hold path at FF ends at a data pin of an RE ring SRAM (+7.4 ps). The registers of the
+solver's fix have at least +12.5 ps (``init_im[32]``). ``scripts/port_margins.py`` reads these from a sign-off run's
+timing tables.
 
 Outline and abutment
 --------------------
@@ -352,6 +360,13 @@ registers held at their pins before the clock tree, then routing and the recover
 Such a layout must be checked again for hold at the inputs, whose margin (+10.2 ps at FF, run signoff-6) rests partly on
 the same delay.
 
+Release 1.1 keeps every register where it was, and release 1.1 makes no new closed layout either. On its layout
+(run port-registers-2, the final DEF of run metal-1 and the timing of run signoff-8) every distance is within 0.2 um
+of the table above and every clock arrival within 0.1 ps; ``runs/port_registers_spare.tsv`` holds the rows. The
+worst setup slacks at SS are +15.8 ps for the RE inputs, +20.2 ps for the descriptor inputs, +34.2 ps for the symbol
+stream and +19.8 ps for the report stream. The RE path of ``s_re_tdata[46]`` reads +49.1 ps there, because its two
+inverters stayed LVT in release 1.1's recovery, where release 1.0's swapped them to RVT.
+
 Uplink switch
 -------------
 
@@ -378,14 +393,239 @@ chain of an odd number of flops returns the shifted pattern inverted. One chain 
 through a lockup latch. ``scan_en`` selects the shift path of every flop, opens every clock gate through its test
 enable and holds every SRAM chip enable off. In shift both clocks come from their ports at 200 MHz. The block has no
 test controller, no compression and no memory test, so the SRAMs must be tested through their functional ports.
+The 690 spare flops of release 1.1 (``DFFHQNx1``, no scan twin) sit outside the chains and the clock tree, with their
+clock and data tied low.
+
+RTL for simulation
+------------------
+
+The SoC simulates ``pucch_rx_rtl.sv`` of the hand-off views, not ``rtl/``. ``rtl/`` is the frozen RTL of the closed
+layout and has the solver's error on the weakest estimates (the specification, section Functional fix), which the
+layout carries fixed. ``make views`` writes the view from ``rtl/`` with the patches of ``eco/`` applied
+(``make eco_rtl`` writes the same copy to ``build/eco/rtl``), every file in compile order in one file, and lists it
+with its SHA-256 in the views' manifest. It is the RTL that the sign-off's equivalence and rtl checks hold the
+layout against. The SRAM macros' models are not in it; the block's testbench takes them from ``tb/models`` and
+``rtl/fakeram7_64x256.sv``, and the top uses its own.
+
+Spare cells and ECO capacity
+----------------------------
+
+The layout carries 7,700 spare cells, 4.0% of its standard cells, placed after the closed layout was routed and
+before the leakage recovery (the specification, section Spare cells and the fix in metal). 690 generic clusters of
+eleven spares lie on a grid over the logic band and the channel rows, denser where the cells are, each with a
+``TIELOx1`` that drives every input of its cluster; their outputs are open. The solver's ECO region holds 110 SLVT
+spares beside the ``init_re`` and ``init_im`` registers, of which the solver's fix uses 107. Every spare is named
+``spare_*`` and is ``dont_touch`` until a fix uses it. The spare map of the hand-off views gives every spare's
+cluster, master, place and state (free, used or tie), and fails to build on a spare that is neither free nor used.
+
+.. list-table:: Spares of the hand-off layout by kind (spare map of run metal-1)
+   :header-rows: 1
+
+   * - Kind
+     - LVT
+     - SLVT
+     - Used by the solver's fix
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``DFFHQNx1``
+     - 313 each
+     - 377 each
+     - none
+   * - ``INVx4``
+     - 313
+     - 379
+     - 1
+   * - ``BUFx6f``
+     - 313
+     - 387
+     - 9
+   * - ``AND2x2``
+     - 313
+     - 441
+     - 64
+   * - ``AO22x2``
+     -
+     - 32
+     - 32
+   * - ``OR4x2``
+     -
+     - 2
+     - 1
+   * - ``TIELOx1`` (tie cells)
+     - 313
+     - 387
+     -
+
+A fix made later in spares and metal has to find spares of its kinds near the registers that it changes, and
+those registers need the setup slack for a gate and its wire: a spare gate costs 20 to 25 ps at SS before its wire,
+and a detour of 10 to 30 um another 12 ps or more. No capacity is claimed beyond the table below, which gives for
+each unit the free spares of one generic kind (each generic kind has about as many) within 30 um of any of the
+unit's registers, and the unit's registers by setup slack at SS in ``func``.
+
+.. list-table:: ECO capacity per unit (run eco-capacity-1 on the final DEF of run metal-1 and the timing of run
+   signoff-8; free ``NAND2x1`` within 30 um of the unit's registers, and its registers by setup slack at SS in ps)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Free ``NAND2x1``
+     - Under 10
+     - 10 to 25
+     - 25 to 50
+     - 50 to 100
+     - 100 and over
+     - Not timed
+   * - ``u_mtx_engine``
+     - 16,224
+     - 468
+     - 2
+     - 234
+     - 4084
+     - 6044
+     - 5,587
+     - 273
+   * - ``u_chan_est``
+     - 3,586
+     - 221
+     - 0
+     - 51
+     - 318
+     - 600
+     - 2,615
+     - 2
+   * - ``u_idft``
+     - 3,445
+     - 158
+     - 0
+     - 115
+     - 417
+     - 579
+     - 2,301
+     - 33
+   * - ``u_axil_regs``
+     - 3,009
+     - 86
+     - 0
+     - 0
+     - 0
+     - 2
+     - 3,007
+     - 0
+   * - ``u_combiner``
+     - 1,900
+     - 223
+     - 0
+     - 78
+     - 282
+     - 374
+     - 1,160
+     - 6
+   * - ``u_job_ctrl``
+     - 1,829
+     - 95
+     - 0
+     - 3
+     - 78
+     - 276
+     - 1,461
+     - 11
+   * - ``u_dmrs_gen``
+     - 1,761
+     - 138
+     - 0
+     - 18
+     - 132
+     - 216
+     - 1,375
+     - 20
+   * - ``u_re_ingest``
+     - 1,201
+     - 206
+     - 0
+     - 2
+     - 65
+     - 174
+     - 960
+     - 0
+   * - ``u_re_ring``
+     - 918
+     - 216
+     - 0
+     - 0
+     - 9
+     - 30
+     - 879
+     - 0
+   * - ``u_desc_queue``
+     - 400
+     - 47
+     - 0
+     - 1
+     - 12
+     - 47
+     - 340
+     - 0
+   * - ``u_despread``
+     - 395
+     - 62
+     - 0
+     - 1
+     - 80
+     - 106
+     - 208
+     - 0
+   * - ``u_sym_out``
+     - 95
+     - 30
+     - 0
+     - 0
+     - 27
+     - 26
+     - 42
+     - 0
+   * - ``u_rpt_out``
+     - 74
+     - 19
+     - 0
+     - 1
+     - 22
+     - 49
+     - 2
+     - 0
+   * - ``u_core_reset``
+     - 9
+     - 72
+     - 0
+     - 0
+     - 0
+     - 0
+     - 9
+     - 0
+   * - ``u_axil_reset``
+     - 1
+     - 11
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+
+Each generic kind has about as many free spares near each unit as ``NAND2x1`` (the full table, per kind, is
+``runs/eco_capacity.tsv``, written by ``scripts/eco_capacity.py``). The matrix engine holds 16,224 registers, of
+which 236 have under 25 ps of setup at SS and 4,084 between 25 and 50 ps, so a later fix there is limited by slack
+more than by spares: a fix on a register with 25 to 50 ps can take one spare gate beside it, not a chain of them.
+"Not timed" counts registers for which the sign-off's timing table gives no setup slack at the data pin; their
+reason was not read. The region's remaining spares (an ``OR4x2``, an ``INVx4`` and a ``BUFx6f`` of the decode, and the
+tie cells of fully used groups) stay beside the solver's registers.
 
 Hand-off views
 --------------
 
-``make eco`` builds the recovered layout from the closed one, and ``make views`` writes every view from it: the
-views read the hand-off database through the one make variable ``HANDOFF_VARIANT``, whose default is the recovered
-layout. The views are not kept in the repository; the run record Hand-off views and mutant exclusions, section
-Views of the recovered layout, lists each file with its size, SHA-256, the commit that built it and its session.
+``make metal`` builds release 1.1's layout from the closed one, and ``make views`` writes every view from it: the
+views read the hand-off database through the one make variable ``HANDOFF_VARIANT``, whose default is now the spare
+layout of release 1.1 (``HANDOFF_VARIANT=recovered`` gives release 1.0's). The views are not kept in the
+repository; the run record Hand-off views and mutant exclusions, section Views of the recovered layout, lists
+release 1.0's files with their size, SHA-256, the commit that built each and its session, and ``make views`` writes
+the same manifest for release 1.1's.
 
 .. list-table:: Views (``build/views``)
    :header-rows: 1
@@ -419,6 +659,12 @@ Views of the recovered layout, lists each file with its size, SHA-256, the commi
      - the block's constraints for each mode as the routed layout reads them, every port budget tied to the clock
        pin of a register at the tree's mean arrival
      - one session a mode, at SS
+   * - ``pucch_rx_rtl.sv``
+     - the RTL that the SoC simulates (section RTL for simulation)
+     - ``make views``, from ``rtl/`` and ``eco/``
+   * - ``spare_map.tsv``
+     - every spare: cluster, instance, master, place in um, free, used or tie
+     - ``scripts/spare_map.py`` on the final DEF
 
 Each Liberty view is written in a session of its own, with only that corner's libraries loaded, so each view keeps
 its own corner's delays, and from the constraints without the board's driving cell, which would otherwise enter
@@ -435,6 +681,10 @@ parasitics at that corner and mode (setup and hold at every input, latest and ea
 clock). Every arc of all five views lies within 1 ps of the block's timing (largest 0.75 ps, a latest delay at SS),
 and the comparison fails on a view of the closed layout. The run record Hand-off views and mutant exclusions,
 section Port arcs against the block's own timing, gives the figures per view.
+
+On release 1.1's layout, ``make views`` in the build of run signoff-8 wrote every view again, with the hand-off RTL
+and the spare map beside them, and every arc of the five Liberty views again lay within 1 ps of the block's timing
+(largest 0.74 ps, the latest delay of ``m_sym_tdata[28]`` at SS).
 
 The views are written by the layout tool's timer, which adds a delay where two inputs of one cell lie on one net
 and so switch together; the open timer that the sign-off's timing runs has no such term. At ``m_rpt_tready`` and

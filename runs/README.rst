@@ -492,7 +492,8 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - 206 nets routed with every other net held, none outside the fix's 215 changed; SLVT 18.7%, RVT 64.2%
-   * - spare-chain-1, ``make spare_chain`` (``--only frozen,equiv -j 2``)
+   * - spare-chain-2, ``make spare_chain`` (``--only frozen,equiv -j 2``) on the final chain (spare-chain-1, on
+       the first chain before the grid fix, gave the same)
      - recovered spare layout against the closed layout
      - 8,495 added, 37,237 resized, 0 moved
      -
@@ -501,6 +502,46 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - ``[frozen]`` 8 of 8 items and equivalence 6 of 6 passed; 886 nets rerouted
+   * - signoff-7, ``make signoff SIGNOFF_ARGS="--record -j 6"`` on the first spare chain (commit 1622922)
+     - stopped after 10 min of the sign-off
+     - 200,948 standard cells
+     -
+     -
+     -
+     -
+     -
+     - grid failed: 21,184 supply pins of the recovery's fill and delay cells on no net, since the spare layout read
+       from DEF had lost the global connection rules; lock, size, structure, placement, design, bench and frozen
+       passed
+   * - ci-bench-1, ``make ci_bench`` in a clean clone of fc38f04 with an empty build folder and HOME
+     - bench side of CI with ``patience = 4``
+     -
+     -
+     -
+     -
+     -
+     -
+     - passed in 570 s; the mutant check 556 s
+   * - eco-capacity-1, ``scripts/eco_capacity.py`` on the final DEF of metal-1, its spare map and the timing of
+       signoff-8 at SS
+     - capacity per unit
+     - 7,593 free spares
+     -
+     -
+     -
+     -
+     -
+     - table in ``eco_capacity.tsv``; 236 of the matrix engine's 16,224 registers under 25 ps of setup
+   * - port-registers-2, ``make port_registers`` on the final DEF of metal-1 and the timing of signoff-8 at SS
+     - 233 ports of the four streams
+     -
+     - +15.8 from RE inputs (sign-off)
+     -
+     -
+     -
+     -
+     - distances within 0.2 um and clock arrivals within 0.1 ps of port-registers-1; table in
+       ``port_registers_spare.tsv``
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
