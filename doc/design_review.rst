@@ -245,6 +245,6 @@ layout work. Its findings are W1 to W5.
      - The second configuration keeps ports, pins, pin order and outline too. The spare and metal stages route their
        nets with every other net held as special wiring, and a hold miss after the metal stage is mended with spare
        buffers.
-     - run spare-chain-1 (``[frozen]`` 8 of 8 items and equivalence passed against the closed layout); the release
+     - run spare-chain-2 (``[frozen]`` 8 of 8 items and equivalence passed against the closed layout); the release
        1.1 configuration's ``[frozen]`` check (run signoff-7); ``scripts/wire_changes.py``: no net outside the tie
        nets changed in spares-1 and none outside the fix's 215 in metal-1; hold at FF in run signoff-7
