@@ -348,8 +348,8 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HAN
 # the whole sign-off, from the RTL to the GDS and the hand-off views, with the scan shift and four-state simulations
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
-# Six jobs leave the timing audit, the longest session, at most five sessions beside it; it slows by about a minute
-# for each (run record Sign-off session times).
+# The timing audit, the longest session, slows with the sessions beside it; six jobs sit between the counts measured
+# (run record Sign-off session times).
 SIGNOFF_ARGS ?= -j 6
 
 signoff: metal check views $(SIGNOFF_SIMULATIONS)

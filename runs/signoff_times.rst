@@ -62,6 +62,12 @@ rtl check, of the mutant proofs and of the equivalence, one per effort), and for
      - 47.4 min
      - 47.3 min
      - 5.4 (``func``), 5.6 (``shift``)
+   * - signoff-8 (release 1.1, patience 4)
+     - 6
+     - 102.0 min
+     - 44.3 min
+     - 44.0 min
+     - 7.2 (``func``), 7.8 (``shift``)
 
 The audit is one single-threaded timer session that reports a path to every endpoint of the design, and it is
 the longest session of every whole run. The next longest kinds of session in release-1 were the mutant runs of the
@@ -80,12 +86,11 @@ of the proof engine scale with the patience too; they are limits of work, not gu
 an effort runs out, its points stay undecided), so those sessions run up to four times longer where a proof is
 left open.
 
-The audit is slower the more sessions run beside it: 44.6 min with 3.2 beside it on average, 47.4 min with 5.4 and
-53.3 min with 7.5. At ``-j 8`` no more than eight sessions run on the 15 cores, so the slowing is not a want of
-cores; the sessions beside it compete for memory and cache. The sign-off's jobs are therefore set to six
-(``SIGNOFF_ARGS = -j 6``, and ``make signoff SIGNOFF_ARGS="--release -j 6"`` for a release run), which leaves the
-audit at most five sessions beside it, about as in release-1. A smaller count would stretch the whole run, which
-took 192 min at ``-j 3``, for a few minutes of audit that the patience no longer needs.
+The audit was slower in the runs with more sessions beside it: 44.6 min with 3.2 beside it on average at ``-j 3``,
+47.4 min with 5.4 and 53.3 min with 7.5 at ``-j 8``. It was never short of cores, since at ``-j 8`` at most eight
+sessions that take a core run on the 15 cores, so the sessions beside it compete for memory and cache. The sign-off's
+jobs are set to six (``SIGNOFF_ARGS = -j 6``, and ``make signoff SIGNOFF_ARGS="--release -j 6"`` for a release run),
+between the two counts measured. A smaller count would stretch the whole run, which took 192 min at ``-j 3``.
 
 Run audit-alone-1 (``signoff run signoff/pucch_rx-recovered.toml --only sdc -j 2``, the two audits and what they
 need) was meant to give the audit with nothing beside it, but it ran while this record's layout stages and two
@@ -93,5 +98,9 @@ need) was meant to give the audit with nothing beside it, but it ran while this 
 took 52.5 min, close to signoff-5's 53.3 min with about as much beside it. The run was stopped there, before its
 audit in ``shift``, to free the machine for the next sign-off.
 
-The sign-off runs after this record measure their sessions again with the same script, and their records give the
-longest session against its time-out.
+Run signoff-8, the whole sign-off of release 1.1's layout, is the first with these settings (``-j 6``, patience 4).
+Its sign-off took 102.0 min, against release-1's 109.0 min, and its audits 44.3 and 44.0 min with 7.2 and 7.8 sessions
+beside them on average; the count includes sessions that take no core, so it does not measure the load alone. The
+longest session is thus 44.3 min against its time-out of 240 min (5.4 times). The proof engine took no longer at the
+higher patience (19.0 min for the rtl check over its efforts, 13.7 min for the longest mutant proof), so its efforts
+ended within their limits.
