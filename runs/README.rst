@@ -542,6 +542,15 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - distances within 0.2 um and clock arrivals within 0.1 ps of port-registers-1; table in
        ``port_registers_spare.tsv``
+   * - signoff-8, ``make signoff SIGNOFF_ARGS="--record -j 6"`` at fc38f04 in the working build (release 1.1's layout)
+     - SIGNOFF PASS, 30 checks, 102 min of sign-off
+     - 164,248 synthesized, 200,948 placed
+     - +9.4 ps (sign-off); +12.5 at the fix's registers
+     -
+     - +7.4 ps (sign-off)
+     -
+     - 0
+     - leakage 3.091 mW at TT (goal at most 3.1), power 199.38 mW; figures recorded as ``pucch_rx-spare``
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
