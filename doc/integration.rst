@@ -119,15 +119,18 @@ straps running east to west in VDD and VSS pairs every 21.6 um, VDD centred 5.4 
 south edge, with a V7 array wherever an M8 strap crosses an M7 strap of its own net. If the top's M8 pitch or
 position differs, the block's drop must be measured again with the top's real landing points.
 
-.. list-table:: Power and drop (run signoff-6, typical corner, workload activity)
+.. list-table:: Power and drop (run signoff-8, typical corner, workload activity; release 1.0's run signoff-6 in
+   brackets where it differs)
    :header-rows: 1
 
    * - Item
      - Value
    * - total power on the workload
-     - 199.3 mW as the power check counts it, 117.1 mW with each SRAM at its figure in the specification (below)
+     - 199.4 mW as the power check counts it (199.3), 117.2 mW with each SRAM at its figure in the specification
+       (117.1; below)
    * - leakage
-     - 3.014 mW, of which 2.578 mW is the SRAMs' Liberty leakage and 0.436 mW that of the standard cells
+     - 3.091 mW (3.014), of which 2.578 mW is the SRAMs' Liberty leakage and 0.513 mW (0.436) that of the standard
+       cells, 0.070 mW of it in the spares
    * - static drop on VDD from the M7 straps
      - 1.03% (7.2 mV)
    * - static drop on VSS from the M7 straps
