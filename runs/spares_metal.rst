@@ -17,8 +17,8 @@ Spare cells
 
 Run spares-1 (``make spares``, 74 s at four threads) placed 8,400 cells: 690 generic clusters of eleven spares and
 a tie cell, 377 of them in SLVT where the matrix engine has most of the bin's cells, and the ECO region's 110 spares
-with 10 tie cells. Spares are 7,700 of the closed layout's 192,453 standard cells (4.0%). A cluster's cells lie
-within 4.5 um of each other at the median (90% within 6.6 um). They took 4,934 runs of fill, whose 12,811 fill
+with 10 tie cells. Spares are 7,700 of the closed layout's 192,453 standard cells (4.0%). A generic cluster's cells
+span 5.1 um in x plus y at the median, 8.5 um at the 90th percentile and 16.9 um at most. They took 4,934 runs of fill, whose 12,811 fill
 cells were cleared, and 8,469 fill cells were laid again.
 
 Three attempts came before it, each stopped by what it showed:
