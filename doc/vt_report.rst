@@ -6,7 +6,10 @@ threshold voltage swaps on the closed, routed layout (the specification, section
 leakage budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the
 placed standard cells, taps, fill and decap left out. The closed layout is that of run v4, the recovered one that of
 run eco-2, and the sign-off figures come from runs signoff-3 (closed) and signoff-6 (recovered). The counts are those
-of ``scripts/vt_mix.py`` on each final DEF.
+of ``scripts/vt_mix.py`` on each final DEF. Release 1.1's layout (run metal-1, signed off in run signoff-8) adds
+7,700 spare cells and 700 tie cells, LVT with SLVT in the matrix engine's clusters, and leaks 3.091 mW at TT at
+sign-off, 70 uW of it in the spares; its recovery leaves the spares and the solver fix's cone at their masters.
+The tables per unit below are release 1.0's.
 
 Mix
 ---
@@ -16,6 +19,7 @@ Layout                        Cells      SLVT          LVT         RVT
 ============================  =========  ============  ==========  ============
 closed (v4)                   192,453    26.4%         21.0%       52.6%
 recovered (eco-2)             192,617    16.8%         15.6%       67.7%
+release 1.1 (metal-1)         200,948    18.7%         17.1%       64.2%
 product mix                              at most 28%               at least 30%
 ============================  =========  ============  ==========  ============
 
