@@ -522,7 +522,7 @@ $(SPARE_RESULTS)/6_1_recovered.odb: $(SPARE_RESULTS)/5_5_spares.odb
 # folder of its logs, $(5) the layout written.  The spares go in so, and the solver's fix in the region's spares, first
 # as a trial on the spare layout, timed before the recovery, then on the recovered one.
 define held_stage
-	mkdir -p $(4)
+	mkdir -p $(4) $(dir $(3))
 	$(call run_eco,$(1),$(2),$(basename $(2)).spef,$(3)_edit.odb,$(4))
 	$(call run_route_held,$(3)_edit.def,$(4)/$(1)/fix_nets.txt,$(3)_route.def,$(4)/$(1))
 	python3 scripts/def_splice.py --base $(3)_edit.def --routed $(3)_route.def --nets $(4)/$(1)/fix_nets.txt \
