@@ -14,8 +14,8 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 WORK_HOME := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
-# the layout that is handed off, and that the views, clock reports and checks read: release 1.1's, with spare cells
-# and the solver's fix in metal (release 1.0's recovered layout has targets of its own)
+# the layout that is handed off, and that the views, clock reports and checks read: the closed layout with spare
+# cells and the leakage recovery
 ECO_VARIANT := recovered
 SPARE_VARIANT := spare
 HANDOFF_VARIANT ?= $(SPARE_VARIANT)
@@ -338,8 +338,7 @@ VT_MIX_LIMITS := --max-slvt 28 --min-rvt 30
 check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HANDOFF_RESULTS)/6_final.odb $(CLOCK_CTS) $(CLOCK_FINAL)
 	signoff validate signoff/$(DESIGN).limits.toml
 	signoff validate signoff/$(DESIGN).toml
-	signoff validate signoff/$(DESIGN)-$(ECO_VARIANT).toml
-	for variant in $(SPARE_VARIANT) $(SPARE_VARIANT)_chain trial; do signoff validate signoff/$(DESIGN)-$$variant.toml; done
+	signoff validate signoff/$(DESIGN)-$(SPARE_VARIANT).toml
 	PLACED_DEF=$(FLOW_RESULTS)/3_place.odb.def START_DEF=$(FLOW_RESULTS)/2_floorplan.odb.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	tclsh scripts/check_route.tcl $(FLOW_LOGS) $(HANDOFF_LOGS) $(FLOW_REPORTS) signoff/pending
@@ -352,15 +351,8 @@ SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(
 # (run record Sign-off session times).
 SIGNOFF_ARGS ?= -j 6
 
-signoff: metal check views $(SIGNOFF_SIMULATIONS)
+signoff: handoff check views $(SIGNOFF_SIMULATIONS)
 	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml $(SIGNOFF_ARGS)
-
-# release 1.0's hand-off layout and its sign-off
-.PHONY: signoff_recovered
-signoff_recovered: eco
-	$(MAKE) check scan_shift HANDOFF_VARIANT=$(ECO_VARIANT)
-	$(MAKE) four_state HANDOFF_VARIANT=$(ECO_VARIANT)
-	signoff run signoff/$(DESIGN)-$(ECO_VARIANT).toml $(SIGNOFF_ARGS)
 
 # one bench in the simulator, for unit benches: make sim SIM_LIST=tests/ctrl/wrappers.f SIM_TOP=tb_wrappers
 SEED ?= 1
@@ -374,13 +366,12 @@ sim:
 ci:
 	$(MAKE) ci_bench & bench=$$!; status=0; $(MAKE) ci_layout || status=1; wait $$bench || status=1; exit $$status
 
-# The bench side runs on the RTL of the hand-off layout, the closed RTL with the fixes of eco/.  The layout side
-# builds the closed layout, whose checks then stand for the hand-off one, since the recovery runs outside CI.
+# The layout side builds the closed layout, whose checks then stand for the hand-off one, since the spares and the
+# recovery run outside CI.
 ci_bench:
-	$(MAKE) eco_rtl
 	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) four_state
-	$(MAKE) reset_random RESET_RANDOM_RTL="$(ECO_RTL_FILES)"
+	$(MAKE) reset_random
 	$(MAKE) planted_faults
 
 ci_layout:
@@ -393,7 +384,7 @@ ci_layout:
 # scan shift through every chain of the routed netlist, and the RTL from an unknown start in four states
 GATE_DIR ?= $(BUILD)/gate
 SCAN_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
-FOUR_STATE_RTL ?= $(if $(filter $(ECO_VARIANT) $(SPARE_VARIANT),$(HANDOFF_VARIANT)),$(ECO_RTL_FILES),$(RTL_FILES))
+FOUR_STATE_RTL ?= $(RTL_FILES)
 MACRO_MODELS := tb/models/fakeram7_2048x39.sv rtl/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -445,82 +436,30 @@ planted_faults:
 	  --simulate '$(call run_planted,{files},{args},{log})' --models tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) \
 	  --rtl $(RTL_FILES) --bench $(BENCH_FILES)
 
-# functional fix and leakage recovery on the closed, routed layout
-# The closed layout stays as make builds it.  The patches of eco/ are applied to a copy of the RTL, which the
-# recovered layout's sign-off reads and synthesis takes for its equivalence; the layout is changed by the scripts
-# of flow/eco, first the fix, then the threshold voltage swaps and the delay cells for hold.
+# leakage recovery on the closed, routed layout with spare cells: the threshold voltage swaps and the delay cells
+# for hold of flow/eco; the closed layout stays as make builds it
 include flow/eco/eco.mk
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
-ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO_STAMP := $(WORK_HOME)/$(ECO_VARIANT).stamp
 ECO_THREADS := 4
-ECO_SCRIPTS := $(addprefix flow/eco/,eco.mk load.tcl place_route.tcl fix.tcl recover.tcl)
+ECO_SCRIPTS := $(addprefix flow/eco/,eco.mk load.tcl place_route.tcl recover.tcl)
 
-.PHONY: eco_rtl eco_synth eco
-
-$(ECO_DIR)/rtl.stamp: FORCE
-	@$(call update_stamp,eco rtl,$(RTL_FILES) $(ECO_PATCHES) eco/bench_runs.txt design.json scripts/eco_design.py)
-
-$(ECO_DESIGN): $(ECO_DIR)/rtl.stamp
-	rm -rf $(ECO_DIR)/rtl
-	mkdir -p $(ECO_DIR)/rtl
-	cp rtl/*.sv $(ECO_DIR)/rtl/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_DIR) < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_DIR)/rtl eco/bench_runs.txt $@
-
-eco_rtl: $(ECO_DESIGN)
-
-# the inner make synthesizes the copy, and sees this rule as its own netlist's, so it is left out there
-ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
-$(ECO_NETLIST): $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
-endif
-
-eco_synth: $(ECO_NETLIST)
-
-$(ECO_STAMP): $(FLOW_STAMP) FORCE
-	@$(call update_stamp,$(ECO_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
-
-$(ECO_RESULTS)/5_4_fix.odb: $(ECO_STAMP) $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(call run_eco,fix,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,$@)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_4_fix.odb
-	$(call run_eco,recover,$<,$(ECO_RESULTS)/5_4_fix.spef,$@)
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
-  $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW_MAKE) do-6_report do-gds
-
-eco: $(ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
-
-# release 1.1: spare cells on the closed layout, the recovery on them, then the solver's fix in spares and metal
+# spare cells on the closed layout, then the recovery on them
 include flow/eco/spare.mk
 SPARE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(SPARE_VARIANT)
 SPARE_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/$(SPARE_VARIANT)
 SPARE_STAMP := $(WORK_HOME)/$(SPARE_VARIANT).stamp
 
-.PHONY: spares
-
 $(SPARE_STAMP): $(FLOW_STAMP) FORCE
 	@$(call update_stamp,$(SPARE_VARIANT) $(LAYOUT_VERSION) $(ECO_THREADS),$(FLOW_STAMP) $(ECO_SCRIPTS) \
 	  flow/eco/spare.mk flow/eco/spares.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
-# the recovery of release 1.0 on the spare layout, without the fix
 $(SPARE_RESULTS)/6_1_recovered.odb: $(SPARE_RESULTS)/5_5_spares.odb
-	ECO_SKIP_CELLS='spare_*' ECO_KEEP_CONE='$(SPARE_KEEP_CONE)' ECO_KEEP_CELLS='$(SPARE_KEEP_CELLS)' \
-	  ECO_DEF=$(basename $@).def $(call run_eco,recover,$<,$(SPARE_RESULTS)/5_5_spares.spef,$@,$(SPARE_LOGS))
+	ECO_SKIP_CELLS='spare_*' ECO_DEF=$(basename $@).def \
+	  $(call run_eco,recover,$<,$(SPARE_RESULTS)/5_5_spares.spef,$@,$(SPARE_LOGS))
 
 # An edit of the routed layout whose changed nets are routed in a session of their own with every other net held,
 # and spliced back: $(1) the edit's script, $(2) the layout it starts from, $(3) the prefix of what it writes, $(4) the
-# folder of its logs, $(5) the layout written.  The spares go in so, and the solver's fix in the region's spares, first
-# as a trial on the spare layout, timed before the recovery, then on the recovered one.
+# folder of its logs, $(5) the layout written.  The spares go in so.
 define held_stage
 	mkdir -p $(4) $(dir $(3))
 	$(call run_eco,$(1),$(2),$(basename $(2)).spef,$(3)_edit.odb,$(4))
@@ -535,11 +474,8 @@ HELD_SCRIPTS := $(addprefix flow/eco/,route_held.tcl splice.tcl) scripts/def_spl
 $(SPARE_RESULTS)/5_5_spares.odb: $(SPARE_STAMP) $(FLOW_RESULTS)/6_final.odb $(HELD_SCRIPTS)
 	$(call held_stage,spares,$(FLOW_RESULTS)/6_final.odb,$(SPARE_RESULTS)/5_5_spares,$(SPARE_LOGS),$@)
 
-$(SPARE_RESULTS)/5_6_trial.odb: $(SPARE_RESULTS)/5_5_spares.odb flow/eco/metal_fix.tcl $(HELD_SCRIPTS)
-	$(call held_stage,metal_fix,$<,$(SPARE_RESULTS)/5_6_trial,$(SPARE_LOGS)/trial,$@)
-
-$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb flow/eco/metal_fix.tcl $(HELD_SCRIPTS)
-	$(call held_stage,metal_fix,$<,$(SPARE_RESULTS)/6_2_metal,$(SPARE_LOGS),$@)
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb
+	cp $< $@
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_1_fill.sdc
 
 SPARE_FINAL := $(foreach kind,odb def v spef gds,$(SPARE_RESULTS)/6_final.$(kind))
@@ -547,55 +483,43 @@ $(SPARE_FINAL): REPORT_VARIANT = $(SPARE_VARIANT)
 $(SPARE_FINAL) &: $(SPARE_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW_MAKE) do-6_report do-gds
 
-.PHONY: spare_trial metal
-spare_trial: $(SPARE_RESULTS)/5_6_trial.odb
-metal: $(SPARE_RESULTS)/6_final.odb
-
+.PHONY: spares handoff
 spares: $(SPARE_RESULTS)/5_5_spares.odb
+handoff: $(SPARE_FINAL)
 
-# the chain from the closed layout to the recovered spare layout: its frozen comparison and equivalence alone
-.PHONY: spare_chain spare_trial_timing
-spare_chain: $(SPARE_RESULTS)/6_1_recovered.odb
-	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT)_chain.toml --only frozen,equiv $(SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/$(DESIGN)-$(SPARE_VARIANT)_chain
-
-# the trial mapping of the fix on the spare layout, before the recovery, at the sign-off's timing
-spare_trial_timing: $(SPARE_RESULTS)/5_6_trial.odb $(ECO_NETLIST)
-	signoff run signoff/$(DESIGN)-trial.toml --only slack $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)-trial
-
-# the closed layout's own sign-off, before the fix and the recovery
+# the closed layout's own sign-off, before the spares and the recovery
 .PHONY: signoff_closed
 signoff_closed: final
 	$(MAKE) check scan_shift HANDOFF_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) four_state FOUR_STATE_RTL="$(RTL_FILES)"
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
-# the RTL that the SoC simulates: the closed layout's RTL with the patches of eco/, in compile order
-$(VIEWS_DIR)/$(DESIGN)_rtl.sv: $(ECO_DESIGN)
+# the RTL that the SoC simulates, in compile order
+$(VIEWS_DIR)/$(DESIGN)_rtl.sv: $(RTL_FILES) design.json
 	mkdir -p $(VIEWS_DIR)
-	{ echo '// hand-off RTL of $(DESIGN): rtl/ with the patches of eco/, in compile order (make views)'; \
-	  for file in $(ECO_RTL_FILES); do echo "// $${file#$(ECO_DIR)/}"; cat $$file; done; } > $@
+	{ echo '// hand-off RTL of $(DESIGN): rtl/ in compile order (make views)'; \
+	  for file in $(RTL_FILES); do echo "// $$file"; cat $$file; done; } > $@
 	$(call view_commit,$@)
 
-# the spare cells of the hand-off layout, free or used by the fix
+# the spare cells of the hand-off layout
 $(VIEWS_DIR)/spare_map.tsv: $(HANDOFF_RESULTS)/6_final.def scripts/spare_map.py scripts/def_nets.py
 	mkdir -p $(VIEWS_DIR)
-	python3 scripts/spare_map.py $< --used $(SPARE_LOGS)/metal_fix/fix_cells.txt --out $@
+	python3 scripts/spare_map.py $< --out $@
 	$(call view_commit,$@)
 
 
-# figures of the closed and the recovered layout for the recovery's record
-ECO_REPORTS := $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT),$(WORK_HOME)/reports/asap7/$(DESIGN)/$(variant)/eco_report.txt)
+# figures of the closed and the hand-off layout for the recovery's record
+ECO_REPORTS := $(foreach variant,$(FLOW_VARIANT) $(SPARE_VARIANT),$(WORK_HOME)/reports/asap7/$(DESIGN)/$(variant)/eco_report.txt)
 .PHONY: eco_report
 
 eco_report: $(ECO_REPORTS)
-	for variant in $(FLOW_VARIANT) $(ECO_VARIANT); do \
+	for variant in $(FLOW_VARIANT) $(SPARE_VARIANT); do \
 	  python3 scripts/vt_mix.py $(WORK_HOME)/results/asap7/$(DESIGN)/$$variant/6_final.def \
 	    --units $(WORK_HOME)/reports/asap7/$(DESIGN)/$$variant/vt_mix_units.tsv; done
 
 # Each report also lists the slack per endpoint, which eco_band holds against a sign-off run of that layout to
 # derive the bands of flow/eco/eco.mk: by default the closed layout's (make signoff_closed), and with
-# BAND_VARIANT=recovered BAND_SIGNOFF=build/signoff/pucch_rx-recovered the recovered one's.
+# BAND_VARIANT=spare BAND_SIGNOFF=build/signoff/pucch_rx-spare the hand-off one's.
 $(WORK_HOME)/reports/asap7/$(DESIGN)/%/eco_report.txt: $(WORK_HOME)/results/asap7/$(DESIGN)/%/6_final.odb
 	mkdir -p $(@D)
 	REPORT_ENDPOINTS=$(@D)/endpoints $(call run_eco_report,$<,$@)
@@ -606,15 +530,10 @@ BAND_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 eco_band: $(WORK_HOME)/reports/asap7/$(DESIGN)/$(BAND_VARIANT)/eco_report.txt
 	python3 scripts/eco_band.py $(BAND_SIGNOFF) $(<D)/endpoints
 
-# equivalence of the recovered netlist with the patched RTL
-.PHONY: equiv_eco equiv_recovered
-EQUIV_ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
-
-equiv_eco: $(ECO_RESULTS)/6_final.v $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv_recovered SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
-
-equiv_recovered:
-	$(call run_equiv,recovered,$(EQUIV_ECO_NETLIST),scan)
+# equivalence of the hand-off netlist with the RTL
+.PHONY: equiv_handoff
+equiv_handoff: $(SPARE_RESULTS)/6_final.v $(NETLIST)
+	$(call run_equiv,handoff,$(SPARE_RESULTS)/6_final.v,scan)
 
 # control mutants that survive the bench, each proved against the design as written at its module's ports, from
 # reset; a run's settings are its top, patch, parameters, further sources, held inputs and reset cycles

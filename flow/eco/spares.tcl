@@ -1,4 +1,4 @@
-# spare cells on the closed, routed layout: clusters in the free sites and the solver's ECO region, every other cell
+# spare cells on the closed, routed layout: clusters in the free sites, every other cell
 # locked; route_held.tcl then routes their tie nets alone
 
 source [file join [file dirname [info script]] load.tcl]
@@ -236,22 +236,6 @@ proc pins_reachable {master orient x y} {
 # outwards, a gap under busy M2 counting as further away by a penalty per track that the cell's pins lack
 set used_gaps [dict create]
 set penalty [expr {round($::env(SPARE_TRACK_PENALTY) * $dbu)}]
-set reserved [dict create]
-proc in_reserved {left right y} {
-  global reserved bucket_size
-  for {set column [expr {$left / $bucket_size}]} {$column <= $right / $bucket_size} {incr column} {
-    if {![dict exists $reserved $column]} {
-      continue
-    }
-    foreach box [dict get $reserved $column] {
-      lassign $box x0 y0 x1 y1
-      if {$right > $x0 && $left < $x1 && $y + 270 > $y0 && $y < $y1} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 proc place_near {inst x y} {
   global bucket_size gap_buckets free_left gap_right gap_row row_orient used_gaps penalty
   set width [[$inst getMaster] getWidth]
@@ -272,8 +256,7 @@ proc place_near {inst x y} {
           continue
         }
         foreach gap [dict get $gap_buckets $i,$j] {
-          if {$gap_right($gap) - $free_left($gap) < $width
-              || [in_reserved $free_left($gap) [expr {$free_left($gap) + $width}] $gap_row($gap)]} {
+          if {$gap_right($gap) - $free_left($gap) < $width} {
             continue
           }
           set cost [expr {abs($free_left($gap) + $width / 2 - $x) + abs($gap_row($gap) - $y)}]
@@ -344,91 +327,7 @@ proc make_cluster {name vt bases x y} {
   }
 }
 
-# the solver's ECO region: beside each init_re and init_im register the gate that a change of its next value needs,
-# the decode beside the shift and forward_b registers and the select buffers amid the init registers
-set prefix u_mtx_engine.u_solve
-set region_cells 0
-set group_size $::env(SPARE_REGION_GROUP)
-set init_flops {}
-foreach part {re im} {
-  set flops {}
-  for {set bit 0} {$bit < 48} {incr bit} {
-    set flop [$block findInst "$prefix.init_$part\\\[$bit\\\]\$_DFF_P_"]
-    if {$flop eq "NULL"} {
-      utl::error ECO 43 "no register $prefix.init_$part\[$bit\]"
-    }
-    lappend flops [list $flop [expr {$bit < 32 ? "AND2x2" : "AO22x2"}] $bit]
-    lappend init_flops $flop
-  }
-  for {set first 0} {$first < 48} {incr first $group_size} {
-    set group [lrange $flops $first [expr {$first + $group_size - 1}]]
-    set name spare_region_${part}_[expr {$first / $group_size}]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      lassign [[lindex $entry 0] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set tie [odb::dbInst_create $block [master_of $::env(SPARE_TIE) SL] ${name}_tie]
-    set low [odb::dbNet_create $block ${name}_low]
-    [$tie findITerm L] connect $low
-    place_near $tie [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    lappend spares $tie
-    foreach entry $group {
-      lassign $entry flop base bit
-      set inst [odb::dbInst_create $block [master_of $base SL] ${name}_[string tolower $base]_$bit]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $low
-        }
-      }
-      lassign [$flop getLocation] x y
-      place_near $inst $x $y
-      lappend spares $inst
-      incr region_cells
-    }
-  }
-}
-# decode beside the condition registers, select buffers amid the init registers
-set condition {}
-foreach name [list $prefix.forward_b\$_DFF_P_ "$prefix.shift\\\[1\\\]\$_DFFE_PP_" "$prefix.shift\\\[2\\\]\$_DFFE_PP_" \
-    "$prefix.shift\\\[3\\\]\$_DFFE_PP_"] {
-  set flop [$block findInst $name]
-  if {$flop eq "NULL"} {
-    utl::error ECO 43 "no register $name"
-  }
-  lappend condition $flop
-}
-proc centre {insts} {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
-set before [llength $spares]
-make_cluster spare_region_decode SL $::env(SPARE_REGION_DECODE) {*}[centre $condition]
-make_cluster spare_region_select SL $::env(SPARE_REGION_SELECT) {*}[centre $init_flops]
-incr region_cells [expr {[llength $spares] - $before - 2}]
-utl::info ECO 44 "$region_cells spares in the solver's ECO region"
-
-# generic clusters keep clear of the region, whose pins need the M2 tracks above them that tie nets would take
-set clearance [expr {round($::env(SPARE_REGION_CLEARANCE) * $dbu)}]
-foreach inst $spares {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $clearance}]
-  set x1 [expr {[$box xMax] + $clearance}]
-  for {set column [expr {$x0 / $bucket_size}]} {$column <= $x1 / $bucket_size} {incr column} {
-    dict lappend reserved $column [list $x0 [expr {[$box yMin] - $clearance}] $x1 [expr {[$box yMax] + $clearance}]]
-  }
-}
-
-# generic clusters: the target count less the region, spread over bins in proportion to the cells in each, on a
-# regular grid inside each bin
+# clusters spread over bins in proportion to the cells in each, on a regular grid inside each bin
 set bin [expr {round($::env(SPARE_BIN) * $dbu)}]
 set bins [dict create]
 set units [dict create]
@@ -440,7 +339,7 @@ foreach cell $standard_cells {
 }
 set cluster_bases $::env(SPARE_CLUSTER)
 set target [expr {round($::env(SPARE_FRACTION) * [llength $standard_cells])}]
-set clusters [expr {max(0, round(double($target - $region_cells) / [llength $cluster_bases]))}]
+set clusters [expr {round(double($target) / [llength $cluster_bases])}]
 set shares {}
 set given 0
 dict for {key count} $bins {
