@@ -298,86 +298,57 @@ on VSS, within the block's 2%.
 Vt and the ECO
 --------------
 
-The block closes with LVT as the base Vt and SLVT where paths need it. Leakage is then recovered by an ECO on the
-closed, routed database, which make rebuilds from the frozen RTL and scripts. The ECO has two stages, each a script
-of ``flow/eco`` that writes a database of its own in the layout variant ``recovered``.
+The block closes with LVT as the base Vt and SLVT where paths need it. Spare cells are then placed and leakage is
+recovered by ECO on the closed, routed database, which make rebuilds from the RTL and scripts. The two stages are
+scripts of ``flow/eco`` that write databases of their own in the layout variant ``spare``: the first places the spare
+cells (section Spare cells below), the second swaps cells in place.
 
-The first stage carries the solver's fix (section Functional fix below). The second swaps cells in place, one flavour
-at a time (SLVT to LVT, LVT to RVT), in passes from wide to narrow setup slack. A swap is made only between masters
-with the same outline, pin shapes and obstructions on metal and cuts, which the script checks for every pair it uses,
-so no wire changes. It may change every standard cell of the data paths, registers included. It never changes the
-cells of the clock networks from ``clk_core`` and ``aclk`` to their sinks (buffers, inverters and clock gates), any
-other clock gate, or the scan lockup latch, so the insertion delay and skew stay as signed off. After each pass both
-modes are timed at SS and FF on the layout's extracted parasitics, and a swap is taken back where a path through it
-falls under the setup band at SS, a hold check at FF fails, or a pin rises over the repair's slew target of 256 ps
-(20% under the 320 ps limit) or a capacitance limit in either mode. The ``scan_en`` tree has no setup path in ``func``,
-so only the slew check in ``shift`` holds it.
+The recovery swaps one flavour at a time (SLVT to LVT, LVT to RVT), in passes from wide to narrow setup slack. A swap
+is made only between masters with the same outline, pin shapes and obstructions on metal and cuts, which the script
+checks for every pair it uses, so no wire changes. It may change every standard cell of the data paths, registers
+included. It never changes the spares and their tie cells, the cells of the clock networks from ``clk_core`` and
+``aclk`` to their sinks (buffers, inverters and clock gates), any other clock gate, or the scan lockup latch, so the
+insertion delay and skew stay as signed off. After each pass both modes are timed at SS and FF on the layout's
+extracted parasitics, and a swap is taken back where a path through it falls under the setup band at SS, a hold check
+at FF fails, or a pin rises over the repair's slew target of 256 ps (20% under the 320 ps limit) or a capacitance
+limit in either mode. The ``scan_en`` tree has no setup path in ``func``, so only the slew check in ``shift`` holds
+it.
 
-The bands are derived from the closed layout, timed both by the ECO and by the sign-off. The ECO read setup at SS up
-to 8 ps better than the sign-off at internal endpoints and up to 25 ps better at the registers behind input ports, so
-the setup bands are 10 ps and 27 ps. It read hold at FF up to 5.7 ps better at registers and 8.2 ps better at SRAM
-pins. The block keeps 6 ps of hold at FF at sign-off, the margin that flat timing at the top takes from hold inside a
-block, so the hold targets of the ECO are 12 ps at registers and 14.5 ps at SRAM pins. An endpoint under its target
-first gets its launching register swapped towards RVT where setup allows, and then delay cells
-(``HB1xp67_ASAP7_75t_R``) in front of its pin. The new cells are placed in the nearest free sites with every other
-cell locked, the fill around them is cleared and laid again, and the touched nets are routed anew.
+The bands come from layouts timed both by the recovery and by the sign-off. On the closed layout the recovery read
+setup at SS up to 8 ps better than the sign-off at internal endpoints and up to 25 ps better at the registers behind
+input ports. On a recovered layout the gap grew on the slowed paths, to 17 ps at clock gate enables, 22 ps at a scan
+input and 32 ps behind input ports, so the setup bands are 24 ps and 34 ps. The recovery read hold at FF up to 5.7 ps
+better at registers and 8.2 ps better at SRAM pins. The block keeps 6 ps of hold at FF at sign-off, the margin that
+flat timing at the top takes from hold inside a block, so the hold targets are 12 ps at registers and 14.5 ps at SRAM
+pins. An endpoint under its target first gets its launching register swapped towards RVT where setup allows, and then
+delay cells (``HB1xp67_ASAP7_75t_R``) in front of its pin. The new cells are placed in the nearest free sites with
+every other cell locked, the fill around them is cleared and laid again, and the touched nets are routed anew.
 
 The targets after recovery are SLVT at most 28% and RVT at least 30% of the placed standard cells (taps, fill and
-decap left out, counted from the final DEF by ``scripts/vt_mix.py``, which fails on a master of no known flavour), no
-negative setup slack at SS and at least 6 ps of hold at FF in both modes, and leakage below the closed layout's.
+decap left out, spares counted, from the final DEF by ``scripts/vt_mix.py``, which fails on a master of no known
+flavour), no negative setup slack at SS, at least 6 ps of hold at FF in both modes, and leakage at TT of at most
+3.1 mW, below the closed layout's.
 
-Functional fix
-~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The closed RTL of the solver loads the forward right-hand side as ``h <<< (5'd18 + 5'(shift))``. At the largest
-normalization shift, 14, which an estimate whose largest component is 1 in magnitude gives, the five-bit sum wraps
-to 0, so h is loaded 32 places too low, and every weight and symbol of the PRB comes out 0. The bench run
-``test=weak`` shows it. The fix widens the sum to six bits. It is kept as a patch in ``eco/``, which make applies to a
-copy of the RTL (``build/eco/rtl``), and the recovered layout's sign-off reads that copy and its synthesized netlist.
-In the layout the same change is made at the registers: with ``forward_b`` set and ``shift`` at 14 or more, bits 47
-to 32 of the next ``init_re`` and ``init_im`` take the next value of bits 15 to 0, and bits 31 to 0 are cleared.
-``shift`` never reaches 15, but at 15 the widened sum gives the same change, so the layout equals the patched RTL
-from any start state. That takes 96 gates in front of the registers, the decode of the condition, two inverters and
-eight buffers, 107 cells named ``eco_fix_*``.
+The block carries spare cells, so that a fix found after the base layers are made costs only metal. The first stage
+places about 4% of the standard cells as spares into free sites of the closed, routed layout with every other cell
+locked. Clusters of eleven spares (``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx6f``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2`` and a ``DFFHQNx1`` flop) each sit beside a ``TIELOx1`` of their own,
+which drives every input of the cluster, clock and data of the flop included. The clusters lie on a regular grid in
+each 20 um bin of the core, in number proportional to the bin's cells, in LVT, and in SLVT where the matrix engine
+has most of the bin's cells. A spare goes only where every signal pin reaches a free M2 track across its M1 shape and
+its own M2 shapes clear every wire, since no wire may move to make room for it, and a site under busy M2 counts as
+further away (4 um for each track that its pins lack). Every output stays open. The spare flops are outside the clock
+tree and the scan chains. The spares are named ``spare_*``, are ``dont_touch`` once their supplies are connected,
+and obey the flow's don't-use list. Their tie nets are routed in a session of their own in which every other net is
+held as special wiring (``flow/eco/route_held.tcl``), and spliced back into the layout, so no other wire moves.
 
-Spare cells and the fix in metal
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-From release 1.1 the block carries spare cells, so that a fix found after the base layers are made costs only metal,
-and the solver's fix is the last stage, made in spares and metal alone. The closed layout stays as make builds it,
-and three stages of ``flow/eco`` follow it in the layout variant ``spare``.
-
-The first stage places about 4% of the standard cells as spares (7,700) into free sites of the closed, routed layout
-with every other cell locked. Generic clusters of eleven spares (``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx6f``,
-``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2`` and a ``DFFHQNx1`` flop) each sit beside a
-``TIELOx1`` of their own, which drives every input of the cluster, clock and data of the flop included. The
-clusters lie on a regular grid in each 20 um bin of the core, in number proportional to the bin's cells, in LVT,
-and in SLVT where the matrix engine has most of the bin's cells. A spare goes only where every signal pin reaches a
-free M2 track across its M1 shape and its own M2 shapes clear every wire, since no wire may move to make room for
-it, and a site under busy M2 counts as further away (4 um for each track that its pins lack). Every output stays
-open. The spare flops are outside the clock tree and the scan chains. The spares are named ``spare_*``, are
-``dont_touch`` once their supplies are connected, and obey the flow's don't-use list. Their tie nets are routed in
-a session of their own in which every other net is held as special wiring (``flow/eco/route_held.tcl``), and spliced
-back into the layout, so no other wire moves.
-
-The solver's ``init_re`` and ``init_im`` registers form an ECO region. The fix moves data from bits 15 to 0 into
-bits 47 to 32, and those paths had about 30 ps of setup at SS before it. Gates taken from generic clusters 10 to
-30 um away would add 12 ps or more on paths that the in-place fix of release 1.0 left with a few ps. The region
-therefore holds, in SLVT, one ``AND2x2`` beside each of bits 31 to 0 and one ``AO22x2`` beside each of bits 47 to 32
-of both registers (groups of twelve with a tie cell each), the decode (two ``OR4x2``, two ``INVx4``, two
-``BUFx6f``) beside the ``forward_b`` and ``shift`` registers, and eight ``BUFx6f`` select buffers amid the init
-registers. Generic clusters keep 1 um away from the region's spares.
-
-The second stage is the recovery above on the spare layout, without the fix. It leaves the spares and every tie cell
-at their masters, and also the fan-in cone of the init registers' data pins and the registers that the fix reads,
-so the fix's paths keep the timing that its trial was judged on. The third stage makes the fix by connections alone:
-the decode (``OR4x2`` and an ``INVx4`` and ``BUFx6f`` for both polarities), the select buffers in bit order, and
-the region's gate in front of each register, with the late data on the gates' faster inputs (``A`` of the
-``AND2x2``, ``A1`` and ``B1`` of the ``AO22x2``). Only the spares that it uses lose ``dont_touch``, and only the nets
-that it changes are routed, with every other net held as in the first stage. A hold miss after it would be mended
-with spare buffers as delay cells. The release 1.1 configuration compares the final layout with the recovered spare
-layout keeping base layers, ports, pins, pin order, outline and clock tree, and a second one compares the recovered
-spare layout with the closed layout.
+A fix made later in spares connects the cells it uses and routes only the nets that it changes, with every other net
+held as in the first stage. Only the spares that it uses lose ``dont_touch``, and a hold miss after it is mended with
+spare buffers as delay cells. The sign-off compares the hand-off layout with the closed layout and keeps ports, pins,
+pin order, outline, placement (spares excepted), the clock tree and the logic.
 
 DMRS generator
 --------------
