@@ -96,6 +96,7 @@
       "+test=resets",
       "+test=axil",
       "+test=edge",
+      "+test=weak",
       "+test=papr"
     ]
   },
