@@ -119,7 +119,8 @@ Ports
      - ``aclk``
      - AXI4-Lite slave: AW (``awvalid``, ``awready``, ``awaddr[11:0]``, ``awprot[2:0]``), W (``wvalid``, ``wready``,
        ``wdata[31:0]``, ``wstrb[3:0]``), B (``bvalid``, ``bready``, ``bresp[1:0]``), AR (``arvalid``, ``arready``,
-       ``araddr[11:0]``, ``arprot[2:0]``), R (``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``)
+       ``araddr[11:0]``, ``arprot[2:0]``), R (``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``). ``awprot``
+       and ``arprot`` are ignored
    * - ``scan_en``
      - in
      - 1
@@ -177,7 +178,9 @@ Every descriptor produces exactly one report of two beats.
      - 31:16
      - SINR of hop 1
 
-A job with ``desc_error``, ``missing_data`` or ``tlast_early`` produces no symbols and reports zero SINR.
+A job with ``desc_error``, ``missing_data`` or ``tlast_early`` produces no symbols and reports zero SINR. A job with
+``tlast_early`` can still carry ``pivot_clamped`` and ``parity_error`` from its hop 0, which may have been processed
+before TLAST.
 
 Registers
 ---------
@@ -218,7 +221,7 @@ are ignored and answered OKAY.
      - STATUS
      - RO
      - 0x1 (core idle and out of reset)
-     - [0] idle, no job accepted and not yet reported; [1] core in reset
+     - [0] idle, no job accepted and not yet reported, undefined while bit 1 is set; [1] core in reset
    * - 0x00C
      - DIAG_LOAD
      - RW
@@ -238,7 +241,7 @@ are ignored and answered OKAY.
      - JOB_COUNT
      - RO, write clears
      - 0x0
-     - [31:0] reports sent
+     - [31:0] reports taken by the report output, at most one ahead of those transferred on ``m_rpt_``
    * - 0x400 + 4u, u = 0 to 29
      - PHASE12[u]
      - RW, table
@@ -255,10 +258,10 @@ are ignored and answered OKAY.
      - none
      - [13:0] DMRS symbols relative to the resource's first symbol, entry (N - 4) * 4 + hopping * 2 + add_dmrs
 
-Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes written in CTRL, DIAG_LOAD and the tables.
-A write of any value with any strobes to a counter clears it in the core within two ``aclk`` cycles. The counters
-are kept in the core, are read directly from there, and are cleared by ``rst_core_n``, not by ``aresetn``. CTRL
-and DIAG_LOAD are cleared by ``aresetn``.
+Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes written in CTRL, DIAG_LOAD and the tables. A
+write of any value with any strobes to a counter clears it in the core within two ``aclk`` cycles of the write
+response. The counters are kept in the core, are read directly from there, and are cleared by ``rst_core_n``, not by
+``aresetn``. CTRL and DIAG_LOAD are cleared by ``aresetn``.
 
 A table write while ``core_busy`` is high is answered SLVERR and changes nothing. ``core_busy`` comes from the
 core without a register on ``aclk``, so the check is right from the first access after ``aresetn``. The tables have
@@ -272,8 +275,9 @@ are PHASE12, 30 to 89 are PHASE24) and ``dmrs_rd_idx`` to ``dmrs_rd_mask``. An i
 zero. The paths run from a core register through the table multiplexer to a core register and are timed as
 ordinary paths of ``clk_core``.
 
-When a read and a write of one register are taken in the same cycle, the read returns the old value. A table word
-changes one cycle after its write is performed, so a read of it returns the new value only when it was taken after
-the write. A descriptor accepted while a table write is in progress can see the old or the new table entry,
-because ``core_busy`` is still low when the write is checked. Software writes the tables only while STATUS shows
-the core idle and no descriptor is pending.
+A read returns the value that the register holds in the cycle in which the read is performed. CTRL and DIAG_LOAD
+take a written value at the end of the cycle in which the write is performed and a table word one cycle later, so a
+read performed in the cycle of a write to the same register returns the old value, and so does a read of a table
+word performed in the cycle after its write. A descriptor accepted while a table write is in progress can see the
+old or the new table entry, because ``core_busy`` is still low when the write is checked. Software writes the tables
+only while STATUS shows the core idle and no descriptor is pending.

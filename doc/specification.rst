@@ -265,7 +265,8 @@ Throughput is measured at the outputs in steady state, because the ring buffers 
 stalls and a short run would hide a slow engine. The workload figure ``cycles_per_vector`` is the number of cycles from
 the first report beat of the fifth resource to the first report beat of the last, divided by the RE vectors of the
 resources in between, on at least 32 back-to-back 1-PRB, 14-symbol format 3 resources with hopping and the outputs
-always ready. Its goal is at most 4.0.
+always ready. Its goal is at most 4.0. At 4 lanes and more, resources of that shape are processed at 4 cycles per
+vector at every PRB count.
 
 Port budgets
 ------------
@@ -714,7 +715,8 @@ The first stage looks up entry 255 - i interpolated by 64 - f[5:0] for c, which 
 f[5:0] = 0 and gives T[256] at f = 0, so both outputs read the same 256-entry tables. A negated output is taken from
 the inverted table entries, so the second stage forms -(64 T + D f) + 31 as ~T 64 + ~D f + 95 + f. After the shift
 by 6 this rounds ties away from zero like the positive side, which adds 32. The outputs never saturate, because
-the interpolation stays between two table entries. Against the exact angle the error is at most 1 LSB.
+the interpolation stays between two table entries. Against 32767 times the exact cosine and sine the error is at
+most 1.03 LSB.
 
 Verification
 ------------
@@ -760,10 +762,11 @@ its own Gold sequence, and writes the derivation of u and of every cyclic shift 
 Every job has 4 symbols with intra-slot hopping and group and sequence hopping off, so u = n_ID mod 30. The jobs
 differ in n_ID, slot and first symbol, and one of them is format 4 with a cover that gives m0 = 3.
 
-A sample of the design may differ from the exact value rounded to Q1.15 by at most 3 LSB in I and in Q: 1 LSB of
-``sincos`` against the exact angle, 1 LSB because its full scale is 32767 rather than 2^15, and 1.05 LSB for the
-cyclic shift phase CS[j], which is within 1/3 of 2^-16 turn of the exact value. A wrong phase code turns a sample by
-at least a quarter turn, which moves I or Q by more than 30,000 LSB.
+A sample of the design may differ from the exact value rounded to Q1.15 by at most 3 LSB in I and in Q. The sample
+lies within 3.08 LSB of the exact value: 1.03 LSB of ``sincos`` against the exact angle, 1 LSB because its full
+scale is 32767 rather than 2^15, and 1.05 LSB for the cyclic shift phase CS[j], which is within 1/3 of 2^-16 turn of
+the exact value. Rounding the exact value adds 0.5 LSB, and two integers less than 4 LSB apart differ by at most 3.
+A wrong phase code turns a sample by at least a quarter turn, which moves I or Q by more than 30,000 LSB.
 
 ``dmrs_gen_tb`` feeds the typed rows to the generator's table port and checks its samples directly. The top-level
 bench writes the same rows over AXI4-Lite in its run ``+test=papr``, checks the model's samples against the case
@@ -917,7 +920,7 @@ Y0 = round(2^20 / sqrt(N)) with N = 257 + 2k for k < 128 and N = 514 + 4(k - 128
 midpoint), and C = rnd(Y0^3, 30). The table is built at elaboration by a constant function with integer arithmetic,
 searching the largest Y0 with (2 Y0 - 1)^2 N <= 2^42. One Newton step, y1 = 1.5 y0 - 0.5 m y0^3, is evaluated as
 Y = min(rnd(3 Y0 * 2^24 - m C, 24), 2^17 - 1), so 1 / sqrt(x) = Y * 2^(-17 - h). The relative error is below
-2^-16.
+1.6e-5.
 
 Timing
 ~~~~~~
@@ -1553,7 +1556,8 @@ matched to the oldest job that produces symbols. A job's sinr0 and sinr1 are the
 for the hop whose weights each hop used, and both are zero for a job without symbols. ``pivot_clamped`` is the OR
 over the job's hops. The report is read from the head entry while ``report_valid`` is high, and the entry is
 freed when the report output takes it. ``job_count`` counts reports taken by the report output. ``core_busy`` is
-high while any job is accepted and not reported, including a descriptor in acceptance and a report not yet taken.
+high while any job is accepted and not reported, including a descriptor in acceptance and a report not yet taken by
+the report output.
 
 Ingest
 ------
@@ -1604,10 +1608,10 @@ while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the
 hop.
 
 TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at once, and the incomplete vector is
-not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST, which
-sends ``res_done`` with ``tlast_late``. A resource whose beats are exactly as expected sends ``res_done`` with its
-last beat. ``drop_count`` counts the beats of unmatched resources a cycle after they are dropped, wraps at 2^32
-and is cleared a cycle after ``drop_clear``, which is registered in ingest first.
+not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST without a
+TUSER check, and TLAST sends ``res_done`` with ``tlast_late``. A resource whose beats are exactly as expected sends
+``res_done`` with its last beat. ``drop_count`` counts the beats of unmatched resources a cycle after they are
+dropped, wraps at 2^32 and is cleared a cycle after ``drop_clear``, which is registered in ingest first.
 
 RE ring
 -------
@@ -2298,5 +2302,5 @@ Rules the bench takes from the specification
                                                 0xFFC are answered with SLVERR and read as 0
    ===========================================  ===============================================================
 
-Because job control flags ``parity_error`` on every job that reads the ring while a parity error is seen, the bench
-runs the job with inverted parity alone, so that exactly that job carries the flag.
+The bench sets ``CTRL.parity_invert`` only while the REs of one job are written, with no other job in the core, so
+that exactly that job carries the flag.
