@@ -260,6 +260,26 @@ port_registers: scripts/port_registers.py
 	python3 scripts/port_registers.py $(HANDOFF_RESULTS)/6_final.def \
 	  $(BUILD)/signoff/$(DESIGN)-$(HANDOFF_VARIANT)/timing/func/SS/sta.tsv > $(BUILD)/port_registers.tsv
 
+# the worst register-to-register slack between the two clocks at SS and FF in both modes, from the hand-off
+# sign-off's parasitics: the skew that the two clock pins may have each way
+CLOCK_PINS_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)-$(HANDOFF_VARIANT)/parasitics
+CLOCK_PINS_DIR := $(BUILD)/clock_pins
+clock_pins_session = FLOW_HOME=$(FLOW_HOME) PINS_DEF=$(HANDOFF_RESULTS)/6_final.def PINS_LIBS='$(2) $(MACRO_LIBS)' \
+  PINS_SDC=$(4) PINS_SPEF=$(CLOCK_PINS_PARASITICS)/$(1).spef PINS_CORNER=$(1) PINS_MODE=$(3) \
+  PINS_OUT=$(CLOCK_PINS_DIR)/$(1)_$(3).tsv openroad -no_init -threads 2 -exit scripts/clock_pins.tcl \
+  > $(CLOCK_PINS_DIR)/$(1)_$(3).log 2>&1 || { tail -5 $(CLOCK_PINS_DIR)/$(1)_$(3).log; exit 1; }
+
+.PHONY: clock_pins
+clock_pins: scripts/clock_pins.tcl
+	mkdir -p $(CLOCK_PINS_DIR)
+	$(call clock_pins_session,SS,$(SLOW_LIBS),func,$(FUNC_SDC))
+	$(call clock_pins_session,FF,$(FAST_LIBS),func,$(FUNC_SDC))
+	$(call clock_pins_session,SS,$(SLOW_LIBS),shift,$(SHIFT_SDC))
+	$(call clock_pins_session,FF,$(FAST_LIBS),shift,$(SHIFT_SDC))
+	{ head -1 $(CLOCK_PINS_DIR)/SS_func.tsv; for file in SS_func FF_func SS_shift FF_shift; do \
+	  tail -n +2 $(CLOCK_PINS_DIR)/$$file.tsv; done; } > $(CLOCK_PINS_DIR)/clock_pins.tsv
+	cut -f 1-6 $(CLOCK_PINS_DIR)/clock_pins.tsv
+
 SLOW_SESSION_VIEWS := $(foreach view,.lef .v _pg.v .spef _ss.lib,$(VIEWS_DIR)/$(DESIGN)$(view))
 $(SLOW_SESSION_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb scripts/views.tcl
 	mkdir -p $(VIEWS_DIR)
