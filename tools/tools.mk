@@ -74,6 +74,12 @@ define run_sim
 poppy sim -F $(SIM_LIST) -v $(SIM_CELLS) --timescale 1ps/1ps --top $(SIM_TOP) --seed $(SEED) $(SIM_ARGS)
 endef
 
+# one run of the top-level bench beside a second top that sets the design's parameters: $(1) file list, $(2) that
+# top, $(3) plusargs, $(4) log
+define run_bench_parameters
+poppy sim -f $(1) --top $(BENCH_TOP) --top $(2) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $(3) > $(4) 2>&1
+endef
+
 # equivalence of a netlist with the RTL, in a real folder with the inputs one level below it; $(1) names the
 # check, $(2) is the netlist, and $(3) says whether the netlist holds stitched scan chains
 define run_equiv
