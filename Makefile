@@ -368,6 +368,27 @@ SEED ?= 1
 sim:
 	$(run_sim)
 
+# The top-level bench on the design at 2 matrix lanes, built with tests/lanes/matrix_lanes2.sv as a second top whose
+# defparam sets the lane count. The throughput runs hold hops of 4 PRBs and more to 4 cycles per vector, and the
+# others check the hop schedule of fewer lanes. The 1-PRB workload is left out, since at 2 lanes a 1-PRB hop takes
+# more than its 336 cycles.
+LANES2_DIR ?= $(BUILD)/lanes2
+LANES2_RUNS ?= test=prb16 test=prb4 test=short test=malformed test=resets test=random,seed=1 test=random,seed=2
+
+.PHONY: lanes2
+
+lanes2:
+	mkdir -p $(LANES2_DIR)
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/lanes/matrix_lanes2.sv \
+	  > $(LANES2_DIR)/files.f
+	@status=0; for run in $(LANES2_RUNS); do \
+	  log=$(LANES2_DIR)/$${run//[=,]/_}.log; \
+	  $(call run_bench_parameters,$(LANES2_DIR)/files.f,matrix_lanes2,+$${run//$(comma)/ +},$$log) || true; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict $$run $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  grep -m 6 '^ERROR' $$log || true; \
+	done; exit $$status
+
 # what runs on every landing
 # The bench side and the layout side run side by side, with the thread counts of the recorded runs.  Each side's
 # make runs serially, since the stock flow's stages race under a parallel make.

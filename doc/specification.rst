@@ -2084,6 +2084,12 @@ interface document, without reference to the RTL's internals. It drives ``pucch_
 every symbol and every report with the job-level reference model ``pucch_model_pkg``. The design stands once, as
 ``dut``, with its default parameters. The bench uses no DPI, writes no files and reaches no signal inside the design.
 
+``make lanes2`` builds the same bench with the design at 2 matrix lanes, set by a ``defparam`` in a second top
+(``tests/lanes/matrix_lanes2.sv``), and runs ``prb16``, ``prb4``, ``short``, ``malformed``, ``resets`` and both
+``random`` seeds. Each must end with ``BENCH PASS``, so hops of 4, 15 and 16 PRBs hold 4 cycles per vector at 2 lanes.
+The workload run is left out, because at 2 lanes a 1-PRB hop takes more than its 336 cycles (section Hop schedule
+and throughput).
+
 Testbench
 ~~~~~~~~~
 
@@ -2173,7 +2179,8 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
    ``+test=prb4``             the same with 5 resources of 4 PRBs, prints ``FIGURE cycles_per_vector_prb4`` and
                               fails above 4.0
    ``+test=prb16``            the same with 3 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16`` and
-                              fails above 4.0
+                              fails above 4.0, then 4 resources of 15 PRBs with ``prb_start0`` 260 and
+                              ``prb_start1`` 0, which print ``FIGURE cycles_per_vector_prb15`` and fail above 4.0
    ``+test=random +seed=1``   12 random descriptors: six in format 3 at PRB counts 2, 4, 6, 9, 12 and 16 in random
                               order and six in format 4 with both cover lengths and every index, symbol counts 4
                               to 14, start symbols, hopping on and off, additional DMRS, all three hopping modes,
@@ -2247,9 +2254,9 @@ Workload
 The workload run measures the throughput at the outputs in steady state. ``cycles_per_vector`` is the number of
 ``clk_core`` cycles from the first report beat of the fifth resource to the first report beat of the last
 resource, divided by the RE vectors of the resources after the fifth up to and including the last (35 resources of
-168 vectors, 5,880 vectors). The goal is at most 4.0. The 4-PRB and 16-PRB runs count from the first report
-beat of the second resource instead, because a resource of 4 or 16 PRBs alone is long enough for the steady state
-(3 resources of 672 vectors, and one of 2,688).
+168 vectors, 5,880 vectors). The goal is at most 4.0. The 4-PRB, 15-PRB and 16-PRB streams count from the first
+report beat of the second resource instead, because a resource of 4 PRBs or more alone is long enough for the steady
+state (3 resources of 672 vectors, 2 of 2,520 and one of 2,688).
 
 Rules the bench takes from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

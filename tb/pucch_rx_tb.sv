@@ -820,21 +820,25 @@ module pucch_rx_tb;
     repeat (16) @(negedge clk_core);
   endtask
 
-  function automatic desc_t stream_desc(input int prb_count, input int index);
+  // a negative start takes the drawn one
+  function automatic desc_t stream_desc(input int prb_count, input int index, input int start0, input int start1);
     draw_t fields;
     fields = draw(prb_count, 0);
+    if (start0 >= 0) fields.start0 = start0;
+    if (start1 >= 0) fields.start1 = start1;
     return make_desc(take_tag(), 1'b0, prb_count, fields.start0, fields.start1, 0, 14, 1'b1, 1'b0, fields.identity,
                      fields.slot, index % 3, 1'b0, 0);
   endfunction
 
   // back-to-back resources of one size and the throughput figure, from the report of resource first to the last
-  task automatic test_stream(input int prb_count, input int count, input int first, input string figure);
+  task automatic test_stream(input int prb_count, input int count, input int first, input string figure,
+                             input int start0 = -1, input int start1 = -1);
     bench_job jobs [$];
     longint first_cycle;
     longint last_cycle;
     int vectors;
     for (int i = 0; i < count; i++) begin
-      jobs.push_back(new_job(stream_desc(prb_count, i), 6000));
+      jobs.push_back(new_job(stream_desc(prb_count, i, start0, start1), 6000));
       queue_job(jobs[i]);
     end
     wait_idle();
@@ -1829,7 +1833,10 @@ module pucch_rx_tb;
     case (test_name)
       "workload": test_stream(1, 40, 4, "cycles_per_vector");
       "prb4": test_stream(4, 5, 1, "cycles_per_vector_prb4");
-      "prb16": test_stream(16, 3, 1, "cycles_per_vector_prb16");
+      "prb16": begin
+        test_stream(16, 3, 1, "cycles_per_vector_prb16");
+        test_stream(15, 4, 1, "cycles_per_vector_prb15", 260, 0);
+      end
       "random": test_random(12, seed);
       "short": test_short();
       "malformed": test_malformed();
