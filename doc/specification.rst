@@ -21,12 +21,13 @@ within the PRB. Ingest pairs the resource with its descriptor by the job tag in 
 the RE ring. A resource of N symbols is processed in two hops, the first floor(N/2) symbols and the rest, and each
 hop gets its own covariance and weights.
 
-When all vectors of a hop are in the ring, the channel estimator reads the hop's DMRS vectors, de-rotates them by the
-locally generated DMRS sequence, averages each PRB into a channel estimate and reads the vectors again to form
-residuals. The matrix engine accumulates the residual covariance of the hop, factors it and solves one weight vector
-per PRB. The combiner then reads the hop's data vectors from the ring and applies the weights. The IDFT undoes
-transform precoding on every data symbol, the format 4 cover is removed, and the symbols leave on ``m_sym_``. One
-report per resource follows on ``m_rpt_``.
+When all vectors of a hop are in the ring, the channel estimator reads the hop's DMRS vectors (with fewer than 4
+matrix lanes it starts once the hop's DMRS symbols are in), de-rotates them by the locally generated DMRS
+sequence, averages each PRB into a channel estimate and reads the vectors again to form residuals. The matrix
+engine accumulates the residual covariance of the hop, factors it and solves one weight vector per PRB. The combiner
+then reads the hop's data vectors from the ring and applies the weights. The IDFT undoes transform precoding on
+every data symbol, the format 4 cover is removed, and the symbols leave on ``m_sym_``. One report per resource
+follows on ``m_rpt_``.
 
 .. table:: Units
 
@@ -54,7 +55,8 @@ report per resource follows on ``m_rpt_``.
 
 The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8. It is set to
 4, the smallest count that holds 4 cycles per vector: at 4 lanes the bench gives 4.00 cycles per vector on the
-workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs, and at 2 lanes a 1-PRB hop takes 348 of its 336 cycles.
+workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs, and at 2 lanes a 1-PRB hop takes 348 of its 336 cycles (4.14 cycles
+per vector on the workload). Hops of 4 PRBs and more with one DMRS symbol hold 4 cycles per vector at 2 lanes too.
 
 Size
 ~~~~
@@ -260,6 +262,13 @@ accumulates while the current one is factored and solved, with the factorization
 Each added pipeline stage on the Cholesky recursion costs 8 cycles of the margin. Hops of 4 PRBs and more take 336P
 cycles to arrive, so their matrix work has more room. The combiner uses 8 complex MACs per vector on two lanes, which
 sustains 4 cycles per vector. The IDFT sustains one point per 4 cycles for every size.
+
+Hops of 15 and 16 PRBs are bound by the ring rather than by the rate of a stage. A hop holds its ring space from
+ingest until its combining is done, and the ring has room for only three such hops, so each must be retired within
+672P cycles of its last vector, the time the next two hops take to arrive (section Ring space). The estimator's
+second pass runs at the lanes' accumulation rate of ceil(36 / LANES) cycles per residual vector, so estimation
+takes longer with fewer lanes. With fewer than 4 lanes a hop is therefore estimated as soon as its last DMRS symbol
+is in the ring, while the rest of the hop still arrives, and not after its last vector.
 
 Throughput is measured at the outputs in steady state, because the ring buffers about 20 1-PRB hops before the input
 stalls and a short run would hide a slow engine. The workload figure ``cycles_per_vector`` is the number of cycles from
@@ -1470,8 +1479,8 @@ of the stage before it, so the stages see the hops in the same order.
      - The hop is dispatched when
      - The hop is skipped when
    * - Estimation
-     - the job is paired, the hop's vectors are all in the ring (``hop_done``), the hop holds DMRS and a hop slot
-       is free
+     - the job is paired, the hop's vectors are all in the ring (``hop_done``) or, with fewer than 4 lanes, its
+       last DMRS symbol is (``symbol_done``), the hop holds DMRS and a hop slot is free
      - the job is missing, erroneous or known to have ended early, or the hop holds no DMRS
    * - Matrix
      - the hop's estimation is done
@@ -1485,6 +1494,10 @@ A hop without DMRS uses the estimate and weights of the other hop of its job. It
 hop's slot in both ``est_slot`` and ``use_slot`` and waits until that hop's matrix work is done, which also holds
 when hop 0 is the one without DMRS. Every hop that was estimated goes through the matrix engine, also when its job
 later turns out to have ended early, because the engine's covariance banks are paired with the residual streams.
+
+With fewer than 4 lanes, ingest's ``symbol_done`` gives the job's slot, the hop and the offset d of the symbol
+within the hop. Job control marks the hop's DMRS as in when its DMRS mask shifted right by d equals 1, that is at its
+last DMRS symbol. With 4 lanes or more neither the pulse nor the mark is built, and ``symbol_done`` is held low.
 
 A command is not held in a register of its own. Each stage's valid comes with the job and hop it names, and the
 command fields are read from the job table while the valid is high, because every field is settled before the
@@ -1535,13 +1548,37 @@ granted or its resource has ended. The hops therefore take the ring in acceptanc
 and hop 1 starts at the base of hop 0 plus its size. The space of a hop is counted free again three cycles
 after its retirement, and only when it was reserved.
 
-The ring holds three hops of 16 PRBs and 7 symbols (4,032 of 4,096 vectors). In a stream of such resources,
-ingest of hop k + 3 waits only for the retirement of hop k, and hops k + 1 and k + 2 take 10,752 cycles to arrive
-after hop k. In simulation at 6 lanes, hop k is retired about 10,020 cycles after its last vector: estimation
-takes about 1,960 cycles, the matrix engine about 3,440 more and combining 4,624. The stream is therefore processed
-at 4 cycles per vector with about 730 cycles to spare per hop, and a slower matrix engine (fewer lanes) eats into
-that margin first. Were the whole resource reserved at the lookup, the next resource would wait for the combining
-of hop 0.
+The ring holds three hops of 16 PRBs and 7 symbols (4,032 of 4,096 vectors), and also three of 15 PRBs (3,780
+vectors), but four of 12 PRBs or fewer. In a stream of 15-PRB or 16-PRB resources, ingest of hop k + 3 waits only
+for the retirement of hop k, and hops k + 1 and k + 2 take 672P cycles to arrive after hop k (10,080 cycles at 15
+PRBs, 10,752 at 16). Hop k must be retired within that time, or the input stalls. With four hops in the ring, hop
+k + 4 waits for hop k, which leaves 1,008P cycles. Were the whole resource reserved at the lookup, the next resource
+would wait for the combining of hop 0.
+
+The time from the last vector of a hop to its retirement is the sum of estimation, matrix work and combining. At 14
+symbols with hopping and one DMRS symbol per hop, the simulation gives these cycles.
+
+.. table:: Retirement of a hop after its last vector, 14-symbol resources with hopping
+
+   =====  =====  ==============================  ======  =========  ==========  ===========  =========
+   Lanes  PRBs   Estimation starts               Takes   Matrix     Combining   Retirement   To spare
+   =====  =====  ==============================  ======  =========  ==========  ===========  =========
+   4      15     after the last vector           2,374   3,237      4,380       9,995        85
+   4      16     after the last vector           2,530   3,443      4,668       10,645       107
+   2      15     2,159 before the last vector    3,976   3,269      4,339       9,428        652
+   2      16     2,303 before the last vector    4,240   3,475      4,623       10,038       714
+   =====  =====  ==============================  ======  =========  ==========  ===========  =========
+
+Estimation takes about 48P cycles for the first pass and 12P ceil(36 / LANES) for the second, 4,240 cycles at 2
+lanes and 16 PRBs against 2,530 at 4 lanes. Started after the last vector, it would have the hop retired 12,342
+cycles after that vector at 2 lanes and 16 PRBs, and 11,588 at 15 PRBs, beyond the 672P cycles. With fewer than 4
+lanes estimation therefore starts when the hop's last DMRS symbol is in the ring, which for these resources is
+symbol 3 of 7, 3 x 48P cycles before the last vector. 3 lanes then hold 4 cycles per vector at 4 PRBs and more as
+well.
+
+A hop with two DMRS symbols sends 24P residuals. At 2 lanes they take 432P cycles of the lanes against the hop's
+336P, so resources with additional DMRS do not hold 4 cycles per vector at 2 lanes (about 6.3 in simulation), and at
+4 lanes their hops of 15 and 16 PRBs exceed the ring budget (about 4.3 cycles per vector).
 
 Reports
 ~~~~~~~
@@ -1576,7 +1613,7 @@ lookup answer for as long as the beats ahead of it take to drain.
      - Reported to job control
    * - Hit
      - stored by position, checked against TUSER
-     - ``hop_done`` per hop, ``res_done`` at TLAST with the flags below
+     - ``symbol_done`` per symbol, ``hop_done`` per hop, ``res_done`` at TLAST with the flags below
    * - Hit with ``hop_mode`` 3
      - dropped without counting
      - ``res_done`` at TLAST, no flags
@@ -1601,7 +1638,9 @@ computed as they arrive, and the address parity from the address register, which
 its first beat on. The first three beats are held in the assembly registers and the last beat, its parity
 and the address parity in a register of their own, and ``ring_wr_data`` is read from these, so no beat is stored
 while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the ring accepts the last vector of a
-hop.
+hop, and, with fewer than 4 matrix lanes, ``symbol_done`` in the cycle after it accepts the last vector of a
+symbol. Both come with the job's slot and the hop index, and ``symbol_done`` also with the symbol's offset in its hop
+(0 to 6).
 
 TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at once, and the incomplete vector is
 not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST, which

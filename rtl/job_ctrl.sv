@@ -1,6 +1,8 @@
 module job_ctrl
   import pucch_pkg::*;
-(
+#(
+  parameter bit EARLY_ESTIMATION = 1'b0
+) (
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -27,6 +29,8 @@ module job_ctrl
   input  logic                   ingest_hop_done,
   input  logic [SLOT_W-1:0]      ingest_hop_slot,
   input  logic                   ingest_hop_index,
+  input  logic                   ingest_symbol_done,
+  input  logic [2:0]             ingest_symbol_offset,
   input  logic                   ingest_res_done,
   input  logic [SLOT_W-1:0]      ingest_res_slot,
   input  logic                   ingest_tlast_early,
@@ -121,6 +125,7 @@ module job_ctrl
   logic [SLOTS-1:0] symbols_done;
   logic [1:0]       held [SLOTS];
   logic [1:0]       data_in [SLOTS];
+  logic [1:0]       dmrs_in [SLOTS];
   logic [1:0]       est_resolved [SLOTS];
   logic [1:0]       estimated [SLOTS];
   logic [1:0]       mtx_resolved [SLOTS];
@@ -410,6 +415,7 @@ module job_ctrl
   assign comb_job = comb_position[SLOT_W-1:0];
 
   // estimation dispatch
+  // with EARLY_ESTIMATION a hop may go once its last DMRS symbol is in the ring
   logic       est_active;
   logic       est_skip;
   logic       est_send;
@@ -421,7 +427,8 @@ module job_ctrl
   assign est_slot_free = est_slots_used != 3'(HOP_SLOTS);
   assign est_skip = est_active && (missing[est_job] || entry_error[est_job] ||
                     (started[est_job] && (early[est_job] || (data_in[est_job][est_hop] && !entry_dmrs[est_job][est_hop]))));
-  assign est_send = est_active && !est_skip && started[est_job] && data_in[est_job][est_hop] && est_slot_free &&
+  assign est_send = est_active && !est_skip && started[est_job] && est_slot_free &&
+                     (data_in[est_job][est_hop] || dmrs_in[est_job][est_hop]) &&
                      (!est_cmd_valid || est_cmd_ready) && est_queue_count != 3'(STAGE_DEPTH);
 
   // matrix dispatch
@@ -843,6 +850,28 @@ module job_ctrl
   end
 
   assign core_busy = head != tail || accept_state != ACCEPT_IDLE || report_valid;
+
+  // DMRS of a hop in the ring, marked at the symbol whose offset leaves no DMRS symbol of the hop after it
+  if (EARLY_ESTIMATION) begin : g_dmrs_in
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (accept_write && tail[SLOT_W-1:0] == SLOT_W'(i)) begin
+          dmrs_in[i] <= '0;
+        end
+        else if (ingest_symbol_done && ingest_hop_slot == SLOT_W'(i) &&
+                 (entry_mask[i][ingest_hop_index] >> ingest_symbol_offset) == 7'd1) begin
+          dmrs_in[i][ingest_hop_index] <= 1'b1;
+        end
+      end
+    end
+  end
+  else begin : g_no_dmrs_in
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+        dmrs_in[i] = '0;
+      end
+    end
+  end
 
   // job and hop state
   always_ff @(posedge clk) begin

@@ -64,6 +64,10 @@ module pucch_rx
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // Below 4 lanes a hop is estimated from its last DMRS symbol on, since estimation after its last vector would keep
+  // a hop of 15 or 16 PRBs in the ring for too long.
+  localparam bit EARLY_ESTIMATION = MATRIX_LANES < 4;
+
   // reset trees
   logic [7:0] core_rst_n;
   logic [1:0] axil_rst_n;
@@ -165,6 +169,8 @@ module pucch_rx
   logic                   ingest_hop_done;
   logic [SLOT_W-1:0]      ingest_hop_slot;
   logic                   ingest_hop_index;
+  logic                   ingest_symbol_done;
+  logic [2:0]             ingest_symbol_offset;
   logic                   ingest_res_done;
   logic [SLOT_W-1:0]      ingest_res_slot;
   logic                   ingest_tlast_early;
@@ -175,7 +181,7 @@ module pucch_rx
   logic [RING_ADDR_W-1:0] ring_wr_addr;
   logic [RING_WORD_W-1:0] ring_wr_data;
 
-  re_ingest u_re_ingest (
+  re_ingest #(.SYMBOL_DONE(EARLY_ESTIMATION)) u_re_ingest (
     .clk               (clk_core),
     .rst_n             (core_rst_n[1]),
     .s_re_tvalid       (s_re_tvalid),
@@ -197,6 +203,8 @@ module pucch_rx
     .hop_done          (ingest_hop_done),
     .hop_slot          (ingest_hop_slot),
     .hop_index         (ingest_hop_index),
+    .symbol_done       (ingest_symbol_done),
+    .symbol_offset     (ingest_symbol_offset),
     .res_done          (ingest_res_done),
     .res_slot          (ingest_res_slot),
     .res_tlast_early   (ingest_tlast_early),
@@ -236,7 +244,7 @@ module pucch_rx
   report_t           report;
   logic [1:0]        ring_parity_error;
 
-  job_ctrl u_job_ctrl (
+  job_ctrl #(.EARLY_ESTIMATION(EARLY_ESTIMATION)) u_job_ctrl (
     .clk                 (clk_core),
     .rst_n               (core_rst_n[2]),
     .queue_valid         (queue_valid),
@@ -259,6 +267,8 @@ module pucch_rx
     .ingest_hop_done     (ingest_hop_done),
     .ingest_hop_slot     (ingest_hop_slot),
     .ingest_hop_index    (ingest_hop_index),
+    .ingest_symbol_done  (ingest_symbol_done),
+    .ingest_symbol_offset(ingest_symbol_offset),
     .ingest_res_done     (ingest_res_done),
     .ingest_res_slot     (ingest_res_slot),
     .ingest_tlast_early  (ingest_tlast_early),

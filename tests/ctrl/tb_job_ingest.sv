@@ -37,6 +37,8 @@ module tb_job_ingest;
   logic                   hop_done;
   logic [SLOT_W-1:0]      hop_slot;
   logic                   hop_index;
+  logic                   symbol_done;
+  logic [2:0]             symbol_offset;
   logic                   res_done;
   logic [SLOT_W-1:0]      res_slot;
   logic                   res_tlast_early;
@@ -120,6 +122,8 @@ module tb_job_ingest;
     .hop_done           (hop_done),
     .hop_slot           (hop_slot),
     .hop_index          (hop_index),
+    .symbol_done        (symbol_done),
+    .symbol_offset      (symbol_offset),
     .res_done           (res_done),
     .res_slot           (res_slot),
     .res_tlast_early    (res_tlast_early),
@@ -156,6 +160,8 @@ module tb_job_ingest;
     .ingest_hop_done       (hop_done),
     .ingest_hop_slot       (hop_slot),
     .ingest_hop_index      (hop_index),
+    .ingest_symbol_done    (symbol_done),
+    .ingest_symbol_offset  (symbol_offset),
     .ingest_res_done       (res_done),
     .ingest_res_slot       (res_slot),
     .ingest_tlast_early    (res_tlast_early),

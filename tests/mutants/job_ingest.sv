@@ -73,6 +73,8 @@ module job_ingest
   logic                   ingest_hop_done;
   logic [SLOT_W-1:0]      ingest_hop_slot;
   logic                   ingest_hop_index;
+  logic                   ingest_symbol_done;
+  logic [2:0]             ingest_symbol_offset;
   logic                   ingest_res_done;
   logic [SLOT_W-1:0]      ingest_res_slot;
   logic                   ingest_tlast_early;
@@ -85,6 +87,8 @@ module job_ingest
     .hop_done           (ingest_hop_done),
     .hop_slot           (ingest_hop_slot),
     .hop_index          (ingest_hop_index),
+    .symbol_done        (ingest_symbol_done),
+    .symbol_offset      (ingest_symbol_offset),
     .res_done           (ingest_res_done),
     .res_slot           (ingest_res_slot),
     .res_tlast_early    (ingest_tlast_early),
