@@ -865,7 +865,7 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
      - rsqrt(d_k) = Y_k * 2^-h with e_k = 17 - h, so 1 / L_kk = Y_k * 2^(e_k - 17) in real terms
    * - L_ik, i > k
      - 18-bit signed, 2^-17
-     - sat18(rnd(sat24(rnd(A_ik * 2^8, 19 - e_k)) * Y_k, 23))
+     - sat18(rnd(sat25(rnd(A_ik * 2^8, 19 - e_k)) * Y_k, 23))
    * - update
      - exact
      - A_ij = A_ij - L_ik conj(L_jk) for k < j <= i
@@ -875,7 +875,7 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
        weights, exponent 0 and SINR 0
    * - z_i
      - 24-bit signed, 2^-16
-     - t_i = h'_i * 2^18 - sum over j < i of L_ij z_j (2^-33, exact), z_i = sat24(rnd(sat24(rnd(t_i, 17 - e_i)) * Y_i, 17))
+     - t_i = h'_i * 2^18 - sum over j < i of L_ij z_j (2^-33, exact), z_i = sat24(rnd(sat25(rnd(t_i, 17 - e_i)) * Y_i, 17))
    * - g
      - 51-bit unsigned, 2^-32
      - sum of zr_i^2 + zi_i^2, exact
@@ -884,10 +884,10 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
      - rsqrt(max(g, 2^26)) = Yg * 2^-h_g, Yq = rnd(Yg * Yg, 17), so 1 / g = Yq * 2^(15 - 2 h_g) in real terms
    * - u_i = z_i / g
      - 24-bit signed, 2^-19
-     - sat24(rnd(sat24(rnd(z_i * 2^24, 2 h_g - 11)) * Yq, 17))
+     - sat24(rnd(sat25(rnd(z_i * 2^24, 2 h_g - 11)) * Yq, 17))
    * - w_i
      - 24-bit signed, 2^-16
-     - t_i = u_i * 2^14 - sum over j > i of conj(L_ji) w_j (exact), w_i = sat24(rnd(sat24(rnd(t_i, 17 - e_i)) * Y_i, 17))
+     - t_i = u_i * 2^14 - sum over j > i of conj(L_ji) w_j (exact), w_i = sat24(rnd(sat25(rnd(t_i, 17 - e_i)) * Y_i, 17))
    * - block exponent E
      - 6 bits
      - b = floor(log2 of the largest magnitude of a w component) + 1, s = b - 15, E = 16 - a - s. When E < 0 (or all w are zero)
@@ -898,6 +898,55 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
    * - SINR of a PRB
      - 16-bit unsigned, 2^-8
      - sat16u(rnd(g, 25 + 2a - n))
+
+The widths rest on the bounds below, given in the integer units of the table, with D the diagonal load and R'max
+the largest loaded diagonal of R'. The inner narrowing of ``mtx_scale`` is 25 bits for every quantity. Y_k lies
+between 2^16 and 2^17, so the inner value of L_ik, z_i and w_i, which is the result times 2^17 / Y_k, is at most
+twice the result and saturates only where the result saturates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Reason
+   * - R'
+     - below 2^23
+     - an average of products of 12-bit residuals, divided by 2^cov_shift, which is at least their number
+   * - A_ij, i > j
+     - at most the largest diagonal of A
+     - R' is a Gram matrix plus a load, so abs(R'_ij) <= sqrt(R'_ii R'_jj) up to rounding
+   * - A_ii, d_k
+     - below 2^34
+     - sat24 of the loaded diagonal times 2^11, and an update only subtracts abs(L_ik)^2 from a diagonal
+   * - inner value of L_ik
+     - below 2^24
+     - A_ik * 2^(6 - h_k), and for a positive pivot abs(A_ik) <= sqrt(A_ii d_k) < 2^(18 + h_k) up to rounding,
+       because d_k < 2^(2 h_k + 2)
+   * - L_ik
+     - below 2^17
+     - abs(L_ik) <= sqrt(A_ii), which is below 1 in real terms
+   * - z_i
+     - at most sqrt(g)
+     - g = h'^H A^-1 h' with abs(h')^2 < 16 and the smallest eigenvalue of A at least D / (2 R'max) in real terms,
+       so g < 32 R'max / D. z stays within 24 bits when D >= R'max / 2^9. With a lighter load a strong interferer
+       over little noise can take g to 2^46, where z saturates
+   * - t_i of the forward and backward solves
+     - below 2^45
+     - a right-hand side below 2^37 and at most 7 complex products of 18-bit and 24-bit values, each part below
+       2^41, in a 48-bit accumulator
+   * - g
+     - below 2^50
+     - 16 squares of 24-bit values, 51 bits unsigned
+   * - inner value of u_i
+     - below 2^23
+     - z_i * 2^(35 - 2 h_g) with abs(z_i) <= sqrt(max(g, 2^26)) < 2^(h_g + 1) and h_g >= 13
+   * - u_i
+     - about 2^22 at most
+     - z_i * 2^35 / max(g, 2^26) with abs(z_i) <= sqrt(g)
+   * - w_i
+     - 8 sqrt(R'max / D) in real terms
+     - w^H A w = 1 / g, g >= abs(h')^2 / 8 and abs(h') >= 0.5, so w stays within 24 bits when D >= R'max / 2^8
 
 The solution of the two substitutions is w = A^-1 h' / (h'^H A^-1 h'). Dividing z by g before the backward
 substitution gives the same w as dividing afterwards and keeps w near the magnitude of 1 / abs(h'). With the exponent

@@ -82,7 +82,7 @@ package mtx_model_pkg;
   function automatic longint scale(input longint value, input int pre_shift, input longint mantissa,
                                    input int post_shift, input int width);
     longint narrowed;
-    narrowed = saturate(round_shift(value, pre_shift), 24);
+    narrowed = saturate(round_shift(value, pre_shift), 25);
     return saturate(round_shift(narrowed * mantissa, post_shift), width);
   endfunction
 

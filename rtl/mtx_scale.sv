@@ -29,29 +29,29 @@ module mtx_scale #(
   logic signed [48:0]          rounded_im;
   logic signed [48:0]          shifted_re;
   logic signed [48:0]          shifted_im;
-  logic signed [23:0]          narrow_re;
-  logic signed [23:0]          narrow_im;
-  logic signed [41:0]          product_re;
-  logic signed [41:0]          product_im;
+  logic signed [24:0]          narrow_re;
+  logic signed [24:0]          narrow_im;
+  logic signed [42:0]          product_re;
+  logic signed [42:0]          product_im;
 
-  function automatic logic signed [23:0] saturate24(input logic signed [48:0] value);
-    if (value > 49'sd8388607) return 24'sh7fffff;
-    if (value < -49'sd8388608) return 24'sh800000;
-    return value[23:0];
+  function automatic logic signed [24:0] saturate25(input logic signed [48:0] value);
+    if (value > 49'sd16777215) return 25'sh0ffffff;
+    if (value < -49'sd16777216) return 25'sh1000000;
+    return value[24:0];
   endfunction
 
   // the multiplier adds the rounding offset, so the output only shifts and saturates
-  function automatic logic signed [23:0] narrow_out(input logic signed [41:0] value, input logic factor_width);
-    logic signed [41:0] result;
+  function automatic logic signed [23:0] narrow_out(input logic signed [42:0] value, input logic factor_width);
+    logic signed [42:0] result;
     if (factor_width) begin
       result = value >>> 23;
-      if (result > 42'sd131071) return 24'sd131071;
-      if (result < -42'sd131072) return -24'sd131072;
+      if (result > 43'sd131071) return 24'sd131071;
+      if (result < -43'sd131072) return -24'sd131072;
       return result[23:0];
     end
     result = value >>> 17;
-    if (result > 42'sd8388607) return 24'sh7fffff;
-    if (result < -42'sd8388608) return 24'sh800000;
+    if (result > 43'sd8388607) return 24'sh7fffff;
+    if (result < -43'sd8388608) return 24'sh800000;
     return result[23:0];
   endfunction
 
@@ -88,13 +88,13 @@ module mtx_scale #(
     shift_rounded <= shift;
   end
 
-  // narrowing to 24 bits
+  // narrowing to 25 bits
   assign shifted_re = rounded_re >>> shift_rounded;
   assign shifted_im = rounded_im >>> shift_rounded;
 
   always_ff @(posedge clk) begin
-    narrow_re <= saturate24(shifted_re);
-    narrow_im <= saturate24(shifted_im);
+    narrow_re <= saturate25(shifted_re);
+    narrow_im <= saturate25(shifted_im);
   end
 
   // the mantissa of a value is due one cycle after its tag shows here
@@ -103,14 +103,14 @@ module mtx_scale #(
   // rounding offset of the output, half of the dropped weight less one for a negative product, whose sign is
   // that of the narrowed value unless the mantissa is zero
   logic        mantissa_zero;
-  logic [41:0] offset_re;
-  logic [41:0] offset_im;
+  logic [42:0] offset_re;
+  logic [42:0] offset_im;
 
   assign mantissa_zero = (mantissa == 17'd0);
-  assign offset_re = (factor[2] ? 42'h000_0040_0000 : 42'h000_0001_0000) - 42'(narrow_re[23] & ~mantissa_zero);
-  assign offset_im = (factor[2] ? 42'h000_0040_0000 : 42'h000_0001_0000) - 42'(narrow_im[23] & ~mantissa_zero);
+  assign offset_re = (factor[2] ? 43'h000_0040_0000 : 43'h000_0001_0000) - 43'(narrow_re[24] & ~mantissa_zero);
+  assign offset_im = (factor[2] ? 43'h000_0040_0000 : 43'h000_0001_0000) - 43'(narrow_im[24] & ~mantissa_zero);
 
-  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_re (
+  mtx_mul #(.A_WIDTH(25), .B_WIDTH(18)) u_mul_re (
     .clk     (clk),
     .a       (narrow_re),
     .b       ($signed({1'b0, mantissa})),
@@ -120,7 +120,7 @@ module mtx_scale #(
     .product (product_re)
   );
 
-  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_mul_im (
+  mtx_mul #(.A_WIDTH(25), .B_WIDTH(18)) u_mul_im (
     .clk     (clk),
     .a       (narrow_im),
     .b       ($signed({1'b0, mantissa})),

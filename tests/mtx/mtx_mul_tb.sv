@@ -8,10 +8,10 @@ module mtx_mul_tb;
   always #1 clk = ~clk;
 
   // the shapes of the engine: column scaling with its rounding offset, Newton step, lane and solver with their negation, and a narrow one
-  logic signed [23:0] scale_a;
+  logic signed [24:0] scale_a;
   logic signed [17:0] scale_b;
-  logic signed [41:0] scale_product;
-  logic [41:0]        scale_addend;
+  logic signed [42:0] scale_product;
+  logic [42:0]        scale_addend;
   logic signed [24:0] newton_a;
   logic signed [18:0] newton_b;
   logic signed [43:0] newton_product;
@@ -34,7 +34,7 @@ module mtx_mul_tb;
   logic signed [42:0] solve_re;
   logic signed [42:0] solve_im;
 
-  mtx_mul #(.A_WIDTH(24), .B_WIDTH(18)) u_scale (
+  mtx_mul #(.A_WIDTH(25), .B_WIDTH(18)) u_scale (
     .clk     (clk),
     .a       (scale_a),
     .b       (scale_b),
@@ -128,7 +128,7 @@ module mtx_mul_tb;
     for (int k = 0; k < 20000; k++) begin
       @(negedge clk);
       if (filled[1]) begin
-        if (scale_product !== 42'(expected[1][0]) || newton_product !== 44'(expected[1][1])
+        if (scale_product !== 43'(expected[1][0]) || newton_product !== 44'(expected[1][1])
             || lane_re !== 37'(expected[1][2]) || lane_im !== 37'(expected[1][3])
             || solve_re !== 43'(expected[1][4]) || solve_im !== 43'(expected[1][5])
             || narrow_product !== 26'(expected[1][6])) begin
@@ -140,9 +140,9 @@ module mtx_mul_tb;
           errors++;
         end
       end
-      scale_a = 24'(pick(24));
+      scale_a = 25'(pick(25));
       scale_b = 18'(pick(18));
-      scale_addend = 42'(pick(42));
+      scale_addend = 43'(pick(43));
       newton_a = 25'(pick(25));
       newton_b = 19'(pick(19));
       narrow_a = 8'(pick(8));
