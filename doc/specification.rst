@@ -2270,7 +2270,14 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               data symbols at the rails and DMRS samples whose de-rotated values lie on the ends
                               of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1;
                               ``DIAG_LOAD`` at 0xFFFFFF from the format 4 job on, and a channel on one branch alone
-                              at that load, whose g is below 2^32 and takes a small exponent in its reciprocal
+                              at that load, whose g is below 2^32 and takes a small exponent in its reciprocal.
+                              Then six format 3 jobs at ``DIAG_LOAD`` 4 (P = 4, 6, 8, 16, 5 and 10, 14 symbols,
+                              additional DMRS, hopping in every other one) with Gaussian channels of 3,000 LSB
+                              per component, new per PRB and the same in both hops, transform-precoded QPSK at a
+                              quarter of the DMRS amplitude, noise of 150 LSB and one interferer 10, 12, 14, 16,
+                              18 and 20 dB above the noise, whose channel per branch is drawn for each hop. No job
+                              may report ``pivot_clamped``, and the EVM of every job's symbols against the QPSK
+                              sent, after a least-squares complex gain, must be below -10 dB
    ``+test=papr``             the low-PAPR rows u = 0 to 2 of both lengths read from ``tests/cases`` and written
                               over AXI4-Lite as software packs them, every table word read back, and the six
                               known-answer jobs, each with the model's DMRS within 3 LSB of the case file and

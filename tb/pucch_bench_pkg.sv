@@ -44,6 +44,18 @@ package pucch_bench_pkg;
     return low + int'(random32() % 32'(high - low + 1));
   endfunction
 
+  localparam real PI = 3.141592653589793;
+  localparam real SQRT2 = 1.4142135623730951;
+
+  // standard normal value, Box-Muller on two draws
+  function automatic real gaussian();
+    real first;
+    real second;
+    first = (real'(random32()) + 1.0) / 4294967296.0;
+    second = real'(random32()) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(first)) * $cos(2.0 * PI * second);
+  endfunction
+
   function automatic int sat16(input longint value);
     if (value > 32767) return 32767;
     if (value < -32768) return -32768;
@@ -191,6 +203,9 @@ package pucch_bench_pkg;
     int targets [8];
     int swing [8];
 
+    // sent QPSK of every output point (bit 0 set for a negative I, bit 1 for a negative Q)
+    bit [1:0] sent [MAX_POINTS];
+
     // expectation
     bit lost;
     logic [23:0] diag_load;
@@ -211,6 +226,9 @@ package pucch_bench_pkg;
     int point_errors;
     bit symbols_done;
     longint report_cycle;
+    logic [31:0] received [MAX_POINTS];
+    logic [31:0] reported0;
+    logic [31:0] reported1;
 
     function new(input int number, input desc_t desc);
       this.number = number;
@@ -279,18 +297,47 @@ package pucch_bench_pkg;
       return vectors[beat / 4][64 * (beat % 4) +: 64];
     endfunction
 
+    // DMRS samples of the model's own sequence at their vectors
+    function void place_dmrs(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
+        output logic [31:0] dmrs_sample [MAX_VECTORS], output bit is_dmrs [MAX_VECTORS], output logic error);
+      logic [13:0] mask [2];
+      logic [31:0] seq [MAX_HOP_DMRS];
+      int count;
+      int index;
+      int length;
+
+      count = prb_count_of(desc);
+      for (int v = 0; v < MAX_VECTORS; v++) begin
+        is_dmrs[v] = 0;
+        dmrs_sample[v] = '0;
+      end
+
+      hop_masks(desc, dmrs_table, mask[0], mask[1], error);
+      if (error) return;
+
+      for (int hop = 0; hop < 2; hop++) begin
+        if (mask[hop] == '0) continue;
+        dmrs_model_pkg::dmrs_hop(64'(desc), hop, mask[hop], phase_table, seq, length);
+        index = 0;
+        for (int k = 0; k < count; k++)
+          for (int r = 0; r < 14; r++)
+            if (mask[hop][r])
+              for (int s = 0; s < 12; s++) begin
+                dmrs_sample[r * 12 * count + 12 * k + s] = seq[index];
+                is_dmrs[r * 12 * count + 12 * k + s] = 1;
+                index++;
+              end
+      end
+    endfunction
+
     // channel, interferer and noise per PRB and branch, the channel on the first channel_branches branches only;
     // dmrs symbols carry the model's own sequence
     function void fill_vectors(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
         input int level);
-      logic [13:0] mask [2];
       logic error;
-      logic [31:0] seq [MAX_HOP_DMRS];
       logic [31:0] dmrs_sample [MAX_VECTORS];
       bit is_dmrs [MAX_VECTORS];
       int count;
-      int index;
-      int length;
       int channel_re [16][8];
       int channel_im [16][8];
       int interferer_re [16][8];
@@ -304,32 +351,13 @@ package pucch_bench_pkg;
       int p;
 
       count = prb_count_of(desc);
-      for (int v = 0; v < MAX_VECTORS; v++) begin
-        vectors[v] = '0;
-        is_dmrs[v] = 0;
-        dmrs_sample[v] = '0;
-      end
+      for (int v = 0; v < MAX_VECTORS; v++) vectors[v] = '0;
 
-      hop_masks(desc, dmrs_table, mask[0], mask[1], error);
+      place_dmrs(dmrs_table, phase_table, dmrs_sample, is_dmrs, error);
       if (error) begin
         for (int v = 0; v < vector_count; v++)
           for (int c = 0; c < 8; c++) vectors[v][32 * c +: 32] = random32();
         return;
-      end
-
-      // dmrs samples back at their positions
-      for (int hop = 0; hop < 2; hop++) begin
-        if (mask[hop] == '0) continue;
-        dmrs_model_pkg::dmrs_hop(64'(desc), hop, mask[hop], phase_table, seq, length);
-        index = 0;
-        for (int k = 0; k < count; k++)
-          for (int r = 0; r < 14; r++)
-            if (mask[hop][r])
-              for (int s = 0; s < 12; s++) begin
-                dmrs_sample[r * 12 * count + 12 * k + s] = seq[index];
-                is_dmrs[r * 12 * count + 12 * k + s] = 1;
-                index++;
-              end
       end
 
       for (int k = 0; k < count; k++)
@@ -379,6 +407,137 @@ package pucch_bench_pkg;
                                                      v / (12 * count) >= int'(desc.symbol_count) / 2);
             else
               vectors[v][32 * b +: 32] = {random32() % 2 ? 16'sh7fff : 16'sh8000, random32() % 2 ? 16'sh7fff : 16'sh8000};
+    endfunction
+
+    // Gaussian channels and noise, deviations per component. The channel of each PRB and branch holds in both hops.
+    // Data symbols carry QPSK at a quarter of the DMRS amplitude, transform precoded by a DFT of 12P points. The
+    // interferer sends unit Gaussian symbols on every RE through a channel per branch that is drawn for each hop.
+    function void fill_interferer(input logic [13:0] dmrs_table [44], input logic [23:0] phase_table [90],
+        input real channel_deviation, input real interferer_deviation, input real noise_deviation);
+      logic error;
+      logic [31:0] dmrs_sample [MAX_VECTORS];
+      bit is_dmrs [MAX_VECTORS];
+      int count;
+      int size;
+      int half;
+      int hop;
+      int point;
+      real channel_re [16][8];
+      real channel_im [16][8];
+      real interferer_re [2][8];
+      real interferer_im [2][8];
+      real cosine [192];
+      real sine [192];
+      real qpsk_re [192];
+      real qpsk_im [192];
+      real symbol_re [192];
+      real symbol_im [192];
+      real jammer_re;
+      real jammer_im;
+      real value_re;
+      real value_im;
+      int v;
+      int p;
+
+      count = prb_count_of(desc);
+      size = 12 * count;
+      half = int'(desc.symbol_count) / 2;
+      for (int i = 0; i < MAX_VECTORS; i++) vectors[i] = '0;
+      place_dmrs(dmrs_table, phase_table, dmrs_sample, is_dmrs, error);
+      if (error) return;
+
+      for (int i = 0; i < size; i++) begin
+        cosine[i] = $cos(2.0 * PI * real'(i) / real'(size));
+        sine[i] = $sin(2.0 * PI * real'(i) / real'(size));
+      end
+      for (int k = 0; k < count; k++)
+        for (int b = 0; b < 8; b++) begin
+          channel_re[k][b] = channel_deviation * gaussian();
+          channel_im[k][b] = channel_deviation * gaussian();
+        end
+      for (int h = 0; h < 2; h++)
+        for (int b = 0; b < 8; b++) begin
+          interferer_re[h][b] = interferer_deviation * gaussian();
+          interferer_im[h][b] = interferer_deviation * gaussian();
+        end
+
+      point = 0;
+      for (int r = 0; r < int'(desc.symbol_count); r++) begin
+        hop = (r >= half) ? 1 : 0;
+
+        // the symbol's samples on its 12P subcarriers, at 2^15 for unit amplitude
+        if (is_dmrs[r * size]) begin
+          for (int i = 0; i < size; i++) begin
+            symbol_re[i] = real'(signed'(dmrs_sample[r * size + i][15:0]));
+            symbol_im[i] = real'(signed'(dmrs_sample[r * size + i][31:16]));
+          end
+        end else begin
+          for (int n = 0; n < size; n++) begin
+            sent[point + n] = 2'(random32() % 4);
+            qpsk_re[n] = (sent[point + n][0] ? -8192.0 : 8192.0) / SQRT2;
+            qpsk_im[n] = (sent[point + n][1] ? -8192.0 : 8192.0) / SQRT2;
+          end
+          point += size;
+          for (int k = 0; k < size; k++) begin
+            symbol_re[k] = 0.0;
+            symbol_im[k] = 0.0;
+            for (int n = 0; n < size; n++) begin
+              symbol_re[k] += qpsk_re[n] * cosine[(k * n) % size] + qpsk_im[n] * sine[(k * n) % size];
+              symbol_im[k] += qpsk_im[n] * cosine[(k * n) % size] - qpsk_re[n] * sine[(k * n) % size];
+            end
+            symbol_re[k] /= $sqrt(real'(size));
+            symbol_im[k] /= $sqrt(real'(size));
+          end
+        end
+
+        for (int i = 0; i < size; i++) begin
+          v = r * size + i;
+          p = i / 12;
+          jammer_re = gaussian() / SQRT2;
+          jammer_im = gaussian() / SQRT2;
+          for (int b = 0; b < 8; b++) begin
+            value_re = (channel_re[p][b] * symbol_re[i] - channel_im[p][b] * symbol_im[i]) / 32768.0
+                       + interferer_re[hop][b] * jammer_re - interferer_im[hop][b] * jammer_im
+                       + noise_deviation * gaussian();
+            value_im = (channel_re[p][b] * symbol_im[i] + channel_im[p][b] * symbol_re[i]) / 32768.0
+                       + interferer_re[hop][b] * jammer_im + interferer_im[hop][b] * jammer_re
+                       + noise_deviation * gaussian();
+            vectors[v][32 * b +: 16] = 16'(sat16(longint'(value_re)));
+            vectors[v][32 * b + 16 +: 16] = 16'(sat16(longint'(value_im)));
+          end
+        end
+      end
+    endfunction
+
+    // EVM in dB of the points received against the QPSK sent, after the least-squares complex gain
+    function real evm_db();
+      real cross_re;
+      real cross_im;
+      real sent_power;
+      real received_power;
+      real signal;
+      real x_re;
+      real x_im;
+      real y_re;
+      real y_im;
+      cross_re = 0.0;
+      cross_im = 0.0;
+      sent_power = 0.0;
+      received_power = 0.0;
+      for (int i = 0; i < points_seen; i++) begin
+        x_re = sent[i][0] ? -1.0 : 1.0;
+        x_im = sent[i][1] ? -1.0 : 1.0;
+        y_re = real'(signed'(received[i][15:0]));
+        y_im = real'(signed'(received[i][31:16]));
+        cross_re += y_re * x_re + y_im * x_im;
+        cross_im += y_im * x_re - y_re * x_im;
+        sent_power += 2.0;
+        received_power += y_re * y_re + y_im * y_im;
+      end
+      if (sent_power == 0.0) return 99.0;
+      signal = (cross_re * cross_re + cross_im * cross_im) / sent_power;
+      if (signal == 0.0) return 99.0;
+      return 10.0 * $log10((received_power - signal) / signal);
     endfunction
 
     function bit expect_error_check(input logic [13:0] dmrs_table [44]);

@@ -370,6 +370,7 @@ module pucch_rx_tb;
     job = sym_expect[0];
     index = job.points_seen;
     expected = job.points[index];
+    job.received[index] = m_sym_tdata;
     if (m_sym_tuser !== job.desc.tag)
       fail($sformatf("%s field=m_sym_tuser point=%0d got=0x%02h expected=0x%02h", job_name(job), index, m_sym_tuser,
                      job.desc.tag));
@@ -453,6 +454,7 @@ module pucch_rx_tb;
         fail($sformatf("%s reported before its last symbol (%0d of %0d seen)", job_name(job), job.points_seen,
                        job.point_count));
       job.report_cycle = cycle + 1;
+      job.reported0 = data;
       compare_field(job, "tag", 32'(data[7:0]), 32'(job.report0[7:0]));
       compare_field(job, "desc_error", 32'(data[8]), 32'(job.report0[8]));
       compare_field(job, "missing_data", 32'(data[9]), 32'(job.report0[9]));
@@ -463,6 +465,7 @@ module pucch_rx_tb;
       compare_field(job, "parity_error", 32'(data[14]), 32'(job.report0[14]));
       compare_field(job, "report bits 31:15", 32'(data[31:15]), 32'd0);
     end else begin
+      job.reported1 = data;
       compare_field(job, "sinr0", 32'(data[15:0]), 32'(job.report1[15:0]));
       compare_field(job, "sinr1", 32'(data[31:16]), 32'(job.report1[31:16]));
       void'(rpt_expect.pop_front());
@@ -1016,6 +1019,40 @@ module pucch_rx_tb;
     queue_job(shaped_job(plain_desc(1, 14), '{2, 0, 0, 0, 0, 0, 0, 0}, '{1024, 128, 0, 0, 0, 0, 0, 0}));
     queue_job(shaped_job(plain_desc(2, 10), '{default: 0}, '{default: 0}));
     wait_idle();
+  endtask
+
+  // Interference rejection at a light load: six format 3 jobs of 14 symbols with an additional DMRS, hopping in
+  // every other one, the channel 3,000 LSB per component, noise 150 LSB and an interferer 10 to 20 dB above the
+  // noise. No job may be clamped, and the symbols must come out within -10 dB EVM of the QPSK sent.
+  task automatic test_interferer();
+    int prb_counts [6] = '{4, 6, 8, 16, 5, 10};
+    real interferer_db [6] = '{10.0, 12.0, 14.0, 16.0, 18.0, 20.0};
+    bench_job jobs [$];
+    bench_job job;
+    desc_t desc;
+    draw_t fields;
+    real evm;
+    set_diag_load(24'd4);
+    foreach (prb_counts[i]) begin
+      fields = draw(prb_counts[i], 0);
+      desc = make_desc(take_tag(), 1'b0, prb_counts[i], fields.start0, fields.start1, 0, 14, 1'(i % 2), 1'b1,
+                       fields.identity, fields.slot, fields.mode, 1'b0, 0);
+      job = new(job_number, desc);
+      job_number++;
+      job.fill_interferer(dmrs_table, phase_table, 3000.0, 150.0 * 10.0 ** (interferer_db[i] / 20.0), 150.0);
+      all_jobs.push_back(job);
+      jobs.push_back(job);
+      queue_job(job);
+    end
+    wait_idle();
+    foreach (jobs[i]) begin
+      evm = jobs[i].evm_db();
+      note($sformatf("%s interferer %0.0f dB above the noise: pivot_clamped %0d, sinr %0d and %0d, EVM %0.1f dB",
+                     job_name(jobs[i]), interferer_db[i], jobs[i].reported0[13], jobs[i].reported1[15:0],
+                     jobs[i].reported1[31:16], evm));
+      if (jobs[i].reported0[13] !== 1'b0) fail($sformatf("%s reported pivot_clamped", job_name(jobs[i])));
+      if (!(evm < -10.0)) fail($sformatf("%s has an EVM of %0.1f dB, above -10 dB", job_name(jobs[i]), evm));
+    end
   endtask
 
   // An estimate whose largest component is 1, which takes the largest normalization shift, 14.
@@ -1835,7 +1872,11 @@ module pucch_rx_tb;
       "malformed": test_malformed();
       "resets": test_resets();
       "axil": test_axil();
-      "edge": test_edge();
+      "edge": begin
+        test_edge();
+        test_interferer();
+      end
+      "interferer": test_interferer();
       "weak": test_weak();
       "papr": test_papr();
       default: fail($sformatf("unknown test %s", test_name));
