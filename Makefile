@@ -512,8 +512,27 @@ define held_stage
 endef
 HELD_SCRIPTS := $(addprefix flow/eco/,route_held.tcl splice.tcl) scripts/def_splice.py
 
+# The router cannot move a held wire, so a tie net can end with a spacing violation against one. Such a cluster is
+# left out and the stage run again, at most three times.
+SPARE_LEFT_OUT_FILE := $(SPARE_LOGS)/spares_left_out.txt
+export SPARE_LEFT_OUT
+
 $(SPARE_RESULTS)/5_5_spares.odb: $(SPARE_STAMP) $(FLOW_RESULTS)/6_final.odb $(HELD_SCRIPTS)
-	$(call held_stage,spares,$(FLOW_RESULTS)/6_final.odb,$(SPARE_RESULTS)/5_5_spares,$(SPARE_LOGS),$@)
+	mkdir -p $(SPARE_LOGS)
+	: > $(SPARE_LEFT_OUT_FILE)
+	report=$(SPARE_LOGS)/spares/route_held/metal_drc.rpt; \
+	for round in 1 2 3; do \
+	  rm -f $$report; \
+	  $(MAKE) --no-print-directory spare_round SPARE_LEFT_OUT="$$(cat $(SPARE_LEFT_OUT_FILE))" && exit 0; \
+	  clusters=$$(grep -o 'spare_c[0-9]*_low' $$report 2>/dev/null | sed 's/_low$$//' | sort -u); \
+	  test -n "$$clusters" || exit 1; \
+	  echo "spares: round $$round left violations on the tie nets of" $$clusters; \
+	  printf '%s\n' $$clusters >> $(SPARE_LEFT_OUT_FILE); \
+	done; exit 1
+
+.PHONY: spare_round
+spare_round:
+	$(call held_stage,spares,$(FLOW_RESULTS)/6_final.odb,$(SPARE_RESULTS)/5_5_spares,$(SPARE_LOGS),$(SPARE_RESULTS)/5_5_spares.odb)
 
 $(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb
 	cp $< $@

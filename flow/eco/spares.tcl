@@ -352,7 +352,13 @@ set shares [lsort -real -decreasing -index 2 $shares]
 for {set i 0} {$i < $clusters - $given} {incr i} {
   lset shares $i 1 [expr {[lindex $shares $i 1] + 1}]
 }
+# clusters whose tie nets an earlier round could not route
+set left_out {}
+if {[info exists ::env(SPARE_LEFT_OUT)]} {
+  set left_out $::env(SPARE_LEFT_OUT)
+}
 set number 0
+set placed_clusters 0
 set fast_clusters 0
 foreach share [lsort -index 0 $shares] {
   lassign $share key count
@@ -375,14 +381,22 @@ foreach share [lsort -index 0 $shares] {
   for {set i 0} {$i < $count} {incr i} {
     set x [expr {$column * $bin + round(($i % $across + 0.5) * $bin / $across)}]
     set y [expr {$line * $bin + round(($i / $across + 0.5) * $bin / $down)}]
-    make_cluster [format spare_c%04d $number] $vt $cluster_bases $x $y
+    set name [format spare_c%04d $number]
     incr number
+    if {$name in $left_out} {
+      continue
+    }
+    make_cluster $name $vt $cluster_bases $x $y
+    incr placed_clusters
     if {$vt eq "SL"} {
       incr fast_clusters
     }
   }
 }
-utl::info ECO 45 "$number clusters of [llength $cluster_bases] spares, $fast_clusters of them SLVT, [llength $spares] cells with the ties"
+utl::info ECO 45 "$placed_clusters clusters of [llength $cluster_bases] spares, $fast_clusters of them SLVT, [llength $spares] cells with the ties"
+if {[llength $left_out] > 0} {
+  utl::info ECO 48 "[llength $left_out] clusters left out: [join $left_out {, }]"
+}
 
 # fill of every gap that took a spare is cleared, the placement is checked with every other cell locked, and the fill
 # is laid again
