@@ -60,6 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLEW_MARGIN            = 20
 # hold margin in ps, for the few ps that hold reads worse in flat timing at the top than in the block alone
 export HOLD_SLACK_MARGIN      = 10
+# The repair after global routing met setup by its own estimate, and the report after detailed routing then read
+# the worst path at the slow corner up to 12 ps worse, so the repairs aim 10 ps over the clock.
+export SETUP_SLACK_MARGIN     = 10
 
 # finish
 export POST_FINAL_REPORT_TCL = $(FLOW_TCL_DIR)/final_report.tcl
