@@ -124,7 +124,8 @@ rules is broken:
 * ``hop_mode`` is not 3, and ``slot`` is below 160.
 * ``prb_start0`` + P is at most 275, and so is ``prb_start1`` + P with hopping.
 * Format 4 has P = 1 and ``occ_idx`` below N_SF.
-* The DMRS position table gives at least one DMRS symbol in the resource and at most two in each hop.
+* The DMRS position table gives at least one DMRS symbol in the resource, at most two in each hop, and at least
+  one data symbol in the resource.
 
 Resources, hops and DMRS positions
 ----------------------------------
@@ -136,6 +137,11 @@ position table, which software loads, at the entry (N - 4) * 4 + ``hopping`` * 2
 A hop that holds no DMRS symbol uses the estimate and weights of the other hop. With hopping off both hops lie on the
 same PRBs, which covers the 4-symbol resource without hopping whose only DMRS symbol is symbol 1. The report then
 gives that hop the SINR of the hop whose weights it used.
+
+A hop may also hold no data symbol, which only a 4- or 5-symbol resource allows. The hop is still estimated, its
+SINR is reported, and all symbols of the resource come from the other hop, with TLAST on the last of them. A
+resource without any data symbol can only be a 4-symbol resource whose four symbols are all DMRS. It carries no
+UCI and is refused by the DMRS rule.
 
 Resource elements
 -----------------
@@ -1429,8 +1435,10 @@ commands and the report read.
 
 A resource of N symbols has hop 0 on relative symbols 0 to floor(N/2) - 1 and hop 1 on the rest. Each hop's DMRS
 mask is given relative to the hop's first symbol. The DMRS position rule is broken, and the job gets
-``desc_error``, when the resource holds no DMRS symbol or when one hop holds more than two. A job that breaks any
-rule is not sent to the DMRS generator and none of its hops is dispatched.
+``desc_error``, when the resource holds no DMRS symbol, when one hop holds more than two, or when every symbol of
+the resource is a DMRS symbol. A job that breaks any rule is not sent to the DMRS generator and none of its hops is
+dispatched. The entry also records which hop holds the job's last data symbol. Since a hop takes at most two DMRS
+symbols, hop 1 can be all DMRS only in a 4-symbol resource, so symbols 2 and 3 of such a resource decide it.
 
 Pairing by tag
 ~~~~~~~~~~~~~~
@@ -1516,7 +1524,7 @@ rate.
    * - ``est_slot``, ``use_slot``
      - the hop slot of the estimate and weights (the other hop's slot for a hop without DMRS)
    * - ``last_hop``
-     - set for hop 1, which is always the job's last hop
+     - set for the hop that holds the job's last data symbol, which is hop 1 unless hop 1 is all DMRS
    * - ``diag_load``
      - the register value copied at acceptance
    * - ``cov_shift``
@@ -1765,7 +1773,7 @@ produces exactly one report, unless a core reset removes it first.
    * - Descriptor field rule broken
      - descriptor queue
      - report with ``desc_error``, REs with its tag dropped to TLAST and not counted
-   * - No DMRS symbol in the resource, or more than two in a hop
+   * - No DMRS symbol in the resource, more than two in a hop, or no data symbol
      - job control at acceptance
      - as a field rule
    * - RE tag without a waiting job
@@ -2182,21 +2190,23 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               see
    ``+test=random +seed=2``   the same mix with other draws, format 3 at PRB counts 1, 3, 5, 8, 10 and 15, so the
                               two runs together cover every PRB count
-   ``+test=short``            R1: 4-symbol resources without hopping, whose hop 1 borrows the weights of hop 0,
-                              in format 3 at 1 to 16 PRBs and in format 4 with both cover lengths and every index,
-                              4-symbol resources with hopping, and 9 back-to-back 4-symbol resources, one more
-                              than the job table holds
+   ``+test=short``            R1: 4-symbol resources without hopping, whose hop 1 borrows the weights of hop 0, in
+                              format 3 at 1 to 16 PRBs and in format 4 with both cover lengths and every index,
+                              4-symbol resources with hopping, 9 back-to-back 4-symbol resources, one more than the
+                              job table holds, and 4-symbol resources with hopping whose DMRS table entry leaves one
+                              hop all DMRS (DMRS on symbols 1 to 3 in both formats, and on symbols 0 and 1),
+                              followed by a 7-symbol resource
    ``+test=malformed``        each field rule broken once (PRB counts 7, 11, 13 and 14, symbol counts 0, 3 and 15,
-                              start symbol plus count above 14, hopping mode 3, slots 160 and 255, both PRB
-                              ranges, format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just
-                              met, the DMRS rule with no DMRS symbol in the resource and with three in one hop,
-                              REs with an unknown tag (dropped and counted in ``DROP_COUNT``), passed-over
+                              start symbol plus count above 14, hopping mode 3, slots 160 and 255, both PRB ranges,
+                              format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just met, the
+                              DMRS rule with no DMRS symbol in the resource, with three in one hop and with no data
+                              symbol, REs with an unknown tag (dropped and counted in ``DROP_COUNT``), passed-over
                               descriptors (``missing_data``), TLAST at the first beat, in the middle and one beat
-                              early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the
-                              tag of one vector, a full job table with REs held back (S1), a parity error through
-                              ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024
-                              and flagged), and the counters cleared by a write. The resource of a bad descriptor
-                              ends after at most 24 vectors, since its beats are discarded to TLAST.
+                              early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the tag of
+                              one vector, a full job table with REs held back (S1), a parity error through
+                              ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024 and
+                              flagged), and the counters cleared by a write. The resource of a bad descriptor ends
+                              after at most 24 vectors, since its beats are discarded to TLAST.
    ``+test=resets``           R2: ``rst_core_n`` alone in mid-resource with both sources running on, after which
                               every later resource pairs by tag and matches the model and the counters hold
                               what was sent after the reset, ``STATUS`` showing the core in reset during a

@@ -57,7 +57,7 @@ package pucch_model_pkg;
     entry = dmrs_table[dmrs_entry_index(desc)] & in_resource;
     mask0 = entry & first_half;
     mask1 = entry & ~first_half;
-    error = (entry == '0) || (ones(mask0) > 2) || (ones(mask1) > 2);
+    error = (entry == '0) || (entry == in_resource) || (ones(mask0) > 2) || (ones(mask1) > 2);
   endfunction
 
   function automatic logic desc_error(input desc_t desc, input logic [13:0] dmrs_table [44]);

@@ -106,6 +106,7 @@ module job_ctrl
   logic [23:0] entry_diag [SLOTS];
   logic [6:0]  entry_mask [SLOTS][2];
   logic [1:0]  entry_dmrs [SLOTS];
+  logic        entry_last_hop [SLOTS];
   logic [10:0] entry_hop_size [SLOTS][2];
   logic [RING_ADDR_W-1:0] ring_base [SLOTS][2];
 
@@ -149,6 +150,8 @@ module job_ctrl
   logic [6:0]   accept_prb_symbols [2];
   logic [10:0]  accept_size [2];
   logic         accept_dmrs [2];
+  logic         accept_last_hop;
+  logic         hop1_data;
   logic         accept_error;
   logic         accept_start;
   logic         accept_write;
@@ -186,6 +189,10 @@ module job_ctrl
   assign accept_count[0] = dmrs_count(accept_positions & accept_first_half);
   assign accept_count[1] = dmrs_count(accept_positions & ~accept_first_half);
 
+  // Only a 4-symbol resource can leave hop 1 without a data symbol, because a longer hop 1 would need three DMRS
+  // symbols. Its data then ends in hop 0, and with hop 0 all DMRS as well the resource has none.
+  assign hop1_data = accept_rest != 4'd2 || !(&accept_positions[3:2]);
+
   always_ff @(posedge clk) begin
     if (accept_start) begin
       dmrs_rd_idx <= 6'({queue_desc.symbol_count - 4'd4, queue_desc.hopping, queue_desc.add_dmrs});
@@ -202,7 +209,9 @@ module job_ctrl
     if (accept_state == ACCEPT_SIZE) begin
       accept_mask[0] <= accept_positions[6:0] & accept_first_half[6:0];
       accept_mask[1] <= 7'(accept_positions >> accept_half);
-      accept_error <= queue_error || accept_positions == '0 || accept_count[0] == 2'd3 || accept_count[1] == 2'd3;
+      accept_error <= queue_error || accept_positions == '0 || accept_count[0] == 2'd3 || accept_count[1] == 2'd3 ||
+                      (!hop1_data && &accept_positions[1:0]);
+      accept_last_hop <= hop1_data;
       for (int h = 0; h < 2; h++) begin
         accept_dmrs[h] <= accept_count[h] != 2'd0;
         accept_size[h] <= 11'(12 * accept_prb_symbols[h]);
@@ -234,6 +243,7 @@ module job_ctrl
                                       queue_desc.prb_count_m1, queue_desc.format4, queue_desc.tag});
         entry_error[i] <= accept_error;
         entry_diag[i] <= diag_load;
+        entry_last_hop[i] <= accept_last_hop;
         for (int h = 0; h < 2; h++) begin
           entry_hop_size[i][h] <= accept_size[h];
           entry_mask[i][h] <= accept_mask[h];
@@ -478,7 +488,7 @@ module job_ctrl
   endfunction
 
   function automatic hop_cmd_t hop_command(input logic [SLOT_W-1:0] job, input logic hop, input job_desc_t desc,
-                                           input logic [6:0] mask, input logic [23:0] diag,
+                                           input logic [6:0] mask, input logic last_hop, input logic [23:0] diag,
                                            input logic [RING_ADDR_W-1:0] base, input logic [1:0] weights,
                                            input logic [3:0] shift);
     hop_cmd_t command;
@@ -497,7 +507,7 @@ module job_ctrl
     command.format4 = desc.format4;
     command.occ_len4 = desc.occ_len4;
     command.occ_idx = desc.occ_idx;
-    command.last_hop = hop;
+    command.last_hop = hop == last_hop;
     command.diag_load = diag;
     command.cov_shift = shift;
     return command;
@@ -562,15 +572,15 @@ module job_ctrl
   end
 
   assign est_cmd = hop_command(est_cmd_job, est_cmd_hop, entry_desc[est_cmd_job], entry_mask[est_cmd_job][est_cmd_hop],
-                               entry_diag[est_cmd_job], ring_base[est_cmd_job][est_cmd_hop],
-                               est_slot[est_cmd_job][est_cmd_hop], est_cmd_shift);
+                               entry_last_hop[est_cmd_job], entry_diag[est_cmd_job],
+                               ring_base[est_cmd_job][est_cmd_hop], est_slot[est_cmd_job][est_cmd_hop], est_cmd_shift);
   assign mtx_cmd = hop_command(mtx_cmd_job, mtx_cmd_hop, entry_desc[mtx_cmd_job], entry_mask[mtx_cmd_job][mtx_cmd_hop],
-                               entry_diag[mtx_cmd_job], ring_base[mtx_cmd_job][mtx_cmd_hop],
-                               est_slot[mtx_cmd_job][mtx_cmd_hop], mtx_cmd_shift);
+                               entry_last_hop[mtx_cmd_job], entry_diag[mtx_cmd_job],
+                               ring_base[mtx_cmd_job][mtx_cmd_hop], est_slot[mtx_cmd_job][mtx_cmd_hop], mtx_cmd_shift);
   assign comb_cmd = hop_command(comb_cmd_job, comb_cmd_hop, entry_desc[comb_cmd_job],
-                                entry_mask[comb_cmd_job][comb_cmd_hop], entry_diag[comb_cmd_job],
-                                ring_base[comb_cmd_job][comb_cmd_hop], est_slot[comb_cmd_job][comb_cmd_provider],
-                                comb_cmd_shift);
+                                entry_mask[comb_cmd_job][comb_cmd_hop], entry_last_hop[comb_cmd_job],
+                                entry_diag[comb_cmd_job], ring_base[comb_cmd_job][comb_cmd_hop],
+                                est_slot[comb_cmd_job][comb_cmd_provider], comb_cmd_shift);
 
   // pointers and stage queues
   // A hop retired by the combining pointer is registered first, and the table, the hop slots and the ring space

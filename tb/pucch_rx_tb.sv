@@ -956,6 +956,20 @@ module pucch_rx_tb;
       queue_job(job);
     end
     wait_idle();
+
+    // every data symbol in one hop: symbol 0 alone with hop 1 all DMRS, in format 3 and format 4, and symbols 2
+    // and 3 with hop 0 all DMRS, then an ordinary resource
+    write_dmrs_entry(2, 14'b00_0000_0000_1110);
+    write_dmrs_entry(3, 14'b00_0000_0000_0011);
+    for (int i = 0; i < 3; i++) begin
+      fields = draw(2, 10);
+      queue_job(new_job(make_desc(take_tag(), i == 2, i == 1 ? 2 : 1, fields.start0, fields.start1, fields.symbol, 4,
+                                  1'b1, i == 1, fields.identity, fields.slot, i, 1'b1, 3), 6000));
+    end
+    queue_plain(1, 1, 7);
+    wait_idle();
+    write_dmrs_entry(2, standard_dmrs_entry(2));
+    write_dmrs_entry(3, standard_dmrs_entry(3));
   endtask
 
   function automatic bench_job edge_job(input desc_t desc, input int level, input int channel_branches,
@@ -1216,13 +1230,17 @@ module pucch_rx_tb;
 
     check_counters();
 
-    // DMRS rule: no DMRS symbol in the resource, and three in one hop
+    // DMRS rule: no DMRS symbol in the resource, three in one hop, and no data symbol
     write_dmrs_entry(8, 14'b00_0000_0000_0000);
     write_dmrs_entry(12, 14'b11_0000_0000_0000);
     write_dmrs_entry(16, 14'b00_0000_0000_0111);
+    write_dmrs_entry(0, 14'b00_0000_0000_1111);
     queue_job(new_job(make_desc(take_tag(), 1'b0, 2, 10, 20, 0, 6, 1'b0, 1'b0, 5, 6, 0, 1'b0, 0), 6000));
     queue_job(new_job(make_desc(take_tag(), 1'b0, 1, 10, 20, 1, 7, 1'b0, 1'b0, 5, 6, 0, 1'b0, 0), 6000));
     queue_job(new_job(make_desc(take_tag(), 1'b0, 1, 10, 20, 2, 8, 1'b0, 1'b0, 5, 6, 0, 1'b0, 0), 6000));
+    job = new_job(make_desc(take_tag(), 1'b0, 1, 10, 20, 3, 4, 1'b0, 1'b0, 5, 6, 0, 1'b0, 0), 6000);
+    if (job.expect_error_check(dmrs_table) == 0) fail("bench: a resource without data symbols passes the DMRS rule");
+    queue_job(job);
     queue_plain(1, 1, 6);
     wait_idle();
     for (int i = 0; i < 44; i++)
