@@ -491,15 +491,18 @@ largest is 11,460).
      - 13
 
 The slot is ready 130 cycles after acceptance in the worst case, against the limit of 192 cycles, the length of
-the shortest resource. ``job_ready`` stays low while a job is computed, so a second job waits for the first.
+the shortest resource. ``job_ready`` stays low while a job is computed, so a second job waits for the first. The
+second job is already in the job table and may be paired while it waits, so its first request can come before its
+parameters are written.
 
 Slots
 ~~~~~
 
-Each of the eight slots holds the PRB count modulo 16, the root or group of each hop and the 14 cyclic shifts in
-the order of the resource's symbols, 76 bits in all, and a ready flag. The flag is cleared when a job is accepted into the slot and set when its
-parameters are written. A request for a slot whose flag is clear waits until it is set. Job control reuses a slot
-only after its job has been reported, so a slot is never rewritten while a request reads it.
+Each of the eight slots holds the PRB count modulo 16, the root or group of each hop and the 14 cyclic shifts in the
+order of the resource's symbols, 76 bits in all, and a ready flag. The flag is cleared from the first cycle of
+``job_valid`` for the slot, not at the handshake, and set when the slot's parameters are written. A request for a
+slot whose flag is clear waits until it is set. Job control reuses a slot only after its job has been reported, so a
+slot is never rewritten while a request reads it.
 
 Sample stream
 ~~~~~~~~~~~~~
@@ -1455,7 +1458,9 @@ against, and ``hop_mode``. Its other fields read as zero.
 
 A descriptor whose handshake came before the first RE beat of its resource has reached the queue by the time
 ingest asks for that tag. When no job matches and descriptors are still in the queue or being accepted, the
-answer therefore waits until they are in the table. It does not wait when the table is full of jobs that have not
+answer therefore waits until they are in the table. An accepted job stays at the head of the queue until the DMRS
+generator takes it, so the queue also tells job control when it holds a descriptor behind its head
+(``queue_more``). It does not wait when the table is full of jobs that have not
 started, because none of them can leave the table before a later resource is paired. The tag then counts as
 unmatched. When the answer is immediate, ``lookup_done`` comes in the third cycle of ``lookup_valid``: the tags
 and the ring space of every entry are compared in the first, the oldest match is chosen in the second, and the
@@ -2201,9 +2206,11 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just met, the
                               DMRS rule with no DMRS symbol in the resource, with three in one hop and with no data
                               symbol, REs with an unknown tag (dropped and counted in ``DROP_COUNT``), passed-over
-                              descriptors (``missing_data``), TLAST at the first beat, in the middle and one beat
-                              early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the tag of
-                              one vector, a full job table with REs held back (S1), a parity error through
+                              descriptors (``missing_data``), resources that start in the cycle after their
+                              descriptor's handshake behind one to four passed-over descriptors (``DROP_COUNT`` read
+                              before the reports), TLAST at the first beat, in the middle and one beat early, TLAST
+                              one and nine beats late, TUSER wrong in the PRB, the symbol and the tag of one vector,
+                              a full job table with REs held back (S1), a parity error through
                               ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024 and
                               flagged), and the counters cleared by a write. The resource of a bad descriptor ends
                               after at most 24 vectors, since its beats are discarded to TLAST.

@@ -11,7 +11,8 @@ module desc_queue
   output logic        queue_valid,
   input  logic        queue_ready,
   output desc_t       queue_desc,
-  output logic        queue_error
+  output logic        queue_error,
+  output logic        queue_more
 );
 
   localparam int DEPTH = 4;
@@ -141,6 +142,7 @@ module desc_queue
   assign queue_valid = count != 3'd0;
   assign queue_desc = entry_desc[read_pointer];
   assign queue_error = entry_error[read_pointer];
+  assign queue_more = count > 3'd1;
 
   // ready counts the descriptor in the pin register and one more in flight
   logic ready;

@@ -62,12 +62,14 @@ module dmrs_gen
     end
   end
 
-  // A slot is accepted again only after its job was reported, so no request can still be reading it.
+  // A slot is accepted again only after its job was reported, so no request can still be reading it. Its flag is
+  // cleared as soon as the job is offered, because the job may be paired and send its first request while the
+  // engine still works on an earlier job.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_ready <= '0;
     end else begin
-      if (job_valid && job_ready) slot_ready[job_slot] <= 1'b0;
+      if (job_valid) slot_ready[job_slot] <= 1'b0;
       if (write_valid) slot_ready[write_slot] <= 1'b1;
     end
   end

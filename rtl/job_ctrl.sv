@@ -8,6 +8,7 @@ module job_ctrl
   output logic                   queue_ready,
   input  desc_t                  queue_desc,
   input  logic                   queue_error,
+  input  logic                   queue_more,
   input  logic [23:0]            diag_load,
   output logic [5:0]             dmrs_rd_idx,
   input  logic [13:0]            dmrs_rd_mask,
@@ -363,7 +364,7 @@ module job_ctrl
         tag_match[i] <= entry_valid[i] && !started[i] && !missing[i] && entry_desc[i].tag == lookup_tag;
         tag_fits[i] <= entry_error[i] || (!ring_open && {2'd0, entry_hop_size[i][0]} <= ring_free);
       end
-      queue_pending <= (queue_valid && !dmrs_job_valid) || accept_state != ACCEPT_IDLE;
+      queue_pending <= (queue_valid && !dmrs_job_valid) || queue_more || accept_state != ACCEPT_IDLE;
       started_present <= |(entry_valid & started);
     end
   end

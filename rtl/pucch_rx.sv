@@ -138,6 +138,7 @@ module pucch_rx
   logic  queue_ready;
   desc_t queue_desc;
   logic  queue_error;
+  logic  queue_more;
 
   desc_queue u_desc_queue (
     .clk          (clk_core),
@@ -148,7 +149,8 @@ module pucch_rx
     .queue_valid  (queue_valid),
     .queue_ready  (queue_ready),
     .queue_desc   (queue_desc),
-    .queue_error  (queue_error)
+    .queue_error  (queue_error),
+    .queue_more   (queue_more)
   );
 
   // ingest and its job lookup
@@ -243,6 +245,7 @@ module pucch_rx
     .queue_ready         (queue_ready),
     .queue_desc          (queue_desc),
     .queue_error         (queue_error),
+    .queue_more          (queue_more),
     .diag_load           (diag_load),
     .dmrs_rd_idx         (dmrs_rd_idx),
     .dmrs_rd_mask        (dmrs_rd_mask),

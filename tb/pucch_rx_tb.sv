@@ -1289,6 +1289,24 @@ module pucch_rx_tb;
     re_pause = 0;
     wait_idle();
 
+    // Each resource starts in the cycle after its descriptor's handshake, behind one to four passed-over
+    // descriptors, so its lookup comes while an older job waits at the queue head for the DMRS generator.
+    for (int ahead = 1; ahead <= 4; ahead++) begin
+      for (int i = 0; i < ahead; i++) begin
+        job = new_job(plain_desc(1, 4), 6000);
+        job.send_re = 0;
+        job.passed_over = 1;
+        queue_job(job);
+      end
+      queue_plain(1, 1, 4);
+      wait_sent();
+      repeat (40) @(negedge clk_core);
+      read_register(REG_DROP_COUNT, value);
+      if (value !== 32'(drops_since_clear))
+        fail($sformatf("DROP_COUNT reads %0d after a resource behind %0d passed-over descriptors", value, ahead));
+    end
+    wait_idle();
+
     // TLAST early, at the first beat and in the middle, then realignment
     job = new_job(plain_desc(1, 14), 6000);
     job.tlast_beat = 0;

@@ -12,6 +12,7 @@ module tb_desc_queue;
   logic        queue_ready = 1'b0;
   desc_t       queue_desc;
   logic        queue_error;
+  logic        queue_more;
 
   int passed = 0;
   int failed = 0;
@@ -94,6 +95,19 @@ module tb_desc_queue;
         refused += e;
       end
     end
+  end
+
+  // a pop that leaves a descriptor behind keeps the queue valid
+  bit more_at_pop = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check("queue_more without a descriptor at the head", !queue_more || queue_valid);
+      if (more_at_pop) begin
+        check("queue empty after a pop with queue_more", queue_valid);
+      end
+    end
+    more_at_pop = rst_n && queue_valid && queue_ready && queue_more;
   end
 
   always @(posedge clk) begin

@@ -22,6 +22,7 @@ module tb_job_ingest;
   logic                   queue_ready;
   desc_t                  queue_desc;
   logic                   queue_error;
+  logic                   queue_more;
   logic [5:0]             dmrs_rd_idx;
   logic [13:0]            dmrs_rd_mask;
   logic                   lookup_valid;
@@ -95,7 +96,8 @@ module tb_job_ingest;
     .queue_valid  (queue_valid),
     .queue_ready  (queue_ready),
     .queue_desc   (queue_desc),
-    .queue_error  (queue_error)
+    .queue_error  (queue_error),
+    .queue_more   (queue_more)
   );
 
   re_ingest u_re_ingest (
@@ -140,6 +142,7 @@ module tb_job_ingest;
     .queue_ready           (queue_ready),
     .queue_desc            (queue_desc),
     .queue_error           (queue_error),
+    .queue_more            (queue_more),
     .diag_load             (diag_load),
     .dmrs_rd_idx           (dmrs_rd_idx),
     .dmrs_rd_mask          (dmrs_rd_mask),

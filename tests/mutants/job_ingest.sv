@@ -19,6 +19,7 @@ module job_ingest
   output logic                   queue_ready,
   input  desc_t                  queue_desc,
   input  logic                   queue_error,
+  input  logic                   queue_more,
   input  logic [23:0]            diag_load,
   output logic [5:0]             dmrs_rd_idx,
   input  logic [13:0]            dmrs_rd_mask,
