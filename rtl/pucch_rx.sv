@@ -142,6 +142,7 @@ module pucch_rx
   logic  queue_ready;
   desc_t queue_desc;
   logic  queue_error;
+  logic  queue_more;
 
   desc_queue u_desc_queue (
     .clk          (clk_core),
@@ -152,7 +153,8 @@ module pucch_rx
     .queue_valid  (queue_valid),
     .queue_ready  (queue_ready),
     .queue_desc   (queue_desc),
-    .queue_error  (queue_error)
+    .queue_error  (queue_error),
+    .queue_more   (queue_more)
   );
 
   // ingest and its job lookup
@@ -251,6 +253,7 @@ module pucch_rx
     .queue_ready         (queue_ready),
     .queue_desc          (queue_desc),
     .queue_error         (queue_error),
+    .queue_more          (queue_more),
     .diag_load           (diag_load),
     .dmrs_rd_idx         (dmrs_rd_idx),
     .dmrs_rd_mask        (dmrs_rd_mask),
