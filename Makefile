@@ -352,7 +352,7 @@ SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(
 # (run record Sign-off session times).
 SIGNOFF_ARGS ?= -j 6
 
-signoff: metal check views $(SIGNOFF_SIMULATIONS) $(ECO_NETLIST)
+signoff: metal check views $(SIGNOFF_SIMULATIONS) eco_synth
 	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml $(SIGNOFF_ARGS)
 
 # release 1.0's hand-off layout and its sign-off
