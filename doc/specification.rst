@@ -360,6 +360,8 @@ further away (4 um for each track that its pins lack). Every output stays open. 
 tree and the scan chains. The spares are named ``spare_*``, are ``dont_touch`` once their supplies are connected,
 and obey the flow's don't-use list. Their tie nets are routed in a session of their own in which every other net is
 held as special wiring (``flow/eco/route_held.tcl``), and spliced back into the layout, so no other wire moves.
+Where a tie net still has a spacing violation against a held wire, the router cannot mend it, so that cluster is left
+out and the stage runs again, at most three times.
 
 A fix made later in spares connects the cells it uses and routes only the nets that it changes, with every other net
 held as in the first stage. Only the spares that it uses lose ``dont_touch``, and a hold miss after it is mended with
