@@ -138,3 +138,37 @@ all five views within 1 ps).
 as part of ``make views`` and copied here unchanged: each view with its size, SHA-256, the commit that built it
 (1d4fa02), the make target and the session. It equals ``runs/views_manifest.tsv`` of run views-3 in every name, size
 and checksum but the GDS's.
+
+Release 1.1 release runs
+========================
+
+Release 1.1's release run is ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a clean clone with an empty build
+folder. Three such runs were made, and each stopped on a step that the working build had only from earlier runs, so
+release 1.1 is not marked. Each defect is mended on the branch ``release-1.1``, whose last commit, e6c52e7, has not
+had its release run yet.
+
+.. list-table:: Release runs of release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Started (UTC)
+     - Outcome
+   * - release-2
+     - e3752a3
+     - 2026-12-25 23:27
+     - The closed layout was built in 10 min, then the spare stage stopped writing its first layout
+       (``ODB-0172``, no such folder): no stage before it made the spare variant's results folder. Mended in
+       2ec20c4.
+   * - release-3
+     - 2ec20c4
+     - 2026-12-25 23:41
+     - Build and project checks passed (floorplan, pins, scan, route, port arcs of all five views within 1 ps). In
+       the sign-off, size and equiv ended in error: ``files.synth: there is no file build/eco/synth/pucch_rx.v``, as
+       no prerequisite of ``make signoff`` synthesized the patched RTL. Stopped. Mended in ebc1422.
+   * - release-4
+     - ebc1422
+     - 2026-12-26 00:26
+     - The same error: the prerequisite added in ebc1422 was a variable expanded where the rule stands, before the
+       variable is set, and so named nothing. Stopped. Mended in e6c52e7, whose ``make -pn signoff`` lists
+       ``eco_synth`` among the prerequisites.
