@@ -61,8 +61,8 @@ Synthesis now gates the clocks of register banks of 16 bits and more, and the la
 All figures are the flow's own final report at the slow corner with extracted parasitics. The sign-off's timing
 was not run on int-2 or int-3. On int-3 the floorplan, clock and route checks pass, the scan shift simulation
 passes on all 16 chains (2,177 to 2,178 flops), the four-state simulation passes, the reset test passes from four
-random start states, and the equivalence check proves the routed netlist equal to the RTL. The picture ``doc/pucch_rx_route.png``
-is the final DEF of int-3 drawn by ``scripts/picture.tcl`` and scaled to 800 pixels.
+random start states, and the equivalence check proves the routed netlist equal to the RTL. The picture that ``doc/pucch_rx_route.png``
+held then was the final DEF of int-3 drawn by ``scripts/picture.tcl`` and scaled to 800 pixels.
 
 Weaknesses seen: the clock report gives clk_core a skew of 101 ps at SS (the SRAM pins arrive up to 433 ps);
 the setup margin of 7.6 ps rests on the flow's report, not on the sign-off's; the 1-PRB hop has 2 cycles of

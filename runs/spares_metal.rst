@@ -6,7 +6,7 @@ the solver's fix in the spares of its ECO region and metal alone (the specificat
 in metal). The closed layout is that of run v4 as make builds it; the stages below start from it at the commits of
 this record and write the layout variant ``spare``.
 
-.. image:: ../doc/pucch_rx_spares.png
+.. image:: spares_metal_spares.png
    :width: 640
 
 The picture is the placement of the release 1.1 layout (``make picture``, from the final DEF of run metal-1 and its
@@ -253,7 +253,7 @@ where they did in release 1.0 (run port-registers-2, ``port_registers_spare.tsv`
 arrivals within 0.1 ps of run port-registers-1), and their worst setup at SS is +15.8 ps for the RE inputs, +20.2 ps
 for the descriptor inputs.
 
-.. image:: ../doc/pucch_rx_route.png
+.. image:: spares_metal_route.png
    :width: 640
 
 The layout of release 1.1 (``make picture``): macros, cells, pins and signal wires, without the supply grid.
