@@ -1490,19 +1490,19 @@ answered as a hit with no ring space, and its ``lookup_desc`` carries ``hop_mode
 its beats up to TLAST. ``lookup_desc`` carries the tag, the format and geometry fields that ingest checks
 against, and ``hop_mode``. Its other fields read as zero.
 
-A descriptor whose handshake came before the first RE beat of its resource has reached the queue by the time
-ingest asks for that tag. When no job matches and descriptors are still in the queue or being accepted, the
-answer therefore waits until they are in the table. An accepted job stays at the head of the queue until the DMRS
-generator takes it, so the queue also tells job control when it holds a descriptor behind its head
-(``queue_more``). It does not wait when the table is full of jobs that have not
-started, because none of them can leave the table before a later resource is paired. The tag then counts as
-unmatched. When the answer is immediate, ``lookup_done`` comes in the third cycle of ``lookup_valid``: the tags
-and the ring space of every entry are compared in the first, the oldest match is chosen in the second, and the
-answer is given in the third. A lookup that cannot be answered starts again with the compare.
-``lookup_hit``, ``lookup_slot``, ``lookup_desc`` and ``lookup_base`` are valid only in the cycle of
-``lookup_done``, and ingest registers them. Ingest starts the lookup as soon as the first beat of a resource enters
-its pin register, so at the full input rate the answer is back before that beat reaches the head of the input
-queue.
+A descriptor whose handshake came before the first RE beat of its resource has reached the queue by the time ingest
+asks for that tag. When no job matches and descriptors are still in the queue or being accepted, the answer therefore
+waits until they are in the table. An accepted job stays at the head of the queue until the DMRS generator takes it,
+so the queue also tells job control when it holds a descriptor behind its head (``queue_more``). A miss never waits
+for the DMRS generator, so a resource that matches no job and reaches an idle ingest after every descriptor has been
+accepted is dropped at the full input rate without a stall. It does not wait when the table is full of jobs that have
+not started, because none of them can leave the table before a later resource is paired. The tag then counts as
+unmatched. When the answer is immediate, ``lookup_done`` comes in the third cycle of ``lookup_valid``: the tags and
+the ring space of every entry are compared in the first, the oldest match is chosen in the second, and the answer is
+given in the third. A lookup that cannot be answered starts again with the compare. ``lookup_hit``, ``lookup_slot``,
+``lookup_desc`` and ``lookup_base`` are valid only in the cycle of ``lookup_done``, and ingest registers them. Ingest
+starts the lookup as soon as the first beat of a resource enters its pin register, so at the full input rate the
+answer is back before that beat reaches the head of the input queue.
 
 Hop dispatch
 ~~~~~~~~~~~~
@@ -2275,14 +2275,15 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               followed by a 7-symbol resource
    ``+test=malformed``        each field rule broken once (PRB counts 7, 11, 13 and 14, symbol counts 0, 3 and 15,
                               start symbol plus count above 14, hopping mode 3, slots 160 and 255, both PRB ranges,
-                              format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just met, the
-                              DMRS rule with no DMRS symbol in the resource, with three in one hop and with no data
-                              symbol, REs with an unknown tag (dropped and counted in ``DROP_COUNT``), passed-over
-                              descriptors (``missing_data``), resources that start in the cycle after their
-                              descriptor's handshake behind one to four passed-over descriptors (``DROP_COUNT`` read
-                              before the reports), TLAST at the first beat, in the middle and one beat early, TLAST
-                              one and nine beats late, TUSER wrong in the PRB, the symbol and the tag of one vector,
-                              a full job table with REs held back (S1), a parity error through
+                              format 4 with 2 PRBs and with a cover index beyond N_SF), each limit just met, the DMRS
+                              rule with no DMRS symbol in the resource, with three in one hop and with no data symbol,
+                              REs with an unknown tag (dropped and counted in ``DROP_COUNT``, and without a stall once
+                              the two descriptors ahead of them are accepted while the second still waits for the DMRS
+                              generator), passed-over descriptors (``missing_data``), resources that start in the
+                              cycle after their descriptor's handshake behind one to four passed-over descriptors
+                              (``DROP_COUNT`` read before the reports), TLAST at the first beat, in the middle and one
+                              beat early, TLAST one and nine beats late, TUSER wrong in the PRB, the symbol and the
+                              tag of one vector, a full job table with REs held back (S1), a parity error through
                               ``CTRL.parity_invert`` on a resource of 6 PRBs and 14 symbols (counted past 1,024 and
                               flagged), and the counters cleared by a write. The resource of a bad descriptor ends
                               after at most 24 vectors, since its beats are discarded to TLAST.

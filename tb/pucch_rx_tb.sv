@@ -1230,6 +1230,7 @@ module pucch_rx_tb;
     desc_t good [$];
     desc_t desc;
     bench_job job;
+    bench_job unmatched;
     logic [31:0] value;
 
     desc = plain_desc(1, 14); desc.prb_count_m1 = 4'd6; bad.push_back(desc);
@@ -1297,6 +1298,23 @@ module pucch_rx_tb;
     queue_job(job);
     queue_plain(1, 2, 7);
     wait_idle();
+
+    // An unknown tag that comes once both descriptors ahead of it are in the table, while the second still waits
+    // for the DMRS generator, is answered at once, so its beats are dropped without a stall. Both descriptors are
+    // accepted within 24 cycles of the second handshake.
+    re_pause = 1;
+    unmatched = new_job(plain_desc(1, 4), 6000);
+    unmatched.send_desc = 0;
+    queue_job(unmatched);
+    queue_plain(2, 1, 4);
+    job = all_jobs[$];
+    while (!job.desc_done) @(negedge clk_core);
+    repeat (24) @(negedge clk_core);
+    re_pause = 0;
+    wait_idle();
+    if (unmatched.stall_cycles > 0)
+      fail($sformatf("unknown tag behind accepted jobs stalled the RE port for %0d cycles, the first at beat %0d",
+                     unmatched.stall_cycles, unmatched.first_stall_beat));
     check_counters();
     write_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
     drops_since_clear = 0;
