@@ -163,6 +163,10 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DE
 # at that view's corner and mode, in a session of one corner (scripts/port_arcs.tcl, scripts/port_arcs.py)
 PORT_ARC_VIEWS := ss tt ff shift_ss shift_ff
 PORT_ARC_TOLERANCE := 1.0
+# arcs over the tolerance that signoff/pending lists under port_arcs, each with the most that the view may exceed
+# the block's timing by, on the pessimistic side only
+PORT_ARC_LISTED := s_axil_bready,hold,rise,aclk,2.0
+port_arc_listed = $(if $(shell grep -s '^port_arcs ' signoff/pending),$(foreach arc,$(PORT_ARC_LISTED),--listed $(arc)))
 PORT_ARC_REPORTS := $(foreach view,$(PORT_ARC_VIEWS),$(VIEWS_DIR)/port_arcs_$(view).txt)
 port_arc_libs = $(if $(filter %ss,$(1)),$(SLOW_LIBS),$(if $(filter %tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
@@ -182,7 +186,7 @@ port_arcs: $(PORT_ARC_REPORTS)
 $(VIEWS_DIR)/port_arcs_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/port_arcs.tcl scripts/port_arcs.py
 	$(call run_port_arcs,$(call port_arc_libs,$*),$(VIEWS_DIR)/view_$*.sdc,$(VIEWS_DIR)/port_arcs_$*.tsv)
 	python3 scripts/port_arcs.py $< $(VIEWS_DIR)/port_arcs_$*.tsv $(VIEWS_DIR)/port_arcs_$*_compared.tsv \
-	  --tolerance $(PORT_ARC_TOLERANCE) > $@.new || { cat $@.new; mv $@.new $@.fail; exit 1; }
+	  --tolerance $(PORT_ARC_TOLERANCE) $(port_arc_listed) > $@.new || { cat $@.new; mv $@.new $@.fail; exit 1; }
 	mv $@.new $@
 	cat $@
 

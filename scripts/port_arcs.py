@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare a Liberty view's port arcs with the block's own timing at the same corner.
 
-  port_arcs.py VIEW.lib FIGURES REPORT [--tolerance PS]
+  port_arcs.py VIEW.lib FIGURES REPORT [--tolerance PS] [--listed PORT,FIGURE,EDGE,CLOCK,PS ...]
 
 The view gives each input a setup and a hold constraint against its clock, and each output a delay from its
 clock.  The timing session (scripts/port_arcs.tcl) measures the same figures on the routed netlist and the
@@ -9,7 +9,9 @@ hand-off parasitics, at a zero transition on the ports and with no external load
 reads the table point that matches (the first index of each axis: zero transition, and the port net's own
 capacitance on the load axis), compares every port, clock, edge and figure, writes the differences and prints the
 largest per figure.  It fails on a port or figure that only one side has, on an unparsed file, and on any
-difference over the tolerance.
+difference over the tolerance.  An arc given with --listed, a miss that signoff/pending lists, may exceed the
+tolerance only with the view the more pessimistic (a larger constraint or a later delay, an earlier minimum delay)
+and by at most the PS given; the verdict then reads LISTED in place of PASS.
 """
 
 import argparse
@@ -223,12 +225,24 @@ def main():
     parser.add_argument('figures')
     parser.add_argument('report')
     parser.add_argument('--tolerance', type=float, default=1.0)
+    parser.add_argument('--listed', action='append', default=[])
     args = parser.parse_args()
+    listed = {}
+    for entry in args.listed:
+        fields = entry.split(',')
+        if len(fields) != 5:
+            fail(f"--listed {entry}: not PORT,FIGURE,EDGE,CLOCK,PS")
+        port, figure, edge, clock, bound = fields
+        try:
+            listed[(port, clock, figure, edge)] = float(bound)
+        except ValueError:
+            fail(f"--listed {entry}: '{bound}' is not a number")
     arcs, loads = view_arcs(args.view)
     figures = measured(args.figures)
     report = []
     worst = {}
     problems = []
+    listed_misses = []
     timed = {key: value for key, value in figures.items() if math.isfinite(value) and abs(value) < 1e20}
     for key in sorted(set(arcs) | set(timed)):
         port, clock, figure, edge = key
@@ -242,7 +256,11 @@ def main():
         report.append(f"{port}\t{clock}\t{figure}\t{edge}\t{arcs[key]:.2f}\t{timed[key]:.2f}\t{difference:+.2f}")
         if figure not in worst or abs(difference) > abs(worst[figure][0]):
             worst[figure] = (difference, port, edge, clock)
-        if abs(difference) > args.tolerance:
+        pessimistic = difference if figure != 'delay_min' else -difference
+        if abs(difference) > args.tolerance and key in listed and 0 < pessimistic <= listed[key]:
+            listed_misses.append(f"{port} {figure} {edge} against {clock}: view {arcs[key]:.2f} ps, block "
+                                 f"{timed[key]:.2f} ps, {difference:+.2f} ps, listed up to {listed[key]} ps")
+        elif abs(difference) > args.tolerance:
             problems.append(f"{port} {figure} {edge} against {clock}: view {arcs[key]:.2f} ps, block "
                             f"{timed[key]:.2f} ps, {difference:+.2f} ps")
     with open(args.report, 'w') as out:
@@ -260,6 +278,12 @@ def main():
     if problems:
         fail(f"{len(problems)} of {len(set(arcs) | set(timed))} port arcs differ or are missing "
              f"(tolerance {args.tolerance} ps), {args.view}")
+    for miss in listed_misses:
+        print(f"  listed: {miss}")
+    if listed_misses:
+        print(f"LISTED port_arcs: {compared - len(listed_misses)} of {compared} port arcs within {args.tolerance} ps "
+              f"of the block's timing, {len(listed_misses)} listed in signoff/pending over it, {args.view}")
+        return
     print(f"PASS port_arcs: {compared} port arcs within {args.tolerance} ps of the block's timing, {args.view}")
 
 
