@@ -539,7 +539,29 @@ $(SPARE_RESULTS)/5_5_spares.odb: $(SPARE_STAMP) $(FLOW_RESULTS)/6_final.odb $(HE
 spare_round:
 	$(call held_stage,spares,$(FLOW_RESULTS)/6_final.odb,$(SPARE_RESULTS)/5_5_spares,$(SPARE_LOGS),$(SPARE_RESULTS)/5_5_spares.odb)
 
-$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_recovered.odb
+# hold on the recovered layout as routed, a round of delay cells at a time, until a round finds no endpoint under
+# the recovery's targets
+HOLD_LOGS := $(SPARE_LOGS)/hold
+HOLD_ROUND ?= 1
+hold_layout := $(SPARE_RESULTS)/6_1_hold_
+hold_start := $(hold_layout)$(shell expr $(HOLD_ROUND) - 1).odb
+
+$(SPARE_RESULTS)/6_1_hold.odb: $(SPARE_RESULTS)/6_1_recovered.odb flow/eco/hold.tcl
+	mkdir -p $(HOLD_LOGS)
+	cp $< $(SPARE_RESULTS)/6_1_hold_0.odb
+	for round in 1 2 3 4; do \
+	  $(MAKE) --no-print-directory hold_round HOLD_ROUND=$$round || exit 1; \
+	  if grep -q 'ECO-0032\] round [0-9]*: 0 delay cells added' $(HOLD_LOGS)/$$round/hold.log; then \
+	    cp $(SPARE_RESULTS)/6_1_hold_$$round.odb $@; exit 0; \
+	  fi; \
+	done; echo "hold: endpoints under their target after four rounds"; exit 1
+
+.PHONY: hold_round
+hold_round:
+	mkdir -p $(HOLD_LOGS)/$(HOLD_ROUND)
+	ECO_HOLD_ROUND=$(HOLD_ROUND) $(call run_eco,hold,$(hold_start),-,$(hold_layout)$(HOLD_ROUND).odb,$(HOLD_LOGS)/$(HOLD_ROUND))
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_1_hold.odb
 	cp $< $@
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_1_fill.sdc
 
