@@ -340,6 +340,11 @@ pins. An endpoint under its target first gets its launching register swapped tow
 delay cells (``HB1xp67_ASAP7_75t_R``) in front of its pin. The new cells are placed in the nearest free sites with
 every other cell locked, the fill around them is cleared and laid again, and the touched nets are routed anew.
 
+A delay cell in front of one pin of a net unloads the net's driver, so the net's other pins can come out faster than
+the recovery read them before it routed. A hold stage therefore reads the recovered layout as routed, with its own
+extraction, and puts one delay cell in front of every endpoint still under its target, a round at a time, until a
+round finds none (at most four rounds).
+
 The targets after recovery are SLVT at most 28% and RVT at least 30% of the placed standard cells (taps, fill and
 decap left out, spares counted, from the final DEF by ``scripts/vt_mix.py``, which fails on a master of no known
 flavour), no negative setup slack at SS, at least 6 ps of hold at FF in both modes, and leakage at TT of at most
