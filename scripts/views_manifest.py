@@ -27,7 +27,7 @@ VIEWS = [
     (f'{DESIGN}_shift_ff.lib', 'timing model, shift, FF', 'scripts/views.tcl, shift FF session'),
     ('func.sdc', 'constraints, func', 'scripts/view_sdc.tcl, func session'),
     ('shift.sdc', 'constraints, shift', 'scripts/view_sdc.tcl, shift session'),
-    (f'{DESIGN}_rtl.sv', 'RTL that the SoC simulates: rtl/ with the patches of eco/', 'make views, concatenation'),
+    (f'{DESIGN}_rtl.sv', 'RTL that the SoC simulates: the files of rtl/ in compile order', 'make views, concatenation'),
     ('spare_map.tsv', 'spare cells: cluster, instance, master, place, free or used', 'scripts/spare_map.py'),
 ]
 
