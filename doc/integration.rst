@@ -6,86 +6,141 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The block handed off is the layout of release 1.1 (run metal-1): the closed layout of run v4 with 7,700 spare
-cells, the threshold voltage swaps and delay cells of the leakage recovery, and the solver's fix made in spares and
-metal. Outline, pins, grid and clock tree are those of the closed layout, as the sign-off's ``[frozen]`` comparisons
-show (runs spare-chain-2 and signoff-8). The sections Hand-off layout, Timing margins, Power and Spare cells and ECO
-capacity give release 1.1's figures, from its sign-off, run signoff-8. The other sections still give release 1.0's
-figures, from the recovered layout of run eco-2, its sign-off signoff-6 and its views (runs views-3 and
-port-arcs-1), and were not measured again on release 1.1's layout, except where they name the closed layout (run v4
-and its sign-off, run signoff-3). The release run of release 1.0 (run release-1, commit 1d4fa02) gave signoff-6's
-figures.
+The block handed off is the layout of run final-2, which ``make handoff`` built in a clean build at commit a4cd4ef.
+It is made from ``rtl/`` as it stands, solver fix included, in three steps: the closed layout, spare cells in its free
+sites (``make spares``) and the leakage recovery, which swaps threshold voltage flavours and adds delay cells for hold
+without changing the logic. No ECO patch and no fix in metal applies to it. The views are those of run views-10 and
+the sign-off figures those of run signoff-10, the whole sign-off of this layout. Run signoff-10 passed every check
+but one goal, the 6 ps of hold at FF that the block keeps for the top, which two SRAM pins miss (section Timing
+margins). Every figure below names the run that made it. A figure that was not measured again on this layout names
+the earlier release whose layout it comes from.
 
 Hand-off layout
 ---------------
 
-Release 1.1's layout has SLVT on 18.7%, LVT on 17.1% and RVT on 64.2% of its 200,948 standard cells, the spares and
-their tie cells counted, against 16.8%, 15.6% and 67.7% of 192,617 in release 1.0 and 26.4%, 21.0% and 52.6% closed.
-The recovery never touches the clock networks, the clock gates, the lockup latch, the spares or the tie cells, so the
-clock tree is that of the closed layout, as the ``[frozen]`` comparisons show. Leakage at TT is 3.091 mW for one
-instance and 12.36 mW for the four instances of the SoC (run signoff-8), against 3.014 mW in release 1.0 and
-3.196 mW closed. The spares leak 70 uW of it, the SRAMs' Liberty 2.578 mW, and the configuration's goal of at most
-3.1 mW holds with 9 uW to spare. Where swapping the launching register did not give the hold margin below, delay cells
-(``HB1xp67_ASAP7_75t_R``, 95 of them: 77 in front of scan inputs, 16 in front of SRAM pins of the RE ring and 2 in
-front of register data pins) stand in front of the pin, placed in the rows by a scripted round that moved no other
-cell.
+.. list-table:: Threshold voltage mix of the placed standard cells, taps, fill and decap left out, spares and tie
+   cells counted (``scripts/vt_mix.py`` on the final DEFs of run final-2)
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - SLVT
+     - LVT
+     - RVT
+   * - closed
+     - 192,981
+     - 28.2%
+     - 20.6%
+     - 51.2%
+   * - hand-off
+     - 201,494
+     - 17.6%
+     - 16.9%
+     - 65.6%
+   * - product mix
+     -
+     - at most 28%
+     -
+     - at least 30%
+
+The hand-off layout adds 8,412 spare and tie cells (section Spare cells and ECO capacity) and 101 delay cells to the
+closed one. The recovery changed the flavour of 45,707 cells. It kept the masters of the 4,552 cells of the clock
+networks, clock gates among them, of the lockup latch, of the spares and of every tie cell, so the clock tree is that of
+the closed layout. The sign-off's ``[frozen]`` comparison with the closed layout passed (run signoff-10, 8 of 8 items).
+Of the 105 endpoints under their hold target at FF, 4 were mended by swapping 5 launching registers towards RVT. The
+other 101 each got a delay cell (``HB1xp67_ASAP7_75t_R``) in front of the pin, placed in free sites with every other
+cell locked: 77 in front of scan inputs, 20 in front of write data pins of RE ring SRAMs and 4 in front of register data
+pins (recovery log of run final-2, and the cells' loads in its netlist).
+
+Leakage at TT is 3.057 mW for one instance and 12.23 mW for the SoC's four (power check of run signoff-10). The
+SRAMs' Liberty gives 2.578 mW of it and the spares with their tie cells 0.070 mW. The configuration's goal of at most
+3.1 mW holds with 43 uW to spare.
 
 Timing margins
 --------------
 
-The block keeps at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top reads
-hold inside a block 4 to 6 ps worse than the block alone; the hand-off configuration holds this as a goal. The
-worst margins of the sign-off of release 1.1 (run signoff-8), split by where the path starts and ends, with release
-1.0's (run signoff-6) in brackets where they differ:
+The block is to keep at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top
+reads hold inside a block 4 to 6 ps worse than the block alone. The hand-off configuration holds this as a goal. The
+worst margins of run signoff-10, split by where the path starts and ends (``scripts/port_margins.py`` on the run's
+timing tables), are:
 
-.. list-table:: Worst setup and hold slack in ps, ``func`` (``shift`` has the same hold and over 2 ns of setup)
+.. list-table:: Worst setup and hold slack in ps (run signoff-10)
    :header-rows: 1
 
-   * - Corner
+   * - Mode, corner
      - setup inside
      - setup from inputs
      - setup to outputs
      - hold inside
      - hold from inputs
      - hold to outputs
-   * - SS
-     - +9.4 (+9.3)
-     - +15.8 (+8.6)
-     - +78.8 (+78.4)
-     - +18.5
-     - +50.9 (+47.2)
-     - +107.8 (+107.4)
-   * - TT
-     - +141.0
-     - +120.2 (+119.5)
-     - +168.5 (+169.1)
-     - +17.2
-     - +23.4 (+22.2)
-     - +75.1 (+75.7)
-   * - FF
-     - +198.6
-     - +181.6 (+181.4)
-     - +215.2 (+215.3)
-     - +7.4
-     - +10.9 (+10.2)
-     - +52.5 (+52.7)
+   * - ``func``, SS
+     - +9.7
+     - +15.1
+     - +83.6
+     - +24.8
+     - +32.9
+     - +94.7
+   * - ``func``, TT
+     - +149.6
+     - +126.8
+     - +179.9
+     - +17.8
+     - +18.4
+     - +63.0
+   * - ``func``, FF
+     - +210.6
+     - +179.6
+     - +233.0
+     - +3.3
+     - +11.9
+     - +43.9
+   * - ``shift``, SS
+     - +2,290.6
+     - +1,259.3
+     - +3,675.4
+     - +24.8
+     - +32.9
+     - +94.7
+   * - ``shift``, TT
+     - +2,343.4
+     - +2,135.8
+     - +3,771.8
+     - +17.8
+     - +18.4
+     - +63.0
+   * - ``shift``, FF
+     - +2,372.3
+     - +2,639.9
+     - +3,824.9
+     - +3.3
+     - +11.9
+     - +43.9
 
-Inputs and outputs are timed against the port budgets of the next section. The worst setup path of the block at SS
-ends at ``u_mtx_engine.g_lane[2].u_lane.u_cmul.product_re[27]`` (+9.4 ps); the worst from an input starts at an RE
-port (+15.8 ps), and the worst hold path at FF ends at a data pin of an RE ring SRAM (+7.4 ps). The registers of the
-solver's fix have at least +12.5 ps (``init_im[32]``). ``scripts/port_margins.py`` reads these from a sign-off run's
-timing tables.
+Inputs and outputs are timed against the port budgets of the section Port budgets. The worst setup path at SS ends at
+``u_idft.u_pass.u_butterfly.u_second_real.low_product[25]`` (+9.7 ps, from ``second_factor[0][2]`` of the same
+butterfly). The worst from an input starts at ``s_re_tdata[51]`` (+15.1 ps), and the worst to an output ends at
+``s_desc_ready`` (+83.6 ps). The worst hold from an input is at ``s_axil_araddr[3]`` (+11.9 ps at FF), and the RE inputs
+have at least +26.1 ps there (``s_re_tuser[16]``).
+
+The worst hold at FF, in both modes, is at two write data pins of RE ring SRAMs, each driven from a
+``u_re_ring.write_word`` register through one inverter: ``wd_in[2]`` of ``u_re_ring.g_pair[6].g_bank[1].u_sram.u_macro``
+at +3.3 ps and ``wd_in[4]`` of ``g_pair[5].g_bank[1]`` at +4.9 ps. Both are under the 6 ps that the block keeps for the
+top. Run signoff-10 therefore ended in ``SIGNOFF FAIL`` on its goals check alone (``hold_slack_ns`` 0.003282 against at
+least 0.006), with its other 29 checks passed, so the hand-off layout is not signed off. The recovery gave neither pin a
+delay cell, and why its hold step missed them has not been traced. The recovery's own timer also reads the hand-off
+layout's worst hold at FF under 6 ps (+4.80 ps, against +5.50 ps on the closed layout, run eco-report-1).
 
 Outline and abutment
 --------------------
 
-.. list-table:: Block outline (run v4)
+.. list-table:: Block outline (final DEF of run final-2, LEF of run views-10)
    :header-rows: 1
 
    * - Item
      - Value
    * - die, width x height
-     - 450.198 x 281.610 um, long side south
+     - 449.820 x 281.610 um, long side south
    * - placement grid
      - origin at the lower left corner, width a whole number of 0.054 um sites, height a whole number of 0.27 um rows
    * - routing layers used by the block
@@ -95,13 +150,15 @@ Outline and abutment
    * - signal pins
      - 382, on M5, south edge only
    * - supply pins
-     - VDD and VSS, the M7 straps
+     - VDD and VSS, 42 M7 straps each
 
 The block is meant to abut SRAM-heavy neighbours on its north, east and west edges without channels. It depends on no
 routing outside its outline, and its RE ring runs flush with the north edge. Every signal pin is on the south edge,
 west to east in the order of the uplink switch: descriptors, REs, clocks and resets at mid-edge, symbols, reports,
 configuration, and scan at the east end. The specification's section Floorplan, power grid and clocking gives the
-pin groups and the layout of the macros.
+pin groups and the layout of the macros. The floorplan check of run views-10 (``make check``, on the closed layout,
+whose outline, pins and macros the hand-off layout keeps) found the pins, their order, the ring and the channels as
+the specification gives them.
 
 The LEF of the block comes from the routed layout with its occupied layers blocked up to M7, so the top sees M8 and
 M9 free over the whole block.
@@ -113,28 +170,28 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at the slow corner), with
 vertical M7 straps, 0.544 um wide, a VDD and VSS pair every 10.8 um (VDD at x = 3.024 + 10.8 k um, VSS at
 x = 2.000 + 10.8 k um, k = 0 to 41). The top's grid must land on every one of them.
 
-The static drop budget is 3% per rail from the top's bumps to the cells. The block is held to 2% from its M7 straps,
-so the top's grid down to the M7 straps may take 1%. The block's figure assumes that the top crosses it with M8
-straps running east to west in VDD and VSS pairs every 21.6 um, VDD centred 5.4 um and VSS 16.2 um above the block's
-south edge, with a V7 array wherever an M8 strap crosses an M7 strap of its own net. If the top's M8 pitch or
-position differs, the block's drop must be measured again with the top's real landing points.
+The static drop budget is 3% per rail from the top's bumps to the cells. The block is held to 2% from its M7 straps
+(``ir_drop_pct`` in the sign-off's limits), so the top's grid down to the M7 straps may take 1%. The block's figure
+assumes that the top crosses it with M8 straps running east to west in VDD and VSS pairs every 21.6 um, VDD centred
+5.4 um and VSS 16.2 um above the block's south edge, with a V7 array wherever an M8 strap crosses an M7 strap of its
+own net. If the top's M8 pitch or position differs, the block's drop must be measured again with the top's real
+landing points.
 
-.. list-table:: Power and drop (run signoff-8, typical corner, workload activity; release 1.0's run signoff-6 in
-   brackets where it differs)
+.. list-table:: Power and drop (run signoff-10, typical corner, workload activity)
    :header-rows: 1
 
    * - Item
      - Value
    * - total power on the workload
-     - 199.4 mW as the power check counts it (199.3), 117.2 mW with each SRAM at its figure in the specification
-       (117.1; below)
+     - 198.8 mW as the power check counts it, 116.1 mW with each SRAM at its figure in the specification
+       (below)
    * - leakage
-     - 3.091 mW (3.014), of which 2.578 mW is the SRAMs' Liberty leakage and 0.513 mW (0.436) that of the standard
-       cells, 0.070 mW of it in the spares
+     - 3.057 mW, of which 2.578 mW is the SRAMs' Liberty leakage and 0.479 mW that of the standard cells,
+       0.070 mW of it in the spares and their tie cells
    * - static drop on VDD from the M7 straps
-     - 1.03% (7.2 mV)
+     - 0.97% (6.79 mV)
    * - static drop on VSS from the M7 straps
-     - 0.66%
+     - 0.68% (4.73 mV)
 
 The SRAM figures rest on the fakeram views, which carry typical data only, so the power and drop are estimates.
 
@@ -144,71 +201,62 @@ SRAM power
 The power check adds two figures for every SRAM: the figure of its kind in the specification (section Power and IR
 drop), which the sign-off's configuration gives it per macro, and the power that the fakeram Liberty gives at the
 workload's activity. The three fakeram views differ only in widths and area. Each charges 1.345 pJ on every edge of
-the clock pin, whether or not the macro is enabled, 0.013 pJ per edge of another input pin and 128.9 uW of leakage.
-The clock of every SRAM toggles at 2.95 x 10^9 edges per second on the workload (``clk_core`` at 678 ps), which
-gives 3.968 mW at the clock pin of each. The switching of the read data nets is counted against the macro that
-drives them. Of the 127.8 mW that the check counts in the 20 SRAMs, 45.0 mW are the specification's figures and
-82.8 mW come from the Liberty, 79.4 mW of those at the clock pins.
+the clock pin, whether or not the macro is enabled, and 128.9 uW of leakage. At ``clk_core``'s 678.168 ps that is
+3.967 mW of internal power at the clock pin of every SRAM, most of the internal power in the table below. The
+switching of the read data nets is counted against the macro that drives them. Of the 127.69 mW that the check of
+run signoff-10 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.69 mW come from the Liberty.
 
-.. list-table:: SRAM power on the workload at TT in mW, as the power check of run release-1 counts it (each
-   instance, then the group; signoff-6 gave the same total)
+.. list-table:: SRAM power on the workload at TT in mW, as the power check of run signoff-10 counts it (its table
+   per instance, ``power/instances.tsv``; each instance, then the group)
    :header-rows: 1
 
    * - Macro
      - Instances
      - Specification
      - Power check
-     - Clock pin
-     - Other pins
+     - Internal
      - Read data nets
      - Leakage
    * - ``fakeram7_2048x39``
      - 14, ``u_re_ring.g_pair[0..6].g_bank[0..1].u_sram``
      - 2.5, 35.0
-     - 6.613 to 6.698, 93.12
-     - 3.968, 55.55
-     - 0.013, 0.18
-     - 0.004 to 0.089, 0.59
+     - 6.613 to 6.696, 93.06
+     - 3.980, 55.72
+     - 0.004 to 0.087, 0.53
      - 0.129, 1.80
    * - ``fakeram7_64x256``
      - ``u_chan_est.u_estimates``
      - 3.0
      - 7.099
      - 3.968
-     - 0.000
      - 0.002
      - 0.129
    * - ``fakeram7_64x256``
      - ``u_mtx_engine.u_weights``
      - 3.0
-     - 7.105
+     - 7.102
      - 3.968
-     - 0.001
-     - 0.008
+     - 0.005
      - 0.129
    * - ``fakeram7_256x32``
      - 4, ``u_idft.g_bank[0..3].u_store``
      - 1.0, 4.0
-     - 5.104 to 5.112, 20.43
-     - 3.968, 15.87
-     - 0.004, 0.02
-     - 0.003 to 0.011, 0.03
+     - 5.105 to 5.111, 20.43
+     - 3.972, 15.89
+     - 0.004 to 0.011, 0.03
      - 0.129, 0.52
    * - all
      - 20
      - 45.0
-     - 127.76
-     - 79.35
-     - 0.20
-     - 0.63
+     - 127.69
+     - 79.55
+     - 0.57
      - 2.58
 
-The check's figure and its parts come from the per-instance power table of run release-1, the clock pin's share from
-the Liberty energy and the clock's activity in that run, and the other pins' share is the rest of the internal
-power. The top should budget each SRAM at the specification's figure (2.5, 3.0 or 1.0 mW, 45 mW for the 20) and the
-block at 117.1 mW on the workload at TT, or 468.6 mW for four instances. The Liberty part is a placeholder of the
+The top should budget each SRAM at the specification's figure (2.5, 3.0 or 1.0 mW, 45 mW for the 20) and the block
+at 116.1 mW on the workload at TT, or 464.5 mW for four instances. The Liberty part is a placeholder of the
 fakeram generator. It is the same for a macro of 64 words as for one of 2,048, and it charges the clock pin of a
-macro that is not enabled, so adding it to the specification's figure counts every SRAM twice. The check's 199.3 mW
+macro that is not enabled, so adding it to the specification's figure counts every SRAM twice. The check's 198.8 mW
 remains the figure that the sign-off records, with the SRAMs counted twice. When the SRAMs' own views replace the
 fakeram ones, their power replaces both figures.
 
@@ -217,40 +265,96 @@ Clocks
 
 ``clk_core`` (678.168 ps) and ``aclk`` (1356.336 ps) must come from one source, with ``aclk`` at half the rate and
 phase aligned, so that every ``aclk`` edge coincides with a rising edge of ``clk_core``. The block times the
-crossings between them as ordinary synchronous paths and has no synchronizers. The block's sign-off takes both
-clocks at its pins at the same time, so any skew between the two pins that the top's tree leaves comes off the slack
-of the crossing paths.
+crossings between them as ordinary synchronous paths and has no synchronizers. Its sign-off takes both clocks at
+their pins at the same instant.
 
-The block's own trees start at its pins. The top balances them by the insertion delays below. They are measured on
-the recovered layout in the session that writes each corner's timing view (``scripts/views.tcl``, ``make views``),
-with the same constraints, without a driving cell on the clock ports, and with the same extracted parasitics, so
-the views and this table agree. Each range runs from the earliest arrival (with the early derate of 0.95) to the
-latest (with the late derate of 1.05) over the sinks of the group, and the file
-``build/views/clock_insertion_CORNER.txt`` holds it.
+The block's own trees start at its pins. Their insertion delays below are measured in the session that writes each
+corner's timing view (``scripts/views.tcl``, ``make views``), with the same constraints, without a driving cell on
+the clock ports and with the same extracted parasitics, so the views and this table agree. Each range runs from the
+earliest arrival (with the early derate of 0.95) to the latest (with the late derate of 1.05) over the sinks of the
+group, and the file ``build/views/clock_insertion_CORNER.txt`` holds it.
 
-.. list-table:: Insertion delay of the block's trees, recovered layout (run eco-2, views of runs views-2 and views-3)
+.. list-table:: Insertion delay of the block's trees (run views-10)
    :header-rows: 1
 
    * - Sinks
      - SS
      - TT
      - FF
-   * - ``clk_core``, 31,838 registers
-     - 235.2 to 326.9 ps
-     - 180.6 to 258.2 ps
-     - 150.1 to 222.4 ps
+   * - ``clk_core``, 31,857 registers
+     - 238.2 to 318.2 ps
+     - 181.4 to 245.4 ps
+     - 148.2 to 208.0 ps
    * - ``clk_core``, 20 SRAM clock pins
-     - 247.2 to 326.1 ps
-     - 194.1 to 259.1 ps
-     - 165.9 to 224.6 ps
+     - 231.3 to 317.7 ps
+     - 180.3 to 244.0 ps
+     - 150.8 to 204.7 ps
    * - ``aclk``, 3,010 registers
-     - 168.2 to 209.5 ps
-     - 130.2 to 162.2 ps
-     - 109.3 to 137.5 ps
+     - 170.3 to 207.8 ps
+     - 130.8 to 160.4 ps
+     - 108.6 to 134.9 ps
 
-An earlier edition gave the closed layout's insertion with the driving cell of ``func.sdc`` on the clock ports
-(``clk_core`` 282.0 to 331.9 ps at SS), which the views leave out. A top balanced to those figures would have lost 8
-to 15 ps of hold against the views.
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Any skew between the two pins that the top's tree leaves comes off the slack of the crossing paths. The worst
+register-to-register slack of each crossing bounds it. ``scripts/clock_pins.tcl`` (``make clock_pins``) times the
+hand-off layout with the parasitics of the sign-off at SS and FF in both modes and reports the worst setup and hold
+slack of the paths launched at the registers of one clock and captured at those of the other. Run clock-pins-1 read
+the parasitics of run signoff-10, and ``runs/clock_pins_handoff.tsv`` holds every row with its start and end points.
+
+.. list-table:: Worst slack of the crossings between registers in ps (run clock-pins-1)
+   :header-rows: 1
+
+   * - Crossing
+     - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``aclk`` to ``clk_core``
+     - ``func``
+     - +28.8
+     - +75.5
+     - +333.9
+     - +25.3
+   * - ``clk_core`` to ``aclk``
+     - ``func``
+     - +74.9
+     - +138.4
+     - +211.4
+     - +75.8
+   * - ``aclk`` to ``clk_core``
+     - ``shift``
+     - +4,350.6
+     - +75.5
+     - +4,655.7
+     - +25.3
+   * - ``clk_core`` to ``aclk``
+     - ``shift``
+     - +2,290.6
+     - +138.4
+     - +2,372.3
+     - +75.8
+
+A later capture clock adds to setup slack and takes from hold slack, and a later launch clock does the opposite.
+If ``clk_core`` reaches its pin later than ``aclk`` by some skew, the ``aclk`` to ``clk_core`` paths gain that
+skew in setup and lose it in hold, and the ``clk_core`` to ``aclk`` paths lose it in setup and gain it in hold. So
+``clk_core`` may arrive at its pin up to 25.3 ps later than ``aclk``, the hold slack of ``aclk`` to ``clk_core`` at
+FF (the setup of ``clk_core`` to ``aclk`` at SS would allow 74.9 ps). It may arrive up to 28.8 ps earlier, the setup
+slack of ``aclk`` to ``clk_core`` at SS in ``func`` (the hold of ``clk_core`` to ``aclk`` at FF would allow
+75.8 ps). In ``shift`` the window is 75.8 ps earlier to 25.3 ps later. The slacks already hold the sign-off's clock
+uncertainty (20 ps for setup, 8 ps for hold), so the window is the margin left for the skew between the pins. The
+worst paths are ``u_axil_regs.diag_load[20]`` to ``u_job_ctrl.entry_diag[4][20]`` for hold and
+``u_axil_regs.parity_invert`` to ``u_re_ingest.parity_high[2]`` for setup.
+
+The top must deliver both pins edge-aligned, balancing its own tree to the block's two clock pins and not to the
+block's sinks. The block's trees already balance the crossings inside it, although its ``aclk`` tree is shorter than
+its ``clk_core`` tree. Midway between the earliest and the latest arrival the difference is 89.1 ps at SS, 67.8 ps at
+TT and 56.3 ps at FF (the insertion table above). A top that balanced to the sinks would hold ``aclk`` back by about
+that difference, which puts ``clk_core`` that much early at its pin. At SS that is about 60 ps past the 28.8 ps of
+setup that the ``aclk`` to ``clk_core`` paths have, and at FF it leaves about 20 ps of the 75.8 ps of hold of the
+``clk_core`` to ``aclk`` paths.
 
 Port budgets
 ------------
@@ -262,7 +366,7 @@ unit and the register that samples ``rst_core_n`` (``u_core_reset.pin_stage``), 
 are the top's share of the period, counted from the mean arrival of the block's clock at its registers, and the block
 meets its timing in the rest.
 
-.. list-table:: Port budgets of the block, mode func
+.. list-table:: Port budgets of the block, mode func (``constraints/func.sdc``)
    :header-rows: 1
 
    * - Ports
@@ -289,12 +393,12 @@ The port registers are placed with their units and not at their pins. ``scripts/
 port of the four streams in the final DEF through buffers and inverters to its register, or takes the register of
 the worst path from the timing table where logic stands between them, and reads the register's clock latency and
 the path's setup slack from a sign-off run's timing table at SS. A latency is taken midway between the early and
-the late arrival, as the port budgets take it, and compared with the mean over the 31,838 ``clk_core`` registers,
-300.0 ps. The distance runs from the pin to the register's placement origin. ``runs/port_registers.tsv`` holds the
-row of every port.
+the late arrival, as the port budgets take it, and compared with the mean over the 31,857 ``clk_core`` registers,
+304.0 ps. The distance runs from the pin to the register's placement origin. ``runs/port_registers_handoff.tsv``
+holds the row of every port.
 
-.. list-table:: Port registers of the streams at SS (run port-registers-1 on the hand-off layout and the timing of
-   run release-1)
+.. list-table:: Port registers of the streams at SS (run port-registers-3 on the final DEF of run final-2 and the
+   timing of run signoff-10)
    :header-rows: 1
 
    * - Interface
@@ -304,71 +408,53 @@ row of every port.
      - Worst setup slack
    * - descriptors, in
      - 65: ``s_desc_data``, ``s_desc_valid``
-     - 138.2 / 180.3 / 229.7 um
-     - -11.4 to -5.2 ps
-     - +20.5 ps (``s_desc_data[11]``)
+     - 134.3 / 182.0 / 225.0 um
+     - -13.7 to +1.2 ps
+     - +28.3 ps (``s_desc_data[54]``)
    * - descriptors, out
-     - ``s_desc_ready``, from ``u_core_reset.pin_stage``
-     - 185.2 um
-     - -7.8 ps
-     - +78.4 ps
+     - ``s_desc_ready``, worst from ``u_desc_queue.ready``
+     - 237.7 um
+     - -6.2 ps
+     - +83.6 ps
    * - REs, in
      - 87: ``s_re_tdata``, ``s_re_tuser``, ``s_re_tlast``, ``s_re_tvalid``
-     - 14.5 / 212.0 / 286.4 um
-     - -11.4 to +25.2 ps
-     - +8.6 ps (``s_re_tdata[46]``)
+     - 4.3 / 201.4 / 303.5 um
+     - -8.6 to +7.7 ps
+     - +15.1 ps (``s_re_tdata[51]``)
    * - REs, out
-     - ``s_re_tready``, from ``u_core_reset.pin_stage``
-     - 90.6 um
-     - -7.8 ps
-     - +93.4 ps
+     - ``s_re_tready``, worst from ``u_core_reset.pin_stage``
+     - 58.8 um
+     - -13.6 ps
+     - +128.5 ps
    * - symbols, out
      - 42: ``m_sym_tdata``, ``m_sym_tuser``, ``m_sym_tlast``, ``m_sym_tvalid``
-     - 42.8 / 70.5 / 96.5 um
-     - -7.3 to -1.7 ps
-     - +104.0 ps
+     - 58.2 / 88.0 / 102.9 um
+     - -10.0 to -4.7 ps
+     - +117.4 ps (``m_sym_tdata[6]``)
    * - symbols, in
-     - ``m_sym_tready``, worst to ``u_sym_out.pins_beat[27]``
-     - 50.1 um
-     - -3.3 ps
-     - +34.5 ps
+     - ``m_sym_tready``, worst to ``u_sym_out.pins_beat[35]``
+     - 63.8 um
+     - -6.0 ps
+     - +36.3 ps
    * - reports, out
      - 35: ``m_rpt_tdata``, ``m_rpt_tuser``, ``m_rpt_tlast``, ``m_rpt_tvalid``
-     - 3.2 / 9.2 / 24.1 um
-     - -7.9 to -1.1 ps
-     - +184.4 ps
+     - 1.9 / 14.8 / 29.0 um
+     - -9.3 to -7.9 ps
+     - +176.3 ps (``m_rpt_tdata[22]``)
    * - reports, in
-     - ``m_rpt_tready``, worst to ``u_rpt_out.pins_beat[9]``
-     - 17.1 um
-     - -1.4 ps
-     - +20.2 ps
+     - ``m_rpt_tready``, worst to ``u_rpt_out.pins_beat[15]``
+     - 3.9 um
+     - -8.5 ps
+     - +15.1 ps
 
-The worst setup path of the block is an input path. ``s_re_tdata[46]`` reaches ``u_re_ingest.pin_data[46]`` through two
-``INVx4_ASAP7_75t_R``, and the register is placed 273.1 um from its pin, 218 um of it north towards the RE ring. From
-the end of the input delay to the D pin the path takes 243.1 ps: 75.7 ps for the board's driver into the 19.7 fF of the
-port's net, 65.5 and 67.0 ps for the inverters into 17.0 and 19.3 fF, and 35.0 ps of wire to the second inverter and to
-the register. The register's setup time is 54.7 ps at the 118 ps slew that arrives. The setup check takes the register's
-early clock arrival, 269.1 ps, against the late arrival of the reference register from which the input delay counts,
-320.9 ps. Midway between early and late the register's clock is at 290.7 ps, 9.4 ps before the mean, and the other 42 ps
-of the difference is the 5% derate on the two clock paths, which no placement changes. The check gives no reconvergence
-credit between those two clock paths, although both pass through ``clkbuf_2_2_0_clk_core`` (about 14 ps at SS).
-
-A register placed at its pin would leave the port's driver about 6 fF (the board's 4 fF, the D pin and a short wire),
-which ``BUFx2_ASAP7_75t_R`` drives in about 41 ps at SS with the derate, and the two inverters and their wires
-(167.5 ps) would go. That estimate from the path report gives back about 200 ps of the 243 ps on ``s_re_tdata[46]``,
-before the smaller setup time at a sharper slew. In the present tree the output registers of the report stream, 3 to 24
-um from their pins, see their clock 1.1 to 7.9 ps before the mean, against 9.4 ps at ``u_re_ingest.pin_data[46]``, so a
-clock near the south edge costs the path nothing. Moving the port registers needs a new closed layout, with the
-registers held at their pins before the clock tree, then routing and the recovery again, and release 1.0 makes none.
-Such a layout must be checked again for hold at the inputs, whose margin (+10.2 ps at FF, run signoff-6) rests partly on
-the same delay.
-
-Release 1.1 keeps every register where it was, and release 1.1 makes no new closed layout either. On its layout
-(run port-registers-2, the final DEF of run metal-1 and the timing of run signoff-8) every distance is within 0.2 um
-of the table above and every clock arrival within 0.1 ps; ``runs/port_registers_spare.tsv`` holds the rows. The
-worst setup slacks at SS are +15.8 ps for the RE inputs, +20.2 ps for the descriptor inputs, +34.2 ps for the symbol
-stream and +19.8 ps for the report stream. The RE path of ``s_re_tdata[46]`` reads +49.1 ps there, because its two
-inverters stayed LVT in release 1.1's recovery, where release 1.0's swapped them to RVT.
+The worst input path of the streams is ``s_re_tdata[51]`` at +15.1 ps. Its register ``u_re_ingest.pin_data[51]`` is
+placed 278.3 um from the pin, and five cells of the layout's repairs stand between them (two ``BUFx2`` hold buffers,
+two ``INVx2`` and a ``BUFx2``). From the end of the input delay to the D pin the path takes 254.1 ps, 78.4 ps of it in
+the last buffer. Its register's clock is 7.7 ps after the mean, and the setup check takes it at 288.1 ps against the
+329.3 ps of the reference register from which the input delay counts (path report of run signoff-10 at SS). A
+register placed at its pin would lose most of this path, but moving the port registers needs a new closed layout,
+with the registers held at their pins before the clock tree, then routing and the recovery again. Such a layout must
+be checked again for hold at the inputs, whose margin at FF (+26.1 ps, run signoff-10) rests partly on the same delay.
 
 Uplink switch
 -------------
@@ -390,81 +476,67 @@ edge after the pin is sampled high. The specification's section Resets gives wha
 Scan and test
 -------------
 
-The block has 16 scan chains of 2,177 or 2,178 flops between ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
-location. Each chain inverts the data at every stage, because the kit's scan flop has only an inverted output, so a
-chain of an odd number of flops returns the shifted pattern inverted. One chain passes from ``clk_core`` to ``aclk``
-through a lockup latch. ``scan_en`` selects the shift path of every flop, opens every clock gate through its test
-enable and holds every SRAM chip enable off. In shift both clocks come from their ports at 200 MHz. The block has no
-test controller, no compression and no memory test, so the SRAMs must be tested through their functional ports.
-The 690 spare flops of release 1.1 (``DFFHQNx1``, no scan twin) sit outside the chains and the clock tree, with their
-clock and data tied low.
+The block has 16 scan chains of 2,179 or 2,180 flops between ``scan_in[15:0]`` and ``scan_out[15:0]``, 34,866 scan
+flops in all, stitched by location. Each chain inverts the data at every stage, because the kit's scan flop has only
+an inverted output, so a chain of an odd number of flops returns the shifted pattern inverted. One chain passes from
+``clk_core`` to ``aclk`` through a lockup latch. ``scan_en`` selects the shift path of every flop, opens every clock
+gate through its test enable and holds every SRAM chip enable off. In shift both clocks come from their ports at
+200 MHz. The block has no test controller, no compression and no memory test, so the SRAMs must be tested through
+their functional ports. The 701 spare flops (``DFFHQNx1``, no scan twin) sit outside the chains and the clock tree,
+with their clock and data tied low.
+
+The chain lengths are those that ``scripts/scan_trace.py`` traced in the hand-off netlist. The scan shift simulation
+of run views-10 (``make scan_shift``) measured the same lengths and shifted a pattern of 2,244 bits through every
+chain with no mismatch.
 
 RTL for simulation
 ------------------
 
-The SoC simulates ``pucch_rx_rtl.sv`` of the hand-off views, not ``rtl/``. ``rtl/`` is the frozen RTL of the closed
-layout and has the solver's error on the weakest estimates (the specification, section Functional fix), which the
-layout carries fixed. ``make views`` writes the view from ``rtl/`` with the patches of ``eco/`` applied
-(``make eco_rtl`` writes the same copy to ``build/eco/rtl``), every file in compile order in one file, and lists it
-with its SHA-256 in the views' manifest. It is the RTL that the sign-off's equivalence and rtl checks hold the
-layout against. The SRAM macros' models are not in it; the block's testbench takes them from ``tb/models`` and
+The SoC simulates ``pucch_rx_rtl.sv`` of the hand-off views. It is ``rtl/`` itself, the files of ``design.json`` in
+compile order in one file, which ``make views`` writes and lists with its SHA-256 in the views' manifest. The solver's
+fix is part of ``rtl/``, so no patch applies. It is the RTL that the sign-off's equivalence and rtl checks hold the
+layout against. The SRAM macros' models are not in it. The block's testbench takes them from ``tb/models`` and
 ``rtl/fakeram7_64x256.sv``, and the top uses its own.
 
 Spare cells and ECO capacity
 ----------------------------
 
-The layout carries 7,700 spare cells, 4.0% of its standard cells, placed after the closed layout was routed and
-before the leakage recovery (the specification, section Spare cells and the fix in metal). 690 generic clusters of
-eleven spares lie on a grid over the logic band and the channel rows, denser where the cells are, each with a
-``TIELOx1`` that drives every input of its cluster; their outputs are open. The solver's ECO region holds 110 SLVT
-spares beside the ``init_re`` and ``init_im`` registers, of which the solver's fix uses 107. Every spare is named
-``spare_*`` and is ``dont_touch`` until a fix uses it. The spare map of the hand-off views gives every spare's
-cluster, master, place and state (free, used or tie), and fails to build on a spare that is neither free nor used.
+The layout carries 7,711 spare cells and 701 tie cells, 8,412 cells or 4.2% of its standard cells, placed after the
+closed layout was routed and before the leakage recovery (the specification, section Spare cells). They form 701
+clusters of eleven spares, one of each kind below, on a grid over the logic band and the channel rows, denser where
+the cells are. Each cluster has a ``TIELOx1`` that drives every input of the cluster, and every output is open. The
+spare stage of run final-2 left out one cluster (``spare_c0583``), whose tie net kept a spacing violation against a
+held wire after its first round, and placed the other 701 in its second. There is no ECO region, and no fix uses a
+spare. Every spare is named ``spare_*`` and is ``dont_touch`` until a fix uses it. The spare map of the hand-off
+views gives every spare's cluster, master, place and state (free, used or tie).
 
-.. list-table:: Spares of the hand-off layout by kind (spare map of run metal-1)
+.. list-table:: Spares of the hand-off layout by kind (spare map of run views-10)
    :header-rows: 1
 
    * - Kind
      - LVT
      - SLVT
-     - Used by the solver's fix
-   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``OR2x2``, ``AO22x1``, ``OA22x2``, ``DFFHQNx1``
-     - 313 each
-     - 377 each
+     - Used
+   * - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx6f``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO22x1``,
+       ``OA22x2``, ``DFFHQNx1``
+     - 315 each
+     - 386 each
      - none
-   * - ``INVx4``
-     - 313
-     - 379
-     - 1
-   * - ``BUFx6f``
-     - 313
-     - 387
-     - 9
-   * - ``AND2x2``
-     - 313
-     - 441
-     - 64
-   * - ``AO22x2``
-     -
-     - 32
-     - 32
-   * - ``OR4x2``
-     -
-     - 2
-     - 1
    * - ``TIELOx1`` (tie cells)
-     - 313
-     - 387
+     - 315
+     - 386
      -
 
-A fix made later in spares and metal has to find spares of its kinds near the registers that it changes, and
-those registers need the setup slack for a gate and its wire: a spare gate costs 20 to 25 ps at SS before its wire,
-and a detour of 10 to 30 um another 12 ps or more. No capacity is claimed beyond the table below, which gives for
-each unit the free spares of one generic kind (each generic kind has about as many) within 30 um of any of the
-unit's registers, and the unit's registers by setup slack at SS in ``func``.
+A fix made later in spares and metal has to find spares of its kinds near the registers that it changes, and those
+registers need the setup slack for a gate and its wire. A spare gate costs 20 to 25 ps at SS before its wire, and a
+detour of 10 to 30 um another 12 ps or more (the estimates made for the solver's fix of release 1.1). No capacity is
+claimed beyond the table below. It gives for each unit the free spares of one generic kind within 30 um of any of the
+unit's registers, and the unit's registers by setup slack at SS in ``func``. Every generic kind has about as many near
+each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full table per kind.
 
-.. list-table:: ECO capacity per unit (run eco-capacity-1 on the final DEF of run metal-1 and the timing of run
-   signoff-8; free ``NAND2x1`` within 30 um of the unit's registers, and its registers by setup slack at SS in ps)
+.. list-table:: ECO capacity per unit (run eco-capacity-2 on the final DEF of run final-2, the spare map of run
+   views-10 and the timing of run signoff-10; free ``NAND2x1`` within 30 um of the unit's registers, and its
+   registers by setup slack at SS in ps)
    :header-rows: 1
 
    * - Unit
@@ -477,35 +549,35 @@ unit's registers, and the unit's registers by setup slack at SS in ``func``.
      - 100 and over
      - Not timed
    * - ``u_mtx_engine``
-     - 16,224
-     - 468
-     - 2
-     - 234
-     - 4084
-     - 6044
-     - 5,587
-     - 273
+     - 16,234
+     - 442
+     - 0
+     - 10
+     - 4,139
+     - 5,845
+     - 5,937
+     - 303
    * - ``u_chan_est``
      - 3,586
-     - 221
+     - 220
      - 0
-     - 51
-     - 318
-     - 600
-     - 2,615
+     - 12
+     - 334
+     - 866
+     - 2,372
      - 2
    * - ``u_idft``
      - 3,445
-     - 158
-     - 0
-     - 115
-     - 417
-     - 579
-     - 2,301
+     - 151
+     - 2
+     - 39
+     - 465
+     - 549
+     - 2,357
      - 33
    * - ``u_axil_regs``
      - 3,009
-     - 86
+     - 95
      - 0
      - 0
      - 0
@@ -514,88 +586,88 @@ unit's registers, and the unit's registers by setup slack at SS in ``func``.
      - 0
    * - ``u_combiner``
      - 1,900
-     - 223
-     - 0
-     - 78
-     - 282
-     - 374
-     - 1,160
-     - 6
-   * - ``u_job_ctrl``
-     - 1,829
-     - 95
+     - 240
      - 0
      - 3
-     - 78
-     - 276
-     - 1,461
+     - 291
+     - 417
+     - 1,183
+     - 6
+   * - ``u_job_ctrl``
+     - 1,838
+     - 102
+     - 0
+     - 1
+     - 54
+     - 349
+     - 1,423
      - 11
    * - ``u_dmrs_gen``
      - 1,761
-     - 138
+     - 140
      - 0
-     - 18
-     - 132
-     - 216
-     - 1,375
+     - 0
+     - 124
+     - 207
+     - 1,410
      - 20
    * - ``u_re_ingest``
      - 1,201
-     - 206
+     - 204
      - 0
      - 2
-     - 65
-     - 174
-     - 960
+     - 69
+     - 194
+     - 936
      - 0
    * - ``u_re_ring``
      - 918
-     - 216
+     - 259
      - 0
      - 0
-     - 9
-     - 30
-     - 879
+     - 8
+     - 18
+     - 892
      - 0
    * - ``u_desc_queue``
      - 400
-     - 47
+     - 46
      - 0
-     - 1
-     - 12
-     - 47
-     - 340
+     - 0
+     - 25
+     - 43
+     - 332
      - 0
    * - ``u_despread``
      - 395
-     - 62
+     - 57
      - 0
-     - 1
-     - 80
-     - 106
-     - 208
+     - 0
+     - 86
+     - 144
+     - 165
      - 0
    * - ``u_sym_out``
      - 95
-     - 30
+     - 28
      - 0
      - 0
-     - 27
-     - 26
+     - 22
+     - 31
      - 42
      - 0
    * - ``u_rpt_out``
      - 74
-     - 19
+     - 18
      - 0
-     - 1
-     - 22
-     - 49
+     - 5
+     - 57
+     - 10
      - 2
      - 0
    * - ``u_core_reset``
      - 9
-     - 72
+     - 85
      - 0
      - 0
      - 0
@@ -612,23 +684,19 @@ unit's registers, and the unit's registers by setup slack at SS in ``func``.
      - 1
      - 0
 
-Each generic kind has about as many free spares near each unit as ``NAND2x1`` (the full table, per kind, is
-``runs/eco_capacity.tsv``, written by ``scripts/eco_capacity.py``). The matrix engine holds 16,224 registers, of
-which 236 have under 25 ps of setup at SS and 4,084 between 25 and 50 ps, so a later fix there is limited by slack
-more than by spares: a fix on a register with 25 to 50 ps can take one spare gate beside it, not a chain of them.
-"Not timed" counts registers for which the sign-off's timing table gives no setup slack at the data pin; their
-reason was not read. The region's remaining spares (an ``OR4x2``, an ``INVx4`` and a ``BUFx6f`` of the decode, and the
-tie cells of fully used groups) stay beside the solver's registers.
+The matrix engine holds 16,234 registers, of which 10 have under 25 ps of setup at SS and 4,139 between 25 and
+50 ps, so a later fix there is limited by slack more than by spares. A fix on a register with 25 to 50 ps can take
+one spare gate beside it, not a chain of them. "Not timed" counts registers for which the sign-off's timing table
+gives no setup slack at the data pin. Their reason was not read.
 
 Hand-off views
 --------------
 
-``make metal`` builds release 1.1's layout from the closed one, and ``make views`` writes every view from it: the
-views read the hand-off database through the one make variable ``HANDOFF_VARIANT``, whose default is now the spare
-layout of release 1.1 (``HANDOFF_VARIANT=recovered`` gives release 1.0's). The views are not kept in the
-repository; the run record Hand-off views and mutant exclusions, section Views of the recovered layout, lists
-release 1.0's files with their size, SHA-256, the commit that built each and its session, and ``make views`` writes
-the same manifest for release 1.1's.
+``make handoff`` builds the hand-off layout from the closed one, and ``make views`` writes every view from it. The
+views read the hand-off database through the make variable ``HANDOFF_VARIANT``, whose default is the spare layout.
+The views are not kept in the repository. ``make views`` writes a manifest beside them
+(``build/views/manifest.tsv``) with every file's size, SHA-256, the commit that built it and its session. Run
+views-10 built all of them at commit 9f059ea, whose layout inputs are those of a4cd4ef.
 
 .. list-table:: Views (``build/views``)
    :header-rows: 1
@@ -637,8 +705,8 @@ the same manifest for release 1.1's.
      - Content
      - Written by
    * - ``pucch_rx.gds``
-     - the layout with the kit's cell and macro layouts merged in
-     - the flow's stream of the recovered layout, copied
+     - the hand-off layout with the kit's cell and macro layouts merged in
+     - the flow's stream of the hand-off layout, copied
    * - ``pucch_rx.lef``
      - abstract of the block, pins on M5, VDD and VSS as the M7 straps, M1 to M7 blocked
      - the SS session
@@ -649,8 +717,8 @@ the same manifest for release 1.1's.
      - the same netlist with VDD and VSS on every cell, for LVS at the top
      - the SS session
    * - ``pucch_rx.spef``
-     - parasitics of the routed layout; the kit has one set of RC rules, so this one file serves every corner, as
-       it does in sign-off
+     - parasitics of the routed layout. The kit has one set of RC rules, so this one file serves every corner, as it
+       does in sign-off
      - the SS session, by extraction
    * - ``pucch_rx_ss.lib``, ``pucch_rx_tt.lib``, ``pucch_rx_ff.lib``
      - timing models, mode ``func``
@@ -663,47 +731,73 @@ the same manifest for release 1.1's.
        pin of a register at the tree's mean arrival
      - one session a mode, at SS
    * - ``pucch_rx_rtl.sv``
-     - the RTL that the SoC simulates (section RTL for simulation)
-     - ``make views``, from ``rtl/`` and ``eco/``
+     - the RTL that the SoC simulates, ``rtl/`` in compile order (section RTL for simulation)
+     - ``make views``, from ``rtl/``
    * - ``spare_map.tsv``
      - every spare: cluster, instance, master, place in um, free, used or tie
      - ``scripts/spare_map.py`` on the final DEF
 
 Each Liberty view is written in a session of its own, with only that corner's libraries loaded, so each view keeps
 its own corner's delays, and from the constraints without the board's driving cell, which would otherwise enter
-every arc of the model. The ``func`` views carry no arc on ``scan_en``, which case analysis holds low; the top times
+every arc of the model. The ``func`` views carry no arc on ``scan_en``, which case analysis holds low. The top times
 the scan enable of its instances in shift with the ``shift`` views. The SRAMs' timing in every corner rests on their
 typical data with a 10% derate, so every view's arcs through the macros are estimates.
 
 The model gives an output's latest delay as its ``rising_edge`` arc and its earliest as a second ``rising_edge`` arc
-with an ``sdf_cond``; both are cell delays without the block's derates, which the top applies. Its setup and hold
+with an ``sdf_cond``. Both are cell delays without the block's derates, which the top applies. Its setup and hold
 constraints at the inputs already hold the block's derates.
 
 ``make views`` then compares each Liberty view's port arcs with the block's own timing of the same netlist and
 parasitics at that corner and mode (setup and hold at every input, latest and earliest delay at every output, per
-clock). Every arc of all five views lies within 1 ps of the block's timing (largest 0.75 ps, a latest delay at SS),
-and the comparison fails on a view of the closed layout. The run record Hand-off views and mutant exclusions,
-section Port arcs against the block's own timing, gives the figures per view.
+clock), with a tolerance of 1 ps. In run views-10 every arc of the FF and shift FF views lies within it. In the SS,
+TT and shift SS views every arc but one does, and that one is the hold of ``s_axil_bready`` (rise, against ``aclk``).
 
-On release 1.1's layout, ``make views`` in the build of run signoff-8 wrote every view again, with the hand-off RTL
-and the spare map beside them, and every arc of the five Liberty views again lay within 1 ps of the block's timing
-(largest 0.74 ps, the latest delay of ``m_sym_tdata[28]`` at SS).
+.. list-table:: Port-arc comparison of run views-10 (``build/views/port_arcs_*.txt``)
+   :header-rows: 1
 
-The views are written by the layout tool's timer, which adds a delay where two inputs of one cell lie on one net
-and so switch together; the open timer that the sign-off's timing runs has no such term. At ``m_rpt_tready`` and
-``m_sym_tready`` this makes the views' setup and hold constraints 5.3 to 7.8 ps larger than the open timer reads
-them (run port-timers-1 traced 5.85 ps of it to one ``OA332x1``), so the views are the more pessimistic there. A
-top that times these instances flat in the open timer will read those two ports' paths that much more optimistic
-than the views do.
+   * - View
+     - Arcs
+     - Largest difference inside the tolerance
+     - Hold of ``s_axil_bready``, view against block
+   * - SS
+     - 1,440
+     - +0.69 ps, latest delay of ``s_axil_rresp[1]``
+     - 127.12 against 125.32 ps, +1.80 ps
+   * - TT
+     - 1,440
+     - +0.52 ps, latest delay of ``m_sym_tlast``
+     - 106.20 against 104.92 ps, +1.28 ps
+   * - FF
+     - 1,440
+     - +0.49 ps, latest delay of ``m_sym_tlast``
+     - +0.49 ps, within the tolerance
+   * - shift SS
+     - 1,448
+     - +0.69 ps, latest delay of ``s_axil_rresp[1]``
+     - 127.12 against 125.32 ps, +1.80 ps
+   * - shift FF
+     - 1,448
+     - +0.49 ps, latest delay of ``m_sym_tlast``
+     - +0.49 ps, within the tolerance
 
-Run port-timers-2 read the block's worst setup at SS in ``func`` as +5.68 ps in the open timer, at
-``u_mtx_engine.u_solve.init_re[47]``, while the sign-off reads +8.58 ps, at ``s_re_tdata[46]``, on the same layout.
-Run timer-gap-1 traced the difference with ``scripts/timer_gap.tcl``, which times the hand-off DEF in the open timer
-with one set of constraints and one SPEF and reports the worst endpoints and the whole path to each endpoint named.
-Its six sessions exchange one input at a time. Session E, with the sign-off's constraints, parasitics and order of
-reading, gives the sign-off's slack at every endpoint traced, and session A gives the probe's.
+The view is the more pessimistic at that arc, by about 1.8 ps at SS. Its cause has not been traced. The arc is listed
+in ``signoff/pending`` as ``port_arcs``, and the comparison accepts it alone, on the pessimistic side and up to
+2.0 ps (``PORT_ARC_LISTED`` in the Makefile). A top that uses the views reads the hold of ``s_axil_bready`` that much
+larger than the block's own timing.
 
-.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-1)
+The views are written by the layout tool's timer, which adds a delay where two inputs of one cell lie on one net and
+so switch together. The open timer that the sign-off's timing runs has no such term. On release 1.0's layout this made
+the views' setup and hold constraints at ``m_rpt_tready`` and ``m_sym_tready`` 5.3 to 7.8 ps larger than the open
+timer read them (run port-timers-1), so the views were the more pessimistic there. It was not measured again on the
+hand-off layout.
+
+Run timer-gap-2 timed the hand-off DEF in the open timer at SS in ``func`` with ``scripts/timer_gap.tcl``, in the six
+sessions of ``make timer_gap``, which exchange one input at a time. Session E, with the sign-off's constraints,
+parasitics and order of reading, gives the sign-off's slack at every endpoint compared.
+``runs/timer_gap_handoff.tsv`` holds the figures.
+
+.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-2, the SPEF of run
+   views-10 or of run signoff-10)
    :header-rows: 1
 
    * - Session
@@ -711,80 +805,61 @@ reading, gives the sign-off's slack at every endpoint traced, and session A give
      - Parasitics
      - Reference register of the port budgets, its late clock arrival
      - ``s_re_tdata[46]``
-     - ``init_re[47]``
+     - ``s_re_tdata[51]``
      - Worst
-   * - A, as port-timers-2
+   * - A
      - those of the Liberty views' sessions, without the board's driver
      - the views'
-     - ``u_mtx_engine.next_data[62]``, 299.0 ps
-     - +145.76
-     - +5.68
-     - +5.68
+     - ``u_mtx_engine.g_lane[1].u_lane.u_cmul.g_term[0].g_plain.u_mul.carry[30]``, 298.0 ps
+     - +73.70
+     - over +25.1
+     - +5.31
    * - B
      - those of the Liberty views' sessions, without the board's driver
      - the sign-off's
-     - ``u_mtx_engine.next_data[62]``, 299.9 ps
-     - +126.76
-     - +15.11
-     - +9.31
+     - the same, 301.6 ps
+     - +68.94
+     - over +29.0
+     - +9.72
    * - C
      - ``func.sdc``
      - the views'
-     - ``u_mtx_engine.u_rsqrt.value_in[0]``, 320.9 ps
-     - +29.39
-     - +5.68
-     - +5.68
+     - the same, 325.8 ps
+     - +26.91
+     - +21.18
+     - +5.30
    * - D
      - ``func.sdc``
      - the sign-off's
-     - ``u_mtx_engine.u_rsqrt.value_in[0]``, 324.6 ps
-     - +4.86
-     - +15.11
-     - +4.86
-   * - E, as release-1
+     - the same, 329.4 ps
+     - +22.84
+     - +14.94
+     - +9.71
+   * - E, as signoff-10
      - ``func.sdc``, read after the parasitics
      - the sign-off's
-     - ``u_mtx_engine.g_lane[3].u_lane.u_cmul.g_term[1].g_plain.u_mul.sum[2]``, 320.9 ps
-     - +8.58
-     - +15.11
-     - +8.58
+     - ``u_re_ring.g_pair[1].g_bank[0].u_sram.rdata[15]``, 329.3 ps
+     - +22.95
+     - +15.06
+     - +9.71
    * - F
      - ``func.sdc``, read after the parasitics
      - the views'
-     - ``u_idft.u_pass.twiddle_step[25]``, 320.6 ps
-     - +29.68
-     - +5.68
-     - +5.68
+     - ``u_chan_est.vector_entries[0].stored[193]``, 324.9 ps
+     - +27.88
+     - +22.15
+     - +5.30
 
-Three inputs make the difference. Everything else is the same in the views' constraints and in the sign-off's effective
-constraints: 20 ps of setup uncertainty, 5% of derate on cells and nets and 10% on the SRAMs, 4 fF on every port,
-propagated clocks and no clock latency. The probe also takes the load off the outputs, which touches only paths to
-outputs (+78.4 ps and more).
-
-* Parasitics. The views' SPEF is the layout tool's extraction, and the sign-off extracts its own in the open tool
-  from the same rules and via resistances. The sign-off's has 8.2% less net capacitance (231.3 against 252.0 pF),
-  1.8% more resistance and 2.2 times as many coupling capacitors. Inside the block it reads paths faster, by 0.6 to
-  9.4 ps at the five inner endpoints traced (9.4 ps at ``init_re[47]``). On the long wires of the RE port path it
-  reads them slower. With the same reference register, ``s_re_tdata[46]`` has +4.86 ps against +29.39 ps: 17.8 ps
-  more in the path's stages and wires, 3.7 ps later at the reference register and 3.6 ps more setup time at the
-  slower slew.
-* The board's driver. The Liberty views are written from constraints without ``set_driving_cell``, and the probe reads
-  the same, so it drives every input ideally, ``clk_core`` included. That puts ``s_re_tdata[46]`` at +145.76 ps instead
-  of +29.39 ps, out of the worst few.
-* The reference register. ``at_mean_arrival`` ties the port budgets to the register nearest the mean clock arrival when
-  the constraints are read. The sign-off reads its SPEF first, while the views' sessions and the probe read the
-  constraints first and so choose from arrivals without wire delay. The board's driver on ``clk_core`` moves the choice
-  too. The views' ``func.sdc`` names ``u_mtx_engine.u_rsqrt.value_in[0]``, whose late clock arrival is 3.7 ps later than
-  that of the sign-off's reference register with the sign-off's parasitics, so ``s_re_tdata[46]`` has +4.86 ps against
-  +8.58 ps.
-
-The top should take +4.9 ps as the block's worst setup at SS in the open timer (session D of run timer-gap-1), and
-not the sign-off's +8.6 ps. It is the path from ``s_re_tdata[46]`` with the port budgets of the views' ``func.sdc``,
-which the top receives, and the sign-off's extraction. The two extractions follow the same rules, disagree by up to
-24.5 ps on one path and by 9.4 ps in the other direction on another, and neither is known to be the closer one, so
-the top plans with the smaller reading. With the views' parasitics, which the top also receives, the worst path is
-inside the block at +5.7 ps.
+In every session the worst setup path is inside the block, at
+``u_idft.u_pass.u_butterfly.u_second_real.low_product[25]``, at +5.3 ps with the views' parasitics and +9.7 ps with the
+sign-off's. The constraints and the order of reading move only the paths from inputs. The board's driver, which the
+views' constraints leave out, takes the RE inputs out of the worst 200 endpoints. With ``func.sdc`` the sign-off's
+parasitics read the RE input paths slower than the views' by 4 to 7 ps, the other way round from the inner path. The
+reference register moves with the order of reading and the parasitics, because ``at_mean_arrival`` picks the register
+nearest the mean clock arrival when the constraints are read. The top should take +5.3 ps as the block's worst setup at
+SS in the open timer, with the views' parasitics that it receives (sessions A, C and F), and not the sign-off's +9.7 ps.
+The two extractions follow the same rules and neither is known to be the closer one.
 
 Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the
-recovery and then the views; ``make check`` prints the share of SLVT, LVT and RVT among the placed standard cells
-(taps, fill and decap left out).
+spares, the recovery and then the views. ``make check`` prints the share of SLVT, LVT and RVT among the placed
+standard cells (taps, fill and decap left out) and fails where the hand-off layout misses the product mix.
