@@ -551,11 +551,170 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - leakage 3.091 mW at TT (goal at most 3.1), power 199.38 mW; figures recorded as ``pucch_rx-spare``
+   * - release-2, release-3, release-4, ``make signoff SIGNOFF_ARGS="--release -j 6"`` in clean clones of e3752a3,
+       2ec20c4 and ebc1422
+     - stopped: the spare stage (release-2), the sign-off's size and equiv checks (release-3 and release-4)
+     -
+     -
+     -
+     -
+     -
+     -
+     - no results folder for the spare stage; no synthesized netlist of the patched RTL (run record Release 1.1
+       release runs)
+   * - trial-handoff-1, ``make handoff`` on the RTL with the solver's fix folded in
+     - hand-off layout
+     - 164,268 synthesized, 8,376 spares
+     - +2.7 (flow), -8.7 (recovery's timer), +8.4 (trial-slack, sign-off)
+     -
+     - +8.4 ps (trial-slack)
+     -
+     - 0
+     - recovery swapped 37,338 cells, 156 delay cells
+   * - trial-handoff-2 and -2b, ``make handoff`` with the mends of the factor and the 2-lane throughput
+     - hand-off layout
+     - 165,227 synthesized
+     - -9.4 (flow), -13.7 (recovery's timer)
+     -
+     -
+     -
+     - 2 tie-net violations
+     - the spare stage stopped on two tie nets; -2b left their clusters out and ran again
+   * - final-1, ``make handoff`` at 573875a with ``SETUP_SLACK_MARGIN`` 10
+     - hand-off layout
+     - 163,703 synthesized, 201,494 placed, 8,412 spares
+     - +4.95 (route check), +3.0 (recovery's timer)
+     -
+     - +4.80 (route check)
+     -
+     - 0
+     - recovery swapped 45,707 cells, 101 delay cells; SLVT 17.6%, RVT 65.6%
+   * - ci-mended-1 and ci-mended-1b, ``.ci/run`` in a clean clone of 573875a with an empty HOME, then ``make
+       ci_layout`` at 3303edc
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-mended-1 failed in 1,867 s on the closed layout's SLVT share of 28.2%; ci-mended-1b passed in 664 s
+   * - views-9, ``make -k views`` on the layout of final-1
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - port arcs: one arc over 1 ps in the SS, TT and shift SS views (hold of ``s_axil_bready``, +1.80 ps at SS)
+   * - signoff-9, ``signoff run signoff/pucch_rx-spare.toml --record -j 6`` by hand on final-1's layout
+     - stopped: the machine was shut down
+     -
+     -
+     -
+     -
+     -
+     -
+     - every check that had reported passed; no verdict, no record, and the build was lost
+   * - final-2, ``make handoff`` in a clean build at a4cd4ef, 8 threads
+     - hand-off layout, 22 min
+     - 163,703 synthesized, 201,494 placed, 8,412 spares
+     - +4.95 (route check), +3.0 (recovery's timer)
+     -
+     - +4.80 (route check)
+     -
+     - 0
+     - every figure of final-1 again; SLVT 17.6%, RVT 65.6%
+   * - views-10, ``make check views scan_shift four_state`` on final-2
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - port arcs as in views-9; scan shift 16 of 16 chains, four-state 16 of 16
+   * - port-arc-probe-1, the path of ``s_axil_bready`` in the layout tool's timer on final-2
+     - probe
+     -
+     -
+     -
+     -
+     -
+     -
+     - hold 125.32 ps at 0 ps input transition, 123.64 at 5 ps; four state-dependent C-to-Y arcs of the
+       ``OA211x2``, 50.89 to 52.69 ps at SS; cause not traced
+   * - signoff-10, ``make signoff SIGNOFF_ARGS="--record -j 6"`` at 9f059ea on final-2
+     - SIGNOFF FAIL, 29 passed, 110 min
+     - 163,683 synthesized
+     - +9.7 ps (sign-off)
+     -
+     - +3.3 ps at FF (sign-off)
+     -
+     - 0
+     - goal of 6 ps of hold missed at two RE ring SRAM data pins; IR drop 0.97% VDD, 0.68% VSS; leakage 3.057 mW at TT
+   * - eco-band-3, ``make eco_band BAND_VARIANT=spare`` against signoff-10
+     - recovery's timer against the sign-off
+     -
+     - +4.95 (recovery's timer)
+     -
+     - +4.80 (recovery's timer)
+     -
+     -
+     - hold at FF read up to 6.08 ps better at SRAM pins and 6.40 ps at registers than the sign-off
+   * - port-registers-3, eco-capacity-2, clock-pins-1, timer-gap-2, eco-report-1 on final-2 with signoff-10's timing
+     - tables of the integration notes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_registers_handoff.tsv``, ``eco_capacity_handoff.tsv``, ``clock_pins_handoff.tsv``,
+       ``timer_gap_handoff.tsv``, ``eco_report_final2_*.txt``
+   * - lanes2-2, ``make lanes2`` at 9f059ea
+     - bench at 2 lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 runs pass; 4.00 cycles per vector at 4, 15 and 16 PRBs
+   * - ci-mended-2, ``.ci/run`` in a clean clone of a9d0322 with an empty HOME
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - passed in 25 min 24 s; mutants: 18 of 20 control, 29 of 30 all-module
+   * - final-3, ``make handoff`` at 02fb06a, the hold stage on final-2's recovered layout
+     - hand-off layout
+     - 201,497 placed
+     - +9.7 (sign-off)
+     -
+     - +8.7 (sign-off)
+     -
+     - 0
+     - round 1 put a delay cell at three RE ring SRAM data pins, round 2 found none
+   * - signoff-11, ``make signoff SIGNOFF_ARGS="--record -j 6"`` at 02fb06a on final-3
+     - SIGNOFF PASS, 30 passed, 104 min
+     -
+     - +9.7 ps (sign-off)
+     -
+     - +8.7 ps at FF (sign-off)
+     -
+     - 0
+     - views of views-11 rebuilt first; leakage 3.057 mW at TT, power 198.8 mW, IR drop 0.97% VDD, 0.68% VSS;
+       figures recorded as ``pucch_rx-spare``
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
 buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
 Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
 Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
-fix; Release 1.0 (with the release build's view manifest beside it); Sign-off session times; Spare cells and the
-solver's fix in metal.
+fix; Release 1.0 and release 1.1's release runs (with release 1.0's view manifest beside it); Sign-off session
+times; Spare cells and the solver's fix in metal; Receiver defects and the new closed layout.
