@@ -6,20 +6,24 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The block handed off is the layout of run final-2, which ``make handoff`` built in a clean build at commit a4cd4ef.
-It is made from ``rtl/`` as it stands, solver fix included, in three steps: the closed layout, spare cells in its free
-sites (``make spares``) and the leakage recovery, which swaps threshold voltage flavours and adds delay cells for hold
-without changing the logic. No ECO patch and no fix in metal applies to it. The views are those of run views-10 and
-the sign-off figures those of run signoff-10, the whole sign-off of this layout. Run signoff-10 passed every check
-but one goal, the 6 ps of hold at FF that the block keeps for the top, which two SRAM pins miss (section Timing
-margins). Every figure below names the run that made it. A figure that was not measured again on this layout names
-the earlier release whose layout it comes from.
+The block handed off is the layout of run final-3, which ``make handoff`` built at commit 02fb06a on the recovered
+layout of run final-2, itself a clean build at commit a4cd4ef. It is made from ``rtl/`` as it stands, solver fix
+included, in four steps: the closed layout, spare cells in its free sites (``make spares``), the leakage recovery, which
+swaps threshold voltage flavours and adds delay cells for hold without changing the logic, and the hold stage, which
+times the recovered layout as routed and adds a delay cell in front of every endpoint still under its hold target. No
+ECO patch and no fix in metal applies to it. The views are those of run views-11 and the sign-off figures those of run
+signoff-11, the whole sign-off of this layout. Run signoff-11 ended in ``SIGNOFF PASS`` with every one of its 30 checks
+that apply passed, the goals among them, so the hand-off layout is signed off. Four checks do not apply: ``antenna``
+(the kit has no antenna rules), ``rebuilt`` (no rebuilt view is listed), ``levels`` (no macro is a hardened block) and
+``record``, which writes 16 figures to ``runs/signoff.csv`` without comparing them. Every figure below names the run
+that made it. A figure that was not measured again on this layout names the earlier layout it comes from.
 
 Hand-off layout
 ---------------
 
 .. list-table:: Threshold voltage mix of the placed standard cells, taps, fill and decap left out, spares and tie
-   cells counted (``scripts/vt_mix.py`` on the final DEFs of run final-2)
+   cells counted (``scripts/vt_mix.py`` on the final DEF of the closed layout of run final-2 and of the hand-off
+   layout of run final-3)
    :header-rows: 1
 
    * - Layout
@@ -33,7 +37,7 @@ Hand-off layout
      - 20.6%
      - 51.2%
    * - hand-off
-     - 201,494
+     - 201,497
      - 17.6%
      - 16.9%
      - 65.6%
@@ -43,16 +47,22 @@ Hand-off layout
      -
      - at least 30%
 
-The hand-off layout adds 8,412 spare and tie cells (section Spare cells and ECO capacity) and 101 delay cells to the
+The hand-off layout adds 8,412 spare and tie cells (section Spare cells and ECO capacity) and 104 delay cells to the
 closed one. The recovery changed the flavour of 45,707 cells. It kept the masters of the 4,552 cells of the clock
 networks, clock gates among them, of the lockup latch, of the spares and of every tie cell, so the clock tree is that of
-the closed layout. The sign-off's ``[frozen]`` comparison with the closed layout passed (run signoff-10, 8 of 8 items).
-Of the 105 endpoints under their hold target at FF, 4 were mended by swapping 5 launching registers towards RVT. The
-other 101 each got a delay cell (``HB1xp67_ASAP7_75t_R``) in front of the pin, placed in free sites with every other
-cell locked: 77 in front of scan inputs, 20 in front of write data pins of RE ring SRAMs and 4 in front of register data
-pins (recovery log of run final-2, and the cells' loads in its netlist).
+the closed layout. The sign-off's ``[frozen]`` comparison with the closed layout passed (run signoff-11, 8 of 8 items).
 
-Leakage at TT is 3.057 mW for one instance and 12.23 mW for the SoC's four (power check of run signoff-10). The
+Of the 105 endpoints under their hold target at FF, the recovery mended 4 by swapping 5 launching registers towards RVT.
+The other 101 each got a delay cell (``HB1xp67_ASAP7_75t_R``) in front of the pin, placed in free sites with every other
+cell locked (recovery log of run final-2). The hold stage of run final-3 then timed the recovered layout as routed, with
+its own extraction, and found three more write data pins of RE ring SRAMs under their target of 14.5 ps: ``wd_in[2]`` of
+``u_re_ring.g_pair[6].g_bank[1].u_sram.u_macro`` at 3.91 ps, and ``wd_in[4]`` and ``wd_in[9]`` of
+``g_pair[5].g_bank[1]`` at 4.71 and 7.10 ps. Each got one delay cell of the same kind, and the stage's second round
+found no endpoint under its target (hold stage logs of run final-3). Of the 104 delay cells, 77 stand in front of scan
+inputs, 23 in front of write data pins of RE ring SRAMs and 4 in front of register data pins (the cells' loads in the
+netlist of run final-3).
+
+Leakage at TT is 3.057 mW for one instance and 12.23 mW for the SoC's four (power check of run signoff-11). The
 SRAMs' Liberty gives 2.578 mW of it and the spares with their tie cells 0.070 mW. The configuration's goal of at most
 3.1 mW holds with 43 uW to spare.
 
@@ -61,10 +71,10 @@ Timing margins
 
 The block is to keep at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top
 reads hold inside a block 4 to 6 ps worse than the block alone. The hand-off configuration holds this as a goal. The
-worst margins of run signoff-10, split by where the path starts and ends (``scripts/port_margins.py`` on the run's
+worst margins of run signoff-11, split by where the path starts and ends (``scripts/port_margins.py`` on the run's
 timing tables), are:
 
-.. list-table:: Worst setup and hold slack in ps (run signoff-10)
+.. list-table:: Worst setup and hold slack in ps (run signoff-11)
    :header-rows: 1
 
    * - Mode, corner
@@ -92,7 +102,7 @@ timing tables), are:
      - +210.6
      - +179.6
      - +233.0
-     - +3.3
+     - +8.7
      - +11.9
      - +43.9
    * - ``shift``, SS
@@ -113,7 +123,7 @@ timing tables), are:
      - +2,372.3
      - +2,639.9
      - +3,824.9
-     - +3.3
+     - +8.7
      - +11.9
      - +43.9
 
@@ -123,18 +133,18 @@ butterfly). The worst from an input starts at ``s_re_tdata[51]`` (+15.1 ps), and
 ``s_desc_ready`` (+83.6 ps). The worst hold from an input is at ``s_axil_araddr[3]`` (+11.9 ps at FF), and the RE inputs
 have at least +26.1 ps there (``s_re_tuser[16]``).
 
-The worst hold at FF, in both modes, is at two write data pins of RE ring SRAMs, each driven from a
-``u_re_ring.write_word`` register through one inverter: ``wd_in[2]`` of ``u_re_ring.g_pair[6].g_bank[1].u_sram.u_macro``
-at +3.3 ps and ``wd_in[4]`` of ``g_pair[5].g_bank[1]`` at +4.9 ps. Both are under the 6 ps that the block keeps for the
-top. Run signoff-10 therefore ended in ``SIGNOFF FAIL`` on its goals check alone (``hold_slack_ns`` 0.003282 against at
-least 0.006), with its other 29 checks passed, so the hand-off layout is not signed off. The recovery gave neither pin a
-delay cell, and why its hold step missed them has not been traced. The recovery's own timer also reads the hand-off
-layout's worst hold at FF under 6 ps (+4.80 ps, against +5.50 ps on the closed layout, run eco-report-1).
+The worst hold at FF, in both modes, is at write data pins of RE ring SRAMs: ``wd_in[18]`` of
+``u_re_ring.g_pair[4].g_bank[0].u_sram.u_macro`` at +8.7 ps, driven from ``u_re_ring.write_word[174]`` through an
+inverter and two hold buffers, and ``wd_in[32]`` of ``g_pair[3].g_bank[1]`` at +8.7 ps. Both meet the 6 ps that the
+block keeps for the top. The three pins that the hold stage gave a delay cell have +36.6 to +39.1 ps. The goals check of
+run signoff-11 passed on it (``hold_slack_ns`` 0.008725 against at least 0.006). The recovery's own timer reads the
+hand-off layout's worst hold at FF as +11.27 ps (run eco-report-2), against +5.50 ps on the closed layout (run
+eco-report-1).
 
 Outline and abutment
 --------------------
 
-.. list-table:: Block outline (final DEF of run final-2, LEF of run views-10)
+.. list-table:: Block outline (final DEF of run final-3, LEF of run views-11)
    :header-rows: 1
 
    * - Item
@@ -156,7 +166,7 @@ The block is meant to abut SRAM-heavy neighbours on its north, east and west edg
 routing outside its outline, and its RE ring runs flush with the north edge. Every signal pin is on the south edge,
 west to east in the order of the uplink switch: descriptors, REs, clocks and resets at mid-edge, symbols, reports,
 configuration, and scan at the east end. The specification's section Floorplan, power grid and clocking gives the
-pin groups and the layout of the macros. The floorplan check of run views-10 (``make check``, on the closed layout,
+pin groups and the layout of the macros. The floorplan check of run views-11 (``make check``, on the closed layout,
 whose outline, pins and macros the hand-off layout keeps) found the pins, their order, the ring and the channels as
 the specification gives them.
 
@@ -177,7 +187,7 @@ assumes that the top crosses it with M8 straps running east to west in VDD and V
 own net. If the top's M8 pitch or position differs, the block's drop must be measured again with the top's real
 landing points.
 
-.. list-table:: Power and drop (run signoff-10, typical corner, workload activity)
+.. list-table:: Power and drop (run signoff-11, typical corner, workload activity)
    :header-rows: 1
 
    * - Item
@@ -204,9 +214,9 @@ workload's activity. The three fakeram views differ only in widths and area. Eac
 the clock pin, whether or not the macro is enabled, and 128.9 uW of leakage. At ``clk_core``'s 678.168 ps that is
 3.967 mW of internal power at the clock pin of every SRAM, most of the internal power in the table below. The
 switching of the read data nets is counted against the macro that drives them. Of the 127.69 mW that the check of
-run signoff-10 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.69 mW come from the Liberty.
+run signoff-11 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.69 mW come from the Liberty.
 
-.. list-table:: SRAM power on the workload at TT in mW, as the power check of run signoff-10 counts it (its table
+.. list-table:: SRAM power on the workload at TT in mW, as the power check of run signoff-11 counts it (its table
    per instance, ``power/instances.tsv``; each instance, then the group)
    :header-rows: 1
 
@@ -274,7 +284,7 @@ the clock ports and with the same extracted parasitics, so the views and this ta
 earliest arrival (with the early derate of 0.95) to the latest (with the late derate of 1.05) over the sinks of the
 group, and the file ``build/views/clock_insertion_CORNER.txt`` holds it.
 
-.. list-table:: Insertion delay of the block's trees (run views-10)
+.. list-table:: Insertion delay of the block's trees (run views-11)
    :header-rows: 1
 
    * - Sinks
@@ -300,10 +310,10 @@ Skew between the clock pins
 Any skew between the two pins that the top's tree leaves comes off the slack of the crossing paths. The worst
 register-to-register slack of each crossing bounds it. ``scripts/clock_pins.tcl`` (``make clock_pins``) times the
 hand-off layout with the parasitics of the sign-off at SS and FF in both modes and reports the worst setup and hold
-slack of the paths launched at the registers of one clock and captured at those of the other. Run clock-pins-1 read
-the parasitics of run signoff-10, and ``runs/clock_pins_handoff.tsv`` holds every row with its start and end points.
+slack of the paths launched at the registers of one clock and captured at those of the other. Run clock-pins-2 read
+the parasitics of run signoff-11, and ``runs/clock_pins_handoff.tsv`` holds every row with its start and end points.
 
-.. list-table:: Worst slack of the crossings between registers in ps (run clock-pins-1)
+.. list-table:: Worst slack of the crossings between registers in ps (run clock-pins-2)
    :header-rows: 1
 
    * - Crossing
@@ -397,8 +407,8 @@ the late arrival, as the port budgets take it, and compared with the mean over t
 304.0 ps. The distance runs from the pin to the register's placement origin. ``runs/port_registers_handoff.tsv``
 holds the row of every port.
 
-.. list-table:: Port registers of the streams at SS (run port-registers-3 on the final DEF of run final-2 and the
-   timing of run signoff-10)
+.. list-table:: Port registers of the streams at SS (run port-registers-4 on the final DEF of run final-3 and the
+   timing of run signoff-11)
    :header-rows: 1
 
    * - Interface
@@ -451,10 +461,11 @@ The worst input path of the streams is ``s_re_tdata[51]`` at +15.1 ps. Its regis
 placed 278.3 um from the pin, and five cells of the layout's repairs stand between them (two ``BUFx2`` hold buffers,
 two ``INVx2`` and a ``BUFx2``). From the end of the input delay to the D pin the path takes 254.1 ps, 78.4 ps of it in
 the last buffer. Its register's clock is 7.7 ps after the mean, and the setup check takes it at 288.1 ps against the
-329.3 ps of the reference register from which the input delay counts (path report of run signoff-10 at SS). A
+329.3 ps of the reference register from which the input delay counts (path report of run signoff-11 at SS). A
 register placed at its pin would lose most of this path, but moving the port registers needs a new closed layout,
-with the registers held at their pins before the clock tree, then routing and the recovery again. Such a layout must
-be checked again for hold at the inputs, whose margin at FF (+26.1 ps, run signoff-10) rests partly on the same delay.
+with the registers held at their pins before the clock tree, then routing, the recovery and the hold stage again.
+Such a layout must be checked again for hold at the inputs, whose margin at FF (+26.1 ps, run signoff-11) rests
+partly on the same delay.
 
 Uplink switch
 -------------
@@ -486,7 +497,7 @@ their functional ports. The 701 spare flops (``DFFHQNx1``, no scan twin) sit out
 with their clock and data tied low.
 
 The chain lengths are those that ``scripts/scan_trace.py`` traced in the hand-off netlist. The scan shift simulation
-of run views-10 (``make scan_shift``) measured the same lengths and shifted a pattern of 2,244 bits through every
+of run views-11 (``make scan_shift``) measured the same lengths and shifted a pattern of 2,244 bits through every
 chain with no mismatch.
 
 RTL for simulation
@@ -510,7 +521,7 @@ held wire after its first round, and placed the other 701 in its second. There i
 spare. Every spare is named ``spare_*`` and is ``dont_touch`` until a fix uses it. The spare map of the hand-off
 views gives every spare's cluster, master, place and state (free, used or tie).
 
-.. list-table:: Spares of the hand-off layout by kind (spare map of run views-10)
+.. list-table:: Spares of the hand-off layout by kind (spare map of run views-11)
    :header-rows: 1
 
    * - Kind
@@ -534,8 +545,8 @@ claimed beyond the table below. It gives for each unit the free spares of one ge
 unit's registers, and the unit's registers by setup slack at SS in ``func``. Every generic kind has about as many near
 each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full table per kind.
 
-.. list-table:: ECO capacity per unit (run eco-capacity-2 on the final DEF of run final-2, the spare map of run
-   views-10 and the timing of run signoff-10; free ``NAND2x1`` within 30 um of the unit's registers, and its
+.. list-table:: ECO capacity per unit (run eco-capacity-3 on the final DEF of run final-3, the spare map of run
+   views-11 and the timing of run signoff-11; free ``NAND2x1`` within 30 um of the unit's registers, and its
    registers by setup slack at SS in ps)
    :header-rows: 1
 
@@ -696,7 +707,8 @@ Hand-off views
 views read the hand-off database through the make variable ``HANDOFF_VARIANT``, whose default is the spare layout.
 The views are not kept in the repository. ``make views`` writes a manifest beside them
 (``build/views/manifest.tsv``) with every file's size, SHA-256, the commit that built it and its session. Run
-views-10 built all of them at commit 9f059ea, whose layout inputs are those of a4cd4ef.
+views-11 built every view at commit 02fb06a except the RTL view, which it kept from commit 9f059ea because ``rtl/``
+had not changed.
 
 .. list-table:: Views (``build/views``)
    :header-rows: 1
@@ -749,10 +761,10 @@ constraints at the inputs already hold the block's derates.
 
 ``make views`` then compares each Liberty view's port arcs with the block's own timing of the same netlist and
 parasitics at that corner and mode (setup and hold at every input, latest and earliest delay at every output, per
-clock), with a tolerance of 1 ps. In run views-10 every arc of the FF and shift FF views lies within it. In the SS,
+clock), with a tolerance of 1 ps. In run views-11 every arc of the FF and shift FF views lies within it. In the SS,
 TT and shift SS views every arc but one does, and that one is the hold of ``s_axil_bready`` (rise, against ``aclk``).
 
-.. list-table:: Port-arc comparison of run views-10 (``build/views/port_arcs_*.txt``)
+.. list-table:: Port-arc comparison of run views-11 (``build/views/port_arcs_*.txt``)
    :header-rows: 1
 
    * - View
@@ -791,13 +803,13 @@ the views' setup and hold constraints at ``m_rpt_tready`` and ``m_sym_tready`` 5
 timer read them (run port-timers-1), so the views were the more pessimistic there. It was not measured again on the
 hand-off layout.
 
-Run timer-gap-2 timed the hand-off DEF in the open timer at SS in ``func`` with ``scripts/timer_gap.tcl``, in the six
+Run timer-gap-3 timed the hand-off DEF in the open timer at SS in ``func`` with ``scripts/timer_gap.tcl``, in the six
 sessions of ``make timer_gap``, which exchange one input at a time. Session E, with the sign-off's constraints,
 parasitics and order of reading, gives the sign-off's slack at every endpoint compared.
 ``runs/timer_gap_handoff.tsv`` holds the figures.
 
-.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-2, the SPEF of run
-   views-10 or of run signoff-10)
+.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-3, the SPEF of run
+   views-11 or of run signoff-11)
    :header-rows: 1
 
    * - Session
@@ -835,7 +847,7 @@ parasitics and order of reading, gives the sign-off's slack at every endpoint co
      - +22.84
      - +14.94
      - +9.71
-   * - E, as signoff-10
+   * - E, as signoff-11
      - ``func.sdc``, read after the parasitics
      - the sign-off's
      - ``u_re_ring.g_pair[1].g_bank[0].u_sram.rdata[15]``, 329.3 ps
@@ -861,5 +873,5 @@ SS in the open timer, with the views' parasitics that it receives (sessions A, C
 The two extractions follow the same rules and neither is known to be the closer one.
 
 Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the
-spares, the recovery and then the views. ``make check`` prints the share of SLVT, LVT and RVT among the placed
-standard cells (taps, fill and decap left out) and fails where the hand-off layout misses the product mix.
+spares, the recovery, the hold stage and then the views. ``make check`` prints the share of SLVT, LVT and RVT among the
+placed standard cells (taps, fill and decap left out) and fails where the hand-off layout misses the product mix.
