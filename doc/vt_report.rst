@@ -2,12 +2,13 @@ Hubeite-PUCCH Vt report
 =======================
 
 The block closes with LVT as its base Vt and SLVT where paths need it, and is then brought to the product mix by
-threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's
-leakage budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the
-placed standard cells, taps, fill and decap left out. The layout handed off now is that of run final-2 (``make
-handoff``): the closed layout of the present RTL, 8,412 spare and tie cells and the leakage recovery. Its sign-off,
-run signoff-10, met the mix, the leakage goal and setup, and failed only the goal of 6 ps of hold at FF (+3.3 ps at
-two SRAM pins). The counts are those of ``scripts/vt_mix.py`` on each final DEF.
+threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's leakage
+budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the placed standard
+cells, taps, fill and decap left out. The layout handed off now is that of run final-3 (``make handoff``): the closed
+layout of the present RTL from run final-2, 8,412 spare and tie cells, the leakage recovery and the hold stage, which
+added three delay cells in front of RE ring SRAM write data pins. Its sign-off, run signoff-11, met the mix, the leakage
+goal, setup and the goal of 6 ps of hold at FF (+8.7 ps), and ended in ``SIGNOFF PASS``. The counts are those of
+``scripts/vt_mix.py`` on each final DEF.
 
 The rows of the earlier releases record what they handed off. Release 1.0's closed layout is that of run v4 and its
 recovered one that of run eco-2, signed off in runs signoff-3 and signoff-6. Release 1.1's layout (run metal-1,
@@ -24,13 +25,14 @@ release 1.0, closed (v4)          192,453    26.4%         21.0%       52.6%
 release 1.0, recovered (eco-2)    192,617    16.8%         15.6%       67.7%
 release 1.1 (metal-1)             200,948    18.7%         17.1%       64.2%
 closed (final-2)                  192,981    28.2%         20.6%       51.2%
-hand-off (final-2)                201,494    17.6%         16.9%       65.6%
+hand-off (final-3)                201,497    17.6%         16.9%       65.6%
 product mix                                  at most 28%               at least 30%
 ================================  =========  ============  ==========  ============
 
-Per unit on the layouts of run final-2, in percent of the unit's cells. ``layout`` holds the clock tree and the
-buffers of the layout's repairs, whose 4,552 clock network cells keep their masters, and on the hand-off layout also
-the spares, their tie cells and the recovery's 101 delay cells:
+Per unit on the closed layout of run final-2 and the hand-off layout of run final-3, in percent of the unit's cells.
+``layout`` holds the clock tree and the buffers of the layout's repairs, whose 4,552 clock network cells keep their
+masters, and on the hand-off layout also the spares, their tie cells and the 104 delay cells of the recovery and the
+hold stage:
 
 ================  =======  ===================  =======  ===================
 Unit              Cells    closed SLVT/LVT/RVT  Cells    hand-off SLVT/LVT/RVT
@@ -48,7 +50,7 @@ Unit              Cells    closed SLVT/LVT/RVT  Cells    hand-off SLVT/LVT/RVT
 ``desc_queue``        588   2.9 /  3.4 / 93.7       588   2.4 /  2.7 / 94.9
 ``rpt_out``           415   3.6 / 21.4 / 74.9       415   3.1 / 13.5 / 83.4
 ``sym_out``           283   4.2 / 45.6 / 50.2       283   0.0 /  1.4 / 98.6
-layout             35,593  38.3 / 10.1 / 51.5    44,106  28.1 / 19.7 / 52.1
+layout             35,593  38.3 / 10.1 / 51.5    44,109  28.1 / 19.7 / 52.1
 ================  =======  ===================  =======  ===================
 
 The resets' 12 cells are left out of the table. The recovery changed the flavour of 45,707 cells (run final-2).
@@ -78,15 +80,16 @@ Leakage
 -------
 
 At TT the sign-off's power check gives 3.057 mW for one instance of the hand-off layout and 12.23 mW for the SoC's
-four (run signoff-10), under the configuration's goal of 3.1 mW. The spares and their tie cells leak 0.070 mW of it.
+four (run signoff-11), under the configuration's goal of 3.1 mW. The spares and their tie cells leak 0.070 mW of it.
 Release 1.0's sign-off gave 3.196 mW for its closed layout and 3.014 mW for its recovered one (runs signoff-3 and
 signoff-6).
 
 The table below is the recovery's own report (``make eco_report``, ``scripts/eco_report.tcl``: ``report_power`` in
 ``func`` on parasitics extracted from each final layout), split into the standard cells and the 20 SRAMs. Run
-eco-report-1 made the figures of run final-2's layouts, and ``runs/eco_report_final2_closed.txt`` and
-``runs/eco_report_final2_handoff.txt`` hold its reports. The fakeram Liberty has one leakage figure for every corner,
-so the SRAMs' 2.578 mW is the same at TT and SS and the SS figures are estimates.
+eco-report-1 made the figures of the closed layout of run final-2 (``runs/eco_report_final2_closed.txt``) and run
+eco-report-2 those of the hand-off layout of run final-3 (``runs/eco_report_final3_handoff.txt``). The fakeram
+Liberty has one leakage figure for every corner, so the SRAMs' 2.578 mW is the same at TT and SS and the SS figures
+are estimates.
 
 .. list-table:: Leakage of the standard cells and of one instance (the four of the SoC in brackets)
    :header-rows: 1
@@ -111,22 +114,22 @@ so the SRAMs' 2.578 mW is the same at TT and SS and the SS figures are estimates
      - 3.134 (12.54) mW
      - 3.672 mW
      - 6.250 (25.00) mW
-   * - hand-off (final-2)
+   * - hand-off (final-3)
      - 0.425 mW
      - 3.003 (12.01) mW
      - 2.879 mW
      - 5.457 (21.83) mW
 
-On run final-2's layouts the recovery takes 24% of the cells' leakage at TT and 22% at SS, with the spares and tie
-cells counted in the hand-off layout. The SRAMs' leakage is most of the block's at TT and is not changed by the
+The cells of the hand-off layout leak 24% less than those of the closed one at TT and 22% less at SS, with the spares,
+tie cells and delay cells counted. The SRAMs' leakage is most of the block's at TT and is not changed by the
 recovery.
 
 Setup slack at SS
 -----------------
 
 Endpoints per unit in ``func`` at SS by setup slack in ps, as the recovery's timer reads them (``make eco_report``,
-run eco-report-1 for run final-2's layouts). On most endpoints it reads a few ps pessimistic against the sign-off
-(run record Leakage recovery and the solver's fix, section Bands).
+runs eco-report-1 and eco-report-2). On most endpoints it reads a few ps pessimistic against the sign-off (run record
+Leakage recovery and the solver's fix, section Bands).
 
 .. list-table:: Endpoints under 10, 10 to 20, 20 to 50, 50 to 100 and 100 to 200 ps
    :header-rows: 1
@@ -135,7 +138,7 @@ run eco-report-1 for run final-2's layouts). On most endpoints it reads a few ps
      - release 1.0, closed (v4)
      - release 1.0, recovered (eco-2)
      - closed (final-2)
-     - hand-off (final-2)
+     - hand-off (final-3)
    * - ``mtx_engine``
      - 16 / 205 / 2,816 / 5,105 / 5,183
      - 19 / 197 / 6,921 / 3,929 / 2,986
@@ -171,13 +174,13 @@ No endpoint is under 0 ps in any of these layouts. The recovery stops where a pa
 34 ps behind input ports), so endpoints from 50 to 200 ps move down to 20 to 50 ps, while the counts under 20 ps, which
 were under the band before the recovery, barely change. The recovery's timer reads the hand-off layout's worst
 setup at SS as +4.95 ps, and the sign-off as +9.7 ps at ``u_idft.u_pass.u_butterfly.u_second_real.low_product[25]``
-(run signoff-10).
+(run signoff-11).
 
 What keeps cells at SLVT
 ------------------------
 
 On the paths within 50 ps of setup in the hand-off layout, the SLVT cells that stay are counted below by the register
-family at the path's end (each cell once, run eco-report-1). The ten largest families are:
+family at the path's end (each cell once, run eco-report-2). The ten largest families are:
 
 =====  ==================================================================
 Cells  Register family
