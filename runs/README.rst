@@ -671,8 +671,8 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      -
-     - ``port_registers_handoff.tsv``, ``eco_capacity_handoff.tsv``, ``clock_pins_handoff.tsv``,
-       ``timer_gap_handoff.tsv``, ``eco_report_final2_*.txt``
+     - the same rows as the runs on final-3 below; ``eco_report_final2_closed.txt`` keeps the closed layout's
+       figures
    * - lanes2-2, ``make lanes2`` at 9f059ea
      - bench at 2 lanes
      -
@@ -710,6 +710,17 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - 0
      - views of views-11 rebuilt first; leakage 3.057 mW at TT, power 198.8 mW, IR drop 0.97% VDD, 0.68% VSS;
        figures recorded as ``pucch_rx-spare``
+   * - port-registers-4, eco-capacity-3, clock-pins-2, timer-gap-3, eco-report-2 on final-3 with signoff-11's timing
+     - tables of the integration notes
+     -
+     -
+     -
+     - +11.27 at FF (eco-report-2, recovery's timer)
+     -
+     -
+     - ``port_registers_handoff.tsv``, ``eco_capacity_handoff.tsv``, ``clock_pins_handoff.tsv``,
+       ``timer_gap_handoff.tsv``, ``eco_report_final3_handoff.txt``; clock pins: ``clk_core`` may reach its pin
+       25.3 ps after ``aclk`` or 28.8 ps before it
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
