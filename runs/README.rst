@@ -583,9 +583,9 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
    * - final-1, ``make handoff`` at 573875a with ``SETUP_SLACK_MARGIN`` 10
      - hand-off layout
      - 163,703 synthesized, 201,494 placed, 8,412 spares
-     - +4.95 (route check), +3.0 (recovery's timer)
+     - +4.56 closed, +4.95 hand-off (the flow's final reports), +3.0 (recovery's timer)
      -
-     - +4.80 (route check)
+     - +5.50 closed, +4.80 hand-off (final reports)
      -
      - 0
      - recovery swapped 45,707 cells, 101 delay cells; SLVT 17.6%, RVT 65.6%
@@ -620,9 +620,9 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
    * - final-2, ``make handoff`` in a clean build at a4cd4ef, 8 threads
      - hand-off layout, 22 min
      - 163,703 synthesized, 201,494 placed, 8,412 spares
-     - +4.95 (route check), +3.0 (recovery's timer)
+     - +4.56 closed, +4.95 hand-off (the flow's final reports), +3.0 (recovery's timer)
      -
-     - +4.80 (route check)
+     - +5.50 closed, +4.80 hand-off (final reports)
      -
      - 0
      - every figure of final-1 again; SLVT 17.6%, RVT 65.6%
@@ -691,6 +691,16 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - passed in 25 min 24 s; mutants: 18 of 20 control, 29 of 30 all-module
+   * - ci-mended-3, ``.ci/run`` in a clean clone of 53be032 with an empty HOME
+     - CI
+     -
+     - +4.56 (route check of the closed layout)
+     -
+     - +5.50 (route check)
+     -
+     - 0
+     - passed in 24 min 17 s; the closed layout's synthesized netlist, floorplan, placement and tree equal the working
+       build's
    * - final-3, ``make handoff`` at 02fb06a, the hold stage on final-2's recovered layout
      - hand-off layout
      - 201,497 placed

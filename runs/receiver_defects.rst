@@ -151,9 +151,10 @@ handoff`` at six threads.
    * - final-1
      - all four mends, commit 573875a
      - With the repairs aiming 10 ps over the clock (``SETUP_SLACK_MARGIN``): 163,703 synthesized cells, closed
-       layout +4.95 ps of setup and +4.80 ps of hold by the project's route check. Round 2 of the spare stage left
-       out ``spare_c0583``; 701 clusters, 8,412 cells. The recovery read +2.4 ps at SS before its swaps and +3.0 ps
-       after, swapped 45,707 cells and added 101 delay cells. Vt mix SLVT 17.6%, LVT 16.9%, RVT 65.6% of 201,494
+       layout +4.56 ps of setup and +5.50 ps of hold by the flow's final report (the hand-off layout +4.95 and
+       +4.80 ps before the hold stage). Round 2 of the spare stage left out ``spare_c0583``; 701 clusters, 8,412
+       cells. The recovery read +2.4 ps at SS before its swaps and +3.0 ps after, swapped 45,707 cells and added
+       101 delay cells. Vt mix SLVT 17.6%, LVT 16.9%, RVT 65.6% of 201,494
        standard cells (``make check``); the closed layout has SLVT on 28.2%.
 
 The repairs' margin raises the closed layout's SLVT share over the product limit of 28%, which the specification sets
@@ -161,7 +162,10 @@ after the recovery. CI's layout side ran ``make check`` on the closed layout and
 limit is now applied to the hand-off layout alone and the closed layout's mix is only counted; CI's layout side then
 passed (run ci-mended-1b, 664 s). Its bench side passed in run ci-mended-1. Run ci-mended-2, ``.ci/run`` in a clean
 clone of a9d0322 with an empty HOME, passed in 25 min 24 s; its mutant check caught 18 of 20 control mutants (97 and 104
-survive, 99 proved equivalent) and 29 of 30 of the all-module draw (5 survives).
+survive, 99 proved equivalent) and 29 of 30 of the all-module draw (5 survives). Run ci-mended-3, the same at
+53be032, passed in 24 min 17 s; its synthesized netlist and its closed layout's floorplan, placement and clock tree
+are byte for byte those of the working build, and its route check reads the same +4.56 ps of setup and +5.50 ps of
+hold.
 
 The first whole sign-off of final-1's layout, signoff-9, was started by hand because ``make signoff`` stopped at the
 views' port-arc comparison (below). Every check that had reported by then passed, but the machine was shut down
