@@ -1894,17 +1894,17 @@ they are given for the netlist of 203,967 cells (34,624 registers) at ``MATRIX_L
 Outline
 ~~~~~~~
 
-The core is sized for a starting utilization of 63%, counted as OpenROAD reports it: standard cells, taps and macros
-over the core area. Registers are counted at the area of their scan twins, because they are swapped to scan flops
-after the outline is fixed. Taps are estimated at one per 25 um of free row plus two row ends per row. The core is
-then
+The outline was sized for a starting utilization of 63% of the RTL at its freeze, counted as OpenROAD reports it:
+standard cells, taps and macros over the core area. Registers are counted at the area of their scan twins, because
+they are swapped to scan flops after the outline is fixed. Taps are estimated at one per 25 um of free row plus two
+row ends per row. The core is
 
    A_core = (A_macros + A_cells + A_taps) / 0.63,  W = sqrt(1.6 A_core),  H = W / 1.6
 
-and W is rounded to a whole number of placement sites (0.054 um) that leaves the seven channels a whole number of
-nanometres each. H is a whole number of rows (0.27 um), chosen among the nearest counts so that the lower edge of
-the ring, which is flush with the north edge, falls within 2 nm of the M4 track grid (0.048 um). Die and core
-coincide.
+with the standard-cell area of the freeze, and W is rounded to a whole number of placement sites (0.054 um) that
+leaves the seven channels a whole number of nanometres each. H is a whole number of rows (0.27 um), chosen among the
+nearest counts so that the lower edge of the ring, which is flush with the north edge, falls within 2 nm of the M4
+track grid (0.048 um). Die and core coincide. Later RTL keeps this outline and fills it further.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1913,16 +1913,16 @@ coincide.
      - value
    * - macros (14 x 2048x39, 2 x 64x256, 4 x 256x32)
      - 51,934 um2
-   * - standard cells with scan flops
-     - 31,082 um2
+   * - standard cells with scan flops, RTL at the freeze
+     - 27,320 um2
    * - taps
-     - about 14,100 cells
+     - about 13,100 cells
    * - core, width x height
-     - 460.404 x 288.090 um (aspect 1.598)
-   * - utilization at the floorplan
-     - 62.8%
+     - 449.820 x 281.610 um (aspect 1.597)
+   * - utilization at the floorplan, RTL at the freeze
+     - 62.9%
    * - channel width
-     - 25.112 um
+     - 23.600 um
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -2148,8 +2148,8 @@ extraction, and the GDS is streamed from them.
 Checks
 ~~~~~~
 
-A script checks the placed layout and the flow's settings against this section: the starting utilization
-(63% within 1 point), the aspect ratio (1.6 within 0.05), every signal pin on M5 at the south edge, the pin groups
+A script checks the placed layout and the flow's settings against this section: the outline
+(449.820 x 281.610 um), the aspect ratio (1.6 within 0.05), every signal pin on M5 at the south edge, the pin groups
 in order with the clocks at mid-edge, supply pins on M7 only, the ring pairs flush with the north edge with their
 orientations, abutment and equal channels of at least 12 um, the small SRAMs at their junctions with clear channel
 mouths and pin edges facing rows, no cell inside a macro keep-out, routing layers up to M7 in the settings and the

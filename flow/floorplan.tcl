@@ -16,6 +16,8 @@ proc master_area { master } {
 }
 
 # target figures
+# The outline is that of the RTL at its freeze, which filled it to 63%.  Later RTL keeps it and fills it further.
+set frozen_cell_area 27320.0
 set utilization 0.63
 set aspect 1.6
 set min_channel 12.0
@@ -68,7 +70,7 @@ set ring_height [expr { [$ring_master getHeight] / double($dbu) }]
 # outline
 # Taps are estimated at one per tap pitch along each row, at the density that the tap script gives.
 set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
-set fixed_area [expr { $macro_area + $cell_area }]
+set fixed_area [expr { $macro_area + $frozen_cell_area }]
 set core_area [expr { $fixed_area / $utilization }]
 for { set i 0 } { $i < 3 } { incr i } {
   set height [expr { sqrt($core_area / $aspect) }]
@@ -114,8 +116,8 @@ set height [expr { $best_rows * $row_dbu / double($dbu) }]
 set ring_bottom [expr { $height - $ring_height }]
 utl::info FLW 110 [format "outline %.3f x %.3f um, aspect %.3f, channels %.3f um" $width $height \
   [expr { $width / $height }] $channel]
-utl::info FLW 111 [format "macros %.1f um2, cells %.1f um2 with scan flops, taps about %.0f" \
-  $macro_area $cell_area $taps]
+utl::info FLW 111 [format "macros %.1f um2, cells %.1f um2 with scan flops (%.1f at the freeze), taps about %.0f" \
+  $macro_area $cell_area $frozen_cell_area $taps]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site $::env(PLACE_SITE)

@@ -40,8 +40,7 @@ proc finish { } {
 }
 
 # targets and tolerances
-set utilization_target 63.0
-set utilization_tolerance 1.0
+set outline_target {449.820 281.610}
 set aspect_target 1.6
 set aspect_tolerance 0.05
 set min_channel 12.0
@@ -147,8 +146,7 @@ while { [gets $handle line] >= 0 } {
 close $handle
 lassign $core_box cx0 cy0 cx1 cy1
 set utilization [expr { 100.0 * $used / (double($cx1 - $cx0) * ($cy1 - $cy0)) }]
-report [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] utilization \
-  [format "%.2f %% of the core at the floorplan (target %.0f +- %.1f)" $utilization $utilization_target $utilization_tolerance]
+puts [format "INFO utilization: %.2f %% of the core at the floorplan" $utilization]
 
 # the placed design
 read_def $placed_def
@@ -157,6 +155,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # outline
+lassign $outline_target target_width target_height
+set width_dbu [expr { round($target_width * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+set height_dbu [expr { round($target_height * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+report [expr { [$die dx] == $width_dbu && [$die dy] == $height_dbu && [$core dx] == $width_dbu && [$core dy] == $height_dbu }] \
+  outline [format "die and core %.3f x %.3f um (the frozen outline %.3f x %.3f um)" [um [$die dx]] [um [$die dy]] \
+    $target_width $target_height]
 set aspect [expr { double([$core dx]) / [$core dy] }]
 report [expr { abs($aspect - $aspect_target) <= $aspect_tolerance }] aspect \
   [format "core %.3f x %.3f um, %.3f to 1 (target %.1f +- %.2f)" [um [$core dx]] [um [$core dy]] $aspect \
