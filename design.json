@@ -89,6 +89,8 @@
       "+test=workload",
       "+test=prb4",
       "+test=prb16",
+      "+test=dmrs",
+      "+test=dmrs_wide",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=short",

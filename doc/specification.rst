@@ -2168,10 +2168,11 @@ every symbol and every report with the job-level reference model ``pucch_model_p
 ``dut``, with its default parameters. The bench uses no DPI, writes no files and reaches no signal inside the design.
 
 ``make lanes2`` builds the same bench with the design at 2 matrix lanes, set by a ``defparam`` in a second top
-(``tests/lanes/matrix_lanes2.sv``), and runs ``prb16``, ``prb4``, ``short``, ``malformed``, ``resets`` and both
-``random`` seeds. Each must end with ``BENCH PASS``, so hops of 4, 15 and 16 PRBs hold 4 cycles per vector at 2 lanes.
-The workload run is left out, because at 2 lanes a 1-PRB hop takes more than its 336 cycles (section Hop schedule
-and throughput).
+(``tests/lanes/matrix_lanes2.sv``), and runs ``prb16``, ``prb4``, ``dmrs_wide``, ``short``, ``malformed``, ``resets``
+and both ``random`` seeds. Each must end with ``BENCH PASS``, so hops of 4, 15 and 16 PRBs hold 4 cycles per vector at
+2 lanes with one DMRS symbol per hop and with two. The workload run is left out, because at 2 lanes a 1-PRB hop takes
+more than its 336 cycles (section Hop schedule and throughput). The 1-PRB stream with additional DMRS runs as
+``+test=dmrs +limit=8``.
 
 Testbench
 ~~~~~~~~~
@@ -2247,7 +2248,9 @@ order. The report carries the SINR of both hops and ``pivot_clamped`` as the OR 
 Runs
 ~~~~
 
-Each run is one entry of plusargs, and ``+period_ns`` is added last.
+Each run is one entry of plusargs, and ``+period_ns`` is added last. ``+limit`` replaces the limit of 4.0 on the
+throughput figures. A limit above 4.0 admits a stream slower than the input, whose RE port is then held off, so such a
+run does not fail on stalls.
 
 .. table:: Testbench runs
 
@@ -2264,6 +2267,12 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
    ``+test=prb16``            the same with 3 resources of 16 PRBs, prints ``FIGURE cycles_per_vector_prb16`` and
                               fails above 4.0, then 4 resources of 15 PRBs with ``prb_start0`` 260 and
                               ``prb_start1`` 0, which print ``FIGURE cycles_per_vector_prb15`` and fail above 4.0
+   ``+test=dmrs``             40 back-to-back format 3 resources of 1 PRB and 14 symbols with intra-slot hopping
+                              and additional DMRS (DMRS on symbols 1, 5, 8 and 12), ``prb_start0`` 3,
+                              ``prb_start1`` 250 and ``DIAG_LOAD`` 8, otherwise as ``+test=workload``. Prints
+                              ``FIGURE cycles_per_vector_dmrs`` and fails above 4.0
+   ``+test=dmrs_wide``        the same with 5 resources of 4 PRBs, 4 of 15 and 5 of 16, which print ``FIGURE
+                              cycles_per_vector_dmrs_prb4``, ``_prb15`` and ``_prb16`` and fail above 4.0
    ``+test=random +seed=1``   12 random descriptors: six in format 3 at PRB counts 2, 4, 6, 9, 12 and 16 in random
                               order and six in format 4 with both cover lengths and every index, symbol counts 4
                               to 14, start symbols, hopping on and off, additional DMRS, all three hopping modes,
@@ -2351,7 +2360,9 @@ The workload run measures the throughput at the outputs in steady state. ``cycle
 resource, divided by the RE vectors of the resources after the fifth up to and including the last (35 resources of
 168 vectors, 5,880 vectors). The goal is at most 4.0. The 4-PRB, 15-PRB and 16-PRB streams count from the first
 report beat of the second resource instead, because a resource of 4 PRBs or more alone is long enough for the steady
-state (3 resources of 672 vectors, 2 of 2,520 and one of 2,688).
+state (3 resources of 672 vectors, 2 of 2,520 and one of 2,688). The streams with additional DMRS are measured in
+the same way, ``cycles_per_vector_dmrs`` over 35 resources of 168 vectors and the streams of 4, 15 and 16 PRBs from
+the second resource (3 resources of 672 vectors, 2 of 2,520 and 3 of 2,688).
 
 Rules the bench takes from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

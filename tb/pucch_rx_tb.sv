@@ -145,6 +145,7 @@ module pucch_rx_tb;
   bit judge;
   longint last_progress;
   longint cycle_limit;
+  real figure_limit;
 
   logic [13:0] dmrs_table [44];
   logic [23:0] phase_table [90];
@@ -824,24 +825,25 @@ module pucch_rx_tb;
   endtask
 
   // a negative start takes the drawn one
-  function automatic desc_t stream_desc(input int prb_count, input int index, input int start0, input int start1);
+  function automatic desc_t stream_desc(input int prb_count, input int index, input int start0, input int start1,
+                                        input bit add_dmrs);
     draw_t fields;
     fields = draw(prb_count, 0);
     if (start0 >= 0) fields.start0 = start0;
     if (start1 >= 0) fields.start1 = start1;
-    return make_desc(take_tag(), 1'b0, prb_count, fields.start0, fields.start1, 0, 14, 1'b1, 1'b0, fields.identity,
-                     fields.slot, index % 3, 1'b0, 0);
+    return make_desc(take_tag(), 1'b0, prb_count, fields.start0, fields.start1, 0, 14, 1'b1, add_dmrs,
+                     fields.identity, fields.slot, index % 3, 1'b0, 0);
   endfunction
 
   // back-to-back resources of one size and the throughput figure, from the report of resource first to the last
   task automatic test_stream(input int prb_count, input int count, input int first, input string figure,
-                             input int start0 = -1, input int start1 = -1);
+                             input int start0 = -1, input int start1 = -1, input bit add_dmrs = 1'b0);
     bench_job jobs [$];
     longint first_cycle;
     longint last_cycle;
     int vectors;
     for (int i = 0; i < count; i++) begin
-      jobs.push_back(new_job(stream_desc(prb_count, i, start0, start1), 6000));
+      jobs.push_back(new_job(stream_desc(prb_count, i, start0, start1, add_dmrs), 6000));
       queue_job(jobs[i]);
     end
     wait_idle();
@@ -852,7 +854,8 @@ module pucch_rx_tb;
                      jobs[i].first_stall_beat));
 
     // once the first resource is paired, back-to-back resources stream in without a stall
-    for (int i = 1; i < count; i++)
+    // A limit above the input rate of 4 cycles per vector means the input is held off on purpose.
+    for (int i = 1; i < count && figure_limit <= 4.0; i++)
       if (jobs[i].stall_cycles > 0)
         fail($sformatf("%s stalled the RE port for %0d cycles, the first at beat %0d", job_name(jobs[i]),
                        jobs[i].stall_cycles, jobs[i].first_stall_beat));
@@ -861,9 +864,11 @@ module pucch_rx_tb;
     vectors = 0;
     for (int i = first + 1; i < count; i++) vectors += jobs[i].vector_count;
     if (first_cycle > 0 && last_cycle > first_cycle) begin
+      note($sformatf("%s: %0d cycles for %0d vectors, %0.4f", figure, last_cycle - first_cycle, vectors,
+                     real'(last_cycle - first_cycle) / real'(vectors)));
       $display("FIGURE %s %0.2f", figure, real'(last_cycle - first_cycle) / real'(vectors));
-      if (real'(last_cycle - first_cycle) / real'(vectors) > 4.0)
-        fail($sformatf("%s above the goal of 4.0", figure));
+      if (real'(last_cycle - first_cycle) / real'(vectors) > figure_limit)
+        fail($sformatf("%s above the limit of %0.1f", figure, figure_limit));
     end else
       fail("no throughput figure: reports missing");
   endtask
@@ -1913,6 +1918,8 @@ module pucch_rx_tb;
     void'($value$plusargs("start=%d", start_order));
     message_limit = 60;
     void'($value$plusargs("messages=%d", message_limit));
+    figure_limit = 4.0;
+    void'($value$plusargs("limit=%f", figure_limit));
     random_seed(32'(seed));
     timing_state = 32'(seed) * 32'h2545_F491 + 32'd77;
     bench_phase_table(phase_table);
@@ -1927,6 +1934,16 @@ module pucch_rx_tb;
       "prb16": begin
         test_stream(16, 3, 1, "cycles_per_vector_prb16");
         test_stream(15, 4, 1, "cycles_per_vector_prb15", 260, 0);
+      end
+      "dmrs": begin
+        set_diag_load(24'd8);
+        test_stream(1, 40, 4, "cycles_per_vector_dmrs", 3, 250, 1'b1);
+      end
+      "dmrs_wide": begin
+        set_diag_load(24'd8);
+        test_stream(4, 5, 1, "cycles_per_vector_dmrs_prb4", 3, 250, 1'b1);
+        test_stream(15, 4, 1, "cycles_per_vector_dmrs_prb15", 3, 250, 1'b1);
+        test_stream(16, 5, 1, "cycles_per_vector_dmrs_prb16", 3, 250, 1'b1);
       end
       "random": test_random(12, seed);
       "short": test_short();
