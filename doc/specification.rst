@@ -21,9 +21,9 @@ within the PRB. Ingest pairs the resource with its descriptor by the job tag in 
 the RE ring. A resource of N symbols is processed in two hops, the first floor(N/2) symbols and the rest, and each
 hop gets its own covariance and weights.
 
-When all vectors of a hop are in the ring, the channel estimator reads the hop's DMRS vectors (with fewer than 4
-matrix lanes it starts once the hop's DMRS symbols are in), de-rotates them by the locally generated DMRS
-sequence, averages each PRB into a channel estimate and reads the vectors again to form residuals. The matrix
+Once the last DMRS symbol of a hop is in the ring, the channel estimator reads the hop's DMRS vectors, de-rotates
+them by the locally generated DMRS sequence, averages each PRB into a channel estimate and reads the vectors again
+to form residuals. The matrix
 engine accumulates the residual covariance of the hop, factors it and solves one weight vector per PRB. The combiner
 then reads the hop's data vectors from the ring and applies the weights. The IDFT undoes transform precoding on
 every data symbol, the format 4 cover is removed, and the symbols leave on ``m_sym_``. One report per resource
@@ -1522,8 +1522,8 @@ of the stage before it, so the stages see the hops in the same order.
      - The hop is dispatched when
      - The hop is skipped when
    * - Estimation
-     - the job is paired, the hop's vectors are all in the ring (``hop_done``) or, with fewer than 4 lanes, its
-       last DMRS symbol is (``symbol_done``), the hop holds DMRS and a hop slot is free
+     - the job is paired, the hop's last DMRS symbol is in the ring (``symbol_done``), the hop holds DMRS and a
+       hop slot is free
      - the job is missing, erroneous or known to have ended early, or the hop holds no DMRS
    * - Matrix
      - the hop's estimation is done
@@ -1538,9 +1538,10 @@ hop's slot in both ``est_slot`` and ``use_slot`` and waits until that hop's matr
 when hop 0 is the one without DMRS. Every hop that was estimated goes through the matrix engine, also when its job
 later turns out to have ended early, because the engine's covariance banks are paired with the residual streams.
 
-With fewer than 4 lanes, ingest's ``symbol_done`` gives the job's slot, the hop and the offset d of the symbol
-within the hop. Job control marks the hop's DMRS as in when its DMRS mask shifted right by d equals 1, that is at its
-last DMRS symbol. With 4 lanes or more neither the pulse nor the mark is built, and ``symbol_done`` is held low.
+Ingest's ``symbol_done`` gives the job's slot, the hop and the offset d of the symbol within the hop. Job control
+marks the hop's DMRS as in when its DMRS mask shifted right by d equals 1, that is at its last DMRS symbol. The
+estimator reads nothing but the DMRS vectors, which are then in the ring, so the rest of the hop may still arrive
+while it works.
 
 A command is not held in a register of its own. Each stage's valid comes with the job and hop it names, and the
 command fields are read from the job table while the valid is high, because every field is settled before the
@@ -1682,8 +1683,7 @@ computed as they arrive, and the address parity from the address register, which
 its first beat on. The first three beats are held in the assembly registers and the last beat, its parity
 and the address parity in a register of their own, and ``ring_wr_data`` is read from these, so no beat is stored
 while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the ring accepts the last vector of a
-hop, and, with fewer than 4 matrix lanes, ``symbol_done`` in the cycle after it accepts the last vector of a
-symbol. Both come with the job's slot and the hop index, and ``symbol_done`` also with the symbol's offset in its hop
+hop, and ``symbol_done`` in the cycle after it accepts the last vector of a symbol. Both come with the job's slot and the hop index, and ``symbol_done`` also with the symbol's offset in its hop
 (0 to 6).
 
 TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at once, and the incomplete vector is

@@ -1,8 +1,6 @@
 module job_ctrl
   import pucch_pkg::*;
-#(
-  parameter bit EARLY_ESTIMATION = 1'b0
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -426,7 +424,7 @@ module job_ctrl
   assign comb_job = comb_position[SLOT_W-1:0];
 
   // estimation dispatch
-  // with EARLY_ESTIMATION a hop may go once its last DMRS symbol is in the ring
+  // A hop goes once its last DMRS symbol is in the ring, since the estimator reads nothing else of it.
   logic       est_active;
   logic       est_skip;
   logic       est_send;
@@ -438,8 +436,7 @@ module job_ctrl
   assign est_slot_free = est_slots_used != 3'(HOP_SLOTS);
   assign est_skip = est_active && (missing[est_job] || entry_error[est_job] ||
                     (started[est_job] && (early[est_job] || (data_in[est_job][est_hop] && !entry_dmrs[est_job][est_hop]))));
-  assign est_send = est_active && !est_skip && started[est_job] && est_slot_free &&
-                     (data_in[est_job][est_hop] || dmrs_in[est_job][est_hop]) &&
+  assign est_send = est_active && !est_skip && started[est_job] && est_slot_free && dmrs_in[est_job][est_hop] &&
                      (!est_cmd_valid || est_cmd_ready) && est_queue_count != 3'(STAGE_DEPTH);
 
   // matrix dispatch
@@ -863,23 +860,14 @@ module job_ctrl
   assign core_busy = head != tail || accept_state != ACCEPT_IDLE || report_valid;
 
   // DMRS of a hop in the ring, marked at the symbol whose offset leaves no DMRS symbol of the hop after it
-  if (EARLY_ESTIMATION) begin : g_dmrs_in
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (accept_write && tail[SLOT_W-1:0] == SLOT_W'(i)) begin
-          dmrs_in[i] <= '0;
-        end
-        else if (ingest_symbol_done && ingest_hop_slot == SLOT_W'(i) &&
-                 (entry_mask[i][ingest_hop_index] >> ingest_symbol_offset) == 7'd1) begin
-          dmrs_in[i][ingest_hop_index] <= 1'b1;
-        end
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (accept_write && tail[SLOT_W-1:0] == SLOT_W'(i)) begin
+        dmrs_in[i] <= '0;
       end
-    end
-  end
-  else begin : g_no_dmrs_in
-    always_comb begin
-      for (int i = 0; i < SLOTS; i++) begin
-        dmrs_in[i] = '0;
+      else if (ingest_symbol_done && ingest_hop_slot == SLOT_W'(i) &&
+               (entry_mask[i][ingest_hop_index] >> ingest_symbol_offset) == 7'd1) begin
+        dmrs_in[i][ingest_hop_index] <= 1'b1;
       end
     end
   end

@@ -64,10 +64,6 @@ module pucch_rx
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
-  // Below 4 lanes a hop is estimated from its last DMRS symbol on, since estimation after its last vector would keep
-  // a hop of 15 or 16 PRBs in the ring for too long.
-  localparam bit EARLY_ESTIMATION = MATRIX_LANES < 4;
-
   // reset trees
   logic [7:0] core_rst_n;
   logic [1:0] axil_rst_n;
@@ -183,7 +179,7 @@ module pucch_rx
   logic [RING_ADDR_W-1:0] ring_wr_addr;
   logic [RING_WORD_W-1:0] ring_wr_data;
 
-  re_ingest #(.SYMBOL_DONE(EARLY_ESTIMATION)) u_re_ingest (
+  re_ingest u_re_ingest (
     .clk               (clk_core),
     .rst_n             (core_rst_n[1]),
     .s_re_tvalid       (s_re_tvalid),
@@ -246,7 +242,7 @@ module pucch_rx
   report_t           report;
   logic [1:0]        ring_parity_error;
 
-  job_ctrl #(.EARLY_ESTIMATION(EARLY_ESTIMATION)) u_job_ctrl (
+  job_ctrl u_job_ctrl (
     .clk                 (clk_core),
     .rst_n               (core_rst_n[2]),
     .queue_valid         (queue_valid),

@@ -1,8 +1,6 @@
 module re_ingest
   import pucch_pkg::*;
-#(
-  parameter bit SYMBOL_DONE = 1'b0
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -507,31 +505,25 @@ module re_ingest
   end
 
   // symbol pulses, with the slot and hop index of the hop pulses and the symbol's offset in its hop
-  if (SYMBOL_DONE) begin : g_symbol_done
-    logic       write_symbol_end;
-    logic [2:0] write_offset;
+  logic       write_symbol_end;
+  logic [2:0] write_offset;
 
-    always_ff @(posedge clk) begin
-      if (store && vector_end) begin
-        write_symbol_end <= symbol_end;
-        write_offset <= 3'(context_symbol > context_hop0_last ? context_symbol - context_hop0_last - 4'd1 :
-                                                                   context_symbol);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        symbol_done <= 1'b0;
-      end
-      else begin
-        symbol_done <= ring_wr_valid & ring_wr_ready & write_symbol_end;
-      end
-      symbol_offset <= write_offset;
+  always_ff @(posedge clk) begin
+    if (store && vector_end) begin
+      write_symbol_end <= symbol_end;
+      write_offset <= 3'(context_symbol > context_hop0_last ? context_symbol - context_hop0_last - 4'd1 :
+                                                                 context_symbol);
     end
   end
-  else begin : g_no_symbol_done
-    assign symbol_done = 1'b0;
-    assign symbol_offset = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_done <= 1'b0;
+    end
+    else begin
+      symbol_done <= ring_wr_valid & ring_wr_ready & write_symbol_end;
+    end
+    symbol_offset <= write_offset;
   end
 
   // dropped beats of resources without a waiting job, counted a cycle later

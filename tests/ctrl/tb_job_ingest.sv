@@ -540,32 +540,37 @@ module tb_job_ingest;
     end
   end
 
-  // ring reader shared by the stage stand-ins: every vector of the hop is read and compared
+  // ring reader shared by the stage stand-ins: every vector of the given symbols of the hop is read and compared
   int comb_read_gap = 0;
 
-  task automatic read_hop(input int port, input hop_cmd_t command, input string stage);
+  task automatic read_hop(input int port, input hop_cmd_t command, input string stage, input logic [6:0] symbols);
     int vectors;
     int errors;
     int prbs;
     int start_generation;
+    int offset [$];
     logic [VEC_W-1:0] expected [$];
     start_generation = generation;
     prbs = int'(command.prb_count);
-    vectors = 12 * prbs * int'(command.sym_count);
     errors = 0;
-    for (int i = 0; i < vectors; i++) begin
-      expected.push_back(vector_data(command.tag, int'(command.sym_first) + i / (12 * prbs), (i / 12) % prbs, i % 12));
+    for (int i = 0; i < 12 * prbs * int'(command.sym_count); i++) begin
+      if (symbols[i / (12 * prbs)]) begin
+        offset.push_back(i);
+        expected.push_back(vector_data(command.tag, int'(command.sym_first) + i / (12 * prbs), (i / 12) % prbs,
+                                       i % 12));
+      end
     end
+    vectors = offset.size();
     fork
       begin
         for (int i = 0; i < vectors; i++) begin
           if (port == 0) begin
             rd0_req = 1'b1;
-            rd0_addr = command.ring_base + RING_ADDR_W'(i);
+            rd0_addr = command.ring_base + RING_ADDR_W'(offset[i]);
           end
           else begin
             rd1_req = 1'b1;
-            rd1_addr = command.ring_base + RING_ADDR_W'(i);
+            rd1_addr = command.ring_base + RING_ADDR_W'(offset[i]);
           end
           forever begin
             @(negedge clk);
@@ -665,7 +670,8 @@ module tb_job_ingest;
       check("cov_shift", command.cov_shift == 4'($clog2(12 * int'(command.prb_count) * $countones(command.dmrs_mask))));
       given_slot[command.tag][command.hop] = command.est_slot;
       work_generation = generation;
-      read_hop(0, command, "estimation");
+      // only the DMRS symbols are in the ring for certain at the dispatch
+      read_hop(0, command, "estimation", command.dmrs_mask);
       repeat ($urandom_range(10)) @(posedge clk);
       #1;
       est_done = generation == work_generation;
@@ -729,7 +735,7 @@ module tb_job_ingest;
       check($sformatf("combining tag %h hop %0d weights slot", command.tag, command.hop),
             command.use_slot == given_slot[command.tag][command.dmrs_mask != 0 ? command.hop : !command.hop]);
       work_generation = generation;
-      read_hop(1, command, "combining");
+      read_hop(1, command, "combining", 7'h7f);
       comb_done = generation == work_generation;
       @(posedge clk);
       #1;
