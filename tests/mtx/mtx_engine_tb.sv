@@ -149,6 +149,41 @@ module mtx_engine_tb;
     end
   end
 
+  // start and end of each hop's steps: accumulation, averaging, factorization and solve
+  longint fill_start [$];
+  longint fill_end [$];
+  longint average_start [$];
+  longint factor_start [$];
+  longint solve_start [$];
+  longint solve_end [$];
+  logic [2:0] state_seen;
+  logic [1:0] full_seen;
+
+  // sampled at the rising edge, which sees the values that the edge takes
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.intake && !dut.hop_open) fill_start.push_back(cycle);
+      for (int b = 0; b < 2; b++) begin
+        if (dut.bank_full[b] && !full_seen[b]) fill_end.push_back(cycle);
+      end
+      if (dut.state != state_seen) begin
+        if (dut.state == 3'd1) average_start.push_back(cycle);
+        if (dut.state == 3'd4) factor_start.push_back(cycle);
+        if (dut.state == 3'd5) solve_start.push_back(cycle);
+      end
+      if (done) solve_end.push_back(cycle);
+    end
+    state_seen = dut.state;
+    full_seen = dut.bank_full;
+  end
+
+  function automatic longint median_gap(input longint starts [$], input longint ends [$]);
+    longint gaps [$];
+    for (int k = 3; k < starts.size() && k < ends.size(); k++) gaps.push_back(ends[k] - starts[k]);
+    gaps.sort();
+    return gaps[gaps.size() / 2];
+  endfunction
+
   // drivers
   hop_t   residual_queue [$];
   hop_t   command_queue [$];
@@ -355,6 +390,12 @@ module mtx_engine_tb;
     longint gaps [$];
     int     first;
     done_cycles.delete();
+    fill_start.delete();
+    fill_end.delete();
+    average_start.delete();
+    factor_start.delete();
+    solve_start.delete();
+    solve_end.delete();
     for (int k = 0; k < 8; k++) begin
       add_hop(plain_kind(prb_count, n_res, k % 4));
     end
@@ -364,6 +405,9 @@ module mtx_engine_tb;
     end
     gaps.sort();
     $display("FIGURE lanes %0d %s cycles_per_hop %0d", LANES, name, gaps[gaps.size() / 2]);
+    $display("FIGURE lanes %0d %s accumulation %0d averaging %0d factorization %0d solve %0d", LANES, name,
+             median_gap(fill_start, fill_end), median_gap(average_start, factor_start),
+             median_gap(factor_start, solve_start), median_gap(solve_start, solve_end));
   endtask
 
   hop_kind_t kind;
@@ -427,6 +471,11 @@ module mtx_engine_tb;
     kind.zero_prb = 1'b1;
     add_hop(kind);
 
+    // hops whose last pass holds fewer vectors than the lanes take
+    add_hop(plain_kind(1, 1, 1));
+    add_hop(plain_kind(1, 13, 2));
+    add_hop(plain_kind(3, 38, 3));
+
     // random hops with input gaps
     pacing = 1'b1;
     gap_percent = 30;
@@ -439,7 +488,9 @@ module mtx_engine_tb;
     measure("prb1_res12", 1, 12);
     measure("prb1_res24", 1, 24);
     measure("prb4_res48", 4, 48);
+    measure("prb4_res96", 4, 96);
     measure("prb16_res192", 16, 192);
+    measure("prb16_res384", 16, 384);
 
     $display("FIGURE lanes %0d column_worst_cycles %0d over %0d columns", LANES, column_worst, column_count);
     if (column_worst > 12) begin
