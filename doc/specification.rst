@@ -252,29 +252,35 @@ Hop schedule and throughput
 A 1-PRB hop of 7 symbols holds 84 vectors, which arrive in 336 cycles at one vector per 4 cycles. Every stage must
 therefore take a new 1-PRB hop every 336 cycles. The stages work on different hops at once: the estimator on hop
 k + 2, the matrix engine on hop k + 1 and the combiner on hop k. The covariance has two banks, so the next hop
-accumulates while the current one is factored and solved, with the factorization first in line for the lanes.
+accumulates while the current one is factored and solved. The accumulation has a path of its own in every lane and
+never waits for the factorization, so only averaging, factorization and solve follow one another in the matrix engine.
+The figures below are measured in the unit testbench (section Cycle table), with residuals offered on every cycle.
 
-.. table:: Matrix engine budget for a 1-PRB hop at 6 lanes
+.. table:: Matrix engine budget for a 1-PRB hop
 
-   ==============================================================================  ======
-   Step                                                                            Cycles
-   ==============================================================================  ======
-   covariance, 12 residual vectors x 36 entries over 6 lanes                       72
-   Cholesky, 8 columns, each at most 12 to the scaled column plus the next update  144
-   forward and back substitution, normalization, SINR, weight write                96
-   margin                                                                          24
-   ==============================================================================  ======
+   ================================================================  =======  =======  =======  =======
+   Step                                                              2 lanes  4 lanes  6 lanes  8 lanes
+   ================================================================  =======  =======  =======  =======
+   covariance of 24 residual vectors, beside the steps below         118      116      80       68
+   averaging, loading and the normalization shift                    24       15       12       11
+   normalization and Cholesky factorization, 8 columns               116      111      111      111
+   forward and back substitution, SINR, weight write                 206      206      206      206
+   margin, 336 less the hop period                                   -12      2        5        6
+   ================================================================  =======  =======  =======  =======
 
-Each added pipeline stage on the Cholesky recursion costs 8 cycles of the margin. Hops of 4 PRBs and more take 336P
-cycles to arrive, so their matrix work has more room. The combiner uses 8 complex MACs per vector on two lanes, which
-sustains 4 cycles per vector. The IDFT sustains one point per 4 cycles for every size.
+The covariance takes ceil(24 / V) passes of ceil(36 / LANES) cycles for a hop with two DMRS symbols, V vectors to a
+pass (section Operation of the matrix engine), plus 8 to 10 cycles to fill the first pass and drain the last. The
+hop period is the sum of the other three steps and 2 cycles of the command. Each added pipeline stage on the
+Cholesky recursion costs 8 cycles of the margin. At 2 lanes a 1-PRB hop takes longer than its 336 cycles. Hops of 4
+PRBs and more take 336P cycles to arrive, so their matrix work has more room. The combiner uses 8 complex MACs per
+vector on two lanes, which sustains 4 cycles per vector. The IDFT sustains one point per 4 cycles for every size.
 
 Hops of 15 and 16 PRBs are bound by the ring rather than by the rate of a stage. A hop holds its ring space from
 ingest until its combining is done, and the ring has room for only three such hops, so each must be retired within
-672P cycles of its last vector, the time the next two hops take to arrive (section Ring space). The estimator's
-second pass runs at the lanes' accumulation rate of ceil(36 / LANES) cycles per residual vector, so estimation
-takes longer with fewer lanes. With fewer than 4 lanes a hop is therefore estimated as soon as its last DMRS symbol
-is in the ring, while the rest of the hop still arrives, and not after its last vector.
+672P cycles of its last vector, the time the next two hops take to arrive (section Ring space). The lanes take a
+residual vector in at most 4.5 cycles at every lane count, so the estimator's second pass runs at its own rate of
+about 5.5 cycles per residual vector. With fewer than 4 lanes a hop is estimated as soon as its last DMRS symbol is
+in the ring, while the rest of the hop still arrives, and not after its last vector.
 
 Throughput is measured at the outputs in steady state, because the ring buffers about 20 1-PRB hops before the input
 stalls and a short run would hide a slow engine. The workload figure ``cycles_per_vector`` is the number of cycles from
@@ -657,10 +663,10 @@ overwritten.
    * - 16-PRB hop with two DMRS symbols, residuals taken every 6 cycles
      - at most 3,886 cycles, against the budget of 5,376
 
-The rate of the second pass is set by the two residual vector registers and is above the matrix engine's rate of
-about one vector per 6 cycles. The estimator reads the ring once per 4 cycles on average, with at most two reads
-in a row, not once per cycle, so the de-rotation needs 8 multipliers rather than 32. That is the input rate of the
-whole receiver, and the budget of a 1-PRB hop (336 cycles) is met with both passes. One de-rotator of 4
+The rate of the second pass is set by the two residual vector registers. The matrix engine takes a residual vector
+in at most 4.5 cycles and does not slow it. The estimator reads the ring once per 4 cycles on average, with at most
+two reads in a row, not once per cycle, so the de-rotation needs 8 multipliers rather than 32. That is the input
+rate of the whole receiver, and the budget of a 1-PRB hop (336 cycles) is met with both passes. One de-rotator of 4
 multipliers would take 8 cycles per vector in both passes, 6,144 cycles for a 16-PRB hop with two DMRS symbols
 against its budget of 5,376, so the estimator keeps two.
 
@@ -812,11 +818,34 @@ Ports
 Operation
 ~~~~~~~~~
 
-Residual vectors are accepted into a one-vector buffer and handed to all lanes together. Each lane owns the
-covariance entries n = s * LANES + l (slot s, lane l) of the 36 entries of the lower triangle, numbered column by
-column ((0,0), (1,0) ... (7,0), (1,1) ... (7,7)), so a vector takes ceil(36 / LANES) cycles. Two covariance banks
-exist in every lane. A hop fills the free bank while the other bank is factored. A new hop can only start filling
-when a bank is free, and ``res_ready`` is held low until then.
+Residual vectors are collected into a buffer of V vectors, which is handed to all lanes together as one pass. Each
+lane owns the covariance entries n = s * LANES + l (slot s, lane l) of the 36 entries of the lower triangle, numbered
+column by column ((0,0), (1,0) ... (7,0), (1,1) ... (7,7)), and walks its slots once per pass, so a pass takes
+ceil(36 / LANES) cycles. V = ceil(2 ceil(36 / LANES) / 9) holds a pass to at most 4.5 cycles per vector.
+
+.. table:: Passes of the accumulation
+
+   =====  ==  ===============  =================
+   Lanes  V   Cycles per pass  Cycles per vector
+   =====  ==  ===============  =================
+   2      4   18               4.5
+   3      3   12               4
+   4      2   9                4.5
+   6      2   6                3
+   8      2   5                2.5
+   =====  ==  ===============  =================
+
+A pass starts when the buffer holds V vectors or the hop's last vector, and the vectors missing from a shorter last
+pass enter the lanes as zero. The next pass is collected while the lanes work on the current one, and ``res_ready``
+is low while a complete pass waits for the lanes. Two covariance banks exist in every lane. A hop fills the free bank
+while the other bank is factored. A new hop can only start filling when a bank is free, and ``res_ready`` is held low
+until then. The bank counts as filled 5 cycles after the hop's last pass leaves the lanes, when its last entry is
+written.
+
+Each lane has two paths into its banks. The accumulation path adds the V products e_i conj(e_j) of a pass into the
+entry of the slot in the filling bank. The factor path has one complex multiplier and serves the averaging,
+normalization and update passes on the factor bank. When both are busy they write their two banks in the same cycle,
+so the accumulation of the next hop never waits for the factorization.
 
 The command of a hop is accepted once the hop's bank has been filled and the previous hop has been solved. The
 lanes then average and load every entry in one pass, the largest diagonal sets the normalization shift, and a
@@ -825,8 +854,8 @@ last update has been written, its reciprocal square root is taken, and ``mtx_sca
 below the diagonal one per cycle. The scaled column is broadcast to all lanes, and each lane subtracts the products
 for the entries it owns, walking its slots in column order so that the next pivot is updated first. A counter per
 entry records the updates applied, and no entry is read before all of them are written. Two broadcast buffers let
-the lanes finish one column while the next is being scaled. Lane work for the factorization always goes ahead of
-the accumulation of the next hop. When the last pivot is done the bank is released and ``mtx_solve`` takes over.
+the lanes finish one column while the next is being scaled. When the last pivot is done the bank is released and
+``mtx_solve`` takes over.
 
 For every PRB the solver reads the estimate, solves forward, forms g and its reciprocal, scales z, solves backward,
 converts the result to block floating point and writes one word and one exponent. One complex multiplier with two
@@ -975,12 +1004,18 @@ rows, and the second adds the rows of all terms of a result in a carry-save tree
 sign of each term of a complex product is decoded beside the first stage, and a negated term enters the second stage
 as the complement of its rows. The sums are written out as gates because synthesis otherwise builds ripple adders.
 
-The lane pipeline has an operand stage, the two multiplier stages and the accumulate stage. The operand stage fetches
-the operands of the waiting update and of the waiting residual in parallel, and the issue decision only selects
-between them. The multiplier returns the product negated for an update. In the accumulate stage the entry register
-feeds the adder and the adder feeds the same register, so the loop closes in one cycle. The slot and bank of
-the stage are decoded into one-hot selects a stage earlier. The averaging and normalization passes use the same three
-stages: rounding as the entry is read, the shift, and then saturation with the diagonal load added beside it.
+The factor path of a lane has an operand stage, the two multiplier stages and the accumulate stage. The operand
+stage fetches the two factor entries of the waiting update from the broadcast buffer, and the multiplier returns the
+product negated. In the accumulate stage the entry register feeds the adder and the adder feeds the same register, so
+the loop closes in one cycle. The slot and bank of the stage are decoded into one-hot selects a stage earlier. The
+averaging and normalization passes use the same three stages: rounding as the entry is read, the shift, and then
+saturation with the diagonal load added beside it.
+
+The accumulation path has five stages. The operand stage selects the residuals of the slot's row and column from
+every vector of the pass. V exact complex multipliers of 12-bit operands take the next two stages, and a stage of its
+own adds their V products in carry-save rows and a prefix adder. The accumulate stage closes the same loop as the
+factor path, the bank read multiplexer and one 40-bit prefix adder, with its one-hot selects decoded a stage earlier.
+The register input of each bank entry selects the path that writes the entry in that cycle.
 
 ``rsqrt`` has 7 register stages (input, leading one, normalize, seed, two multiplier stages, Newton step).
 ``mtx_scale`` has 5 (input, rounding offset, narrowing, two multiplier stages). The multiplier adds the output
@@ -1009,36 +1044,45 @@ estimates port with random gaps.
      - 6 lanes
      - 8 lanes
    * - 1 PRB, 12 residuals
-     - 349
+     - 348
      - 334
      - 331
      - 330
    * - 1 PRB, 24 residuals
-     - 512
-     - 335
+     - 348
+     - 334
      - 331
      - 330
    * - 4 PRBs, 48 residuals
-     - 966
+     - 967
      - 953
      - 950
-     - 948
+     - 949
+   * - 4 PRBs, 96 residuals
+     - 969
+     - 953
+     - 950
+     - 949
    * - 16 PRBs, 192 residuals
-     - 3,535
-     - 3,431
+     - 3,444
+     - 3,429
+     - 3,428
+     - 3,424
+   * - 16 PRBs, 384 residuals
+     - 3,443
+     - 3,429
      - 3,426
-     - 3,422
+     - 3,424
 
-For a 1-PRB hop about 12 cycles go to averaging, 111 to normalization and factorization and 206 to the solve,
-against 336 available. The accumulation of the next hop overlaps all of them. At 2 lanes a 1-PRB hop exceeds 336
-cycles, and with 24 residuals the accumulation alone takes 432 cycles. Every added stage on the column recursion
-adds 8 cycles to each hop.
+The testbench also gives the steps of each hop, which section Hop schedule and throughput lists for a 1-PRB hop. The
+accumulation of the next hop overlaps all of them, so the number of residuals does not change the period. Every added
+stage on the column recursion adds 8 cycles to each hop.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Each lane gates the clock of each of its two banks with the bank's write strobe, and the factor registers are gated
-with their write strobes. Every enable is ORed with the inverted reset.
+Each lane gates the clock of each of its two banks with the OR of the two paths' write strobes for that bank, and the
+factor registers are gated with their write strobes. Every enable is ORed with the inverted reset.
 
 Combiner
 --------
@@ -1599,29 +1643,34 @@ k + 4 waits for hop k, which leaves 1,008P cycles. Were the whole resource reser
 would wait for the combining of hop 0.
 
 The time from the last vector of a hop to its retirement is the sum of estimation, matrix work and combining. At 14
-symbols with hopping and one DMRS symbol per hop, the simulation gives these cycles.
+symbols with hopping and one DMRS symbol per hop, the simulation gives these cycles for the first hop of a resource,
+which retires later than the second.
 
 .. table:: Retirement of a hop after its last vector, 14-symbol resources with hopping
 
    =====  =====  ==============================  ======  =========  ==========  ===========  =========
    Lanes  PRBs   Estimation starts               Takes   Matrix     Combining   Retirement   To spare
    =====  =====  ==============================  ======  =========  ==========  ===========  =========
-   4      15     after the last vector           2,374   3,237      4,380       9,995        85
-   4      16     after the last vector           2,530   3,443      4,668       10,645       107
-   2      15     2,159 before the last vector    3,976   3,269      4,339       9,428        652
-   2      16     2,303 before the last vector    4,240   3,475      4,623       10,038       714
+   4      15     after the last vector           1,766   3,232      4,384       9,384        696
+   4      16     after the last vector           1,881   3,438      4,688       10,009       743
+   2      15     2,158 before the last vector    1,766   3,255      6,517       9,380        700
+   2      16     2,302 before the last vector    1,881   3,461      6,965       10,005       747
    =====  =====  ==============================  ======  =========  ==========  ===========  =========
 
-Estimation takes about 48P cycles for the first pass and 12P ceil(36 / LANES) for the second, 4,240 cycles at 2
-lanes and 16 PRBs against 2,530 at 4 lanes. Started after the last vector, it would have the hop retired 12,342
-cycles after that vector at 2 lanes and 16 PRBs, and 11,588 at 15 PRBs, beyond the 672P cycles. With fewer than 4
-lanes estimation therefore starts when the hop's last DMRS symbol is in the ring, which for these resources is
-symbol 3 of 7, 3 x 48P cycles before the last vector. 3 lanes then hold 4 cycles per vector at 4 PRBs and more as
-well.
+Estimation takes about 48P cycles for the first pass and about 66P for the second, whose rate is the estimator's own
+at every lane count (section Hop schedule and throughput). With fewer than 4 lanes estimation starts when the hop's
+last DMRS symbol is in the ring, which for these resources is symbol 3 of 7, 3 x 48P cycles before the last vector.
+The weights are then ready before the combiner has finished the previous hop, and the combining column includes that
+wait. 3 lanes hold 4 cycles per vector at 4 PRBs and more as well.
 
-A hop with two DMRS symbols sends 24P residuals. At 2 lanes they take 432P cycles of the lanes against the hop's
-336P, so resources with additional DMRS do not hold 4 cycles per vector at 2 lanes (about 6.3 in simulation), and at
-4 lanes their hops of 15 and 16 PRBs exceed the ring budget (about 4.3 cycles per vector).
+A hop with two DMRS symbols sends 24P residuals, and estimation takes about 96P cycles for the first pass and 132P
+for the second, 3,705 cycles at 16 PRBs. Started after the last vector, as at 4 lanes and more, it has the hops of
+16-PRB resources retired up to 11,052 cycles after their last vector at 4 lanes (matrix 3,438, combining 3,907), 300
+beyond the 672P cycles, and those of 15-PRB resources up to 10,377 cycles after it, 297 beyond. Such resources run at
+about 4.07 and 4.05 cycles per vector at 4 and 8 lanes. At 2 lanes estimation starts at the second DMRS symbol,
+symbol 5 of 7, and the hops of 16-PRB resources are retired at most 10,299 cycles after their last vector, so these
+resources hold 4 cycles per vector at 4 PRBs and more. 1-PRB resources take about 4.14 cycles per vector at 2 lanes,
+because the matrix engine needs 348 cycles for a 1-PRB hop (section Cycle table).
 
 Reports
 ~~~~~~~

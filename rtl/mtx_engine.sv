@@ -38,6 +38,7 @@ module mtx_engine
 );
 
   localparam int ENTRIES = 36;
+  localparam int VECTORS = (2 * ((ENTRIES + LANES - 1) / LANES) + 8) / 9;
   localparam logic [2:0] KIND_L = 3'd0;
 
   function automatic int entry_index(input int row, input int column);
@@ -56,14 +57,15 @@ module mtx_engine
   state_t state;
   logic   solving;
 
-  // residual intake, one vector waiting and one in the lanes
+  // residual intake, one pass of vectors filling and one in the lanes
   logic               next_valid;
-  logic [RES_W-1:0]   next_data;
+  logic [3:0]         next_count;
+  logic [RES_W-1:0]   next_data [VECTORS];
   logic               next_bank;
   logic               next_first;
   logic               next_last;
   logic               current_valid;
-  logic [RES_W-1:0]   current_data;
+  logic [VECTORS-1:0][RES_W-1:0] current_data;
   logic               current_bank;
   logic               current_first;
   logic               current_last;
@@ -75,8 +77,8 @@ module mtx_engine
   logic               move;
   logic [LANES-1:0]   vector_done;
   logic [LANES-1:0]   vector_finished;
-  logic [3:0]         drain_pulse;
-  logic [3:0]         drain_bank;
+  logic [4:0]         drain_pulse;
+  logic [4:0]         drain_bank;
   logic               factor_pointer;
   logic               factor_bank;
   logic               release_bank;
@@ -86,6 +88,7 @@ module mtx_engine
 
   // intake state, computed ahead so that res_ready comes from a register
   logic       next_valid_next;
+  logic [3:0] next_count_next;
   logic       current_valid_next;
   logic       fill_bank_next;
   logic       hop_open_next;
@@ -98,14 +101,17 @@ module mtx_engine
 
   always_comb begin
     next_valid_next = next_valid;
+    next_count_next = next_count;
     current_valid_next = current_valid;
     fill_bank_next = fill_bank;
     hop_open_next = hop_open;
     bank_busy_next = bank_busy;
     bank_full_next = bank_full;
     factor_pointer_next = factor_pointer ^ release_bank;
+    // a pass is complete with its last vector or the hop's last
     if (intake) begin
-      next_valid_next = 1'b1;
+      next_count_next = next_count + 4'd1;
+      next_valid_next = res_last | (next_count == 4'(VECTORS - 1));
       hop_open_next = ~res_last;
       if (res_last) begin
         fill_bank_next = ~fill_bank;
@@ -113,6 +119,7 @@ module mtx_engine
     end
     else if (move) begin
       next_valid_next = 1'b0;
+      next_count_next = '0;
     end
     if (move) begin
       current_valid_next = 1'b1;
@@ -127,7 +134,7 @@ module mtx_engine
       else if (release_bank && factor_bank == 1'(b)) begin
         bank_busy_next[b] = 1'b0;
       end
-      if (drain_pulse[3] && drain_bank[3] == 1'(b)) begin
+      if (drain_pulse[4] && drain_bank[4] == 1'(b)) begin
         bank_full_next[b] = 1'b1;
       end
       else if (release_bank && factor_bank == 1'(b)) begin
@@ -139,6 +146,7 @@ module mtx_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
+      next_count <= '0;
       current_valid <= 1'b0;
       fill_bank <= 1'b0;
       hop_open <= 1'b0;
@@ -150,27 +158,37 @@ module mtx_engine
     end
     else begin
       next_valid <= next_valid_next;
+      next_count <= next_count_next;
       current_valid <= current_valid_next;
       fill_bank <= fill_bank_next;
       hop_open <= hop_open_next;
       bank_busy <= bank_busy_next;
       bank_full <= bank_full_next;
-      drain_pulse <= {drain_pulse[2:0], advance & current_last};
+      drain_pulse <= {drain_pulse[3:0], advance & current_last};
       factor_pointer <= factor_pointer_next;
       res_ready <= ~next_valid_next & (hop_open_next | ~bank_busy_next[fill_bank_next]);
     end
   end
 
+  // vectors missing from a pass that the hop's last vector ends early enter the lanes as zero
   always_ff @(posedge clk) begin
-    drain_bank <= {drain_bank[2:0], current_bank};
-    if (res_valid && res_ready) begin
-      next_data <= res_data;
+    drain_bank <= {drain_bank[3:0], current_bank};
+    for (int v = 0; v < VECTORS; v++) begin
+      if (intake && next_count == 4'(v)) begin
+        next_data[v] <= res_data;
+      end
+    end
+    if (intake && next_count == '0) begin
       next_bank <= fill_bank;
       next_first <= ~hop_open;
+    end
+    if (intake) begin
       next_last <= res_last;
     end
     if (move) begin
-      current_data <= next_data;
+      for (int v = 0; v < VECTORS; v++) begin
+        current_data[v] <= (next_count > 4'(v)) ? next_data[v] : '0;
+      end
       current_bank <= next_bank;
       current_first <= next_first;
       current_last <= next_last;
@@ -358,7 +376,7 @@ module mtx_engine
     logic signed [39:0] lane_im [SLOTS];
     logic               lane_write_valid;
 
-    mtx_lane #(.LANES(LANES), .INDEX(l)) u_lane (
+    mtx_lane #(.LANES(LANES), .INDEX(l), .VECTORS(VECTORS)) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),

@@ -1,15 +1,16 @@
 module mtx_lane #(
   parameter int LANES = 6,
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int VECTORS = (2 * ((35 + LANES) / LANES) + 8) / 9
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // residual vector
+  // residual vectors of a pass
   input  logic                vector_valid,
   input  logic                vector_advance,
-  input  logic [191:0]        vector,
+  input  logic [VECTORS*192-1:0] vector,
   input  logic                vector_bank,
   input  logic                vector_first,
   output logic                vector_finished,
@@ -41,8 +42,8 @@ module mtx_lane #(
 
   localparam int SLOTS = (35 - INDEX) / LANES + 1;
   localparam int LAST = SLOTS - 1;
+  localparam int SUM_WIDTH = 25 + $clog2(VECTORS);
 
-  localparam logic [2:0] OP_ACCUMULATE = 3'd0;
   localparam logic [2:0] OP_UPDATE = 3'd1;
   localparam logic [2:0] OP_AVERAGE = 3'd2;
   localparam logic [2:0] OP_NORMALIZE = 3'd3;
@@ -123,7 +124,7 @@ module mtx_lane #(
 
   assign issue_norm = norm_active;
   assign issue_update = ~norm_active & update_ready;
-  assign issue_accumulate = ~norm_active & ~update_ready & vector_valid & ~vector_finished;
+  assign issue_accumulate = vector_valid & ~vector_finished;
   assign vector_done = vector_finished | (issue_accumulate & (accumulate_slot == 5'(LAST)));
 
   always_ff @(posedge clk) begin
@@ -232,7 +233,6 @@ module mtx_lane #(
   logic                valid_1;
   logic                bank_1;
   logic [4:0]          slot_1;
-  logic                first_1;
   logic                diagonal_1;
   logic signed [17:0]  a_re;
   logic signed [17:0]  a_im;
@@ -245,10 +245,6 @@ module mtx_lane #(
   logic [4:0]          issue_slot;
   logic [2:0]          issue_row;
   logic [2:0]          issue_col;
-
-  function automatic logic signed [17:0] residual(input logic [191:0] word, input int index);
-    return 18'(signed'(word[index*12 +: 12]));
-  endfunction
 
   // averaging rounds as it reads; half of the dropped weight less one for negative values is added as the weight
   // less one and a carry into the lowest bit for values that are not negative
@@ -288,7 +284,7 @@ module mtx_lane #(
   assign rounding = ~norm_second & (shift_average != 4'd0);
   assign round = rounding ? round_negative : 40'd0;
 
-  assign issue_slot = issue_norm ? norm_slot : (issue_update ? update_slot : accumulate_slot);
+  assign issue_slot = issue_norm ? norm_slot : (issue_update ? update_slot : 5'd0);
   assign issue_row = POSITIONS[issue_slot*6 +: 3];
   assign issue_col = POSITIONS[issue_slot*6+3 +: 3];
 
@@ -297,51 +293,33 @@ module mtx_lane #(
       valid_1 <= 1'b0;
     end
     else begin
-      valid_1 <= issue_norm | issue_update | issue_accumulate;
+      valid_1 <= issue_norm | issue_update;
     end
   end
 
-  // operands are fetched for the waiting update and the waiting residual alike, and the issue picks one
   always_ff @(posedge clk) begin
     slot_1 <= issue_slot;
     diagonal_1 <= (issue_row == issue_col);
-    first_1 <= vector_first;
-    if (issue_norm) begin
-      op_1 <= norm_second ? OP_NORMALIZE : OP_AVERAGE;
-      bank_1 <= bank_factor;
-    end
-    else if (issue_update) begin
-      op_1 <= OP_UPDATE;
-      bank_1 <= bank_factor;
-    end
-    else begin
-      op_1 <= OP_ACCUMULATE;
-      bank_1 <= vector_bank;
-    end
+    bank_1 <= bank_factor;
+    op_1 <= issue_norm ? (norm_second ? OP_NORMALIZE : OP_AVERAGE) : OP_UPDATE;
     if (issue_update) begin
       a_re <= buffer_re[update_column[0]][update_row];
       a_im <= buffer_im[update_column[0]][update_row];
       b_re <= buffer_re[update_column[0]][update_col];
       b_im <= buffer_im[update_column[0]][update_col];
     end
-    else begin
-      a_re <= residual(vector, 2 * vector_row);
-      a_im <= residual(vector, 2 * vector_row + 1);
-      b_re <= residual(vector, 2 * vector_col);
-      b_im <= residual(vector, 2 * vector_col + 1);
-    end
     norm_re_1 <= 41'(prefix_sum(47'(read_re), 47'(round), rounding & ~read_re[39]));
     norm_im_1 <= 41'(prefix_sum(47'(read_im), 47'(round), rounding & ~read_im[39]));
   end
 
-  // product a * conj(b), negated for updates, two stages
+  // update product -a * conj(b), two stages
   logic signed [36:0]  product_re;
   logic signed [36:0]  product_im;
 
   mtx_cmul #(.A_WIDTH(18), .B_WIDTH(18), .MODE(2), .NEGATE(1'b1)) u_cmul (
     .clk        (clk),
     .mode       (2'd2),
-    .negate     (op_1 == OP_UPDATE),
+    .negate     (1'b1),
     .a_re       (a_re),
     .a_im       (a_im),
     .b_re       (b_re),
@@ -355,7 +333,6 @@ module mtx_lane #(
   logic                valid_2;
   logic                bank_2;
   logic [4:0]          slot_2;
-  logic                first_2;
   logic                diagonal_2;
   logic signed [46:0]  norm_re_2;
   logic signed [46:0]  norm_im_2;
@@ -395,7 +372,6 @@ module mtx_lane #(
     op_2 <= op_1;
     bank_2 <= bank_1;
     slot_2 <= slot_1;
-    first_2 <= first_1;
     diagonal_2 <= diagonal_1;
     if (op_1 == OP_AVERAGE) begin
       norm_re_2 <= 47'(norm_re_1 >>> shift_average);
@@ -420,7 +396,7 @@ module mtx_lane #(
   assign loaded = prefix_sum(47'(norm_re_2[22:0]), 47'(diag_load), 1'b0);
   assign diagonal = ((norm_re_2[46:23] != '0) || (loaded[24:23] != 2'b00)) ? 23'h7fffff : loaded[22:0];
 
-  assign keep_2 = ((op_2 == OP_ACCUMULATE) & ~first_2) | (op_2 == OP_UPDATE);
+  assign keep_2 = (op_2 == OP_UPDATE);
 
   always_ff @(posedge clk) begin
     bank_3 <= bank_2;
@@ -440,7 +416,7 @@ module mtx_lane #(
     load_im_3 <= narrow_im;
   end
 
-  // accumulate loop, one cycle from the bank through the adder back into the bank
+  // factor loop, one cycle from the bank through the adder back into the bank
   logic signed [39:0]  current_re;
   logic signed [39:0]  current_im;
   logic signed [39:0]  addend_re;
@@ -477,24 +453,174 @@ module mtx_lane #(
   assign next_re = 40'(prefix_sum(47'(current_re), 47'(addend_re), 1'b0));
   assign next_im = 40'(prefix_sum(47'(current_im), 47'(addend_im), 1'b0));
 
+  // accumulation path: operands of every vector of the pass for the entry of the slot
+  logic                accumulate_valid_1;
+  logic                accumulate_bank_1;
+  logic [4:0]          accumulate_slot_1;
+  logic                accumulate_first_1;
+  logic signed [11:0]  row_re [VECTORS];
+  logic signed [11:0]  row_im [VECTORS];
+  logic signed [11:0]  column_re [VECTORS];
+  logic signed [11:0]  column_im [VECTORS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_valid_1 <= 1'b0;
+    end
+    else begin
+      accumulate_valid_1 <= issue_accumulate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulate_bank_1 <= vector_bank;
+    accumulate_slot_1 <= accumulate_slot;
+    accumulate_first_1 <= vector_first;
+    for (int v = 0; v < VECTORS; v++) begin
+      row_re[v] <= vector[v*192 + 24*vector_row +: 12];
+      row_im[v] <= vector[v*192 + 24*vector_row + 12 +: 12];
+      column_re[v] <= vector[v*192 + 24*vector_col +: 12];
+      column_im[v] <= vector[v*192 + 24*vector_col + 12 +: 12];
+    end
+  end
+
+  // e_i conj(e_j) for each vector, two stages
+  logic [VECTORS-1:0][SUM_WIDTH-1:0] terms_re;
+  logic [VECTORS-1:0][SUM_WIDTH-1:0] terms_im;
+
+  for (genvar v = 0; v < VECTORS; v++) begin : g_vector
+    logic signed [24:0] term_re;
+    logic signed [24:0] term_im;
+
+    mtx_cmul #(.A_WIDTH(12), .B_WIDTH(12), .MODE(2)) u_cmul (
+      .clk        (clk),
+      .mode       (2'd2),
+      .negate     (1'b0),
+      .a_re       (row_re[v]),
+      .a_im       (row_im[v]),
+      .b_re       (column_re[v]),
+      .b_im       (column_im[v]),
+      .product_re (term_re),
+      .product_im (term_im)
+    );
+
+    assign terms_re[v] = SUM_WIDTH'(term_re);
+    assign terms_im[v] = SUM_WIDTH'(term_im);
+  end
+
+  logic                accumulate_valid_2;
+  logic                accumulate_valid_3;
+  logic                accumulate_valid_4;
+  logic                accumulate_bank_2;
+  logic                accumulate_bank_3;
+  logic                accumulate_bank_4;
+  logic [4:0]          accumulate_slot_2;
+  logic [4:0]          accumulate_slot_3;
+  logic                accumulate_first_2;
+  logic                accumulate_first_3;
+  logic [SLOTS-1:0]    accumulate_write_4 [2];
+  logic [SLOTS-1:0]    accumulate_read_4 [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_valid_2 <= 1'b0;
+      accumulate_valid_3 <= 1'b0;
+      accumulate_valid_4 <= 1'b0;
+    end
+    else begin
+      accumulate_valid_2 <= accumulate_valid_1;
+      accumulate_valid_3 <= accumulate_valid_2;
+      accumulate_valid_4 <= accumulate_valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulate_bank_2 <= accumulate_bank_1;
+    accumulate_bank_3 <= accumulate_bank_2;
+    accumulate_bank_4 <= accumulate_bank_3;
+    accumulate_slot_2 <= accumulate_slot_1;
+    accumulate_slot_3 <= accumulate_slot_2;
+    accumulate_first_2 <= accumulate_first_1;
+    accumulate_first_3 <= accumulate_first_2;
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        accumulate_write_4[b][t] <= (accumulate_bank_3 == 1'(b)) & (accumulate_slot_3 == 5'(t));
+        accumulate_read_4[b][t] <= ~accumulate_first_3 & (accumulate_bank_3 == 1'(b)) & (accumulate_slot_3 == 5'(t));
+      end
+    end
+  end
+
+  // sum of the products of the pass, carry-save rows into one prefix adder
+  function automatic logic [SUM_WIDTH-1:0] pass_sum(input logic [VECTORS-1:0][SUM_WIDTH-1:0] terms);
+    logic [SUM_WIDTH-1:0] sum_row;
+    logic [SUM_WIDTH-1:0] carry_row;
+    logic [SUM_WIDTH-1:0] row;
+    sum_row = terms[0];
+    carry_row = '0;
+    for (int v = 1; v < VECTORS; v++) begin
+      if (v == 1) begin
+        carry_row = terms[v];
+      end
+      else begin
+        row = sum_row ^ carry_row ^ terms[v];
+        carry_row = ((sum_row & carry_row) | (sum_row & terms[v]) | (carry_row & terms[v])) << 1;
+        sum_row = row;
+      end
+    end
+    return SUM_WIDTH'(prefix_sum(47'(sum_row), 47'(carry_row), 1'b0));
+  endfunction
+
+  logic signed [SUM_WIDTH-1:0] pass_re;
+  logic signed [SUM_WIDTH-1:0] pass_im;
+
+  always_ff @(posedge clk) begin
+    pass_re <= pass_sum(terms_re);
+    pass_im <= pass_sum(terms_im);
+  end
+
+  // accumulate loop, one cycle from the filling bank through the adder back into it
+  logic signed [39:0]  accumulated_re;
+  logic signed [39:0]  accumulated_im;
+  logic signed [39:0]  accumulate_next_re;
+  logic signed [39:0]  accumulate_next_im;
+
+  always_comb begin
+    accumulated_re = '0;
+    accumulated_im = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < SLOTS; t++) begin
+        accumulated_re |= bank_re[b][t] & {40{accumulate_read_4[b][t]}};
+        accumulated_im |= bank_im[b][t] & {40{accumulate_read_4[b][t]}};
+      end
+    end
+  end
+
+  assign accumulate_next_re = 40'(prefix_sum(47'(accumulated_re), 47'(pass_re), 1'b0));
+  assign accumulate_next_im = 40'(prefix_sum(47'(accumulated_im), 47'(pass_im), 1'b0));
+
   // one clock gate per bank
   logic [1:0] bank_clock;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      ((valid_3 & (bank_3 == 1'(b))) | ~rst_n),
+      .enable      ((valid_3 & (bank_3 == 1'(b))) | (accumulate_valid_4 & (accumulate_bank_4 == 1'(b))) | ~rst_n),
       .scan_enable (scan_en),
       .gated_clk   (bank_clock[b])
     );
 
-    // held in registers of their own, since an array written under two clocks reads back as a memory
+    // held in registers of their own, since an array written under two clocks reads back as a memory; the
+    // two paths never write the same bank in one cycle
     logic [SLOTS-1:0][39:0] stored_re;
     logic [SLOTS-1:0][39:0] stored_im;
 
     always_ff @(posedge bank_clock[b]) begin
       for (int t = 0; t < SLOTS; t++) begin
-        if (valid_3 && write_3[b][t]) begin
+        if (accumulate_valid_4 && accumulate_write_4[b][t]) begin
+          stored_re[t] <= accumulate_next_re;
+          stored_im[t] <= accumulate_next_im;
+        end
+        else if (valid_3 && write_3[b][t]) begin
           stored_re[t] <= next_re;
           stored_im[t] <= next_im;
         end
