@@ -54,9 +54,9 @@ follows on ``m_rpt_``.
    =========================  ==============================  ===============================================
 
 The matrix engine has ``MATRIX_LANES`` complex MAC lanes, a top-level parameter with the range 2 to 8. It is set to
-4, the smallest count that holds 4 cycles per vector: at 4 lanes the bench gives 4.00 cycles per vector on the
-workload, 3.99 at 4 PRBs and 3.98 at 16 PRBs, and at 2 lanes a 1-PRB hop takes 348 of its 336 cycles (4.14 cycles
-per vector on the workload). Hops of 4 PRBs and more with one DMRS symbol hold 4 cycles per vector at 2 lanes too.
+4, the smallest count that holds 4 cycles per vector: at 4 lanes every throughput run of the bench gives at most
+4.00 cycles per vector, with one DMRS symbol per hop and with two, and at 2 lanes a 1-PRB hop takes 348 of its 336
+cycles (4.14 cycles per vector on the workload). Hops of 4 PRBs and more hold 4 cycles per vector at 2 lanes too.
 
 Size
 ~~~~
@@ -279,15 +279,16 @@ Hops of 15 and 16 PRBs are bound by the ring rather than by the rate of a stage.
 ingest until its combining is done, and the ring has room for only three such hops, so each must be retired within
 672P cycles of its last vector, the time the next two hops take to arrive (section Ring space). The lanes take a
 residual vector in at most 4.5 cycles at every lane count, so the estimator's second pass runs at its own rate of
-about 5.5 cycles per residual vector. With fewer than 4 lanes a hop is estimated as soon as its last DMRS symbol is
-in the ring, while the rest of the hop still arrives, and not after its last vector.
+about 5.5 cycles per residual vector. To shorten the chain of estimation, matrix work and combining that has to fit
+in that time, a hop is estimated as soon as its last DMRS symbol is in the ring, while the rest of the hop still
+arrives, and not after its last vector.
 
 Throughput is measured at the outputs in steady state, because the ring buffers about 20 1-PRB hops before the input
 stalls and a short run would hide a slow engine. The workload figure ``cycles_per_vector`` is the number of cycles from
 the first report beat of the fifth resource to the first report beat of the last, divided by the RE vectors of the
 resources in between, on at least 32 back-to-back 1-PRB, 14-symbol format 3 resources with hopping and the outputs
 always ready. Its goal is at most 4.0. At 4 lanes and more, resources of that shape are processed at 4 cycles per
-vector at every PRB count.
+vector at every PRB count, with one DMRS symbol per hop and with two.
 
 Port budgets
 ------------
@@ -1643,35 +1644,42 @@ PRBs, 10,752 at 16). Hop k must be retired within that time, or the input stalls
 k + 4 waits for hop k, which leaves 1,008P cycles. Were the whole resource reserved at the lookup, the next resource
 would wait for the combining of hop 0.
 
-The time from the last vector of a hop to its retirement is the sum of estimation, matrix work and combining. At 14
-symbols with hopping and one DMRS symbol per hop, the simulation gives these cycles for the first hop of a resource,
-which retires later than the second.
+The time from the last vector of a hop to its retirement is the sum of estimation, matrix work and combining, less
+the time by which estimation starts ahead of the last vector. At 14 symbols with hopping the simulation gives these
+cycles for the first hop of a resource, which retires no earlier than the second. Matrix work counts from the
+estimator's ``done`` and combining from the matrix engine's, each with the wait for its command.
 
 .. table:: Retirement of a hop after its last vector, 14-symbol resources with hopping
 
-   =====  =====  ==============================  ======  =========  ==========  ===========  =========
-   Lanes  PRBs   Estimation starts               Takes   Matrix     Combining   Retirement   To spare
-   =====  =====  ==============================  ======  =========  ==========  ===========  =========
-   4      15     after the last vector           1,766   3,232      4,384       9,384        696
-   4      16     after the last vector           1,881   3,438      4,688       10,009       743
-   2      15     2,158 before the last vector    1,766   3,255      6,517       9,380        700
-   2      16     2,302 before the last vector    1,881   3,461      6,965       10,005       747
-   =====  =====  ==============================  ======  =========  ==========  ===========  =========
+   =====  =====  =====  ========================  ======  ======  =========  ==========  ========
+   Lanes  PRBs   DMRS   Estimation starts before  Takes   Matrix  Combining  Retirement  To spare
+   =====  =====  =====  ========================  ======  ======  =========  ==========  ========
+   4      15     1      2,158                     1,766   3,232   6,540      9,381       699
+   4      16     1      2,302                     1,881   3,438   6,988      10,006      746
+   4      15     2      718                       3,476   3,232   3,658      9,649       431
+   4      16     2      766                       3,705   3,439   3,897      10,276      476
+   2      15     1      2,158                     1,766   3,255   6,517      9,381       699
+   2      16     1      2,302                     1,881   3,461   6,965      10,006      746
+   2      15     2      718                       3,476   3,255   3,659      9,673       407
+   2      16     2      766                       3,705   3,461   3,899      10,300      452
+   =====  =====  =====  ========================  ======  ======  =========  ==========  ========
 
-Estimation takes about 48P cycles for the first pass and about 66P for the second, whose rate is the estimator's own
-at every lane count (section Hop schedule and throughput). With fewer than 4 lanes estimation starts when the hop's
-last DMRS symbol is in the ring, which for these resources is symbol 3 of 7, 3 x 48P cycles before the last vector.
-The weights are then ready before the combiner has finished the previous hop, and the combining column includes that
-wait. 3 lanes hold 4 cycles per vector at 4 PRBs and more as well.
+The DMRS column gives the DMRS symbols per hop and the fourth column the cycles by which estimation starts ahead of
+the hop's last vector. Estimation starts when the hop's last DMRS symbol is in the ring. With one DMRS symbol per hop
+that is symbol 3 of 7, 3 x 48P cycles before the last vector, and estimation takes about 48P cycles for the first
+pass and 66P for the second, whose rate is the estimator's own at every lane count (section Hop schedule and
+throughput). The weights of the first hop are then ready long before its resource ends, and its combining waits for
+that end (section Hop dispatch). The first hop is therefore retired once the 336P cycles of the second hop have
+arrived and its own six data symbols are combined, at 2 lanes as at 4, and the combining column includes that wait.
+3 lanes hold 4 cycles per vector at 4 PRBs and more as well.
 
 A hop with two DMRS symbols sends 24P residuals, and estimation takes about 96P cycles for the first pass and 132P
-for the second, 3,705 cycles at 16 PRBs. Started after the last vector, as at 4 lanes and more, it has the hops of
-16-PRB resources retired up to 11,052 cycles after their last vector at 4 lanes (matrix 3,438, combining 3,907), 300
-beyond the 672P cycles, and those of 15-PRB resources up to 10,377 cycles after it, 297 beyond. Such resources run at
-about 4.07 and 4.05 cycles per vector at 4 and 8 lanes. At 2 lanes estimation starts at the second DMRS symbol,
-symbol 5 of 7, and the hops of 16-PRB resources are retired at most 10,299 cycles after their last vector, so these
-resources hold 4 cycles per vector at 4 PRBs and more. 1-PRB resources take about 4.14 cycles per vector at 2 lanes,
-because the matrix engine needs 348 cycles for a 1-PRB hop (section Cycle table).
+for the second, 3,705 cycles at 16 PRBs. It starts at the second DMRS symbol, symbol 5 of 7, 48P cycles before the
+last vector. The hops of 16-PRB resources are then retired at most 10,300 cycles after their last vector and those
+of 15-PRB resources at most 9,673 (both at 2 lanes), 452 and 407 cycles within the 672P cycles, so these resources
+hold 4 cycles per vector at every PRB count at 4 lanes and more, and at 4 PRBs and more at 2 lanes. 1-PRB resources
+take about 4.14 cycles per vector at 2 lanes, with one DMRS symbol per hop as with two, because the matrix engine
+needs 348 cycles for a 1-PRB hop (section Cycle table).
 
 Reports
 ~~~~~~~
@@ -1732,8 +1740,8 @@ computed as they arrive, and the address parity from the address register, which
 its first beat on. The first three beats are held in the assembly registers and the last beat, its parity
 and the address parity in a register of their own, and ``ring_wr_data`` is read from these, so no beat is stored
 while a write waits for ``wr_ready``. ``hop_done`` pulses in the cycle after the ring accepts the last vector of a
-hop, and ``symbol_done`` in the cycle after it accepts the last vector of a symbol. Both come with the job's slot and the hop index, and ``symbol_done`` also with the symbol's offset in its hop
-(0 to 6).
+hop, and ``symbol_done`` in the cycle after it accepts the last vector of a symbol. Both come with the job's slot
+and the hop index, and ``symbol_done`` also with the symbol's offset in its hop (0 to 6).
 
 TLAST before the last expected beat sends ``res_done`` with ``tlast_early`` at once, and the incomplete vector is
 not written. When the last expected beat comes without TLAST, the following beats are dropped up to TLAST without a
