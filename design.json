@@ -97,6 +97,7 @@
       "+test=axil",
       "+test=edge",
       "+test=weak",
+      "+test=strong",
       "+test=papr"
     ]
   },

@@ -2324,6 +2324,14 @@ Each run is one entry of plusargs, and ``+period_ns`` is added last.
                               18 and 20 dB above the noise, whose channel per branch is drawn for each hop. No job
                               may report ``pivot_clamped``, and the EVM of every job's symbols against the QPSK
                               sent, after a least-squares complex gain, must be below -10 dB
+   ``+test=strong``           eight format 3 jobs of 14 symbols with an additional DMRS at ``DIAG_LOAD`` 4, built
+                              as the interferer jobs of ``+test=edge``. Five have a channel of 3,000 LSB per
+                              component, noise of 8 to 20 LSB and an interferer 50 to 52 dB above the noise
+                              (P = 6 without hopping first, then 4, 16, 10 and 8), and three a weak channel of
+                              300 LSB, noise of 8 to 20 LSB and an interferer 40 to 44 dB above the noise (P = 4,
+                              6 and 12). Four of the jobs hop. Every symbol and report against the model, no job
+                              may report ``pivot_clamped``, and the EVM must be below -20 dB with the strong
+                              interferer and below -15 dB with the weak channel. Prints every job's EVM and SINR
    ``+test=papr``             the low-PAPR rows u = 0 to 2 of both lengths read from ``tests/cases`` and written
                               over AXI4-Lite as software packs them, every table word read back, and the six
                               known-answer jobs, each with the model's DMRS within 3 LSB of the case file and

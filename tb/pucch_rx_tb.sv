@@ -1073,6 +1073,46 @@ module pucch_rx_tb;
     end
   endtask
 
+  // Interference rejection at a light load: five jobs with a strong interferer over little noise, where g is
+  // large, and three with a weak wanted signal under a weaker interferer. No job may be clamped, and each job's
+  // symbols must come out below its EVM limit against the QPSK sent.
+  task automatic test_strong();
+    int prb_counts [8] = '{6, 4, 16, 10, 8, 4, 6, 12};
+    bit hopping [8] = '{0, 1, 0, 1, 1, 0, 1, 0};
+    real channel [8] = '{3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 300.0, 300.0, 300.0};
+    real noise [8] = '{20.0, 8.0, 12.0, 16.0, 20.0, 8.0, 20.0, 12.0};
+    real interferer_db [8] = '{50.0, 52.0, 51.0, 50.0, 52.0, 40.0, 44.0, 42.0};
+    real evm_limit [8] = '{-20.0, -20.0, -20.0, -20.0, -20.0, -15.0, -15.0, -15.0};
+    bench_job jobs [$];
+    bench_job job;
+    desc_t desc;
+    draw_t fields;
+    real evm;
+    set_diag_load(24'd4);
+    foreach (prb_counts[i]) begin
+      fields = draw(prb_counts[i], 0);
+      desc = make_desc(take_tag(), 1'b0, prb_counts[i], fields.start0, fields.start1, 0, 14, hopping[i], 1'b1,
+                       fields.identity, fields.slot, fields.mode, 1'b0, 0);
+      job = new(job_number, desc);
+      job_number++;
+      job.fill_interferer(dmrs_table, phase_table, channel[i], noise[i] * 10.0 ** (interferer_db[i] / 20.0),
+                          noise[i]);
+      all_jobs.push_back(job);
+      jobs.push_back(job);
+      queue_job(job);
+    end
+    wait_idle();
+    foreach (jobs[i]) begin
+      evm = jobs[i].evm_db();
+      note($sformatf("%s channel %0.0f, noise %0.0f, interferer %0.0f dB above the noise: pivot_clamped %0d, sinr %0d and %0d, EVM %0.1f dB",
+                     job_name(jobs[i]), channel[i], noise[i], interferer_db[i], jobs[i].reported0[13],
+                     jobs[i].reported1[15:0], jobs[i].reported1[31:16], evm));
+      if (jobs[i].reported0[13] !== 1'b0) fail($sformatf("%s reported pivot_clamped", job_name(jobs[i])));
+      if (!(evm < evm_limit[i]))
+        fail($sformatf("%s has an EVM of %0.1f dB, above %0.0f dB", job_name(jobs[i]), evm, evm_limit[i]));
+    end
+  endtask
+
   // An estimate whose largest component is 1, which takes the largest normalization shift, 14.
   task automatic test_weak();
     queue_job(shaped_job(plain_desc(1, 14), '{1, 0, 0, 0, 0, 0, 0, 0}, '{default: 0}));
@@ -1939,6 +1979,7 @@ module pucch_rx_tb;
       end
       "interferer": test_interferer();
       "weak": test_weak();
+      "strong": test_strong();
       "papr": test_papr();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
