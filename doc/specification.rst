@@ -241,10 +241,11 @@ The ring holds 4,096 vectors, which is three hops of the largest resource (16 PR
 Arithmetic
 ----------
 
-REs and output symbols are 16-bit I/Q, residuals 12-bit, the covariance 24-bit, the Cholesky factor 18-bit and the
-weights 16-bit. Every narrowing rounds to nearest with ties away from zero and saturates to the target width. In the
-formulas below, round(v / 2^s) is that rounding and sat_w(v) that saturation to w signed bits. Products and sums
-are exact until they are narrowed. Every result is bit-exact to the reference model.
+REs and output symbols are 16-bit I/Q, residuals 12-bit, the covariance 24-bit, the Cholesky factor 18-bit, the
+values of the triangular solves 40-bit and the weights 16-bit. Every narrowing rounds to nearest with ties away from
+zero and saturates to the target width. In the formulas below, round(v / 2^s) is that rounding and sat_w(v) that
+saturation to w signed bits. Products and sums are exact until they are narrowed. Every result is bit-exact to the
+reference model.
 
 Hop schedule and throughput
 ---------------------------
@@ -873,20 +874,20 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
      - h * 2^a, a = max(0, 14 - floor(log2 of the largest component magnitude)). A PRB whose h is zero gets zero
        weights, exponent 0 and SINR 0
    * - z_i
-     - 24-bit signed, 2^-16
-     - t_i = h'_i * 2^18 - sum over j < i of L_ij z_j (2^-33, exact), z_i = sat24(rnd(sat25(rnd(t_i, 17 - e_i)) * Y_i, 17))
+     - 40-bit signed, 2^-16
+     - t_i = h'_i * 2^18 - sum over j < i of L_ij z_j (2^-33, exact), z_i = sat40(rnd(sat41(rnd(t_i, 17 - e_i)) * Y_i, 17))
    * - g
-     - 51-bit unsigned, 2^-32
+     - 83-bit unsigned, 2^-32
      - sum of zr_i^2 + zi_i^2, exact
    * - 1 / g
      - Yq (17 bits), h_g
      - rsqrt(max(g, 2^26)) = Yg * 2^-h_g, Yq = rnd(Yg * Yg, 17), so 1 / g = Yq * 2^(15 - 2 h_g) in real terms
    * - u_i = z_i / g
-     - 24-bit signed, 2^-19
-     - sat24(rnd(sat25(rnd(z_i * 2^24, 2 h_g - 11)) * Yq, 17))
+     - 40-bit signed, 2^-19
+     - sat40(rnd(sat41(rnd(z_i * 2^9, 2 h_g - 26)) * Yq, 17))
    * - w_i
-     - 24-bit signed, 2^-16
-     - t_i = u_i * 2^14 - sum over j > i of conj(L_ji) w_j (exact), w_i = sat24(rnd(sat25(rnd(t_i, 17 - e_i)) * Y_i, 17))
+     - 40-bit signed, 2^-16
+     - t_i = u_i * 2^14 - sum over j > i of conj(L_ji) w_j (exact), w_i = sat40(rnd(sat41(rnd(t_i, 17 - e_i)) * Y_i, 17))
    * - block exponent E
      - 6 bits
      - b = floor(log2 of the largest magnitude of a w component) + 1, s = b - 15, E = 16 - a - s. When E < 0 (or all w are zero)
@@ -899,9 +900,9 @@ for a right shift by s and satN for saturation to N bits. Integers are given wit
      - sat16u(rnd(g, 25 + 2a - n))
 
 The widths rest on the bounds below, given in the integer units of the table, with D the diagonal load and R'max
-the largest loaded diagonal of R'. The inner narrowing of ``mtx_scale`` is 25 bits for every quantity. Y_k lies
-between 2^16 and 2^17, so the inner value of L_ik, z_i and w_i, which is the result times 2^17 / Y_k, is at most
-twice the result and saturates only where the result saturates too.
+the largest loaded diagonal of R'. The inner narrowing of ``mtx_scale`` is 25 bits for a factor entry and 41 bits
+for the values of the solve. Y_k lies between 2^16 and 2^17, so the inner value of L_ik, z_i and w_i, which is the
+result times 2^17 / Y_k, is at most twice the result and saturates only where the result saturates too.
 
 .. list-table::
    :header-rows: 1
@@ -926,26 +927,33 @@ twice the result and saturates only where the result saturates too.
      - below 2^17
      - abs(L_ik) <= sqrt(A_ii), which is below 1 in real terms
    * - z_i
-     - at most sqrt(g)
+     - at most sqrt(g), below 2^30 for D >= 1
      - g = h'^H A^-1 h' with abs(h')^2 < 16 and the smallest eigenvalue of A at least D / (2 R'max) in real terms,
-       so g < 32 R'max / D. z stays within 24 bits when D >= R'max / 2^9. With a lighter load a strong interferer
-       over little noise can take g to 2^46, where z saturates
+       so g < 32 R'max / D, which is below 2^28 in real terms for D >= 1 because R'max < 2^23. z is then below
+       2^14 in real terms, and the 40 bits leave a factor of 2^9 above that for the rounding of the factor. With
+       ``DIAG_LOAD`` 0 no width bounds z, because R' can be singular or nearly so
    * - t_i of the forward and backward solves
-     - below 2^45
-     - a right-hand side below 2^37 and at most 7 complex products of 18-bit and 24-bit values, each part below
-       2^41, in a 48-bit accumulator
+     - below 2^60
+     - a right-hand side below 2^54 and at most 7 complex products of 18-bit and 40-bit values, each part at most
+       2^57, in a 62-bit accumulator
    * - g
-     - below 2^50
-     - 16 squares of 24-bit values, 51 bits unsigned
+     - below 2^60 for D >= 1, at most 2^82
+     - 16 squares of 40-bit values, exact in 83 bits unsigned, and below 2^28 in real terms as for z
    * - inner value of u_i
      - below 2^23
-     - z_i * 2^(35 - 2 h_g) with abs(z_i) <= sqrt(max(g, 2^26)) < 2^(h_g + 1) and h_g >= 13
+     - z_i * 2^(35 - 2 h_g) with abs(z_i) <= sqrt(max(g, 2^26)) < 2^(h_g + 1) and h_g >= 13. The shift
+       2 h_g - 26 lies between 0 and 56, since h_g is at most 41, and fits the 6-bit shift of ``mtx_scale``
    * - u_i
      - about 2^22 at most
      - z_i * 2^35 / max(g, 2^26) with abs(z_i) <= sqrt(g)
    * - w_i
-     - 8 sqrt(R'max / D) in real terms
-     - w^H A w = 1 / g, g >= abs(h')^2 / 8 and abs(h') >= 0.5, so w stays within 24 bits when D >= R'max / 2^8
+     - 8 sqrt(R'max / D) in real terms, below 2^15 for D >= 1
+     - w^H A w = 1 / g, g >= abs(h')^2 / 8 and abs(h') >= 0.5. The 40 bits leave a factor of 2^8 above 2^15 for
+       the rounding of the factor
+   * - s + 14 of the weight conversion
+     - 0 to 30
+     - b lies between 1 and 40 for 40-bit w, so s >= -14. E >= 0 means s <= 16 - a, and the clipped case sets
+       s = 16 - a
 
 The solution of the two substitutions is w = A^-1 h' / (h'^H A^-1 h'). Dividing z by g before the backward
 substitution gives the same w as dividing afterwards and keeps w near the magnitude of 1 / abs(h'). With the exponent
@@ -958,12 +966,13 @@ averaged covariance.
 Reciprocal square root
 ^^^^^^^^^^^^^^^^^^^^^^
 
-For a positive integer x, p = floor(log2 x) and h = floor(p / 2). The truncated mantissa m_t = floor(x * 2^(22 - 2h))
-lies in [2^22, 2^24) and selects the seed, index = 128 + m_t[22:16] when m_t[23] is set and m_t[21:15] otherwise.
-The rounded mantissa m = min(rnd(x * 2^(22 - 2h)), 2^24 - 1) enters the Newton step. Seed entry k holds
-Y0 = round(2^20 / sqrt(N)) with N = 257 + 2k for k < 128 and N = 514 + 4(k - 128) otherwise (N / 256 is the interval
-midpoint), and C = rnd(Y0^3, 30). The table is built at elaboration by a constant function with integer arithmetic,
-searching the largest Y0 with (2 Y0 - 1)^2 N <= 2^42. One Newton step, y1 = 1.5 y0 - 0.5 m y0^3, is evaluated as
+The input x is a pivot d_k or g, a positive integer below 2^83. With p = floor(log2 x) and h = floor(p / 2), which
+is at most 41, the truncated mantissa m_t = floor(x * 2^(22 - 2h)) lies in [2^22, 2^24) and selects the seed,
+index = 128 + m_t[22:16] when m_t[23] is set and m_t[21:15] otherwise. The rounded mantissa
+m = min(rnd(x * 2^(22 - 2h)), 2^24 - 1) enters the Newton step. Seed entry k holds Y0 = round(2^20 / sqrt(N)) with
+N = 257 + 2k for k < 128 and N = 514 + 4(k - 128) otherwise (N / 256 is the interval midpoint), and
+C = rnd(Y0^3, 30). The table is built at elaboration by a constant function with integer arithmetic, searching the
+largest Y0 with (2 Y0 - 1)^2 N <= 2^42. One Newton step, y1 = 1.5 y0 - 0.5 m y0^3, is evaluated as
 Y = min(rnd(3 Y0 * 2^24 - m C, 24), 2^17 - 1), so 1 / sqrt(x) = Y * 2^(-17 - h). The relative error is below
 1.6e-5.
 

@@ -52,23 +52,28 @@ package mtx_model_pkg;
     cube = round_shift(seed * seed * seed, 30);
   endfunction
 
-  // x > 0; 1/sqrt(x) = (result / 2^17) * 2^-half_exponent
-  function automatic void rsqrt_eval(input longint x, output longint result, output int half_exponent);
+  // x > 0 and below 2^83; 1/sqrt(x) = (result / 2^17) * 2^-half_exponent
+  function automatic void rsqrt_eval(input logic [82:0] x, output longint result, output int half_exponent);
     int position;
+    int drop;
     longint truncated;
     longint mantissa;
     int index;
     longint seed;
     longint cube;
     longint newton;
-    position = floor_log2(x);
+    position = -1;
+    for (int b = 0; b < 83; b++) begin
+      if (x[b]) position = b;
+    end
     half_exponent = position / 2;
-    if (2 * half_exponent >= 22) begin
-      truncated = x >>> (2 * half_exponent - 22);
-      mantissa = round_shift(x, 2 * half_exponent - 22);
+    drop = 2 * half_exponent - 22;
+    if (drop > 0) begin
+      truncated = longint'(x >> drop);
+      mantissa = longint'((84'(x) + (84'd1 << (drop - 1))) >> drop);
     end
     else begin
-      truncated = x <<< (22 - 2 * half_exponent);
+      truncated = longint'(x) <<< (-drop);
       mantissa = truncated;
     end
     mantissa = unsigned_saturate(mantissa, 24);
@@ -79,10 +84,11 @@ package mtx_model_pkg;
     result = unsigned_saturate(round_shift(newton, 24), 17);
   endfunction
 
+  // inner narrowing to 25 bits for a factor entry and to 41 bits for the solve's values
   function automatic longint scale(input longint value, input int pre_shift, input longint mantissa,
-                                   input int post_shift, input int width);
+                                   input int post_shift, input int inner, input int width);
     longint narrowed;
-    narrowed = saturate(round_shift(value, pre_shift), 25);
+    narrowed = saturate(round_shift(value, pre_shift), inner);
     return saturate(round_shift(narrowed * mantissa, post_shift), width);
   endfunction
 
@@ -158,8 +164,8 @@ package mtx_model_pkg;
       exponent[k] = 17 - half_exponent;
       for (int r = k + 1; r < 8; r++) begin
         n = entry_index(r, k);
-        factor_re[n] = scale(acc_re[n] <<< 8, 19 - exponent[k], y, 23, 18);
-        factor_im[n] = scale(acc_im[n] <<< 8, 19 - exponent[k], y, 23, 18);
+        factor_re[n] = scale(acc_re[n] <<< 8, 19 - exponent[k], y, 23, 25, 18);
+        factor_im[n] = scale(acc_im[n] <<< 8, 19 - exponent[k], y, 23, 25, 18);
       end
       for (int c = k + 1; c < 8; c++) begin
         for (int r = c; r < 8; r++) begin
@@ -211,7 +217,8 @@ package mtx_model_pkg;
       longint magnitude_or;
       longint tr;
       longint ti;
-      longint g;
+      logic [82:0] g;
+      logic signed [127:0] square;
       longint yg;
       longint yq;
       int hg;
@@ -220,6 +227,8 @@ package mtx_model_pkg;
       int length;
       int block_exponent;
       int natural;
+      int sinr_shift;
+      logic [83:0] sinr_wide;
       longint prb_sinr;
 
       magnitude_or = 0;
@@ -247,18 +256,21 @@ package mtx_model_pkg;
             tr -= factor_re[n] * zr[c] - factor_im[n] * zi[c];
             ti -= factor_re[n] * zi[c] + factor_im[n] * zr[c];
           end
-          zr[r] = scale(tr, 17 - exponent[r], inverse[r], 17, 24);
-          zi[r] = scale(ti, 17 - exponent[r], inverse[r], 17, 24);
-          g += zr[r] * zr[r] + zi[r] * zi[r];
+          zr[r] = scale(tr, 17 - exponent[r], inverse[r], 17, 41, 40);
+          zi[r] = scale(ti, 17 - exponent[r], inverse[r], 17, 41, 40);
+          square = 128'(zr[r]) * 128'(zr[r]) + 128'(zi[r]) * 128'(zi[r]);
+          g += 83'(square);
         end
 
         // reciprocal of g
-        prb_sinr = unsigned_saturate(round_shift(g, 25 + 2 * shift - normalize), 16);
-        rsqrt_eval((g < (64'sd1 <<< 26)) ? (64'sd1 <<< 26) : g, yg, hg);
-        yq = scale(yg, 0, yg, 17, 24);
+        sinr_shift = 25 + 2 * shift - normalize;
+        sinr_wide = (84'(g) + (84'd1 << (sinr_shift - 1))) >> sinr_shift;
+        prb_sinr = (sinr_wide > 84'hffff) ? 65535 : longint'(sinr_wide);
+        rsqrt_eval((g < (83'd1 << 26)) ? (83'd1 << 26) : g, yg, hg);
+        yq = scale(yg, 0, yg, 17, 41, 40);
         for (int r = 0; r < 8; r++) begin
-          zr[r] = scale(zr[r] <<< 24, 2 * hg - 11, yq, 17, 24);
-          zi[r] = scale(zi[r] <<< 24, 2 * hg - 11, yq, 17, 24);
+          zr[r] = scale(zr[r] <<< 9, 2 * hg - 26, yq, 17, 41, 40);
+          zi[r] = scale(zi[r] <<< 9, 2 * hg - 26, yq, 17, 41, 40);
         end
 
         // back substitution
@@ -270,8 +282,8 @@ package mtx_model_pkg;
             tr -= factor_re[n] * wr[c] + factor_im[n] * wi[c];
             ti -= factor_re[n] * wi[c] - factor_im[n] * wr[c];
           end
-          wr[r] = scale(tr, 17 - exponent[r], inverse[r], 17, 24);
-          wi[r] = scale(ti, 17 - exponent[r], inverse[r], 17, 24);
+          wr[r] = scale(tr, 17 - exponent[r], inverse[r], 17, 41, 40);
+          wi[r] = scale(ti, 17 - exponent[r], inverse[r], 17, 41, 40);
         end
 
         // block floating point

@@ -418,14 +418,14 @@ module mtx_engine
   logic        scale_issue;
 
   logic        rsqrt_valid;
-  logic [50:0] rsqrt_value;
+  logic [82:0] rsqrt_value;
   logic        rsqrt_exponent_valid;
-  logic [4:0]  rsqrt_exponent;
+  logic [5:0]  rsqrt_exponent;
   logic        rsqrt_out_valid;
-  logic [4:0]  rsqrt_out_exponent;
+  logic [5:0]  rsqrt_out_exponent;
   logic [16:0] rsqrt_out_root;
   logic        solve_rsqrt_valid;
-  logic [50:0] solve_rsqrt_value;
+  logic [82:0] solve_rsqrt_value;
 
   assign pivot_value = entry_re[entry_index(int'(pivot_column[2:0]), int'(pivot_column[2:0]))];
   assign pivot_issue = (state == FACTOR) & ~pivot_column[3]
@@ -448,7 +448,7 @@ module mtx_engine
 
   assign rsqrt_valid = pivot_issue | solve_rsqrt_valid;
   assign rsqrt_value = solving ? solve_rsqrt_value
-                     : ((pivot_value[39] || pivot_value == 40'd0) ? 51'd1 : 51'(pivot_value));
+                     : ((pivot_value[39] || pivot_value == 40'd0) ? 83'd1 : 83'(pivot_value));
 
   rsqrt u_rsqrt (
     .clk            (clk),
@@ -467,20 +467,20 @@ module mtx_engine
 
   // column scaling
   logic               scale_valid;
-  logic signed [47:0] scale_re;
-  logic signed [47:0] scale_im;
+  logic signed [61:0] scale_re;
+  logic signed [61:0] scale_im;
   logic [5:0]         scale_shift;
   logic [8:0]         scale_tag;
   logic [8:0]         mantissa_tag;
   logic [16:0]        mantissa;
   logic [16:0]        solve_mantissa;
   logic               scale_out_valid;
-  logic signed [23:0] scale_out_re;
-  logic signed [23:0] scale_out_im;
+  logic signed [39:0] scale_out_re;
+  logic signed [39:0] scale_out_im;
   logic [8:0]         scale_out_tag;
   logic               solve_scale_valid;
-  logic signed [47:0] solve_scale_re;
-  logic signed [47:0] solve_scale_im;
+  logic signed [61:0] solve_scale_re;
+  logic signed [61:0] solve_scale_im;
   logic [5:0]         solve_scale_shift;
   logic [8:0]         solve_scale_tag;
   logic               buffer_free;
@@ -548,8 +548,8 @@ module mtx_engine
   end
 
   assign scale_valid = scale_issue | solve_scale_valid;
-  assign scale_re = solving ? solve_scale_re : (scale_entry_re <<< 8);
-  assign scale_im = solving ? solve_scale_im : (scale_entry_im <<< 8);
+  assign scale_re = solving ? solve_scale_re : (62'(scale_entry_re) <<< 8);
+  assign scale_im = solving ? solve_scale_im : (62'(scale_entry_im) <<< 8);
   assign scale_shift = solving ? solve_scale_shift : 6'(5'd2 + (5'd17 - exponent[scale_column]));
   assign scale_tag = solving ? solve_scale_tag : {KIND_L, scale_row, scale_column};
   // a factor entry takes the root in the cycle it is written, so only its select is registered
@@ -599,7 +599,7 @@ module mtx_engine
         factor_im[entry_index(int'(scale_out_tag[5:3]), int'(scale_out_tag[2:0]))] <= scale_out_im[17:0];
       end
       if (rsqrt_exponent_valid) begin
-        exponent[root_column] <= 5'd17 - rsqrt_exponent;
+        exponent[root_column] <= 5'(6'd17 - rsqrt_exponent);
       end
       if (rsqrt_out_valid) begin
         inverse[root_column] <= rsqrt_out_root;

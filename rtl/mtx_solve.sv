@@ -26,22 +26,22 @@ module mtx_solve (
 
   // scaling unit
   output logic                scale_valid,
-  output logic signed [47:0]  scale_re,
-  output logic signed [47:0]  scale_im,
+  output logic signed [61:0]  scale_re,
+  output logic signed [61:0]  scale_im,
   output logic [5:0]          scale_shift,
   output logic [8:0]          scale_tag,
   input  logic [8:0]          mantissa_tag,
   output logic [16:0]         mantissa,
   input  logic                scale_out_valid,
-  input  logic signed [23:0]  scale_out_re,
-  input  logic signed [23:0]  scale_out_im,
+  input  logic signed [39:0]  scale_out_re,
+  input  logic signed [39:0]  scale_out_im,
   input  logic [8:0]          scale_out_tag,
 
   // reciprocal square root
   output logic                rsqrt_valid,
-  output logic [50:0]         rsqrt_value,
+  output logic [82:0]         rsqrt_value,
   input  logic                rsqrt_out_valid,
-  input  logic [4:0]          rsqrt_out_exponent,
+  input  logic [5:0]          rsqrt_out_exponent,
   input  logic [16:0]         rsqrt_out_root,
 
   // weights
@@ -89,20 +89,20 @@ module mtx_solve (
   logic [15:0]         magnitude_or;
   logic                h_zero;
   logic [3:0]          shift;
-  logic signed [23:0]  v_re [8];
-  logic signed [23:0]  v_im [8];
-  logic signed [23:0]  w_re [8];
-  logic signed [23:0]  w_im [8];
+  logic signed [39:0]  v_re [8];
+  logic signed [39:0]  v_im [8];
+  logic signed [39:0]  w_re [8];
+  logic signed [39:0]  w_im [8];
   logic [7:0]          z_valid;
   logic [7:0]          u_valid;
   logic [7:0]          w_valid;
   logic                q_valid;
   logic [16:0]         root;
-  logic [4:0]          root_exponent;
+  logic [5:0]          root_exponent;
   logic [16:0]         quotient;
-  logic [50:0]         g;
+  logic [82:0]         g;
   logic [3:0]          g_count;
-  logic [23:0]         w_or;
+  logic [39:0]         w_or;
   logic [15:0]         sinr_min;
 
   // program position
@@ -398,13 +398,13 @@ module mtx_solve (
   // multiply-accumulate unit, a * b forward and conj(a) * b backward
   logic signed [17:0]  a_re;
   logic signed [17:0]  a_im;
-  logic signed [23:0]  b_re;
-  logic signed [23:0]  b_im;
+  logic signed [39:0]  b_re;
+  logic signed [39:0]  b_im;
   logic [1:0]          mode;
-  logic signed [42:0]  product_re;
-  logic signed [42:0]  product_im;
-  logic signed [47:0]  acc_re [2];
-  logic signed [47:0]  acc_im [2];
+  logic signed [58:0]  product_re;
+  logic signed [58:0]  product_im;
+  logic signed [61:0]  acc_re [2];
+  logic signed [61:0]  acc_im [2];
 
   // the forward solve reads L(row, c) for c < row and the backward solve L(c, row) for c > row, so both read
   // entry (max, min) of row and column, looked up in a table
@@ -479,7 +479,7 @@ module mtx_solve (
   end
 
   // the multiplier returns the negated product, which the accumulator adds
-  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(24), .NEGATE(1'b1)) u_cmul (
+  mtx_cmul #(.A_WIDTH(18), .B_WIDTH(40), .NEGATE(1'b1)) u_cmul (
     .clk        (clk),
     .mode       (mode),
     .negate     (1'b1),
@@ -491,33 +491,34 @@ module mtx_solve (
     .product_im (product_im)
   );
 
-  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33, taken a stage ahead of the accumulator
-  logic signed [47:0] init_re;
-  logic signed [47:0] init_im;
+  // right-hand sides: h shifted to Q1.15 scale at 2^-33, u at 2^-33, taken a stage ahead of the accumulator and
+  // sign-extended behind the register
+  logic signed [53:0] init_re;
+  logic signed [53:0] init_im;
 
   always_ff @(posedge clk) begin
-    init_re <= forward_b ? (48'(h_re[row_b]) <<< (6'd18 + 6'(shift))) : (48'(v_re[row_b]) <<< 14);
-    init_im <= forward_b ? (48'(h_im[row_b]) <<< (6'd18 + 6'(shift))) : (48'(v_im[row_b]) <<< 14);
+    init_re <= forward_b ? (54'(h_re[row_b]) <<< (6'd18 + 6'(shift))) : (54'(v_re[row_b]) <<< 14);
+    init_im <= forward_b ? (54'(h_im[row_b]) <<< (6'd18 + 6'(shift))) : (54'(v_im[row_b]) <<< 14);
   end
 
-  function automatic logic [47:0] prefix_sum(input logic [47:0] x, input logic [47:0] y);
-    logic [47:0] generate_bits;
-    logic [47:0] propagate_bits;
+  function automatic logic [61:0] prefix_sum(input logic [61:0] x, input logic [61:0] y);
+    logic [61:0] generate_bits;
+    logic [61:0] propagate_bits;
     generate_bits = x & y;
     propagate_bits = x ^ y;
-    for (int distance = 1; distance < 48; distance *= 2) begin
-      for (int i = 47; i >= distance; i--) begin
+    for (int distance = 1; distance < 62; distance *= 2) begin
+      for (int i = 61; i >= distance; i--) begin
         generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
       end
     end
-    return x ^ y ^ {generate_bits[46:0], 1'b0};
+    return x ^ y ^ {generate_bits[60:0], 1'b0};
   endfunction
 
   always_ff @(posedge clk) begin
     if (valid_c) begin
-      acc_re[select_c] <= prefix_sum(init_c ? init_re : acc_re[select_c], 48'(product_re));
-      acc_im[select_c] <= prefix_sum(init_c ? init_im : acc_im[select_c], 48'(product_im));
+      acc_re[select_c] <= prefix_sum(init_c ? 62'(init_re) : acc_re[select_c], 62'(product_re));
+      acc_im[select_c] <= prefix_sum(init_c ? 62'(init_im) : acc_im[select_c], 62'(product_im));
     end
   end
 
@@ -533,16 +534,16 @@ module mtx_solve (
     end
     else if (phase == ROOT && rsqrt_out_valid) begin
       scale_valid = 1'b1;
-      scale_re = 48'(rsqrt_out_root);
+      scale_re = 62'(rsqrt_out_root);
       scale_im = '0;
       scale_shift = '0;
       scale_tag = {KIND_Q, 6'd0};
     end
     else if (phase == SCALE_U) begin
       scale_valid = 1'b1;
-      scale_re = 48'(v_re[scale_u_row]) <<< 24;
-      scale_im = 48'(v_im[scale_u_row]) <<< 24;
-      scale_shift = 6'({root_exponent, 1'b0} - 6'd11);
+      scale_re = 62'(v_re[scale_u_row]) <<< 9;
+      scale_im = 62'(v_im[scale_u_row]) <<< 9;
+      scale_shift = 6'({root_exponent, 1'b0} - 7'd26);
       scale_tag = {KIND_U, scale_u_row, 3'd0};
     end
   end
@@ -571,24 +572,24 @@ module mtx_solve (
   assign out_row = scale_out_tag[5:3];
   assign out_kind = scale_out_tag[8:6];
 
-  // the same range code as for the estimate, for the 24-bit weights
-  function automatic logic [23:0] magnitude_range24(input logic signed [23:0] value);
-    logic [23:0] ones;
-    logic [23:0] range;
-    logic        above;
-    logic        below;
-    ones = value[23] ? ~value : value;
-    above = 1'b0;
-    for (int b = 23; b >= 0; b--) begin
-      above |= ones[b];
-      range[b] = above;
+  // the same range code as for the estimate, for the 40-bit weights, with the runs above and below each bit
+  // taken in prefix steps
+  function automatic logic [39:0] magnitude_range40(input logic signed [39:0] value);
+    logic [39:0] ones;
+    logic [39:0] above;
+    logic [39:0] below;
+    ones = value[39] ? ~value : value;
+    above = ones;
+    below = {ones[38:0], 1'b1};
+    for (int distance = 1; distance < 40; distance *= 2) begin
+      for (int b = 0; b < 40; b++) begin
+        if (b + distance < 40) above[b] = above[b] | above[b + distance];
+      end
+      for (int b = 39; b >= distance; b--) begin
+        below[b] = below[b] & below[b - distance];
+      end
     end
-    below = value[23];
-    for (int b = 0; b < 24; b++) begin
-      range[b] |= below;
-      below &= ones[b];
-    end
-    return range;
+    return above | (below & {40{value[39]}});
   endfunction
 
   always_ff @(posedge clk) begin
@@ -640,10 +641,10 @@ module mtx_solve (
   logic               square_valid;
   logic               square_valid_b;
   logic               square_valid_c;
-  logic signed [23:0] square_re;
-  logic signed [23:0] square_im;
-  logic signed [48:0] square_sum;
-  logic signed [48:0] square_unused;
+  logic signed [39:0] square_re;
+  logic signed [39:0] square_im;
+  logic signed [80:0] square_sum;
+  logic signed [80:0] square_unused;
 
   always_ff @(posedge clk) begin
     square_re <= scale_out_re;
@@ -663,7 +664,7 @@ module mtx_solve (
     end
   end
 
-  mtx_cmul #(.A_WIDTH(24), .B_WIDTH(24), .MODE(2)) u_square (
+  mtx_cmul #(.A_WIDTH(40), .B_WIDTH(40), .MODE(2)) u_square (
     .clk        (clk),
     .mode       (2'd2),
     .negate     (1'b0),
@@ -675,18 +676,18 @@ module mtx_solve (
     .product_im (square_unused)
   );
 
-  function automatic logic [50:0] prefix_sum51(input logic [50:0] x, input logic [50:0] y);
-    logic [50:0] generate_bits;
-    logic [50:0] propagate_bits;
+  function automatic logic [82:0] prefix_sum83(input logic [82:0] x, input logic [82:0] y);
+    logic [82:0] generate_bits;
+    logic [82:0] propagate_bits;
     generate_bits = x & y;
     propagate_bits = x ^ y;
-    for (int distance = 1; distance < 51; distance *= 2) begin
-      for (int i = 50; i >= distance; i--) begin
+    for (int distance = 1; distance < 83; distance *= 2) begin
+      for (int i = 82; i >= distance; i--) begin
         generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
       end
     end
-    return x ^ y ^ {generate_bits[49:0], 1'b0};
+    return x ^ y ^ {generate_bits[81:0], 1'b0};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -695,30 +696,40 @@ module mtx_solve (
       g_count <= '0;
     end
     else if (square_valid_c) begin
-      g <= prefix_sum51(g, 51'(square_sum));
+      g <= prefix_sum83(g, 83'(square_sum));
       g_count <= g_count + 4'd1;
     end
   end
 
   // reciprocal of g from its square root, g below 2^26 taken as 2^26
   assign rsqrt_valid = (phase == RECIPROCAL) && (g_count == 4'd8);
-  assign rsqrt_value = (g < 51'h400_0000) ? 51'h400_0000 : g;
+  assign rsqrt_value = (g < 83'h400_0000) ? 83'h400_0000 : g;
 
-  // sinr of the prb, g at 2^(normalize - 2 shift - 25); the shift is settled long before g, and the rounding,
-  // narrowing and minimum take one cycle each
+  // sinr of the prb, g at 2^(normalize - 2 shift - 25); the shift amount is settled long before g, and the shift,
+  // the rounding with saturation and the minimum take one cycle each. g is shifted one place short, so that the
+  // rounding only adds one to a 17-bit value and halves it
   logic [5:0]  sinr_shift;
-  logic [53:0] sinr_half;
-  logic [53:0] sinr_rounded;
-  logic [53:0] sinr_value;
+  logic [82:0] sinr_value;
+  logic [16:0] sinr_scaled;
+  logic        sinr_over;
   logic        sinr_step;
   logic        sinr_compare;
   logic [15:0] prb_sinr;
 
   always_ff @(posedge clk) begin
-    sinr_shift <= 6'd25 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
+    sinr_shift <= 6'd24 + {1'b0, shift, 1'b0} - {1'b0, normalize_q};
   end
 
-  assign sinr_half = 54'd1 << (sinr_shift - 6'd1);
+  assign sinr_value = g >> sinr_shift;
+
+  // bits of g that take the sinr past 17 bits, as a mask of the shift
+  logic [82:0] sinr_high;
+
+  always_comb begin
+    for (int b = 0; b < 83; b++) begin
+      sinr_high[b] = (b >= 17 + int'(sinr_shift));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -733,15 +744,14 @@ module mtx_solve (
 
   always_ff @(posedge clk) begin
     if (rsqrt_valid) begin
-      sinr_rounded <= 54'(g) + sinr_half;
+      sinr_scaled <= sinr_value[16:0];
+      sinr_over <= ((g & sinr_high) != '0);
     end
   end
 
-  assign sinr_value = sinr_rounded >> sinr_shift;
-
   always_ff @(posedge clk) begin
     if (sinr_step) begin
-      prb_sinr <= (sinr_value > 54'hffff) ? 16'hffff : sinr_value[15:0];
+      prb_sinr <= (sinr_over || sinr_scaled == 17'h1ffff) ? 16'hffff : 16'((sinr_scaled + 17'd1) >> 1);
     end
   end
 
@@ -760,9 +770,9 @@ module mtx_solve (
   assign sinr = sinr_min;
 
   // block floating point
-  logic [4:0] w_leading;
+  logic [5:0] w_leading;
   logic [4:0] natural_shift;
-  logic signed [5:0] natural;
+  logic signed [6:0] natural;
   logic signed [6:0] exponent_natural;
 
   always_ff @(posedge clk) begin
@@ -770,32 +780,46 @@ module mtx_solve (
       w_or <= '0;
     end
     else if (scale_out_valid && out_kind == KIND_W) begin
-      w_or <= w_or | magnitude_range24(scale_out_re) | magnitude_range24(scale_out_im);
+      w_or <= w_or | magnitude_range40(scale_out_re) | magnitude_range40(scale_out_im);
     end
   end
 
+  // w_or is a run of ones from bit 0, so its top one is found by halving
+  logic [63:0] w_run;
+
+  assign w_run = 64'(w_or);
+
   always_comb begin
-    w_leading = '0;
-    for (int b = 0; b < 24; b++) begin
-      if (w_or[b]) w_leading = 5'(b);
-    end
+    w_leading[5] = w_run[32];
+    w_leading[4] = w_run[{w_leading[5], 5'b10000}];
+    w_leading[3] = w_run[{w_leading[5:4], 4'b1000}];
+    w_leading[2] = w_run[{w_leading[5:3], 3'b100}];
+    w_leading[1] = w_run[{w_leading[5:2], 2'b10}];
+    w_leading[0] = w_run[{w_leading[5:1], 1'b1}];
   end
 
   // natural = length - 15, exponent = 16 - shift - natural, clipped at zero
-  assign natural = 6'(w_leading) + 6'sd1 - 6'sd15;
-  assign exponent_natural = 7'sd16 - 7'(shift) - 7'(natural);
+  assign natural = 7'(w_leading) + 7'sd1 - 7'sd15;
+  assign exponent_natural = 7'sd16 - 7'(shift) - natural;
 
-  logic signed [38:0] convert_sum_re;
-  logic signed [38:0] convert_sum_im;
+  logic signed [54:0] convert_sum_re;
+  logic signed [54:0] convert_sum_im;
   logic               convert_valid;
   logic [2:0]         convert_slot;
-  logic signed [38:0] convert_half;
+  logic [61:0]        convert_half;
+  logic [61:0]        convert_below;
 
-  assign convert_half = (convert_shift == 5'd0) ? 39'sd0 : (39'sd1 <<< (convert_shift - 5'd1));
+  // half of the dropped weight, and one less for a negative weight, as a mask
+  always_comb begin
+    for (int b = 0; b < 62; b++) begin
+      convert_half[b] = (b + 1 == int'(convert_shift));
+      convert_below[b] = (convert_shift == 5'd0) || (b + 1 < int'(convert_shift));
+    end
+  end
 
-  function automatic logic [15:0] saturate16(input logic signed [38:0] value);
-    if (value > 39'sd32767) return 16'h7fff;
-    if (value < -39'sd32768) return 16'h8000;
+  function automatic logic [15:0] saturate16(input logic signed [54:0] value);
+    if (value > 55'sd32767) return 16'h7fff;
+    if (value < -55'sd32768) return 16'h8000;
     return value[15:0];
   endfunction
 
@@ -820,13 +844,13 @@ module mtx_solve (
 
   always_ff @(posedge clk) begin
     if (phase == LENGTH && w_valid == 8'hff) begin
-      if (w_or == 24'd0 || exponent_natural < 0) begin
+      if (w_or == 40'd0 || exponent_natural < 0) begin
         block_exponent <= '0;
         convert_shift <= 5'(5'd30 - 5'(shift));
       end
       else begin
         block_exponent <= 6'(exponent_natural);
-        convert_shift <= 5'(natural + 6'sd14);
+        convert_shift <= 5'(natural + 7'sd14);
       end
     end
     if (phase == MAGNITUDE) begin
@@ -836,8 +860,10 @@ module mtx_solve (
 
   always_ff @(posedge clk) begin
     convert_slot <= convert_index;
-    convert_sum_re <= (39'(w_re[convert_index]) <<< 14) + convert_half - 39'((convert_shift != 5'd0) & w_re[convert_index][23]);
-    convert_sum_im <= (39'(w_im[convert_index]) <<< 14) + convert_half - 39'((convert_shift != 5'd0) & w_im[convert_index][23]);
+    convert_sum_re <= 55'(prefix_sum(62'(w_re[convert_index]) <<< 14,
+                                     ((convert_shift != 5'd0) & w_re[convert_index][39]) ? convert_below : convert_half));
+    convert_sum_im <= 55'(prefix_sum(62'(w_im[convert_index]) <<< 14,
+                                     ((convert_shift != 5'd0) & w_im[convert_index][39]) ? convert_below : convert_half));
   end
 
   always_ff @(posedge clk) begin

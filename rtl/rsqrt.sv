@@ -2,11 +2,11 @@ module rsqrt (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
-  input  logic [50:0] in_value,
+  input  logic [82:0] in_value,
   output logic        exponent_valid,
-  output logic [4:0]  exponent,
+  output logic [5:0]  exponent,
   output logic        out_valid,
-  output logic [4:0]  out_exponent,
+  output logic [5:0]  out_exponent,
   output logic [16:0] out_root
 );
 
@@ -36,16 +36,15 @@ module rsqrt (
   localparam logic [256*34-1:0] SEEDS = seed_table();
 
   logic [6:0]  valid;
-  logic [50:0] value_in;
-  logic [50:0] value_lzd;
-  logic [4:0]  half_lzd;
+  logic [82:0] value_in;
+  logic [82:0] value_lzd;
+  logic [5:0]  half_lzd;
   logic [24:0] normalized;
-  logic [4:0]  half_normalized;
-  logic [4:0]  half_seed;
-  logic [4:0]  half_product;
-  logic [4:0]  half_sum;
-  logic [5:0]  position;
-  logic [51:0] shifted;
+  logic [5:0]  half_normalized;
+  logic [5:0]  half_seed;
+  logic [5:0]  half_product;
+  logic [5:0]  half_sum;
+  logic [83:0] shifted;
   logic [7:0]  index;
   logic [23:0] mantissa;
   logic [23:0] mantissa_q;
@@ -71,24 +70,39 @@ module rsqrt (
     value_in <= in_value;
   end
 
-  // leading one
+  // leading pair of bits, in a tree that merges adjacent groups of pairs
+  logic [83:0] padded;
+  logic [63:0] pair_any;
+  logic [5:0]  pair_index [64];
+
+  assign padded = {1'b0, value_in};
+
   always_comb begin
-    position = '0;
-    for (int b = 0; b < 51; b++) begin
-      if (value_in[b]) position = 6'(b);
+    pair_any = '0;
+    for (int k = 0; k < 42; k++) begin
+      pair_any[k] = padded[2*k] | padded[2*k+1];
+    end
+    for (int k = 0; k < 64; k++) begin
+      pair_index[k] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int j = 0; j < (32 >> level); j++) begin
+        pair_index[j] = pair_any[2*j+1] ? (pair_index[2*j+1] | 6'(1 << level)) : pair_index[2*j];
+        pair_any[j] = pair_any[2*j] | pair_any[2*j+1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     value_lzd <= value_in;
-    half_lzd <= position[5:1];
+    half_lzd <= pair_index[0];
   end
 
   // even normalization to [1, 4)
-  assign shifted = {1'b0, value_lzd} << (6'd50 - {half_lzd, 1'b0});
+  assign shifted = {1'b0, value_lzd} << (7'd82 - {half_lzd, 1'b0});
 
   always_ff @(posedge clk) begin
-    normalized <= shifted[51:27];
+    normalized <= shifted[83:59];
     half_normalized <= half_lzd;
   end
 

@@ -19,6 +19,7 @@ module mtx_engine_tb;
     int           interferers;
     int           level;
     bit           rank_one;
+    bit           coherent;
     int           h_level;
     bit           zero_prb;
   } hop_kind_t;
@@ -146,6 +147,17 @@ module mtx_engine_tb;
         if (int'(cycle + 1 - final_cycle[k]) > column_worst) column_worst = int'(cycle + 1 - final_cycle[k]);
         column_count++;
       end
+    end
+  end
+
+  // the largest g of the run, and the PRBs of hops without a clamped pivot whose g needs more than 50 bits
+  logic [82:0] largest_g;
+  int          wide_g_prbs;
+
+  always @(negedge clk) begin
+    if (dut.u_solve.rsqrt_valid) begin
+      if (dut.u_solve.g > largest_g) largest_g = dut.u_solve.g;
+      if (dut.u_solve.g >= (83'd1 << 50) && !dut.pivot_clamped) wide_g_prbs++;
     end
   end
 
@@ -292,7 +304,7 @@ module mtx_engine_tb;
     hop.diag_load = kind.diag_load;
     hop.est_slot = next_slot;
     next_slot = (next_slot + 1) % 4;
-    make_residuals(kind.n_res, kind.sigma, kind.interferers, kind.level, kind.rank_one, hop.res);
+    make_residuals(kind.n_res, kind.sigma, kind.interferers, kind.level, kind.rank_one, kind.coherent, hop.res);
     for (int p = 0; p < 16; p++) begin
       h[p] = (p < kind.prb_count) ? make_estimate(kind.h_level) : '0;
     end
@@ -324,6 +336,7 @@ module mtx_engine_tb;
     kind.interferers = $urandom_range(0, 2);
     kind.level = kind.sigma * int'($urandom_range(1, 30));
     kind.rank_one = 1'b0;
+    kind.coherent = 1'b0;
     choice = $urandom_range(0, 2);
     kind.h_level = (choice == 0) ? 40 : ((choice == 1) ? 4000 : 32767);
     kind.zero_prb = ($urandom_range(0, 9) == 0);
@@ -340,6 +353,7 @@ module mtx_engine_tb;
     kind.interferers = 1;
     kind.level = 800;
     kind.rank_one = 1'b0;
+    kind.coherent = 1'b0;
     kind.h_level = 4000;
     kind.zero_prb = 1'b0;
     return kind;
@@ -378,6 +392,8 @@ module mtx_engine_tb;
     factor_errors = 0;
     next_slot = 0;
     clamped_hops = 0;
+    largest_g = '0;
+    wide_g_prbs = 0;
     pacing = 1'b0;
     gap_percent = 0;
     rst_n = 1'b0;
@@ -426,6 +442,18 @@ module mtx_engine_tb;
     kind = plain_kind(2, 24, 0);
     kind.zero_prb = 1'b1;
     add_hop(kind);
+    // a strong interferer over little noise at the lightest load, which takes g to about 2^56, and the same over
+    // less noise, where a pivot clamps and z saturates
+    kind = plain_kind(4, 96, 1);
+    kind.sigma = 2;
+    kind.interferers = 1;
+    kind.coherent = 1'b1;
+    kind.level = 1400;
+    kind.h_level = 32767;
+    kind.diag_load = 24'd1;
+    add_hop(kind);
+    kind.sigma = 1;
+    add_hop(kind);
 
     // random hops with input gaps
     pacing = 1'b1;
@@ -447,6 +475,12 @@ module mtx_engine_tb;
       failed++;
     end
     $display("FIGURE lanes %0d hops_with_clamped_pivot %0d", LANES, clamped_hops);
+    $display("FIGURE lanes %0d largest_g 2^%0d unclamped_prbs_with_g_above_2^50 %0d", LANES,
+             $clog2(largest_g + 83'd1) - 1, wide_g_prbs);
+    if (wide_g_prbs == 0) begin
+      $error("no PRB of a hop without a clamped pivot took g above 2^50");
+      failed++;
+    end
     if (factor_errors > 0) failed++;
     $display("mtx_engine lanes %0d: %0d passed, %0d failed", LANES, passed, failed);
     $finish;

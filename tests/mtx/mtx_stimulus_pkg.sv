@@ -25,9 +25,10 @@ package mtx_stimulus_pkg;
     return result;
   endfunction
 
-  // residuals: white noise plus up to two interferers with random spatial signatures
+  // residuals: white noise plus up to two interferers with random spatial signatures, each with symbols of its
+  // own on every branch or, coherent, one symbol for all branches
   function automatic void make_residuals(input int n_res, input int sigma, input int interferers,
-                                         input int level, input bit rank_one,
+                                         input int level, input bit rank_one, input bit coherent,
                                          output logic [191:0] res [384]);
     int gr [2][8];
     int gi [2][8];
@@ -37,6 +38,8 @@ package mtx_stimulus_pkg;
     int vi;
     int common_r;
     int common_i;
+    int symbol_r [2];
+    int symbol_i [2];
     for (int k = 0; k < 2; k++) begin
       for (int b = 0; b < 8; b++) begin
         gr[k][b] = int'($urandom_range(0, 2000)) - 1000;
@@ -47,6 +50,12 @@ package mtx_stimulus_pkg;
       res[v] = '0;
       common_r = noise(sigma);
       common_i = noise(sigma);
+      if (coherent) begin
+        for (int k = 0; k < interferers; k++) begin
+          symbol_r[k] = ($urandom_range(0, 1) == 0) ? level : -level;
+          symbol_i[k] = ($urandom_range(0, 1) == 0) ? level : -level;
+        end
+      end
       for (int b = 0; b < 8; b++) begin
         if (rank_one) begin
           vr = common_r;
@@ -57,8 +66,14 @@ package mtx_stimulus_pkg;
           vi = noise(sigma);
         end
         for (int k = 0; k < interferers; k++) begin
-          sr = ($urandom_range(0, 1) == 0) ? level : -level;
-          si = ($urandom_range(0, 1) == 0) ? level : -level;
+          if (coherent) begin
+            sr = symbol_r[k];
+            si = symbol_i[k];
+          end
+          else begin
+            sr = ($urandom_range(0, 1) == 0) ? level : -level;
+            si = ($urandom_range(0, 1) == 0) ? level : -level;
+          end
           vr += (gr[k][b] * sr - gi[k][b] * si) / 1414;
           vi += (gr[k][b] * si + gi[k][b] * sr) / 1414;
         end
