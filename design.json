@@ -99,6 +99,7 @@
       "+test=axil",
       "+test=edge",
       "+test=weak",
+      "+test=strong",
       "+test=papr"
     ]
   },
