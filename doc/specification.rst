@@ -23,11 +23,10 @@ hop gets its own covariance and weights.
 
 Once the last DMRS symbol of a hop is in the ring, the channel estimator reads the hop's DMRS vectors, de-rotates
 them by the locally generated DMRS sequence, averages each PRB into a channel estimate and reads the vectors again
-to form residuals. The matrix
-engine accumulates the residual covariance of the hop, factors it and solves one weight vector per PRB. The combiner
-then reads the hop's data vectors from the ring and applies the weights. The IDFT undoes transform precoding on
-every data symbol, the format 4 cover is removed, and the symbols leave on ``m_sym_``. One report per resource
-follows on ``m_rpt_``.
+to form residuals. The matrix engine accumulates the residual covariance of the hop, factors it and solves one weight
+vector per PRB. The combiner then reads the hop's data vectors from the ring and applies the weights. The IDFT
+undoes transform precoding on every data symbol, the format 4 cover is removed, and the symbols leave on
+``m_sym_``. One report per resource follows on ``m_rpt_``.
 
 .. table:: Units
 
