@@ -147,6 +147,10 @@ utl::info FLW 162 "$added SRAM clock pins on leaf buffers of their own"
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+# repair settings of the layout tool, kept with the tool's other settings
+if { [info exists ::env(REPAIR_SETTINGS)] } {
+  source $::env(REPAIR_SETTINGS)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
