@@ -100,7 +100,7 @@ cell_counts:
 FLOW_STAMP := $(WORK_HOME)/$(FLOW_VARIANT).stamp
 
 $(FLOW_STAMP): $(NETLIST) FORCE
-	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl))
+	@$(call update_stamp,$(FLOW_VARIANT) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION),$(NETLIST) $(FUNC_SDC) $(FLOW_SDC) $(FLOW_CONFIG) $(wildcard flow/*.mk flow/*.tcl) $(REPAIR_SETTINGS))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMP)
 	mkdir -p $(@D)

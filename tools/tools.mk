@@ -18,7 +18,9 @@ endef
 # layout, through the stock flow with the router as its OpenROAD
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+REPAIR_SETTINGS := tools/repair_settings.tcl
+
+FLOW_MAKE = REPAIR_SETTINGS=$(CURDIR)/$(REPAIR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   WORK_HOME=$(WORK_HOME) \
