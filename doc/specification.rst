@@ -65,27 +65,32 @@ RTL at 4 lanes, 164,755 cells with 34,847 registers (the netlist of run v4), aga
 registers alone, with the inverters and multiplexers that their enables and scan bring, account for about 90,000
 cells. The largest share, 16,224 registers, holds the covariance banks and the factor of the matrix engine, whose size
 the 8x8 matrix and the 336-cycle hop fix whatever the lane count. The estimate of 85,000 is therefore not met and is not
-planned. The sign-off's size limit (1.5 times 170,000 cells) is met. Per unit the netlist has:
+planned.
+
+Two later mends added to the matrix engine: the solve carries its values in 40 bits (section Arithmetic of the matrix
+engine), and each lane accumulates the covariance on a path of its own with V exact multipliers (section Operation of
+the matrix engine). The RTL now synthesizes to 211,722 cells with 39,401 registers at 4 lanes, 1.29 times the planned
+size and within the sign-off's size limit (1.5 times 170,000 cells). Per unit the netlist has:
 
    ================  =======  =========  ==========
    Unit              Cells    Registers  Area (um2)
    ================  =======  =========  ==========
-   ``mtx_engine``     88,306     16,224    14,724.1
-   ``idft``           20,384      3,445     4,280.2
-   ``chan_est``       15,149      3,586     3,845.8
-   ``combiner``       10,465      1,900     1,511.8
-   ``axil_regs``       8,503      3,009     1,373.5
-   ``dmrs_gen``        8,296      1,761     1,226.0
-   ``job_ctrl``        5,349      1,829       905.5
-   ``re_ingest``       2,493      1,201       501.5
-   ``re_ring``         2,156        918    47,345.0
-   ``despread``        1,285        395       212.9
-   top level           1,018          0        60.7
-   ``desc_queue``        626        400       135.8
-   ``rpt_out``           440         74        64.1
-   ``sym_out``           273         95        43.2
+   ``mtx_engine``    135,594     20,745    21,152.8
+   ``idft``           20,612      3,445     4,280.3
+   ``chan_est``       14,672      3,586     3,796.0
+   ``combiner``       10,082      1,900     1,484.0
+   ``axil_regs``       8,557      3,009     1,379.8
+   ``dmrs_gen``        8,259      1,761     1,224.0
+   ``job_ctrl``        5,566      1,854       936.4
+   ``re_ingest``       2,510      1,209       503.7
+   ``re_ring``         2,123        918    47,338.8
+   ``despread``        1,261        395       210.3
+   top level           1,117          0        63.1
+   ``desc_queue``        623        400       135.6
+   ``rpt_out``           451         74        64.7
+   ``sym_out``           283         95        43.5
    resets                 12         10         3.1
-   total             164,755     34,847    76,233.2
+   total             211,722     39,401    82,615.9
    ================  =======  =========  ==========
 
 The ring's area is that of its 14 SRAM macros. ``make synth`` writes the same table to
