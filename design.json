@@ -90,7 +90,6 @@
       "+test=prb4",
       "+test=prb16",
       "+test=dmrs",
-      "+test=dmrs_wide",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=short",
@@ -98,8 +97,6 @@
       "+test=resets",
       "+test=axil",
       "+test=edge",
-      "+test=weak",
-      "+test=strong",
       "+test=papr"
     ]
   },

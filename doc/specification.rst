@@ -2238,11 +2238,11 @@ every symbol and every report with the job-level reference model ``pucch_model_p
 ``dut``, with its default parameters. The bench uses no DPI, writes no files and reaches no signal inside the design.
 
 ``make lanes2`` builds the same bench with the design at 2 matrix lanes, set by a ``defparam`` in a second top
-(``tests/lanes/matrix_lanes2.sv``), and runs ``prb16``, ``prb4``, ``dmrs_wide``, ``short``, ``malformed``, ``resets``
-and both ``random`` seeds. Each must end with ``BENCH PASS``, so hops of 4, 15 and 16 PRBs hold 4 cycles per vector at
-2 lanes with one DMRS symbol per hop and with two. The workload run is left out, because at 2 lanes a 1-PRB hop takes
-more than its 336 cycles (section Hop schedule and throughput). The 1-PRB stream with additional DMRS runs as
-``+test=dmrs +limit=8``.
+(``tests/lanes/matrix_lanes2.sv``), and runs ``prb16``, ``prb4``, ``dmrs +limit=8``, ``short``, ``malformed``,
+``resets`` and both ``random`` seeds. Each must end with ``BENCH PASS``, so hops of 4, 15 and 16 PRBs hold 4 cycles
+per vector at 2 lanes with one DMRS symbol per hop and with two. The workload run is left out, and the 1-PRB stream
+of the additional-DMRS run is held to 8 cycles per vector, because at 2 lanes a 1-PRB hop takes more than its 336
+cycles (section Hop schedule and throughput).
 
 Testbench
 ~~~~~~~~~
@@ -2340,9 +2340,10 @@ run does not fail on stalls.
    ``+test=dmrs``             40 back-to-back format 3 resources of 1 PRB and 14 symbols with intra-slot hopping
                               and additional DMRS (DMRS on symbols 1, 5, 8 and 12), ``prb_start0`` 3,
                               ``prb_start1`` 250 and ``DIAG_LOAD`` 8, otherwise as ``+test=workload``. Prints
-                              ``FIGURE cycles_per_vector_dmrs`` and fails above 4.0
-   ``+test=dmrs_wide``        the same with 5 resources of 4 PRBs, 4 of 15 and 5 of 16, which print ``FIGURE
-                              cycles_per_vector_dmrs_prb4``, ``_prb15`` and ``_prb16`` and fail above 4.0
+                              ``FIGURE cycles_per_vector_dmrs``, then the same with 5 resources of 4 PRBs, 4 of
+                              15 and 5 of 16, which print ``FIGURE cycles_per_vector_dmrs_prb4``, ``_prb15`` and
+                              ``_prb16``. Each figure fails above 4.0, and ``+limit`` sets another limit for the
+                              1-PRB figure alone
    ``+test=random +seed=1``   12 random descriptors: six in format 3 at PRB counts 2, 4, 6, 9, 12 and 16 in random
                               order and six in format 4 with both cover lengths and every index, symbol counts 4
                               to 14, start symbols, hopping on and off, additional DMRS, all three hopping modes,
@@ -2391,24 +2392,25 @@ run does not fail on stalls.
                               effect on the next jobs, a write and a read of one register in one cycle, and
                               every table word inverted with a read of it taken in the cycle of the write but
                               performed a cycle later, behind the held data of an earlier read (old word)
-   ``+test=edge``             full-scale resources (1 PRB with hopping, 2 PRBs with additional DMRS, format 4):
-                              data symbols at the rails and DMRS samples whose de-rotated values lie on the ends
-                              of the 16-bit range and just past them, in phase in hop 0 and in quadrature in hop 1;
-                              ``DIAG_LOAD`` at 0xFFFFFF from the format 4 job on, and a channel on one branch alone
-                              at that load, whose g is below 2^32 and takes a small exponent in its reciprocal.
-                              Then six format 3 jobs at ``DIAG_LOAD`` 4 (P = 4, 6, 8, 16, 5 and 10, 14 symbols,
-                              additional DMRS, hopping in every other one) with Gaussian channels of 3,000 LSB
-                              per component, new per PRB and the same in both hops, transform-precoded QPSK at a
-                              quarter of the DMRS amplitude, noise of 150 LSB and one interferer 10, 12, 14, 16,
-                              18 and 20 dB above the noise, whose channel per branch is drawn for each hop. No job
-                              may report ``pivot_clamped``, and the EVM of every job's symbols against the QPSK
-                              sent, after a least-squares complex gain, must be below -10 dB
-   ``+test=strong``           eight format 3 jobs of 14 symbols with an additional DMRS at ``DIAG_LOAD`` 4, built
-                              as the interferer jobs of ``+test=edge``. Five have a channel of 3,000 LSB per
-                              component, noise of 8 to 20 LSB and an interferer 50 to 52 dB above the noise
-                              (P = 6 without hopping first, then 4, 16, 10 and 8), and three a weak channel of
-                              300 LSB, noise of 8 to 20 LSB and an interferer 40 to 44 dB above the noise (P = 4,
-                              6 and 12). Four of the jobs hop. Every symbol and report against the model, no job
+   ``+test=edge``             two jobs whose estimate has 1 as its largest component, which takes the largest
+                              normalization shift, 14. Then full-scale resources (1 PRB with hopping, 2 PRBs with
+                              additional DMRS, format 4): data symbols at the rails and DMRS samples whose
+                              de-rotated values lie on the ends of the 16-bit range and just past them, in phase
+                              in hop 0 and in quadrature in hop 1; ``DIAG_LOAD`` at 0xFFFFFF from the format 4
+                              job on, and a channel on one branch alone at that load, whose g is below 2^32 and
+                              takes a small exponent in its reciprocal. Then six format 3 jobs at ``DIAG_LOAD`` 4
+                              (P = 4, 6, 8, 16, 5 and 10, 14 symbols, additional DMRS, hopping in every other
+                              one) with Gaussian channels of 3,000 LSB per component, new per PRB and the same in
+                              both hops, transform-precoded QPSK at a quarter of the DMRS amplitude, noise of 150
+                              LSB and one interferer 10, 12, 14, 16, 18 and 20 dB above the noise, whose channel
+                              per branch is drawn for each hop. No job may report ``pivot_clamped``, and the EVM
+                              of every job's symbols against the QPSK sent, after a least-squares complex gain,
+                              must be below -10 dB. Last, eight format 3 jobs of 14 symbols with additional DMRS
+                              at ``DIAG_LOAD`` 4, built in the same way. Five have a channel of 3,000 LSB per
+                              component, noise of 8 to 20 LSB and an interferer 50 to 52 dB above the noise (P =
+                              6 without hopping first, then 4, 16, 10 and 8), and three a weak channel of 300
+                              LSB, noise of 8 to 20 LSB and an interferer 40 to 44 dB above the noise (P = 4, 6
+                              and 12). Four of the jobs hop. Every symbol and report against the model, no job
                               may report ``pivot_clamped``, and the EVM must be below -20 dB with the strong
                               interferer and below -15 dB with the weak channel. Prints every job's EVM and SINR
    ``+test=papr``             the low-PAPR rows u = 0 to 2 of both lengths read from ``tests/cases`` and written

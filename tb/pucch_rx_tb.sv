@@ -1975,12 +1975,11 @@ module pucch_rx_tb;
         test_stream(16, 3, 1, "cycles_per_vector_prb16");
         test_stream(15, 4, 1, "cycles_per_vector_prb15", 260, 0);
       end
+      // +limit applies to the 1-PRB stream alone; the wider streams hold 4 cycles per vector at every lane count
       "dmrs": begin
         set_diag_load(24'd8);
         test_stream(1, 40, 4, "cycles_per_vector_dmrs", 3, 250, 1'b1);
-      end
-      "dmrs_wide": begin
-        set_diag_load(24'd8);
+        figure_limit = 4.0;
         test_stream(4, 5, 1, "cycles_per_vector_dmrs_prb4", 3, 250, 1'b1);
         test_stream(15, 4, 1, "cycles_per_vector_dmrs_prb15", 3, 250, 1'b1);
         test_stream(16, 5, 1, "cycles_per_vector_dmrs_prb16", 3, 250, 1'b1);
@@ -1991,8 +1990,10 @@ module pucch_rx_tb;
       "resets": test_resets();
       "axil": test_axil();
       "edge": begin
+        test_weak();
         test_edge();
         test_interferer();
+        test_strong();
       end
       "interferer": test_interferer();
       "weak": test_weak();
