@@ -1,3 +1,3 @@
-rtl/mtx_mul.sv
-rtl/mtx_cmul.sv
-tests/mtx/mtx_mul_tb.sv
+../../rtl/mtx_mul.sv
+../../rtl/mtx_cmul.sv
+./mtx_mul_tb.sv
