@@ -41,6 +41,8 @@ proc finish { } {
 
 # targets and tolerances
 set outline_target {449.820 281.610}
+set utilization_target 63.0
+set utilization_tolerance 1.0
 set aspect_target 1.6
 set aspect_tolerance 0.05
 set min_channel 12.0
@@ -146,7 +148,8 @@ while { [gets $handle line] >= 0 } {
 close $handle
 lassign $core_box cx0 cy0 cx1 cy1
 set utilization [expr { 100.0 * $used / (double($cx1 - $cx0) * ($cy1 - $cy0)) }]
-puts [format "INFO utilization: %.2f %% of the core at the floorplan" $utilization]
+report [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] utilization \
+  [format "%.2f %% of the core at the floorplan (target %.0f +- %.1f)" $utilization $utilization_target $utilization_tolerance]
 
 # the placed design
 read_def $placed_def
