@@ -1974,7 +1974,8 @@ row ends per row. The core is
 with the standard-cell area of the freeze, and W is rounded to a whole number of placement sites (0.054 um) that
 leaves the seven channels a whole number of nanometres each. H is a whole number of rows (0.27 um), chosen among the
 nearest counts so that the lower edge of the ring, which is flush with the north edge, falls within 2 nm of the M4
-track grid (0.048 um). Die and core coincide. Later RTL keeps this outline and fills it further.
+track grid (0.048 um). Die and core coincide. Later RTL keeps this outline, because the sign-off's die-area goal
+holds it, and fills it further: the present RTL starts at 68.3%, over the 63% that the floorplan targets.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1991,6 +1992,8 @@ track grid (0.048 um). Die and core coincide. Later RTL keeps this outline and f
      - 449.820 x 281.610 um (aspect 1.597)
    * - utilization at the floorplan, RTL at the freeze
      - 62.9%
+   * - utilization at the floorplan, present RTL (34,124 um2 of standard cells)
+     - 68.3%
    * - channel width
      - 23.600 um
 
@@ -2219,7 +2222,7 @@ Checks
 ~~~~~~
 
 A script checks the placed layout and the flow's settings against this section: the outline
-(449.820 x 281.610 um), the aspect ratio (1.6 within 0.05), every signal pin on M5 at the south edge, the pin groups
+(449.820 x 281.610 um), the starting utilization (63% within 1 point), the aspect ratio (1.6 within 0.05), every signal pin on M5 at the south edge, the pin groups
 in order with the clocks at mid-edge, supply pins on M7 only, the ring pairs flush with the north edge with their
 orientations, abutment and equal channels of at least 12 um, the small SRAMs at their junctions with clear channel
 mouths and pin edges facing rows, no cell inside a macro keep-out, routing layers up to M7 in the settings and the
