@@ -731,6 +731,83 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      - ``port_registers_handoff.tsv``, ``eco_capacity_handoff.tsv``, ``clock_pins_handoff.tsv``,
        ``timer_gap_handoff.tsv``, ``eco_report_final3_handoff.txt``; clock pins: ``clk_core`` may reach its pin
        25.3 ps after ``aclk`` or 28.8 ps before it
+   * - cibench-1 at 49f4d8c (fifteen bench runs) and cibench-2 at 34c6c0d, the sign-off's lock, design, bench,
+       mutants and coverage checks as CI runs them
+     - design failed (15 runs, at most 12) in cibench-1; all five passed in cibench-2
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants: 18 of 20 control caught (97, 104 survive), all-module 29 caught, 21 survives; coverage passed
+   * - final-4, ``make handoff`` at 4c8ecbc (stopped in the recovery)
+     - closed layout
+     - 211,722 synthesized
+     - -34.07 (flow's report)
+     - -15.24
+     -
+     -
+     -
+     - 68% at the floorplan, 72% routed; misses across the matrix engine, IDFT, estimator and combiner
+   * - try3 and try4, ``make final`` with the repair at 10% of area per 1% of period and ends within reach closed,
+       try4 at high effort, 7 threads each side by side
+     - closed layout (try3 stopped in routing)
+     - 211,722 synthesized
+     - try3 -1.96 after the tree; try4 +11.94
+     - try4 0
+     -
+     -
+     -
+     - try4 75% routed
+   * - final-5, ``make handoff`` at 49f4d8c, 8 threads, 42 min
+     - hand-off layout
+     - 290,792 closed, 303,560 hand-off
+     - +11.94 closed (flow's report), +15.3 hand-off (sign-off)
+     - 0
+     - +9.5 at FF (sign-off)
+     -
+     - 0
+     - 1,056 spare clusters (spare_c1052 left out), 73,062 swaps, 96 delay cells, hold stage none; SLVT 13.9%, RVT
+       64.6%
+   * - slack-5, ``signoff run ... --only slack`` on final-5, 32 min
+     - slack check passed, 36 of 36
+     -
+     - +15.3 at SS
+     -
+     - +9.5 at FF
+     -
+     -
+     -
+   * - views-12, ``make views`` on final-5
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - every port arc of the five Liberty views within 1 ps
+   * - equiv-5, early-5, scan-shift-5, lanes2-3, and four_state, reset_random and planted_faults, the CI's other
+       checks run by hand on final-5 and on the present RTL
+     - each passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalence of the closed layout's routed netlist in 2 min 47 s; 16 chains of 2,462 to 2,463 flops shift;
+       8 of 8 runs at 2 lanes
+   * - signoff-12, ``signoff run signoff/pucch_rx-spare.toml --record -j 6`` on final-5, twice
+     - stopped by the kernel for want of memory, about 16 min in each time
+     -
+     -
+     -
+     -
+     -
+     -
+     - lock, size, design, structure, grid, bench and coverage passed before the stop; 43 of 47 GB in use
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
@@ -738,4 +815,5 @@ buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL 
 Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
 Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
 fix; Release 1.0 and release 1.1's release runs (with release 1.0's view manifest beside it); Sign-off session
-times; Spare cells and the solver's fix in metal; Receiver defects and the new closed layout.
+times; Spare cells and the solver's fix in metal; Receiver defects and the new closed layout; Solver widths, additional
+DMRS and the third closed layout.
