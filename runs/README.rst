@@ -808,6 +808,21 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      -
      - lock, size, design, structure, grid, bench and coverage passed before the stop; 43 of 47 GB in use
+   * - eco-report-3, eco-capacity-4, clock-pins-3, port-registers-5, timer-gap-4 on final-5 with slack-5's timing and
+       parasitics
+     - tables of the integration notes and the Vt report
+     - 290,792 closed, 303,560 hand-off
+     - +6.30 (eco-report-3, recovery's timer), +7.21 with the views' parasitics (timer-gap-4)
+     -
+     - +11.84 at FF (eco-report-3, recovery's timer)
+     -
+     -
+     - ``eco_report_final5_closed.txt``, ``eco_report_final5_handoff.txt`` in place of
+       ``eco_report_final3_handoff.txt``; ``port_registers_handoff.tsv``, ``eco_capacity_handoff.tsv``,
+       ``clock_pins_handoff.tsv`` and ``timer_gap_handoff.tsv`` hold these runs now; leakage 3.164 mW at TT by the
+       recovery's report; clock pins: ``clk_core`` may reach its pin 25.5 ps after ``aclk`` or 57.4 ps before it;
+       ``make port_registers`` found no timing table once signoff-12 had stopped, so port-registers-5 ran the script on
+       slack-5's
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
 clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
