@@ -16,10 +16,10 @@ The whole sign-off of this layout, run signoff-12, did not end. The machine ran 
 ``lock``, ``size``, ``design``, ``structure``, ``grid``, ``bench`` and ``coverage`` had passed, with ``antenna`` and
 ``rebuilt`` not applicable, so the hand-off layout is not signed off. Its timing figures come from run slack-5, the
 sign-off's slack check alone on the same layout, which passed 36 of 36 items. The parasitics and the timing tables at SS
-that signoff-12 wrote before it stopped are those of slack-5, apart from the date in the parasitics. The other checks of
-the sign-off, power, IR drop, equivalence, DRC, LVS, the ``frozen`` comparison and the goals among them, have not run on
-this layout, and run power-5, the power and IR checks alone, was stopped before it ended. Every figure below names the
-run that made it.
+that signoff-12 wrote before it stopped are those of slack-5, apart from the date in the parasitics. Its power and
+drop figures come from run power-6, the power and IR checks alone, which passed both. The other checks of the
+sign-off, equivalence, DRC, LVS, the ``frozen`` comparison and the goals among them, have not run on this layout.
+Every figure below names the run that made it.
 
 Hand-off layout
 ---------------
@@ -62,10 +62,10 @@ routed, with its own extraction, and found no endpoint under its target, so it a
 final-5). Of the 96 delay cells, 93 stand in front of scan inputs, 2 in front of register data pins and 1 in front of a
 write data pin of an RE ring SRAM (the cells' loads in the netlist of run final-5).
 
-The sign-off's power check has not measured the leakage of this layout. The recovery's own report gives 3.164 mW at TT
-for one instance and 12.66 mW for the SoC's four, of which 2.578 mW is the SRAMs' Liberty leakage (run eco-report-3,
-the Hubeite-PUCCH Vt report, section Leakage). That is under the configuration's goal of at most 3.3 mW, which the
-sign-off's goals check holds against the power check's figure, with the spares counted.
+Leakage at TT is 3.220 mW for one instance and 12.88 mW for the SoC's four (power check of run power-6). The SRAMs'
+Liberty gives 2.578 mW of it and the spares with their tie cells 0.125 mW. The figure is under the configuration's goal
+of at most 3.3 mW by 80 uW, though the goals check, which holds it, has not run on this layout. The recovery's own
+report gives 3.164 mW (run eco-report-3, the Hubeite-PUCCH Vt report, section Leakage).
 
 Timing margins
 --------------
@@ -192,9 +192,23 @@ VDD centred 5.4 um and VSS 16.2 um above the block's south edge, with a V7 array
 strap of its own net. If the top's M8 pitch or position differs, the block's drop must be measured again with the
 top's real landing points.
 
-The power and the static drop of the layout of run final-5 have not been measured, because neither run power-5 nor
-run signoff-12 reached the end of its power and IR checks. Its leakage as the recovery's report gives it is in the
-section Hand-off layout.
+.. list-table:: Power and drop (run power-6, typical corner, workload activity)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - total power on the workload
+     - 211.1 mW as the power check counts it, 128.3 mW with each SRAM at its figure in the specification
+       (below)
+   * - leakage
+     - 3.220 mW, of which 2.578 mW is the SRAMs' Liberty leakage and 0.642 mW that of the standard cells,
+       0.125 mW of it in the spares and their tie cells
+   * - static drop on VDD from the M7 straps
+     - 0.80% (5.60 mV)
+   * - static drop on VSS from the M7 straps
+     - 0.75% (5.26 mV)
+
+The SRAM figures rest on the fakeram views, which carry typical data only, so the power and drop are estimates.
 
 SRAM power
 ~~~~~~~~~~
@@ -203,14 +217,63 @@ The power check adds two figures for every SRAM: the figure of its kind in the s
 drop), which the sign-off's configuration gives it per macro, and the power that the fakeram Liberty gives at the
 workload's activity. The three fakeram views differ only in widths and area. Each charges 1.345 pJ on every edge of
 the clock pin, whether or not the macro is enabled, and 128.9 uW of leakage. At ``clk_core``'s 678.168 ps that is
-3.967 mW of internal power at the clock pin of every SRAM, 79.3 mW for the 20. The switching of the read data nets is
-counted against the macro that drives them.
+3.967 mW of internal power at the clock pin of every SRAM, most of the internal power in the table below. The
+switching of the read data nets is counted against the macro that drives them. Of the 127.77 mW that the check of
+run power-6 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.77 mW come from the Liberty.
 
-The top should budget each SRAM at the specification's figure (2.5, 3.0 or 1.0 mW, 45 mW for the 20). The Liberty
-part is a placeholder of the fakeram generator. It is the same for a macro of 64 words as for one of 2,048, and it
-charges the clock pin of a macro that is not enabled, so adding it to the specification's figure counts every SRAM
-twice. The power check's total keeps both, and the figure that the sign-off records therefore counts the SRAMs twice.
-When the SRAMs' own views replace the fakeram ones, their power replaces both figures.
+.. list-table:: SRAM power on the workload at TT in mW, as the power check of run power-6 counts it (its table
+   per instance, ``power/instances.tsv``; each instance, then the group)
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Specification
+     - Power check
+     - Internal
+     - Read data nets
+     - Leakage
+   * - ``fakeram7_2048x39``
+     - 14, ``u_re_ring.g_pair[0..6].g_bank[0..1].u_sram``
+     - 2.5, 35.0
+     - 6.613 to 6.717, 93.11
+     - 3.981, 55.73
+     - 0.003 to 0.107, 0.58
+     - 0.129, 1.80
+   * - ``fakeram7_64x256``
+     - ``u_chan_est.u_estimates``
+     - 3.0
+     - 7.102
+     - 3.968
+     - 0.006
+     - 0.129
+   * - ``fakeram7_64x256``
+     - ``u_mtx_engine.u_weights``
+     - 3.0
+     - 7.121
+     - 3.968
+     - 0.024
+     - 0.129
+   * - ``fakeram7_256x32``
+     - 4, ``u_idft.g_bank[0..3].u_store``
+     - 1.0, 4.0
+     - 5.103 to 5.116, 20.43
+     - 3.972, 15.89
+     - 0.002 to 0.015, 0.03
+     - 0.129, 0.52
+   * - all
+     - 20
+     - 45.0
+     - 127.77
+     - 79.55
+     - 0.64
+     - 2.58
+
+The top should budget each SRAM at the specification's figure (2.5, 3.0 or 1.0 mW, 45 mW for the 20) and the block
+at 128.3 mW on the workload at TT, or 513.2 mW for four instances. The Liberty part is a placeholder of the
+fakeram generator. It is the same for a macro of 64 words as for one of 2,048, and it charges the clock pin of a
+macro that is not enabled, so adding it to the specification's figure counts every SRAM twice. The check's 211.1 mW
+remains the figure that the sign-off records, with the SRAMs counted twice. When the SRAMs' own views replace the
+fakeram ones, their power replaces both figures.
 
 Clocks
 ------

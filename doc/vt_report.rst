@@ -2,14 +2,15 @@ Hubeite-PUCCH Vt report
 =======================
 
 The block closes with LVT as its base Vt and SLVT where paths need it, and is then brought to the product mix by
-threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's
-leakage budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the placed
-standard cells, taps, fill and decap left out. The layout handed off now is that of run final-5 (``make handoff``):
-the closed layout of the mended RTL, 12,672 spare and tie cells, the leakage recovery with its 96 delay cells, and the
-hold stage, which found no endpoint under its target. It meets the mix. Its whole sign-off, run signoff-12, did not
-end, so the layout is not signed off. The sign-off's slack check alone (run slack-5) met setup (+15.3 ps at SS) and
-the goal of 6 ps of hold at FF (+9.5 ps), and the power check, which judges the leakage goal, has not run on it. The
-counts are those of ``scripts/vt_mix.py`` on each final DEF.
+threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's leakage
+budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the placed standard
+cells, taps, fill and decap left out. The layout handed off now is that of run final-5 (``make handoff``): the closed
+layout of the mended RTL, 12,672 spare and tie cells, the leakage recovery with its 96 delay cells, and the hold stage,
+which found no endpoint under its target. It meets the mix. Its whole sign-off, run signoff-12, did not end, so the
+layout is not signed off. The sign-off's slack check alone (run slack-5) met setup (+15.3 ps at SS) and the goal of 6 ps
+of hold at FF (+9.5 ps), and the power and IR checks alone (run power-6) measured 3.220 mW of leakage at TT, under the
+leakage goal, which the goals check holds and which has not run on it. The counts are those of ``scripts/vt_mix.py`` on
+each final DEF.
 
 The rows of the earlier releases record what they handed off. Release 1.0's closed layout is that of run v4 and its
 recovered one that of run eco-2, signed off in runs signoff-3 and signoff-6. Release 1.1's layout (run metal-1,
@@ -83,10 +84,10 @@ layout             31,893  34.9 /  7.1 / 58.0   23.9 /  8.5 / 67.6
 Leakage
 -------
 
-The sign-off's power check has not run on the hand-off layout of run final-5, because runs power-5 and signoff-12
-stopped before it. Its leakage is known only from the recovery's report below, 3.164 mW at TT for one instance and
-12.66 mW for the SoC's four, under the configuration's goal of 3.3 mW. Release 1.0's sign-off gave 3.196 mW for its
-closed layout and 3.014 mW for its recovered one (runs signoff-3 and signoff-6).
+At TT the sign-off's power check gives 3.220 mW for one instance of the hand-off layout and 12.88 mW for the SoC's four
+(run power-6, the power and IR checks alone), under the configuration's goal of 3.3 mW. The spares and their tie cells
+leak 0.125 mW of it. Release 1.0's sign-off gave 3.196 mW for its closed layout and 3.014 mW for its recovered one (runs
+signoff-3 and signoff-6).
 
 The table below is the recovery's own report (``make eco_report``, ``scripts/eco_report.tcl``: ``report_power`` in
 ``func`` on parasitics extracted from each final layout), split into the standard cells and the 20 SRAMs. Run
