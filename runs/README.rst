@@ -799,6 +799,16 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - equivalence of the closed layout's routed netlist in 2 min 47 s; 16 chains of 2,462 to 2,463 flops shift;
        8 of 8 runs at 2 lanes
+   * - slack-5 and power-6, the sign-off's slack check (``-j 4``) and its power and IR checks (``-j 2``) alone on
+       final-5
+     - both passed
+     -
+     - +15.3 at SS
+     -
+     - +9.5 at FF
+     -
+     -
+     - 211.1 mW at TT, leakage 3.220 mW, drop 0.80% VDD, 0.75% VSS
    * - signoff-12, ``signoff run signoff/pucch_rx-spare.toml --record -j 6`` on final-5, twice
      - stopped by the kernel for want of memory, about 16 min in each time
      -

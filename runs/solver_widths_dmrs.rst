@@ -211,8 +211,9 @@ The first time the scan shift simulation and the equivalence check ran beside it
 started beside it, and the machine's memory in use rose to 43 of its 47 GB with the main process and two layout
 sessions of about 7 GB each. The previous hand-off layout, with 201,497 cells, had fitted in 31 GB at six jobs; this
 one has 303,560. The checks that had ended passed: lock, design, structure, grid, bench and coverage both times, and
-size the second time. A run of the power and IR checks alone at two jobs (run power-6) had not ended when this record
-was written, so power, leakage and IR drop by the sign-off are not known for this layout.
+size the second time. The power and IR checks alone at two jobs (run power-6, 42 min) passed: 211.1 mW on the workload
+at TT, leakage 3.220 mW at TT (0.125 mW of it in the spares), under the goal of 3.3 mW, and a static drop of 0.80% on
+VDD and 0.75% on VSS against the limit of 2%.
 
 Besides the sign-off, on the same layout or its closed layout:
 
@@ -225,6 +226,9 @@ Besides the sign-off, on the same layout or its closed layout:
    * - slack-5
      - ``signoff run ... --only slack -j 4``, 32 min
      - PASS, 36 of 36: setup +15.3 ps at SS, hold +9.5 ps at FF (goal 6 ps)
+   * - power-6
+     - ``signoff run ... --only power,ir -j 2``, 42 min
+     - PASS: 211.1 mW at TT, leakage 3.220 mW, drop 0.80% VDD and 0.75% VSS
    * - cibench-2
      - ``signoff run ... --only lock,design,bench,mutants,coverage -j 4``
      - all five passed; 18 of 20 control mutants caught (97 and 104 survive), all-module survivor 21
@@ -247,8 +251,8 @@ Besides the sign-off, on the same layout or its closed layout:
      - the CI's simulations
      - each passed
 
-The layout is therefore not signed off. The sign-off's frozen, equiv, rtl, crossings, placement, routing, power, IR,
-DRC, LVS, timing audit, goals and record checks have not run on it.
+The layout is therefore not signed off. The sign-off's frozen, equiv, rtl, crossings, placement, routing, DRC,
+LVS, timing audit, goals and record checks have not run on it.
 
 Open
 ----
