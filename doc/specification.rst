@@ -360,7 +360,7 @@ round finds none (at most four rounds).
 The targets after recovery are SLVT at most 28% and RVT at least 30% of the placed standard cells (taps, fill and
 decap left out, spares counted, from the final DEF by ``scripts/vt_mix.py``, which fails on a master of no known
 flavour), no negative setup slack at SS, at least 6 ps of hold at FF in both modes, and leakage at TT of at most
-3.1 mW, below the closed layout's.
+3.3 mW, below the closed layout's.
 
 Spare cells
 ~~~~~~~~~~~

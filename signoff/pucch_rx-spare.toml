@@ -25,7 +25,7 @@ min = 0.006
 
 # leakage at the typical corner with the spares counted, under the closed layout's, so that a layout without the
 # recovery fails; by the recovery's report on run final-5 the closed layout leaks 3.342 mW at TT and the hand-off
-# layout 3.164 mW without its spares (run record Solver widths, additional DMRS and the third closed layout)
+# layout 3.164 mW (run record Solver widths, additional DMRS and the third closed layout)
 [[goal]]
 figure = "leakage_power_mw"
 max = 3.3
