@@ -179,8 +179,8 @@ Every descriptor produces exactly one report of two beats.
      - SINR of hop 1
 
 A job with ``desc_error``, ``missing_data`` or ``tlast_early`` produces no symbols and reports zero SINR. A job with
-``tlast_early`` can still carry ``pivot_clamped`` and ``parity_error`` from its hop 0, which may have been processed
-before TLAST.
+``tlast_early`` can still carry ``pivot_clamped`` and ``parity_error`` from each hop whose last DMRS symbol was in
+the ring before TLAST, since such a hop may have been processed.
 
 Registers
 ---------
