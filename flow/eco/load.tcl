@@ -19,6 +19,11 @@ if {[info exists ::env(ECO_START_DEF)]} {
 }
 set block [ord::get_db_block]
 set out $::env(ECO_OUT)
+
+# routing layers of the flow
+# A session keeps them only in memory, and without them the router of an edit took M8 and M9, which belong to
+# the top's grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir $out
 
 set ::clock_tree_built 1

@@ -50,7 +50,7 @@ proc place_and_route {new_names touched_nets fill_log} {
   # the router leaves its report empty when no violation is left
   set report [file rootname $fill_log]_drc.rpt
   file delete $report
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 64 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   if {![file exists $report]} {
     utl::error ECO 20 "the router wrote no report of violations"
   }

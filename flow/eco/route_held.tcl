@@ -65,7 +65,7 @@ set_global_routing_layer_adjustment M4-M7 0.10
 global_route -verbose
 set report $out/metal_drc.rpt
 file delete $report
-detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report -droute_end_iter 64 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 if {![file exists $report]} {
   utl::error ECO 20 "the router wrote no report of violations"
 }
