@@ -372,9 +372,8 @@ check: $(FLOW_RESULTS)/2_floorplan.odb.def $(FLOW_RESULTS)/3_place.odb.def $(HAN
 # the whole sign-off, from the RTL to the GDS and the hand-off views, with the scan shift and four-state simulations
 SIGNOFF_SIMULATIONS := $(shell sed -n 's/^\(scan_shift\|four_state\):.*/\1/p' $(MAKEFILE_LIST))
 
-# The timing audit, the longest session, slows with the sessions beside it; six jobs sit between the counts measured
-# (run record Sign-off session times).
-SIGNOFF_ARGS ?= -j 6
+# At six jobs the hand-off layout of 303,560 cells ran out of the machine's 47 GB (run signoff-12), so three.
+SIGNOFF_ARGS ?= -j 3
 
 signoff: handoff check views $(SIGNOFF_SIMULATIONS)
 	signoff run signoff/$(DESIGN)-$(SPARE_VARIANT).toml $(SIGNOFF_ARGS)
