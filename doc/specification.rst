@@ -1974,8 +1974,9 @@ row ends per row. The core is
 with the standard-cell area of the freeze, and W is rounded to a whole number of placement sites (0.054 um) that
 leaves the seven channels a whole number of nanometres each. H is a whole number of rows (0.27 um), chosen among the
 nearest counts so that the lower edge of the ring, which is flush with the north edge, falls within 2 nm of the M4
-track grid (0.048 um). Die and core coincide. Later RTL keeps this outline, because the sign-off's die-area goal
-holds it, and fills it further: the present RTL starts at 68.3%, over the 63% that the floorplan targets.
+track grid (0.048 um). Die and core coincide. The present RTL keeps this outline and starts at 68.3%, which misses
+the 63% target. Sized to 63% of the present RTL by the same formula, the outline is 468.720 x 292.410 um, and that
+layout closed at -17.04 ps of setup at SS (run final-6).
 
 .. list-table:: Outline
    :header-rows: 1
