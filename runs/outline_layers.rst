@@ -1,5 +1,5 @@
 The 63% outline, the ECO's routing layers and the fourth hand-off layout
-======================================================================
+========================================================================
 
 The mended RTL was laid out in the outline of the freeze, 449.820 x 281.610 um, which it fills to 68.3% at the
 floorplan against the 63% of the requirements. The sign-off's die-area goal now allows 137,600 um2, so the outline
