@@ -833,12 +833,42 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
        recovery's report; clock pins: ``clk_core`` may reach its pin 25.5 ps after ``aclk`` or 57.4 ps before it;
        ``make port_registers`` found no timing table once signoff-12 had stopped, so port-registers-5 ran the script on
        slack-5's
+   * - final-6, ``make final`` at 8 threads with the outline sized to 63% of the present RTL (468.720 x 292.410 um)
+     - closed layout
+     - 211,722 synthesized
+     - -17.04 (flow's report)
+     - -0.167
+     -
+     -
+     - 0
+     - 63.1% at the floorplan; 47 endpoints under 0 ps, in lanes 0 and 3's accumulate loop and the ring's parity
+       counter; not taken further (run record The 63% outline, the ECO's routing layers and the fourth hand-off
+       layout)
+   * - final-7, ``make handoff`` within run signoff-13 at 3a8b868, on final-5's closed layout
+     - hand-off layout
+     - 303,560 hand-off
+     - +15.4 (sign-off)
+     - 0
+     - +9.4 at FF (sign-off)
+     -
+     - 0
+     - every ECO's wires on M2 to M7 (0 wires on M8 and M9, 54 in final-5); 73,050 swaps, 12 registers swapped
+       and 96 delay cells for hold, spare_c1052 left out as before
+   * - signoff-13, ``make signoff SIGNOFF_ARGS="--record -j 3"`` at 3a8b868 on final-7
+     - 26 checks passed, ir, routing, goals and record not yet reported at this table's last change
+     -
+     - +15.4 at SS
+     -
+     - +9.4 at FF
+     -
+     - 0
+     - peak memory 42 GB at three jobs; the timing audit at SS 66 min in ``func`` and 68 min in ``shift``
 
-The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM
-clocks, global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port
-buffers and the RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off;
-Hand-off views and mutant exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables;
-Planted faults in the solver and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's
-fix; Release 1.0 and release 1.1's release runs (with release 1.0's view manifest beside it); Sign-off session
-times; Spare cells and the solver's fix in metal; Receiver defects and the new closed layout; Solver widths, additional
-DMRS and the third closed layout.
+The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM clocks,
+global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port buffers and the
+RTL reading; Second whole sign-off; Register pairing in the RTL check; Third whole sign-off; Hand-off views and mutant
+exclusions (with the views' manifest beside it); Known-answer test of the low-PAPR tables; Planted faults in the solver
+and ingest; Proofs of the surviving control mutants; Leakage recovery and the solver's fix; Release 1.0 and release
+1.1's release runs (with release 1.0's view manifest beside it); Sign-off session times; Spare cells and the solver's
+fix in metal; Receiver defects and the new closed layout; Solver widths, additional DMRS and the third closed layout;
+The 63% outline, the ECO's routing layers and the fourth hand-off layout.

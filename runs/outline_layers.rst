@@ -54,3 +54,18 @@ and 2 signal nets). None were in the spare stage's routed DEF, all were in the r
 of its edits made them. Its session reads the layout from DEF, which carries no routing layers, and the router then
 used every layer of the technology. Every ECO session now sets the flow's layers (signals M2 to M7, clocks M4 to
 M7), and the detailed router of an edit is held to M2 to M7.
+
+The fourth hand-off layout and its sign-off
+-------------------------------------------
+
+Run final-7 built the spare, recovery and hold stages again on final-5's closed layout, within ``make signoff
+SIGNOFF_ARGS="--record -j 3"`` at 3a8b868 (run signoff-13). The spare stage left spare_c1052 out as before, the
+recovery changed 73,050 flavours (73,062 in final-5), swapped 12 launching registers for hold and added 96 delay
+cells, and routed 192 nets anew. The hand-off DEF has no wire or via on M8 or M9 (54 in final-5), and its Vt mix is
+final-5's: SLVT 13.9%, LVT 21.5%, RVT 64.6% of 303,560 cells. ``make check`` passed every item but the listed
+utilization, with +6.62 ps of setup and +9.89 ps of hold by the flow's final report, and every port arc of the five
+Liberty views was within 1 ps of the block's timing.
+
+At six jobs the sign-off had run out of the machine's 47 GB twice (run signoff-12); at three it peaked at 42 GB. Its
+slack check's reports give setup +15.4 ps at SS in ``func`` and +1626.1 ps in ``shift``, and hold +9.4 ps at FF in both
+modes. The timing audit at SS took 66 min in ``func`` and 68 min in ``shift``, one after the other.
