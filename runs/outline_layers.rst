@@ -69,3 +69,9 @@ Liberty views was within 1 ps of the block's timing.
 At six jobs the sign-off had run out of the machine's 47 GB twice (run signoff-12); at three it peaked at 42 GB. Its
 slack check's reports give setup +15.4 ps at SS in ``func`` and +1626.1 ps in ``shift``, and hold +9.4 ps at FF in both
 modes. The timing audit at SS took 66 min in ``func`` and 68 min in ``shift``, one after the other.
+
+The run passed 27 checks, the IR check (both rails) at 4 h 23 min. At 4 h 42 min its routing check was still
+checking windows of the layout one after another, with the router's own checker, and two windows had shown faults
+in their first pass: 94 in one (49 end-of-line keep-out, 25 metal spacing, 9 end-of-line spacing, 7 minimum width,
+4 corner spacing) and 5 on M4 in the matrix engine's scaling unit in the other. The goals and record checks had not
+reported. The session's end stopped the run there, so its verdict is unknown and the layout is not signed off.
