@@ -6,26 +6,25 @@ group. These notes give what the top level must provide and what it can expect f
 ports and registers are in the Hubeite-PUCCH interface document, and the design itself in the Hubeite-PUCCH
 specification.
 
-The block handed off is the layout of run final-5, which ``make handoff`` built from ``rtl/`` as it stands, the
+The block handed off is the layout of run final-7, which ``make handoff`` built from ``rtl/`` as it stands, the
 mended RTL, in four steps: the closed layout, spare cells in its free sites (``make spares``), the leakage recovery,
 which swaps threshold voltage flavours and adds delay cells for hold without changing the logic, and the hold stage,
 which times the recovered layout as routed and adds a delay cell in front of every endpoint still under its hold
-target. No ECO patch and no fix in metal applies to it. The views are those of run views-12.
+target. Run final-7 kept the closed layout of run final-5 and ran the other three steps again, with every edit's
+wires held to M2 to M7. No ECO patch and no fix in metal applies to it. The views are those of run views-13.
 
-The whole sign-off of this layout, run signoff-12, did not end. The machine ran out of memory and stopped it after
-``lock``, ``size``, ``design``, ``structure``, ``grid``, ``bench`` and ``coverage`` had passed, with ``antenna`` and
-``rebuilt`` not applicable, so the hand-off layout is not signed off. Its timing figures come from run slack-5, the
-sign-off's slack check alone on the same layout, which passed 36 of 36 items. The parasitics and the timing tables at SS
-that signoff-12 wrote before it stopped are those of slack-5, apart from the date in the parasitics. Its power and
-drop figures come from run power-6, the power and IR checks alone, which passed both. The other checks of the
-sign-off, equivalence, DRC, LVS, the ``frozen`` comparison and the goals among them, have not run on this layout.
-Every figure below names the run that made it.
+The whole sign-off of this layout, run signoff-13, passed every check that applies, among them equivalence, the
+comparison with the RTL, the ``frozen`` comparison, routing, DRC, LVS, slack, power, IR drop and the goals. The
+``antenna``, ``rebuilt`` and ``levels`` checks do not apply, and ``record`` wrote its figures without comparing them.
+The DRC deck ran on 261 of the die's 1,305 windows. The kit has no LVS deck, so the LVS check traced the GDS's metal and
+vias to the cells' pins and extracted no device. Every figure below names the run that made it.
 
 Hand-off layout
 ---------------
 
 .. list-table:: Threshold voltage mix of the placed standard cells, taps, fill and decap left out, spares and tie
-   cells counted (``scripts/vt_mix.py`` on the final DEFs of the closed and the hand-off layout of run final-5)
+   cells counted (``scripts/vt_mix.py`` on the final DEFs of the closed layout of run final-5 and the hand-off
+   layout of run final-7)
    :header-rows: 1
 
    * - Layout
@@ -52,30 +51,32 @@ Hand-off layout
 The hand-off layout adds 12,672 spare and tie cells (section Spare cells and ECO capacity) and 96 delay cells to the
 closed one. The recovery changed the flavour of 73,050 cells. It kept the masters of the 5,334 cells of the clock
 networks, clock gates among them, of the lockup latch, of the spares and of every tie cell, so the cells of the clock
-tree are those of the closed layout, though three of its nets were routed anew (section Outline and abutment). The
-sign-off's ``frozen`` comparison with the closed layout has not run on this layout.
+tree are those of the closed layout. The sign-off's ``frozen`` comparison with the closed layout (run signoff-13) found
+no change to the ports, pins, outline, placement, clock tree or logic outside the spares that it exempts. It counts
+12,768 cells added, 73,062 resized, none moved and 1,345 nets routed anew. The 73,062 are the recovery's 73,050 flavour
+changes and its 12 swaps for hold.
 
 Of the 108 endpoints under their hold target at FF, the recovery mended 12 by swapping 12 launching registers towards
 RVT. The other 96 each got a delay cell (``HB1xp67_ASAP7_75t_R``) in front of the pin, placed in free sites with every
-other cell locked (recovery log of run final-5). The hold stage of run final-5 then timed the recovered layout as
+other cell locked (recovery log of run final-7). The hold stage of run final-7 then timed the recovered layout as
 routed, with its own extraction, and found no endpoint under its target, so it added no cell (hold stage log of run
-final-5). Of the 96 delay cells, 93 stand in front of scan inputs, 2 in front of register data pins and 1 in front of a
-write data pin of an RE ring SRAM (the cells' loads in the netlist of run final-5).
+final-7). Of the 96 delay cells, 93 stand in front of scan inputs, 2 in front of register data pins and 1 in front of a
+write data pin of an RE ring SRAM (the cells' loads in the netlist of run final-7).
 
-Leakage at TT is 3.220 mW for one instance and 12.88 mW for the SoC's four (power check of run power-6). The SRAMs'
-Liberty gives 2.578 mW of it and the spares with their tie cells 0.125 mW. The figure is under the configuration's goal
-of at most 3.3 mW by 80 uW, though the goals check, which holds it, has not run on this layout. The recovery's own
-report gives 3.164 mW (run eco-report-3, the Hubeite-PUCCH Vt report, section Leakage).
+Leakage at TT is 3.220 mW for one instance and 12.88 mW for the SoC's four (power check of run signoff-13). The
+SRAMs' Liberty gives 2.578 mW of it and the spares with their tie cells 0.125 mW. The goals check of run signoff-13
+passed it against the configuration's goal of at most 3.3 mW, which it meets by 80 uW. The recovery's own report gives
+3.164 mW (run eco-report-4, the Hubeite-PUCCH Vt report, section Leakage).
 
 Timing margins
 --------------
 
 The block is to keep at least 6 ps of hold at FF in both modes at its own sign-off, because flat timing at the top
 reads hold inside a block 4 to 6 ps worse than the block alone. The hand-off configuration holds this as a goal. The
-worst margins of run slack-5, split by where the path starts and ends (``scripts/port_margins.py`` on the run's
+worst margins of run signoff-13, split by where the path starts and ends (``scripts/port_margins.py`` on the run's
 timing tables), are:
 
-.. list-table:: Worst setup and hold slack in ps (run slack-5)
+.. list-table:: Worst setup and hold slack in ps (run signoff-13)
    :header-rows: 1
 
    * - Mode, corner
@@ -86,65 +87,65 @@ timing tables), are:
      - hold from inputs
      - hold to outputs
    * - ``func``, SS
-     - +15.3
-     - +16.0
-     - +65.1
-     - +17.7
-     - +31.0
-     - +131.9
+     - +15.4
+     - +15.9
+     - +65.0
+     - +16.5
+     - +31.1
+     - +131.8
    * - ``func``, TT
      - +116.6
-     - +109.0
-     - +162.3
-     - +16.7
-     - +25.1
-     - +83.9
+     - +108.7
+     - +162.6
+     - +15.6
+     - +24.8
+     - +83.8
    * - ``func``, FF
      - +169.8
-     - +159.2
-     - +209.6
-     - +9.5
-     - +15.3
-     - +56.7
+     - +158.8
+     - +209.9
+     - +9.4
+     - +15.2
+     - +56.8
    * - ``shift``, SS
      - +2,183.4
-     - +1,626.2
+     - +1,626.1
      - +3,656.9
-     - +17.7
-     - +31.0
-     - +131.9
+     - +16.5
+     - +31.1
+     - +131.8
    * - ``shift``, TT
      - +2,277.5
-     - +2,385.1
-     - +3,754.1
-     - +16.7
-     - +25.1
-     - +83.9
+     - +2,384.7
+     - +3,754.4
+     - +15.6
+     - +24.8
+     - +83.8
    * - ``shift``, FF
      - +2,330.7
-     - +2,809.6
-     - +3,801.4
-     - +9.5
-     - +15.3
-     - +56.7
+     - +2,809.2
+     - +3,801.7
+     - +9.4
+     - +15.2
+     - +56.8
 
 Inputs and outputs are timed against the port budgets of the section Port budgets. The worst setup path at SS ends at
-``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]`` (+15.3 ps, from ``accumulate_read_4[0][3]`` of the same
-lane). The worst from an input starts at ``s_re_tdata[18]`` (+16.0 ps), and the worst to an output ends at
-``s_re_tready`` (+65.1 ps). The worst hold from an input is at ``s_axil_wdata[17]`` (+15.3 ps at FF), and the RE inputs
-have at least +15.7 ps there (``s_re_tuser[14]``).
+``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]`` (+15.4 ps, from ``accumulate_read_4[0][3]`` of the same
+lane). The worst from an input starts at ``s_re_tdata[18]`` (+15.9 ps), and the worst to an output ends at
+``s_re_tready`` (+65.0 ps). The worst hold from an input is at ``s_axil_wdata[17]`` (+15.2 ps at FF), and the RE inputs
+have at least +15.3 ps there (``s_re_tuser[14]``).
 
 The worst hold at FF, in both modes, is at the write data pin ``wd_in[24]`` of
-``u_re_ring.g_pair[5].g_bank[0].u_sram.u_macro`` at +9.5 ps, driven from ``u_re_ring.write_word[219]`` through one
-inverter, and the next is ``wd_in[25]`` of the same macro at +11.3 ps. Both meet the 6 ps that the block keeps for the
-top. Run slack-5 records the worst as ``hold_slack_ns`` 0.009468 against the goal of at least 0.006, which the
-sign-off's goals check holds and which has not been checked on this layout. The recovery's own timer reads the worst
-hold at FF as +11.84 ps on the hand-off layout and +9.45 ps on the closed layout (run eco-report-3).
+``u_re_ring.g_pair[5].g_bank[0].u_sram.u_macro`` at +9.4 ps, driven from ``u_re_ring.write_word[219]`` through one
+inverter, and ``wd_in[25]`` of the same macro has +11.3 ps. Both meet the 6 ps that the block keeps for the top. Run
+signoff-13 records the worst as ``hold_slack_ns`` 0.009444, and its goals check passed it against the goal of at least
+0.006. The recovery's own timer reads the worst hold at FF as +11.82 ps on the hand-off layout (run eco-report-4) and
++9.45 ps on the closed layout (run eco-report-3).
 
 Outline and abutment
 --------------------
 
-.. list-table:: Block outline (final DEF of run final-5, LEF of run views-12)
+.. list-table:: Block outline (final DEF of run final-7, LEF of run views-13)
    :header-rows: 1
 
    * - Item
@@ -154,9 +155,9 @@ Outline and abutment
    * - placement grid
      - origin at the lower left corner, width a whole number of 0.054 um sites, height a whole number of 0.27 um rows
    * - routing layers used by the block
-     - M1 to M7, and M8 and M9 for 9 nets that the recovery routed anew (31 wire segments on M8, 5 on M9)
+     - M1 to M7
    * - layers left to the top
-     - none in the LEF of run views-12, which blocks M8 and M9 over the whole block
+     - M8 and M9
    * - signal pins
      - 382, on M5, south edge only
    * - supply pins
@@ -166,17 +167,15 @@ The block is meant to abut SRAM-heavy neighbours on its north, east and west edg
 routing outside its outline, and its RE ring runs flush with the north edge. Every signal pin is on the south edge, west
 to east in the order of the uplink switch: descriptors, REs, clocks and resets at mid-edge, symbols, reports,
 configuration, and scan at the east end. The specification's section Floorplan, power grid and clocking gives the pin
-groups and the layout of the macros. No run of the floorplan check of ``make check``, which holds the pins, their order,
-the ring and the channels to the specification, is recorded on the layout of run final-5. Its final DEF has the 382
-signal pins on M5 at the south edge and the outline above.
+groups and the layout of the macros. The floorplan check of ``make check``, which holds the pins, their order, the
+ring and the channels to the specification, passed every item in run final-7 except the starting utilization (68.27%
+against 63%), which is listed as pending.
 
 The LEF of the block comes from the routed layout with every layer that it occupies blocked over the whole block. The
-closed layout routes nothing above M7, and the flow and the spare stage route on M7 at most. The recovery's
-incremental routing of run final-5 took M8 and M9 for three clock nets (``clknet_2_0_0_clk_core``,
-``clknet_leaf_1_clk_core``, ``clknet_leaf_4_clk_core``), four tie nets of spares (those of ``spare_c0941``,
-``spare_c1004``, ``spare_c1007`` and ``spare_c1049``) and two signal nets (``net5070``, ``net242762``), so the LEF of
-run views-12 leaves the top no layer over the block. The top's M8 straps of the section Power cannot cross the block
-until these nets are routed on M7 and below again and the views are written anew.
+closed layout routes nothing above M7, and the spare stage, the recovery and the hold stage of run final-7 held the
+wires of their edits to M2 to M7. The routing check of run signoff-13 found no net above M7, and the final DEF of run
+final-7 has no wire on M8 or M9. The LEF of run views-13 blocks M1 to M7 over the whole block and leaves M8 and M9
+free, so the top's M8 straps of the section Power can cross the block.
 
 Power
 -----
@@ -192,7 +191,7 @@ VDD centred 5.4 um and VSS 16.2 um above the block's south edge, with a V7 array
 strap of its own net. If the top's M8 pitch or position differs, the block's drop must be measured again with the
 top's real landing points.
 
-.. list-table:: Power and drop (run power-6, typical corner, workload activity)
+.. list-table:: Power and drop (run signoff-13, typical corner, workload activity)
    :header-rows: 1
 
    * - Item
@@ -219,9 +218,9 @@ workload's activity. The three fakeram views differ only in widths and area. Eac
 the clock pin, whether or not the macro is enabled, and 128.9 uW of leakage. At ``clk_core``'s 678.168 ps that is
 3.967 mW of internal power at the clock pin of every SRAM, most of the internal power in the table below. The
 switching of the read data nets is counted against the macro that drives them. Of the 127.77 mW that the check of
-run power-6 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.77 mW come from the Liberty.
+run signoff-13 counts in the 20 SRAMs, 45.0 mW are the specification's figures and 82.77 mW come from the Liberty.
 
-.. list-table:: SRAM power on the workload at TT in mW, as the power check of run power-6 counts it (its table
+.. list-table:: SRAM power on the workload at TT in mW, as the power check of run signoff-13 counts it (its table
    per instance, ``power/instances.tsv``; each instance, then the group)
    :header-rows: 1
 
@@ -289,7 +288,7 @@ the clock ports and with the same extracted parasitics, so the views and this ta
 earliest arrival (with the early derate of 0.95) to the latest (with the late derate of 1.05) over the sinks of the
 group, and the file ``build/views/clock_insertion_CORNER.txt`` holds it.
 
-.. list-table:: Insertion delay of the block's trees (run views-12)
+.. list-table:: Insertion delay of the block's trees (run views-13)
    :header-rows: 1
 
    * - Sinks
@@ -297,12 +296,12 @@ group, and the file ``build/views/clock_insertion_CORNER.txt`` holds it.
      - TT
      - FF
    * - ``clk_core``, 36,392 registers
-     - 255.2 to 360.5 ps
-     - 195.1 to 268.5 ps
-     - 162.3 to 226.7 ps
+     - 255.1 to 360.3 ps
+     - 195.1 to 268.4 ps
+     - 162.3 to 226.6 ps
    * - ``clk_core``, 20 SRAM clock pins
-     - 249.4 to 328.2 ps
-     - 192.5 to 253.8 ps
+     - 249.4 to 327.9 ps
+     - 192.5 to 253.7 ps
      - 161.7 to 220.1 ps
    * - ``aclk``, 3,010 registers
      - 191.6 to 235.0 ps
@@ -315,10 +314,10 @@ Skew between the clock pins
 Any skew between the two pins that the top's tree leaves comes off the slack of the crossing paths. The worst
 register-to-register slack of each crossing bounds it. ``scripts/clock_pins.tcl`` (``make clock_pins``) times the
 hand-off layout with the parasitics of the sign-off at SS and FF in both modes and reports the worst setup and hold
-slack of the paths launched at the registers of one clock and captured at those of the other. Run clock-pins-3 read
-the parasitics of run slack-5, and ``runs/clock_pins_handoff.tsv`` holds every row with its start and end points.
+slack of the paths launched at the registers of one clock and captured at those of the other. Run clock-pins-4 read
+the parasitics of run signoff-13, and ``runs/clock_pins_handoff.tsv`` holds every row with its start and end points.
 
-.. list-table:: Worst slack of the crossings between registers in ps (run clock-pins-3)
+.. list-table:: Worst slack of the crossings between registers in ps (run clock-pins-4)
    :header-rows: 1
 
    * - Crossing
@@ -331,7 +330,7 @@ the parasitics of run slack-5, and ``runs/clock_pins_handoff.tsv`` holds every r
      - ``func``
      - +57.4
      - +86.9
-     - +343.0
+     - +342.9
      - +25.5
    * - ``clk_core`` to ``aclk``
      - ``func``
@@ -343,13 +342,13 @@ the parasitics of run slack-5, and ``runs/clock_pins_handoff.tsv`` holds every r
      - ``shift``
      - +4,379.2
      - +86.9
-     - +4,664.8
+     - +4,664.7
      - +25.5
    * - ``clk_core`` to ``aclk``
      - ``shift``
-     - +2,287.1
+     - +2,287.0
      - +119.4
-     - +2,360.0
+     - +2,359.9
      - +66.4
 
 A later capture clock adds to setup slack and takes from hold slack, and a later launch clock does the opposite.
@@ -365,7 +364,7 @@ worst paths are ``u_axil_regs.diag_load[23]`` to ``u_job_ctrl.entry_diag[3][23]`
 
 The top must deliver both pins edge-aligned, balancing its own tree to the block's two clock pins and not to the
 block's sinks. The block's trees already balance the crossings inside it, although its ``aclk`` tree is shorter than
-its ``clk_core`` tree. Midway between the earliest and the latest arrival the difference is 94.6 ps at SS, 68.9 ps at
+its ``clk_core`` tree. Midway between the earliest and the latest arrival the difference is 94.4 ps at SS, 68.8 ps at
 TT and 58.8 ps at FF (the insertion table above). A top that balanced to the sinks would hold ``aclk`` back by about
 that difference, which puts ``clk_core`` that much early at its pin. At SS that is about 37 ps past the 57.4 ps of
 setup that the ``aclk`` to ``clk_core`` paths have, and at FF it leaves about 8 ps of the 66.4 ps of hold of the
@@ -412,8 +411,8 @@ the late arrival, as the port budgets take it, and compared with the mean over t
 326.9 ps. The distance runs from the pin to the register's placement origin. ``runs/port_registers_handoff.tsv``
 holds the row of every port.
 
-.. list-table:: Port registers of the streams at SS (run port-registers-5 on the final DEF of run final-5 and the
-   timing of run slack-5)
+.. list-table:: Port registers of the streams at SS (run port-registers-6 on the final DEF of run final-7 and the
+   timing of run signoff-13)
    :header-rows: 1
 
    * - Interface
@@ -430,22 +429,22 @@ holds the row of every port.
      - ``s_desc_ready``, worst from ``u_desc_queue.ready``
      - 272.0 um
      - -11.0 ps
-     - +82.2 ps
+     - +82.1 ps
    * - REs, in
      - 87: ``s_re_tdata``, ``s_re_tuser``, ``s_re_tlast``, ``s_re_tvalid``
      - 24.0 / 212.9 / 299.1 um
-     - -22.0 to +7.6 ps
-     - +16.0 ps (``s_re_tdata[18]``)
+     - -22.1 to +7.4 ps
+     - +15.9 ps (``s_re_tdata[18]``)
    * - REs, out
      - ``s_re_tready``, worst from ``u_re_ingest.ready``
      - 157.7 um
      - -11.4 ps
-     - +65.1 ps
+     - +65.0 ps
    * - symbols, out
      - 42: ``m_sym_tdata``, ``m_sym_tuser``, ``m_sym_tlast``, ``m_sym_tvalid``
      - 82.9 / 120.8 / 151.8 um
      - -12.6 to -4.3 ps
-     - +67.4 ps (``m_sym_tdata[2]``)
+     - +67.3 ps (``m_sym_tdata[2]``)
    * - symbols, in
      - ``m_sym_tready``, worst to ``u_sym_out.pins_beat[17]``
      - 113.5 um
@@ -454,22 +453,22 @@ holds the row of every port.
    * - reports, out
      - 35: ``m_rpt_tdata``, ``m_rpt_tuser``, ``m_rpt_tlast``, ``m_rpt_tvalid``
      - 37.7 / 49.7 / 71.2 um
-     - -11.7 to -4.4 ps
-     - +89.4 ps (``m_rpt_tdata[10]``)
+     - -11.6 to -4.3 ps
+     - +89.3 ps (``m_rpt_tdata[10]``)
    * - reports, in
      - ``m_rpt_tready``, worst to ``u_rpt_out.pins_beat[8]``
      - 40.8 um
      - -5.0 ps
-     - +38.6 ps
+     - +38.7 ps
 
-The worst input path of the streams is ``s_re_tdata[18]`` at +16.0 ps. Its register ``u_re_ingest.pin_data[18]`` is
+The worst input path of the streams is ``s_re_tdata[18]`` at +15.9 ps. Its register ``u_re_ingest.pin_data[18]`` is
 placed 234.1 um from the pin, and two inverters of the layout's repairs (``INVx3`` and ``INVx4``) stand between them.
 From the end of the input delay to the D pin the path takes 214.0 ps, 54.7 ps of it in the last wire. Its register's
-clock is 15.8 ps before the mean, and the setup check takes it at 289.6 ps against the 352.1 ps of the reference
-register from which the input delay counts (path report of run slack-5 at SS). A register placed at its pin would
+clock is 15.9 ps before the mean, and the setup check takes it at 289.6 ps against the 352.1 ps of the reference
+register from which the input delay counts (path report of run signoff-13 at SS). A register placed at its pin would
 lose most of this path, but moving the port registers needs a new closed layout, with the registers held at their
 pins before the clock tree, then routing, the recovery and the hold stage again. Such a layout must be checked again
-for hold at the inputs, whose margin at FF (+15.7 ps for the RE inputs, run slack-5) rests partly on the same
+for hold at the inputs, whose margin at FF (+15.3 ps for the RE inputs, run signoff-13) rests partly on the same
 delay.
 
 Uplink switch
@@ -501,18 +500,20 @@ gate through its test enable and holds every SRAM chip enable off. In shift both
 their functional ports. The 1,056 spare flops (``DFFHQNx1``, no scan twin) sit outside the chains and the clock tree,
 with their clock and data tied low.
 
-The chain lengths are those that ``scripts/scan_trace.py`` traced in the hand-off netlist of run final-5. The scan
-shift simulation of run scan-shift-5 (``make scan_shift`` on a copy of that netlist) measured the same lengths and
-shifted a pattern of 2,527 bits through every chain with no mismatch.
+The chain lengths are those that ``scripts/scan_trace.py`` traced in the hand-off netlist of run final-7. The scan shift
+simulation that run final-7 ran on that netlist (``make scan_shift``) measured the same lengths and shifted a pattern of
+2,527 bits through every chain with no mismatch.
 
 RTL for simulation
 ------------------
 
 The SoC simulates ``pucch_rx_rtl.sv`` of the hand-off views. It is ``rtl/`` itself, the files of ``design.json`` in
 compile order in one file, which ``make views`` writes and lists with its SHA-256 in the views' manifest. The solver's
-fix is part of ``rtl/``, so no patch applies. It is the RTL that the sign-off's equivalence and rtl checks hold the
-layout against. The SRAM macros' models are not in it. The block's testbench takes them from ``tb/models`` and
-``rtl/fakeram7_64x256.sv``, and the top uses its own.
+fix is part of ``rtl/``, so no patch applies. The SRAM macros' models are not in it. The block's testbench takes them
+from ``tb/models`` and ``rtl/fakeram7_64x256.sv``, and the top uses its own.
+
+It is the RTL that the sign-off's rtl check holds the layout against. In run signoff-13 that check proved 120,112 of its
+121,097 compare points equal and left the other 985 to 64 random runs of 20,000 cycles, which found no difference.
 
 Spare cells and ECO capacity
 ----------------------------
@@ -521,12 +522,12 @@ The layout carries 11,616 spare cells and 1,056 tie cells, 12,672 cells or 4.2% 
 closed layout was routed and before the leakage recovery (the specification, section Spare cells). They form 1,056
 clusters of eleven spares, one of each kind below, on a grid over the logic band and the channel rows, denser where the
 cells are. Each cluster has a ``TIELOx1`` that drives every input of the cluster, and every output is open. The spare
-stage of run final-5 left out one cluster (``spare_c1052``), whose tie net kept routing violations at pins walled in by
+stage of run final-7 left out one cluster (``spare_c1052``), whose tie net kept routing violations at pins walled in by
 held wires after its first round, and placed the other 1,056 in its second. There is no ECO region, and no fix uses a
 spare. Every spare is named ``spare_*`` and is ``dont_touch`` until a fix uses it. The spare map of the hand-off views
 gives every spare's cluster, master, place and state (free, used or tie).
 
-.. list-table:: Spares of the hand-off layout by kind (spare map of run views-12)
+.. list-table:: Spares of the hand-off layout by kind (spare map of run views-13)
    :header-rows: 1
 
    * - Kind
@@ -550,8 +551,8 @@ claimed beyond the table below. It gives for each unit the free spares of one ge
 unit's registers, and the unit's registers by setup slack at SS in ``func``. Every generic kind has about as many near
 each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full table per kind.
 
-.. list-table:: ECO capacity per unit (run eco-capacity-4 on the final DEF of run final-5, the spare map of run
-   views-12 and the timing of run slack-5; free ``NAND2x1`` within 30 um of the unit's registers, and its
+.. list-table:: ECO capacity per unit (run eco-capacity-5 on the final DEF of run final-7, the spare map of run
+   views-13 and the timing of run signoff-13; free ``NAND2x1`` within 30 um of the unit's registers, and its
    registers by setup slack at SS in ps)
    :header-rows: 1
 
@@ -569,8 +570,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 851
      - 0
      - 56
-     - 5,914
-     - 6,661
+     - 5,941
+     - 6,634
      - 7,553
      - 561
    * - ``u_chan_est``
@@ -578,8 +579,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 349
      - 0
      - 0
-     - 342
-     - 702
+     - 341
+     - 703
      - 2,540
      - 2
    * - ``u_idft``
@@ -587,8 +588,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 168
      - 0
      - 2
-     - 414
-     - 707
+     - 413
+     - 708
      - 2,289
      - 33
    * - ``u_axil_regs``
@@ -605,8 +606,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 221
      - 0
      - 1
-     - 206
-     - 459
+     - 207
+     - 458
      - 1,228
      - 6
    * - ``u_job_ctrl``
@@ -632,8 +633,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 292
      - 0
      - 2
-     - 41
-     - 207
+     - 42
+     - 206
      - 959
      - 0
    * - ``u_re_ring``
@@ -642,8 +643,8 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 0
      - 0
      - 12
-     - 45
-     - 861
+     - 46
+     - 860
      - 0
    * - ``u_desc_queue``
      - 400
@@ -700,7 +701,7 @@ each unit as ``NAND2x1``, and ``runs/eco_capacity_handoff.tsv`` gives the full t
      - 1
      - 0
 
-The matrix engine holds 20,745 registers, of which 56 have under 25 ps of setup at SS and 5,914 between 25 and
+The matrix engine holds 20,745 registers, of which 56 have under 25 ps of setup at SS and 5,941 between 25 and
 50 ps, so a later fix there is limited by slack more than by spares. A fix on a register with 25 to 50 ps can take
 one spare gate beside it, not a chain of them. "Not timed" counts registers for which the sign-off's timing table
 gives no setup slack at the data pin. Their reason was not read.
@@ -712,8 +713,10 @@ Hand-off views
 views read the hand-off database through the make variable ``HANDOFF_VARIANT``, whose default is the spare layout.
 The views are not kept in the repository. ``make views`` writes a manifest beside them
 (``build/views/manifest.tsv``) with every file's size, SHA-256, the commit that built it and its session. Run
-views-12 built every view at commit 6b7631e with uncommitted edits outside ``rtl/`` in the working tree, so the
-manifest gives the commit as 6b7631e-dirty. Its RTL view is ``rtl/`` of that commit byte for byte.
+views-13 was the ``make views`` of run final-7, started at commit 3a8b868 with uncommitted edits in the working tree.
+Commits that touch no file under ``rtl/`` landed while it ran, so the manifest gives 3a8b868-dirty for the stream, the
+LEF, both netlists, the SPEF and the SS and TT Liberty views, and 1ad1277 for the other seven. Its RTL view is ``rtl/``
+of 1ad1277 byte for byte.
 
 .. list-table:: Views (``build/views``)
    :header-rows: 1
@@ -725,7 +728,7 @@ manifest gives the commit as 6b7631e-dirty. Its RTL view is ``rtl/`` of that com
      - the hand-off layout with the kit's cell and macro layouts merged in
      - the flow's stream of the hand-off layout, copied
    * - ``pucch_rx.lef``
-     - abstract of the block, pins on M5, VDD and VSS as the M7 straps, M1 to M9 blocked (section Outline
+     - abstract of the block, pins on M5, VDD and VSS as the M7 straps, M1 to M7 blocked (section Outline
        and abutment)
      - the SS session
    * - ``pucch_rx.v``
@@ -767,9 +770,9 @@ constraints at the inputs already hold the block's derates.
 
 ``make views`` then compares each Liberty view's port arcs with the block's own timing of the same netlist and
 parasitics at that corner and mode (setup and hold at every input, latest and earliest delay at every output, per
-clock), with a tolerance of 1 ps. In run views-12 every arc of every view lies within it.
+clock), with a tolerance of 1 ps. In run views-13 every arc of every view lies within it.
 
-.. list-table:: Port-arc comparison of run views-12 (``build/views/port_arcs_*.txt``)
+.. list-table:: Port-arc comparison of run views-13 (``build/views/port_arcs_*.txt``)
    :header-rows: 1
 
    * - View
@@ -787,7 +790,7 @@ clock), with a tolerance of 1 ps. In run views-12 every arc of every view lies w
    * - FF
      - 1,440
      - 0.01 ps
-     - +0.62 ps, latest delay of ``m_sym_tdata[23]`` (fall)
+     - +0.62 ps, latest delay of ``m_sym_tdata[23]`` (rise)
    * - shift SS
      - 1,448
      - 0.01 ps
@@ -803,13 +806,13 @@ the views' setup and hold constraints at ``m_rpt_tready`` and ``m_sym_tready`` 5
 timer read them (run port-timers-1), so the views were the more pessimistic there. It was not measured again on the
 hand-off layout.
 
-Run timer-gap-4 timed the hand-off DEF in the open timer at SS in ``func`` with ``scripts/timer_gap.tcl``, in the six
+Run timer-gap-5 timed the hand-off DEF in the open timer at SS in ``func`` with ``scripts/timer_gap.tcl``, in the six
 sessions of ``make timer_gap``, which exchange one input at a time. Session E, with the sign-off's constraints,
-parasitics and order of reading, gives the sign-off's slack at every endpoint compared. The sign-off's parasitics
-are those of run slack-5. ``runs/timer_gap_handoff.tsv`` holds the figures.
+parasitics and order of reading, gives the slack of run signoff-13 within 0.001 ps at each of the 400 endpoints that it
+lists. The sign-off's parasitics are those of run signoff-13. ``runs/timer_gap_handoff.tsv`` holds the figures.
 
-.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-4, the SPEF of run
-   views-12 or of run slack-5)
+.. list-table:: Setup slack at SS in ps, mode ``func``, on the hand-off layout (run timer-gap-5, the SPEF of run
+   views-13 or of run signoff-13)
    :header-rows: 1
 
    * - Session
@@ -823,53 +826,53 @@ are those of run slack-5. ``runs/timer_gap_handoff.tsv`` holds the figures.
      - those of the Liberty views' sessions, without the board's driver
      - the views'
      - ``u_re_ingest.fifo_beat[1][73]``, 318.0 ps
-     - +140.59
+     - +140.70
      - over +25.1
      - +7.21
    * - B
      - those of the Liberty views' sessions, without the board's driver
      - the sign-off's
-     - the same, 319.9 ps
-     - +144.26
+     - the same, 320.0 ps
+     - +144.34
      - over +28.2
-     - +15.34
+     - +15.44
    * - C
      - ``func.sdc``
      - the views'
      - the same, 346.2 ps
-     - +58.91
-     - +16.11
+     - +59.15
+     - +16.08
      - +7.21
    * - D
      - ``func.sdc``
      - the sign-off's
      - the same, 347.9 ps
-     - +62.31
-     - +20.45
-     - +15.34
-   * - E, as slack-5
+     - +62.46
+     - +20.41
+     - +15.44
+   * - E, as signoff-13
      - ``func.sdc``, read after the parasitics
      - the sign-off's
-     - ``u_job_ctrl.sinr[3][4]``, 352.1 ps
-     - +58.07
-     - +16.21
-     - +15.34
+     - ``u_combiner.staged_weights[43]``, 352.1 ps
+     - +58.28
+     - +16.24
+     - +15.44
    * - F
      - ``func.sdc``, read after the parasitics
      - the views'
-     - ``u_mtx_engine.g_lane[2].u_lane.g_vector[0].u_cmul.product_im[24]``, 348.7 ps
-     - +56.36
-     - +13.57
+     - ``u_combiner.x_sum[0][12]``, 348.2 ps
+     - +57.20
+     - +14.12
      - +7.21
 
 In every session the worst setup path is inside the block, at
-``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]``, at +7.2 ps with the views' parasitics and +15.3 ps with the
+``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]``, at +7.2 ps with the views' parasitics and +15.4 ps with the
 sign-off's. The constraints and the order of reading move only the paths from inputs. The board's driver, which the
 views' constraints leave out, takes the RE inputs out of the worst 200 endpoints. With ``func.sdc`` the sign-off's
-parasitics read the RE input paths 3 to 4 ps faster than the views', and the inner path 8.1 ps faster. The reference
+parasitics read the RE input paths 3 to 4 ps faster than the views', and the inner path 8.2 ps faster. The reference
 register moves with the order of reading and the parasitics, because ``at_mean_arrival`` picks the register nearest
 the mean clock arrival when the constraints are read. The top should take +7.2 ps as the block's worst setup at SS in
-the open timer, with the views' parasitics that it receives (sessions A, C and F), and not the sign-off's +15.3 ps.
+the open timer, with the views' parasitics that it receives (sessions A, C and F), and not the sign-off's +15.4 ps.
 The two extractions follow the same rules and neither is known to be the closer one.
 
 Any view is rebuilt from committed files by ``make views`` on a clean checkout, which builds the closed layout, the

@@ -4,13 +4,12 @@ Hubeite-PUCCH Vt report
 The block closes with LVT as its base Vt and SLVT where paths need it, and is then brought to the product mix by
 threshold voltage swaps on the closed, routed layout (the specification, section Vt and the ECO). The product's leakage
 budget across the four instances of the SoC asks for SLVT on at most 28% and RVT on at least 30% of the placed standard
-cells, taps, fill and decap left out. The layout handed off now is that of run final-5 (``make handoff``): the closed
+cells, taps, fill and decap left out. The layout handed off now is that of run final-7 (``make handoff``): the closed
 layout of the mended RTL, 12,672 spare and tie cells, the leakage recovery with its 96 delay cells, and the hold stage,
-which found no endpoint under its target. It meets the mix. Its whole sign-off, run signoff-12, did not end, so the
-layout is not signed off. The sign-off's slack check alone (run slack-5) met setup (+15.3 ps at SS) and the goal of 6 ps
-of hold at FF (+9.5 ps), and the power and IR checks alone (run power-6) measured 3.220 mW of leakage at TT, under the
-leakage goal, which the goals check holds and which has not run on it. The counts are those of ``scripts/vt_mix.py`` on
-each final DEF.
+which found no endpoint under its target. It meets the mix. Its whole sign-off, run signoff-13, passed, with setup at
++15.4 ps at SS, hold at +9.4 ps at FF against the goal of 6 ps, and 3.220 mW of leakage at TT against the goal of
+3.3 mW. The counts are those of ``scripts/vt_mix.py`` on each final DEF. Run final-7 reused the closed layout of run
+final-5, so the closed layout's figures below are those of run final-5.
 
 The rows of the earlier releases record what they handed off. Release 1.0's closed layout is that of run v4 and its
 recovered one that of run eco-2, signed off in runs signoff-3 and signoff-6. Release 1.1's layout (run metal-1,
@@ -27,17 +26,17 @@ release 1.0, closed (v4)          192,453    26.4%         21.0%       52.6%
 release 1.0, recovered (eco-2)    192,617    16.8%         15.6%       67.7%
 release 1.1 (metal-1)             200,948    18.7%         17.1%       64.2%
 closed (final-5)                  290,792    22.0%         29.8%       48.1%
-hand-off (final-5)                303,560    13.9%         21.5%       64.6%
+hand-off (final-7)                303,560    13.9%         21.5%       64.6%
 product mix                                  at most 28%               at least 30%
 ================================  =========  ============  ==========  ============
 
-Per unit on the closed and the hand-off layout of run final-5, in percent of the unit's cells. A cell counts for a unit
-when its instance name begins with the unit's. On the mended RTL the layout's timing repairs remap much of the logic
-into cells named after the repair (``remap*``), 138,475 of them on both layouts, which carry no unit name. The rows of
-the units therefore hold only the cells that kept their names and cannot be compared with the rows of earlier layouts.
-``layout`` holds the remapped cells, the clock tree, whose 5,334 clock network cells keep their masters, the other
-buffers of the layout's repairs, and on the hand-off layout also the spares, their tie cells and the 96 delay cells of
-the recovery:
+Per unit on the closed layout of run final-5 and the hand-off layout of run final-7, in percent of the unit's cells. A
+cell counts for a unit when its instance name begins with the unit's. On the mended RTL the layout's timing repairs
+remap much of the logic into cells named after the repair (``remap*``), 138,475 of them on both layouts, which carry no
+unit name. The rows of the units therefore hold only the cells that kept their names and cannot be compared with the
+rows of earlier layouts. ``layout`` holds the remapped cells, the clock tree, whose 5,334 clock network cells keep their
+masters, the other buffers of the layout's repairs, and on the hand-off layout also the spares, their tie cells and the
+96 delay cells of the recovery:
 
 ================  =======  ===================  =======  ===================
 Unit              Cells    closed SLVT/LVT/RVT  Cells    hand-off SLVT/LVT/RVT
@@ -58,7 +57,9 @@ Unit              Cells    closed SLVT/LVT/RVT  Cells    hand-off SLVT/LVT/RVT
 layout            174,327  28.9 / 36.1 / 35.0   187,095  19.1 / 27.3 / 53.6
 ================  =======  ===================  =======  ===================
 
-The resets' 12 cells are left out of the table. The recovery changed the flavour of 73,050 cells (run final-5).
+The resets' 12 cells are left out of the table. The recovery's passes changed the flavour of 73,050 cells and its
+hold step swapped 12 registers more (recovery log of run final-7). The sign-off's ``frozen`` comparison counts these
+73,062 as cells resized (run signoff-13).
 
 The same on release 1.0's layouts, whose cell counts are those of the recovered layout:
 
@@ -85,14 +86,14 @@ Leakage
 -------
 
 At TT the sign-off's power check gives 3.220 mW for one instance of the hand-off layout and 12.88 mW for the SoC's four
-(run power-6, the power and IR checks alone), under the configuration's goal of 3.3 mW. The spares and their tie cells
-leak 0.125 mW of it. Release 1.0's sign-off gave 3.196 mW for its closed layout and 3.014 mW for its recovered one (runs
-signoff-3 and signoff-6).
+(run signoff-13), and its goals check passed it against the configuration's goal of at most 3.3 mW. The spares and their
+tie cells leak 0.125 mW of it. Release 1.0's sign-off gave 3.196 mW for its closed layout and 3.014 mW for its recovered
+one (runs signoff-3 and signoff-6).
 
 The table below is the recovery's own report (``make eco_report``, ``scripts/eco_report.tcl``: ``report_power`` in
 ``func`` on parasitics extracted from each final layout), split into the standard cells and the 20 SRAMs. Run
-eco-report-3 made the figures of the closed and the hand-off layout of run final-5
-(``runs/eco_report_final5_closed.txt``, ``runs/eco_report_final5_handoff.txt``). The fakeram
+eco-report-3 made the figures of the closed layout (``runs/eco_report_final5_closed.txt``) and run eco-report-4 those of
+the hand-off layout of run final-7 (``runs/eco_report_final7_handoff.txt``). The fakeram
 Liberty has one leakage figure for every corner, so the SRAMs' 2.578 mW is the same at TT and SS and the SS figures
 are estimates.
 
@@ -119,7 +120,7 @@ are estimates.
      - 3.342 (13.37) mW
      - 5.151 mW
      - 7.729 (30.92) mW
-   * - hand-off (final-5)
+   * - hand-off (final-7)
      - 0.586 mW
      - 3.164 (12.66) mW
      - 4.050 mW
@@ -133,7 +134,7 @@ Setup slack at SS
 -----------------
 
 Endpoints per unit in ``func`` at SS by setup slack in ps, as the recovery's timer reads them (``make eco_report``,
-run eco-report-3). On most endpoints it reads a few ps pessimistic against the sign-off (run record
+runs eco-report-3 and eco-report-4). On most endpoints it reads a few ps pessimistic against the sign-off (run record
 Leakage recovery and the solver's fix, section Bands).
 
 .. list-table:: Endpoints under 10, 10 to 20, 20 to 50, 50 to 100 and 100 to 200 ps
@@ -143,12 +144,12 @@ Leakage recovery and the solver's fix, section Bands).
      - release 1.0, closed (v4)
      - release 1.0, recovered (eco-2)
      - closed (final-5)
-     - hand-off (final-5)
+     - hand-off (final-7)
    * - ``mtx_engine``
      - 16 / 205 / 2,816 / 5,105 / 5,183
      - 19 / 197 / 6,921 / 3,929 / 2,986
      - 0 / 18 / 3,222 / 6,371 / 7,322
-     - 1 / 39 / 8,323 / 5,069 / 4,449
+     - 1 / 40 / 8,328 / 5,062 / 4,450
    * - ``idft``
      - 6 / 110 / 347 / 423 / 1,035
      - 6 / 102 / 633 / 539 / 763
@@ -158,7 +159,7 @@ Leakage recovery and the solver's fix, section Bands).
      - 0 / 40 / 217 / 482 / 919
      - 0 / 43 / 448 / 587 / 952
      - 0 / 0 / 110 / 490 / 1,091
-     - 0 / 0 / 457 / 648 / 1,161
+     - 0 / 0 / 457 / 647 / 1,160
    * - ``combiner``
      - 3 / 65 / 197 / 232 / 625
      - 3 / 62 / 390 / 325 / 410
@@ -178,31 +179,32 @@ Leakage recovery and the solver's fix, section Bands).
 No endpoint is under 0 ps in any of these layouts. The recovery stops where a path reaches the setup band (24 ps,
 34 ps behind input ports), so endpoints from 50 to 200 ps move down to 20 to 50 ps, while the counts under 20 ps, which
 were under the band before the recovery, stay small. The report reads the worst setup at SS as +6.89 ps on the closed
-layout and +6.30 ps on the hand-off layout, and the sign-off's timer reads +15.3 ps on the hand-off layout at
-``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]`` (run slack-5).
+layout and +6.23 ps on the hand-off layout, and the sign-off's timer reads +15.4 ps on the hand-off layout at
+``u_mtx_engine.g_lane[2].u_lane.g_bank[1].stored_re[119]`` (run signoff-13).
 
-Note that the recovery of run final-5 did not judge its band on these figures. It timed the layout on the parasitics
-of the spare stage, which read the worst setup at SS as -17.0 ps both before and after the swaps, against the +6.89 ps
-of this report for the closed layout, and the worst setup at TT and FF about 23 ps lower as well (recovery log of run
-final-5). Its swaps were therefore judged against slacks lower than those that the final layout is timed with.
+Note that the recovery of run final-7 did not judge its band on these figures. It timed the layout on the parasitics of
+the spare stage, which read the worst setup at SS as -17.0 ps both before and after the swaps, against the +6.89 ps of
+this report for the closed layout, and the worst setup at TT and FF about 23 ps lower as well (recovery log of run
+final-7, with the same figures as in run final-5). Its swaps were therefore judged against slacks lower than those that
+the final layout is timed with.
 
 What keeps cells at SLVT
 ------------------------
 
 On the paths within 50 ps of setup in the hand-off layout, the SLVT cells that stay are counted below by the register
-family at the path's end (each cell once, run eco-report-3). The ten largest families are:
+family at the path's end (each cell once, run eco-report-4). The ten largest families are:
 
 =====  ===================================================================
 Cells  Register family
 =====  ===================================================================
-1,885  ``u_mtx_engine.g_lane.u_lane.g_bank.stored_im``
-1,576  ``u_mtx_engine.g_lane.u_lane.g_bank.stored_re``
-1,464  ``u_mtx_engine.g_lane.u_lane.u_cmul.g_term.g_plain.u_mul.sum``
-  626  ``u_mtx_engine.g_lane.u_lane.u_cmul.g_term.g_plain.u_mul.carry``
+1,880  ``u_mtx_engine.g_lane.u_lane.g_bank.stored_im``
+1,562  ``u_mtx_engine.g_lane.u_lane.g_bank.stored_re``
+1,469  ``u_mtx_engine.g_lane.u_lane.u_cmul.g_term.g_plain.u_mul.sum``
+  628  ``u_mtx_engine.g_lane.u_lane.u_cmul.g_term.g_plain.u_mul.carry``
   386  ``u_mtx_engine.u_solve.u_square.g_term.g_plain.u_mul.sum``
   351  ``u_mtx_engine.u_solve.u_cmul.g_term.g_swap.u_mul.sum``
-  315  ``u_mtx_engine.g_lane.u_lane.norm_im_1``
-  278  ``u_mtx_engine.u_scale.value_im``
+  313  ``u_mtx_engine.g_lane.u_lane.norm_im_1``
+  272  ``u_mtx_engine.u_scale.value_im``
   225  ``u_mtx_engine.u_solve.u_square.g_term.g_plain.u_mul.carry``
   200  ``u_mtx_engine.g_lane.u_lane.g_vector.u_cmul.g_term.g_plain.u_mul.sum``
 =====  ===================================================================

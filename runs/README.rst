@@ -863,6 +863,19 @@ the utilization. Runs up to int-2 are at ``MATRIX_LANES`` = 6, later ones at 4, 
      -
      - 0
      - peak memory 42 GB at three jobs; the timing audit at SS 66 min in ``func`` and 68 min in ``shift``
+   * - eco-report-4, eco-capacity-5, clock-pins-4, port-registers-6, timer-gap-5 on final-7 with signoff-13's timing
+       and parasitics
+     - tables of the integration notes and the Vt report
+     - 303,560 hand-off
+     - +6.23 (eco-report-4, recovery's timer), +7.21 with the views' parasitics (timer-gap-5)
+     -
+     - +11.82 at FF (eco-report-4, recovery's timer)
+     -
+     -
+     - ``eco_report_final7_handoff.txt`` in place of ``eco_report_final5_handoff.txt``; ``port_registers_handoff.tsv``,
+       ``eco_capacity_handoff.tsv``, ``clock_pins_handoff.tsv`` and ``timer_gap_handoff.tsv`` hold these runs now;
+       leakage 3.164 mW at TT by the recovery's report and the clock-pin window (``clk_core`` 25.5 ps after ``aclk``
+       to 57.4 ps before it) as on final-5; session E of timer-gap-5 gives signoff-13's slack within 0.001 ps
 
 The records in this folder, by title: First synthesis and layout; IDFT store gap; Own checks on bad inputs; SRAM clocks,
 global-route overflow and scan hold; First whole sign-off; Pipelining and lane count; Scan enable, port buffers and the
