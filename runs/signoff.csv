@@ -30,18 +30,22 @@ pucch_rx-recovered,synth_cells,164248
 pucch_rx-recovered,timed_endpoints,181326
 pucch_rx-recovered,wire_length_um,1.44328e+06
 pucch_rx-spare,bench_cycles_per_vector,4
-pucch_rx-spare,bench_cycles_per_vector_prb15,3.99
-pucch_rx-spare,bench_cycles_per_vector_prb16,3.98
-pucch_rx-spare,bench_cycles_per_vector_prb4,3.99
-pucch_rx-spare,cell_area_um2,30944.8
+pucch_rx-spare,bench_cycles_per_vector_dmrs,4
+pucch_rx-spare,bench_cycles_per_vector_dmrs_prb15,3.99
+pucch_rx-spare,bench_cycles_per_vector_dmrs_prb16,3.99
+pucch_rx-spare,bench_cycles_per_vector_dmrs_prb4,4
+pucch_rx-spare,bench_cycles_per_vector_prb15,4
+pucch_rx-spare,bench_cycles_per_vector_prb16,4
+pucch_rx-spare,bench_cycles_per_vector_prb4,4
+pucch_rx-spare,cell_area_um2,43799.5
 pucch_rx-spare,core_area_um2,126674
 pucch_rx-spare,die_area_um2,126674
 pucch_rx-spare,excepted_endpoints,0
 pucch_rx-spare,exceptions,1
-pucch_rx-spare,hold_slack_ns,0.008725
+pucch_rx-spare,hold_slack_ns,0.009444
 pucch_rx-spare,period_ns,0.678168
-pucch_rx-spare,power_mw,198.816
-pucch_rx-spare,setup_slack_ns,0.009713
-pucch_rx-spare,synth_cells,163683
-pucch_rx-spare,timed_endpoints,181361
-pucch_rx-spare,wire_length_um,1.47915e+06
+pucch_rx-spare,power_mw,211.065
+pucch_rx-spare,setup_slack_ns,0.015442
+pucch_rx-spare,synth_cells,211702
+pucch_rx-spare,timed_endpoints,203766
+pucch_rx-spare,wire_length_um,2.09687e+06
